@@ -4,7 +4,7 @@
 module harq_lane
   import harq_pkg::*;
 #(
-  parameter int QUANTIZERS = 4
+  parameter int QUANTIZERS = 5
 ) (
   input  logic                        clk_core,
   input  logic                        clk_dem,
