@@ -1,0 +1,1006 @@
+==============================================================================
+Tyree-HARQ specification
+==============================================================================
+
+==============================================================================
+1 Design
+==============================================================================
+
+Tyree-HARQ keeps the soft bits of the HARQ processes of a 5G handset modem's
+eight downlink component carriers. It compresses them 4:1 into an on-chip page
+buffer, combines every retransmission with all that was received before, and
+spills pages to DDR and fetches them back in time for their retransmissions.
+One hardened lane partition (``harq_lane``) serves each carrier. Eight copies
+of it sit in two rows around a shared top (``harq_top``) that holds the page
+buffer, the page descriptors, the DDR spill and prefetch engine and the
+registers. The kit is ASAP7, and the platform's fakeram and fakeregfile views
+stand in for the 22 SRAMs. Their Liberty is typical only, so every figure here
+that rests on an SRAM's timing or power is an estimate and is marked so.
+
+The names of the levels, clocks, resets and modes are fixed and are used by
+every file, constraint and sign-off configuration. They are listed in the
+following table.
+
+=================  =========================================================
+item               names
+=================  =========================================================
+levels             ``harq_lane`` (``u_lane0`` to ``u_lane7``), ``harq_top``
+clocks             ``clk_core``, ``clk_dem`` (lanes only), ``clk_axi``,
+                   ``clk_fab``
+resets             ``rst_core_n``, ``rst_dem_n``, ``rst_axi_n``,
+                   ``rst_fab_n`` (active low, asserted asynchronously)
+modes              ``func``, ``shift``
+=================  =========================================================
+
+The clocks are asynchronous to one another. Their periods and uncertainties
+are given in the next table. In ``shift`` every clock runs at 10 ns with a
+setup uncertainty of 300 ps, and ``scan_en`` is held at 1.
+
+============  ============  ============  ===============  ============  ==========
+clock         source        frequency     period           setup unc.    hold unc.
+============  ============  ============  ===============  ============  ==========
+clk_core      modem PLL     1.0625 GHz    941.176 ps       28.24 ps      8 ps
+clk_dem       demapper      983.04 MHz    1017.253 ps      30.52 ps      8 ps
+clk_axi       DRAM fabric   800 MHz       1250 ps          37.5 ps       8 ps
+clk_fab       AHB fabric    400 MHz       2500 ps          75 ps         8 ps
+============  ============  ============  ===============  ============  ==========
+
+Every switching port belongs to exactly one clock. The port groups are as
+follows. The ports themselves, their protocols and the registers are
+specified in Tyree-HARQ interface.
+
+==========================  =========  ==========  ===================================
+prefix (top / lane)         level      clock       interface
+==========================  =========  ==========  ===================================
+``llr<i>_`` / ``llr_``      both       clk_dem     demapper LLRs in, valid and ready
+``dec<i>_`` / ``dec_``      both       clk_core    combined LLRs out, valid and ready
+``grant_``                  top        clk_core    retransmission grants
+``axi_``                    top        clk_axi     AXI4 master, 128-bit data
+``ahb_``                    top        clk_fab     AHB-Lite slave, 32-bit data
+``pb_``                     lane       clk_core    page-buffer line port
+``pg_``                     lane       clk_core    page open and close
+``cfg_``                    lane       clk_core    registers and codebooks
+``scan_``                   both       per chain   scan enable, chain inputs and outputs
+==========================  =========  ==========  ===================================
+
+==============================================================================
+2 Data formats
+==============================================================================
+
+2.1 Words
+---------
+
+An LLR word carries eight 8-bit two's complement LLRs and a 16-bit tag. A
+decoder word carries eight saturated 8-bit sums and an 8-bit tag. Their bit
+fields are listed below.
+
+=========================  ===========  ============================================
+field                      LLR word     decoder word
+=========================  ===========  ============================================
+``last``                   79           71
+``combine`` / ``abort``    78           70
+``process``                77:74        69:66
+``page``                   73:72        65:64
+``word``                   71:64        not present
+LLR or sum n (0 to 7)      8n+7:8n      8n+7:8n
+=========================  ===========  ============================================
+
+A page holds 256 words (2048 LLRs). A transmission of one process covers up
+to four pages and may end anywhere in a page. Its words arrive in ascending
+order from page 0 word 0 without gaps, and ``last`` marks its final word.
+``combine`` is 0 for a first transmission and 1 for a retransmission, whose
+length may differ from what is stored. ``abort`` is set only on the word that
+ends a transmission cut short by a ``clk_dem`` reset (section 9).
+
+2.2 Compression
+---------------
+
+Each bank of the codebook holds 16 codewords of 16 bits, ``{y_k[15:8],
+x_k[7:0]}``, both two's complement. Pair p of a word is ``(a, b) =
+(llr[2p], llr[2p+1])`` and is mapped to the index k that minimizes
+``|a - x_k| + |b - y_k|``. The distance is computed exactly in 9 bits, and
+the lowest k wins a tie. Decompression returns ``(x_k, y_k)`` for the pair.
+A word's four indices form 16 bits, pair p in bits ``4p+3:4p``. Line n of a
+page holds words 8n to 8n+7, word w of the line in bits ``16w+15:16w``, so
+index i of the line sits in bits ``4i+3:4i``. A page is 32 lines of 128 bits
+(512 bytes), one quarter of its 2048 bytes of LLRs.
+
+Combining adds the new LLR and the decompressed stored one and saturates to
+-128 and 127. The sum goes to the decoder and is quantized again, with the
+page's bank, into the stored line. The prior is zero for a first
+transmission, for a page found FREE, and for every word at or past the
+page's stored word count.
+
+2.3 Addresses and indices
+-------------------------
+
+The page buffer holds 128 frames of 32 lines. The fields of a physical line
+address and of a descriptor index are as follows.
+
+=======================  ===========================================================
+address                  fields
+=======================  ===========================================================
+line address [11:0]      ``{frame[6:0], line[4:0]}``, with the pair in bits 2:0, the
+                         SRAM in the pair in bit 3 and the SRAM row in bits 11:4
+descriptor index [8:0]   ``{lane[2:0], process[3:0], page[1:0]}``
+DDR address of a page    ``DDR_BASE + index * 512``, line n at ``+ 16n``
+=======================  ===========================================================
+
+Consecutive lines of a frame go to consecutive pairs, so a page's 32 lines
+visit every pair four times. DDR_BASE is 512-byte aligned, so no burst
+crosses a 4 KB boundary. The 512 pages take 256 KB of DDR.
+
+2.4 Grants
+----------
+
+A grant is 64 bits: ``deadline[63:32]``, ``lane[31:29]``, ``process[28:25]``,
+``kind[24:23]`` and ``pages[22:20]``, with bits 19:0 reserved. Kind 0 is a
+prefetch and kind 1 a release. Kinds 2 and 3 are accepted and ignored. The
+grant covers pages 0 to pages-1 of the process. A count of 0 is ignored and
+counts of 5 to 7 are taken as 4. The deadline is in ``clk_core`` cycles of the
+top's 32-bit time base (register TIME) and is compared as a signed 32-bit
+difference, so lead times must stay below 2^31 cycles (2.02 s).
+
+==============================================================================
+3 Lane
+==============================================================================
+
+3.1 Units
+---------
+
+The lane's data flow runs from the LLR port on its outer edge to the
+page-buffer port on its inner edge. Its units are listed below.
+
+=================  =====================  ================================================
+unit               module                 function
+=================  =====================  ================================================
+ingress FIFO       ``lane_ingress_fifo``  16 x 80 bits and a head register, Gray
+                                          pointers, clk_dem to clk_core
+page control       ``lane_page_ctrl``     opens each page at its first word, looks the
+                                          next page up ahead, reads lines two ahead,
+                                          writes lines, closes behind the last write
+unpacker           ``lane_unpacker``      two line buffers, four indices a cycle
+decompressor       ``lane_decompress``    indices to codeword pairs in the page's bank,
+                                          zero at or past the stored word count
+combiner           ``lane_combiner``      eight saturating adders
+egress             ``lane_egress``        four-word output queue to ``dec_``
+quantizer array    ``lane_quant_array``   pair queue and Q pipelined 16-way L1
+                                          quantizers (``lane_quantizer``)
+packer             ``lane_packer``        indices to 128-bit lines, double buffered
+codebooks          ``lane_codebook``      two banks of 16 codewords, written over ``cfg_``
+registers          ``lane_regs``          enable, active bank, counters
+=================  =====================  ================================================
+
+The lane has no SRAM. Its two clock domains are the write side of the ingress
+FIFO on ``clk_dem`` and everything else on ``clk_core``.
+
+3.2 Throughput and the QUANTIZERS parameter
+-------------------------------------------
+
+The sizing parameter is ``QUANTIZERS`` (Q), 4 to 6 with a default of 4. It is
+set once, after the first synthesis, to the value whose lane comes nearest
+25,000 cells, and is kept as the module's default because the top overrides
+no parameter. Q quantizers take Q pairs a cycle. With Q = 4 the lane takes
+eight LLRs per ``clk_core`` cycle:
+
+* lane capacity = 8 LLR x 1.0625 GHz = 8.5 G LLR/s
+* ingress peak = 8 LLR x 983.04 MHz = 7.864 G LLR/s
+
+A page of 256 words arrives at the peak in 256 x 1062.5 / 983.04 = 276.7
+``clk_core`` cycles and is processed in 256, so the lane has 20.7 cycles of
+slack per page for its page opens, closes and page-buffer stalls. During a
+stall the FIFO fills at 0.925 word a cycle, so its 16 words hide a stall of
+17 cycles before ``llr_ready`` falls, and the backlog drains at 0.075 word a
+cycle. With Q above 4 the array drains its pair queue at
+Q pairs a cycle after a stall, and the packer takes up to Q indices a cycle.
+
+The top takes one ``pg_`` request of a lane at a time and answers it six
+cycles after the transfer when uncontended. A first transmission admits the
+first word of a page together with its open. A retransmission waits for the
+open's answer, so each page boundary costs it at least six of those 20.7
+cycles, and twelve when the close of the previous page is ahead of the open.
+
+A combining page reads its stored lines two ahead of use. One line lasts
+eight cycles at full rate, so the look-ahead covers 16 cycles against a read
+latency of five cycles uncontended and a bound of seven (section 7).
+
+3.3 Page control rules in the lane
+----------------------------------
+
+A page is opened at its first word, with that word's ``combine``, and takes
+the lane's active codebook bank if the top answers NEW. The look-ahead of the
+next page is a lookup only. It never allocates, fetches, stalls or counts,
+and lines read on its answer are used only if the later open returns the same
+frame. A page is closed after its last line write has transferred. A partial
+last line keeps the stored indices past the new length, because the page
+buffer has no write mask. The close reports the last word index written by
+this transmission plus one (1 to 256). The lane keeps at most four pages open
+or closing, and never reopens a page before its previous close is answered,
+so it never reads a line to which it still owes a write.
+
+After either reset, the lane discards ingress words (and counts them) until a
+word with page 0 and word 0 arrives, so a transmission is never taken up in
+its middle.
+
+A page keeps the bank it was first written with until it is released, and a
+retransmission quantizes again with that bank. The top counts each lane's
+stored pages per bank and refuses a codebook write into a bank whose count is
+not zero.
+
+==============================================================================
+4 Top
+==============================================================================
+
+4.1 Units and memories
+----------------------
+
+The top's units and the 22 SRAMs are listed below.
+
+====================  ==========================  ==========================  ===============================================
+unit                  module                      memories                    function
+====================  ==========================  ==========================  ===============================================
+page buffer           ``top_bank_pair`` x 8       16 x ``fakeram_256x128``    eight line-interleaved pairs, one access per
+                                                                              pair a cycle
+line arbiter          ``top_line_arb``                                        lane reads and writes, prefetch writes and
+                                                                              spill reads onto pairs and buses
+read broadcast        ``top_read_bcast``                                      north and south read buses registered at the
+                                                                              spine's centre, per-lane valid
+descriptors           ``top_desc_table``          2 x ``fakeram_256x64``      512 x 64-bit descriptors behind one
+                                                                              read-modify-write pipeline
+frame allocator       ``top_frame_alloc``                                     free bitmap of 128 frames, 16 reserved for lane
+                                                                              opens
+spill engine          ``top_spill``                                           chooses pages to spill, frees frames on OKAY
+prefetch scheduler    ``top_prefetch_sched``                                  16 entries ordered by deadline, issue loop
+staging               ``top_staging``             4 x ``fakeregfile_128x64``  spill and prefetch staging, 128 lines each
+AXI master            ``top_axi``                                             32-beat INCR bursts, up to 8 outstanding each way
+grants                ``top_grant``                                           grant queue and 32-bit time base
+registers             ``top_regs``, ``top_ahb``                               AHB-Lite slave on clk_fab, registers on clk_core
+====================  ==========================  ==========================  ===============================================
+
+``top_datapath`` groups the page buffer, arbiter, broadcast, scheduler,
+staging and AXI master. The control units around it are ``top_desc_table``,
+``top_frame_alloc``, ``top_spill``, ``top_grant``, ``top_regs`` and
+``top_ahb``.
+
+4.2 Page buffer and buses
+-------------------------
+
+The page buffer is 64 KB: 16 SRAMs of 256 x 128 bits, paired so that pair p
+holds every line whose address has bits 2:0 equal to p. A pair takes one
+access a cycle. Five buses reach the pairs: WN and WS carry line writes from
+the north and south lanes, WP carries prefetch writes, and RN and RS carry
+reads to the north and south lanes and spill reads toward the staging. Each
+bus moves one line a cycle.
+
+4.3 Staging
+-----------
+
+Each staging direction is two ``fakeregfile_128x64`` macros side by side, 128
+lines of 128 bits, managed as four page slots of 32 lines. The spill side is
+written on ``clk_core`` and read on ``clk_axi``, the prefetch side the other
+way. A prefetch slot is allocated at its burst's first beat and its number is
+kept in the scheduler entry, so the issue loop can read any staged page in
+any order. All reads use one AXI ID, so bursts return in order.
+
+4.4 Prefetch scheduler
+----------------------
+
+The scheduler holds 16 entries. Each entry keeps its page's frame, its
+deadline, its staging slot, its next line and that line's pair, pre-decoded.
+Every cycle the issue loop picks, among the entries whose next line is staged
+and whose next pair is free, the one with the earliest deadline, and updates
+the pair busy vector. The chosen line is read from the staging and written
+over WP, which reserves its pair ahead of the lanes. Deadline order is kept
+in a 16 x 16 precedence matrix that is updated at insertion, with deadlines
+compared as signed differences. Lane claims on pairs enter the loop as a
+registered vector. After eight cycles without an issue the claims are
+ignored for one cycle, so a lane that keeps one pair busy cannot hold the
+prefetches back. A page is reported done only after its last line is in its
+pair command register. Read bursts are requested in the order the entries
+were inserted.
+
+==============================================================================
+5 Pages
+==============================================================================
+
+5.1 Descriptors and states
+--------------------------
+
+Each of the 512 pages has a 64-bit descriptor. It holds the page state, its
+frame, its codebook bank, its stored word count (0 to 256), the flags DDR
+copy valid, grant pending, release pending and write outstanding, and the
+grant deadline. The bit layout is given in Tyree-HARQ interface, section 9.
+Every change of a descriptor passes through one read-modify-write pipeline
+of five stages: selection, macro read, macro access, modify, and write-back
+with the response. Index bit 0 selects one of the two macros and bits 8:1
+its row. An operation is held in selection while its index is in the read or
+access stage, and a read of the macro that is being written back waits one
+cycle, so every operation sees the result of the one before it on the same
+page and no update is lost. The pipeline takes one operation a cycle. Lane
+requests are picked round robin one cycle ahead of selection, and a lane's
+request is answered six cycles after it transferred when nothing stalls it.
+
+The page states are listed below.
+
+=============  ============  ================================================
+state          frame held    meaning
+=============  ============  ================================================
+FREE           no            never written, released or lost
+OPEN           yes           a lane is writing the page
+ONCHIP         yes           closed, data in the page buffer
+SPILLING       yes           being written to DDR, still valid on chip
+INDDR          no            data only in DDR
+PREFETCHING    yes           being read back from DDR into its frame
+=============  ============  ================================================
+
+5.2 Page rules
+--------------
+
+The following rules hold for every page. The page protocol models check them
+(Page protocol models), and the benches test them (section 13).
+
+1. An open of a FREE page, or an open with ``combine`` = 0, answers NEW with
+   a stored word count of zero and the lane's active bank. A FREE or INDDR
+   page is given a newly allocated frame, and a page on chip keeps its own.
+   An open with ``combine`` = 1 that finds the page FREE is counted
+   (FREE_COMBINES).
+2. An open with ``combine`` = 1 of a page on chip (OPEN, ONCHIP or SPILLING)
+   answers HIT with its frame, bank and stored word count. Such an open of a
+   page that is INDDR or PREFETCHING waits until the page is on chip and is
+   counted once as late (LATE_PAGES). An INDDR page is then prefetched at
+   once, with the current time as its deadline, and may take a reserved
+   frame.
+3. An open that is answered makes the page OPEN and clears grant pending and
+   DDR copy valid, because the lane will write the page. Write outstanding
+   is kept.
+4. A close takes effect only when the lane has no line write left that has
+   not reached a pair command register. It makes an OPEN page ONCHIP, with
+   the stored word count set to the written count when ``combine`` = 0 and
+   to the larger of the two when ``combine`` = 1. With release pending it
+   makes the page FREE and frees the frame instead. A close of a page that is
+   not OPEN changes nothing.
+5. A close with ``last`` = 1 and ``combine`` = 0 also releases the process's
+   pages above the closed page, before any later request of that lane is
+   taken, so a new transport block never combines with an older block's
+   pages.
+6. A prefetch grant sets grant pending and the deadline on a page that is not
+   FREE and has no release pending, and is ignored otherwise. On a SPILLING
+   page it also cancels the frame release by making the page ONCHIP. On an
+   INDDR page it starts a prefetch if a frame above the reserve is free and
+   the prefetch command register is empty, and otherwise the page waits by
+   rule 12. A grant of a page that is already PREFETCHING changes only the
+   stored deadline.
+7. Write outstanding is set when a spill starts and cleared only by that
+   spill's completion. It survives opens, closes, releases and losses. A page
+   with it set is never chosen for a spill.
+8. A spill completion with OKAY that finds the page SPILLING with DDR copy
+   valid frees the frame and makes the page INDDR, or FREE with release
+   pending. Any other OKAY completion frees nothing. A completion with an
+   error or cut short by a ``clk_axi`` reset clears DDR copy valid and makes
+   a SPILLING page ONCHIP, or FREE with its frame freed if release pending.
+   Every completion clears write outstanding.
+9. A release of a page that is OPEN, SPILLING or PREFETCHING sets release
+   pending and clears grant pending, and the operation that finishes frees
+   the frame. A release of an ONCHIP page frees its frame at once, and a
+   release of an INDDR page makes it FREE.
+10. An open that finds release pending waits until the release has completed
+    and then opens the page as FREE (NEW). An open with ``combine`` = 0 that
+    finds PREFETCHING waits for the prefetch to finish.
+11. A prefetch starts only from INDDR. A prefetch completion with OKAY makes
+    the page ONCHIP, keeping grant pending and DDR copy valid, or FREE with
+    its frame freed if release pending. One with an error response makes the
+    page FREE, frees the frame and counts the page lost. One cut short by a
+    ``clk_axi`` reset frees the frame and makes the page INDDR, or FREE if
+    release pending.
+12. A granted INDDR page without a prefetch waits in its descriptor with no
+    scheduler entry. This covers pages that found no frame above the reserve
+    or no free command register, pages spilled under the reserve rule, and
+    prefetches cut short by a ``clk_axi`` reset. The spill engine's sweep
+    finds the waiting page with the earliest deadline and starts its prefetch
+    when a frame above the reserve is free.
+13. A LOST report is counted (LOST_PAGES). It makes an OPEN, ONCHIP or INDDR
+    page FREE and frees its frame, and sets release pending on a SPILLING or
+    PREFETCHING page.
+
+5.3 Frames, spills and the reserve
+----------------------------------
+
+Sixteen frames are reserved for lane opens. Prefetches started by a grant or
+by the sweep allocate a frame only while FREE_FRAMES is above 16, and lane
+opens may take the last 16. Frames are allocated lowest free first, at most
+one every two cycles.
+
+The spill engine sweeps the 512 descriptors in turn while spills are wanted
+or a granted page waits. Spills are wanted while CTRL.SPILL_EN is set and
+FREE_FRAMES is below SPILL_LOW_WATER (48 after reset). As the sweep passes a
+page that is ONCHIP, ungranted, without release pending and without write
+outstanding, the page is made INDDR and its frame freed if its DDR copy is
+still valid, and otherwise it is spilled if fewer than four spills are in
+flight. The choice is therefore round robin. At the end of each sweep the
+engine starts at most one of two things: the prefetch of the waiting page
+with the earliest deadline, if a frame above the reserve is free, or, with
+FREE_FRAMES at or below 16, the spill of the granted ONCHIP page with the
+latest deadline, if that deadline is later than the waiting page's. The
+spilled page then waits by rule 12.
+
+5.4 Settled cases
+-----------------
+
+The cases below follow from the rules and are each tested (section 13).
+
+* A first transmission shorter than the block it replaces leaves no older
+  pages behind it (rule 5), so a longer retransmission of the new block meets
+  a zero prior past its stored pages.
+* A late write response of a cancelled spill frees nothing (rules 6 to 8),
+  so it cannot free the frame of a newer spill of the same page.
+* Sixteen prefetches waiting for frames never hold every scheduler entry,
+  because a page waiting for a frame keeps only its descriptor (rule 12).
+* A pending release removes only the old data (rule 10), so a first
+  transmission opened after it survives.
+* After a ``clk_core`` reset the tail of a transmission is discarded, never
+  stored as a valid page (section 3.3).
+* The issue loop can pick any staged page, because staging is held as page
+  slots (section 4.3).
+
+==============================================================================
+6 Bandwidth and the DDR bound
+==============================================================================
+
+6.1 Page-buffer load
+--------------------
+
+A line holds eight words. At the ingress peak the eight lanes write
+
+* 8 x 983.04 M words/s / 8 words per line = 983.04 M lines/s
+* 983.04 / 1062.5 = 0.925 line per ``clk_core`` cycle, 15.7 GB/s
+
+One AXI direction carries 800 MHz x 16 bytes = 12.8 GB/s, which is
+800 / 1062.5 = 0.753 line per ``clk_core`` cycle. The pair slots used per
+cycle at the peak, with every lane combining and DDR traffic at the AXI rate
+in both directions, are as follows.
+
+=====================  ===============  ===========
+traffic                buses            lines/cycle
+=====================  ===============  ===========
+lane writes            WN, WS           0.925
+lane reads (prior)     RN, RS           0.925
+spill reads            RN, RS           0.753
+prefetch writes        WP               0.753
+total                                   3.356
+=====================  ===============  ===========
+
+That is 3.36 of eight pair slots (42%). The read buses are the most loaded,
+at (0.925 + 0.753) / 2 = 0.84 line per cycle each.
+
+6.2 DDR bound
+-------------
+
+A page that spills and returns crosses AXI once each way. The peak on every
+lane is therefore sustained only while at most 0.753 / 0.925 = 81% of the
+written pages are spilled, and at most as many prefetched. If every page
+spilled and returned, the lanes would settle at 7.864 x 0.814 = 6.4 G LLR/s.
+
+Reads hold the AXI rate only if enough bytes are outstanding. A read slot is
+held from its address to its last beat, for the read latency L (address to
+first beat) plus 32 beats at 1.25 ns:
+
+* 8 x 512 bytes / 12.8 GB/s = 320 ns = L + 40 ns, so L <= 280 ns
+* with four outstanding reads the same sum gives L <= 120 ns
+
+Spills are limited to four in flight, and a spill is in flight from its first
+staged line (32 line reads, at least 30.1 ns) through its 32 write beats
+(40 ns) to its write response. The write direction holds the AXI rate only if
+
+* 4 x 512 bytes / 12.8 GB/s = 160 ns = 30.1 + 40 + B, so B <= 90 ns
+
+where B is the latency from the last write beat to its response.
+
+A grant is met inside the bound only if its deadline leaves time for the
+prefetch. The lead time is derived below for the worst case inside the bound,
+in which the page's read is the last of 16 scheduler entries and the read
+data bus is saturated, so its last beat arrives 16 x 40 ns after its command
+(more than L + 40 = 320 ns). Reads are assumed to be issued in the order the
+entries were inserted.
+
+=============================================  ==========  ============
+step                                           ns          cycles
+=============================================  ==========  ============
+grant queue, descriptor pipeline, command      15.1        16
+command crossing to clk_axi                    5.0         5.3
+16 bursts at the AXI rate                      640.0       680.0
+beat crossing to clk_core                      3.8         4
+32 line writes with busy pairs                 37.6        40
+total                                          701.5       745.3
+=============================================  ==========  ============
+
+The bound is therefore stated as follows. The ingress peak is sustained on
+every lane, and every granted page is on chip by its deadline, while at most
+81% of the written pages are spilled and at most as many prefetched, the read
+latency is at most 280 ns, the write response latency at most 90 ns, more
+than 16 frames are free when a prefetch grant arrives, and every deadline
+lies at least 768 ``clk_core`` cycles (722.8 ns) after its grant was
+accepted. An uncontended prefetch at L = 280 ns needs 398 cycles (374 ns).
+Beyond the bound pages are late, never lost.
+
+==============================================================================
+7 Latency and the two one-cycle paths
+==============================================================================
+
+7.1 Line read latency
+---------------------
+
+An uncontended line read takes five ``clk_core`` cycles from the lane's
+request register to its response register, against a bound of seven. The
+stages are as follows.
+
+=====  =======================================  ===================================================
+edge   register                                 path to the next edge
+=====  =======================================  ===================================================
+E0     lane request register                    lane pin to the top's port register
+E1     top request register (transfer edge)     arbiter and spine wire to the pair
+E2     pair command register                    to the SRAM pins
+E3     SRAM input latch                         SRAM read, pair select, spine wire (path 1)
+E4     read bus register at the spine's centre  broadcast wire to the lane
+E5     lane response register
+=====  =======================================  ===================================================
+
+7.2 Path 1: bank read
+---------------------
+
+Path 1 runs from the SRAM clock at E3 through the SRAM read, the pair's
+two-way select, the bus select of eight pairs and the spine wire to the read
+bus register at E4. The farthest pair is about 180 um from the spine's
+centre. The budget below is an estimate, because the SRAM access time comes
+from typical-only Liberty.
+
+====================================  ==========
+item                                  ps
+====================================  ==========
+period                                941.2
+setup uncertainty                     -28.2
+SRAM clock to output (typical)        -218.0
+register setup (allowance)            -30.0
+left for selects and spine wire       665.0
+====================================  ==========
+
+7.3 Path 2: issue loop
+----------------------
+
+The scheduler's issue loop closes in one cycle: it looks up whether each
+entry's next pair is free, selects the earliest-deadline ready entry through
+the precedence matrix, and updates the pair busy vector. It closes by logic alone.
+
+7.4 Scheduled offsets
+---------------------
+
+Clock offsets of at most 150 ps are allowed only at the page-buffer SRAM
+clock pins and the issue-loop registers. An SRAM clocked early gains setup on
+path 1 (SRAM to E4) and loses the same in hold there and in setup on the
+address and write paths into it. The write and staging paths into the macros
+get hold repair at the fast corner. An offset on the issue-loop registers
+moves launch and capture together, so it helps only the paths from the claim
+vector and the entry registers into the loop. No offset is placed on a port
+register. Each offset is entered in the skew schedule with its endpoints,
+offset, reason and the slack it bought, from the routed timing.
+
+==============================================================================
+8 Clocks and timing budgets
+==============================================================================
+
+8.1 Corners and targets
+-----------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, both with 5%
+OCV, in both modes. Hold buffers must stay under 8% of cell area in the lane
+and 10% at the top, and SLVT cells at most 35% of cells at each level.
+
+8.2 clk_core tree
+-----------------
+
+``clk_core`` enters on the north edge in the channel between lanes 1 and 2,
+and an M7 trunk of low-Vt buffers takes it to the spine's centre. From there
+a balanced tree serves the top, and each lane's clock pin is tapped early by
+the lane's own insertion. The budgets at SS are as follows, all net of
+scheduled offsets.
+
+========================================  ==========  ==========
+item                                      budget      limit
+========================================  ==========  ==========
+insertion inside the lane                 160 ps      set before hardening
+insertion to top flops                    330 ps      350 ps
+lane clock pin arrival (330 - 160)        170 ps
+lane flops (170 + 160)                    330 ps      595 ps
+lane flops to top flops                   0 ps        100 ps
+skew within each level                    80 ps       80 ps
+========================================  ==========  ==========
+
+The margins are 20 ps of top insertion, 100 ps between lane and top flops
+less half of each level's skew (100 - 40 - 40 = 20 ps in the worst case), and
+265 ps of lane insertion. ``clk_dem`` enters beside ``clk_core`` and is
+balanced across the eight lanes only.
+
+8.3 Port registers
+------------------
+
+The registers on the port paths of each clock must stay within 5% of the
+period of their mean arrival at every corner. This binds the ``dec_``
+registers of all eight lanes together with the grant registers, and the
+``llr_`` registers of all eight lanes on ``clk_dem``. The windows are listed
+below.
+
+==========  ====================================  ==========
+clock       registers                             window
+==========  ====================================  ==========
+clk_core    ``dec_`` of every lane, ``grant_``    47.1 ps
+clk_dem     ``llr_`` of every lane                50.9 ps
+clk_axi     ``axi_``                              62.5 ps
+clk_fab     ``ahb_``                              125.0 ps
+==========  ====================================  ==========
+
+8.4 Port budgets
+----------------
+
+The top's external ports are constrained as a percentage of their clock's
+period, referred to the mean arrival of the port registers (Virtual clocks
+for I/O constraints, technical explanation). Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The budgets are listed
+below.
+
+============================  ==========  ==============  ==============
+ports                         clock       input delay     output delay
+============================  ==========  ==============  ==============
+``llr<i>_``                   clk_dem     45% (457.8 ps)  40% (406.9 ps)
+``grant_``, ``dec<i>_``       clk_core    50% (470.6 ps)  50% (470.6 ps)
+``axi_``                      clk_axi     40% (500.0 ps)  40% (500.0 ps)
+``ahb_``                      clk_fab     50% (1250 ps)   45% (1125 ps)
+============================  ==========  ==============  ==============
+
+A lane's budget at a pin is the top's budget plus the top's own share of the
+path between the lane pin and the top's port or register. The lane's outer
+edge lies on the die edge, so 5% of the period is allowed for the top's port
+buffer and wire from a die pin to an ``llr_`` or ``dec_`` pin. The inner-edge
+ports run register to register between the lane and the top, and each side
+gets half of the period. The top's half holds its clock-to-output, up to 100
+ps of skew between lane and top flops, and the wire to the farthest lane pin,
+about 265 um from the read bus register at the spine's centre to lane 4. The
+lane's budgets are then as follows.
+
+============================================  ==========  ===============  ===============
+lane ports                                    clock       input delay      output delay
+============================================  ==========  ===============  ===============
+``llr_valid``, ``llr_data`` / ``llr_ready``   clk_dem     50% (508.6 ps)   45% (457.8 ps)
+``dec_ready`` / ``dec_valid``, ``dec_data``   clk_core    55% (517.6 ps)   55% (517.6 ps)
+``pb_``, ``pg_``, ``cfg_``                    clk_core    50% (470.6 ps)   50% (470.6 ps)
+``rst_core_n``                                clk_core    25% (235.3 ps)
+``scan_in`` / ``scan_out``                    each clock  40%              40%
+============================================  ==========  ===============  ===============
+
+``rst_core_n`` comes from the last stage of the top's synchronizer through
+one buffer tree to all eight lanes and gates the lane's valids and readies,
+so the lane keeps three quarters of the period for it. These shares are
+checked by the flat timing across the hierarchy, which replaces them by the
+routed wires.
+
+8.5 Crossings
+-------------
+
+The design's clock-domain crossings are listed below. Gray pointers,
+handshake signals and the ingress FIFO's data read across the crossing are
+bounded by a maximum delay, ignoring clock latency, of the faster clock's
+period (941.176 ps in every case), and their hold checks are removed. Every synchronizer is two stages, behind the ``sync_2ff``
+wrapper.
+
+====================================  ======================  ================================
+crossing                              clocks                  method
+====================================  ======================  ================================
+ingress FIFO (per lane)               clk_dem to clk_core     Gray pointers, reset handshake
+lane CTRL.ENABLE                      clk_core to clk_dem     two-stage synchronizer
+spill staging and its queue           clk_core to clk_axi     page slots, Gray pointers
+prefetch staging and its queue        clk_axi to clk_core     page slots, Gray pointers
+spill results                         clk_axi to clk_core     Gray pointers
+staging reset handshake               clk_core and clk_axi    four-phase request and acknowledge
+register handshake                    clk_fab and clk_core    four-phase request and acknowledge
+====================================  ======================  ================================
+
+==============================================================================
+9 Resets
+==============================================================================
+
+Each reset is synchronized in its own domain with ``reset_sync``. The lanes
+synchronize ``rst_dem_n``, which is one top port for all eight. The top
+synchronizes the other three in two stages, and sends every lane a registered
+``rst_core_n`` from a three-stage synchronizer, so all eight lanes see it
+with the same latency and leave reset one cycle after the top. Flip-flops
+behind a synchronizer use synchronous reset, so they map to the kit's scan
+flop. Each port's ready or valid is gated by its domain's asynchronously
+asserted reset, so no port accepts a transfer from the moment its reset
+asserts.
+
+A reset of one domain resets only that domain. The other side of each
+crossing flushes its pointers through the reset handshake and keeps its port
+not ready until both sides are out of reset. What each reset does is listed
+below.
+
+=============  ==============================================================
+reset          effect
+=============  ==============================================================
+rst_core_n     The clk_core logic of the top and lanes resets. Both descriptor
+               macros are cleared to FREE over 256 cycles (STATUS.INIT_BUSY)
+               while ``grant_ready`` and every ``pg_req_ready`` stay low. The
+               AXI side completes owed write beats with WSTRB zero and drains
+               its responses, which then free nothing. Lanes discard ingress
+               words until page 0 word 0, and their registers and codebooks
+               return to zero (CTRL.ENABLE is 0).
+rst_axi_n      Spills in flight roll back to ONCHIP and prefetches in flight
+               to INDDR with grant pending kept, so they are issued again. The
+               staging queues flush. AXI valids are low from assertion.
+rst_dem_n      Every lane's clk_dem side resets, and the ingress FIFO's
+               clk_core side flushes with it. The clk_core side ends an active
+               transmission on ``dec_`` with a word that has ``last`` = 1,
+               ``abort`` = 1 and zero sums, closes the page it was writing,
+               reports LOST for every page of the transmission, and discards
+               ingress words until page 0 word 0.
+rst_fab_n      Only the AHB interface resets. An access already handed to
+               clk_core completes there and its answer is dropped. The AHB
+               side starts no new request for 15 cycles and until the old
+               acknowledge has fallen.
+=============  ==============================================================
+
+A reset also follows every scan session before functional traffic.
+
+==============================================================================
+10 Floorplan
+==============================================================================
+
+10.1 Lane outline
+-----------------
+
+The lane outline is set for 58% utilization of the lane's final cell area,
+which includes scan, the clock tree and repair. The final area is taken as
+15% over the synthesized area with scan flops. For the planned 25,000 cells at
+an assumed average of 0.171 um^2 a cell:
+
+* synthesized area with scan flops = 25,000 x 0.171 = 4,270 um^2
+* final cell area = 1.15 x 4,270 = 4,910 um^2
+* outline area = 4,910 / 0.58 = 8,466 um^2, so about 92 x 92 um
+
+The outline is snapped to the row (0.27 um) and site (0.054 um) grid. Every
+figure in this section is derived again from the first placed lane, and the
+final outline is fixed at RTL freeze.
+
+10.2 Die
+--------
+
+Lanes 0 to 3 form the north row and lanes 4 to 7 the south row, mirrored
+about the x axis. The die is derived from the lane outline as follows.
+
+* row length = 4 x 92 + 3 x 8 um channels = 392 um
+* keep-out = 5% of the die at the south-east corner, taken as 83 x 97 um
+  (8,051 um^2)
+* die width = 7 um west margin (for the west-edge pins) + 392 um south row
+  + 8 um channel + 83 um keep-out = 490 um
+* die height = 490 x 2 / 3 = 327 um (3:2), area 160,230 um^2, of which the
+  keep-out is 5.0%
+* north-west corner freed by pushing the north row east = 490 - 392 - 8 =
+  90 um wide and 92 + 8 = 100 um high
+
+The placed regions of the die are listed below, with the origin at its
+south-west corner.
+
+==============================  =======================  ===============================
+region                          x (um)                   y (um)
+==============================  =======================  ===============================
+south row, lanes 4 to 7         7 to 399                 0 to 92
+keep-out                        407 to 490               0 to 97
+spine (page buffer)             0 to 490                 92 to 235
+north row, lanes 0 to 3         98 to 490                235 to 327
+north-west corner               0 to 90                  227 to 327
+==============================  =======================  ===============================
+
+Lane i of the north row starts at x = 98 + 100i, and lane 4 + i of the south
+row at x = 7 + 100i. The channels between lanes are 8 um wide, below the 12
+um limit on plain channels. The keep-out holds no cells and no routing below
+M6.
+
+10.3 Spine and macros
+---------------------
+
+The page buffer lies on the spine with pairs 0 to 7 from west to east. Each
+pair is two ``fakeram_256x128`` (16.72 x 84 um, pins on M4 on one edge)
+mirrored about the y axis, so that their pins face a 10 um channel that holds
+the pair's command and select logic. A pair is then 2 x 16.72 + 10 = 43.4 um
+wide. Eight pairs take 347.5 um of the spine's 490 um and are placed on a 52
+um pitch centred on the die (x = 37 to 453), with the SRAMs centred in the
+spine's height (y = 121.5 to 205.5). That leaves 29.5 um above and below for
+the bus logic, the arbiter and the scheduler, which sit at the spine's
+centre, and keeps the pairs clear of the keep-out, which reaches y = 97.
+
+The five buses run along the spine on M6 over the SRAMs. Their 640 data wires
+and about 200 control wires take about 840 of the 2,234 M6 tracks (0.064 um
+pitch) across the spine's 143 um, 38%.
+
+The north-west corner holds the descriptor macros, two ``fakeram_256x64``
+(16.72 x 42 um), the staging macros, four ``fakeregfile_128x64`` (8.36 x 33.6
+um), and the AXI and AHB logic. The macros take 2,528 um^2 of its 9,000
+um^2.
+
+10.4 Pins and layers
+--------------------
+
+The pin sides of the top are listed below.
+
+====================================  =================================================
+ports                                 edge
+====================================  =================================================
+``llr<i>_``, ``dec<i>_``              north for lanes 0 to 3, south for lanes 4 to 7,
+                                      beside their lane
+``axi_``, ``ahb_``, ``scan_``,        west
+``rst_``
+``grant_``                            east
+``clk_core``, ``clk_dem``             north, in the channel between lanes 1 and 2
+====================================  =================================================
+
+The pin counts per edge are listed below, with the share of routing tracks
+that the pins take on the edge's pin layer (M4 at 0.048 um on the west and
+east edges, M5 at 0.048 um on the north and south edges and on a lane's
+edges).
+
+=========================  =====================================  ======  ========  ==========
+edge                       ports                                  pins    length    tracks
+=========================  =====================================  ======  ========  ==========
+top, north                 lanes 0 to 3, two clocks               626     490 um    6%
+top, south                 lanes 4 to 7                           624     490 um    6%
+top, west                  AXI, AHB, scan, resets, two clocks     655     327 um    10%
+top, east                  grants                                 66      327 um    1%
+lane, inner edge           ``pb_``, ``pg_``, ``cfg_``, clocks,    420     92 um     22%
+                           resets, scan
+lane, outer edge           ``llr_``, ``dec_``                     156     92 um     8%
+=========================  =====================================  ======  ========  ==========
+
+The channel between lanes 1 and 2 lies at x = 290 to 298 um, 49 um east of
+the die's centre line because the north row is pushed east, so the clock
+trunk jogs west to the spine's centre. A lane has its ``llr_`` and ``dec_``
+pins on its outer edge and its ``pb_``, ``pg_``, ``cfg_``, clock, reset and
+scan pins on its inner edge, so one abstract serves both rows. Lanes route on
+M1 to M5 and keep their supply at M5 or below. The top routes to M7 and keeps
+its supply at M7 or below, with M6 and M7 crossing the lanes and the
+keep-out.
+
+==============================================================================
+11 Power and IR drop
+==============================================================================
+
+Static IR drop is at most 3% per rail. Because the drops of the two levels
+add, the limit is shared as 1% to the lane and 2% to the top (7 mV and 14 mV
+at the nominal 0.7 V). The analysis takes 5 mW per ``fakeram_256x128`` and 3
+mW per other SRAM, so the macros draw 16 x 5 + 6 x 3 = 98 mW, 140 mA at 0.7
+V. These macro powers are assumptions standing in for the missing power
+views and make the IR figures estimates.
+
+==============================================================================
+12 Scan
+==============================================================================
+
+Every flip-flop is on a scan chain except the reset synchronizers and the
+first stages of the other synchronizers. Each chain stays within one clock
+domain and holds about 800 flip-flops, so no chain crosses clocks and no
+lockup latch is needed. A lane has 8 chains (6,400 flip-flops at most) and
+the top's own logic 10, so the top has 8 x 8 + 10 = 74 chains. The lane's
+chains reach top-level ports directly, lane i on chain bits ``8i`` to
+``8i + 7`` and the top's own chains on bits 64 to 73. The number of chains of
+each domain follows the flip-flop count of the first synthesis.
+
+``scan_en`` also drives the clock gates' test enable. It is held constant in
+each mode and is untimed, so its nets get a buffer tree that meets the slew
+and fanout limits instead of a timing check (question on the timing of scan
+enable, replies on separate shift and capture constraints). Shift runs at 100
+MHz, so a chain of 800 flip-flops loads in 8 us.
+
+==============================================================================
+13 Verification
+==============================================================================
+
+13.1 Reference model and protocol models
+----------------------------------------
+
+The reference model is the SystemVerilog package ``harq_ref_pkg``. It holds
+the word formats, the quantizer, decompressor and combiner, line packing, and
+a page store with the rules of section 5 that are visible at the ports. Both
+benches use it as their scoreboard. Timing is not modelled.
+
+The page protocol is model-checked before the RTL of the descriptors, spill
+engine and scheduler, in one model of the page messages and one of the
+descriptor and scheduler pipeline cycle by cycle. Their scope, what they
+leave out, and what they found are described in Page protocol models. Each
+counterexample becomes a bench test.
+
+13.2 Benches
+------------
+
+Each level has its own self-checking bench. The lane's bench models the top's
+page-buffer and page ports with their latency and stalls. Runs are selected
+with ``+test=NAME`` and an optional ``+seed=N``. Each run has a watchdog and
+ends with the line ``BENCH PASS`` or ``BENCH FAIL``, and the runs of one level
+take under 40 s together. The workload runs print ``FIGURE llr_gsps``, the
+combined LLRs per ns on the slowest lane's decoder port, which must reach
+7.86. The lane bench's runs are as follows.
+
+==============  ===============================================================
+run             checks
+==============  ===============================================================
+workload        peak ingress with combining, ``FIGURE llr_gsps``
+lengths         longer, shorter and partial-line retransmissions, transmissions
+                ending mid-page
+one_page        one-page transmissions then retransmissions
+stalls          ``pg_`` and ``pb_`` delays, ``dec_`` back-pressure, bank switch
+reset_dem       ``rst_dem_n`` alone mid-page, the abort word, then an access in
+                the first cycle after
+reset_core      ``rst_core_n`` alone mid-transmission, discarding to page 0
+                word 0, then an access in the first cycle after
+regs            ``cfg_`` registers, counters and codebooks
+random          seeds 1 and 2
+==============  ===============================================================
+
+The top bench's runs are as follows.
+
+===============  ==============================================================
+run              checks
+===============  ==============================================================
+workload         every lane at the ingress peak with combining, inside the DDR
+                 bound, ``FIGURE llr_gsps`` of the slowest lane
+beyond           beyond the DDR bound: late pages counted, nothing lost
+reset_core       ``rst_core_n`` alone mid-traffic, reset asserted with valid
+                 high, first access after
+reset_axi        ``rst_axi_n`` alone mid-spill and mid-prefetch
+reset_dem        ``rst_dem_n`` alone with every lane mid-page
+reset_fab        ``rst_fab_n`` alone with an access pending
+axi_errors       SLVERR and DECERR on B and R
+page_races       concurrent agents on one descriptor, spills and releases
+                 against opens and grants, close right after the last write
+grant_burst      128 granted pages, deadlines across the time-base wrap, all
+                 scheduler entries waiting
+codebook         refused codebook write, bank switch
+one_page         one-page transmissions then retransmissions
+prefetch_order   staged pages written out of arrival order around busy pairs
+===============  ==============================================================
+
+The workload runs model DDR inside the bound of section 6.2. The benches pass
+in Verilator, which the sign-off command uses, and in the simulator. They
+override no parameter, reach inside no instance, use no foreign calls and
+write no file.
+
+13.3 Coverage and mutants
+-------------------------
+
+Mutants run in CI from the first landing whose benches pass, and each
+surviving mutant gets a better test. From RTL freeze, line and branch
+coverage must reach 90% at both levels, with a written reason for every
+exclusion.
+
+13.4 Checks of the project's own
+--------------------------------
+
+The sign-off command covers the benches on RTL and netlists, equivalence,
+crossings, timing, electrical rules, the power grid, IR drop, DRC and LVS. The
+project's own scripts cover the rest, and each is seen to fail once on a bad
+input. They are listed below.
+
+==================================  ==============================================
+check                               target
+==================================  ==============================================
+utilization check                   lane at 58% of the final cell area
+channel check                       plain channels at most 12 um
+clock-tree reports                  insertion and skew of section 8.2
+skew schedule check                 offsets at most 150 ps, only at allowed
+                                    endpoints, matching the routed trees
+hold-buffer area                    under 8% (lane) and 10% (top)
+SLVT share                          at most 35% of cells
+flat timing across the hierarchy    every lane's routed netlist and parasitics
+                                    under the top, SS and FF, both modes
+scan shift simulation               every chain shifts, in order
+four-state reset simulation         no control output unknown after each reset
+floorplan check in CI               utilization, keep-out, pin sides, macro
+                                    orientation, chains, routing layers
+==================================  ==============================================
+
+A check that cannot run fails.
