@@ -1,0 +1,73 @@
+# =============================================================================
+# tools.mk : commands of the synthesis, layout, simulation and equivalence tools
+# =============================================================================
+
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+SIM_TOOL     := poppy
+EQUIV_TOOL   := eqcheck
+
+THREADS      ?= 4
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,MACRO_LIBS,MACRO_LEFS,BLACKBOXES)
+synthesize = env SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+  SYNTH_MACRO_LIBS="$(5)" SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" \
+  SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# $(call layout,LEVEL,SCRIPT,LOG[,EXTRA ENVIRONMENT])
+layout = env FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(3) $(2) > /dev/null \
+  || { tail -20 $(3); exit 1; }
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# $(call prove,JOB_FOLDER): the job folder holds job.yaml and its inputs below it.
+prove = cd $(1) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
+  || { tail -20 equivalence.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Versions
+# -----------------------------------------------------------------------------
+tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
+  $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1 | grep -v '^generated-by'
+
+# $(call equivalence_job,JOB_DIR,TOP,FILE_LIST,NETLIST,STAGES,CLOCKS,LIBS)
+# The checker refuses paths through links and inputs in its own folder, so the
+# job runs in the real folder with its inputs one folder below.
+define equivalence_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(2) $(foreach l,$(7),--lib $(l)) -f $(3) -o $(1)/in/reference.v --findings $(1)/in/reference.found > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(4) $(1)/in/netlist.v
+	cp -r $(5) $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(7),'$(l)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(6))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'eqcheck.json'"; } > $(1)/job.yaml
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
