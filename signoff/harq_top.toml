@@ -50,3 +50,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["llr*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["grant*", "dec*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["axi_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["ahb_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 45.0]

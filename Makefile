@@ -1,0 +1,12 @@
+# =============================================================================
+# Makefile : Tyree-HARQ build from RTL to placed databases
+# =============================================================================
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/checks.mk
+
+.PHONY: all
+all: place abstract

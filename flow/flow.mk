@@ -1,0 +1,132 @@
+# =============================================================================
+# flow.mk : synthesis, floorplan, grid, scan swap and placement
+# =============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        ?= build
+
+LANE         := $(BUILD)/harq_lane
+TOP          := $(BUILD)/harq_top
+
+COMMON_SOURCES := rtl/common/harq_pkg.sv $(filter-out rtl/common/harq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_SOURCES   ?= $(sort $(wildcard rtl/lane/*.sv))
+TOP_SOURCES    ?= $(sort $(wildcard rtl/top/*.sv))
+
+FLOW_SCRIPTS := flow/setup.tcl
+MACRO_DIR    := $(PLATFORM_DIR)/lef
+MACRO_LIBS   := $(foreach m,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+MACRO_LEFS   := $(foreach m,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(MACRO_DIR)/$(m).lef)
+LANE_VIEWS   := $(LANE)/harq_lane.lef $(LANE)/harq_lane_ss.lib
+
+.PHONY: FORCE
+FORCE:
+
+# Stage results are kept even where make sees them as intermediate.
+.SECONDARY:
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stamp holds the tool versions and the sums of a stage's inputs, and is
+# rewritten only when they change, so a stage runs again on new content and
+# never on new dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(PLATFORM_DIR)"; $(tool_versions); sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+# File lists, rewritten only when the list itself changes.
+$(LANE)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(COMMON_SOURCES) $(LANE_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(COMMON_SOURCES) $(LANE_SOURCES) $(TOP_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(LANE)/synth.stamp: $(LANE)/sources.f $(COMMON_SOURCES) $(LANE_SOURCES) tools/synth.tcl \
+                     constraints/harq_lane.sdc constraints/harq_lane.func.sdc FORCE
+	$(stamp)
+
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	$(call synthesize,harq_lane,$(LANE)/sources.f,constraints/harq_lane.func.sdc,$(LANE),,,)
+
+$(TOP)/synth.stamp: $(TOP)/sources.f $(COMMON_SOURCES) $(LANE_SOURCES) $(TOP_SOURCES) tools/synth.tcl \
+                    constraints/harq_top.sdc constraints/harq_top.func.sdc $(LANE_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,harq_top,$(TOP)/sources.f,constraints/harq_top.func.sdc,$(TOP),$(LANE)/harq_lane_ss.lib $(MACRO_LIBS),$(LANE)/harq_lane.lef $(MACRO_LEFS),harq_lane)
+
+# -----------------------------------------------------------------------------
+# Layout stages, alike at both levels
+# -----------------------------------------------------------------------------
+LAYOUT_INPUTS = $(FLOW_SCRIPTS) flow/%.cfg.tcl constraints/%.sdc constraints/%.func.sdc
+
+$(BUILD)/%/1_floorplan.stamp: $(BUILD)/%/synth.v flow/floorplan.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
+	$(call layout,$*,flow/floorplan.tcl,$(BUILD)/$*/1_floorplan.log)
+
+$(BUILD)/%/2_pdn.stamp: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_pdn.stamp
+	$(call layout,$*,flow/pdn.tcl,$(BUILD)/$*/2_pdn.log)
+
+$(BUILD)/%/3_scan.stamp: $(BUILD)/%/2_pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/3_scan.stamp
+	$(call layout,$*,flow/scan_swap.tcl,$(BUILD)/$*/3_scan.log)
+
+$(BUILD)/%/4_global_place.stamp: $(BUILD)/%/3_scan.odb flow/global_place.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/4_global_place.odb: $(BUILD)/%/4_global_place.stamp
+	$(call layout,$*,flow/global_place.tcl,$(BUILD)/$*/4_global_place.log)
+
+$(BUILD)/%/5_place.stamp: $(BUILD)/%/4_global_place.odb flow/place.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.stamp
+	$(call layout,$*,flow/place.tcl,$(BUILD)/$*/5_place.log)
+
+# The top's floorplan places the lane's abstract.
+$(TOP)/1_floorplan.stamp: $(LANE_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Lane abstract for the top
+# -----------------------------------------------------------------------------
+# One corner a session, from constraints without the driving cell.
+$(LANE)/abstract.stamp: $(LANE)/5_place.odb flow/abstract.tcl $(FLOW_SCRIPTS) flow/harq_lane.cfg.tcl \
+                        constraints/harq_lane.sdc constraints/harq_lane.func.sdc FORCE
+	$(stamp)
+$(LANE)/harq_lane.lef $(LANE)/harq_lane_ss.lib &: $(LANE)/abstract.stamp
+	$(call layout,harq_lane,flow/abstract.tcl,$(LANE)/abstract_ss.log,FLOW_CORNER=SS)
+
+# The typical and fast views, each in a session of its own.
+$(LANE)/harq_lane_tt.lib: $(LANE)/abstract.stamp
+	$(call layout,harq_lane,flow/abstract.tcl,$(LANE)/abstract_tt.log,FLOW_CORNER=TT)
+$(LANE)/harq_lane_ff.lib: $(LANE)/abstract.stamp
+	$(call layout,harq_lane,flow/abstract.tcl,$(LANE)/abstract_ff.log,FLOW_CORNER=FF)
+
+# -----------------------------------------------------------------------------
+# Stage checks
+# -----------------------------------------------------------------------------
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies, on a placed database.
+$(BUILD)/%/check_stage.pass: $(BUILD)/%/4_global_place.odb flow/check_stage.tcl $(LAYOUT_INPUTS)
+	$(call layout,$*,flow/check_stage.tcl,$(BUILD)/$*/check_stage.log,FLOW_STAGE=4_global_place)
+	@touch $@
+
+.PHONY: synth floorplan pdn scan global-place place abstract
+synth:        $(LANE)/synth.v
+floorplan:    $(LANE)/1_floorplan.odb
+pdn:          $(LANE)/2_pdn.odb
+scan:         $(LANE)/3_scan.odb
+global-place: $(LANE)/4_global_place.odb
+place:        $(LANE)/5_place.odb $(TOP)/5_place.odb
+abstract:     $(LANE_VIEWS) $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib

@@ -1,0 +1,183 @@
+# =============================================================================
+# harq_top.cfg.tcl : harq_top floorplan and placement settings
+# =============================================================================
+
+set platform_lef $::env(PLATFORM_DIR)/lef
+set platform_lib $::env(PLATFORM_DIR)/lib/NLDM
+set lane_dir     [file join [file dirname $results] harq_lane]
+
+set macro_views [list \
+  [list $lane_dir/harq_lane.lef $lane_dir/harq_lane_[string tolower $corner].lib] \
+  [list $platform_lef/fakeram_256x128.lef    $platform_lib/fakeram_256x128.lib] \
+  [list $platform_lef/fakeram_256x64.lef     $platform_lib/fakeram_256x64.lib] \
+  [list $platform_lef/fakeregfile_128x64.lef $platform_lib/fakeregfile_128x64.lib]]
+
+# -----------------------------------------------------------------------------
+# Die from the lane outline
+# -----------------------------------------------------------------------------
+# Four lanes and three channels make a row. The south row starts at the west
+# edge and the keep-out (5% of the die) stands beside it at the south-east
+# corner, one lane high. The die is 3:2, so its width solves
+#   (width - south row - channel) * keep-out height = 0.05 * width^2 / 1.5.
+# The north row is pushed east, which frees the north-west corner for the
+# staging and descriptor macros.
+set channel       8.0
+set edge_gap      4.32
+set core_margin   1.08
+set keepout_share 0.05
+
+set channel_file [open $lane_dir/harq_lane.lef]
+regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $channel_file] -> lane_width lane_height
+close $channel_file
+
+set row_length     [expr {4 * $lane_width + 3 * $channel}]
+set keepout_height [expr {$edge_gap + $lane_height + 4.0}]
+set beside_row     [expr {$edge_gap + $row_length + $channel}]
+set quadratic      [expr {$keepout_share / 1.5}]
+set root           [expr {sqrt($keepout_height ** 2 - 4 * $quadratic * $beside_row * $keepout_height)}]
+set die_size_x     [expr {round(($keepout_height - $root) / (2 * $quadratic) / 0.216 + 0.5) * 0.216}]
+set die_size_y     [expr {round($die_size_x / 1.5 / 0.54 + 0.5) * 0.54}]
+set keepout_width  [expr {$die_size_x - $beside_row}]
+
+puts "OUTLINE lane                 [format %.2f $lane_width] x [format %.2f $lane_height] um"
+puts "OUTLINE row of four lanes    [format %.2f $row_length] um"
+puts "OUTLINE keep-out             [format %.2f $keepout_width] x [format %.2f $keepout_height] um"
+puts "OUTLINE die                  [format %.2f $die_size_x] x [format %.2f $die_size_y] um"
+
+# -----------------------------------------------------------------------------
+# Lanes
+# -----------------------------------------------------------------------------
+# Lanes 0 to 3 north, west to east, pushed to the east edge. Lanes 4 to 7
+# south from the west edge, mirrored about the x axis so that their outer
+# edge faces the die's south edge.
+set lane_step  [expr {$lane_width + $channel}]
+set north_x0   [expr {$die_size_x - $edge_gap - $row_length}]
+set north_y    [expr {$die_size_y - $edge_gap - $lane_height}]
+set south_x0   $edge_gap
+set south_y    $edge_gap
+
+proc on_grid {value step} {
+  expr {round($value / $step) * $step}
+}
+
+set macro_placements {}
+set lane_spans {}
+for {set index 0} {$index < 8} {incr index} {
+  if {$index < 4} {
+    set x [on_grid [expr {$north_x0 + $index * $lane_step}] 0.216]
+    lappend macro_placements [list u_lane$index $x [on_grid $north_y 0.54] R0]
+  } else {
+    set x [on_grid [expr {$south_x0 + ($index - 4) * $lane_step}] 0.216]
+    lappend macro_placements [list u_lane$index $x [on_grid $south_y 0.54] MX]
+  }
+  dict set lane_spans $index [list $x [expr {$x + $lane_width}]]
+}
+
+# -----------------------------------------------------------------------------
+# Page buffer on the spine
+# -----------------------------------------------------------------------------
+# Pairs 0 to 7 west to east. The two SRAMs of a pair face each other across
+# a channel that holds the pair's command and select logic: the west one is
+# mirrored about the y axis, so that its pins (all on one edge, M4) turn east.
+set sram_width   16.72
+set sram_height  84.0
+set pair_channel 10.8
+set pair_pitch   [expr {($die_size_x - 2 * $edge_gap) / 8.0}]
+set spine_y      [on_grid [expr {$die_size_y / 2.0 - $sram_height / 2.0}] 0.54]
+
+for {set pair 0} {$pair < 8} {incr pair} {
+  set centre [expr {$edge_gap + ($pair + 0.5) * $pair_pitch}]
+  set west   [on_grid [expr {$centre - $pair_channel / 2.0 - $sram_width}] 0.216]
+  set east   [on_grid [expr {$centre + $pair_channel / 2.0}] 0.216]
+  lappend macro_placements [list "u_datapath.g_pair\\\[$pair\\\].u_bank_pair.u_ram_even.u_ram" $west $spine_y MY]
+  lappend macro_placements [list "u_datapath.g_pair\\\[$pair\\\].u_bank_pair.u_ram_odd.u_ram" $east $spine_y R0]
+}
+
+# -----------------------------------------------------------------------------
+# Descriptors and staging in the north-west corner
+# -----------------------------------------------------------------------------
+# All are mirrored about the y axis, so their pins face east, toward the logic.
+set corner_top   [expr {$die_size_y - $edge_gap}]
+set desc_height  42.0
+set file_width   8.36
+set file_height  33.6
+set desc_x       $edge_gap
+set spill_x      [on_grid [expr {$desc_x + $sram_width + 12.0}] 0.216]
+set fetch_x      [on_grid [expr {$spill_x + $file_width + 12.0}] 0.216]
+
+lappend macro_placements \
+  [list u_desc_table.u_desc_even.u_ram $desc_x [on_grid [expr {$corner_top - $desc_height}] 0.54] MY] \
+  [list u_desc_table.u_desc_odd.u_ram  $desc_x [on_grid [expr {$corner_top - 2 * $desc_height - 1.08}] 0.54] MY]
+foreach {column x} [list g_spill_ram $spill_x g_prefetch_ram $fetch_x] {
+  for {set half 0} {$half < 2} {incr half} {
+    set y [on_grid [expr {$corner_top - ($half + 1) * $file_height - $half * 1.08}] 0.54]
+    lappend macro_placements [list "u_datapath.u_staging.$column\\\[$half\\\].u_ram.u_ram" $x $y MY]
+  }
+}
+
+set macro_halo 2.0
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+# The voltage monitor's area: no cells, and no routing below M6.
+set keepouts [list [list [expr {$die_size_x - $keepout_width}] 0.0 $die_size_x $keepout_height]]
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Each lane's LLR and decoder ports stand beside it on the outer edge. The
+# clocks enter in the channel between lanes 1 and 2.
+set pin_edges {}
+dict for {index span} $lane_spans {
+  lassign $span x0 x1
+  set edge [expr {$index < 4 ? "top" : "bottom"}]
+  lappend pin_edges $edge:[format %.2f $x0]-[format %.2f $x1] [list llr${index}_* dec${index}_*]
+}
+set clock_x0 [lindex [dict get $lane_spans 1] 1]
+set clock_x1 [lindex [dict get $lane_spans 2] 0]
+lappend pin_edges \
+  top:[format %.2f $clock_x0]-[format %.2f $clock_x1] {clk_core clk_dem} \
+  left:* {axi_* ahb_* scan_* rst_*} \
+  right:[format %.2f [expr {$keepout_height + 2.0}]]-[format %.2f [expr {$die_size_y - 2.0}]] {grant_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# -----------------------------------------------------------------------------
+# Routing and grid
+# -----------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# Rails on M1 and M2, upright M5 straps between the macros, M6 across and
+# M7 upright over everything. The lanes' M5 supply pins and the SRAMs' M4
+# pins are reached from above by their own macro grids.
+set rail_pitch      0.54
+set grid_pin_layers {M7}
+set grid_straps {
+  {M5 0.12  0.072 5.4   1.5}
+  {M6 0.288 0.096 10.8  2.0}
+  {M7 0.544 0.128 21.6  4.0}
+}
+set grid_connects {
+  {M2 M5 {}}
+  {M5 M6 {}}
+  {M6 M7 {0.34 0.08}}
+}
+set macro_grids {
+  {lane_grid harq_lane {} {{M5 M6 {}}}}
+  {sram_grid {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {{M5 0.12 0.072 2.7 0.6}} {{M4 M5 {}} {M5 M6 {}}}}
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density 0.60
+set tap_distance  25
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Registers named meta are the first stages of the synchronizer wrapper.
+set synchronizer_first_stage {(^|\.)meta\\?\[}
