@@ -10,3 +10,10 @@ include flow/checks.mk
 
 .PHONY: all
 all: place abstract
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh
