@@ -7,6 +7,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include protocol/model.mk
 
 .PHONY: all
 all: place abstract
