@@ -1,0 +1,1638 @@
+// ============================================================================
+// harq_top_tb.sv : self-checking testbench of the top level
+// ============================================================================
+module harq_top_tb;
+
+  import harq_pkg::*;
+  import harq_ref_pkg::*;
+  import top_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [15:0] REG_ID            = 16'h0000;
+  localparam logic [15:0] REG_CTRL          = 16'h0004;
+  localparam logic [15:0] REG_DDR_BASE_LO   = 16'h0008;
+  localparam logic [15:0] REG_DDR_BASE_HI   = 16'h000C;
+  localparam logic [15:0] REG_STATUS        = 16'h0010;
+  localparam logic [15:0] REG_TIME          = 16'h0014;
+  localparam logic [15:0] REG_LATE_PAGES    = 16'h0018;
+  localparam logic [15:0] REG_LOST_PAGES    = 16'h001C;
+  localparam logic [15:0] REG_FREE_COMBINES = 16'h0020;
+  localparam logic [15:0] REG_SPILLS        = 16'h0024;
+  localparam logic [15:0] REG_PREFETCHES    = 16'h0028;
+  localparam logic [15:0] REG_REFUSED       = 16'h002C;
+  localparam logic [15:0] REG_AXI_ERRORS    = 16'h0030;
+  localparam logic [15:0] REG_LOW_WATER     = 16'h0034;
+  localparam logic [15:0] REG_BANK_PAGES    = 16'h0040;
+  localparam logic [15:0] REG_LANE_WINDOW   = 16'h1000;
+
+  localparam int LANE_CTRL      = 'h00;
+  localparam int LANE_WORDS_OUT = 'h03;
+  localparam int LANE_DISCARDED = 'h05;
+  localparam int LANE_ABORTS    = 'h06;
+  localparam int LANE_BANK0     = 'h20;
+  localparam int LANE_BANK1     = 'h30;
+
+  localparam logic [31:0] ID_VALUE = 32'h4841_5251;
+  localparam logic [39:0] DDR_BASE = 40'h12_3456_0000;
+
+  string test_name;
+  int    seed;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real  core_period = 0.941176;
+  real  dem_period  = 1.017253;
+  real  axi_period  = 1.25;
+  real  fab_period  = 2.5;
+
+  logic clk_core = 1'b0;
+  logic clk_dem  = 1'b0;
+  logic clk_axi  = 1'b0;
+  logic clk_fab  = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("clk_core period %f ns", core_period);
+    end
+    fork
+      forever #(core_period / 2) clk_core = ~clk_core;
+      forever #(dem_period / 2) clk_dem = ~clk_dem;
+      forever #(axi_period / 2) clk_axi = ~clk_axi;
+      forever #(fab_period / 2) clk_fab = ~clk_fab;
+    join
+  end
+
+  logic rst_core_n = 1'b0;
+  logic rst_dem_n  = 1'b0;
+  logic rst_axi_n  = 1'b0;
+  logic rst_fab_n  = 1'b0;
+
+  // time base in clk_core cycles since rst_core_n was released
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_time <= 0;
+    end else begin
+      core_time <= core_time + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic [LANES-1:0]       llr_valid;
+  logic [LANES-1:0]       llr_ready;
+  logic [LANES-1:0][79:0] llr_data;
+  logic [LANES-1:0]       dec_valid;
+  logic [LANES-1:0]       dec_ready;
+  logic [LANES-1:0][71:0] dec_data;
+
+  logic         grant_valid;
+  logic         grant_ready;
+  logic [63:0]  grant_data_bus;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [3:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic [ALL_SCAN_CHAINS-1:0] scan_out;
+
+  harq_top dut (
+    .clk_core      (clk_core),
+    .clk_dem       (clk_dem),
+    .clk_axi       (clk_axi),
+    .clk_fab       (clk_fab),
+    .rst_core_n    (rst_core_n),
+    .rst_dem_n     (rst_dem_n),
+    .rst_axi_n     (rst_axi_n),
+    .rst_fab_n     (rst_fab_n),
+    .llr0_valid    (llr_valid[0]),
+    .llr0_ready    (llr_ready[0]),
+    .llr0_data     (llr_data[0]),
+    .dec0_valid    (dec_valid[0]),
+    .dec0_ready    (dec_ready[0]),
+    .dec0_data     (dec_data[0]),
+    .llr1_valid    (llr_valid[1]),
+    .llr1_ready    (llr_ready[1]),
+    .llr1_data     (llr_data[1]),
+    .dec1_valid    (dec_valid[1]),
+    .dec1_ready    (dec_ready[1]),
+    .dec1_data     (dec_data[1]),
+    .llr2_valid    (llr_valid[2]),
+    .llr2_ready    (llr_ready[2]),
+    .llr2_data     (llr_data[2]),
+    .dec2_valid    (dec_valid[2]),
+    .dec2_ready    (dec_ready[2]),
+    .dec2_data     (dec_data[2]),
+    .llr3_valid    (llr_valid[3]),
+    .llr3_ready    (llr_ready[3]),
+    .llr3_data     (llr_data[3]),
+    .dec3_valid    (dec_valid[3]),
+    .dec3_ready    (dec_ready[3]),
+    .dec3_data     (dec_data[3]),
+    .llr4_valid    (llr_valid[4]),
+    .llr4_ready    (llr_ready[4]),
+    .llr4_data     (llr_data[4]),
+    .dec4_valid    (dec_valid[4]),
+    .dec4_ready    (dec_ready[4]),
+    .dec4_data     (dec_data[4]),
+    .llr5_valid    (llr_valid[5]),
+    .llr5_ready    (llr_ready[5]),
+    .llr5_data     (llr_data[5]),
+    .dec5_valid    (dec_valid[5]),
+    .dec5_ready    (dec_ready[5]),
+    .dec5_data     (dec_data[5]),
+    .llr6_valid    (llr_valid[6]),
+    .llr6_ready    (llr_ready[6]),
+    .llr6_data     (llr_data[6]),
+    .dec6_valid    (dec_valid[6]),
+    .dec6_ready    (dec_ready[6]),
+    .dec6_data     (dec_data[6]),
+    .llr7_valid    (llr_valid[7]),
+    .llr7_ready    (llr_ready[7]),
+    .llr7_data     (llr_data[7]),
+    .dec7_valid    (dec_valid[7]),
+    .dec7_ready    (dec_ready[7]),
+    .dec7_data     (dec_data[7]),
+    .grant_valid   (grant_valid),
+    .grant_ready   (grant_ready),
+    .grant_data    (grant_data_bus),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Agents
+  // ==========================================================================
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    top_tb_llr_driver #(.LANE(lane)) u_llr (
+      .clk       (clk_dem),
+      .rst_dem_n (rst_dem_n),
+      .valid     (llr_valid[lane]),
+      .ready     (llr_ready[lane]),
+      .data      (llr_data[lane])
+    );
+
+    top_tb_dec_checker #(.LANE(lane)) u_dec (
+      .clk   (clk_core),
+      .rst_n (rst_core_n),
+      .valid (dec_valid[lane]),
+      .ready (dec_ready[lane]),
+      .data  (dec_data[lane])
+    );
+  end
+
+  top_tb_grant_driver u_grant (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .valid (grant_valid),
+    .ready (grant_ready),
+    .data  (grant_data_bus)
+  );
+
+  top_tb_axi_memory u_ddr (
+    .clk     (clk_axi),
+    .rst_n   (rst_axi_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  top_tb_ahb_master u_ahb (
+    .clk       (clk_fab),
+    .rst_n     (rst_fab_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  function automatic logic [15:0] lane_reg(int lane, int address);
+    return REG_LANE_WINDOW + 16'(lane * 'h100) + 16'(address * 4);
+  endfunction
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    u_ahb.read(address, data);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    u_ahb.write(address, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] want, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want) begin
+      fail($sformatf("%s reads %h, expected %h", name, data, want));
+    end
+  endtask
+
+  function automatic logic [15:0] codeword(int bank, int k);
+    int grid [4];
+    logic [7:0] x;
+    logic [7:0] y;
+    if (bank == 0) begin
+      grid = '{-96, -32, 32, 96};
+    end else begin
+      grid = '{-110, -50, 10, 70};
+    end
+    x = 8'(grid[k % 4]);
+    y = 8'(grid[k / 4]);
+    return {y, x};
+  endfunction
+
+  task automatic write_codebook(int lane, int bank);
+    for (int k = 0; k < CODEWORDS; k++) begin
+      reg_write(lane_reg(lane, (bank ? LANE_BANK1 : LANE_BANK0) + k), {16'd0, codeword(bank, k)});
+      boards[lane].books[bank][k] = codeword(bank, k);
+    end
+  endtask
+
+  task automatic enable_lane(int lane, int bank);
+    reg_write(lane_reg(lane, LANE_CTRL), 32'h1 | (bank << 4));
+    boards[lane].active_bank = bank;
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0]) begin
+      fail("STATUS.INIT_BUSY stays set");
+    end
+  endtask
+
+  // Descriptors clear, registers, one codebook and every lane enabled.
+  task automatic setup(int low_water);
+    wait_init();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    ddr_base = DDR_BASE;
+    reg_write(REG_DDR_BASE_LO, DDR_BASE[31:0]);
+    reg_write(REG_DDR_BASE_HI, {24'd0, DDR_BASE[39:32]});
+    reg_write(REG_LOW_WATER, low_water);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_codebook(lane, 0);
+      enable_lane(lane, 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  longint words_out_base [LANES];
+
+  task automatic counter(input logic [15:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data);
+  endtask
+
+  task automatic free_frames(output int frames);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    frames = int'(status[15:8]);
+  endtask
+
+  task automatic report_counters();
+    int late;
+    int lost;
+    int frees;
+    int spills;
+    int fetches;
+    int axi_errors;
+    counter(REG_LATE_PAGES, late);
+    counter(REG_LOST_PAGES, lost);
+    counter(REG_FREE_COMBINES, frees);
+    counter(REG_SPILLS, spills);
+    counter(REG_PREFETCHES, fetches);
+    counter(REG_AXI_ERRORS, axi_errors);
+    note($sformatf("LATE_PAGES %0d LOST_PAGES %0d FREE_COMBINES %0d SPILLS %0d PREFETCHES %0d AXI_ERRORS %0d",
+                   late, lost, frees, spills, fetches, axi_errors));
+    if (frees != free_combines + free_combines_maybe) begin
+      fail($sformatf("FREE_COMBINES %0d, expected %0d", frees, free_combines + free_combines_maybe));
+    end
+    if (lost < lost_min || lost > lost_max) begin
+      fail($sformatf("LOST_PAGES %0d, expected %0d to %0d", lost, lost_min, lost_max));
+    end
+    if (axi_errors != ddr_b_errors + ddr_r_errors) begin
+      fail($sformatf("AXI_ERRORS %0d, expected %0d", axi_errors, ddr_b_errors + ddr_r_errors));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int words;
+      counter(lane_reg(lane, LANE_WORDS_OUT), words);
+      if (words != int'(boards[lane].words_out - words_out_base[lane])) begin
+        fail($sformatf("lane %0d WORDS_OUT %0d, decoder saw %0d", lane, words,
+                       boards[lane].words_out - words_out_base[lane]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic int deadline_in(longint lead);
+    return int'(core_time + lead);
+  endfunction
+
+  task automatic grant(int lane, int process_id, int kind, int pages, int deadline);
+    grant_item_t item;
+    item.data = grant_data(deadline, lane, process_id, kind, pages);
+    grant_queue.push_back(item);
+  endtask
+
+  task automatic wait_grants();
+    while (grant_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic transmit(int lane, int process_id, bit combine, int length);
+    boards[lane].queue_transmission(process_id, combine, length);
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (boards[lane].to_send.size() > 0 || boards[lane].sent.size() > 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (!lanes_idle() && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!lanes_idle()) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (boards[lane].to_send.size() > 0 || boards[lane].sent.size() > 0) begin
+          fail($sformatf("%s: lane %0d still has %0d words to send and %0d undecoded", what, lane,
+                         boards[lane].to_send.size(), boards[lane].sent.size()));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_lane_idle(int lane, int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while ((boards[lane].to_send.size() > 0 || boards[lane].sent.size() > 0) && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (boards[lane].to_send.size() > 0 || boards[lane].sent.size() > 0) begin
+      fail($sformatf("%s: lane %0d still has %0d words to send and %0d undecoded", what, lane,
+                     boards[lane].to_send.size(), boards[lane].sent.size()));
+    end
+  endtask
+
+  function automatic bit ddr_quiet();
+    return ddr_writes_open == 0 && ddr_reads_open == 0;
+  endfunction
+
+  task automatic wait_ddr_quiet(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!ddr_quiet() && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // A page is SPILLING from its write address until its write response.
+  function automatic bit spilling(int index);
+    return ddr_aw_count[index] > ddr_b_count[index];
+  endfunction
+
+  // Every process released: every frame must come back and no page stay stored.
+  task automatic release_all_and_check();
+    int frames;
+    wait_idle(200000, "before the final release");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 16; process_id++) begin
+        grant(lane, process_id, GRANT_RELEASE, 4, deadline_in(1000));
+      end
+    end
+    wait_grants();
+    wait_ddr_quiet(20000);
+    if (!ddr_quiet()) begin
+      fail($sformatf("%0d write and %0d read bursts never completed", ddr_writes_open, ddr_reads_open));
+    end
+    cycles(500);
+    free_frames(frames);
+    if (frames != FRAMES) begin
+      fail($sformatf("FREE_FRAMES %0d after releasing every process, expected %0d", frames, FRAMES));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(REG_BANK_PAGES + 16'(4 * lane), 32'd0, $sformatf("BANK_PAGES_%0d after release", lane));
+    end
+  endtask
+
+  // ==========================================================================
+  // Streaming scripts
+  // ==========================================================================
+  typedef struct {
+    int process_id;
+    bit combine;
+    int length;
+    int grant_lead;
+    bit release_after;
+  } entry_t;
+
+  entry_t script [LANES][$];
+  bit     script_go;
+  int     scripts_done;
+  longint script_start [LANES][$];
+  real    core_per_word;
+
+  task automatic run_script(int lane);
+    lane_board board;
+    longint    offset;
+    int        base;
+    board  = boards[lane];
+    base   = board.transmissions;
+    offset = board.words_in + board.to_send.size();
+    script_start[lane].delete();
+    for (int e = 0; e < script[lane].size(); e++) begin
+      script_start[lane].push_back(offset);
+      board.queue_transmission(script[lane][e].process_id, script[lane][e].combine, script[lane][e].length);
+      offset += script[lane][e].length;
+    end
+
+    fork
+      // prefetch grants ahead of each retransmission
+      begin
+        for (int e = 0; e < script[lane].size(); e++) begin
+          if (script[lane][e].grant_lead >= 0) begin
+            int     from;
+            longint lead;
+            from = e - script[lane][e].grant_lead;
+            if (from < 0) begin
+              from = 0;
+            end
+            while (board.words_in < script_start[lane][from]) begin
+              @(posedge clk_core);
+            end
+            lead = longint'(real'(script_start[lane][e] - board.words_in) * core_per_word);
+            grant(lane, script[lane][e].process_id, GRANT_PREFETCH, 4, deadline_in(lead));
+          end
+        end
+      end
+      // release after each successful decode
+      begin
+        for (int e = 0; e < script[lane].size(); e++) begin
+          if (script[lane][e].release_after) begin
+            while (board.transmissions < base + e + 1) begin
+              @(posedge clk_core);
+            end
+            grant(lane, script[lane][e].process_id, GRANT_RELEASE, 4, deadline_in(0));
+          end
+        end
+      end
+    join
+    scripts_done++;
+  endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_script
+    initial begin
+      forever begin
+        while (!script_go) begin
+          @(posedge clk_core);
+        end
+        if (test_name == "page_races") begin
+          race_lane(lane);
+        end else begin
+          run_script(lane);
+        end
+        while (script_go) begin
+          @(posedge clk_core);
+        end
+      end
+    end
+  end
+
+  task automatic start_scripts();
+    scripts_done = 0;
+    script_go    = 1;
+  endtask
+
+  task automatic wait_scripts(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (scripts_done < LANES && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (scripts_done < LANES) begin
+      fail("scripts did not finish");
+    end
+    script_go = 0;
+    cycles(2);
+  endtask
+
+  // Block j of a lane uses process j % 8. After the first HOLD + 1 first
+  // transmissions, retransmission j alternates with first transmission
+  // j + HOLD + 1, so HOLD + 1 blocks are held between their transmissions.
+  task automatic make_block_script(int lane, int blocks, int hold, int grant_lead, int min_length,
+                                   int max_length);
+    int first_length [$];
+    script[lane].delete();
+    for (int j = 0; j < blocks; j++) begin
+      first_length.push_back($urandom_range(max_length, min_length));
+    end
+    for (int j = 0; j <= hold && j < blocks; j++) begin
+      script[lane].push_back('{j % 8, 1'b0, first_length[j], -1, 1'b0});
+    end
+    for (int j = 0; j < blocks; j++) begin
+      script[lane].push_back('{j % 8, 1'b1, $urandom_range(max_length, min_length), grant_lead, 1'b1});
+      if (j + hold + 1 < blocks) begin
+        script[lane].push_back('{(j + hold + 1) % 8, 1'b0, first_length[j + hold + 1], -1, 1'b0});
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+  // Each reset is asserted 0.2 ns ahead of its clock edge, so a port that is
+  // not gated asynchronously would still show ready at that edge.
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #(core_period - 0.2);
+    rst_core_n    = 1'b0;
+    core_in_reset = 1;
+  endtask
+
+  task automatic assert_dem_reset();
+    @(posedge clk_dem);
+    #(dem_period - 0.2);
+    rst_dem_n = 1'b0;
+  endtask
+
+  task automatic assert_axi_reset();
+    @(posedge clk_axi);
+    #(axi_period - 0.2);
+    rst_axi_n = 1'b0;
+  endtask
+
+  int grant_ready_low_cycles;
+  bit grant_watch;
+
+  always @(posedge clk_core) begin
+    if (grant_watch) begin
+      if (grant_ready !== 1'b1) begin
+        grant_ready_low_cycles++;
+      end else begin
+        grant_watch = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // workload: every lane at the ingress peak, inside the DDR bound
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    int     hold;
+    int     blocks;
+    int     first_entry;
+    int     last_entry;
+    real    slowest;
+    int     slowest_lane;
+    int     value;
+    longint watch_from [LANES];
+    longint watch_to [LANES];
+
+    hold   = 5;
+    blocks = 32;
+    setup(48);
+    ddr_read_latency  = 120;
+    ddr_write_latency = 60;
+
+    // The steady window runs from the start of one retransmission to the
+    // start of another, so both ends carry the latency of a combining open.
+    first_entry = 2 * hold + 2;
+    last_entry  = 2 * blocks - 4;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint offset;
+      make_block_script(lane, blocks, hold, 3, 257, 512);
+      offset = 0;
+      for (int e = 0; e < script[lane].size(); e++) begin
+        if (e == first_entry) begin
+          watch_from[lane]              = offset;
+          boards[lane].mark_at[0]       = offset + 1;
+        end
+        if (e == last_entry) begin
+          watch_to[lane]                = offset;
+          boards[lane].mark_at[1]       = offset;
+        end
+        offset += script[lane][e].length;
+      end
+    end
+    start_scripts();
+
+    // llr_ready must stay high in the steady window
+    fork
+      begin
+        int armed;
+        armed = 0;
+        while (armed < 2 * LANES) begin
+          @(posedge clk_dem);
+          armed = 0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            boards[lane].stall_watch = boards[lane].words_in >= watch_from[lane]
+                                       && boards[lane].words_in < watch_to[lane];
+            armed += (boards[lane].words_in >= watch_from[lane]) + (boards[lane].words_in >= watch_to[lane]);
+          end
+        end
+      end
+    join_none
+    if (trace) begin
+      fork
+        begin
+          while (script_go) begin
+            int frames;
+            free_frames(frames);
+            trace_event($sformatf("FREE_FRAMES %0d", frames));
+            cycles(300);
+          end
+        end
+      join_none
+    end
+    wait_scripts(60000);
+    wait_idle(20000, "workload");
+
+    slowest      = 1000.0;
+    slowest_lane = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      real rate;
+      rate = real'(boards[lane].mark_at[1] - boards[lane].mark_at[0]) * WORD_LLRS
+             / (boards[lane].mark_time[1] - boards[lane].mark_time[0]);
+      note($sformatf("lane %0d: %0d words in %0.1f ns, %0.4f LLR/ns (least squares %0.4f), %0d stalled ingress cycles",
+                     lane, boards[lane].mark_at[1] - boards[lane].mark_at[0],
+                     boards[lane].mark_time[1] - boards[lane].mark_time[0], rate, fitted_rate(boards[lane]),
+                     boards[lane].stall_cycles));
+      if (boards[lane].stall_cycles > 0) begin
+        fail($sformatf("lane %0d: llr_ready low for %0d cycles in steady state", lane,
+                       boards[lane].stall_cycles));
+      end
+      if (rate < slowest) begin
+        slowest      = rate;
+        slowest_lane = lane;
+      end
+    end
+    $display("FIGURE llr_gsps %0.4f", slowest);
+    if (slowest < 7.86) begin
+      fail($sformatf("lane %0d sustains %0.4f LLR/ns, below 7.86", slowest_lane, slowest));
+    end
+
+    report_counters();
+    counter(REG_LATE_PAGES, value);
+    if (value != 0) begin
+      fail($sformatf("LATE_PAGES %0d inside the DDR bound", value));
+    end
+    counter(REG_SPILLS, value);
+    if (value == 0) begin
+      fail("no page spilled, so the workload does not exercise DDR");
+    end
+    counter(REG_PREFETCHES, value);
+    if (value == 0) begin
+      fail("no page prefetched");
+    end
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // beyond: DDR traffic past the bound
+  // --------------------------------------------------------------------------
+  task automatic run_beyond();
+    int value;
+    setup(FRAMES);
+    ddr_read_latency  = 500;
+    ddr_write_latency = 200;
+    ddr_read_limit    = 2;
+    ddr_write_limit   = 4;
+    ddr_ready_gaps    = 20;
+    for (int lane = 0; lane < LANES; lane++) begin
+      make_block_script(lane, 6, 2, 0, 257, 512);
+    end
+    start_scripts();
+    wait_scripts(150000);
+    wait_idle(20000, "beyond");
+    report_counters();
+    counter(REG_LATE_PAGES, value);
+    if (value == 0) begin
+      fail("LATE_PAGES stays 0 beyond the DDR bound");
+    end
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: rst_core_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic run_reset_core();
+    logic [31:0] status;
+    logic [31:0] time_base;
+    int          waited;
+    int          value;
+
+    setup(FRAMES);
+    ddr_write_latency = 300;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 3; process_id++) begin
+        transmit(lane, process_id, 0, 512);
+      end
+    end
+    waited = 0;
+    while (!(boards[0].words_in > 700 && ddr_writes_open > 0) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (ddr_writes_open == 0) begin
+      fail("no spill in flight when rst_core_n asserts");
+    end
+
+    // a grant waiting at the moment of assertion
+    grant(0, 1, GRANT_PREFETCH, 2, deadline_in(5000));
+    assert_core_reset();
+    model_core_reset();
+    ddr_zero_strobe_ok = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      words_out_base[lane] = boards[lane].words_out;
+    end
+    cycles(30);
+
+    // first cycle after the reset: grant and every llr_valid still high
+    @(negedge clk_core);
+    rst_core_n             = 1'b1;
+    core_in_reset          = 0;
+    grant_ready_low_cycles = 0;
+    grant_watch            = 1;
+    reg_read(REG_STATUS, status);
+    if (!status[0]) begin
+      fail("STATUS.INIT_BUSY clear right after rst_core_n");
+    end
+    reg_read(REG_TIME, time_base);
+    if (time_base > 400) begin
+      fail($sformatf("TIME %0d right after rst_core_n", time_base));
+    end
+    setup(FRAMES);
+    if (grant_ready_low_cycles < 256) begin
+      fail($sformatf("grant_ready rose %0d cycles after rst_core_n, before the descriptor clear",
+                     grant_ready_low_cycles));
+    end
+
+    // pages written before the reset are FREE now
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 0, 1, 512);
+      transmit(lane, 2, 0, 300);
+      transmit(lane, 2, 1, 300);
+    end
+    wait_idle(40000, "after rst_core_n");
+    wait_ddr_quiet(20000);
+    ddr_zero_strobe_ok = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counter(lane_reg(lane, LANE_DISCARDED), value);
+      if (value == 0) begin
+        fail($sformatf("lane %0d discarded no word after rst_core_n", lane));
+      end
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_axi: rst_axi_n alone, mid-spill and mid-prefetch
+  // --------------------------------------------------------------------------
+  task automatic run_reset_axi();
+    int waited;
+
+    setup(FRAMES);
+    ddr_write_latency = 150;
+    ddr_read_latency  = 300;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 3; process_id++) begin
+        transmit(lane, process_id, 0, 512);
+      end
+    end
+
+    // process 0 in DDR on every lane, then prefetch it
+    waited = 0;
+    while (waited < 30000) begin
+      bit all;
+      all = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int page = 0; page < 2; page++) begin
+          all &= u_ddr.page_valid[page_index(lane, 0, page)] && !spilling(page_index(lane, 0, page));
+        end
+      end
+      if (all) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant(lane, 0, GRANT_PREFETCH, 2, deadline_in(20000));
+      transmit(lane, 3, 0, 512);
+      transmit(lane, 4, 0, 512);
+    end
+
+    waited = 0;
+    while (!(ddr_reads_open > 0 && ddr_writes_open > 0 && axi_rvalid) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!(ddr_reads_open > 0 && ddr_writes_open > 0)) begin
+      fail("no spill and prefetch in flight when rst_axi_n asserts");
+    end
+    note($sformatf("rst_axi_n with %0d writes and %0d reads open", ddr_writes_open, ddr_reads_open));
+    assert_axi_reset();
+    repeat (10) @(posedge clk_axi);
+    @(negedge clk_axi);
+    rst_axi_n = 1'b1;
+
+    // every page must come back
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 5; process_id++) begin
+        grant(lane, process_id, GRANT_PREFETCH, 2, deadline_in(4000 + 1000 * process_id));
+      end
+      for (int process_id = 0; process_id < 5; process_id++) begin
+        transmit(lane, process_id, 1, 512);
+      end
+    end
+    wait_idle(60000, "after rst_axi_n");
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_dem: rst_dem_n alone in mid-transmission
+  // --------------------------------------------------------------------------
+  task automatic run_reset_dem();
+    int waited;
+    int value;
+
+    setup(48);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].dec_ready_percent = 60;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 0, 0, 512);
+      transmit(lane, 1, 0, 512);
+      transmit(lane, 0, 1, 512);
+    end
+    waited = 0;
+    while (boards[0].words_in < 1024 + 300 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+
+    // the demapper restarts with a retransmission from page 0 word 0
+    assert_dem_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].reset_begin(2);
+      boards[lane].to_send.delete();
+      transmit(lane, 0, 1, 512);
+      transmit(lane, 1, 1, 512);
+    end
+    repeat (10) @(posedge clk_dem);
+    @(negedge clk_dem);
+    rst_dem_n = 1'b1;
+
+    wait_idle(30000, "after rst_dem_n");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (boards[lane].aborts != 1) begin
+        fail($sformatf("lane %0d: %0d abort words after rst_dem_n", lane, boards[lane].aborts));
+      end
+      counter(lane_reg(lane, LANE_ABORTS), value);
+      if (value != 1) begin
+        fail($sformatf("lane %0d ABORTS %0d", lane, value));
+      end
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_fab: rst_fab_n alone, with accesses pending
+  // --------------------------------------------------------------------------
+  task automatic run_reset_fab();
+    logic [31:0] data;
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    int          status;
+    int          waited;
+
+    setup(48);
+    for (int lane = 0; lane < LANES; lane++) begin
+      make_block_script(lane, 4, 1, 1, 257, 512);
+    end
+    start_scripts();
+    cycles(1500);
+    reg_read(REG_TIME, time_before);
+
+    // reset in the data phase of a write
+    fork
+      begin
+        logic [31:0] unused;
+        u_ahb.access(1, REG_LOW_WATER, 32'd77, unused, status);
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge clk_fab);
+          waited++;
+        end while (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_hreadyout) && waited < 100);
+        @(negedge clk_fab);
+        rst_fab_n = 1'b0;
+      end
+    join
+    note($sformatf("write cut by rst_fab_n ended with status %0d", status));
+    repeat (5) @(posedge clk_fab);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    reg_read(REG_LOW_WATER, data);
+    if (data != 48 && data != 77) begin
+      fail($sformatf("SPILL_LOW_WATER %0d after a write cut by rst_fab_n", data));
+    end
+
+    // a write presented as the reset asserts must not be taken
+    fork
+      begin
+        logic [31:0] unused;
+        u_ahb.access(1, REG_LOW_WATER, 32'd99, unused, status);
+      end
+      begin
+        while (!(ahb_hsel && ahb_htrans == 2'b10)) begin
+          #(0.1);
+        end
+        @(posedge clk_fab);
+        #(fab_period - 0.2);
+        rst_fab_n = 1'b0;
+      end
+    join
+    repeat (5) @(posedge clk_fab);
+    #(0.1);
+    rst_fab_n = 1'b1;
+
+    // an access in the first cycle after the reset is taken normally
+    u_ahb.access(0, REG_LOW_WATER, '0, data, status);
+    if (status != 0 || data == 99) begin
+      fail($sformatf("SPILL_LOW_WATER read after rst_fab_n gave %0d, status %0d", data, status));
+    end
+    reg_expect(REG_DDR_BASE_LO, DDR_BASE[31:0], "DDR_BASE_LO after rst_fab_n");
+    reg_expect(REG_ID, ID_VALUE, "ID after rst_fab_n");
+    reg_read(REG_TIME, time_after);
+    if (time_after <= time_before) begin
+      fail("TIME restarted on rst_fab_n");
+    end
+    reg_write(REG_LOW_WATER, 48);
+
+    wait_scripts(60000);
+    wait_idle(20000, "reset_fab");
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi_errors: SLVERR on B keeps the page, on R loses it
+  // --------------------------------------------------------------------------
+  task automatic run_axi_errors();
+    int waited;
+    int value;
+
+    setup(FRAMES);
+    ddr_inject_b = 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 3; process_id++) begin
+        transmit(lane, process_id, 0, 256);
+      end
+    end
+
+    // every page in DDR, the two refused writes included
+    waited = 0;
+    while (waited < 40000) begin
+      bit all;
+      all = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int process_id = 0; process_id < 3; process_id++) begin
+          all &= u_ddr.page_valid[page_index(lane, process_id, 0)]
+                 && !spilling(page_index(lane, process_id, 0));
+        end
+      end
+      if (all && lanes_idle()) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    if (ddr_b_errors != 2) begin
+      fail($sformatf("%0d write responses with SLVERR, expected 2", ddr_b_errors));
+    end
+
+    // one prefetch read fails
+    ddr_inject_r = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 3; process_id++) begin
+        grant(lane, process_id, GRANT_PREFETCH, 1, deadline_in(3000 + 1000 * process_id));
+      end
+      for (int process_id = 0; process_id < 3; process_id++) begin
+        transmit(lane, process_id, 1, 256);
+      end
+    end
+    wait_idle(40000, "axi_errors");
+    if (ddr_r_errors != 1) begin
+      fail($sformatf("%0d read bursts with SLVERR, expected 1", ddr_r_errors));
+    end
+    report_counters();
+    counter(REG_AXI_ERRORS, value);
+    if (value != 3) begin
+      fail($sformatf("AXI_ERRORS %0d, expected 3", value));
+    end
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // page_races: grants, releases and reopens against spills and prefetches
+  // --------------------------------------------------------------------------
+  int race_hits [4];
+
+  task automatic wait_spilling(int index, int limit_cycles, output bit hit);
+    int waited;
+    waited = 0;
+    while (!spilling(index) && ddr_b_count[index] == 0 && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    hit = spilling(index);
+  endtask
+
+  task automatic race_lane(int lane);
+    bit hit;
+    int waited;
+
+    if (lane >= 4) begin
+      // background traffic sharing pairs and the AXI port
+      for (int block = 0; block < 3; block++) begin
+        transmit(lane, 8 + block, 0, 512);
+        transmit(lane, 8 + block, 1, 512);
+      end
+      wait_lane_idle(lane, 40000, "race background");
+      scripts_done++;
+      return;
+    end
+
+    transmit(lane, 0, 0, 300);
+    transmit(lane, 1, 0, 256);
+    transmit(lane, 2, 0, 200);
+    transmit(lane, 3, 0, 256);
+
+    // grant and short retransmission while the page spills
+    wait_spilling(page_index(lane, 0, 0), 20000, hit);
+    race_hits[0] += hit;
+    grant(lane, 0, GRANT_PREFETCH, 2, deadline_in(2000));
+    transmit(lane, 0, 1, 120);
+    wait_lane_idle(lane, 20000, "race retransmission");
+
+    // release while spilling, then a new block on the same process
+    wait_spilling(page_index(lane, 2, 0), 20000, hit);
+    race_hits[1] += hit;
+    grant(lane, 2, GRANT_RELEASE, 4, deadline_in(0));
+    transmit(lane, 2, 0, 260);
+    transmit(lane, 2, 1, 260);
+
+    // release while the page is prefetched
+    waited = 0;
+    while (!(ddr_b_count[page_index(lane, 3, 0)] > 0 && !spilling(page_index(lane, 3, 0))) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    // the write response needs some cycles to reach the descriptor
+    cycles(200);
+    grant(lane, 3, GRANT_PREFETCH, 1, deadline_in(3000));
+    waited = 0;
+    while (ddr_ar_count[page_index(lane, 3, 0)] == 0 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    race_hits[2] += ddr_ar_count[page_index(lane, 3, 0)] > ddr_r_count[page_index(lane, 3, 0)];
+    grant(lane, 3, GRANT_RELEASE, 4, deadline_in(0));
+    transmit(lane, 3, 0, 256);
+    transmit(lane, 3, 1, 256);
+
+    // release of a spilling page with nothing after it
+    transmit(lane, 4, 0, 256);
+    wait_spilling(page_index(lane, 4, 0), 20000, hit);
+    race_hits[3] += hit;
+    grant(lane, 4, GRANT_RELEASE, 4, deadline_in(0));
+
+    // the page combined in place must have kept its newest data
+    wait_lane_idle(lane, 20000, "race");
+    grant(lane, 0, GRANT_PREFETCH, 2, deadline_in(3000));
+    transmit(lane, 0, 1, 300);
+    wait_lane_idle(lane, 30000, "race final retransmission");
+    scripts_done++;
+  endtask
+
+  task automatic run_page_races();
+    setup(FRAMES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].dec_ready_percent = 80;
+    end
+    ddr_write_latency = 400;
+    ddr_read_latency  = 200;
+    start_scripts();
+    wait_scripts(150000);
+    note($sformatf("races reached: spill and reopen %0d, release in spill then reuse %0d, release in prefetch %0d, release in spill %0d",
+                   race_hits[0], race_hits[1], race_hits[2], race_hits[3]));
+    foreach (race_hits[i]) begin
+      if (race_hits[i] == 0) begin
+        fail($sformatf("race %0d was never reached", i));
+      end
+    end
+    wait_idle(20000, "page_races");
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // grant_burst: 128 grants, the reserve and deadlines across the wrap
+  // --------------------------------------------------------------------------
+  task automatic run_grant_burst();
+    int          waited;
+    int          frames;
+    int          deadline [DESCRIPTORS];
+    int          rank [DESCRIPTORS];
+    longint      now;
+    int          spilled [$];
+    int          reserve_spills [$];
+    int          aw_before;
+    logic [31:0] control;
+
+    // two pages per lane wait in DDR
+    setup(FRAMES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 14, 0, 256);
+      transmit(lane, 15, 0, 256);
+    end
+    waited = 0;
+    while (waited < 30000) begin
+      bit all;
+      all = lanes_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int process_id = 14; process_id < 16; process_id++) begin
+          all &= u_ddr.page_valid[page_index(lane, process_id, 0)] && !spilling(page_index(lane, process_id, 0));
+        end
+      end
+      if (all) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+
+    // 112 pages on chip leave only the reserve free
+    reg_read(REG_CTRL, control);
+    reg_write(REG_CTRL, control & ~32'h1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 14; process_id++) begin
+        transmit(lane, process_id, 0, 256);
+      end
+    end
+    wait_idle(40000, "filling the page buffer");
+    wait_ddr_quiet(20000);
+    cycles(200);
+    free_frames(frames);
+    if (frames != RESERVED_FRAMES) begin
+      fail($sformatf("FREE_FRAMES %0d with 112 pages stored, expected %0d", frames, RESERVED_FRAMES));
+    end
+
+    // Half the stored pages are overdue with deadlines just below the wrap,
+    // the others due later just above it. The pages in DDR are the most urgent.
+    now = core_time;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 16; process_id++) begin
+        int index;
+        index = page_index(lane, process_id, 0);
+        if (process_id >= 14) begin
+          deadline[index] = int'(32'hFFFF_0000) + lane * 2 + process_id - 14;
+        end else if (process_id % 2 == 0) begin
+          deadline[index] = int'(32'hFFFF_8000) + (lane * 14 + process_id) * 16;
+        end else begin
+          rank[index]     = lane * 14 + process_id;
+          deadline[index] = int'(now + 200000 + rank[index] * 64);
+        end
+      end
+    end
+    aw_before = ddr_aw_order.size();
+    for (int process_id = 0; process_id < 16; process_id++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant(lane, process_id, GRANT_PREFETCH, 1, deadline[page_index(lane, process_id, 0)]);
+      end
+    end
+    wait_grants();
+    reg_write(REG_CTRL, control | 32'h1);
+
+    // the urgent pages come back, which needs reserve spills of the latest
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 14, 1, 256);
+      transmit(lane, 15, 1, 256);
+    end
+    wait_idle(60000, "urgent retransmissions");
+    for (int i = aw_before; i < ddr_aw_order.size(); i++) begin
+      spilled.push_back(ddr_aw_order[i]);
+    end
+    foreach (spilled[i]) begin
+      int index;
+      index = spilled[i];
+      if (index[5:2] < 14) begin
+        reserve_spills.push_back(index);
+        if (index[2] == 1'b0) begin
+          fail($sformatf("reserve spill of page %0d, whose deadline %h is overdue", index, deadline[index]));
+        end
+      end
+    end
+    note($sformatf("%0d reserve spills of stored granted pages", reserve_spills.size()));
+    if (reserve_spills.size() == 0) begin
+      fail("no reserve spill made room for the urgent pages");
+    end
+
+    // the spilled pages are those due last
+    reserve_spills.sort() with (rank[item]);
+    foreach (reserve_spills[i]) begin
+      int later;
+      later = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int process_id = 1; process_id < 14; process_id += 2) begin
+          later += rank[page_index(lane, process_id, 0)] > rank[reserve_spills[i]];
+        end
+      end
+      if (later >= 2 * reserve_spills.size()) begin
+        fail($sformatf("reserve spill of page %0d with %0d stored pages due later", reserve_spills[i], later));
+      end
+    end
+
+    // every page comes back with its data
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant(lane, 14, GRANT_RELEASE, 4, deadline_in(0));
+      grant(lane, 15, GRANT_RELEASE, 4, deadline_in(0));
+      for (int process_id = 0; process_id < 14; process_id++) begin
+        transmit(lane, process_id, 1, 256);
+      end
+    end
+    wait_idle(100000, "retransmissions after the burst");
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // codebook: refused writes, bank per page, register map
+  // --------------------------------------------------------------------------
+  task automatic refused_write(logic [15:0] address, logic [31:0] data, string what);
+    logic [31:0] unused;
+    int          status;
+    u_ahb.access(1, address, data, unused, status);
+    if (status != 1) begin
+      fail($sformatf("%s: write to %h not refused (status %0d)", what, address, status));
+    end
+  endtask
+
+  task automatic run_codebook();
+    logic [31:0] data;
+    logic [31:0] unused;
+    int          status;
+    int          refused;
+
+    setup(48);
+
+    // register map
+    u_ahb.access(0, 16'h0038, '0, data, status);
+    if (status != 1) begin
+      fail("read of unmapped 0x0038 not refused");
+    end
+    u_ahb.access(0, 16'h1800, '0, data, status);
+    if (status != 1) begin
+      fail("read of unmapped 0x1800 not refused");
+    end
+    refused_write(16'h0FFC, 32'h1, "unmapped");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(lane_reg(2, 'h08), 32'd0, "unused lane register");
+    reg_expect(lane_reg(3, LANE_BANK0 + 5), {16'd0, codeword(0, 5)}, "lane 3 codeword 5");
+    reg_expect(REG_DDR_BASE_HI, {24'd0, DDR_BASE[39:32]}, "DDR_BASE_HI");
+
+    // bank 0 in use refuses writes, bank 1 does not
+    transmit(0, 0, 0, 300);
+    wait_idle(5000, "first block");
+    cycles(100);
+    reg_expect(REG_BANK_PAGES, 32'd2, "BANK_PAGES_0 with two pages");
+    refused_write(lane_reg(0, LANE_BANK0 + 3), 32'h0000_7F7F, "bank 0 in use");
+    reg_expect(lane_reg(0, LANE_BANK0 + 3), {16'd0, codeword(0, 3)}, "refused codeword");
+    write_codebook(0, 1);
+    enable_lane(0, 1);
+    transmit(0, 1, 0, 256);
+    wait_idle(5000, "bank 1 block");
+    cycles(100);
+    reg_expect(REG_BANK_PAGES, {16'd1, 16'd2}, "BANK_PAGES_0 with both banks");
+    refused_write(lane_reg(0, LANE_BANK1 + 15), 32'h0000_0101, "bank 1 in use");
+
+    // each page keeps its own bank
+    grant(0, 0, GRANT_PREFETCH, 2, deadline_in(1000));
+    transmit(0, 0, 1, 400);
+    transmit(0, 1, 1, 256);
+    wait_idle(10000, "retransmissions across banks");
+    grant(0, 0, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(200);
+    reg_expect(REG_BANK_PAGES, {16'd1, 16'd0}, "BANK_PAGES_0 after the release");
+    reg_write(lane_reg(0, LANE_BANK0 + 3), 32'h0000_1020);
+    boards[0].books[0][3] = 16'h1020;
+    reg_expect(lane_reg(0, LANE_BANK0 + 3), 32'h0000_1020, "codeword written after the release");
+    counter(REG_REFUSED, refused);
+    if (refused != 2) begin
+      fail($sformatf("REFUSED %0d, expected 2", refused));
+    end
+
+    // a new block never combines with an older block's pages
+    transmit(1, 3, 0, 1024);
+    transmit(1, 3, 0, 512);
+    transmit(1, 3, 1, 1024);
+    wait_idle(10000, "older block");
+    report_counters();
+    if (free_combines != 2) begin
+      fail($sformatf("model counts %0d FREE combines, expected 2", free_combines));
+    end
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // one_page: one-page transmissions leak no frame
+  // --------------------------------------------------------------------------
+  task automatic run_one_page();
+    int frames;
+    int lowest;
+    setup(48);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].idle_percent      = 20;
+      boards[lane].dec_ready_percent = 70;
+    end
+    free_frames(frames);
+    if (frames != FRAMES) begin
+      fail($sformatf("FREE_FRAMES %0d at start", frames));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      make_block_script(lane, 16, 1, 1, 1, 256);
+    end
+    start_scripts();
+    lowest = FRAMES;
+    while (scripts_done < LANES) begin
+      free_frames(frames);
+      if (frames < lowest) begin
+        lowest = frames;
+      end
+      cycles(200);
+    end
+    wait_scripts(100);
+    note($sformatf("FREE_FRAMES fell to %0d", lowest));
+    if (lowest < FRAMES - 3 * LANES) begin
+      fail($sformatf("FREE_FRAMES fell to %0d with at most three pages a lane held", lowest));
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // prefetch_order: many pages staged at once, deadlines against grant order
+  // --------------------------------------------------------------------------
+  task automatic run_prefetch_order();
+    int waited;
+    int order [$];
+    setup(FRAMES);
+    ddr_read_latency  = 40;
+    ddr_write_latency = 40;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 4; process_id++) begin
+        transmit(lane, process_id, 0, 256);
+      end
+    end
+    waited = 0;
+    while (waited < 30000) begin
+      bit all;
+      all = lanes_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int process_id = 0; process_id < 4; process_id++) begin
+          all &= u_ddr.page_valid[page_index(lane, process_id, 0)] && !spilling(page_index(lane, process_id, 0));
+        end
+      end
+      if (all) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+
+    // grants in one order, deadlines in the other, with lanes writing meanwhile
+    for (int process_id = 0; process_id < 4; process_id++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant(lane, process_id, GRANT_PREFETCH, 1, deadline_in(3000 + (3 - process_id) * 600 + lane * 8));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 8, 0, 512);
+      for (int process_id = 3; process_id >= 0; process_id--) begin
+        transmit(lane, process_id, 1, 256);
+      end
+    end
+    wait_idle(60000, "prefetch_order");
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    make_boards();
+    core_per_word = dem_period / core_period;
+    $display("harq_top_tb: test %s seed %0d", test_name, seed);
+
+    // power-up reset
+    #(20.0);
+    rst_fab_n  = 1'b1;
+    rst_axi_n  = 1'b1;
+    rst_dem_n  = 1'b1;
+    rst_core_n = 1'b1;
+    core_in_reset = 0;
+
+    case (test_name)
+      "workload":       run_workload();
+      "beyond":         run_beyond();
+      "reset_core":     run_reset_core();
+      "reset_axi":      run_reset_axi();
+      "reset_dem":      run_reset_dem();
+      "reset_fab":      run_reset_fab();
+      "axi_errors":     run_axi_errors();
+      "page_races":     run_page_races();
+      "grant_burst":    run_grant_burst();
+      "codebook":       run_codebook();
+      "one_page":       run_one_page();
+      "prefetch_order": run_prefetch_order();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog in simulated time
+  initial begin
+    real limit;
+    if (!$value$plusargs("watchdog_ns=%f", limit)) begin
+      limit = 80000.0;
+    end
+    #(limit);
+    fail($sformatf("watchdog expired at %0t", $realtime));
+    finish_run();
+  end
+
+endmodule
