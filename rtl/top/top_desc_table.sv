@@ -18,7 +18,10 @@ module top_desc_table
   input  logic [LANES-1:0]                  pg_req_combine,
   input  logic [LANES-1:0]                  pg_req_bank,
   input  logic [LANES-1:0][WORD_COUNT_BITS-1:0] pg_req_words,
+  // the older block's pages are released at the open of page 0, not at the close
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES-1:0]                  pg_req_last,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [LANES-1:0]                  pg_rsp_valid,
   output logic [1:0]                        pg_rsp_status,
   output logic [FRAME_BITS-1:0]             pg_rsp_frame,
@@ -129,7 +132,6 @@ module top_desc_table
     logic                       combine;
     logic                       bank;
     logic [WORD_COUNT_BITS-1:0] words;
-    logic                       last;
     logic                       late_seen;
     logic [1:0]                 status;
     logic [31:0]                deadline;
@@ -210,7 +212,6 @@ module top_desc_table
             combine:   pg_req_combine[lane],
             bank:      pg_req_bank[lane],
             words:     pg_req_words[lane],
-            last:      pg_req_last[lane],
             late_seen: 1'b0,
             status:    2'd0,
             deadline:  32'd0
@@ -254,38 +255,7 @@ module top_desc_table
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Release of the pages above a closing transport block
-  // ---------------------------------------------------------------------------
-  logic                       self_valid;
-  logic [DESC_INDEX_BITS-1:0] self_index;
-  logic                       self_grant;
-  logic                       self_load;
-  logic [DESC_INDEX_BITS-1:0] self_load_index;
-
-  logic [LANES-1:0]           self_lane;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      self_valid <= 1'b0;
-      self_index <= '0;
-      self_lane  <= '0;
-    end else if (self_load) begin
-      self_valid <= 1'b1;
-      self_index <= self_load_index;
-      self_lane  <= LANES'(1) << self_load_index[8:6];
-    end else if (self_grant) begin
-      self_valid      <= self_index[1:0] != 2'd3;
-      self_index[1:0] <= self_index[1:0] + 2'd1;
-      if (self_index[1:0] == 2'd3) begin
-        self_lane <= '0;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage A: select one operation
-  // ---------------------------------------------------------------------------
+  // pipeline stage registers
   logic                       b_valid;
   op_t                        b_op;
   logic                       c_valid;
@@ -297,6 +267,78 @@ module top_desc_table
   logic [DESC_INDEX_BITS-1:0] e_index;
   desc_t                      e_desc;
 
+  // ---------------------------------------------------------------------------
+  // Release of an older block's pages
+  // ---------------------------------------------------------------------------
+  // A first transmission's open of page 0 queues the release of pages 1 to 3
+  // of its process. Each lane has its own pending flag, so the open never
+  // waits for another lane's release, and one release at a time is issued.
+  // The lane takes no request until its release has been selected.
+  logic                       self_valid;
+  logic [DESC_INDEX_BITS-1:0] self_index;
+  logic                       self_grant;
+  logic                       self_load;
+  logic [LANES-1:0]           self_lane;
+
+  logic [LANES-1:0]           self_pending;
+  logic [LANES-1:0][3:0]      self_process;
+  logic [LANES-1:0]           self_pending_next;
+  logic                       self_take;
+  logic [2:0]                 self_take_lane;
+  logic                       self_valid_next;
+  logic [DESC_INDEX_BITS-1:0] self_index_next;
+
+  always_comb begin
+    self_take      = 1'b0;
+    self_take_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (self_pending[lane]) begin
+        self_take      = 1'b1;
+        self_take_lane = 3'(lane);
+      end
+    end
+    self_take = self_take && !self_valid;
+
+    self_pending_next = self_pending;
+    if (self_take) begin
+      self_pending_next[self_take_lane] = 1'b0;
+    end
+    if (self_load) begin
+      self_pending_next[d_op.index[8:6]] = 1'b1;
+    end
+
+    self_valid_next = self_valid;
+    self_index_next = self_index;
+    if (self_take) begin
+      self_valid_next = 1'b1;
+      self_index_next = {self_take_lane, self_process[self_take_lane], 2'd1};
+    end else if (self_grant) begin
+      self_valid_next      = self_index[1:0] != 2'd3;
+      self_index_next[1:0] = self_index[1:0] + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      self_pending <= '0;
+      self_process <= '0;
+      self_valid   <= 1'b0;
+      self_index   <= '0;
+      self_lane    <= '0;
+    end else begin
+      if (self_load) begin
+        self_process[d_op.index[8:6]] <= d_op.index[5:2];
+      end
+      self_pending <= self_pending_next;
+      self_valid   <= self_valid_next;
+      self_index   <= self_index_next;
+      self_lane    <= self_pending_next | ({LANES{self_valid_next}} & (LANES'(1) << self_index_next[8:6]));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage A: select one operation
+  // ---------------------------------------------------------------------------
   logic                       b_read_go;
   logic                       b_free;
   logic [2:0]                 lane_pointer;
@@ -340,14 +382,16 @@ module top_desc_table
   op_t                        lane_candidate_op;
   logic                       lane_clear;
 
-  // the oldest request of each lane not yet in the pipeline
+  // The oldest request of each lane not yet in the pipeline. A lane op's code
+  // is its pg_ op, so code bit 1 marks CLOSE and LOST, which both wait until
+  // the lane's line writes have reached their pairs.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_next_slot[lane] = lane_head[lane] ^ lane_issued[lane][lane_head[lane]];
       lane_eligible[lane]  = lane_count[lane] > 2'(lane_issued[lane][lane_head[lane]])
                              && !lane_issued[lane][lane_next_slot[lane]]
                              && !lane_squash[lane] && lane_wait[lane] == '0
-                             && !(lane_entry[lane][lane_next_slot[lane]].code == OP_CLOSE && lane_wr_pending[lane])
+                             && !(lane_entry[lane][lane_next_slot[lane]].code[1] && lane_wr_pending[lane])
                              && !self_lane[lane];
     end
   end
@@ -383,7 +427,7 @@ module top_desc_table
                       && lane_wait[lane_candidate] == '0
                       && (lane_candidate_slot == lane_head[lane_candidate]
                           || lane_issued[lane_candidate][lane_head[lane_candidate]])
-                      && !(lane_candidate_op.code == OP_CLOSE && lane_wr_pending[lane_candidate])
+                      && !(lane_candidate_op.code[1] && lane_wr_pending[lane_candidate])
                       && !self_lane[lane_candidate]
                       && !busy_index(lane_candidate_op.index, b_valid, b_op.index, c_valid, c_op.index);
 
@@ -649,24 +693,20 @@ module top_desc_table
               rsp_bank   = d_op.bank;
             end
           end
+          self_load = respond && !d_op.combine && d_op.index[1:0] == 2'd0;
         end
 
         OP_CLOSE: begin
-          if (d_op.last && !d_op.combine && d_op.index[1:0] != 2'd3 && self_valid) begin
-            retry = 1'b1;
-          end else begin
-            respond = 1'b1;
-            if (d_desc.state == PAGE_OPEN) begin
-              write = 1'b1;
-              if (d_desc.release_pending) begin
-                next          = freed;
-                frame_release = 1'b1;
-              end else begin
-                next.state = PAGE_ONCHIP;
-                next.words = closed_words;
-              end
+          respond = 1'b1;
+          if (d_desc.state == PAGE_OPEN) begin
+            write = 1'b1;
+            if (d_desc.release_pending) begin
+              next          = freed;
+              frame_release = 1'b1;
+            end else begin
+              next.state = PAGE_ONCHIP;
+              next.words = closed_words;
             end
-            self_load = d_op.last && !d_op.combine && d_op.index[1:0] != 2'd3;
           end
         end
 
@@ -834,7 +874,6 @@ module top_desc_table
 
   assign frame_release_index = d_desc.frame;
   assign command_index       = d_op.index;
-  assign self_load_index     = {d_op.index[8:2], d_op.index[1:0] + 2'd1};
 
   // lane bookkeeping
   always_comb begin
