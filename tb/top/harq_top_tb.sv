@@ -396,6 +396,7 @@ module harq_top_tb;
   // Counters
   // ==========================================================================
   longint words_out_base [LANES];
+  int     axi_errors_base;
 
   task automatic counter(input logic [15:0] address, output int value);
     logic [31:0] data;
@@ -430,8 +431,8 @@ module harq_top_tb;
     if (lost < lost_min || lost > lost_max) begin
       fail($sformatf("LOST_PAGES %0d, expected %0d to %0d", lost, lost_min, lost_max));
     end
-    if (axi_errors != ddr_b_errors + ddr_r_errors) begin
-      fail($sformatf("AXI_ERRORS %0d, expected %0d", axi_errors, ddr_b_errors + ddr_r_errors));
+    if (axi_errors != axi_errors_base + ddr_b_errors + ddr_r_errors) begin
+      fail($sformatf("AXI_ERRORS %0d, expected %0d", axi_errors, axi_errors_base + ddr_b_errors + ddr_r_errors));
     end
     for (int lane = 0; lane < LANES; lane++) begin
       int words;
@@ -527,6 +528,51 @@ module harq_top_tb;
     return ddr_aw_count[index] > ddr_b_count[index];
   endfunction
 
+  // Waits until a DDR channel has seen COUNT bursts of one page.
+  task automatic wait_burst(string channel, int index, int count, int limit_cycles, string what);
+    int waited;
+    int seen;
+    waited = 0;
+    do begin
+      case (channel)
+        "aw":    seen = ddr_aw_count[index];
+        "b":     seen = ddr_b_count[index];
+        "ar":    seen = ddr_ar_count[index];
+        default: seen = ddr_r_count[index];
+      endcase
+      if (seen >= count) begin
+        return;
+      end
+      @(posedge clk_core);
+      waited++;
+    end while (waited < limit_cycles);
+    fail($sformatf("%s: page %0d has %0d %s bursts after %0d cycles, expected %0d", what, index, seen,
+                   channel, limit_cycles, count));
+  endtask
+
+  task automatic wait_words_in(int lane, longint count, int limit_cycles);
+    int waited;
+    waited = 0;
+    while (boards[lane].words_in < count && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic expect_free_frames(int want, string what);
+    int frames;
+    free_frames(frames);
+    if (frames != want) begin
+      fail($sformatf("%s: FREE_FRAMES %0d, expected %0d", what, frames, want));
+    end
+  endtask
+
+  task automatic set_spill_enable(bit enable);
+    logic [31:0] control;
+    reg_read(REG_CTRL, control);
+    reg_write(REG_CTRL, {control[31:1], enable});
+  endtask
+
   // Every process released: every frame must come back and no page stay stored.
   task automatic release_all_and_check();
     int frames;
@@ -564,6 +610,7 @@ module harq_top_tb;
 
   entry_t script [LANES][$];
   bit     script_go;
+  bit     race_stress;
   int     scripts_done;
   longint script_start [LANES][$];
   real    core_per_word;
@@ -622,7 +669,9 @@ module harq_top_tb;
         while (!script_go) begin
           @(posedge clk_core);
         end
-        if (test_name == "page_races") begin
+        if (test_name == "page_races" && race_stress) begin
+          stress_lane(lane);
+        end else if (test_name == "page_races") begin
           race_lane(lane);
         end else begin
           run_script(lane);
@@ -929,10 +978,60 @@ module harq_top_tb;
   // --------------------------------------------------------------------------
   // reset_axi: rst_axi_n alone, mid-spill and mid-prefetch
   // --------------------------------------------------------------------------
+  // Two spills are held at their write responses. Lane 0's page is released
+  // and opened again by a new block, and a prefetch grant arrives meanwhile.
+  // Lane 1's page stays on chip. The caller then ends both spills.
+  task automatic hold_two_spills();
+    ddr_hold_b = 1;
+    transmit(0, 10, 0, 100);
+    transmit(1, 10, 0, 100);
+    wait_burst("aw", page_index(0, 10, 0), 1, 3000, "spill before a release");
+    wait_burst("aw", page_index(1, 10, 0), 1, 3000, "spill of a closed page");
+    grant(0, 10, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(50);
+    transmit(0, 10, 0, 150);
+    cycles(100);
+    grant(0, 10, GRANT_PREFETCH, 1, deadline_in(2000));
+    wait_grants();
+    cycles(200);
+  endtask
+
+  // The open must have been answered NEW, and lane 1's page must be written
+  // again before it can leave the chip.
+  task automatic finish_two_spills(string how);
+    int index;
+    int waited;
+    index = page_index(1, 10, 0);
+    wait_lane_idle(0, 5000, $sformatf("new block behind a release pending on a spill %s", how));
+    waited = 0;
+    while (!(ddr_aw_count[index] >= 2 && u_ddr.page_valid[index]) && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!u_ddr.page_valid[index]) begin
+      fail($sformatf("page %0d not written again after a spill %s", index, how));
+    end
+    grant(1, 10, GRANT_PREFETCH, 1, deadline_in(1000));
+    transmit(0, 10, 1, 150);
+    transmit(1, 10, 1, 150);
+    wait_lane_idle(0, 5000, $sformatf("retransmission after a spill %s", how));
+    wait_lane_idle(1, 5000, $sformatf("retransmission after a spill %s", how));
+  endtask
+
   task automatic run_reset_axi();
     int waited;
 
     setup(FRAMES);
+
+    // spills cut while their responses are owed
+    hold_two_spills();
+    assert_axi_reset();
+    ddr_hold_b = 0;
+    repeat (10) @(posedge clk_axi);
+    @(negedge clk_axi);
+    rst_axi_n = 1'b1;
+    finish_two_spills("cut by rst_axi_n");
     ddr_write_latency = 150;
     ddr_read_latency  = 300;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -995,22 +1094,55 @@ module harq_top_tb;
   // reset_dem: rst_dem_n alone in mid-transmission
   // --------------------------------------------------------------------------
   task automatic run_reset_dem();
-    int waited;
-    int value;
+    int     waited;
+    int     value;
+    longint cut_start [LANES];
 
-    setup(48);
+    // Spills run on every closed page, so prefetch writes compete with the
+    // lanes' last line writes when the reset cuts them.
+    setup(FRAMES);
     for (int lane = 0; lane < LANES; lane++) begin
       boards[lane].dec_ready_percent = 60;
     end
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES / 2; lane++) begin
       transmit(lane, 0, 0, 512);
       transmit(lane, 1, 0, 512);
       transmit(lane, 0, 1, 512);
     end
+
+    // Lanes 4 to 7 hold two pages of block A, and block B's first
+    // transmission is cut in its first page.
+    for (int lane = LANES / 2; lane < LANES; lane++) begin
+      transmit(lane, 9, 0, 512);
+      transmit(lane, 10, 0, 512);
+    end
+    wait_words_in(0, 1024 + 150, 20000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant(lane, lane < LANES / 2 ? 1 : 10, GRANT_PREFETCH, 2, deadline_in(1500));
+    end
+    wait_words_in(0, 1024 + 300, 20000);
+    for (int lane = LANES / 2; lane < LANES; lane++) begin
+      cut_start[lane] = boards[lane].words_in + boards[lane].to_send.size();
+      transmit(lane, 9, 0, 700);
+    end
     waited = 0;
-    while (boards[0].words_in < 1024 + 300 && waited < 20000) begin
+    while (waited < 20000) begin
+      bit all;
+      all = 1;
+      for (int lane = LANES / 2; lane < LANES; lane++) begin
+        all &= boards[lane].words_in >= cut_start[lane] + 40;
+      end
+      if (all) begin
+        break;
+      end
       @(posedge clk_core);
       waited++;
+    end
+    for (int lane = LANES / 2; lane < LANES; lane++) begin
+      if (boards[lane].words_in >= cut_start[lane] + WORDS_PER_PAGE) begin
+        fail($sformatf("lane %0d: reset at word %0d of block B, past its first page", lane,
+                       boards[lane].words_in - cut_start[lane]));
+      end
     end
 
     // the demapper restarts with a retransmission from page 0 word 0
@@ -1018,8 +1150,13 @@ module harq_top_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       boards[lane].reset_begin(2);
       boards[lane].to_send.delete();
-      transmit(lane, 0, 1, 512);
-      transmit(lane, 1, 1, 512);
+      if (lane < LANES / 2) begin
+        transmit(lane, 0, 1, 512);
+        transmit(lane, 1, 1, 512);
+      end else begin
+        transmit(lane, 9, 1, 512);
+        transmit(lane, 10, 1, 512);
+      end
     end
     repeat (10) @(posedge clk_dem);
     @(negedge clk_dem);
@@ -1128,6 +1265,23 @@ module harq_top_tb;
     int value;
 
     setup(FRAMES);
+
+    // spills answered with SLVERR after a release and a reopen
+    ddr_inject_b = 2;
+    hold_two_spills();
+    ddr_hold_b = 0;
+    finish_two_spills("answered with SLVERR");
+    if (ddr_b_errors != 2) begin
+      fail($sformatf("%0d write responses with SLVERR in the directed case, expected 2", ddr_b_errors));
+    end
+    ddr_b_errors    = 0;
+    axi_errors_base = 2;
+    ddr_b_error_pages.delete();
+    counter(REG_AXI_ERRORS, value);
+    if (value != 2) begin
+      fail($sformatf("AXI_ERRORS %0d after two SLVERR responses", value));
+    end
+
     ddr_inject_b = 2;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int process_id = 0; process_id < 3; process_id++) begin
@@ -1155,6 +1309,11 @@ module harq_top_tb;
     if (ddr_b_errors != 2) begin
       fail($sformatf("%0d write responses with SLVERR, expected 2", ddr_b_errors));
     end
+    foreach (ddr_b_error_pages[i]) begin
+      if (ddr_aw_count[ddr_b_error_pages[i]] < 2 || !u_ddr.page_valid[ddr_b_error_pages[i]]) begin
+        fail($sformatf("page %0d not written again after SLVERR", ddr_b_error_pages[i]));
+      end
+    end
 
     // one prefetch read fails
     ddr_inject_r = 1;
@@ -1172,8 +1331,8 @@ module harq_top_tb;
     end
     report_counters();
     counter(REG_AXI_ERRORS, value);
-    if (value != 3) begin
-      fail($sformatf("AXI_ERRORS %0d, expected 3", value));
+    if (value != 5) begin
+      fail($sformatf("AXI_ERRORS %0d, expected 5", value));
     end
     release_all_and_check();
   endtask
@@ -1260,7 +1419,167 @@ module harq_top_tb;
     scripts_done++;
   endtask
 
+  // Responses and read data are held at the DDR model, so each page sits
+  // in the state that the scenario needs while the lane and grants act.
+  task automatic race_directed();
+    int index;
+    int spills_before;
+    int spills_after;
+    int frames;
+
+    ddr_write_latency = 40;
+    ddr_read_latency  = 40;
+
+    // write response of a cancelled spill after the page was reopened
+    index = page_index(0, 5, 0);
+    ddr_hold_b = 1;
+    transmit(0, 5, 0, 100);
+    wait_burst("aw", index, 1, 3000, "spill of a closed page");
+    wait_lane_idle(0, 3000, "first block");
+    counter(REG_SPILLS, spills_before);
+    free_frames(frames);
+    transmit(0, 5, 0, 120);
+    wait_lane_idle(0, 3000, "new block on a spilling page");
+    transmit(0, 5, 1, 60);
+    wait_lane_idle(0, 3000, "retransmission while the response is owed");
+    cycles(1200);
+    if (ddr_aw_count[index] != 1) begin
+      fail($sformatf("page %0d spilled again while the write response of its first spill is owed", index));
+    end
+    set_spill_enable(0);
+    ddr_hold_b = 0;
+    wait_burst("b", index, 1, 3000, "held write response");
+    cycles(100);
+    expect_free_frames(frames, "write response after the page was reopened");
+    counter(REG_SPILLS, spills_after);
+    if (spills_after != spills_before + 1) begin
+      fail($sformatf("SPILLS rose by %0d for a write response after a reopen, expected 1",
+                     spills_after - spills_before));
+    end
+    set_spill_enable(1);
+    wait_burst("b", index, 2, 3000, "second spill of the reopened page");
+    grant(0, 5, GRANT_PREFETCH, 1, deadline_in(1000));
+    transmit(0, 5, 1, 200);
+    wait_lane_idle(0, 5000, "retransmission after the second spill");
+
+    // opens behind a pending release, and a prefetch grant meanwhile
+    ddr_hold_b = 1;
+    transmit(0, 6, 0, 100);
+    transmit(1, 7, 0, 100);
+    transmit(2, 6, 0, 100);
+    wait_burst("aw", page_index(0, 6, 0), 1, 3000, "spill before a release");
+    wait_burst("aw", page_index(1, 7, 0), 1, 3000, "spill before a release");
+    wait_burst("aw", page_index(2, 6, 0), 1, 3000, "spill before a release");
+    grant(0, 6, GRANT_RELEASE, 4, deadline_in(0));
+    grant(1, 7, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(50);
+    transmit(0, 6, 0, 150);
+    transmit(1, 7, 1, 150);
+    cycles(200);
+    grant(0, 6, GRANT_PREFETCH, 1, deadline_in(2000));
+    grant(1, 7, GRANT_PREFETCH, 1, deadline_in(2000));
+
+    // the third page is released with nothing after it
+    grant(2, 6, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(200);
+    ddr_hold_b = 0;
+    wait_lane_idle(0, 5000, "new block behind a pending release");
+    wait_lane_idle(1, 5000, "retransmission behind a pending release");
+    transmit(0, 6, 1, 150);
+    transmit(1, 7, 1, 150);
+    wait_lane_idle(0, 5000, "retransmission of the new block");
+    wait_lane_idle(1, 5000, "retransmission of the reopened page");
+
+    // a release and a first transmission against a held prefetch
+    transmit(0, 8, 0, 100);
+    transmit(1, 8, 0, 100);
+    wait_burst("b", page_index(0, 8, 0), 1, 3000, "spill before a prefetch");
+    wait_burst("b", page_index(1, 8, 0), 1, 3000, "spill before a prefetch");
+    cycles(200);
+    ddr_hold_r = 1;
+    grant(0, 8, GRANT_PREFETCH, 1, deadline_in(3000));
+    grant(1, 8, GRANT_PREFETCH, 1, deadline_in(3000));
+    wait_burst("ar", page_index(0, 8, 0), 1, 3000, "held prefetch");
+    wait_burst("ar", page_index(1, 8, 0), 1, 3000, "held prefetch");
+    grant(0, 8, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(50);
+    transmit(0, 8, 0, 150);
+    transmit(1, 8, 0, 150);
+    cycles(300);
+    ddr_hold_r = 0;
+    wait_lane_idle(0, 5000, "new block behind a released prefetch");
+    wait_lane_idle(1, 5000, "new block behind a prefetch");
+    transmit(0, 8, 1, 150);
+    transmit(1, 8, 1, 150);
+    wait_lane_idle(0, 5000, "retransmission after a released prefetch");
+    wait_lane_idle(1, 5000, "retransmission after a prefetch");
+
+    // Release of a page that lane 0 is still writing slowly. Lane 1 opens a
+    // page at once and overtakes it, so a frame freed too early would be
+    // written by both lanes. Spills are off to keep the frame on chip.
+    set_spill_enable(0);
+    boards[0].dec_ready_percent = 30;
+    transmit(0, 9, 0, 256);
+    wait_words_in(0, boards[0].words_in + 40, 3000);
+    grant(0, 9, GRANT_RELEASE, 1, deadline_in(0));
+    wait_grants();
+    transmit(1, 9, 0, 256);
+    wait_lane_idle(0, 5000, "page released while it is written");
+    wait_lane_idle(1, 5000, "page opened after a release");
+    boards[0].dec_ready_percent = 100;
+    transmit(1, 9, 1, 256);
+    wait_lane_idle(1, 5000, "retransmission of the page opened after a release");
+    set_spill_enable(1);
+  endtask
+
+  // Every lane aims releases and grants at the cycles in which it opens its
+  // third page and closes its last, while spills and prefetches finish on
+  // the same pages. The odd rounds retransmit the released block, so a lost
+  // descriptor update shows as a wrong prior.
+  function automatic bit lane_grants_queued(int lane);
+    foreach (grant_queue[i]) begin
+      if (int'(grant_queue[i].data[31:29]) == lane) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic stress_lane(int lane);
+    for (int round = 0; round < 6; round++) begin
+      int     process_id;
+      longint start;
+      process_id = 12 + round / 2;
+      start      = boards[lane].words_in + boards[lane].to_send.size();
+      if (round % 2 == 1) begin
+        transmit(lane, process_id, 1, 600);
+      end else begin
+        transmit(lane, process_id, 0, 600);
+        wait_words_in(lane, start + 300 + (lane * 5 + round * 3) % 16, 5000);
+        grant(lane, process_id, GRANT_PREFETCH, 4, deadline_in(3000));
+        wait_words_in(lane, start + 512, 5000);
+        cycles((lane * 3 + round * 7) % 24);
+        grant(lane, process_id, GRANT_RELEASE, 1, deadline_in(0));
+        wait_words_in(lane, start + 600, 5000);
+        cycles((lane * 5 + round * 11) % 48);
+        grant(lane, process_id, GRANT_RELEASE, 4, deadline_in(0));
+      end
+      wait_lane_idle(lane, 10000, "stress round");
+      while (lane_grants_queued(lane)) begin
+        @(posedge clk_core);
+      end
+      cycles(20);
+    end
+    scripts_done++;
+  endtask
+
   task automatic run_page_races();
+    int frees_before;
+    int frees_after;
+
     setup(FRAMES);
     for (int lane = 0; lane < LANES; lane++) begin
       boards[lane].dec_ready_percent = 80;
@@ -1279,6 +1598,28 @@ module harq_top_tb;
     wait_idle(20000, "page_races");
     report_counters();
     release_all_and_check();
+
+    // directed cases with held responses
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].dec_ready_percent = 100;
+    end
+    race_directed();
+    report_counters();
+    release_all_and_check();
+
+    // releases aimed at opens and closes on every lane
+    counter(REG_FREE_COMBINES, frees_before);
+    race_stress = 1;
+    start_scripts();
+    wait_scripts(40000);
+    wait_idle(5000, "stress");
+    counter(REG_FREE_COMBINES, frees_after);
+    if (frees_after - frees_before != 3 * 3 * LANES) begin
+      fail($sformatf("FREE_COMBINES rose by %0d in the stress rounds, expected %0d", frees_after - frees_before,
+                     3 * 3 * LANES));
+    end
+    report_counters();
+    release_all_and_check();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1294,6 +1635,12 @@ module harq_top_tb;
     int          reserve_spills [$];
     int          aw_before;
     logic [31:0] control;
+    bit          held [DESCRIPTORS];
+    int          held_pages [$];
+    int          reads_before;
+    int          late;
+    int          late_before;
+    int          lost;
 
     // two pages per lane wait in DDR
     setup(FRAMES);
@@ -1333,6 +1680,25 @@ module harq_top_tb;
       fail($sformatf("FREE_FRAMES %0d with 112 pages stored, expected %0d", frames, RESERVED_FRAMES));
     end
 
+    // Four spills start with their write responses held. The grants below
+    // cancel them, which leaves the DDR copy marked valid before it is written.
+    ddr_hold_b = 1;
+    aw_before  = ddr_aw_order.size();
+    reg_write(REG_CTRL, control | 32'h1);
+    waited = 0;
+    while (ddr_aw_order.size() < aw_before + 4 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    reg_write(REG_CTRL, control & ~32'h1);
+    for (int i = aw_before; i < ddr_aw_order.size(); i++) begin
+      held[ddr_aw_order[i]] = 1;
+      held_pages.push_back(ddr_aw_order[i]);
+    end
+    if (held_pages.size() != 4) begin
+      fail($sformatf("%0d spills in flight with their responses held, expected 4", held_pages.size()));
+    end
+
     // Half the stored pages are overdue with deadlines just below the wrap,
     // the others due later just above it. The pages in DDR are the most urgent.
     now = core_time;
@@ -1348,6 +1714,10 @@ module harq_top_tb;
           rank[index]     = lane * 14 + process_id;
           deadline[index] = int'(now + 200000 + rank[index] * 64);
         end
+        if (held[index]) begin
+          rank[index]     = 1000 + index;
+          deadline[index] = int'(now + 300000 + index);
+        end
       end
     end
     aw_before = ddr_aw_order.size();
@@ -1358,6 +1728,26 @@ module harq_top_tb;
     end
     wait_grants();
     reg_write(REG_CTRL, control | 32'h1);
+
+    // While the four responses are owed, every spill slot is taken and the
+    // held pages may not be dropped without their write, so no frame can be
+    // freed and no prefetch can start.
+    reads_before = 0;
+    foreach (ddr_ar_count[i]) begin
+      reads_before += ddr_ar_count[i];
+    end
+    cycles(3000);
+    expect_free_frames(RESERVED_FRAMES, "reserve with four write responses owed");
+    foreach (ddr_ar_count[i]) begin
+      reads_before -= ddr_ar_count[i];
+    end
+    if (reads_before != 0) begin
+      fail($sformatf("%0d prefetches started while four write responses were owed", -reads_before));
+    end
+    ddr_hold_b = 0;
+    foreach (held_pages[i]) begin
+      wait_burst("b", held_pages[i], 1, 5000, "held write response");
+    end
 
     // the urgent pages come back, which needs reserve spills of the latest
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1371,7 +1761,7 @@ module harq_top_tb;
     foreach (spilled[i]) begin
       int index;
       index = spilled[i];
-      if (index[5:2] < 14) begin
+      if (index[5:2] < 14 && !held[index]) begin
         reserve_spills.push_back(index);
         if (index[2] == 1'b0) begin
           fail($sformatf("reserve spill of page %0d, whose deadline %h is overdue", index, deadline[index]));
@@ -1390,7 +1780,8 @@ module harq_top_tb;
       later = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int process_id = 1; process_id < 14; process_id += 2) begin
-          later += rank[page_index(lane, process_id, 0)] > rank[reserve_spills[i]];
+          later += rank[page_index(lane, process_id, 0)] > rank[reserve_spills[i]]
+                   && !held[page_index(lane, process_id, 0)];
         end
       end
       if (later >= 2 * reserve_spills.size()) begin
@@ -1398,15 +1789,37 @@ module harq_top_tb;
       end
     end
 
-    // every page comes back with its data
+    counter(REG_LATE_PAGES, late_before);
+    if (late_before > 2 * LANES) begin
+      fail($sformatf("LATE_PAGES %0d after %0d urgent retransmissions", late_before, 2 * LANES));
+    end
+
+    // The pages spilled under the reserve wait without a scheduler entry,
+    // and the sweep must fetch them again once frames are free.
     for (int lane = 0; lane < LANES; lane++) begin
       grant(lane, 14, GRANT_RELEASE, 4, deadline_in(0));
       grant(lane, 15, GRANT_RELEASE, 4, deadline_in(0));
+    end
+    wait_grants();
+    foreach (reserve_spills[i]) begin
+      wait_burst("r", reserve_spills[i], 1, 20000, "granted page spilled under the reserve");
+    end
+
+    // every page comes back with its data
+    cycles(200);
+    counter(REG_LATE_PAGES, late_before);
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int process_id = 0; process_id < 14; process_id++) begin
         transmit(lane, process_id, 1, 256);
       end
     end
     wait_idle(100000, "retransmissions after the burst");
+    counter(REG_LATE_PAGES, late);
+    note($sformatf("%0d late pages among the final retransmissions", late - late_before));
+    counter(REG_LOST_PAGES, lost);
+    if (lost != 0) begin
+      fail($sformatf("LOST_PAGES %0d in the grant burst", lost));
+    end
     report_counters();
     release_all_and_check();
   endtask
@@ -1497,7 +1910,11 @@ module harq_top_tb;
   task automatic run_one_page();
     int frames;
     int lowest;
-    setup(48);
+    int value;
+
+    // Every closed page is spilled at once, so a spill's reads follow the
+    // close of a page whose last line write may still wait for its pair.
+    setup(FRAMES);
     for (int lane = 0; lane < LANES; lane++) begin
       boards[lane].idle_percent      = 20;
       boards[lane].dec_ready_percent = 70;
@@ -1524,6 +1941,10 @@ module harq_top_tb;
       fail($sformatf("FREE_FRAMES fell to %0d with at most three pages a lane held", lowest));
     end
     report_counters();
+    counter(REG_SPILLS, value);
+    if (value == 0) begin
+      fail("no one-page block was spilled");
+    end
     release_all_and_check();
   endtask
 

@@ -225,10 +225,11 @@ module top_tb_axi_memory
         ddr_writes_open--;
         if (item.error) begin
           ddr_b_errors++;
+          ddr_b_error_pages.push_back(item.index);
         end
       end
       if (!bvalid || bready) begin
-        if (write_resp.size() > 0 && write_resp[0].due <= cycle) begin
+        if (write_resp.size() > 0 && write_resp[0].due <= cycle && !ddr_hold_b) begin
           bvalid <= 1'b1;
           bresp  <= write_resp[0].error ? RESP_SLVERR : RESP_OKAY;
         end else begin
@@ -277,7 +278,7 @@ module top_tb_axi_memory
         end
       end
       if (!rvalid || rready) begin
-        if (read_queue.size() > 0 && read_queue[0].due <= cycle && !gap()) begin
+        if (read_queue.size() > 0 && read_queue[0].due <= cycle && !gap() && !(ddr_hold_r && read_beat == 0)) begin
           rvalid <= 1'b1;
           rdata  <= read_queue[0].error ? {4{32'hDEAD_BEEF}} : lines[read_queue[0].line + read_beat];
           rresp  <= read_queue[0].error ? RESP_SLVERR : RESP_OKAY;

@@ -34,6 +34,11 @@ package top_tb_pkg;
   int          ddr_ready_gaps     = 0;
   int          ddr_inject_b       = 0;
   int          ddr_inject_r       = 0;
+
+  // held write responses, and read bursts held before their first beat
+  bit          ddr_hold_b         = 0;
+  bit          ddr_hold_r         = 0;
+
   bit          ddr_zero_strobe_ok = 0;
   logic [39:0] ddr_base;
 
@@ -44,6 +49,7 @@ package top_tb_pkg;
   int          ddr_r_count  [DESCRIPTORS];
   int          ddr_b_errors;
   int          ddr_r_errors;
+  int          ddr_b_error_pages [$];
   int          ddr_writes_open;
   int          ddr_reads_open;
   int          ddr_aw_order [$];
@@ -309,6 +315,15 @@ package top_tb_pkg;
         page_combine = llr_combine(head.data);
         if (llr_page(head.data) == 0) begin
           touched.delete();
+        end
+
+        // A first transmission ends the older block at its first open, so
+        // pages 1 to 3 are released even if a reset cuts it before they come.
+        if (llr_page(head.data) == 0 && !page_combine) begin
+          for (int page = 1; page < 4; page++) begin
+            store.release_page(page_index(lane, llr_process(head.data), page));
+            maybe_lost[page_index(lane, llr_process(head.data), page)] = 0;
+          end
         end
         touched.push_back(index);
         trace_event($sformatf("lane %0d open process %0d page %0d combine %0d stored %0d", lane,
