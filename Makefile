@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include protocol/model.mk
+include scripts/checks.mk
 
 .PHONY: all
 all: place abstract
