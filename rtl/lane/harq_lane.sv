@@ -57,6 +57,7 @@ module harq_lane
 
   localparam int PAIR_DEPTH   = 16;
   localparam int EGRESS_DEPTH = 4;
+  localparam int HEAD_DEPTH   = 12;
 
   // Chains are stitched in layout.
   logic unused_scan_in;
@@ -127,8 +128,13 @@ module harq_lane
   logic                     head_valid;
   logic [INGRESS_WIDTH-1:0] head_data;
   logic                     head_pop;
+  logic                     load_valid;
+  logic [15:0]              load_tag;
+  logic                     load_hold;
 
-  lane_ingress_fifo u_ingress (
+  lane_ingress_fifo #(
+    .HEAD_DEPTH (HEAD_DEPTH)
+  ) u_ingress (
     .clk_dem    (clk_dem),
     .clk_core   (clk_core),
     .rst_dem_n  (rst_dem_n),
@@ -141,6 +147,9 @@ module harq_lane
     .head_valid (head_valid),
     .head_data  (head_data),
     .head_pop   (head_pop),
+    .load_valid (load_valid),
+    .load_tag   (load_tag),
+    .load_hold  (load_hold),
     .dem_flush  (dem_flush)
   );
 
@@ -181,6 +190,9 @@ module harq_lane
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_pop          (head_pop),
+    .load_valid        (load_valid),
+    .load_tag          (load_tag),
+    .load_hold         (load_hold),
     .dem_flush         (dem_flush),
     .active_bank       (active_bank),
     .discarding        (discarding),

@@ -20,6 +20,9 @@ module lane_ingress_fifo
   output logic                     head_valid,
   output logic [INGRESS_WIDTH-1:0] head_data,
   input  logic                     head_pop,
+  output logic                     load_valid,
+  output logic [15:0]              load_tag,
+  input  logic                     load_hold,
   output logic                     dem_flush
 );
 
@@ -167,7 +170,7 @@ module lane_ingress_fifo
   );
 
   assign write_ptr_core  = from_gray(write_gray_core);
-  assign load_head       = (read_ptr != write_ptr_core) && (head_count != (HEAD_BITS+1)'(HEAD_DEPTH));
+  assign load_head       = (read_ptr != write_ptr_core) && (head_count != (HEAD_BITS+1)'(HEAD_DEPTH)) && !load_hold;
   assign take_head       = head_pop && head_valid;
   assign read_ptr_next   = read_ptr + PTR_WIDTH'(load_head);
   assign head_count_next = head_count + (HEAD_BITS+1)'(load_head) - (HEAD_BITS+1)'(take_head);
@@ -213,5 +216,9 @@ module lane_ingress_fifo
   end
 
   assign head_data = head_entry[head_read];
+
+  // Tag of each word as it enters the head queue
+  assign load_valid = load_head;
+  assign load_tag   = storage[read_ptr[3:0]][79:64];
 
 endmodule

@@ -13,6 +13,9 @@ module lane_page_ctrl
   input  logic                       head_valid,
   input  logic [INGRESS_WIDTH-1:0]   head_data,
   output logic                       head_pop,
+  input  logic                       load_valid,
+  input  logic [15:0]                load_tag,
+  output logic                       load_hold,
   input  logic                       dem_flush,
 
   input  logic                       active_bank,
@@ -103,6 +106,30 @@ module lane_page_ctrl
   logic [3:0] tx_pages;
   logic [3:0] lost_pages;
   logic [3:0] lost_process;
+  logic       abort_pending;
+
+  // page starts seen as words enter the head queue, oldest first
+  logic                 queue_discarding;
+  logic                 queue_in_page;
+  logic                 queue_after_last;
+  logic [1:0]           start_count;
+  logic [1:0]           start_combine;
+  logic [1:0]           start_new_tx;
+  logic [1:0][3:0]      start_process;
+  logic [1:0][1:0]      start_page;
+
+  // next transmission's first page, opened before its first word is admitted
+  logic                  early_valid;
+  logic                  early_owed;
+  logic                  early_to_slot;
+  logic                  early_lost;
+  logic [3:0]            early_process;
+  logic [1:0]            early_page;
+  logic                  early_answered;
+  logic                  early_hit;
+  logic [FRAME_BITS-1:0] early_frame;
+  logic                  early_bank;
+  logic [8:0]            early_stored;
 
   // page being admitted
   logic       front_open;
@@ -137,6 +164,7 @@ module lane_page_ctrl
   logic                              request_valid;
   logic [2:0]                        outstanding;
   logic [MAX_REQUESTS-1:0][1:0]      order_op;
+  logic [MAX_REQUESTS-1:0]           order_early;
   logic [MAX_REQUESTS-1:0][5:0]      order_target;
   logic [1:0]                        order_write;
   logic [1:0]                        order_read;
@@ -162,6 +190,7 @@ module lane_page_ctrl
   // line-read stream
   logic                  stream_active;
   logic                  stream_next;
+  logic                  stream_follow;
   logic [FRAME_BITS-1:0] stream_frame;
   logic [5:0]            stream_line;
   logic [5:0]            stream_limit;
@@ -171,6 +200,7 @@ module lane_page_ctrl
   logic [1:0] slot_arrived;
   logic [1:0] slot_dropped;
   logic [1:0] slot_next;
+  logic [1:0] slot_follow;
   logic       slot_head;
   logic       slot_tail;
   logic       slot_fill;
@@ -184,6 +214,7 @@ module lane_page_ctrl
   // --------------------------------------------------------------------------
   // Admission
   // --------------------------------------------------------------------------
+  logic dem_cut;
   logic egress_credit;
   logic credit;
   logic request_free;
@@ -200,11 +231,18 @@ module lane_page_ctrl
   logic discard_end;
   logic consume;
   logic front_end;
+  logic adopt;
   logic tx_end;
+
+  // The abort word waits for credit, so a short clk_dem reset is held here.
+  assign dem_cut = dem_flush || abort_pending;
 
   assign egress_credit = egress_reserved < ($bits(egress_reserved))'(EGRESS_DEPTH);
   assign credit        = egress_credit && (pair_reserved <= ($bits(pair_reserved))'(PAIR_DEPTH - 4));
-  assign request_free  = (!request_valid || pg_req_ready) && (outstanding != 3'(MAX_REQUESTS));
+  // A request is loaded only into an empty register, which keeps pg_req_ready
+  // off the admission and request logic at the cost of one cycle between two
+  // requests sent back to back.
+  assign request_free  = !request_valid && (outstanding != 3'(MAX_REQUESTS));
 
   // An older use of the same page must have closed before it is opened again,
   // so that no line is read while the lane still owes a write to it.
@@ -217,17 +255,17 @@ module lane_page_ctrl
     end
   end
 
-  assign open_now = head_valid && !discarding && !dem_flush && !front_open
-                 && !page_valid[page_tail] && !open_conflict && (lost_pages == 4'd0)
+  assign open_now = head_valid && !discarding && !dem_cut && !front_open
+                 && !page_valid[page_tail] && !open_conflict && (lost_pages == 4'd0) && !early_lost
                  && request_free;
 
   assign prior_needed = front_combine && front_hit && ({1'b0, head_word} < front_stored);
   assign read_bypass  = line_arrived && (slot_fill == slot_head) && !slot_arrived[slot_head];
   assign slot_ready   = slot_used[slot_head] && (slot_arrived[slot_head] || read_bypass)
-                     && !slot_dropped[slot_head] && !slot_next[slot_head];
+                     && !slot_dropped[slot_head] && !slot_next[slot_head] && !slot_follow[slot_head];
   assign merge_needed = prior_needed && head_page_end && (head_word[2:0] != 3'd7);
 
-  assign admit_open = head_valid && !discarding && !dem_flush && front_open && credit
+  assign admit_open = head_valid && !discarding && !dem_cut && front_open && credit
                    && (!front_combine || front_answered)
                    && (!prior_needed || slot_ready)
                    && (!merge_needed || !merge_busy);
@@ -235,7 +273,7 @@ module lane_page_ctrl
   // A first transmission needs no prior, so its first word goes in with the open.
   assign admit_first = open_now && !head_combine && credit;
   assign admit       = admit_open || admit_first;
-  assign abort_now   = dem_flush && tx_active && credit;
+  assign abort_now   = dem_cut && tx_active && credit;
   assign discard_now = head_valid && !dem_flush && discarding && !head_start;
   assign discard_end = head_valid && !dem_flush && discarding && head_start;
 
@@ -244,15 +282,21 @@ module lane_page_ctrl
   assign front_end = admit_open && head_page_end;
   assign tx_end    = admit && head_last;
 
+  // The page opened ahead becomes the front page as the last word before it
+  // is admitted, so its first word follows without a gap.
+  assign adopt = front_end && early_valid;
+
   assign head_pop   = admit || discard_now;
   assign merge_load = admit_open && merge_needed;
 
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
+  logic early_open;
+
   assign event_word_in   = head_pop;
   assign event_discard   = discard_now;
-  assign event_page_open = open_now;
+  assign event_page_open = open_now || early_open;
   assign event_abort     = abort_now;
   assign event_stall     = head_valid && !discarding && !dem_flush && !head_pop && egress_credit;
 
@@ -316,19 +360,28 @@ module lane_page_ctrl
   // --------------------------------------------------------------------------
   // Transmission and discard state
   // --------------------------------------------------------------------------
-  logic new_tx;
-  logic lost_send;
+  logic       new_tx;
+  logic       lost_send;
+  logic       early_lost_send;
+  logic       early_merge;
+  logic [3:0] early_lost_bit;
 
   assign new_tx = !tx_active || (head_page == 2'd0);
 
+  // A page opened ahead for the same process as the cut transmission is
+  // reported once, among that transmission's pages.
+  assign early_merge    = (early_valid || early_lost) && (early_process == tx_process);
+  assign early_lost_bit = early_merge ? (4'd1 << early_page) : 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      discarding   <= 1'b1;
-      tx_active    <= 1'b0;
-      tx_process   <= '0;
-      tx_pages     <= '0;
-      lost_pages   <= '0;
-      lost_process <= '0;
+      discarding    <= 1'b1;
+      tx_active     <= 1'b0;
+      tx_process    <= '0;
+      tx_pages      <= '0;
+      lost_pages    <= '0;
+      lost_process  <= '0;
+      abort_pending <= 1'b0;
     end else begin
       if (dem_flush) begin
         discarding <= 1'b1;
@@ -336,15 +389,21 @@ module lane_page_ctrl
         discarding <= 1'b0;
       end
 
+      abort_pending <= (abort_pending || dem_flush) && tx_active && !abort_now;
+
       if (abort_now) begin
         tx_active    <= 1'b0;
-        lost_pages   <= tx_pages;
+        lost_pages   <= tx_pages | early_lost_bit;
         lost_process <= tx_process;
       end else begin
         if (open_now) begin
           tx_active  <= !(admit_first && head_last);
           tx_process <= head_process;
           tx_pages   <= (new_tx ? 4'd0 : tx_pages) | (4'd1 << head_page);
+        end else if (adopt) begin
+          tx_active  <= 1'b1;
+          tx_process <= early_process;
+          tx_pages   <= 4'd1 << early_page;
         end else if (tx_end) begin
           tx_active <= 1'b0;
         end
@@ -356,20 +415,175 @@ module lane_page_ctrl
   end
 
   // --------------------------------------------------------------------------
+  // Page starts ahead of the head word
+  // --------------------------------------------------------------------------
+  // Every word entering the head queue is classed as the head word will be
+  // later: discarded, first word of a page, or within a page. The first words
+  // not yet reached are kept in order, at most two, and the queue stops
+  // loading while both are held.
+  logic       load_last;
+  logic       load_combine;
+  logic [3:0] load_process;
+  logic [1:0] load_page;
+  logic [7:0] load_word;
+  logic       load_page_end;
+  logic       load_kept;
+  logic       load_start;
+  logic       start_pop;
+  logic [1:0] start_write;
+
+  assign {load_last, load_combine, load_process, load_page, load_word} = load_tag;
+
+  assign load_page_end = load_last || (load_word == 8'hFF);
+  assign load_kept     = !queue_discarding || ((load_word == 8'd0) && (load_page == 2'd0));
+  assign load_start    = load_valid && load_kept && !queue_in_page;
+  assign start_pop     = open_now || adopt;
+  assign start_write   = start_count - 2'(start_pop);
+  assign load_hold     = (start_count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || dem_flush) begin
+      queue_discarding <= 1'b1;
+      queue_in_page    <= 1'b0;
+      queue_after_last <= 1'b1;
+      start_count      <= '0;
+    end else begin
+      if (load_valid && load_kept) begin
+        queue_discarding <= 1'b0;
+        queue_in_page    <= !load_page_end;
+        if (load_page_end) begin
+          queue_after_last <= load_last;
+        end
+      end
+      start_count <= start_write + 2'(load_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_pop) begin
+      start_combine[0] <= start_combine[1];
+      start_new_tx[0]  <= start_new_tx[1];
+      start_process[0] <= start_process[1];
+      start_page[0]    <= start_page[1];
+    end
+    if (load_start) begin
+      start_combine[start_write[0]] <= load_combine;
+      start_new_tx[start_write[0]]  <= queue_after_last;
+      start_process[start_write[0]] <= load_process;
+      start_page[start_write[0]]    <= load_page;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page opened ahead
+  // --------------------------------------------------------------------------
+  // A retransmission that follows the front page's transmission is opened as
+  // soon as its first word is in the head queue, so its open and first line
+  // reads overlap the words still ahead of it. Such a page takes a slot only
+  // when it becomes the front page, and a clk_dem reset before that makes it
+  // lost.
+  logic       next_is_new_tx;
+  logic       early_conflict;
+  logic       answer_open_any;
+  logic       answer_to_early;
+  logic       early_answer;
+  logic       answer_hit;
+
+  assign next_is_new_tx = front_open && (start_count != 2'd0) && start_new_tx[0];
+
+  always_comb begin
+    early_conflict = 1'b0;
+    for (int i = 0; i < PAGES_IN_FLIGHT; i++) begin
+      if (page_valid[i] && (page_process[i] == start_process[0]) && (page_number[i] == start_page[0])) begin
+        early_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign early_open = next_is_new_tx && start_combine[0] && !front_end && !dem_cut
+                   && !early_valid && !early_owed && !early_lost && (lost_pages == 4'd0)
+                   && !page_valid[page_tail] && !early_conflict && request_free;
+
+  // Answers to an open made ahead go to its record until it is adopted, and
+  // to its slot after that. One that a clk_dem reset cut is dropped.
+  assign answer_open_any = response_valid && (order_op[order_read] == PG_OPEN);
+  assign answer_to_early = answer_open_any && order_early[order_read];
+  assign early_answer    = answer_to_early && early_valid;
+  assign answer_hit      = (response_status == PG_HIT);
+
+  logic                  adopt_answered;
+  logic                  adopt_hit;
+  logic [FRAME_BITS-1:0] adopt_frame;
+  logic                  adopt_bank;
+  logic [8:0]            adopt_stored;
+  logic [5:0]            adopt_lines;
+  logic [5:0]            early_lines;
+
+  assign adopt_answered = early_answered || early_answer;
+  assign adopt_hit      = early_answered ? early_hit    : answer_hit;
+  assign adopt_frame    = early_answered ? early_frame  : response_frame;
+  assign adopt_bank     = early_answered ? early_bank   : response_bank;
+  assign adopt_stored   = early_answered ? early_stored : response_words;
+  assign adopt_lines    = 6'((adopt_stored + 9'd7) >> 3);
+  assign early_lines    = 6'((early_stored + 9'd7) >> 3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid    <= 1'b0;
+      early_owed     <= 1'b0;
+      early_to_slot  <= 1'b0;
+      early_lost     <= 1'b0;
+      early_answered <= 1'b0;
+    end else begin
+      early_valid <= early_open || (early_valid && !adopt && !dem_flush);
+      early_lost  <= (early_lost || (early_valid && dem_flush)) && !(abort_now && early_merge) && !early_lost_send;
+
+      if (early_open) begin
+        early_owed     <= 1'b1;
+        early_answered <= 1'b0;
+      end else begin
+        if (answer_to_early) begin
+          early_owed <= 1'b0;
+        end
+        if (early_answer) begin
+          early_answered <= 1'b1;
+        end
+      end
+
+      if (adopt) begin
+        early_to_slot <= early_owed && !answer_to_early;
+      end else if (answer_to_early) begin
+        early_to_slot <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_open) begin
+      early_process <= start_process[0];
+      early_page    <= start_page[0];
+    end
+    if (early_answer) begin
+      early_hit    <= answer_hit;
+      early_frame  <= response_frame;
+      early_bank   <= response_bank;
+      early_stored <= response_words;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Front page
   // --------------------------------------------------------------------------
   logic answer_open;
   logic answer_lookup;
   logic answer_close;
   logic front_answer;
-  logic answer_hit;
   logic hint_match;
 
-  assign answer_open   = response_valid && (order_op[order_read] == PG_OPEN);
+  assign answer_open   = answer_open_any && (!order_early[order_read] || early_to_slot);
   assign answer_lookup = response_valid && (order_op[order_read] == PG_LOOKUP);
   assign answer_close  = response_valid && (order_op[order_read] == PG_CLOSE);
   assign front_answer  = answer_open && front_open && (front_slot == answer_slot);
-  assign answer_hit    = (response_status == PG_HIT);
   assign hint_match    = hint_valid && answer_hit
                       && (hint_process == front_process) && (hint_page == front_page)
                       && (hint_frame == response_frame) && (hint_bank == response_bank)
@@ -400,6 +614,17 @@ module lane_page_ctrl
       front_hit      <= 1'b0;
       front_stored   <= '0;
       front_words    <= admit_first ? 9'd1 : 9'd0;
+    end else if (adopt) begin
+      front_open     <= 1'b1;
+      front_slot     <= page_tail;
+      front_process  <= early_process;
+      front_page     <= early_page;
+      front_combine  <= 1'b1;
+      front_bank     <= adopt_bank;
+      front_answered <= adopt_answered;
+      front_hit      <= adopt_answered && adopt_hit;
+      front_stored   <= (adopt_answered && adopt_hit) ? adopt_stored : 9'd0;
+      front_words    <= '0;
     end else begin
       if (admit_open) begin
         front_words <= {1'b0, head_word} + 9'd1;
@@ -440,11 +665,24 @@ module lane_page_ctrl
     end
   end
 
-  // Priority: open, close, lost, lookup
-  assign close_send  = request_free && !open_now && close_ready;
-  assign lost_send   = request_free && !open_now && !close_ready && (lost_pages != 4'd0) && all_closed;
-  assign lookup_send = request_free && !open_now && !close_ready && !lost_send
-                    && lookup_pending && !lookup_conflict;
+  // Priority: open, close, lost, lookup. The top answers a lane's requests
+  // in order, so a close or look-up sent just before the open of the next
+  // transmission delays that open. Both therefore wait until the front page
+  // has 32 words in, which a short last page never reaches. A close waits
+  // only while the front page is answered and a slot is still free.
+  logic front_settled;
+  logic close_hold;
+
+  assign front_settled = front_words[8:5] != 4'd0;
+  assign close_hold    = front_open && front_answered && !front_settled && !page_valid[page_tail];
+
+  assign close_send      = request_free && !open_now && !early_open && close_ready && !close_hold;
+  assign lost_send       = request_free && !open_now && !close_ready && (lost_pages != 4'd0) && all_closed;
+  assign early_lost_send = request_free && !open_now && !close_ready && (lost_pages == 4'd0) && early_lost
+                        && all_closed && !tx_active;
+  assign lookup_send     = request_free && !open_now && !early_open && !close_ready && !lost_send
+                        && !early_lost_send && lookup_pending && !lookup_conflict && !next_is_new_tx
+                        && front_settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -458,12 +696,12 @@ module lane_page_ctrl
       close_slot     <= '0;
       answer_slot    <= '0;
     end else begin
-      if (open_now) begin
+      if (open_now || adopt) begin
         page_valid[page_tail]     <= 1'b1;
         page_closed[page_tail]    <= 1'b0;
         page_ended[page_tail]     <= admit_first && head_page_end;
         page_done[page_tail]      <= 1'b0;
-        page_has_frame[page_tail] <= 1'b0;
+        page_has_frame[page_tail] <= adopt && adopt_answered;
         page_tail                 <= page_tail + 2'd1;
       end
       if (front_end || (abort_now && front_open)) begin
@@ -471,8 +709,8 @@ module lane_page_ctrl
       end
       if (answer_open) begin
         page_has_frame[answer_slot] <= 1'b1;
-        answer_slot                 <= answer_slot + 2'd1;
       end
+      answer_slot <= answer_slot + 2'(answer_open) + 2'(adopt && adopt_answered);
       if (page_written) begin
         page_done[page_written_slot] <= 1'b1;
       end
@@ -494,6 +732,12 @@ module lane_page_ctrl
       page_combine[page_tail] <= head_combine;
       page_words[page_tail]   <= 9'd1;
       page_last[page_tail]    <= head_last;
+    end else if (adopt) begin
+      page_process[page_tail] <= early_process;
+      page_number[page_tail]  <= early_page;
+      page_combine[page_tail] <= 1'b1;
+      page_words[page_tail]   <= 9'd1;
+      page_last[page_tail]    <= 1'b0;
     end
     if (front_end) begin
       page_words[front_slot] <= {1'b0, head_word} + 9'd1;
@@ -504,6 +748,8 @@ module lane_page_ctrl
     end
     if (answer_open) begin
       page_frame_q[answer_slot] <= response_frame;
+    end else if (adopt) begin
+      page_frame_q[page_tail] <= adopt_frame;
     end
   end
 
@@ -517,7 +763,7 @@ module lane_page_ctrl
   logic [1:0] request_op;
   logic [1:0] lost_page;
 
-  assign request_load = open_now || close_send || lost_send || lookup_send;
+  assign request_load = open_now || early_open || close_send || lost_send || early_lost_send || lookup_send;
 
   always_comb begin
     lost_page = 2'd0;
@@ -529,11 +775,11 @@ module lane_page_ctrl
   end
 
   always_comb begin
-    if (open_now) begin
+    if (open_now || early_open) begin
       request_op = PG_OPEN;
     end else if (close_send) begin
       request_op = PG_CLOSE;
-    end else if (lost_send) begin
+    end else if (lost_send || early_lost_send) begin
       request_op = PG_LOST;
     end else begin
       request_op = PG_LOOKUP;
@@ -555,9 +801,9 @@ module lane_page_ctrl
       pg_req_op <= request_op;
       case (request_op)
         PG_OPEN: begin
-          pg_req_process <= head_process;
-          pg_req_page    <= head_page;
-          pg_req_combine <= head_combine;
+          pg_req_process <= early_open ? start_process[0] : head_process;
+          pg_req_page    <= early_open ? start_page[0] : head_page;
+          pg_req_combine <= early_open || head_combine;
           pg_req_words   <= '0;
           pg_req_last    <= 1'b0;
         end
@@ -569,8 +815,8 @@ module lane_page_ctrl
           pg_req_last    <= page_last[close_slot];
         end
         PG_LOST: begin
-          pg_req_process <= lost_process;
-          pg_req_page    <= lost_page;
+          pg_req_process <= lost_send ? lost_process : early_process;
+          pg_req_page    <= lost_send ? lost_page : early_page;
           pg_req_combine <= 1'b0;
           pg_req_words   <= '0;
           pg_req_last    <= 1'b0;
@@ -609,6 +855,7 @@ module lane_page_ctrl
   always_ff @(posedge clk) begin
     if (request_load) begin
       order_op[order_write]     <= request_op;
+      order_early[order_write]  <= early_open;
       order_target[order_write] <= {lookup_process, lookup_page};
     end
     response_status <= pg_rsp_status;
@@ -621,9 +868,14 @@ module lane_page_ctrl
   // Look-ahead of the next page
   // --------------------------------------------------------------------------
   logic tx_stop;
+  logic lookup_arm;
 
-  assign tx_stop = abort_now || tx_end;
+  assign tx_stop    = abort_now || tx_end;
+  assign lookup_arm = (open_now && head_combine && (head_page != 2'd3) && !(admit_first && head_last))
+                   || (adopt && (early_page != 2'd3));
 
+  // The look-up is dropped once the next transmission is seen to follow this
+  // page, because the process has no further page in it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_pending <= 1'b0;
@@ -631,11 +883,11 @@ module lane_page_ctrl
       lookup_page    <= '0;
       hint_valid     <= 1'b0;
     end else begin
-      if (open_now && head_combine && (head_page != 2'd3) && !(admit_first && head_last)) begin
+      if (lookup_arm) begin
         lookup_pending <= 1'b1;
-        lookup_process <= head_process;
-        lookup_page    <= head_page + 2'd1;
-      end else if (tx_stop || lookup_send || (lookup_pending && lookup_conflict)) begin
+        lookup_process <= open_now ? head_process : early_process;
+        lookup_page    <= (open_now ? head_page : early_page) + 2'd1;
+      end else if (tx_stop || lookup_send || (lookup_pending && lookup_conflict) || next_is_new_tx) begin
         lookup_pending <= 1'b0;
       end
 
@@ -663,12 +915,18 @@ module lane_page_ctrl
   // --------------------------------------------------------------------------
   // Lines are read in page order into two slots, two lines ahead of the word
   // being admitted. Once the front page has no more stored lines to read, the
-  // stream moves on to the next page on the frame given by its lookup. Those
-  // lines are kept only if the open of that page returns the same frame.
+  // stream moves on to the next page, on the frame given by its lookup or by
+  // its open made ahead. Lines read on a lookup are kept only if the open of
+  // that page returns the same frame. Until the front page is answered, lines
+  // read on a lookup are its own.
   logic [5:0] answer_lines;
   logic [5:0] hint_lines;
   logic       hint_for_next;
+  logic       front_read;
   logic       hint_start;
+  logic       hint_cancel;
+  logic       follow_start;
+  logic       follow_cut;
   logic       promote;
   logic       drop_all;
   logic       drop_front;
@@ -681,16 +939,23 @@ module lane_page_ctrl
   assign answer_lines  = 6'((response_words + 9'd7) >> 3);
   assign hint_lines    = 6'((hint_words + 9'd7) >> 3);
   assign hint_for_next = hint_valid && (hint_process == front_process) && (hint_page == front_page + 2'd1);
+  assign front_read    = !stream_active || (!stream_next && !stream_follow && (stream_line >= stream_limit));
 
-  assign hint_start = front_open && front_combine && front_answered && hint_for_next
-                   && (!stream_active || (!stream_next && (stream_line >= stream_limit)));
+  assign hint_start = front_open && front_combine && front_answered && hint_for_next && !next_is_new_tx
+                   && front_read;
 
-  assign promote   = front_answer && front_combine && hint_match && stream_active && stream_next;
-  assign drop_all  = abort_now || (admit_open && head_last);
-  assign drop_front = front_end;
-  assign drop_next = front_answer && front_combine && !promote;
+  assign hint_cancel  = next_is_new_tx && front_answered && stream_active && stream_next && !front_end;
+  assign follow_start = early_valid && early_answered && early_hit && (early_lines != 6'd0)
+                     && front_open && !front_end && !dem_flush && front_read;
+  assign follow_cut   = dem_flush && stream_follow;
 
-  assign stream_event   = front_end || abort_now || front_answer || hint_start;
+  assign promote    = front_answer && front_combine && hint_match && stream_active && stream_next;
+  assign drop_all   = abort_now || (admit_open && head_last && !early_valid);
+  assign drop_front = front_end && !adopt;
+  assign drop_next  = front_answer && front_combine && !promote;
+
+  assign stream_event   = front_end || abort_now || front_answer || hint_start || hint_cancel
+                       || follow_start || follow_cut;
   assign read_port_free = !pb_rd_valid || pb_rd_ready;
 
   // The first line of a page without a usable look-ahead is requested in the
@@ -705,9 +970,23 @@ module lane_page_ctrl
     if (!rst_n) begin
       stream_active <= 1'b0;
       stream_next   <= 1'b0;
+      stream_follow <= 1'b0;
       stream_frame  <= '0;
       stream_line   <= '0;
       stream_limit  <= '0;
+    end else if (abort_now) begin
+      stream_active <= 1'b0;
+      stream_next   <= 1'b0;
+      stream_follow <= 1'b0;
+    end else if (adopt) begin
+      stream_next   <= 1'b0;
+      stream_follow <= 1'b0;
+      if (!stream_follow) begin
+        stream_active <= adopt_answered && adopt_hit && (adopt_lines != 6'd0);
+        stream_frame  <= adopt_frame;
+        stream_line   <= '0;
+        stream_limit  <= adopt_lines;
+      end
     end else if (drop_all) begin
       stream_active <= 1'b0;
       stream_next   <= 1'b0;
@@ -736,6 +1015,18 @@ module lane_page_ctrl
         stream_active <= 1'b0;
         stream_next   <= 1'b0;
       end
+    end else if (follow_cut) begin
+      stream_active <= 1'b0;
+      stream_follow <= 1'b0;
+    end else if (hint_cancel) begin
+      stream_active <= 1'b0;
+      stream_next   <= 1'b0;
+    end else if (follow_start) begin
+      stream_active <= 1'b1;
+      stream_follow <= 1'b1;
+      stream_frame  <= early_frame;
+      stream_line   <= '0;
+      stream_limit  <= early_lines;
     end else if (hint_start) begin
       stream_active <= 1'b1;
       stream_next   <= 1'b1;
@@ -763,17 +1054,22 @@ module lane_page_ctrl
       slot_arrived <= '0;
       slot_dropped <= '0;
       slot_next    <= '0;
+      slot_follow  <= '0;
       slot_head    <= 1'b0;
       slot_tail    <= 1'b0;
       slot_fill    <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
         if (slot_used[i]) begin
-          if (drop_all || (drop_front && !slot_next[i]) || (drop_next && slot_next[i])) begin
+          if (drop_all || (adopt && !slot_follow[i]) || (drop_front && !slot_next[i] && !slot_follow[i])
+              || ((drop_next || hint_cancel) && slot_next[i]) || (follow_cut && slot_follow[i])) begin
             slot_dropped[i] <= 1'b1;
           end
           if (promote) begin
             slot_next[i] <= 1'b0;
+          end
+          if (adopt) begin
+            slot_follow[i] <= 1'b0;
           end
         end
       end
@@ -790,6 +1086,7 @@ module lane_page_ctrl
         slot_arrived[slot_tail] <= 1'b0;
         slot_dropped[slot_tail] <= 1'b0;
         slot_next[slot_tail]    <= stream_next && !first_issue;
+        slot_follow[slot_tail]  <= stream_follow && !first_issue;
         slot_tail               <= ~slot_tail;
       end
     end
