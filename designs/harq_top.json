@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/harq_pkg.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/reset_stage.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/mem_sp_256x128.sv",

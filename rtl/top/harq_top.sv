@@ -137,10 +137,11 @@ module harq_top
   // ---------------------------------------------------------------------------
   // Reset synchronizers
   // ---------------------------------------------------------------------------
-  logic rst_core_sync_n;
-  logic rst_lane_n;
-  logic rst_axi_sync_n;
-  logic rst_fab_sync_n;
+  logic             rst_core_sync_n;
+  logic             rst_lane_n;
+  logic [LANES-1:0] rst_lane_stage_n;
+  logic             rst_axi_sync_n;
+  logic             rst_fab_sync_n;
 
   reset_sync #(.STAGES(2)) u_rst_core (
     .clk        (clk_core),
@@ -148,9 +149,7 @@ module harq_top
     .rst_sync_n (rst_core_sync_n)
   );
 
-  // One stage more than the top's own, so the lanes see a registered reset
-  // of equal latency and leave reset one cycle after the top.
-  reset_sync #(.STAGES(3)) u_rst_lane (
+  reset_sync #(.STAGES(2)) u_rst_lane (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .rst_sync_n (rst_lane_n)
@@ -166,6 +165,68 @@ module harq_top
     .clk        (clk_fab),
     .rst_n      (rst_fab_n),
     .rst_sync_n (rst_fab_sync_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Lane reset distribution
+  // ---------------------------------------------------------------------------
+  // Each lane takes rst_core_n from its own register, placed beside it, so the
+  // wire from the centre gets a whole cycle. With the two-stage synchronizer
+  // every lane still leaves reset one cycle after the top.
+  reset_stage u_rst_lane_stage0 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[0])
+  );
+
+  reset_stage u_rst_lane_stage1 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[1])
+  );
+
+  reset_stage u_rst_lane_stage2 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[2])
+  );
+
+  reset_stage u_rst_lane_stage3 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[3])
+  );
+
+  reset_stage u_rst_lane_stage4 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[4])
+  );
+
+  reset_stage u_rst_lane_stage5 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[5])
+  );
+
+  reset_stage u_rst_lane_stage6 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[6])
+  );
+
+  reset_stage u_rst_lane_stage7 (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_lane_n),
+    .q     (rst_lane_stage_n[7])
   );
 
   // ---------------------------------------------------------------------------
@@ -202,7 +263,35 @@ module harq_top
   logic                                  cfg_write;
   logic [5:0]                            cfg_addr;
   logic [31:0]                           cfg_wdata;
-  logic [LANES-1:0][31:0]                cfg_rdata;
+  logic [LANES-1:0]                      cfg_valid_stage;
+  logic [LANES-1:0]                      cfg_write_stage;
+  logic [LANES-1:0][5:0]                 cfg_addr_stage;
+  logic [LANES-1:0][31:0]                cfg_wdata_stage;
+  logic [LANES-1:0][31:0]                cfg_rdata_stage;
+  logic [LANES-1:0][31:0]                lane_cfg_rdata;
+
+  // ---------------------------------------------------------------------------
+  // Lane configuration stages
+  // ---------------------------------------------------------------------------
+  // Every lane has its own register each way, so layout can place it beside
+  // the lane and give the wire from the central registers a whole cycle.
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_core_sync_n) begin
+        cfg_valid_stage[lane] <= 1'b0;
+        cfg_write_stage[lane] <= 1'b0;
+        cfg_addr_stage[lane]  <= '0;
+        cfg_wdata_stage[lane] <= '0;
+        cfg_rdata_stage[lane] <= '0;
+      end else begin
+        cfg_valid_stage[lane] <= cfg_valid[lane];
+        cfg_write_stage[lane] <= cfg_write;
+        cfg_addr_stage[lane]  <= cfg_addr;
+        cfg_wdata_stage[lane] <= cfg_wdata;
+        cfg_rdata_stage[lane] <= lane_cfg_rdata[lane];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Lanes
@@ -210,7 +299,7 @@ module harq_top
   harq_lane u_lane0 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[0]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr0_valid),
     .llr_ready      (llr0_ready),
@@ -241,11 +330,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[0]),
     .pb_rsp_valid   (pb_rsp_valid[0]),
     .pb_rsp_data    (pb_rsp_data_north),
-    .cfg_valid      (cfg_valid[0]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[0]),
+    .cfg_valid      (cfg_valid_stage[0]),
+    .cfg_write      (cfg_write_stage[0]),
+    .cfg_addr       (cfg_addr_stage[0]),
+    .cfg_wdata      (cfg_wdata_stage[0]),
+    .cfg_rdata      (lane_cfg_rdata[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -254,7 +343,7 @@ module harq_top
   harq_lane u_lane1 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[1]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr1_valid),
     .llr_ready      (llr1_ready),
@@ -285,11 +374,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[1]),
     .pb_rsp_valid   (pb_rsp_valid[1]),
     .pb_rsp_data    (pb_rsp_data_north),
-    .cfg_valid      (cfg_valid[1]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[1]),
+    .cfg_valid      (cfg_valid_stage[1]),
+    .cfg_write      (cfg_write_stage[1]),
+    .cfg_addr       (cfg_addr_stage[1]),
+    .cfg_wdata      (cfg_wdata_stage[1]),
+    .cfg_rdata      (lane_cfg_rdata[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -298,7 +387,7 @@ module harq_top
   harq_lane u_lane2 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[2]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr2_valid),
     .llr_ready      (llr2_ready),
@@ -329,11 +418,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[2]),
     .pb_rsp_valid   (pb_rsp_valid[2]),
     .pb_rsp_data    (pb_rsp_data_north),
-    .cfg_valid      (cfg_valid[2]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[2]),
+    .cfg_valid      (cfg_valid_stage[2]),
+    .cfg_write      (cfg_write_stage[2]),
+    .cfg_addr       (cfg_addr_stage[2]),
+    .cfg_wdata      (cfg_wdata_stage[2]),
+    .cfg_rdata      (lane_cfg_rdata[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -342,7 +431,7 @@ module harq_top
   harq_lane u_lane3 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[3]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr3_valid),
     .llr_ready      (llr3_ready),
@@ -373,11 +462,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[3]),
     .pb_rsp_valid   (pb_rsp_valid[3]),
     .pb_rsp_data    (pb_rsp_data_north),
-    .cfg_valid      (cfg_valid[3]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[3]),
+    .cfg_valid      (cfg_valid_stage[3]),
+    .cfg_write      (cfg_write_stage[3]),
+    .cfg_addr       (cfg_addr_stage[3]),
+    .cfg_wdata      (cfg_wdata_stage[3]),
+    .cfg_rdata      (lane_cfg_rdata[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -386,7 +475,7 @@ module harq_top
   harq_lane u_lane4 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[4]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr4_valid),
     .llr_ready      (llr4_ready),
@@ -417,11 +506,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[4]),
     .pb_rsp_valid   (pb_rsp_valid[4]),
     .pb_rsp_data    (pb_rsp_data_south),
-    .cfg_valid      (cfg_valid[4]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[4]),
+    .cfg_valid      (cfg_valid_stage[4]),
+    .cfg_write      (cfg_write_stage[4]),
+    .cfg_addr       (cfg_addr_stage[4]),
+    .cfg_wdata      (cfg_wdata_stage[4]),
+    .cfg_rdata      (lane_cfg_rdata[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[4*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[4*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -430,7 +519,7 @@ module harq_top
   harq_lane u_lane5 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[5]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr5_valid),
     .llr_ready      (llr5_ready),
@@ -461,11 +550,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[5]),
     .pb_rsp_valid   (pb_rsp_valid[5]),
     .pb_rsp_data    (pb_rsp_data_south),
-    .cfg_valid      (cfg_valid[5]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[5]),
+    .cfg_valid      (cfg_valid_stage[5]),
+    .cfg_write      (cfg_write_stage[5]),
+    .cfg_addr       (cfg_addr_stage[5]),
+    .cfg_wdata      (cfg_wdata_stage[5]),
+    .cfg_rdata      (lane_cfg_rdata[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[5*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -474,7 +563,7 @@ module harq_top
   harq_lane u_lane6 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[6]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr6_valid),
     .llr_ready      (llr6_ready),
@@ -505,11 +594,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[6]),
     .pb_rsp_valid   (pb_rsp_valid[6]),
     .pb_rsp_data    (pb_rsp_data_south),
-    .cfg_valid      (cfg_valid[6]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[6]),
+    .cfg_valid      (cfg_valid_stage[6]),
+    .cfg_write      (cfg_write_stage[6]),
+    .cfg_addr       (cfg_addr_stage[6]),
+    .cfg_wdata      (cfg_wdata_stage[6]),
+    .cfg_rdata      (lane_cfg_rdata[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[6*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[6*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -518,7 +607,7 @@ module harq_top
   harq_lane u_lane7 (
     .clk_core       (clk_core),
     .clk_dem        (clk_dem),
-    .rst_core_n     (rst_lane_n),
+    .rst_core_n     (rst_lane_stage_n[7]),
     .rst_dem_n      (rst_dem_n),
     .llr_valid      (llr7_valid),
     .llr_ready      (llr7_ready),
@@ -549,11 +638,11 @@ module harq_top
     .pb_rd_addr     (pb_rd_addr[7]),
     .pb_rsp_valid   (pb_rsp_valid[7]),
     .pb_rsp_data    (pb_rsp_data_south),
-    .cfg_valid      (cfg_valid[7]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[7]),
+    .cfg_valid      (cfg_valid_stage[7]),
+    .cfg_write      (cfg_write_stage[7]),
+    .cfg_addr       (cfg_addr_stage[7]),
+    .cfg_wdata      (cfg_wdata_stage[7]),
+    .cfg_rdata      (lane_cfg_rdata[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[7*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
@@ -882,7 +971,7 @@ module harq_top
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
-    .cfg_rdata          (cfg_rdata)
+    .cfg_rdata          (cfg_rdata_stage)
   );
 
   // ---------------------------------------------------------------------------

@@ -115,7 +115,12 @@ module top_regs
     ANSWER
   } phase_t;
 
+  // The cfg_ bus is registered once on the way to each lane and once on the
+  // way back, so read data arrives here three edges after cfg_valid is set.
+  localparam logic [1:0] LANE_WAIT = 2'd3;
+
   phase_t      phase;
+  logic [1:0]  lane_wait;
   logic        request_sync;
   logic [15:2] addr;
   logic        write;
@@ -202,6 +207,7 @@ module top_regs
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       phase           <= IDLE;
+      lane_wait       <= '0;
       addr            <= '0;
       write           <= 1'b0;
       wdata           <= '0;
@@ -245,15 +251,17 @@ module top_regs
           cfg_write       <= write;
           cfg_addr        <= addr[7:2];
           cfg_wdata       <= wdata;
+          lane_wait       <= LANE_WAIT;
           phase           <= LANE_SAMPLE;
         end
 
-        // the lane registers its read data at the edge that ends the pulse
         LANE_SAMPLE: begin
-          if (cfg_valid == '0) begin
+          if (lane_wait == '0) begin
             bus_error <= 1'b0;
             bus_rdata <= write ? 32'd0 : cfg_rdata[lane];
             phase     <= ANSWER;
+          end else begin
+            lane_wait <= lane_wait - 2'd1;
           end
         end
 
