@@ -9,212 +9,274 @@ Tyree-HARQ design review
 The architecture was checked against the requirements before design work by
 working concrete cases through it (R1 to R18). A second pass over the same
 architecture added cases S1 to S6. Each finding below states the failing
-case, its severity, the fix now in the specification, and the run or check
-that covers it. Section numbers refer to Tyree-HARQ specification. Bench runs
-are named as ``level/run``, and the page protocol models are described in
-Page protocol models.
+case, its severity, the fix now in the specification, the run or check that
+covers it, and the present outcome of that run. Section numbers refer to
+Tyree-HARQ specification. Bench runs are named as ``level/run``, the page
+protocol models are described in Page protocol models, and the other runs
+are those of the run records. The bench outcomes are those of all nine lane
+runs and all twelve top runs of the present RTL in Verilator, every one of
+which ends in BENCH PASS, with ``llr_gsps`` 7.8649 on the lane and 7.8616 on
+the slowest lane of the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 30 25
+   :widths: 5 7 26 26 18 18
 
    * - ID
      - severity
      - failing case
      - fix
      - covered by
+     - outcome
    * - R1
      - serious
      - All lanes at the ingress peak write 0.925 line per cycle, and AXI
-       carries 0.753. If every page spills and returns, the lanes settle at
-       6.4 G LLR/s. Four outstanding reads keep the AXI rate only below 120 ns
-       of read latency.
-     - The sustained bound is stated: at most 81% of written pages spilled,
-       read latency at most 280 ns with eight outstanding reads, write
-       response latency at most 90 ns, deadlines at least 768 cycles ahead
-       (6.2). Staging is held as page slots (S6).
+       carries 0.753. If every page spills and returns, the lanes settle
+       at 6.4 G LLR/s. Four outstanding reads keep the AXI rate only below
+       120 ns of read latency.
+     - The sustained bound is stated: at most 81% of written pages
+       spilled, read latency at most 280 ns with eight outstanding reads,
+       write response latency at most 90 ns, deadlines at least 768 cycles
+       ahead (6.2). Staging is held as page slots (S6).
      - ``top/workload`` inside the bound, ``llr_gsps`` at least 7.86, and
        ``top/beyond`` with late pages counted and nothing lost
+     - Passes. ``top/workload`` reports ``llr_gsps`` 7.8616 and
+       ``top/beyond`` passes on the present RTL.
    * - R2
      - serious
      - A one-page transmission opens page 1 ahead. A frame leaks each time
-       (all 128 gone in about 4 us), and a retransmission stalls or hangs on
-       the open of an absent page.
+       (all 128 gone in about 4 us), and a retransmission stalls or hangs
+       on the open of an absent page.
      - The look-ahead is a lookup only. Allocation, and any late stall,
-       happen at a page's first word (3.3).
-     - ``lane/one_page``, ``top/one_page`` with the free-frame count back at
-       its start, message model
+       happen at a page's OPEN (3.3).
+     - ``lane/one_page``, ``top/one_page`` with the free-frame count back
+       at its start, message model
+     - Passes in ``lane/one_page`` and ``top/one_page``, and the message
+       model finds no error.
    * - R3
      - serious
      - A page is spilling when its grant arrives and the retransmission
-       combines in place. The write response then lets a prefetch write the
-       older DDR copy over the combined frame.
-     - A grant or open on SPILLING cancels the release. An open clears DDR
-       copy valid, and a response that finds it clear frees nothing (rules 3,
-       6, 8).
+       combines in place. The write response then lets a prefetch write
+       the older DDR copy over the combined frame.
+     - A grant or OPEN on SPILLING cancels the release. An OPEN clears DDR
+       copy valid, and a response that finds it clear frees nothing (rules
+       3, 6, 8).
      - message model, ``top/page_races`` with slow write responses
+     - Passes in ``top/page_races``, and the message model finds no error.
    * - R4
      - serious
-     - A longer retransmission combines with a reused frame's stale indices.
-       A shorter one rewrites a whole line and erases stored words. A codebook
-       change re-codes part of a page.
+     - A longer retransmission combines with a reused frame's stale
+       indices. A shorter one rewrites a whole line and erases stored
+       words. A codebook change re-codes part of a page.
      - Stored word count in the descriptor with a zero prior past it. The
-       packer keeps stored indices in a partial line. A page keeps its bank
-       for life, and a codebook write to a bank in use is refused.
+       packer keeps stored indices in a partial line. A page keeps its
+       bank for life, and a codebook write to a bank in use is refused.
      - ``lane/lengths``, ``top/codebook``
+     - Passes in ``lane/lengths`` and ``top/codebook``.
    * - R5
      - minor
-     - A close sent after the last line write overtakes it while the pair is
-       busy, and a spill then reads a stale line.
-     - A close is held until the lane's last line write has reached its pair
-       (rule 4).
-     - pipeline model, ``top/page_races`` with the pair held busy
+     - A close sent after the last line write overtakes it while the pair
+       is busy, and a spill then reads a stale line.
+     - A CLOSE, and likewise a LOST, is held until the lane's last line
+       write has reached its pair (rules 4 and 13).
+     - pipeline and message models (V1, V9), ``top/page_races`` with the
+       pair held busy
+     - Passes in ``top/page_races``. Both models pass, and variants V1 and
+       V9 fail as they must.
    * - R6
      - serious
-     - A release while a page is spilling frees its frame, the write response
-       frees it again, and two later pages share one frame.
+     - A release while a page is spilling frees its frame, the write
+       response frees it again, and two later pages share one frame.
      - A release of an OPEN, SPILLING or PREFETCHING page sets release
        pending, and the operation that finishes frees the frame (rule 9).
-     - message model, ``top/page_races``
+     - message model (V3), ``top/page_races``
+     - Passes in ``top/page_races``. The message model passes, and variant
+       V3 fails.
    * - R7
      - serious
      - ``rst_axi_n`` alone in mid-prefetch leaves a scheduler entry and a
-       frame waiting forever. An error write response frees the frame over a
-       bad DDR copy.
-     - AXI reset rolls pages in flight back. An error write response keeps
-       the page ONCHIP, and an error read response loses it and counts it.
-     - ``top/reset_axi``, ``top/axi_errors``
+       frame waiting forever. An error write response frees the frame over
+       a bad DDR copy.
+     - AXI reset rolls pages in flight back. An error or aborted write
+       keeps the page ONCHIP and clears DDR copy valid, and an error read
+       response loses the page and counts it (rules 8 and 11).
+     - ``top/reset_axi``, ``top/axi_errors``, message model (V8)
+     - Passes in ``top/reset_axi`` and ``top/axi_errors``. Variant V8
+       fails.
    * - R8
      - serious
      - ``rst_core_n`` alone resets the frame bitmap but not the descriptor
-       SRAMs, so a new page gets a frame that a stale descriptor still names.
-       Power-up leaves unknown descriptors. A combine on a FREE page waits
-       forever.
-     - The descriptor macros are cleared after every core reset, with grant
-       and page ports held off. A combine on FREE uses a zero prior and is
-       counted.
+       SRAMs, so a new page gets a frame that a stale descriptor still
+       names. Power-up leaves unknown descriptors. A combine on a FREE
+       page waits forever.
+     - The descriptor macros are cleared after every core reset, with
+       grant and page ports held off. A combine on FREE uses a zero prior
+       and is counted.
      - ``top/reset_core`` with an access in the first cycle after, and
        four-state reset simulation
+     - Passes in ``top/reset_core``, and the four-state reset simulation
+       passes at both levels (run own_checks).
    * - R9
      - serious
      - ``rst_dem_n`` alone in mid-page: some lines are combined twice on a
        resend, or the page stays OPEN and leaks.
-     - The lane ends the transmission with an abort word, and its pages are
-       reported lost and counted.
+     - The lane ends the transmission with an abort word, and its pages,
+       with a page opened ahead for the next transmission, are reported
+       lost and counted (3.3).
      - ``lane/reset_dem``, ``top/reset_dem``
+     - Passes in ``lane/reset_dem`` and ``top/reset_dem``.
    * - R10
      - serious
-     - A burst of grants pins every frame with granted pages, lanes stall on
-       new pages and every deadline passes.
+     - A burst of grants pins every frame with granted pages, lanes stall
+       on new pages and every deadline passes.
      - Sixteen frames are reserved for lane opens. At the reserve, the
        granted page with the latest deadline may be spilled and waits by
        rule 12.
-     - ``top/grant_burst`` with 128 pages, message model with a small frame
-       count
+     - ``top/grant_burst`` with 128 pages, message model with a small
+       frame count (V6)
+     - Passes in ``top/grant_burst``. Variant V6 fails.
    * - R11
      - minor
      - Deadlines across the 32-bit wrap sort wrongly with an unsigned
        compare.
      - Signed-difference compares, lead times below 2^31 cycles.
      - ``top/grant_burst`` with deadlines across the wrap
+     - Passes in ``top/grant_burst``.
    * - R12
      - serious
      - A lane outline of 58% of synthesized area ends at 62 to 75% after
        scan, tree and repair.
-     - The outline comes from the final cell area, about 92 x 92 um, and is
-       derived again after the first placement (10.1).
+     - The outline comes from the final cell area and is derived again
+       from the routed lane (10.1). The routed lane grew 4.7% from
+       placement, not 15%, so the outline is now 95.26 x 95.04 um.
      - utilization check on the routed lane
+     - Not met yet. Run own_checks read 55.0%, and run signoff_lane_2
+       55.2%, on outlines sized with the planned 15% growth. The re-
+       derived outline has not been routed.
    * - R13
      - serious
      - A 372 um south row and a 110 x 67 um keep-out overlap by 12 um in a
        470 um die.
-     - The die width is the south row plus the keep-out: about 490 x 327 um
-       with a keep-out of about 83 x 97 um (10.2).
+     - The die width is the south row plus the keep-out, solved for a 5%
+       keep-out at 3:2: 497.02 x 331.56 um with a keep-out of 79.67 x
+       103.36 um for the re-derived lane (10.2).
      - floorplan check in CI (no cell or wire below M6 in the keep-out)
+     - Passes in runs top_place_1 and top_place_2, and the router kept the
+       keep-out clear in run top_route_1.
    * - R14
      - serious
-     - From a west-edge root, lane 3's clock pin arrives about 240 ps late,
-       and its flops are 121 ps behind the top's.
-     - Root on the north edge with a low-Vt M7 trunk, lane insertion at most
-       160 ps set before hardening, top flops at 330 ps (8.2).
-     - lane clock-tree report, top clock-tree reports with the skew and
-       insertion check at lanes 0, 3, 4 and 7
+     - From a west-edge root, lane 3's clock pin arrives about 240 ps
+       late, and its flops are 121 ps behind the top's.
+     - Root on the north edge with a low-Vt M7 trunk, lane insertion at
+       most 160 ps set before hardening, top flops at 330 ps (8.2).
+     - lane clock-tree report, clock-tree check at the top
+     - Open. Lane flops are 46.0 ps from top flops and skew within a lane
+       is 21.5 ps, but the top's flops see 420.9 ps against 350 ps and its
+       skew is 101.9 ps (run own_checks). The lane's mean insertion is 169
+       ps against 160 ps (run signoff_lane_2).
    * - R15
      - minor
      - An offset on the issue-loop registers moves launch and capture
        together and buys no slack on the loop.
-     - Such offsets help only the paths into the loop, which closes by logic
-       (7.4).
+     - Such offsets help only the paths into the loop, which closes by
+       logic (7.4).
      - skew schedule, slack bought per offset from the routed timing
+     - No offset is scheduled. The paths into the issue loop have +92.3 ps
+       and path 1 +122.8 ps routed (run top_route_1).
    * - R16
      - serious
-     - Spill and grant read one descriptor in turn and write it back in turn,
-       so grant pending is lost or a freed frame stays ONCHIP.
-     - One read-modify-write pipeline with an in-flight index compare that
-       stalls on a match (5.1).
-     - pipeline model, ``top/page_races`` with concurrent agents on one
-       descriptor
+     - Spill and grant read one descriptor in turn and write it back in
+       turn, so grant pending is lost or a freed frame stays ONCHIP.
+     - One five-stage read-modify-write pipeline with an in-flight index
+       compare and a stall on the single macro port (5.2).
+     - pipeline model (C0, P0), ``top/page_races`` with concurrent agents
+       on one descriptor
+     - Passes in ``top/page_races``. The pipeline model passes, and
+       variants C0 and P0 fail.
    * - R17
      - serious
-     - ``rst_core_n`` asserts just before an edge with ``grant_valid`` high
-       while ``grant_ready`` is still 1, so the grant is lost. Synchronizers
-       with asynchronous clear have no scan flop.
+     - ``rst_core_n`` asserts just before an edge with ``grant_valid``
+       high while ``grant_ready`` is still 1, so the grant is lost.
+       Synchronizers with asynchronous clear have no scan flop.
      - Ready and valid of every port gated by the asynchronously asserted
        reset. Reset synchronizers are off the chains.
      - ``top/reset_core`` with reset asserted under valid, scan shift
-       simulation listing the excluded flops
+       check listing the excluded flops
+     - Passes in ``top/reset_core``, and the scan shift check passes at
+       both levels (run own_checks).
    * - R18
      - minor
      - The hold cost of an early SRAM clock was put on spill data into the
        staging, which is registered at E4 first.
      - The cost is on the SRAM to E4 paths (7.4).
      - fast-corner hold report on the SRAM to E4 paths
+     - No offset is scheduled, so no such cost arises. Hold at FF reads
+       +11.9 ps at the top after repair (run top_route_1, second build).
    * - S1
      - serious
      - A first transmission of a new block fills fewer pages than the old
        block held. Its longer retransmission finds the old block's pages
-       still valid and adds their LLRs, with no counter showing it.
-     - A close with ``last`` and ``combine`` = 0 releases the process's
-       pages above it, and a first transmission replaces the stored word
+       still valid and adds their LLRs, with no counter showing it. A
+       ``clk_dem`` reset that cuts the first transmission before its last
+       page makes a release at its final CLOSE miss too.
+     - An answered OPEN of page 0 with ``combine`` = 0 releases pages 1 to
+       3 of the process, and a first transmission replaces the stored word
        count (rules 4 and 5).
-     - ``top/codebook``, reference model
+     - message model (V4, V11), ``top/codebook``, ``top/reset_dem``
+     - Fixed by the release at the OPEN of page 0 with ``combine`` = 0.
+       Passes in ``top/codebook`` and ``top/reset_dem``. Variants V4 and
+       V11 fail.
    * - S2
      - serious
-     - A spill is cancelled by a short retransmission, the page is chosen
-       again, and the first spill's late response frees the frame while the
-       second spill still reads it.
+     - A spill is cancelled by a short retransmission and the page is
+       chosen again. The first spill's late response then frees the frame
+       while the second spill still reads it.
      - Write outstanding is set by a spill start, cleared only by its
-       response, and blocks a new spill (rule 7).
-     - ``top/page_races``, message model
+       report, kept through OPEN, CLOSE and release, and blocks a new
+       spill and a free without a write (rule 7).
+     - message model (V5), ``top/page_races``
+     - Fixed by write outstanding. Passes in ``top/page_races``. Variant
+       V5 fails.
    * - S3
      - serious
-     - Sixteen prefetches fill the scheduler and all wait for frames, no
-       ungranted page can be spilled and a requeued prefetch finds no entry,
-       so every lane stalls for good.
-     - A granted page waiting for a frame keeps only its descriptor, and a
-       background sweep inserts it, earliest deadline first (rule 12).
-     - ``top/grant_burst``, pipeline model
+     - Sixteen prefetches fill the scheduler and all wait for frames. No
+       ungranted page can be spilled, and a requeued prefetch finds no
+       entry, so every lane stalls for good.
+     - A granted page waiting for a frame keeps only its descriptor. The
+       sweep re-inserts the waiting granted page with the earliest
+       deadline, and a retry queue of four catches pages that met a busy
+       command register (rule 12, 5.4).
+     - message model (V6), ``top/grant_burst``
+     - Fixed by the sweep re-inserting waiting granted pages. Passes in
+       ``top/grant_burst``. Variant V6 fails.
    * - S4
      - serious
-     - A release pending from an old block survives the open of a new first
-       transmission, and the close then frees the new data. With a prefetch
-       in flight, the prefetch can also overwrite the new lines.
-     - An open waits until a pending release has completed and opens the page
-       as FREE. An open with ``combine`` = 0 waits for a prefetch (rule 10).
-     - ``top/page_races``, message model
+     - A release pending from an old block survives the OPEN of a new
+       first transmission, and the CLOSE then frees the new data. With a
+       prefetch in flight, the prefetch can also overwrite the new lines.
+     - An OPEN waits until a pending release has completed and opens the
+       page as FREE. An OPEN with ``combine`` = 0 waits for a prefetch. A
+       prefetch grant is ignored under release pending (rules 6 and 10).
+     - message model (V7, V10), ``top/page_races``
+     - Fixed by the OPEN waiting for a pending release. Passes in
+       ``top/page_races``. Variants V7 and V10 fail.
    * - S5
      - serious
-     - After a core reset the demapper continues in mid-page. The lane opens
-       the page at word 100 in a frame with stale data, and a later
+     - After a core reset the demapper continues in mid-page. The lane
+       opens the page at word 100 in a frame with stale data, and a later
        retransmission combines with it.
      - After either reset the lane discards words, and counts them, until
        page 0 word 0 (3.3).
      - ``lane/reset_core``, ``top/reset_core``
+     - Fixed by discarding until page 0 word 0. Passes in
+       ``lane/reset_core`` and ``top/reset_core``.
    * - S6
      - serious
-     - The issue loop picks a page whose lines are not at the head of a line
-       FIFO, or waits behind a busy pair with urgent pages staged behind it.
+     - The issue loop picks a page whose lines are not at the head of a
+       line FIFO, or waits behind a busy pair with urgent pages staged
+       behind it.
      - Staging is held as four 32-line page slots with random read access,
        the slot number kept in the scheduler entry, one AXI read ID, and a
-       slot allocated at each burst's first beat (4.3).
+       slot allocated at each burst's first beat (4.4).
      - ``top/prefetch_order``
+     - Fixed by the four staging slots. Passes in ``top/prefetch_order``.

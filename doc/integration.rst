@@ -8,20 +8,24 @@ Tyree-HARQ integration notes
 
 Tyree-HARQ is delivered as one hard block, ``harq_top``, which contains eight
 instances of the hardened lane partition ``harq_lane`` and 22 SRAMs. Its
-outline is a rectangle of about 490 x 327 um on ASAP7, with a keep-out of
-about 83 x 97 um at its south-east corner for the SoC's voltage monitor. The
-outline is derived in Tyree-HARQ specification, section 10, and is fixed at
-RTL freeze. The ports, protocols and registers are specified in Tyree-HARQ
+outline is a 3:2 rectangle on ASAP7, derived in Tyree-HARQ specification,
+section 10, from the routed lane: 497.02 x 331.56 um, with a keep-out of
+79.67 x 103.36 um at its south-east corner for the SoC's voltage monitor.
+The present build, whose lane was sized before that derivation, is 513.22 x
+342.36 um (run top_route_1). The outline is fixed at RTL freeze. The ports, protocols and registers are specified in Tyree-HARQ
 interface.
 
 ==============================================================================
 2 Hand-off
 ==============================================================================
 
-The views handed to chip integration are listed below. None of them is built
-yet. They are produced by the make target for hand-off views from the signed
-off databases, and until sign-off passes they come from the best routed
-database, which the README then marks as not signed off.
+The views handed to chip integration are listed below. They are produced by
+the make target for hand-off views from the signed-off databases, and until
+sign-off passes they come from the best routed database, which the README
+then marks as not signed off. The lane's routed database, GDS, abstract and
+timing views exist and the lane has passed sign-off (run signoff_lane_2).
+The top has been routed to GDS (run top_route_1) but misses timing and its
+clock-tree targets, so its views are not yet fit for hand-off.
 
 =================================  ===========================================================
 view                               content
@@ -58,9 +62,11 @@ clk_fab       400 MHz         AHB fabric, setup uncertainty 75 ps             we
 
 Hold uncertainty is 8 ps on every clock. In ``shift`` every clock runs at 10
 ns. The block's internal insertion of ``clk_core`` is budgeted at 330 ps to
-the top's flops and about the same to the lanes' flops. The SoC must balance
-its clock source against that insertion, or constrain the interfaces with the
-block's Liberty, which carries it. No divided clock enters the block, and each
+the top's flops and about the same to the lanes' flops. The routed top
+measured 387.7 ps on average and 420.9 ps at worst to its flops, and 408.0 ps
+at worst to the lanes' flops, at SS (run own_checks), so the budget is not yet
+met. The SoC must balance its clock source against that insertion, or
+constrain the interfaces with the block's Liberty, which carries it. No divided clock enters the block, and each
 port belongs to exactly one clock.
 
 The port budgets, as a percentage of the period, are those of Tyree-HARQ
@@ -83,6 +89,13 @@ memories are cleared for 256 ``clk_core`` cycles, during which grants and the
 lanes' page requests are held off and STATUS.INIT_BUSY reads 1. Software must
 then write the codebooks and set each lane's CTRL.ENABLE. A reset must follow
 every scan session before functional traffic.
+
+``ahb_hreadyout`` is held low while ``rst_fab_n`` is asserted and for two
+``clk_fab`` edges after its release. This deviates on purpose from the
+AHB-Lite convention that a slave drives HREADYOUT high in reset. A transfer
+addressed to the block during its reset is held in wait states until then,
+and an interconnect that uses a slave's HREADYOUT while the slave is not
+selected must allow for it.
 
 ==============================================================================
 5 Floorplan, keep-out and routing
@@ -129,8 +142,12 @@ first stages of synchronizers are not on any chain.
 8 Not yet delivered
 ==============================================================================
 
-At this stage no hand-off view exists. The RTL, benches and constraints are
-being written, the lane and the top are not yet placed, and no sign-off run
-has been made. The outline, keep-out, insertion and IR figures in these notes
-are derived targets, not results. Results, and any target that is missed,
-will be listed in the README with the run that gave them.
+The lane is routed and signed off on an outline sized with the planned 15%
+growth, at 55.2% utilization against the 58% target (run signoff_lane_2).
+The outline of section 1 is derived from it and has not yet been built. The
+top is routed to GDS but misses setup on scan ports in the functional mode
+and exceeds its ``clk_core`` insertion and skew limits (runs top_route_1 and
+own_checks), and it has not been through a whole sign-off run. Static IR
+drop of the top and the hand-off views of the top are not yet produced.
+Results, and any target that is missed, are listed in the README with the
+run that gave them.

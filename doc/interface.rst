@@ -70,7 +70,8 @@ scan_in                in     8                           per chain   chain inpu
 scan_out               out    8                           per chain   chain outputs
 =====================  =====  ==========================  ==========  =========================================
 
-The lane has one parameter, ``QUANTIZERS``, which the top never overrides.
+The lane has one parameter, ``QUANTIZERS`` (default 5), which the top never
+overrides.
 ``scan_out`` is tied low in the RTL, and the chains are stitched in the
 layout.
 
@@ -159,16 +160,17 @@ and the top's own chains are bits 64 to 73. The top has no interrupt output.
 A word transfers at a ``clk_dem`` edge with ``llr_valid`` and ``llr_ready``
 high. ``llr_ready`` is low while CTRL.ENABLE is 0 (as seen through a
 two-stage synchronizer), while either side of the ingress FIFO is in reset,
-and while the FIFO is full. The FIFO holds 16 words, and one more waits in
-its ``clk_core`` head register. The demapper must accept back-pressure at any
+and while the FIFO is full. The FIFO holds 16 words, and its words move on
+at once into a head queue of 12 words on ``clk_core``, so ``llr_ready``
+falls only once 28 words wait. The demapper must accept back-pressure at any
 time. Words of a transmission must arrive in the order of Tyree-HARQ
 specification, section 2.1.
 
 After a reset the lane discards words until one with page 0 and word 0
 arrives (STATUS.DISCARDING is 1 meanwhile). Discarded words are accepted at
-the port, counted in WORDS_DISCARDED and give no decoder word. A word with
-page 0 and word 0 starts a transmission, as does any word that arrives when
-no transmission is active.
+the port, counted in WORDS_DISCARDED and WORDS_IN, and give no decoder word.
+A word with page 0 and word 0 starts a transmission, as does any word that
+arrives when no transmission is active.
 
 4.2 dec\_
 ---------
@@ -176,13 +178,16 @@ no transmission is active.
 Each admitted LLR word gives exactly one decoder word, in order, with the
 ``last``, ``process`` and ``page`` of the LLR word and ``abort`` = 0. A
 ``clk_dem`` reset while a transmission is active adds one word with ``last``
-= 1, ``abort`` = 1, zero sums, and the process and page of the page last
-opened. A transmission is active from its first admitted word to its word
-with ``last`` = 1. LLR words that were still in the ingress FIFO when the
-reset asserted are dropped without a decoder word. ``dec_valid`` stays high,
-with its data unchanged, until ``dec_ready`` is sampled high, and the lane
-accepts back-pressure at any time. The lane's output queue holds four words,
-and back-pressure on ``dec_`` stops admission and then ``llr_``.
+= 1, ``abort`` = 1, zero sums, and the process and page of the last page
+that the transmission was writing. The lane sends it once its output queue
+and quantizers have room, and a ``clk_dem`` reset shorter than that wait is
+held until then. A transmission is active from its first admitted word to
+its word with ``last`` = 1. LLR words that were still in the ingress FIFO or
+the head queue when the reset asserted are dropped without a decoder word.
+``dec_valid`` stays high, with its data unchanged, until ``dec_ready`` is
+sampled high, and the lane accepts back-pressure at any time. The lane's
+output queue holds four words, and back-pressure on ``dec_`` stops admission
+and then ``llr_``.
 
 ==============================================================================
 5 Page port pg\_
@@ -194,61 +199,76 @@ and back-pressure on ``dec_`` stops admission and then ``llr_``.
 A request transfers at a ``clk_core`` edge with ``pg_req_valid`` and
 ``pg_req_ready`` high. ``pg_req_ready`` is a registered top output. Every
 request gets exactly one response, in request order, as a one-cycle
-``pg_rsp_valid`` pulse, and the lane takes it without back-pressure. The lane
-keeps at most four requests outstanding. The top accepts one request at a
-time from each lane: ``pg_req_ready`` is low from the edge of a transfer and
-rises again at the edge that raises that request's ``pg_rsp_valid``.
-Uncontended, ``pg_rsp_valid`` is sampled high at edge 6 after the transfer,
-so a lane can transfer one request every six cycles. Requests of different
-lanes enter the descriptor pipeline at most one every two cycles. A request
-that must wait is tried again, seven cycles or more later, until it can be
-answered.
+``pg_rsp_valid`` pulse, and the lane takes it without back-pressure.
+
+The top queues two requests of each lane. ``pg_req_ready`` is low while both
+entries of the lane's queue are held, from the edge of the transfer that
+fills the second one until the edge that raises ``pg_rsp_valid`` for the
+older one. It is
+also low while the descriptors are cleared after a core reset. The lane
+loads a request only into an empty request register, so it transfers at
+most one request every two cycles, and it keeps at most four requests
+outstanding. Uncontended, ``pg_rsp_valid`` is sampled high at edge 6 after
+the transfer. Requests of different lanes can enter the descriptor pipeline
+on consecutive cycles. A request that must wait is tried again, together
+with any younger request of its lane, after a pause of seven cycles, until
+it can be answered.
+
 ``pg_rsp_status``, ``pg_rsp_frame``, ``pg_rsp_bank`` and ``pg_rsp_words`` are
 one bus shared by the eight lanes, meaningful only in the cycle of a lane's
 own ``pg_rsp_valid``. ``pg_req_bank`` carries the lane's active bank on every
-request and is used only by OPEN.
+request and is used only by OPEN. ``pg_req_last`` is sent with CLOSE and is
+ignored by the top.
 
 5.2 Requests
 ------------
 
 The requests and their responses are listed below. Page rules are numbered
-as in Tyree-HARQ specification, section 5.2.
+as in Tyree-HARQ specification, section 5.3.
 
 =======  ==============================================  ==========================================
 op       sent by the lane                                response
 =======  ==============================================  ==========================================
-LOOKUP   during a page of a retransmission, for the      HIT with frame, bank and stored words if
-         next page of the process (``combine`` = 1)      the page is OPEN or ONCHIP, else MISS.
-                                                         Never allocates, waits or counts.
-OPEN     at the first word of each page, with that       HIT with frame, bank and stored words
-         word's ``combine``                              (rule 2), or NEW with a frame, the
-                                                         requested bank and words 0 (rule 1).
-                                                         Waits by rules 2 and 10, and while no
-                                                         frame is free.
-CLOSE    once every line of the page has transferred     DONE once it has taken effect (rules 4
-         on ``pb_wr``, with the words written (the       and 5). Held while the lane has a line
-         last word index plus one), ``combine`` and      write that has not reached its pair's
-         ``last``                                        command register.
-LOST     after a ``clk_dem`` reset, once all of the      DONE (rule 13). Counted in LOST_PAGES.
-         lane's pages are closed, for each page
-         opened by the cut transmission
+LOOKUP   during a page of a retransmission, once 32      HIT with frame, bank and stored words if
+         words of it are in, for the next page of the    the page is OPEN or ONCHIP, else MISS.
+         process (``combine`` = 1)                       Never allocates, waits or counts.
+OPEN     when the first word of a page reaches the       HIT with frame, bank and stored words
+         head of the queue, with that word's             (rule 2), or NEW with a frame, the
+         ``combine``. For the first page of a            requested bank and words 0 (rule 1).
+         retransmission that follows another             Waits by rules 2 and 10, and while no
+         transmission, as soon as its first word         frame is free. An answered OPEN of page
+         enters the head queue                           0 with ``combine`` = 0 releases pages 1
+                                                         to 3 of the process (rule 5).
+CLOSE    once every line of the page has transferred     DONE once it has taken effect (rule 4).
+         on ``pb_wr``, with the words written (the       Held while the lane has a line write
+         last word index plus one) and ``combine``       that has not reached its pair's command
+                                                         register.
+LOST     after a ``clk_dem`` reset, once all of the      DONE (rule 13), held like CLOSE. Counted
+         lane's pages are closed, for each page          in LOST_PAGES.
+         opened by the cut transmission, and for a
+         page opened ahead for the next one
 =======  ==============================================  ==========================================
 
-A lane opens a page only when no earlier use of the same page is still
-waiting for its CLOSE to be answered, and keeps at most four pages open or
-closing. A first transmission (``combine`` = 0) admits its first word
-together with the OPEN. A retransmission waits for the OPEN's answer, and
-then for each stored line it needs.
+When several requests are ready, the lane sends OPEN first, then CLOSE, LOST
+and LOOKUP. A CLOSE waits until the page being admitted has 32 words in,
+while a page slot is free, so that it cannot delay the OPEN of a following
+transmission. A lane opens a page only when no earlier use of the same page
+is still waiting for its CLOSE to be answered, and keeps at most four pages
+open or closing. A first transmission (``combine`` = 0) admits its first
+word together with the OPEN. A retransmission waits for the OPEN's answer,
+and then for each stored line it needs.
 
 The frame returned by a LOOKUP is a hint. Lines read on it are used only if
 the later OPEN of the page returns HIT with the same frame, bank and stored
-word count. The bank returned by HIT is the page's own and may differ from
-the lane's active bank. The lane reads only lines below the stored word
-count (rounded up to whole lines) and uses a zero prior at and past it.
+word count. Tyree-HARQ specification, section 3.3, states the case that this
+test cannot detect. The bank returned by HIT is the page's own and may
+differ from the lane's active bank. The lane reads only lines below the
+stored word count (rounded up to whole lines) and uses a zero prior at and
+past it.
 
 After a ``clk_dem`` reset the lane first closes the page it was writing, with
-the abort word counted as one more word and ``last`` = 1, and then sends
-LOST for every page of the cut transmission. A CLOSE of a page that is not
+the abort word counted as one more word, and then sends LOST for every page
+of the cut transmission, lowest page first. A CLOSE of a page that is not
 OPEN (for example one released meanwhile) answers DONE and changes nothing.
 
 ==============================================================================
@@ -289,23 +309,31 @@ cfg_addr     name               access  reset     content
 ===========  =================  ======  ========  =============================================
 0x00         CTRL               RW      0         bit 0 ENABLE (``llr_ready`` low while 0),
                                                   bit 4 ACTIVE_BANK
-0x01         STATUS             RO      0         bit 0 DEM_RESET (either side of the ingress
-                                                  FIFO in reset or flushing), bit 1 DISCARDING
-0x02         WORDS_IN           RO      0         words taken from the ingress FIFO, discarded
-                                                  words included
+0x01         STATUS             RO      0         bit 0 DEM_RESET (the ingress FIFO's clk_core
+                                                  side in reset, from either reset until two
+                                                  clk_core edges after both are released),
+                                                  bit 1 DISCARDING
+0x02         WORDS_IN           RO      0         words taken from the head queue, admitted
+                                                  or discarded (abort words not included)
 0x03         WORDS_OUT          RO      0         decoder words sent on ``dec_``
-0x04         PAGES_OPENED       RO      0         OPEN requests sent
+0x04         PAGES_OPENED       RO      0         OPEN requests loaded for sending, those
+                                                  made ahead included
 0x05         WORDS_DISCARDED    RO      0         words discarded after a reset
 0x06         ABORTS             RO      0         abort words sent
-0x07         STALL_CYCLES       RO      0         clk_core cycles with a word waiting, not
-                                                  admitted, and the output queue not full
+0x07         STALL_CYCLES       RO      0         clk_core cycles in which a word waits at
+                                                  the head, is neither admitted nor
+                                                  discarded, and the output queue has room
 0x20-0x2F    BANK0_CODEWORD_k   RW      0         codeword k of bank 0, ``{y, x}`` in bits
                                                   15:0, bits 31:16 read 0
 0x30-0x3F    BANK1_CODEWORD_k   RW      0         codeword k of bank 1
 ===========  =================  ======  ========  =============================================
 
-Other addresses read 0, and writes to them are ignored. A ``clk_dem`` reset
-alone leaves the counters, CTRL and the codebooks as they are. A codeword
+Other addresses read 0, and writes to them are ignored. Each counter event
+is registered once before it is counted, so a counter shows an event one
+cycle after it happened. STALL_CYCLES counts waits for the page port, the
+page-buffer port and the quantizers' credit, and not back-pressure on
+``dec_``. A ``clk_dem`` reset alone leaves the counters,
+CTRL and the codebooks as they are. A codeword
 written in one cycle is used by the quantizers and the decompressor from the
 next.
 
@@ -320,13 +348,15 @@ and while the descriptors are being cleared after a core reset. Kinds 2 and 3
 and grants with a page count of 0 are accepted and dropped. A grant becomes
 one descriptor operation per page, pages 0 upward, with the lane and process
 of the grant. A prefetch grant applies rule 6 of Tyree-HARQ specification,
-section 5.2, to each page: it sets grant pending and the deadline on a page
-that is not FREE and has no release pending, cancels a spill in progress, and
-starts a prefetch of an INDDR page if a frame above the reserve is free and
-the prefetch command register is empty. Otherwise the page waits for the
-spill engine's sweep. A prefetch grant of a FREE page, or of a page with
-release pending, changes nothing. A release grant applies rule 9 to each
-page. A later grant of the same page replaces its stored deadline.
+section 5.3, to each page. It sets grant pending and the deadline on a page
+that is not FREE and has no release pending, cancels a spill in progress,
+and starts a prefetch of an INDDR page if a frame above the reserve is free
+and the prefetch command register is empty. A page that found a frame above
+the reserve but the command register full goes to the retry queue, and any
+other waits for the spill engine's sweep (Tyree-HARQ specification, section
+5.4). A prefetch grant of a FREE page, or of a page with release pending,
+changes nothing. A release grant applies rule 9 to each page. A later grant
+of the same page replaces its stored deadline.
 
 ==============================================================================
 9 Descriptor layout
@@ -415,12 +445,21 @@ high, and samples the write data in the first cycle of the data phase. Only
 32-bit accesses to word addresses are supported. Any other size or alignment
 gets ERROR without reaching the registers. The registers live on
 ``clk_core`` behind a four-phase request and acknowledge handshake, so every
-register access holds ``ahb_hreadyout`` low for several ``clk_fab`` cycles
-(about eight uncontended), and a testbench must not depend on the count.
-ERROR is the two-cycle AHB-Lite response: ``ahb_hresp`` high with
-``ahb_hreadyout`` low, then both high. Read data is valid with OKAY in the
-cycle in which ``ahb_hreadyout`` returns high, and a write returns zero
-read data.
+register access holds ``ahb_hreadyout`` low for several ``clk_fab`` cycles,
+and a testbench must not depend on the count. A lane register access takes
+five ``clk_core`` edges more than one of the top's registers, three of them
+for the lane's own ``cfg_`` register stages and its registered read data. A write to a lane
+register has taken effect in the lane before the access completes. ERROR is
+the two-cycle AHB-Lite response: ``ahb_hresp`` high with ``ahb_hreadyout``
+low, then both high. Read data is valid with OKAY in the cycle in which
+``ahb_hreadyout`` returns high, and a write returns zero read data.
+
+``ahb_hreadyout`` is low while the AHB side is in reset, from the assertion
+of ``rst_fab_n`` until the second ``clk_fab`` edge after its release. This
+deviates from the AHB-Lite convention that a slave drives HREADYOUT high
+during reset. It is deliberate, so that no transfer is accepted while the
+logic behind the port is in reset, and a master must not start a transfer
+to the block before ``ahb_hreadyout`` has risen.
 
 11.2 Register map
 -----------------
@@ -476,13 +515,14 @@ PREFETCHES counts prefetches completed with OKAY on a PREFETCHING page.
 --------------------------
 
 Lane requests, grants, spill and prefetch completions, the spill engine's
-descriptor sweep and the scheduler's background inserts all change
-descriptors through one pipeline. Each operation is atomic. Operations on one
-descriptor are applied one at a time, and a later operation always sees the
-result of an earlier one. When several are ready in the same cycle the
-pipeline takes them in this order: the release of pages above a closed
-transport block, spill completions, prefetch completions, lane requests
-(round robin), grants, background inserts and reserve spills, and the sweep.
+descriptor sweep and its prefetch starts all change descriptors through one
+pipeline (Tyree-HARQ specification, section 5.2). Each operation is atomic.
+Operations on one descriptor are applied one at a time, and a later operation
+always sees the result of an earlier one. When several are ready in the same
+cycle the pipeline takes them in this order: the release of pages 1 to 3
+after an OPEN of page 0 with ``combine`` = 0, spill completions, prefetch
+completions, lane requests (round robin), grants, prefetch starts and
+reserve spills, and the sweep.
 Because the paths from the ports to the pipeline differ in latency, the order
 of requests that reach different ports within a few cycles of one another is
 free, and a testbench must accept the outcome of either order. The outcomes
@@ -495,8 +535,9 @@ OPEN and a prefetch grant                        grant first: the page is grante
                                                  cleared. OPEN first: the grant is held until the next open.
 OPEN and a release grant                         release first: the OPEN answers NEW. OPEN first: release
                                                  pending, and the close frees the page.
-OPEN and a spill start                           spill first: the OPEN finds SPILLING and answers HIT, the
-                                                 spill frees nothing. OPEN first: no spill.
+OPEN and a spill start                           spill first: the OPEN finds SPILLING and answers HIT (NEW
+                                                 for ``combine`` 0) on the page's own frame, and the spill
+                                                 frees nothing. OPEN first: no spill.
 OPEN (combine 1) and a prefetch completion       the OPEN waits until the completion, then answers HIT
 CLOSE and a release grant                        either order leaves the page FREE after the close
 a grant and a spill completion                   grant first: the spill frees nothing, the page stays ONCHIP.
@@ -508,11 +549,16 @@ a release grant and a prefetch completion        release first: the completion f
                                                  first: ONCHIP, then FREE.
 OPEN (combine 0) and a prefetch in flight        the OPEN waits for the completion, then answers NEW
 LOST and a spill or prefetch in flight           release pending: the completion frees the page
+a prefetch grant and a release grant             release first: the prefetch grant is ignored. Grant first:
+                                                 the release clears grant pending.
+OPEN (combine 0) of page 0 and a grant of        release first: a prefetch grant is ignored on the FREE
+page 1 to 3 of the same process                  page. Grant first: the release frees the page or sets
+                                                 release pending.
 two grants                                       applied in arrival order at ``grant_``
 ===============================================  ===========================================================
 
-A lane's pages above a closing first transmission are released before any
-later request of that lane is taken.
+The releases of pages 1 to 3 that an OPEN of page 0 with ``combine`` = 0
+starts are all selected before any later request of that lane.
 
 12.2 Bank pairs and buses
 -------------------------
@@ -532,9 +578,9 @@ one lane's read responses.
 A frame belongs to one page at a time. It is allocated by an OPEN that answers
 NEW or by a prefetch start, and it is freed by a release, a loss, or a spill
 or prefetch completion as the page rules state. Frames are allocated lowest
-free first, at most one every two cycles. Lane OPENs may take any free frame,
-and prefetches only while more than 16 are free. An OPEN that finds no free
-frame waits. A testbench can check that FREE_FRAMES plus the number of pages
+free first, and one can be taken every cycle. Lane OPENs, and the fetch that
+a late OPEN starts, may take any free frame, and other prefetches only while
+more than 16 are free. An OPEN that finds no free frame waits. A testbench can check that FREE_FRAMES plus the number of pages
 in OPEN, ONCHIP, SPILLING and PREFETCHING is 128 whenever no descriptor
 operation is in flight.
 
@@ -542,8 +588,9 @@ operation is in flight.
 -------------------------------------
 
 A codebook write through the AHB window is checked against BANK_PAGES_L of
-the written bank when the access reaches ``clk_core``, and the write reaches
-the lane two cycles after the check. A page opened in between may already use
+the written bank when the access reaches ``clk_core``, and the write takes
+effect in the lane at the third edge after the check, behind the lane's own
+``cfg_`` register stage. A page opened in between may already use
 the bank. Software must therefore change only the bank that is not active in
 the lane, and switch CTRL.ACTIVE_BANK afterwards. The outcome of a write to
 the active bank while the lane is admitting words is free: words quantized
@@ -600,13 +647,16 @@ What each reset does on its own is given in Tyree-HARQ specification, section
   dropped, and nothing of them reaches a page.
 * ``rst_dem_n``: every lane sends the abort word of section 4.2 if a
   transmission was active, closes the page it was writing, and sends LOST for
-  every page of that transmission. Pages of other transmissions are
-  untouched.
-* ``rst_axi_n``: spills in flight complete as cut short (rule 8) and
-  prefetches in flight likewise (rule 11). Their pages return to ONCHIP, and
-  to INDDR with grant pending, and the sweep starts their prefetches again.
-  Lines already staged are dropped. No new burst starts until both sides of
-  the staging have finished the reset handshake.
+  every page of that transmission and for a page opened ahead for the next
+  one. Pages of other transmissions are untouched. Lane registers, counters
+  and codebooks keep their values.
+* ``rst_axi_n``: spills in flight are reported as aborted (rule 8) and
+  prefetches in flight likewise (rule 11), once both sides of the staging
+  have finished the reset handshake. Spilled pages return to ONCHIP with DDR
+  copy valid cleared. Fetched pages return to INDDR, and the sweep starts
+  their prefetches again if grant pending is set, or the next OPEN of the
+  page does. Lines already staged are dropped. No new burst starts until the
+  handshake has finished.
 * ``rst_fab_n``: only the AHB slave resets. A register access already handed
   to ``clk_core`` completes there, and its answer is dropped.
 
@@ -620,7 +670,8 @@ the first cycle after a reset ends, and what they get, are listed below.
 =============  ==============================================================================
 reset ends     an access in the first cycle after
 =============  ==============================================================================
-rst_core_n     The descriptors are cleared from edge 3 to edge 258 (STATUS.INIT_BUSY is 1).
+rst_core_n     The top leaves reset at edge 2 and the lanes at edge 3. The descriptors are
+               cleared from edge 3 to edge 258 (STATUS.INIT_BUSY is 1).
                ``grant_ready`` and the lanes' ``pg_req_ready`` rise at edge 259, so a grant
                presented at once transfers at edge 260. Every lane's CTRL.ENABLE is 0, so
                ``llr_ready`` stays low until software sets it. An AHB access waits in wait

@@ -154,8 +154,9 @@ page-buffer port on its inner edge. Its units are listed below.
 =================  =====================  ================================================
 unit               module                 function
 =================  =====================  ================================================
-ingress FIFO       ``lane_ingress_fifo``  16 x 80 bits and a head register, Gray
-                                          pointers, clk_dem to clk_core
+ingress FIFO       ``lane_ingress_fifo``  16 x 80-bit crossing FIFO with Gray
+                                          pointers, clk_dem to clk_core, and a
+                                          12-entry head queue on clk_core
 page control       ``lane_page_ctrl``     opens each page at its first word, looks the
                                           next page up ahead, reads lines two ahead,
                                           writes lines, closes behind the last write
@@ -177,50 +178,92 @@ FIFO on ``clk_dem`` and everything else on ``clk_core``.
 3.2 Throughput and the QUANTIZERS parameter
 -------------------------------------------
 
-The sizing parameter is ``QUANTIZERS`` (Q), 4 to 6 with a default of 4. It is
-set once, after the first synthesis, to the value whose lane comes nearest
-25,000 cells, and is kept as the module's default because the top overrides
-no parameter. Q quantizers take Q pairs a cycle. With Q = 4 the lane takes
-eight LLRs per ``clk_core`` cycle:
+The lane admits at most one LLR word, eight LLRs, per ``clk_core`` cycle:
 
 * lane capacity = 8 LLR x 1.0625 GHz = 8.5 G LLR/s
 * ingress peak = 8 LLR x 983.04 MHz = 7.864 G LLR/s
 
 A page of 256 words arrives at the peak in 256 x 1062.5 / 983.04 = 276.7
-``clk_core`` cycles and is processed in 256, so the lane has 20.7 cycles of
-slack per page for its page opens, closes and page-buffer stalls. During a
-stall the FIFO fills at 0.925 word a cycle, so its 16 words hide a stall of
-17 cycles before ``llr_ready`` falls, and the backlog drains at 0.075 word a
-cycle. With Q above 4 the array drains its pair queue at
-Q pairs a cycle after a stall, and the packer takes up to Q indices a cycle.
+``clk_core`` cycles and is admitted in 256, so the lane has 20.7 cycles of
+slack per page for its page requests and page-buffer stalls. Words cross into
+``clk_core`` through the 16-entry FIFO and move on at once into the 12-entry
+head queue, so 28 words can wait before ``llr_ready`` falls. During a stall
+the backlog grows by 0.925 word a cycle and drains at 0.075 word a cycle.
 
-The top takes one ``pg_`` request of a lane at a time and answers it six
-cycles after the transfer when uncontended. A first transmission admits the
-first word of a page together with its open. A retransmission waits for the
-open's answer, so each page boundary costs it at least six of those 20.7
-cycles, and twelve when the close of the previous page is ahead of the open.
+The sizing parameter is ``QUANTIZERS`` (Q), 4 to 6. It was set once, from
+the first synthesis of the lane with the flow's synthesis script (run
+lane_quantizers), to the value whose cell count comes nearest 25,000. The
+counts were 21,348 cells at Q = 4, 24,539 at Q = 5 and 26,828 at Q = 6, so Q
+is 5 and stands as the module's default, since the top overrides no
+parameter. A word gives four pairs, so five quantizers drain the pair queue
+at one pair a cycle faster than words arrive after a page-buffer write stall,
+and the packer takes up to five indices a cycle. The present lane RTL
+synthesizes to 25,284 cells with the flow's synthesis script.
 
-A combining page reads its stored lines two ahead of use. One line lasts
-eight cycles at full rate, so the look-ahead covers 16 cycles against a read
+The top answers an uncontended OPEN at the sixth edge after its transfer
+(section 5.2). A first transmission admits the first word of a page
+together with its OPEN. A retransmission must wait for the answer, so its
+page boundaries are hidden as follows:
+
+* The OPEN of the first page of a retransmission is sent when that page's
+  first word enters the head queue, while the words of the previous
+  transmission are still being admitted. Its answer and its first two line
+  reads overlap those words.
+* During each page of a retransmission, once 32 words of the page are in,
+  the next page of the process is looked up and its first lines are read on
+  the frame that the lookup returned. When the next page's first word
+  reaches the head, its OPEN is sent, and its words are admitted as soon as
+  the answer confirms the lookup.
+
+A combining page reads its stored lines two ahead of use. A line lasts eight
+cycles at full rate, so the look-ahead covers 16 cycles against a read
 latency of five cycles uncontended and a bound of seven (section 7).
 
 3.3 Page control rules in the lane
 ----------------------------------
 
 A page is opened at its first word, with that word's ``combine``, and takes
-the lane's active codebook bank if the top answers NEW. The look-ahead of the
-next page is a lookup only. It never allocates, fetches, stalls or counts,
-and lines read on its answer are used only if the later open returns the same
-frame. A page is closed after its last line write has transferred. A partial
-last line keeps the stored indices past the new length, because the page
-buffer has no write mask. The close reports the last word index written by
-this transmission plus one (1 to 256). The lane keeps at most four pages open
-or closing, and never reopens a page before its previous close is answered,
-so it never reads a line to which it still owes a write.
+the lane's active codebook bank if the top answers NEW. A page is closed
+after its last line write has transferred on ``pb_wr``. A partial last line
+keeps the stored indices past the new length, because the page buffer has no
+write mask. The close reports the last word index written by this
+transmission plus one (1 to 256).
 
-After either reset, the lane discards ingress words (and counts them) until a
+The lane sends one request at a time from a request register and keeps at
+most four requests outstanding and four pages open or closing. It never
+reopens a page before the previous close of that page is answered, so it
+never reads a line to which it still owes a write. When several requests are
+ready, an OPEN goes first, then a CLOSE, then LOST, then a LOOKUP. The top
+answers a lane's requests in order, so a CLOSE or LOOKUP sent just ahead of
+the OPEN of the next transmission would delay that OPEN. Both therefore wait
+until the page being admitted has 32 words in, which a short last page never
+reaches. A CLOSE waits for this only while a page slot is still free.
+
+The lookup of the next page is a hint. It never allocates, fetches, stalls or
+counts. Lines read on its frame are used only if the later OPEN of the page
+returns HIT with the same frame, bank and stored word count as the lookup.
+This test cannot tell a frame that was freed, given to another page and
+given back to the same page by a prefetch between the lookup and the OPEN.
+At the ingress peak the lookup goes out about 224 cycles before that OPEN.
+In that time the top would have to free the page, allocate and write the
+frame for another page, free it again, and fetch the first page back into it
+with a 32-beat DDR read, which it cannot do so fast. A demapper that pauses
+within a page lengthens the window, and the lane does not guard against the
+sequence, so this remains a limitation of the lookup.
+
+After either reset the lane discards ingress words, and counts them, until a
 word with page 0 and word 0 arrives, so a transmission is never taken up in
 its middle.
+
+When a ``clk_dem`` reset cuts a transmission, the lane sends the abort word
+of section 9 once its output queue and quantizer credit have room, so a
+short reset is held until then. The abort word is written into the page that
+was open as one more word with zero sums, that page is closed with ``last``
+= 1, and LOST is then sent for every page of the cut transmission. A page of
+the next transmission that was opened ahead, and is cut by the reset before
+the words in front of it were admitted, is also reported LOST, once, among the cut
+transmission's pages if it belongs to the same process and on its own
+otherwise.
 
 A page keeps the bank it was first written with until it is released, and a
 retransmission quantizes again with that bank. The top counts each lane's
@@ -246,10 +289,11 @@ line arbiter          ``top_line_arb``                                        la
 read broadcast        ``top_read_bcast``                                      north and south read buses registered at the
                                                                               spine's centre, per-lane valid
 descriptors           ``top_desc_table``          2 x ``fakeram_256x64``      512 x 64-bit descriptors behind one
-                                                                              read-modify-write pipeline
+                                                                              five-stage read-modify-write pipeline
 frame allocator       ``top_frame_alloc``                                     free bitmap of 128 frames, 16 reserved for lane
                                                                               opens
-spill engine          ``top_spill``                                           chooses pages to spill, frees frames on OKAY
+spill engine          ``top_spill``                                           descriptor sweep, spill choice, prefetch
+                                                                              retry queue, mover commands
 prefetch scheduler    ``top_prefetch_sched``                                  16 entries ordered by deadline, issue loop
 staging               ``top_staging``             4 x ``fakeregfile_128x64``  spill and prefetch staging, 128 lines each
 AXI master            ``top_axi``                                             32-beat INCR bursts, up to 8 outstanding each way
@@ -260,9 +304,38 @@ registers             ``top_regs``, ``top_ahb``                               AH
 ``top_datapath`` groups the page buffer, arbiter, broadcast, scheduler,
 staging and AXI master. The control units around it are ``top_desc_table``,
 ``top_frame_alloc``, ``top_spill``, ``top_grant``, ``top_regs`` and
-``top_ahb``.
+``top_ahb``. Each lane also has a register stage of its own on its ``cfg_``
+bus, both ways, and on its ``rst_core_n`` (``u_rst_lane_stage0`` to
+``u_rst_lane_stage7``), so that layout can place them beside the lane and
+give the wire from the spine's centre a whole cycle.
 
-4.2 Page buffer and buses
+4.2 Size
+--------
+
+The plan put the top's own logic at about 16,000 cells. Synthesis gives
+about 30,000 (28,739 cells with 7,321 registers in run top_place_1, 30,025
+with 7,379 in run top_place_2), so the planned size is corrected to 30,000.
+The difference lies in registers that the datapath's pipeline requires and
+that the plan did not count. The main groups are listed below, with their
+widths taken from the RTL.
+
+=========================================  ======================  ==========
+register group                             width x copies          bits
+=========================================  ======================  ==========
+lane port registers (E1), write and read   (128 + 12 + 12) x 8     1,216
+pair command registers (E2)                (128 + 11) x 8          1,112
+read bus registers (E4)                    128 x 2                 256
+prefetch write path and AXI read capture   (128 + 12) + 128        268
+per-lane ``cfg_`` stages                   72 x 8                  576
+descriptor request queues                  59 x 2 x 8              944
+prefetch scheduler entries                 about 70 x 16           1,120
+=========================================  ======================  ==========
+
+These 5,492 bits are three quarters of the registers, and each data register
+also brings its input multiplexer. No function was cut or padded to meet
+the planned figure.
+
+4.3 Page buffer and buses
 -------------------------
 
 The page buffer is 64 KB: 16 SRAMs of 256 x 128 bits, paired so that pair p
@@ -272,17 +345,30 @@ the north and south lanes, WP carries prefetch writes, and RN and RS carry
 reads to the north and south lanes and spill reads toward the staging. Each
 bus moves one line a cycle.
 
-4.3 Staging
+4.4 Staging
 -----------
 
 Each staging direction is two ``fakeregfile_128x64`` macros side by side, 128
 lines of 128 bits, managed as four page slots of 32 lines. The spill side is
 written on ``clk_core`` and read on ``clk_axi``, the prefetch side the other
-way. A prefetch slot is allocated at its burst's first beat and its number is
-kept in the scheduler entry, so the issue loop can read any staged page in
-any order. All reads use one AXI ID, so bursts return in order.
+way.
 
-4.4 Prefetch scheduler
+The spill reader takes one spill command at a time. It reads the frame's 32
+lines over the read buses, sharing pair slots with the lanes, into a free
+spill slot, and then hands the page to the AXI side. It accepts the next
+command only when it is idle, a spill slot is free and fewer than eight
+accepted spills are still unreported. A prefetch slot is allocated at its
+burst's first beat and its number is kept in the scheduler entry, so the
+issue loop can read any staged page in any order. All reads use one AXI ID,
+so bursts return in order.
+
+Both sides of the staging flush through a four-phase reset handshake after a
+reset of either clock domain. Spills and prefetches cut short by a
+``clk_axi`` reset are reported as aborted, and their reports are held until
+the handshake has completed on both sides, so no new burst can meet an
+aborted one.
+
+4.5 Prefetch scheduler
 ----------------------
 
 The scheduler holds 16 entries. Each entry keeps its page's frame, its
@@ -293,11 +379,16 @@ the pair busy vector. The chosen line is read from the staging and written
 over WP, which reserves its pair ahead of the lanes. Deadline order is kept
 in a 16 x 16 precedence matrix that is updated at insertion, with deadlines
 compared as signed differences. Lane claims on pairs enter the loop as a
-registered vector. After eight cycles without an issue the claims are
-ignored for one cycle, so a lane that keeps one pair busy cannot hold the
-prefetches back. A page is reported done only after its last line is in its
-pair command register. Read bursts are requested in the order the entries
-were inserted.
+registered vector. After seven cycles in which a staged line waited and none
+was issued, the claims are ignored for one cycle, so a lane that keeps one
+pair busy cannot hold the prefetches back. A page is reported done only
+after its last line is in its pair command register. Read bursts are
+requested in the order the entries were inserted.
+
+The scheduler's command register takes a fetch command at most every second
+cycle, since its ready falls for the cycle after each accepted command. It
+takes none while all 16 entries are in use, while four burst requests wait
+to cross to ``clk_axi``, or while the staging is flushing.
 
 ==============================================================================
 5 Pages
@@ -310,16 +401,6 @@ Each of the 512 pages has a 64-bit descriptor. It holds the page state, its
 frame, its codebook bank, its stored word count (0 to 256), the flags DDR
 copy valid, grant pending, release pending and write outstanding, and the
 grant deadline. The bit layout is given in Tyree-HARQ interface, section 9.
-Every change of a descriptor passes through one read-modify-write pipeline
-of five stages: selection, macro read, macro access, modify, and write-back
-with the response. Index bit 0 selects one of the two macros and bits 8:1
-its row. An operation is held in selection while its index is in the read or
-access stage, and a read of the macro that is being written back waits one
-cycle, so every operation sees the result of the one before it on the same
-page and no update is lost. The pipeline takes one operation a cycle. Lane
-requests are picked round robin one cycle ahead of selection, and a lane's
-request is answered six cycles after it transferred when nothing stalls it.
-
 The page states are listed below.
 
 =============  ============  ================================================
@@ -333,82 +414,141 @@ INDDR          no            data only in DDR
 PREFETCHING    yes           being read back from DDR into its frame
 =============  ============  ================================================
 
-5.2 Page rules
+5.2 Descriptor pipeline
+-----------------------
+
+Every change of a descriptor passes through one read-modify-write pipeline
+of five stages, one ``clk_core`` cycle each, as listed below. Index bit 0
+selects one of the two macros and bits 8:1 its row.
+
+======  ===========  ===============================================================
+stage   name         work
+======  ===========  ===============================================================
+A       select       one operation is chosen and its index compared with the
+                     operations in stages B and C
+B       read         the index is presented to its macro
+C       macro        the macro is read
+D       modify       the macro output, registered, and the operation give the new
+                     descriptor, frame allocation and release, mover commands
+E       write-back   the descriptor is written, the response and events go out
+======  ===========  ===============================================================
+
+An operation is held in stage A while an operation on the same index that
+will write it is in stage B or C. A LOOKUP writes nothing, so it holds no
+operation behind it. The macros are single port, and the write-back in stage
+E has the port, so an operation in stage B waits one cycle when its macro is
+being written. That also keeps a read behind the write of its own index,
+which is why stage D needs no compare. Every operation therefore sees the
+result of the one before it on the same page, and no update is lost. The
+pipeline takes one operation a cycle.
+
+When several operations are ready, stage A takes them in this order: the
+release of an older block's pages (rule 5), spill reports, prefetch reports,
+lane requests, grants, prefetch starts (from the sweep and the retry queue,
+section 5.4), and sweep steps.
+
+The top queues two ``pg_`` requests per lane and keeps each lane's requests
+in order. The lane request for stage A is picked round robin a cycle ahead,
+from registered state, together with the request that would follow it if it
+is taken, so lane requests can enter on consecutive cycles. Uncontended, a
+request that transfers at edge k enters stage A in the cycle after edge
+k + 1, and the lane samples its response at edge k + 6. A request that must
+wait is taken back together with any younger request of its lane already in
+the pipeline, and both are tried again after a pause of seven cycles, so
+that retries cannot crowd out the sweep that frees frames. CLOSE and LOST
+requests are not selected while the lane has a line write that has not
+reached its pair command register.
+
+5.3 Page rules
 --------------
 
 The following rules hold for every page. The page protocol models check them
 (Page protocol models), and the benches test them (section 13).
 
-1. An open of a FREE page, or an open with ``combine`` = 0, answers NEW with
-   a stored word count of zero and the lane's active bank. A FREE or INDDR
-   page is given a newly allocated frame, and a page on chip keeps its own.
-   An open with ``combine`` = 1 that finds the page FREE is counted
-   (FREE_COMBINES).
-2. An open with ``combine`` = 1 of a page on chip (OPEN, ONCHIP or SPILLING)
-   answers HIT with its frame, bank and stored word count. Such an open of a
-   page that is INDDR or PREFETCHING waits until the page is on chip and is
-   counted once as late (LATE_PAGES). An INDDR page is then prefetched at
-   once, with the current time as its deadline, and may take a reserved
-   frame.
-3. An open that is answered makes the page OPEN and clears grant pending and
-   DDR copy valid, because the lane will write the page. Write outstanding
-   is kept.
-4. A close takes effect only when the lane has no line write left that has
+1. An OPEN with ``combine`` = 0, or of a FREE page, answers NEW with a stored
+   word count of zero and the lane's active bank. A FREE or INDDR page is
+   given a newly allocated frame, and waits while no frame is free. A page
+   on chip (OPEN, ONCHIP or SPILLING) keeps its own frame. An OPEN with
+   ``combine`` = 1 that finds the page FREE is counted (FREE_COMBINES).
+2. An OPEN with ``combine`` = 1 of a page on chip answers HIT with its frame,
+   bank and stored word count. Such an OPEN of a page that is INDDR or
+   PREFETCHING waits until the page is on chip and is counted once as late
+   (LATE_PAGES). The OPEN starts the fetch of an INDDR page itself, at the
+   current time as its deadline, as soon as a frame (reserved ones
+   included) and the prefetch command register are free at one of its
+   tries. A page whose fetch was cut short while no grant was pending is
+   therefore still fetched.
+3. An OPEN that is answered makes the page OPEN and clears grant pending and
+   DDR copy valid, since the lane will write the page. Grant pending is
+   cleared so that the page can be spilled again once it is closed. Write
+   outstanding is kept.
+4. A CLOSE takes effect only when the lane has no line write left that has
    not reached a pair command register. It makes an OPEN page ONCHIP, with
    the stored word count set to the written count when ``combine`` = 0 and
    to the larger of the two when ``combine`` = 1. With release pending it
-   makes the page FREE and frees the frame instead. A close of a page that is
-   not OPEN changes nothing.
-5. A close with ``last`` = 1 and ``combine`` = 0 also releases the process's
-   pages above the closed page, before any later request of that lane is
-   taken, so a new transport block never combines with an older block's
-   pages.
-6. A prefetch grant sets grant pending and the deadline on a page that is not
-   FREE and has no release pending, and is ignored otherwise. On a SPILLING
-   page it also cancels the frame release by making the page ONCHIP. On an
-   INDDR page it starts a prefetch if a frame above the reserve is free and
-   the prefetch command register is empty, and otherwise the page waits by
-   rule 12. A grant of a page that is already PREFETCHING changes only the
-   stored deadline.
+   makes the page FREE and frees the frame instead. A CLOSE of a page that
+   is not OPEN changes nothing. ``pg_req_last`` has no effect on the page.
+5. An OPEN with ``combine`` = 0 of page 0 that is answered releases pages 1
+   to 3 of the same process (rule 9), so a new transport block never
+   combines with an older block's pages. The three releases are selected
+   before any later request of that lane. A release at the final CLOSE of
+   the first transmission would not be enough, because a ``clk_dem`` reset
+   can cut the transmission before its last page.
+6. A prefetch grant sets grant pending and the deadline on a page that is
+   not FREE and has no release pending. A grant of a FREE page or of a page
+   with release pending is ignored, since a grant that cancelled the spill of
+   a released page would leave it ONCHIP with a release that nothing
+   completes. On a SPILLING page the grant cancels the frame release by
+   making the page ONCHIP. On an INDDR page it starts a prefetch if a frame
+   above the reserve is free and the prefetch command register is empty,
+   and otherwise the page waits by rule 12. A grant of a page that is
+   already PREFETCHING changes only the deadline in the descriptor, and the
+   scheduler keeps the deadline that the page was inserted with.
 7. Write outstanding is set when a spill starts and cleared only by that
-   spill's completion. It survives opens, closes, releases and losses. A page
-   with it set is never chosen for a spill.
-8. A spill completion with OKAY that finds the page SPILLING with DDR copy
-   valid frees the frame and makes the page INDDR, or FREE with release
-   pending. Any other OKAY completion frees nothing. A completion with an
-   error or cut short by a ``clk_axi`` reset clears DDR copy valid and makes
-   a SPILLING page ONCHIP, or FREE with its frame freed if release pending.
-   Every completion clears write outstanding.
+   spill's report. It survives opens, closes, releases and losses. A page
+   with it set is never chosen for a spill, nor freed without a write,
+   because DDR copy valid is set when the spill starts, before its burst is
+   written.
+8. A spill report with OKAY that finds the page SPILLING with DDR copy valid
+   frees the frame and makes the page INDDR, or FREE with release pending.
+   Any other OKAY report frees nothing. An ERROR or ABORT report clears DDR
+   copy valid whatever the state, and makes a SPILLING page ONCHIP, or FREE
+   with its frame freed if release is pending. Every report clears write
+   outstanding. A spill whose page was reopened or released may still read
+   the old frame after it has been freed. Those reads are harmless, because
+   DDR copy valid is already clear and the copy they write is never used.
 9. A release of a page that is OPEN, SPILLING or PREFETCHING sets release
    pending and clears grant pending, and the operation that finishes frees
    the frame. A release of an ONCHIP page frees its frame at once, and a
    release of an INDDR page makes it FREE.
-10. An open that finds release pending waits until the release has completed
-    and then opens the page as FREE (NEW). An open with ``combine`` = 0 that
-    finds PREFETCHING waits for the prefetch to finish.
-11. A prefetch starts only from INDDR. A prefetch completion with OKAY makes
-    the page ONCHIP, keeping grant pending and DDR copy valid, or FREE with
-    its frame freed if release pending. One with an error response makes the
-    page FREE, frees the frame and counts the page lost. One cut short by a
-    ``clk_axi`` reset frees the frame and makes the page INDDR, or FREE if
-    release pending.
+10. An OPEN that finds release pending waits until the release has
+    completed and then opens the page as FREE (NEW). An OPEN with
+    ``combine`` = 0 that finds PREFETCHING waits for the prefetch to finish.
+11. A prefetch starts only from INDDR. A prefetch report with OKAY makes the
+    page ONCHIP, keeping grant pending and DDR copy valid, or FREE with its
+    frame freed if release pending. One with ERROR makes the page FREE,
+    frees the frame and counts the page lost. An ABORT report frees the
+    frame and makes the page INDDR, or FREE if release pending. A report
+    that does not find the page PREFETCHING changes nothing.
 12. A granted INDDR page without a prefetch waits in its descriptor with no
-    scheduler entry. This covers pages that found no frame above the reserve
-    or no free command register, pages spilled under the reserve rule, and
-    prefetches cut short by a ``clk_axi`` reset. The spill engine's sweep
-    finds the waiting page with the earliest deadline and starts its prefetch
-    when a frame above the reserve is free.
-13. A LOST report is counted (LOST_PAGES). It makes an OPEN, ONCHIP or INDDR
-    page FREE and frees its frame, and sets release pending on a SPILLING or
-    PREFETCHING page.
+    scheduler entry. This covers pages that found no frame above the
+    reserve or no free command register, pages spilled under the reserve
+    rule, and prefetches cut short by a ``clk_axi`` reset. Such pages are
+    started from the retry queue or by the sweep (section 5.4).
+13. A LOST request takes effect, like a CLOSE, only when the lane has no line
+    write left that has not reached a pair command register. It is counted
+    (LOST_PAGES), even for a FREE page. It makes an OPEN, ONCHIP or INDDR
+    page FREE and frees its frame, and sets release pending, clearing grant
+    pending, on a SPILLING or PREFETCHING page.
 
-5.3 Frames, spills and the reserve
+5.4 Frames, spills and the reserve
 ----------------------------------
 
-Sixteen frames are reserved for lane opens. Prefetches started by a grant or
-by the sweep allocate a frame only while FREE_FRAMES is above 16, and lane
-opens may take the last 16. Frames are allocated lowest free first, at most
-one every two cycles.
+Sixteen frames are reserved for lane opens. Prefetches started by a grant,
+the retry queue or the sweep allocate a frame only while FREE_FRAMES is
+above 16, and lane opens, including the fetch started by a late OPEN, may
+take the last 16. The allocator offers the lowest free frame, and a frame
+can be taken every cycle.
 
 The spill engine sweeps the 512 descriptors in turn while spills are wanted
 or a granted page waits. Spills are wanted while CTRL.SPILL_EN is set and
@@ -416,21 +556,29 @@ FREE_FRAMES is below SPILL_LOW_WATER (48 after reset). As the sweep passes a
 page that is ONCHIP, ungranted, without release pending and without write
 outstanding, the page is made INDDR and its frame freed if its DDR copy is
 still valid, and otherwise it is spilled if fewer than four spills are in
-flight. The choice is therefore round robin. At the end of each sweep the
-engine starts at most one of two things: the prefetch of the waiting page
-with the earliest deadline, if a frame above the reserve is free, or, with
-FREE_FRAMES at or below 16, the spill of the granted ONCHIP page with the
-latest deadline, if that deadline is later than the waiting page's. The
-spilled page then waits by rule 12.
+flight and the spill command register is empty. The choice is therefore
+round robin. At the end of each sweep the engine starts at most one of two
+things: the prefetch of the waiting page with the earliest deadline, if a
+frame above the reserve is free, or, with FREE_FRAMES at or below 16, the
+spill of the granted ONCHIP page with the latest deadline, if that deadline
+is later than the waiting page's. The spilled page then waits by rule 12.
 
-5.4 Settled cases
------------------
+A prefetch grant, or a prefetch start, that finds a frame above the reserve
+but the prefetch command register busy puts the page into a retry queue of
+four entries. The queue offers its oldest page to stage A again whenever the
+command register is empty and a frame above the reserve is free, ahead of
+the sweep's next step but behind the sweep's own start. A page that finds
+the queue full is left to the sweep.
+
+5.5 Settled cases and limits
+----------------------------
 
 The cases below follow from the rules and are each tested (section 13).
 
 * A first transmission shorter than the block it replaces leaves no older
-  pages behind it (rule 5), so a longer retransmission of the new block meets
-  a zero prior past its stored pages.
+  pages behind it (rule 5), also when a ``clk_dem`` reset cuts it, so a
+  longer retransmission of the new block meets a zero prior past its stored
+  pages.
 * A late write response of a cancelled spill frees nothing (rules 6 to 8),
   so it cannot free the frame of a newer spill of the same page.
 * Sixteen prefetches waiting for frames never hold every scheduler entry,
@@ -440,7 +588,13 @@ The cases below follow from the rules and are each tested (section 13).
 * After a ``clk_core`` reset the tail of a transmission is discarded, never
   stored as a valid page (section 3.3).
 * The issue loop can pick any staged page, because staging is held as page
-  slots (section 4.3).
+  slots (section 4.4).
+
+The interface carries no transport block identity. A retransmission whose
+first transmission was wholly discarded (a ``clk_dem`` reset before its page
+0 word 0 reached the lane) therefore still finds the previous block's pages
+if that block was given up without a release, and combines with them. The
+protocol models do not cover this case.
 
 ==============================================================================
 6 Bandwidth and the DDR bound
@@ -675,11 +829,15 @@ lane ports                                    clock       input delay      outpu
 ``scan_in`` / ``scan_out``                    each clock  40%              40%
 ============================================  ==========  ===============  ===============
 
-``rst_core_n`` comes from the last stage of the top's synchronizer through
-one buffer tree to all eight lanes and gates the lane's valids and readies,
-so the lane keeps three quarters of the period for it. These shares are
-checked by the flat timing across the hierarchy, which replaces them by the
-routed wires.
+Each lane's ``cfg_`` signals, both ways, and its ``rst_core_n`` come from
+registers of its own that layout places beside the lane. Their wires are
+therefore short, and the top's half of the period is not spent on the way
+from the spine's centre, which in flat timing of the routed design had
+missed by 87.8 ps (lane 3's ``cfg_`` read data) and 82.7 ps (lane 3's reset)
+before these registers were added (project checks record). ``rst_core_n``
+gates the lane's valids and readies, so the lane keeps three quarters of the
+period for it. These shares are checked by the flat timing across the
+hierarchy, which replaces them by the routed wires.
 
 8.5 Crossings
 -------------
@@ -708,13 +866,15 @@ register handshake                    clk_fab and clk_core    four-phase request
 
 Each reset is synchronized in its own domain with ``reset_sync``. The lanes
 synchronize ``rst_dem_n``, which is one top port for all eight. The top
-synchronizes the other three in two stages, and sends every lane a registered
-``rst_core_n`` from a three-stage synchronizer, so all eight lanes see it
-with the same latency and leave reset one cycle after the top. Flip-flops
-behind a synchronizer use synchronous reset, so they map to the kit's scan
-flop. Each port's ready or valid is gated by its domain's asynchronously
-asserted reset, so no port accepts a transfer from the moment its reset
-asserts.
+synchronizes the other three in two stages. Each lane takes ``rst_core_n``
+from a second two-stage synchronizer of the top through a register of its own
+(``u_rst_lane_stage0`` to ``u_rst_lane_stage7``), which asserts
+asynchronously with the raw reset. All eight lanes therefore leave reset
+together, at the third ``clk_core`` edge after the raw reset is released and
+one edge after the top. Flip-flops behind a synchronizer use synchronous
+reset, so they map to the kit's scan flop. Each port's ready or valid is
+gated by its domain's asynchronously asserted reset, so no port accepts a
+transfer from the moment its reset asserts.
 
 A reset of one domain resets only that domain. The other side of each
 crossing flushes its pointers through the reset handshake and keeps its port
@@ -728,23 +888,35 @@ rst_core_n     The clk_core logic of the top and lanes resets. Both descriptor
                macros are cleared to FREE over 256 cycles (STATUS.INIT_BUSY)
                while ``grant_ready`` and every ``pg_req_ready`` stay low. The
                AXI side completes owed write beats with WSTRB zero and drains
-               its responses, which then free nothing. Lanes discard ingress
-               words until page 0 word 0, and their registers and codebooks
-               return to zero (CTRL.ENABLE is 0).
+               its responses, which then free nothing. Each lane's ingress
+               FIFO flushes on both sides, so ``llr_ready`` is low until both
+               are out of reset. Lanes discard ingress words until page 0
+               word 0, and their registers and codebooks return to zero
+               (CTRL.ENABLE is 0).
 rst_axi_n      Spills in flight roll back to ONCHIP and prefetches in flight
                to INDDR with grant pending kept, so they are issued again. The
-               staging queues flush. AXI valids are low from assertion.
+               staging queues flush, and the abort reports wait until the
+               reset handshake has completed. AXI valids and readies are low
+               from assertion.
 rst_dem_n      Every lane's clk_dem side resets, and the ingress FIFO's
-               clk_core side flushes with it. The clk_core side ends an active
-               transmission on ``dec_`` with a word that has ``last`` = 1,
-               ``abort`` = 1 and zero sums, closes the page it was writing,
-               reports LOST for every page of the transmission, and discards
-               ingress words until page 0 word 0.
-rst_fab_n      Only the AHB interface resets. An access already handed to
-               clk_core completes there and its answer is dropped. The AHB
-               side starts no new request for 15 cycles and until the old
-               acknowledge has fallen.
+               clk_core side flushes with it. Once it has output space, the
+               clk_core side ends an active transmission on ``dec_`` with a
+               word that has ``last`` = 1, ``abort`` = 1 and zero sums,
+               closes the page it was writing, reports LOST for every page of
+               the transmission and for a page opened ahead for the next
+               one, and discards ingress words until page 0 word 0. Lane
+               registers, counters and codebooks are kept.
+rst_fab_n      Only the AHB interface resets, and ``ahb_hreadyout`` is low
+               while it is in reset. An access already handed to clk_core
+               completes there and its answer is dropped. The AHB side starts
+               no new request for 15 cycles and until the old acknowledge has
+               fallen.
 =============  ==============================================================
+
+``ahb_hreadyout`` low during ``rst_fab_n`` is a deliberate deviation from
+the AHB-Lite convention that a slave drives HREADYOUT high in reset, so that
+no port accepts a transfer while the logic behind it is in reset (Tyree-HARQ
+interface, section 11.1).
 
 A reset also follows every scan session before functional traffic.
 
@@ -756,72 +928,90 @@ A reset also follows every scan session before functional traffic.
 -----------------
 
 The lane outline is set for 58% utilization of the lane's final cell area,
-which includes scan, the clock tree and repair. The final area is taken as
-15% over the synthesized area with scan flops. For the planned 25,000 cells at
-an assumed average of 0.171 um^2 a cell:
+which includes scan, the clock tree and repair. The plan took the final area
+as 15% over the synthesized area with scan flops and expected about 92 x 92
+um. The routed lanes show far less growth, so the outline is derived again
+from the routed lane. The measured figures are listed below.
 
-* synthesized area with scan flops = 25,000 x 0.171 = 4,270 um^2
-* final cell area = 1.15 x 4,270 = 4,910 um^2
-* outline area = 4,910 / 0.58 = 8,466 um^2, so about 92 x 92 um
+==============================================  ================  ======================
+figure                                          value             run
+==============================================  ================  ======================
+cells and taps, placed                          4,747.0 um^2      own_checks
+cells and taps, routed                          4,970.3 um^2      own_checks
+growth from placement to routing                4.7%              own_checks
+utilization on a 95.04 x 95.04 um core          55.0%             own_checks
+design area, routed (present lane RTL)          5,125 um^2        signoff_lane_2
+utilization on a 97.20 x 95.58 um core          55.2%             signoff_lane_2
+==============================================  ================  ======================
 
-The outline is snapped to the row (0.27 um) and site (0.054 um) grid. Every
-figure in this section is derived again from the first placed lane, and the
-final outline is fixed at RTL freeze.
+The outline follows from the routed lane of run signoff_lane_2:
+
+* core area = 5,125 / 0.58 = 8,836 um^2, about 94.0 um square
+* core = 94.176 x 93.960 um, on the 0.216 um column and 0.54 um row-pair
+  grid, which gives 5,125 / 8,849 = 57.9%
+* die = core + 2 x 0.54 um margin = 95.256 x 95.040 um
+
+This outline is a derivation, not yet a routed result. The flow still sizes
+the lane with the planned 15% growth, which gave the 98.28 x 96.66 um die of
+run signoff_lane_2. The outline is fixed at RTL freeze.
 
 10.2 Die
 --------
 
 Lanes 0 to 3 form the north row and lanes 4 to 7 the south row, mirrored
-about the x axis. The die is derived from the lane outline as follows.
+about the x axis. The south row starts 4.32 um from the west edge and the
+keep-out stands beside it at the south-east corner, one lane high plus the
+edge gap and 4 um. The die is 3:2, and its width W is the smaller root of
+(W - south row - channel) x keep-out height = 0.05 x W^2 / 1.5. For the lane
+of section 10.1:
 
-* row length = 4 x 92 + 3 x 8 um channels = 392 um
-* keep-out = 5% of the die at the south-east corner, taken as 83 x 97 um
-  (8,051 um^2)
-* die width = 7 um west margin (for the west-edge pins) + 392 um south row
-  + 8 um channel + 83 um keep-out = 490 um
-* die height = 490 x 2 / 3 = 327 um (3:2), area 160,230 um^2, of which the
-  keep-out is 5.0%
-* north-west corner freed by pushing the north row east = 490 - 392 - 8 =
-  90 um wide and 92 + 8 = 100 um high
+* row length = 4 x 95.256 + 3 x 8 um channels = 405.02 um
+* south row and its channel = 4.32 + 405.02 + 8 = 417.34 um
+* keep-out height = 4.32 + 95.04 + 4 = 103.36 um
+* die width = 497.02 um (on the 0.216 um grid), die height = 331.56 um
+* keep-out = (497.02 - 417.34) x 103.36 = 79.67 x 103.36 um, 8,235 um^2,
+  5.0% of the die's 164,791 um^2
+* north-west corner freed by pushing the north row east = 87.67 um wide
 
-The placed regions of the die are listed below, with the origin at its
+The placed regions of that die are listed below, with the origin at its
 south-west corner.
 
 ==============================  =======================  ===============================
 region                          x (um)                   y (um)
 ==============================  =======================  ===============================
-south row, lanes 4 to 7         7 to 399                 0 to 92
-keep-out                        407 to 490               0 to 97
-spine (page buffer)             0 to 490                 92 to 235
-north row, lanes 0 to 3         98 to 490                235 to 327
-north-west corner               0 to 90                  227 to 327
+south row, lanes 4 to 7         4.32 to 409.34           4.32 to 99.36
+keep-out                        417.34 to 497.02         0 to 103.36
+spine (page buffer)             0 to 497.02              99.36 to 232.20
+north row, lanes 0 to 3         87.67 to 492.70          232.20 to 327.24
+north-west corner               0 to 87.67               232.20 to 331.56
 ==============================  =======================  ===============================
 
-Lane i of the north row starts at x = 98 + 100i, and lane 4 + i of the south
-row at x = 7 + 100i. The channels between lanes are 8 um wide, below the 12
-um limit on plain channels. The keep-out holds no cells and no routing below
-M6.
+Lane i of the north row starts at x = 87.67 + 103.256i, and lane 4 + i of the
+south row at x = 4.32 + 103.256i. The channels between lanes are 8 um wide,
+below the 12 um limit on plain channels. The keep-out holds no cells and no
+routing below M6. The present build (lane die 98.28 x 96.66 um) gives a die
+of 513.22 x 342.36 um by the same rule (run top_route_1).
 
 10.3 Spine and macros
 ---------------------
 
 The page buffer lies on the spine with pairs 0 to 7 from west to east. Each
 pair is two ``fakeram_256x128`` (16.72 x 84 um, pins on M4 on one edge)
-mirrored about the y axis, so that their pins face a 10 um channel that holds
-the pair's command and select logic. A pair is then 2 x 16.72 + 10 = 43.4 um
-wide. Eight pairs take 347.5 um of the spine's 490 um and are placed on a 52
-um pitch centred on the die (x = 37 to 453), with the SRAMs centred in the
-spine's height (y = 121.5 to 205.5). That leaves 29.5 um above and below for
-the bus logic, the arbiter and the scheduler, which sit at the spine's
-centre, and keeps the pairs clear of the keep-out, which reaches y = 97.
+mirrored about the y axis, so that their pins face a 10.8 um channel that
+holds the pair's command and select logic. A pair is then 2 x 16.72 + 10.8 =
+44.24 um wide. The pairs are centred on a pitch of (497.02 - 2 x 4.32) / 8 =
+61.05 um (x = 12.7 to 484.3), with the SRAMs centred in the die's height (y =
+123.66 to 207.66). That leaves about 24 um above and below for the bus logic,
+the arbiter and the scheduler, which sit at the spine's centre, and keeps the
+pairs clear of the keep-out, which reaches y = 103.36.
 
 The five buses run along the spine on M6 over the SRAMs. Their 640 data wires
-and about 200 control wires take about 840 of the 2,234 M6 tracks (0.064 um
-pitch) across the spine's 143 um, 38%.
+and about 200 control wires take about 840 of the 2,075 M6 tracks (0.064 um
+pitch) across the spine's 132.8 um, 40%.
 
 The north-west corner holds the descriptor macros, two ``fakeram_256x64``
 (16.72 x 42 um), the staging macros, four ``fakeregfile_128x64`` (8.36 x 33.6
-um), and the AXI and AHB logic. The macros take 2,528 um^2 of its 9,000
+um), and the AXI and AHB logic. The macros take 2,528 um^2 of its 8,711
 um^2.
 
 10.4 Pins and layers
@@ -848,17 +1038,17 @@ edges).
 =========================  =====================================  ======  ========  ==========
 edge                       ports                                  pins    length    tracks
 =========================  =====================================  ======  ========  ==========
-top, north                 lanes 0 to 3, two clocks               626     490 um    6%
-top, south                 lanes 4 to 7                           624     490 um    6%
-top, west                  AXI, AHB, scan, resets, two clocks     655     327 um    10%
-top, east                  grants                                 66      327 um    1%
-lane, inner edge           ``pb_``, ``pg_``, ``cfg_``, clocks,    420     92 um     22%
+top, north                 lanes 0 to 3, two clocks               626     497 um    6%
+top, south                 lanes 4 to 7                           624     497 um    6%
+top, west                  AXI, AHB, scan, resets, two clocks     655     332 um    10%
+top, east                  grants                                 66      332 um    1%
+lane, inner edge           ``pb_``, ``pg_``, ``cfg_``, clocks,    420     95 um     21%
                            resets, scan
-lane, outer edge           ``llr_``, ``dec_``                     156     92 um     8%
+lane, outer edge           ``llr_``, ``dec_``                     156     95 um     8%
 =========================  =====================================  ======  ========  ==========
 
-The channel between lanes 1 and 2 lies at x = 290 to 298 um, 49 um east of
-the die's centre line because the north row is pushed east, so the clock
+The channel between lanes 1 and 2 lies at x = 286.2 to 294.2 um, 42 um east
+of the die's centre line because the north row is pushed east, so the clock
 trunk jogs west to the spine's centre. A lane has its ``llr_`` and ``dec_``
 pins on its outer edge and its ``pb_``, ``pg_``, ``cfg_``, clock, reset and
 scan pins on its inner edge, so one abstract serves both rows. Lanes route on
