@@ -366,46 +366,82 @@ module top_desc_table
 
   assign b_free = !b_valid || b_read_go;
 
-  assign self_clear         = self_valid && !busy_index(self_index, b_valid, b_op.index, c_valid, c_op.index);
-  assign spill_report_clear = spill_report_valid && !busy_index(spill_report_index, b_valid, b_op.index, c_valid, c_op.index);
-  assign fetch_report_clear = fetch_report_valid && !busy_index(fetch_report_index, b_valid, b_op.index, c_valid, c_op.index);
-  assign grant_clear        = grant_op_valid && !busy_index(grant_op_index, b_valid, b_op.index, c_valid, c_op.index);
-  assign start_clear        = start_valid && !busy_index(start_index, b_valid, b_op.index, c_valid, c_op.index);
-  assign scan_clear         = scan_valid && !busy_index(scan_index, b_valid, b_op.index, c_valid, c_op.index);
+  // A LOOKUP never writes its descriptor, so an op behind it on the same
+  // index need not wait for it to leave the read stages.
+  logic b_writer;
+  logic c_writer;
+
+  assign b_writer = b_valid && b_op.code != OP_LOOKUP;
+  assign c_writer = c_valid && c_op.code != OP_LOOKUP;
+
+  assign self_clear         = self_valid && !busy_index(self_index, b_writer, b_op.index, c_writer, c_op.index);
+  assign spill_report_clear = spill_report_valid && !busy_index(spill_report_index, b_writer, b_op.index, c_writer, c_op.index);
+  assign fetch_report_clear = fetch_report_valid && !busy_index(fetch_report_index, b_writer, b_op.index, c_writer, c_op.index);
+  assign grant_clear        = grant_op_valid && !busy_index(grant_op_index, b_writer, b_op.index, c_writer, c_op.index);
+  assign start_clear        = start_valid && !busy_index(start_index, b_writer, b_op.index, c_writer, c_op.index);
+  assign scan_clear         = scan_valid && !busy_index(scan_index, b_writer, b_op.index, c_writer, c_op.index);
 
   // Lane candidate, picked a cycle ahead from registered state to keep the
-  // round-robin search off the select path. The pick is dropped for a cycle
-  // after every lane issue, since it may name the lane just issued.
+  // round-robin search off the select path. A second pick assumes that the
+  // present candidate is issued now, and the issue chooses between the two
+  // at the edge, so lane requests can be issued on consecutive cycles.
   logic                       lane_candidate_valid;
   logic [2:0]                 lane_candidate;
   logic                       lane_candidate_slot;
   op_t                        lane_candidate_op;
   logic                       lane_clear;
 
+  logic [LANES-1:0][LANE_DEPTH-1:0] lane_issued_after;
+  logic [LANES-1:0]                 lane_next_slot_after;
+  logic [LANES-1:0]                 lane_eligible_after;
+  logic                             lane_any_after;
+  logic [2:0]                       lane_pick_after;
+
+  function automatic logic [3:0] round_robin(
+    input logic [LANES-1:0] eligible,
+    input logic [2:0]       pointer
+  );
+    logic       any;
+    logic [2:0] pick;
+    any  = 1'b0;
+    pick = pointer;
+    for (int step = LANES - 1; step >= 0; step--) begin
+      if (eligible[3'(pointer + 3'(step))]) begin
+        any  = 1'b1;
+        pick = 3'(pointer + 3'(step));
+      end
+    end
+    return {any, pick};
+  endfunction
+
   // The oldest request of each lane not yet in the pipeline. A lane op's code
   // is its pg_ op, so code bit 1 marks CLOSE and LOST, which both wait until
   // the lane's line writes have reached their pairs.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_issued_after[lane] = lane_issued[lane];
+      if (3'(lane) == lane_candidate) begin
+        lane_issued_after[lane][lane_candidate_slot] = 1'b1;
+      end
+
       lane_next_slot[lane] = lane_head[lane] ^ lane_issued[lane][lane_head[lane]];
       lane_eligible[lane]  = lane_count[lane] > 2'(lane_issued[lane][lane_head[lane]])
                              && !lane_issued[lane][lane_next_slot[lane]]
                              && !lane_squash[lane] && lane_wait[lane] == '0
                              && !(lane_entry[lane][lane_next_slot[lane]].code[1] && lane_wr_pending[lane])
                              && !self_lane[lane];
+
+      lane_next_slot_after[lane] = lane_head[lane] ^ lane_issued_after[lane][lane_head[lane]];
+      lane_eligible_after[lane]  = lane_count[lane] > 2'(lane_issued_after[lane][lane_head[lane]])
+                                   && !lane_issued_after[lane][lane_next_slot_after[lane]]
+                                   && !lane_squash[lane] && lane_wait[lane] == '0
+                                   && !(lane_entry[lane][lane_next_slot_after[lane]].code[1] && lane_wr_pending[lane])
+                                   && !self_lane[lane];
     end
   end
 
-  always_comb begin
-    lane_any  = 1'b0;
-    lane_pick = lane_pointer;
-    for (int step = LANES - 1; step >= 0; step--) begin
-      if (lane_eligible[3'(lane_pointer + 3'(step))]) begin
-        lane_any  = 1'b1;
-        lane_pick = 3'(lane_pointer + 3'(step));
-      end
-    end
-  end
+  assign {lane_any, lane_pick}             = round_robin(lane_eligible, lane_pointer);
+  assign {lane_any_after, lane_pick_after} = round_robin(lane_eligible_after, lane_candidate + 3'd1);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -413,8 +449,13 @@ module top_desc_table
       lane_candidate       <= '0;
       lane_candidate_slot  <= 1'b0;
       lane_candidate_op    <= '0;
+    end else if (lane_grant != '0) begin
+      lane_candidate_valid <= lane_any_after;
+      lane_candidate       <= lane_pick_after;
+      lane_candidate_slot  <= lane_next_slot_after[lane_pick_after];
+      lane_candidate_op    <= lane_entry[lane_pick_after][lane_next_slot_after[lane_pick_after]];
     end else begin
-      lane_candidate_valid <= lane_any && lane_grant == '0;
+      lane_candidate_valid <= lane_any;
       lane_candidate       <= lane_pick;
       lane_candidate_slot  <= lane_next_slot[lane_pick];
       lane_candidate_op    <= lane_entry[lane_pick][lane_next_slot[lane_pick]];
@@ -429,7 +470,7 @@ module top_desc_table
                           || lane_issued[lane_candidate][lane_head[lane_candidate]])
                       && !(lane_candidate_op.code[1] && lane_wr_pending[lane_candidate])
                       && !self_lane[lane_candidate]
-                      && !busy_index(lane_candidate_op.index, b_valid, b_op.index, c_valid, c_op.index);
+                      && !busy_index(lane_candidate_op.index, b_writer, b_op.index, c_writer, c_op.index);
 
   // priority: self release, mover reports, lanes, grants, scan starts, scan
   always_comb begin

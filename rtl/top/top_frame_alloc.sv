@@ -17,8 +17,12 @@ module top_frame_alloc
 
   logic [FRAMES-1:0]     free_map;
   logic [FRAMES-1:0]     free_map_next;
+  logic [FRAMES-1:0]     other_map;
   logic [FRAME_BITS-1:0] first_free;
+  logic [FRAME_BITS-1:0] first_other;
   logic                  any_free;
+  logic                  any_other;
+  logic                  reserve_kept;
 
   // ---------------------------------------------------------------------------
   // Bitmap update
@@ -34,22 +38,43 @@ module top_frame_alloc
   end
 
   // ---------------------------------------------------------------------------
-  // Lowest free frame
+  // Next offer
   // ---------------------------------------------------------------------------
+  // Two lowest-free searches run side by side, one on the bitmap and one on
+  // the bitmap without the frame on offer. The take picks between them at
+  // the end, so it stays off the search and a frame is offered every cycle.
   always_comb begin
-    first_free = '0;
+    other_map              = free_map;
+    other_map[alloc_frame] = 1'b0;
+  end
+
+  always_comb begin
+    first_free  = '0;
+    first_other = '0;
     for (int frame = FRAMES - 1; frame >= 0; frame--) begin
       if (free_map[frame]) begin
         first_free = FRAME_BITS'(frame);
       end
+      if (other_map[frame]) begin
+        first_other = FRAME_BITS'(frame);
+      end
     end
   end
 
-  assign any_free = |free_map;
+  assign any_free  = |free_map;
+  assign any_other = |other_map;
 
-  // The candidate is found from the bitmap of the previous cycle, so it can
-  // still name the frame taken in that cycle. It is held invalid for the
-  // cycle after every take, which limits allocation to one every two cycles.
+  // reserve flag for the count after this edge
+  always_comb begin
+    if (take && !release_valid) begin
+      reserve_kept = free_frames > 8'(RESERVED_FRAMES + 1);
+    end else if (release_valid && !take) begin
+      reserve_kept = free_frames >= 8'(RESERVED_FRAMES);
+    end else begin
+      reserve_kept = free_frames > 8'(RESERVED_FRAMES);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       free_map      <= '1;
@@ -60,9 +85,9 @@ module top_frame_alloc
     end else begin
       free_map      <= free_map_next;
       free_frames   <= free_frames + 8'(release_valid) - 8'(take);
-      alloc_valid   <= any_free && !take;
-      alloc_frame   <= first_free;
-      above_reserve <= free_frames > 8'(RESERVED_FRAMES);
+      alloc_valid   <= take ? any_other : any_free;
+      alloc_frame   <= take ? first_other : first_free;
+      above_reserve <= reserve_kept;
     end
   end
 

@@ -3,6 +3,10 @@
 // ============================================================================
 module harq_top_tb;
 
+  // clk_dem's half period needs femtoseconds to stay at 983.04 MHz
+  timeunit 1ns;
+  timeprecision 1fs;
+
   import harq_pkg::*;
   import harq_ref_pkg::*;
   import top_tb_pkg::*;
