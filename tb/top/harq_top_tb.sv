@@ -382,10 +382,29 @@ module harq_top_tb;
     end
   endtask
 
+  // Every register at its reset value, read before software writes any.
+  task automatic expect_reset_values();
+    reg_expect(REG_CTRL, 32'h1, "CTRL at reset");
+    reg_expect(REG_DDR_BASE_LO, 32'd0, "DDR_BASE_LO at reset");
+    reg_expect(REG_DDR_BASE_HI, 32'd0, "DDR_BASE_HI at reset");
+    reg_expect(REG_LOW_WATER, 32'd48, "SPILL_LOW_WATER at reset");
+    for (logic [15:0] address = REG_LATE_PAGES; address <= REG_AXI_ERRORS; address += 4) begin
+      reg_expect(address, 32'd0, $sformatf("counter %h at reset", address));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(REG_BANK_PAGES + 16'(4 * lane), 32'd0, $sformatf("BANK_PAGES_%0d at reset", lane));
+      reg_expect(lane_reg(lane, LANE_CTRL), 32'd0, $sformatf("lane %0d CTRL at reset", lane));
+      for (int address = 'h02; address <= 'h07; address++) begin
+        reg_expect(lane_reg(lane, address), 32'd0, $sformatf("lane %0d register %h at reset", lane, address));
+      end
+    end
+  endtask
+
   // Descriptors clear, registers, one codebook and every lane enabled.
   task automatic setup(int low_water);
     wait_init();
     reg_expect(REG_ID, ID_VALUE, "ID");
+    expect_reset_values();
     ddr_base = DDR_BASE;
     reg_write(REG_DDR_BASE_LO, DDR_BASE[31:0]);
     reg_write(REG_DDR_BASE_HI, {24'd0, DDR_BASE[39:32]});
@@ -414,6 +433,17 @@ module harq_top_tb;
     frames = int'(status[15:8]);
   endtask
 
+  // TIME counts from the top's release, two edges after rst_core_n's.
+  task automatic expect_time();
+    longint      earliest;
+    logic [31:0] value;
+    earliest = core_time;
+    reg_read(REG_TIME, value);
+    if (longint'(value) < earliest - 8 || longint'(value) > core_time) begin
+      fail($sformatf("TIME %0d, bench counted %0d to %0d cycles", value, earliest, core_time));
+    end
+  endtask
+
   task automatic report_counters();
     int late;
     int lost;
@@ -427,6 +457,7 @@ module harq_top_tb;
     counter(REG_SPILLS, spills);
     counter(REG_PREFETCHES, fetches);
     counter(REG_AXI_ERRORS, axi_errors);
+    expect_time();
     note($sformatf("LATE_PAGES %0d LOST_PAGES %0d FREE_COMBINES %0d SPILLS %0d PREFETCHES %0d AXI_ERRORS %0d",
                    late, lost, frees, spills, fetches, axi_errors));
     if (frees != free_combines + free_combines_maybe) begin
@@ -954,6 +985,12 @@ module harq_top_tb;
     if (time_base > 400) begin
       fail($sformatf("TIME %0d right after rst_core_n", time_base));
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < CODEWORDS; k++) begin
+        reg_expect(lane_reg(lane, LANE_BANK0 + k), 32'd0,
+                   $sformatf("lane %0d codeword %0d after rst_core_n", lane, k));
+      end
+    end
     setup(FRAMES);
     if (grant_ready_low_cycles < 256) begin
       fail($sformatf("grant_ready rose %0d cycles after rst_core_n, before the descriptor clear",
@@ -1075,7 +1112,22 @@ module harq_top_tb;
       fail("no spill and prefetch in flight when rst_axi_n asserts");
     end
     note($sformatf("rst_axi_n with %0d writes and %0d reads open", ddr_writes_open, ddr_reads_open));
+
+    // Read and write addresses are held unaccepted, so the reset must drop
+    // a valid at the very edge it asserts.
+    ddr_read_limit  = 0;
+    ddr_write_limit = 0;
+    waited = 0;
+    while (!(axi_arvalid && axi_awvalid) && waited < 5000) begin
+      @(posedge clk_axi);
+      waited++;
+    end
+    if (!(axi_arvalid && axi_awvalid)) begin
+      fail("no read and write address waiting when rst_axi_n asserts");
+    end
     assert_axi_reset();
+    ddr_read_limit  = 8;
+    ddr_write_limit = 8;
     repeat (10) @(posedge clk_axi);
     @(negedge clk_axi);
     rst_axi_n = 1'b1;
@@ -1753,7 +1805,26 @@ module harq_top_tb;
       wait_burst("b", held_pages[i], 1, 5000, "held write response");
     end
 
-    // the urgent pages come back, which needs reserve spills of the latest
+    // Reserve spills come only from a sweep's end, while an urgent page still
+    // waits in DDR. A late OPEN fetches its page into a reserved frame at once,
+    // so the urgent pages are sent only after the first reserve spill.
+    waited = 0;
+    while (waited < 40000) begin
+      bit found;
+      found = 0;
+      for (int i = aw_before; i < ddr_aw_order.size(); i++) begin
+        int index;
+        index = ddr_aw_order[i];
+        found |= index[5:2] < 14 && !held[index];
+      end
+      if (found) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+
+    // the urgent pages come back
     for (int lane = 0; lane < LANES; lane++) begin
       transmit(lane, 14, 1, 256);
       transmit(lane, 15, 1, 256);
@@ -1840,6 +1911,10 @@ module harq_top_tb;
     end
   endtask
 
+  function automatic logic [15:0] distinct_codeword(int lane, int k);
+    return {8'(8'h40 + 8 * lane), 8'(8'h90 + k)};
+  endfunction
+
   task automatic run_codebook();
     logic [31:0] data;
     logic [31:0] unused;
@@ -1863,6 +1938,25 @@ module harq_top_tb;
     reg_expect(lane_reg(2, 'h08), 32'd0, "unused lane register");
     reg_expect(lane_reg(3, LANE_BANK0 + 5), {16'd0, codeword(0, 5)}, "lane 3 codeword 5");
     reg_expect(REG_DDR_BASE_HI, {24'd0, DDR_BASE[39:32]}, "DDR_BASE_HI");
+
+    // each codeword takes only its own write
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < CODEWORDS; k++) begin
+        reg_write(lane_reg(lane, LANE_BANK1 + k), {16'd0, distinct_codeword(lane, k)});
+        boards[lane].books[1][k] = distinct_codeword(lane, k);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      enable_lane(lane, 0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < CODEWORDS; k++) begin
+        reg_expect(lane_reg(lane, LANE_BANK0 + k), {16'd0, codeword(0, k)},
+                   $sformatf("lane %0d bank 0 codeword %0d", lane, k));
+        reg_expect(lane_reg(lane, LANE_BANK1 + k), {16'd0, distinct_codeword(lane, k)},
+                   $sformatf("lane %0d bank 1 codeword %0d", lane, k));
+      end
+    end
 
     // bank 0 in use refuses writes, bank 1 does not
     transmit(0, 0, 0, 300);
