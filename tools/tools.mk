@@ -23,7 +23,8 @@ synthesize = env SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(
 # Layout
 # -----------------------------------------------------------------------------
 # $(call layout,LEVEL,SCRIPT,LOG[,EXTRA ENVIRONMENT])
-layout = env FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+# The flow's hook points run the layout tool's own commands from layout_hooks.tcl.
+layout = env FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/layout_hooks.tcl $(4) \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(3) $(2) > /dev/null \
   || { tail -20 $(3); exit 1; }
 
@@ -71,3 +72,11 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+# $(call simulate,FILE_LIST,TOP,LOG): RTL in four states
+simulate = $(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1
+# $(call simulate_netlist,FILE_LIST,TOP,LOG): a netlist with the kit's cell models
+simulate_netlist = $(SIM_TOOL) sim --threads $(THREADS) -nospecify -f $(1) --top $(2) > $(3) 2>&1

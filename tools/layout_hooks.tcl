@@ -1,0 +1,43 @@
+# =============================================================================
+# layout_hooks.tcl : laypnr commands at the flow's hook points
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design settings
+# -----------------------------------------------------------------------------
+# Every port keeps a buffer of its own through the later repairs, which
+# would otherwise take out a lone buffer behind an input.
+proc hook_design_settings {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# -----------------------------------------------------------------------------
+# Clock trunk
+# -----------------------------------------------------------------------------
+# The trunk's nets are held to the given layers by the router and repairs.
+proc hook_clock_trunk {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+# Markers that the router left are mended in place, and the wiring is traced
+# for opens and dead ends.
+proc hook_post_route {} {
+  set left [finish_route]
+  puts "HOOK markers left after finish_route: $left"
+  set faults [check_wiring]
+  puts "HOOK wiring faults: $faults"
+}
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+# Repairs on extracted wires, routes and extracts again, and takes back a
+# round that made things worse.
+proc hook_repair_routed {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -design_args {-case_ports -slew_margin 10 -cap_margin 10}
+}
