@@ -108,24 +108,31 @@ set_input_delay  {*}$core_outside -min 0.0                          [get_ports r
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-# A chain holds flip-flops of one clock, and which clock is known only once the
-# chains are stitched, so the ports are timed against both.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-foreach {clock period} [list clk_core $core_period clk_dem $dem_period] {
-  set_input_delay  -clock $clock -add_delay -max [expr {0.40 * $period}] $scan_inputs
-  set_input_delay  -clock $clock -add_delay -min 0.0                     $scan_inputs
-  set_output_delay -clock $clock -add_delay -max [expr {0.40 * $period}] $scan_outputs
-  set_output_delay -clock $clock -add_delay -min 0.0                     $scan_outputs
+# Each chain holds the flip-flops of one clock: chains 0 and 1 those of
+# clk_dem, chains 2 to 7 those of clk_core.
+set scan_clocks {clk_dem clk_dem clk_core clk_core clk_core clk_core clk_core clk_core}
+for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
+  if {[lindex $scan_clocks $chain] eq "clk_dem"} {
+    set outside $dem_outside
+    set period  $dem_period
+  } else {
+    set outside $core_outside
+    set period  $core_period
+  }
+  set_input_delay  {*}$outside -max [expr {0.40 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$outside -min 0.0                     [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0.0                     [get_ports "scan_out\[$chain\]"]
 }
 
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
+set crossing_bound [expr {min($core_period, $dem_period)}]
+
 # The ingress FIFO's Gray pointers and words cross between clk_dem and
 # clk_core. They are bounded by the faster clock's period, whatever the clock
 # latencies, and have no hold relation.
-set crossing_bound [expr {min($core_period, $dem_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_dem] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dem]
 # Hold has no meaning between the two asynchronous clocks.

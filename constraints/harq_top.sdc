@@ -115,15 +115,32 @@ set_output_delay {*}$fab_outside -min 0.0                         $ahb_outputs
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-# A chain holds flip-flops of one clock, and which clock is known only once the
-# chains are stitched, so the ports are timed against every clock.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-dict for {clock period} $periods {
-  set_input_delay  -clock $clock -add_delay -max [expr {0.40 * $period}] $scan_inputs
-  set_input_delay  -clock $clock -add_delay -min 0.0                     $scan_inputs
-  set_output_delay -clock $clock -add_delay -max [expr {0.40 * $period}] $scan_outputs
-  set_output_delay -clock $clock -add_delay -min 0.0                     $scan_outputs
+# Each chain holds the flip-flops of one clock. Each lane's first two chains
+# are on clk_dem and its other six on clk_core. The top's own chains follow:
+# one on clk_fab, one on clk_axi and eight on clk_core.
+set scan_clocks {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend scan_clocks clk_dem clk_dem clk_core clk_core clk_core clk_core clk_core clk_core
+}
+lappend scan_clocks clk_fab clk_axi clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core
+set scan_outside [dict create clk_core $core_outside clk_dem $dem_outside clk_axi $axi_outside clk_fab $fab_outside]
+for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
+  set clock   [lindex $scan_clocks $chain]
+  set outside [dict get $scan_outside $clock]
+  set period  [dict get $periods $clock]
+  set_input_delay  {*}$outside -max [expr {0.40 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$outside -min 0.0                     [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0.0                     [get_ports "scan_out\[$chain\]"]
+}
+
+# Setup on the scan ports is timed in the shift mode only. Hold stays timed
+# in both modes.
+if {$sdc_mode eq "func"} {
+  # scan_en is held at 0 here, so every scan flip-flop takes its functional input
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # nothing outside samples a scan output while scan_en is 0
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -134,6 +151,7 @@ dict for {clock period} $periods {
 # faster clock's period, whatever the clock latencies, with no hold relation.
 foreach other {clk_axi clk_fab} {
   set bound [expr {min($core_period, [dict get $periods $other])}]
+  # Each direction is bounded by the faster clock's period.
   set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $other]
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $other] -to [get_clocks clk_core]
   # Hold has no meaning between asynchronous clocks.

@@ -75,3 +75,24 @@ ci-flow: $(LANE)/check_stage.pass \
 
 # The top is timed at every corner through the lane's views.
 $(BUILD)/signoff_early_harq_top.pass: $(LANE_VIEWS) $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
+
+# -----------------------------------------------------------------------------
+# Whole sign-off of each level
+# -----------------------------------------------------------------------------
+# One level at a time. The top's run reads the lane's report for its levels
+# check.
+SIGNOFF_LANE := $(BUILD)/so_lane_full
+SIGNOFF_TOP  := $(BUILD)/so_top_full
+
+.PHONY: signoff-lane signoff-top signoff
+signoff-lane: $(LANE)/final.gds
+	signoff run signoff/harq_lane.toml --out $(SIGNOFF_LANE) > $(BUILD)/so_lane_full.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/so_lane_full.log; exit $$status
+
+signoff-top: $(TOP)/final.gds $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
+	signoff run signoff/harq_top.toml --out $(SIGNOFF_TOP) > $(BUILD)/so_top_full.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/so_top_full.log; exit $$status
+
+signoff: signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) checks

@@ -89,7 +89,12 @@ $(BUILD)/%/4_global_place.stamp: $(BUILD)/%/3_scan.odb flow/global_place.tcl $(L
 $(BUILD)/%/4_global_place.odb: $(BUILD)/%/4_global_place.stamp
 	$(call layout,$*,flow/global_place.tcl,$(BUILD)/$*/4_global_place.log)
 
-$(BUILD)/%/5_place.stamp: $(BUILD)/%/4_global_place.odb flow/place.tcl $(LAYOUT_INPUTS) FORCE
+$(BUILD)/%/4_scan_stitch.stamp: $(BUILD)/%/4_global_place.odb flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/4_scan_stitch.odb: $(BUILD)/%/4_scan_stitch.stamp
+	$(call layout,$*,flow/scan_stitch.tcl,$(BUILD)/$*/4_scan_stitch.log)
+
+$(BUILD)/%/5_place.stamp: $(BUILD)/%/4_scan_stitch.odb flow/place.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.stamp
 	$(call layout,$*,flow/place.tcl,$(BUILD)/$*/5_place.log)
@@ -100,8 +105,9 @@ $(TOP)/1_floorplan.stamp: $(LANE_VIEWS)
 # -----------------------------------------------------------------------------
 # Lane abstract for the top
 # -----------------------------------------------------------------------------
-# One corner a session, from constraints without the driving cell.
-$(LANE)/abstract.stamp: $(LANE)/5_place.odb flow/abstract.tcl $(FLOW_SCRIPTS) flow/harq_lane.cfg.tcl \
+# From the routed lane, one corner a session, from constraints without the
+# driving cell.
+$(LANE)/abstract.stamp: $(LANE)/final.def flow/abstract.tcl $(FLOW_SCRIPTS) flow/harq_lane.cfg.tcl \
                         constraints/harq_lane.sdc constraints/harq_lane.func.sdc FORCE
 	$(stamp)
 $(LANE)/harq_lane.lef $(LANE)/harq_lane_ss.lib &: $(LANE)/abstract.stamp
@@ -130,3 +136,88 @@ scan:         $(LANE)/3_scan.odb
 global-place: $(LANE)/4_global_place.odb
 place:        $(LANE)/5_place.odb $(TOP)/5_place.odb
 abstract:     $(LANE_VIEWS) $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+# These stages load the slow and the fast corner, so hold is repaired at FF.
+REPAIR_CORNERS := FLOW_CORNERS="SS FF"
+
+$(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
+	$(call layout,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(REPAIR_CORNERS))
+
+$(BUILD)/%/7_route.stamp: $(BUILD)/%/6_cts.odb flow/route.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.stamp
+	$(call layout,$*,flow/route.tcl,$(BUILD)/$*/7_route.log,$(REPAIR_CORNERS))
+
+$(BUILD)/%/8_eco.stamp: $(BUILD)/%/7_route.odb flow/eco.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_eco.stamp
+	$(call layout,$*,flow/eco.tcl,$(BUILD)/$*/8_eco.log,$(REPAIR_CORNERS))
+
+# The last layout stage: the repair on the routed database.
+FINAL_STAGE ?= 8_eco
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/$(FINAL_STAGE).odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/final.def: $(BUILD)/%/final.stamp
+	$(call layout,$*,flow/finish.tcl,$(BUILD)/$*/final.log,$(REPAIR_CORNERS) FLOW_SOURCE=$(FINAL_STAGE))
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The routed DEF with the cells' own layouts. The fakeram and fakeregfile
+# views ship without a layout and stay empty cells.
+KLAYOUT    ?= klayout
+CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define merge_gds
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(1) -rd out_file=$(2) -rd lef_files="$(CELL_LEFS) $(3)" \
+	  -rd gds_files="$(CELL_GDS) $(4)" -rd allow_empty='fake.*' > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	@tail -1 $(2).log
+endef
+
+$(LANE)/final.gds: $(LANE)/final.def flow/merge_gds.py
+	$(call merge_gds,$<,$@,,)
+
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(MACRO_LEFS) $(LANE)/harq_lane.lef,$(LANE)/final.gds)
+
+.PHONY: cts route final gds
+cts:   $(LANE)/6_cts.odb $(TOP)/6_cts.odb
+route: $(LANE)/7_route.odb $(TOP)/7_route.odb
+final: $(LANE)/final.def $(TOP)/final.def
+gds:   $(LANE)/final.gds $(TOP)/final.gds
+
+# -----------------------------------------------------------------------------
+# Layout pictures
+# -----------------------------------------------------------------------------
+define picture
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(1) -rd width=$(2) -rd out=$@ > $(BUILD)/$(notdir $@).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(notdir $@).log; exit 1; }
+endef
+
+doc/figures/harq_lane.png: $(LANE)/final.gds flow/picture.py
+	$(call picture,$<,600)
+
+doc/figures/harq_top.png: $(TOP)/final.gds flow/picture.py
+	$(call picture,$<,900)
+
+.PHONY: views pictures
+views:    abstract
+pictures: doc/figures/harq_lane.png doc/figures/harq_top.png
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+# Each level's final.gds, final.def, final.v, final.spef and final.sdc, and
+# the lane's LEF and Liberty at SS, TT and FF.
+.PHONY: handoff
+handoff: gds views

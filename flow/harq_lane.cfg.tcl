@@ -54,5 +54,53 @@ set tap_distance  25
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# Registers named meta are the first stages of the synchronizer wrapper.
-set synchronizer_first_stage {(^|\.)meta\\?\[}
+# Registers named meta are the first stages of the synchronizer wrapper, as
+# a bus (meta[0]) or, for a single bit, as the register alone (meta$...).
+set synchronizer_first_stage {(^|\.)meta(\\?\[|\$)}
+
+# The scan ports lie on the inner (south) edge, so the chains run north from
+# it and back. The two clk_dem chains take the first ports, as the
+# constraints expect.
+set scan_chains      {clk_dem 2 clk_core 6}
+set scan_first_port  0
+set scan_slab_axis   x
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 (19 ohm/um), so clock wires are estimated as M5. Super-low-Vt
+# buffers take about 15 ps off the insertion of low-Vt ones. They are about
+# 2% of the lane's cells.
+set clock_wire_layer      M5
+set cts_root_buffer       BUFx24_ASAP7_75t_SL
+set cts_buffers           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_max_skew          40.0
+set cts_cluster_size      32
+set cts_cluster_diameter  40
+set cts_options           {}
+set cts_detached_macros   {}
+set cts_macro_clock_pin_names {}
+set cts_max_leaf_fanout   32
+set clock_trunk_clocks    {}
+
+# -----------------------------------------------------------------------------
+# Repair margins
+# -----------------------------------------------------------------------------
+# Hold inside the lane reads a few ps worse in flat timing than alone, so the
+# lane keeps a margin for it.
+set setup_margin 10.0
+set hold_margin  10.0
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+set route_repair_design 1
+set route_adjustments {M2-M5 0.25}
+# Each threshold needs its own fillers, since a filler must match the implant
+# of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+    DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -7,7 +7,7 @@ set platform_lib $::env(PLATFORM_DIR)/lib/NLDM
 set lane_dir     [file join [file dirname $results] harq_lane]
 
 set macro_views [list \
-  [list $lane_dir/harq_lane.lef $lane_dir/harq_lane_[string tolower $corner].lib] \
+  [list $lane_dir/harq_lane.lef $lane_dir/harq_lane_CORNER.lib] \
   [list $platform_lef/fakeram_256x128.lef    $platform_lib/fakeram_256x128.lib] \
   [list $platform_lef/fakeram_256x64.lef     $platform_lib/fakeram_256x64.lib] \
   [list $platform_lef/fakeregfile_128x64.lef $platform_lib/fakeregfile_128x64.lib]]
@@ -151,14 +151,18 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 
 # Rails on M1 and M2, upright M5 straps between the macros, M6 across and
-# M7 upright over everything. The lanes' M5 supply pins and the SRAMs' M4
-# pins are reached from above by their own macro grids.
+# M7 upright over everything. M6 and M7 are dense enough to carry a lane's
+# or an SRAM's whole current, which the drop analysis takes at one point of
+# the block, within the top's 2%. The lanes' M5 supply pins and the SRAMs' M4
+# pins are reached from above by their own macro grids. An SRAM draws its
+# current through its thin M4 supply stripes, so its own M5 straps stand
+# every 1.08 um, to keep the way along a stripe to the next via short.
 set rail_pitch      0.54
 set grid_pin_layers {M7}
 set grid_straps {
   {M5 0.12  0.072 5.4   1.5}
-  {M6 0.288 0.096 10.8  2.0}
-  {M7 0.544 0.128 21.6  4.0}
+  {M6 0.288 0.096 5.4   2.0}
+  {M7 1.088 0.128 10.8  4.0}
 }
 set grid_connects {
   {M2 M5 {}}
@@ -167,7 +171,7 @@ set grid_connects {
 }
 set macro_grids {
   {lane_grid harq_lane {} {{M5 M6 {}}}}
-  {sram_grid {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {{M5 0.12 0.072 2.7 0.6}} {{M4 M5 {}} {M5 M6 {}}}}
+  {sram_grid {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {{M5 0.12 0.072 1.08 0.3}} {{M4 M5 {}} {M5 M6 {}}}}
 }
 
 # -----------------------------------------------------------------------------
@@ -179,5 +183,69 @@ set tap_distance  25
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# Registers named meta are the first stages of the synchronizer wrapper.
-set synchronizer_first_stage {(^|\.)meta\\?\[}
+# Registers named meta are the first stages of the synchronizer wrapper, as
+# a bus (meta[0]) or, for a single bit, as the register alone (meta$...).
+set synchronizer_first_stage {(^|\.)meta(\\?\[|\$)}
+
+# The top's own chains take the last ten ports, on the west edge, so they
+# run east from it and back, in the order that the constraints expect. The
+# lanes' chains reach their ports directly.
+set scan_chains      {clk_fab 1 clk_axi 1 clk_core 8}
+set scan_first_port  64
+set scan_slab_axis   y
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+# Electrical repair on the global routes buffers every net into or over the
+# lanes and SRAMs for sharper edges than any limit asks (20,858 buffers on
+# the first routed top), so the top leaves it to the repair on the routed
+# database, which runs it only where a limit is broken.
+set route_repair_design 0
+set route_adjustments {M2-M7 0.25}
+# Each threshold needs its own fillers, since a filler must match the implant
+# of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+    DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# clk_core enters on the north edge between lanes 1 and 2. The tree's
+# low-Vt buffers down to the last level before the registers form the trunk
+# and branches, which are routed on M6 and M7, clear of the lanes' own
+# wiring. The lanes' clock pins are balanced by the insertion that their
+# views give, so they are reached early by that much. The SRAMs are taken
+# off the tree while it is built and hung on the register tree.
+set clock_wire_layer      M5
+set cts_root_buffer       BUFx24_ASAP7_75t_L
+set cts_buffers           {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_max_skew          40.0
+set cts_cluster_size      32
+set cts_cluster_diameter  40
+set cts_options           {}
+set cts_detached_macros   {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set cts_macro_clock_pin_names {clk wclk rclk}
+set cts_max_leaf_fanout   32
+set clock_trunk_clocks    {clk_core clk_dem}
+set clock_trunk_layers    M6-M7
+
+# -----------------------------------------------------------------------------
+# Repair margins and cells
+# -----------------------------------------------------------------------------
+# The SRAM inputs need 50 ps of hold at every corner, which plain buffers
+# reach only in long strings, so hold repair may use the delay cells too.
+set setup_margin 10.0
+set hold_margin  10.0
+set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The llr inputs' hold is referred to the ideal clk_dem edge, because the top
+# has no clk_dem register of its own, while the lanes capture them some 400 ps
+# later. Padding 648 inputs by that much would take more area than the top
+# has, so the layout's own repair leaves them to the port budget.
+proc layout_exceptions {} {
+  set_false_path -hold -from [get_ports {llr*_valid llr*_data[*]}]
+}

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage $results/4_global_place.odb
+open_stage $results/4_scan_stitch.odb
+flow_hook design_settings
 
 # -----------------------------------------------------------------------------
 # Electrical repair

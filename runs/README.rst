@@ -5,7 +5,10 @@ Runs
 Each run below decided something in the flow or the design. Slack is setup at
 SS with ideal clocks and estimated wires, after placement and repair, for
 clk_core unless a record says otherwise. Hold, global-route overflow and DRC
-are not measured before clock tree synthesis and routing.
+are not measured before clock tree synthesis and routing. From routing on,
+slack is the worst over all clocks with propagated clocks and extracted
+parasitics, hold is at FF, overflow is in tracks at the end of global
+routing, and DRC counts the router's and the deck's violations.
 
 The table lists the runs in the order they were made.
 
@@ -17,6 +20,11 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `top_global_place_1`_       harq_top    global placement  not read  not read   not run  not run   not run  7,796.8
 `lane_place_2`_             harq_lane   placement         +40.9     0.0        not run  not run   not run  4,669.6
 `top_place_2`_              harq_top    placement         +8.3      0.0        not run  not run   not run  7,472.2
+`lane_route_1`_             harq_lane   GDS               +32.9     0.0        +10.9    1         0        4,934.3
+`top_route_1`_              harq_top    GDS               -406.2    -12,458.6  +4.8     668       0        not read
+`signoff_lane_1`_           harq_lane   sign-off          +32.9     0.0        +10.9    1         0        4,934.3
+`signoff_lane_2`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0        5,088.9
+`signoff_top_1`_            harq_top    sign-off          -337.0    -4,477.0   -298.7   663       0        8,043.1
 ==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -24,6 +32,11 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _top_global_place_1: top_global_place_1.rst
 .. _lane_place_2: lane_place_2.rst
 .. _top_place_2: top_place_2.rst
+.. _lane_route_1: lane_route_1.rst
+.. _top_route_1: top_route_1.rst
+.. _signoff_lane_1: signoff_lane_1.rst
+.. _signoff_lane_2: signoff_lane_2.rst
+.. _signoff_top_1: signoff_top_1.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers.rst <lane_quantizers.rst>`_.

@@ -6,8 +6,8 @@ design  = "designs/harq_lane.json"
 
 [files]
 synth = "build/harq_lane/synth.v"
-def   = "build/harq_lane/6_final.def"
-gds   = "build/harq_lane/6_final.gds"
+def   = "build/harq_lane/final.def"
+gds   = "build/harq_lane/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -27,7 +27,40 @@ sdc  = ["constraints/harq_lane.shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement, and the RTL ties the scan outputs low"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane register is wider than 16 bits, so the upper half of the configuration write data is never read"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.read_gray", "u_ingress.write_gray", "u_regs.enable"]
+reason = "the ingress FIFO's Gray pointers, and the lane enable that the clk_dem side reads, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_ingress.u_write_reset_sync.stage"]
+reason = "a core reset also resets the FIFO's clk_dem side through that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dem_n"]
+to     = ["u_ingress.u_read_reset_sync.stage", "u_ingress.u_write_reset_sync.stage"]
+reason = "the raw demapper reset is synchronized into each side of the ingress FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.g_entry[*].entry_data"]
+reason = "FIFO words are taken on clk_core, into the head queue and the page control's start tags, only when the synchronized write pointer shows them written and stable"
 
 # -----------------------------------------------------------------------------
 # Port budgets

@@ -1,0 +1,56 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed database
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage $results/7_route.odb
+clock_tree_constraints
+routed_parasitics $results/8_eco_before.spef
+
+set report $results/8_eco.rpt
+puts "ECO before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay min -group_path_count 1 -format end > $report
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+# The fillers come out so that new buffers find room, and go back in before
+# the last detailed route.
+remove_fillers
+
+if {[info commands ::hook_repair_routed] ne ""} {
+  flow_hook repair_routed $setup_margin $hold_margin
+} else {
+  global_route -start_incremental
+  repair_design -case_ports -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $results/8_eco_drc.rpt -verbose 1
+
+flow_hook post_route
+
+write_db $results/8_eco.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+routed_parasitics $results/8_eco.spef
+puts "ECO after repair"
+report_design_area                                        >> $report
+report_worst_slack -max -digits 1                        >> $report
+report_worst_slack -min -digits 1                        >> $report
+report_tns -digits 1                                     >> $report
+report_checks -path_delay max -group_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 1 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
