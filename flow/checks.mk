@@ -46,8 +46,8 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(
 
 LANE_EQUIV := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/harq_lane/equivalence
 
-$(LANE)/equivalence.pass: $(LANE)/4_global_place.odb
-	$(call equivalence_job,$(LANE_EQUIV),harq_lane,$(LANE)/sources.f,$(LANE)/4_global_place.v,$(LANE)/stages,clk_core clk_dem,$(SS_LIBS))
+$(LANE)/equivalence.pass: $(LANE)/4_global_place.odb tools/tools.mk scripts/drop_output_port.py
+	$(call equivalence_job,$(LANE_EQUIV),harq_lane,$(LANE)/sources.f,$(LANE)/4_global_place.v,$(LANE)/stages,clk_core clk_dem,$(SS_LIBS),scan_out)
 	$(call prove,$(LANE_EQUIV))
 	@tail -3 $(LANE_EQUIV)/equivalence.log
 	@touch $@
