@@ -41,14 +41,20 @@ prove = cd $(1) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
 tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
   $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1 | grep -v '^generated-by'
 
-# $(call equivalence_job,JOB_DIR,TOP,FILE_LIST,NETLIST,STAGES,CLOCKS,LIBS)
+# $(call equivalence_job,JOB_DIR,TOP,FILE_LIST,NETLIST,STAGES,CLOCKS,LIBS,SCAN_OUTPUTS)
 # The checker refuses paths through links and inputs in its own folder, so the
 # job runs in the real folder with its inputs one folder below.
+# The RTL ties the scan outputs low and the stitched netlist drives them from
+# the chains, so they leave both sides (--remove-port, and a copy of the
+# netlist without them); scan_en is held at 0. The reference holds an x where
+# the lane's head queue is read past its 12 entries (an index that the queue's
+# wrap never reaches, listed in reference.found), so an x of the reference may
+# take any value (golden_x: dont_care); the pass line names both.
 define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH_TOOL) ref --top $(2) $(foreach l,$(7),--lib $(l)) -f $(3) -o $(1)/in/reference.v --findings $(1)/in/reference.found > $(1)/reference.log 2>&1 \
+	$(SYNTH_TOOL) ref --top $(2) $(foreach l,$(7),--lib $(l)) $(foreach p,$(8),--remove-port $(p)) -f $(3) -o $(1)/in/reference.v --findings $(1)/in/reference.found > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
-	cp $(4) $(1)/in/netlist.v
+	python3 scripts/drop_output_port.py $(4) $(1)/in/netlist.v $(2) $(8)
 	cp -r $(5) $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -57,7 +63,7 @@ define equivalence_job
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(7),'$(l)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(6))]"; \
 	  echo "control_rule: off"; \
