@@ -137,7 +137,10 @@ for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
 # Setup on the scan ports is timed in the shift mode only. Hold stays timed
 # in both modes.
 if {$sdc_mode eq "func"} {
-  # scan_en is held at 0 here, so every scan flip-flop takes its functional input
+  # scan_en is held at 0 here, so every scan flip-flop takes its functional
+  # input. Inside the lanes the case analysis cannot reach through the lane's
+  # timing view; there the proof of the placed lane against its RTL, with
+  # scan_en held at 0, shows that no register takes scan_in.
   set_false_path -setup -from [get_ports {scan_in[*]}]
   # nothing outside samples a scan output while scan_en is 0
   set_false_path -setup -to   [get_ports {scan_out[*]}]

@@ -67,8 +67,10 @@ reason = "request and acknowledge of the register and staging handshakes, each t
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_datapath.u_staging.*.write_gray", "u_datapath.u_staging.*.release_gray"]
-gated_by = ["u_rst_core.stage", "u_rst_axi.stage", "u_datapath.u_staging.core_flush_q", "u_datapath.u_staging.axi_flush_q"]
-reason   = "Gray pointers of the staging queues, each through a two-stage synchronizer that its own domain's reset and queue flush clear"
+gated_by = ["u_rst_core.stage", "u_rst_axi.stage", "u_datapath.u_staging.core_flush_q", "u_datapath.u_staging.axi_flush_q",
+            "u_datapath.u_axi.aw_pages_q", "u_datapath.u_axi.w_pages_q", "u_datapath.u_axi.w_valid_q",
+            "u_datapath.u_axi.writes_out_q", "u_datapath.u_axi.reads_out_q", "u_datapath.u_axi.r_active_q"]
+reason   = "Gray pointers of the staging queues, each through a two-stage synchronizer that its own domain's reset and queue flush clear; on the clk_axi side the flush clears the queues only once the AXI master has drained, which its write, read and page counters decide"
 
 [[crossing]]
 scheme = "reset"
@@ -97,6 +99,13 @@ reason = "register access fields, held stable while the request or acknowledge t
 scheme = "qualified"
 from   = ["u_datapath.u_staging.*.storage"]
 reason = "staging queue words, read only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the lanes' chains, which no flip-flop takes in the functional mode: scan_en is held at 0 there, and the proof of the placed lane against its RTL, which leaves scan_in unread, holds scan_en at 0 too; the constraints time these inputs in the shift mode"
 
 [[crossing]]
 scheme = "other"
