@@ -13,6 +13,7 @@ open_stage $results/5_place.odb
 # from the registers. Their clock pins are taken off before the tree and hung
 # on the register tree after it.
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $cts_detached_macros [[$inst getMaster] getName]] < 0} continue
@@ -37,9 +38,10 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_options
 
-# Each detached pin joins the leaf net of the nearest register that has the
-# same clock, through the same clock gates, on a leaf that still has room
-# under the fanout limit.
+# Each detached pin gets a buffer of its own beside it, a sibling of the
+# nearest leaf buffer that has the same clock through the same clock gates.
+# Hung on the leaf's wire instead, an SRAM pin across the channel saw 85 to
+# 170 ps of slew and lengthened that leaf's flip-flops' clock.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
@@ -47,36 +49,59 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend leaves [clock_source $leaf] [list $leaf $x $y]
 }
-set leaf_loads {}
-dict for {source members} $leaves {
-  foreach member $members {
-    set leaf [lindex $member 0]
-    dict set leaf_loads $leaf [expr {[llength [$leaf getITerms]] - 1}]
-  }
-}
+set macro_buffer_count 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm source
   lassign [$iterm getAvgXY] found x y
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {![dict exists $leaves $source]} {
-    error "no register has the clock of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $source"
+    error "no register has the clock of $name: $source"
   }
   set best ""
   set best_distance 1e30
   foreach candidate [dict get $leaves $source] {
     lassign $candidate leaf leaf_x leaf_y
-    if {[dict get $leaf_loads $leaf] >= $cts_max_leaf_fanout} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $leaf
     }
   }
-  if {$best eq ""} {
-    error "no leaf with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+  # The sibling hangs on the leaf buffer's input. Where the leaf is driven
+  # by a clock gate, it hangs on the leaf itself.
+  set driver [[$best getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {[string match BUF* [$master getName]]} {
+    set parent [[$driver findITerm A] getNet]
+  } else {
+    set parent $best
+    set master [$db findMaster $cts_macro_buffer]
   }
-  $iterm connect $best
-  dict incr leaf_loads $best
-  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  incr macro_buffer_count
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$macro_buffer_count]
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffer_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # The buffer starts 2 um outside the SRAM's edge nearest the pin, and the
+  # legalizer puts it on the first free site.
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "CTS $name on [$buffer getName] ([$master getName]) beside [$best getName]"
+}
+if {$macro_buffer_count > 0} {
+  global_connect
+  detailed_placement
 }
 
 # -----------------------------------------------------------------------------

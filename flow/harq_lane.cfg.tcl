@@ -56,7 +56,7 @@ set tap_distance  25
 # -----------------------------------------------------------------------------
 # Registers named meta are the first stages of the synchronizer wrapper, as
 # a bus (meta[0]) or, for a single bit, as the register alone (meta$...).
-set synchronizer_first_stage {(^|\.)meta(\\?\[|\$)}
+set synchronizer_plain_stages {(^|\.)meta(\\?\[|\$)}
 
 # The scan ports lie on the inner (south) edge, so the chains run north from
 # it and back. The two clk_dem chains take the first ports, as the
@@ -81,7 +81,7 @@ set cts_cluster_diameter  40
 set cts_options           {}
 set cts_detached_macros   {}
 set cts_macro_clock_pin_names {}
-set cts_max_leaf_fanout   32
+set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
 set clock_trunk_clocks    {}
 
 # -----------------------------------------------------------------------------

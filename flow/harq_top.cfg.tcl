@@ -183,9 +183,12 @@ set tap_distance  25
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# Registers named meta are the first stages of the synchronizer wrapper, as
-# a bus (meta[0]) or, for a single bit, as the register alone (meta$...).
-set synchronizer_first_stage {(^|\.)meta(\\?\[|\$)}
+# Registers named meta and held are the two stages of the synchronizer
+# wrapper, as a bus (meta[0]) or, for a single bit, as the register alone
+# (meta$...). Both stay plain at the top, so that no chain runs between the
+# two stages of a synchronizer. No other register of the top is named meta
+# or held.
+set synchronizer_plain_stages {(^|\.)(meta|held)(\\?\[|\$)}
 
 # The top's own chains take the last ten ports, on the west edge, so they
 # run east from it and back, in the order that the constraints expect. The
@@ -215,21 +218,23 @@ foreach vt {R L SL} {
 # Clock tree
 # -----------------------------------------------------------------------------
 # clk_core enters on the north edge between lanes 1 and 2. The tree's
-# low-Vt buffers down to the last level before the registers form the trunk
-# and branches, which are routed on M6 and M7, clear of the lanes' own
-# wiring. The lanes' clock pins are balanced by the insertion that their
-# views give, so they are reached early by that much. The SRAMs are taken
-# off the tree while it is built and hung on the register tree.
+# buffers down to the last level before the registers form the trunk and
+# branches, which are routed on M6 and M7, clear of the lanes' own wiring.
+# They are SLVT, as in the lane: with LVT the top's flip-flops were reached
+# at up to 421 ps against 350. The lanes' clock pins are balanced by the
+# insertion that their views give, so they are reached early by that much.
+# The SRAMs are taken off the tree while it is built, and each clock pin then
+# gets a buffer of its own beside a leaf buffer of its clock.
 set clock_wire_layer      M5
-set cts_root_buffer       BUFx24_ASAP7_75t_L
-set cts_buffers           {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer       BUFx24_ASAP7_75t_SL
+set cts_buffers           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew          40.0
 set cts_cluster_size      32
 set cts_cluster_diameter  40
 set cts_options           {}
 set cts_detached_macros   {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set cts_macro_clock_pin_names {clk wclk rclk}
-set cts_max_leaf_fanout   32
+set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
 set clock_trunk_clocks    {clk_core clk_dem}
 set clock_trunk_layers    M6-M7
 

@@ -9,8 +9,9 @@ open_stage $results/2_pdn.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Every DFFHQN becomes the SDFH of the same size and threshold. The first
-# stage of each synchronizer stays plain, to keep it off the chains, and the
+# Every DFFHQN becomes the SDFH of the same size and threshold. The
+# synchronizer stages that the level names stay plain, to keep them off the
+# chains (the first stage at least), and the
 # reset synchronizers have an asynchronous clear, for which ASAP7 has no scan
 # flip-flop.
 set scan_enable [$block findNet scan_en]
@@ -23,7 +24,7 @@ set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
-  if {[regexp $synchronizer_first_stage $name]} {
+  if {[regexp $synchronizer_plain_stages $name]} {
     incr kept
     continue
   }
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "SCAN swapped to scan flip-flops        $swapped"
-puts "SCAN first synchronizer stages kept    $kept"
+puts "SCAN synchronizer stages kept plain    $kept"
 puts "SCAN asynchronous flip-flops kept      $asynchronous"
 
 write_db  $results/3_scan.odb

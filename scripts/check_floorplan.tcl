@@ -247,7 +247,7 @@ set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {
-    if {[regexp $synchronizer_first_stage [$inst getName]]} {
+    if {[regexp $synchronizer_plain_stages [$inst getName]]} {
       incr first_stages
     } else {
       incr plain
