@@ -177,3 +177,9 @@ foreach {reset clock} {rst_core_n clk_core rst_dem_n clk_dem rst_axi_n clk_axi r
   # Hold has no meaning for an asynchronous reset input.
   set_false_path -hold -from [get_ports $reset]
 }
+
+# The demapper reset runs on into each lane, which takes up to a quarter of
+# clk_dem's period from its pin to its reset synchronizers, so the top's wire
+# to the lanes' pins gets the rest of the period.
+set_max_delay [expr {0.75 * [dict get $periods clk_dem]}] -ignore_clock_latency \
+  -from [get_ports rst_dem_n] -to [get_pins {u_lane*/rst_dem_n}]

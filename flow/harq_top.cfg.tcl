@@ -243,14 +243,21 @@ set clock_trunk_layers    M6-M7
 # -----------------------------------------------------------------------------
 # The SRAM inputs need 50 ps of hold at every corner, which plain buffers
 # reach only in long strings, so hold repair may use the delay cells too.
+# Timed flat at FF alone, hold into the staging register files came out
+# 22 ps under what the repair saw with both corners loaded, so the top keeps
+# 25 ps in hand.
 set setup_margin 10.0
-set hold_margin  10.0
+set hold_margin  25.0
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# The llr inputs' hold is referred to the ideal clk_dem edge, because the top
-# has no clk_dem register of its own, while the lanes capture them some 400 ps
-# later. Padding 648 inputs by that much would take more area than the top
-# has, so the layout's own repair leaves them to the port budget.
+# The llr ports are referred to the ideal clk_dem edge, because the top has
+# no clk_dem register of its own, while the lanes capture and launch some
+# 350 ps later. Padding 648 inputs for hold by that much would take more area
+# than the top has. The llr_ready outputs then miss setup by about 80 ps
+# whatever repair does, and with them as its worst ends the routed repair
+# stopped before mending the clk_core paths. The layout's own repair leaves
+# both to the port budget, which sign-off times as written.
 proc layout_exceptions {} {
   set_false_path -hold -from [get_ports {llr*_valid llr*_data[*]}]
+  set_false_path -setup -to [get_ports llr*_ready]
 }
