@@ -35,6 +35,7 @@ module harq_top_tb;
   localparam int LANE_WORDS_OUT = 'h03;
   localparam int LANE_DISCARDED = 'h05;
   localparam int LANE_ABORTS    = 'h06;
+  localparam int LANE_STALLS    = 'h07;
   localparam int LANE_BANK0     = 'h20;
   localparam int LANE_BANK1     = 'h30;
 
@@ -1589,6 +1590,59 @@ module harq_top_tb;
     transmit(1, 9, 1, 256);
     wait_lane_idle(1, 5000, "retransmission of the page opened after a release");
     set_spill_enable(1);
+
+    // two-line blocks behind held prefetches
+    short_blocks_behind_prefetch();
+  endtask
+
+  // A first transmission of two lines whose open waits for a held prefetch
+  // leaves both lines queued in the lane before the page has a frame. Two
+  // processes in a row put the page in an even and an odd page slot of every
+  // lane. The page must still be closed behind its last line, so the
+  // retransmission finds it and the final release frees every frame.
+  task automatic short_blocks_behind_prefetch();
+    int writes [LANES][2];
+    int reads [LANES][2];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int block = 0; block < 2; block++) begin
+        writes[lane][block] = ddr_b_count[page_index(lane, 11 + block, 0)];
+        transmit(lane, 11 + block, 0, 40);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int block = 0; block < 2; block++) begin
+        wait_burst("b", page_index(lane, 11 + block, 0), writes[lane][block] + 1, 5000,
+                   "spill before a held prefetch");
+        reads[lane][block] = ddr_ar_count[page_index(lane, 11 + block, 0)];
+      end
+    end
+    cycles(100);
+
+    for (int block = 0; block < 2; block++) begin
+      ddr_hold_r = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant(lane, 11 + block, GRANT_PREFETCH, 1, deadline_in(3000));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_burst("ar", page_index(lane, 11 + block, 0), reads[lane][block] + 1, 3000, "held prefetch");
+        transmit(lane, 11 + block, 0, 12);
+      end
+      cycles(80);
+      ddr_hold_r = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_burst("r", page_index(lane, 11 + block, 0), reads[lane][block] + 1, 3000, "held prefetch");
+        wait_lane_idle(lane, 3000, "two-line block behind a held prefetch");
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 11, 1, 12);
+      transmit(lane, 12, 1, 16);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_lane_idle(lane, 5000, "retransmission of a two-line block");
+    end
   endtask
 
   // Every lane aims releases and grants at the cycles in which it opens its
@@ -2043,7 +2097,52 @@ module harq_top_tb;
     if (value == 0) begin
       fail("no one-page block was spilled");
     end
+
+    // boundaries hidden behind queued words
+    hidden_boundaries();
     release_all_and_check();
+  endtask
+
+  // Words queue behind a short block while dec_ready is held low, so the
+  // retransmission after it is opened and its two stored lines are read
+  // before its first word reaches the head. It ends in a partial line, and a
+  // new block follows at once. The decoder then takes a word every second
+  // cycle, which leaves the quantizers idle half the time. None of these
+  // words waits for the page port, the page-buffer port or the quantizers,
+  // so STALL_CYCLES must not move.
+  task automatic hidden_boundaries();
+    int stalls_before [LANES];
+    int stalls;
+
+    set_spill_enable(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].idle_percent      = 0;
+      boards[lane].dec_ready_percent = 100;
+      transmit(lane, 9, 0, 20);
+    end
+    wait_idle(5000, "block ahead of the hidden boundaries");
+    for (int lane = 0; lane < LANES; lane++) begin
+      counter(lane_reg(lane, LANE_STALLS), stalls_before[lane]);
+      boards[lane].dec_ready_percent = 0;
+      transmit(lane, 10, 0, 10);
+      transmit(lane, 9, 1, 13);
+      transmit(lane, 11, 0, 20);
+    end
+    cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].dec_ready_every = 2;
+    end
+    wait_idle(5000, "hidden boundaries");
+    for (int lane = 0; lane < LANES; lane++) begin
+      counter(lane_reg(lane, LANE_STALLS), stalls);
+      if (stalls != stalls_before[lane]) begin
+        fail($sformatf("lane %0d: STALL_CYCLES rose by %0d with every open and line read done ahead", lane,
+                       stalls - stalls_before[lane]));
+      end
+      boards[lane].dec_ready_every   = 0;
+      boards[lane].dec_ready_percent = 100;
+    end
+    set_spill_enable(1);
   endtask
 
   // --------------------------------------------------------------------------

@@ -31,7 +31,11 @@ module top_tb_dec_checker
       end
       board.check(data);
     end
-    ready <= ($urandom_range(99) < board.dec_ready_percent);
+    if (board.dec_ready_every > 0) begin
+      ready <= (core_time % board.dec_ready_every) == 0;
+    end else begin
+      ready <= ($urandom_range(99) < board.dec_ready_percent);
+    end
   end
 
 endmodule

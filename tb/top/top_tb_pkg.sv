@@ -136,6 +136,7 @@ package top_tb_pkg;
     int              aborts;
     int              transmissions;
     int              dec_ready_percent;
+    int              dec_ready_every;
     realtime         mark_time [2];
     longint          mark_at [2];
     real             fit [5];
