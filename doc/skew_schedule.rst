@@ -34,9 +34,14 @@ paths into the issue loop (scheduler registers)           +92.3 ps        SS
 3 SRAM clock pins
 ==============================================================================
 
-The SRAM clock pins are taken off the clock net while the tree is built and
-are then joined to the leaf net of the nearest register of the same clock,
-behind the same clock gates. An SRAM is therefore clocked with the registers
-around it, at the latency of that leaf and with no offset of its own. The
-staging register files have their write and read clocks joined in the same
-way, each to a leaf of its own clock.
+The SRAM clock pins are taken off the clock net while the tree is built.
+Each then gets a buffer of its own at the SRAM's edge, a copy of the nearest
+leaf buffer that has the same clock behind the same clock gates, driven from
+that leaf buffer's input. An SRAM is therefore clocked at about the latency
+of the registers around it, with no offset of its own. The staging register
+files have their write and read clocks served in the same way, each from a
+leaf of its own clock.
+
+In the routed top of run top_route_3, the page-buffer SRAM clock pins see
+383.8 to 404.3 ps at SS, against 360.1 to 397.5 ps (382.7 ps on average) at
+the top's flip-flops, so the latest of them is 21.6 ps behind the top's mean.

@@ -25,6 +25,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_lane_1`_           harq_lane   sign-off          +32.9     0.0        +10.9    1         0        4,934.3
 `signoff_lane_2`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0        5,088.9
 `signoff_top_1`_            harq_top    sign-off          -337.0    -4,477.0   -298.7   663       0        8,043.1
+`signoff_lane_3`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0        5,088.9
+`top_route_2`_              harq_top    GDS               -81.5     -1,014.5   +12.5    not read  0        8,202.1
+`top_route_3`_              harq_top    GDS               +12.8     0.0        +19.5    1,379     0        8,069.7
 ==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -37,6 +40,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_1: signoff_lane_1.rst
 .. _signoff_lane_2: signoff_lane_2.rst
 .. _signoff_top_1: signoff_top_1.rst
+.. _signoff_lane_3: signoff_lane_3.rst
+.. _top_route_2: top_route_2.rst
+.. _top_route_3: top_route_3.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers.rst <lane_quantizers.rst>`_.

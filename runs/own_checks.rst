@@ -112,26 +112,27 @@ top    every ``llr<i>_ready`` and ``dec<i>_valid``, ``grant_ready``, the AXI
 3. Results
 ==========
 
-The figures below come from the routed databases of both levels
+The figures below come from the routed databases of run `top_route_3
+<top_route_3.rst>`_ and of the lane of `signoff_lane_3 <signoff_lane_3.rst>`_
 (``build/harq_lane/final`` and ``build/harq_top/final``, the top built on that
 lane's views), with the parasitics that the flow extracted.
 
 ==================  ==========  ==================================================  =======
 Check               Level       Figure                                              Verdict
 ==================  ==========  ==================================================  =======
-Lane utilization    lane        55.0% (4,970.3 um2 over 95.04 x 95.04 um)           FAIL
+Lane utilization    lane        55.2% (5,125.1 um2 over 97.20 x 95.58 um)           FAIL
 Plain channels      top         widest 8.02 um (lane 7 to the keep-out)             PASS
-Hold-buffer area    lane        2.51% (1,566 hold cells, 123.7 um2)                 PASS
-Hold-buffer area    top         5.74% (7,029 hold cells, 519.0 um2)                 PASS
-SLVT share          lane        5.1% (1,462 of 28,792 cells)                        PASS
-SLVT share          top         26.0% (19,558 of 75,344 cells)                      PASS
-Flat timing         func SS     setup -344.4 ps (TNS -12,487.4), hold +28.4 ps      FAIL
-Flat timing         func FF     setup +76.6 ps, hold +2.9 ps                        PASS
-Flat timing         shift SS    setup +4,233.2 ps, hold +28.4 ps                    PASS
-Flat timing         shift FF    setup +4,400.7 ps, hold +2.9 ps                     PASS
+Hold-buffer area    lane        2.73% (1,746 hold cells, 139.0 um2)                 PASS
+Hold-buffer area    top         7.00% (8,977 hold cells, 565.0 um2)                 PASS
+SLVT share          lane        4.2% (1,232 of 29,246 cells)                        PASS
+SLVT share          top         17.4% (10,265 of 58,918 cells)                      PASS
+Flat timing         func SS     setup +27.7 ps, hold +6.4 ps                        PASS
+Flat timing         func FF     setup +184.2 ps, hold +1.4 ps                       PASS
+Flat timing         shift SS    setup +4,225.1 ps, hold +6.4 ps                     PASS
+Flat timing         shift FF    setup +4,441.8 ps, hold +1.4 ps                     PASS
 clk_core tree       both        see below                                           FAIL
-Scan shift          lane        8 chains, 649 to 962 flip-flops, 1,026 shifts       PASS
-Scan shift          top         74 chains, 64,422 flip-flops, 1,026 shifts          PASS
+Scan shift          lane        8 chains, 648 to 1,015 flip-flops, 1,079 shifts     PASS
+Scan shift          top         74 chains, 67,546 flip-flops, 1,079 shifts          PASS
 Four-state reset    lane RTL    all control outputs known in every step             PASS
 Four-state reset    top RTL     all control outputs known in every step             PASS
 ==================  ==========  ==================================================  =======
@@ -141,52 +142,31 @@ The tree check gave the figures below at SS, with no offset in the schedule.
 ===================================================  ==========  ==========
 Figure                                               Measured    Limit
 ===================================================  ==========  ==========
-insertion at top flip-flops                          420.9 ps    350 ps
-skew over top flip-flops and SRAM clock pins         101.9 ps    80 ps
-insertion at lane flip-flops                         408.0 ps    595 ps
-skew within a lane                                   21.5 ps     80 ps
-lane flip-flops to top flip-flops                    46.0 ps     100 ps
-unscheduled page-buffer SRAM against the top mean    -84.3 ps    20 ps
+insertion at top flip-flops                          397.5 ps    350 ps
+skew over top flip-flops and SRAM clock pins         52.8 ps     80 ps
+insertion at lane flip-flops                         391.6 ps    595 ps
+skew within a lane                                   18.5 ps     80 ps
+lane flip-flops to top flip-flops                    46.4 ps     100 ps
+unscheduled page-buffer SRAM against the top mean    -21.6 ps    20 ps
 ===================================================  ==========  ==========
 
-The top's flip-flops see 370.0 to 420.9 ps, 387.7 ps on average, so the tree
-is over its insertion limit as a whole and not at a few far sinks. The
-page-buffer SRAM clock pins see 396.2 to 471.9 ps. The latest of them
-(``u_datapath.g_pair[6].u_bank_pair.u_ram_odd.u_ram/clk``) is 84.3 ps behind
-the top's mean, although the schedule states that the SRAMs are clocked at the
-latency of their neighbours, and it sets the top's skew.
+The top's flip-flops see 360.1 to 397.5 ps, 382.7 ps on average, so the tree
+is over its insertion limit as a whole and not at a few far sinks. The tree
+builder takes 11 to 12 levels from the north edge to the spine, most with a
+fanout of one to three, and none of its settings tried in `top_route_2
+<top_route_2.rst>`_ shortened that. The page-buffer SRAM clock pins see 383.8
+to 404.3 ps, each from a buffer of its own beside its SRAM.
 
 The routed lane is 3 points under its utilization target. Its cells and taps
-grew 4.7% from placement (52.6%, 4,747.0 um2) to routing, against the 15% that
-the outline was derived with.
+grew 4.7% from placement to routing, against the 15% that the outline was
+derived with.
 
-The worst functional setup paths at SS start or end at scan ports, which the
-top's constraints time against every clock in the functional mode too. The
-wire from the west edge to the first flip-flop of a chain in lane 6 misses by
-344 ps:
-
-.. code-block:: text
-
-   u_lane6/u_ingress.g_entry[4].entry_data[65]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R) 1296.40 1640.76 -344.36 (VIOLATED)
-   scan_out[31] (output)                 891.30  998.19 -106.89 (VIOLATED)
-
-Without the scan ports and scan inputs, the worst functional path runs from
-the top's ``cfg_`` address register to lane 3's read data register and misses
-by 87.8 ps. The top takes 604 ps from its register's clock pin to lane 3's
-pin through 16 buffers, against the half period that the lane's budget leaves
-it, and with 5% OCV lane 3's capture clock is taken 64 ps before the top's
-launch clock. The reset of
-lane 3's page control from ``u_rst_core`` follows the same route and misses by
-82.7 ps. The lane's views hide both, since they time the lane's half alone.
-
-.. code-block:: text
-
-   Startpoint: u_regs.cfg_addr[0]$_SDFFE_PP0P_
-   Endpoint: u_lane3/u_regs.cfg_rdata[0]$_SDFFE_PP0P_
-        393.8  393.8   clock network delay (propagated)
-     4   34.5  997.6 v u_lane3/input1677/Y (BUFx3_ASAP7_75t_SL)
-        329.3 1270.5   clock network delay (propagated)
-               -87.8   slack (VIOLATED)
+The first routed top (before run `top_route_2 <top_route_2.rst>`_) read
+setup -344.4 ps in flat timing, on the scan ports, which its constraints then
+timed in the functional mode too, and -87.8 ps on the ``cfg_`` bus to lane 3,
+which the top now registers once for each lane. The build of top_route_2 read
+-76.1 ps on the demapper reset into lane 7 and -9.8 ps of hold at FF into the
+staging register files, both mended in top_route_3.
 
 Every bad input failed its check, with the lines below. The tightened clock
 moved the worst ``clk_core`` path by exactly the added 600 ps, from -114.6 to
