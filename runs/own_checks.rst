@@ -168,17 +168,17 @@ which the top now registers once for each lane. The build of top_route_2 read
 -76.1 ps on the demapper reset into lane 7 and -9.8 ps of hold at FF into the
 staging register files, both mended in top_route_3.
 
-Every bad input failed its check, with the lines below. The tightened clock
-moved the worst ``clk_core`` path by exactly the added 600 ps, from -114.6 to
--714.6 ps.
+Every bad input failed its check (``make checks-bad``, on the databases of
+top_route_3), with the lines below. The tightened clock moved the worst
+``clk_core`` path by exactly the added 600 ps, from +27.7 to -572.3 ps.
 
 .. code-block:: text
 
    UTILIZATION FAIL 12.5% (0.7 um2 of cells and taps over a core of 5.40 x 1.08 um, 10 cells, 0 taps; target 58% +- 2)
-   CHANNELS FAIL widest plain channel 64.32 um of 22 (limit 12 um), 10 over the limit
+   CHANNELS FAIL widest plain channel 62.16 um of 22 (limit 12 um), 10 over the limit
    HOLD_BUFFERS FAIL harq_lane 44.44% (8 hold cells, 0.5 of 1.0 um2; limit under 8%)
    SLVT FAIL harq_lane 60.0% (6 SLVT, 0 LVT, 4 RVT of 10 cells; limit 35%)
-   FLAT_TIMING FAIL func SS: setup -714.6 ps (TNS -20244347.3), hold 28.4 ps (TNS 0.0)
+   FLAT_TIMING FAIL func SS: setup -572.3 ps (TNS -18873568.2), hold 6.4 ps (TNS 0.0)
    FLAT_TIMING FAIL func SS: no file build/own_checks/missing/harq_lane.spef
    CLOCK_TREE FAIL top insertion 370.0 ps, lane insertion 400.0 ps, skew top 130.0 and lane 30.0 ps, lane to top 150.0 ps, 2 scheduled endpoints (6 items failed)
    SCAN FAIL check_scan_example_swapped
