@@ -120,6 +120,24 @@ $(LANE)/harq_lane_ff.lib: $(LANE)/abstract.stamp
 	$(call layout,harq_lane,flow/abstract.tcl,$(LANE)/abstract_ff.log,FLOW_CORNER=FF)
 
 # -----------------------------------------------------------------------------
+# Top views for hand-off
+# -----------------------------------------------------------------------------
+# As the lane's, one corner a session.
+$(TOP)/abstract.stamp: $(TOP)/final.def flow/abstract.tcl $(FLOW_SCRIPTS) flow/harq_top.cfg.tcl \
+                       constraints/harq_top.sdc constraints/harq_top.func.sdc FORCE
+	$(stamp)
+$(TOP)/harq_top.lef $(TOP)/harq_top_ss.lib &: $(TOP)/abstract.stamp
+	$(call layout,harq_top,flow/abstract.tcl,$(TOP)/abstract_ss.log,FLOW_CORNER=SS)
+$(TOP)/harq_top_tt.lib: $(TOP)/abstract.stamp
+	$(call layout,harq_top,flow/abstract.tcl,$(TOP)/abstract_tt.log,FLOW_CORNER=TT)
+$(TOP)/harq_top_ff.lib: $(TOP)/abstract.stamp
+	$(call layout,harq_top,flow/abstract.tcl,$(TOP)/abstract_ff.log,FLOW_CORNER=FF)
+
+# GDS, DEF, netlist, SPEF and SDC come with the final stage of each level.
+.PHONY: handoff
+handoff: gds abstract $(TOP)/harq_top.lef $(TOP)/harq_top_ss.lib $(TOP)/harq_top_tt.lib $(TOP)/harq_top_ff.lib
+
+# -----------------------------------------------------------------------------
 # Stage checks
 # -----------------------------------------------------------------------------
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
