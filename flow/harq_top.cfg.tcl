@@ -157,12 +157,14 @@ set clock_layers  M4-M7
 # pins are reached from above by their own macro grids. An SRAM draws its
 # current through its thin M4 supply stripes, so its own M5 straps stand
 # every 1.08 um, to keep the way along a stripe to the next via short.
+# ASAP7 allows M7 wires no wider than 0.64 um, so its straps are 0.544 um
+# wide at half the pitch that 1.088 um straps had.
 set rail_pitch      0.54
 set grid_pin_layers {M7}
 set grid_straps {
   {M5 0.12  0.072 5.4   1.5}
   {M6 0.288 0.096 5.4   2.0}
-  {M7 1.088 0.128 10.8  4.0}
+  {M7 0.544 0.128 5.4   4.0}
 }
 set grid_connects {
   {M2 M5 {}}
