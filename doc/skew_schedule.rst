@@ -42,6 +42,7 @@ of the registers around it, with no offset of its own. The staging register
 files have their write and read clocks served in the same way, each from a
 leaf of its own clock.
 
-In the routed top of run top_route_3, the page-buffer SRAM clock pins see
-383.8 to 404.3 ps at SS, against 360.1 to 397.5 ps (382.7 ps on average) at
-the top's flip-flops, so the latest of them is 21.6 ps behind the top's mean.
+In the routed top that run signoff_top_3 read, the page-buffer SRAM clock
+pins see 361.5 to 386.6 ps at SS, against 345.0 to 378.3 ps (362.7 ps on
+average) at the top's flip-flops, so the latest of them is 23.9 ps behind the
+top's mean.

@@ -112,8 +112,10 @@ top    every ``llr<i>_ready`` and ``dec<i>_valid``, ``grant_ready``, the AXI
 3. Results
 ==========
 
-The figures below come from the routed databases of run `top_route_3
-<top_route_3.rst>`_ and of the lane of `signoff_lane_3 <signoff_lane_3.rst>`_
+The figures below come from the routed databases that the whole run
+`signoff_top_3 <signoff_top_3.rst>`_ read (the top of `top_route_3
+<top_route_3.rst>`_ with its M7 straps narrowed) and of the lane of
+`signoff_lane_3 <signoff_lane_3.rst>`_
 (``build/harq_lane/final`` and ``build/harq_top/final``, the top built on that
 lane's views), with the parasitics that the flow extracted.
 
@@ -123,13 +125,13 @@ Check               Level       Figure                                          
 Lane utilization    lane        55.2% (5,125.1 um2 over 97.20 x 95.58 um)           FAIL
 Plain channels      top         widest 8.02 um (lane 7 to the keep-out)             PASS
 Hold-buffer area    lane        2.73% (1,746 hold cells, 139.0 um2)                 PASS
-Hold-buffer area    top         7.00% (8,977 hold cells, 565.0 um2)                 PASS
+Hold-buffer area    top         6.28% (8,218 hold cells, 521.9 um2)                 PASS
 SLVT share          lane        4.2% (1,232 of 29,246 cells)                        PASS
-SLVT share          top         17.4% (10,265 of 58,918 cells)                      PASS
-Flat timing         func SS     setup +27.7 ps, hold +6.4 ps                        PASS
-Flat timing         func FF     setup +184.2 ps, hold +1.4 ps                       PASS
-Flat timing         shift SS    setup +4,225.1 ps, hold +6.4 ps                     PASS
-Flat timing         shift FF    setup +4,441.8 ps, hold +1.4 ps                     PASS
+SLVT share          top         12.7% (7,650 of 60,101 cells)                       PASS
+Flat timing         func SS     setup +13.0 ps, hold +5.9 ps                        PASS
+Flat timing         func FF     setup +178.2 ps, hold +0.9 ps                       PASS
+Flat timing         shift SS    setup +4,239.3 ps, hold +5.9 ps                     PASS
+Flat timing         shift FF    setup +4,435.9 ps, hold +0.9 ps                     PASS
 clk_core tree       both        see below                                           FAIL
 Scan shift          lane        8 chains, 648 to 1,015 flip-flops, 1,079 shifts     PASS
 Scan shift          top         74 chains, 67,546 flip-flops, 1,079 shifts          PASS
@@ -142,20 +144,20 @@ The tree check gave the figures below at SS, with no offset in the schedule.
 ===================================================  ==========  ==========
 Figure                                               Measured    Limit
 ===================================================  ==========  ==========
-insertion at top flip-flops                          397.5 ps    350 ps
-skew over top flip-flops and SRAM clock pins         52.8 ps     80 ps
-insertion at lane flip-flops                         391.6 ps    595 ps
+insertion at top flip-flops                          378.4 ps    350 ps
+skew over top flip-flops and SRAM clock pins         52.4 ps     80 ps
+insertion at lane flip-flops                         388.7 ps    595 ps
 skew within a lane                                   18.5 ps     80 ps
-lane flip-flops to top flip-flops                    46.4 ps     100 ps
-unscheduled page-buffer SRAM against the top mean    -21.6 ps    20 ps
+lane flip-flops to top flip-flops                    43.6 ps     100 ps
+unscheduled page-buffer SRAM against the top mean    -23.9 ps    20 ps
 ===================================================  ==========  ==========
 
-The top's flip-flops see 360.1 to 397.5 ps, 382.7 ps on average, so the tree
+The top's flip-flops see 345.0 to 378.3 ps, 362.7 ps on average, so the tree
 is over its insertion limit as a whole and not at a few far sinks. The tree
 builder takes 11 to 12 levels from the north edge to the spine, most with a
 fanout of one to three, and none of its settings tried in `top_route_2
-<top_route_2.rst>`_ shortened that. The page-buffer SRAM clock pins see 383.8
-to 404.3 ps, each from a buffer of its own beside its SRAM.
+<top_route_2.rst>`_ shortened that. The page-buffer SRAM clock pins see 361.5
+to 386.6 ps, each from a buffer of its own beside its SRAM.
 
 The routed lane is 3 points under its utilization target. Its cells and taps
 grew 4.7% from placement to routing, against the 15% that the outline was
