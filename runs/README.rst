@@ -28,6 +28,8 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_lane_3`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0        5,088.9
 `top_route_2`_              harq_top    GDS               -81.5     -1,014.5   +12.5    not read  0        8,202.1
 `top_route_3`_              harq_top    GDS               +12.8     0.0        +19.5    1,379     0        8,069.7
+`signoff_top_2`_            harq_top    sign-off (stop)   -118.6    -903.4     -267.5   1,379     94       8,069.7
+`signoff_top_3`_            harq_top    sign-off          -115.7    -908.1     -270.3   not read  0        8,317.0
 ==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -43,6 +45,8 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_3: signoff_lane_3.rst
 .. _top_route_2: top_route_2.rst
 .. _top_route_3: top_route_3.rst
+.. _signoff_top_2: signoff_top_2.rst
+.. _signoff_top_3: signoff_top_3.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers.rst <lane_quantizers.rst>`_.
