@@ -752,7 +752,7 @@ and 10% at the top, and SLVT cells at most 35% of cells at each level.
 -----------------
 
 ``clk_core`` enters on the north edge in the channel between lanes 1 and 2,
-and an M7 trunk of low-Vt buffers takes it to the spine's centre. From there
+and an M7 trunk of SLVT buffers takes it to the spine's centre. From there
 a balanced tree serves the top, and each lane's clock pin is tapped early by
 the lane's own insertion. The budgets at SS are as follows, all net of
 scheduled offsets.
@@ -1072,7 +1072,8 @@ views and make the IR figures estimates.
 ==============================================================================
 
 Every flip-flop is on a scan chain except the reset synchronizers and the
-first stages of the other synchronizers. Each chain stays within one clock
+first stages of the other synchronizers. At the top, the second stages of
+those synchronizers stay off the chains too. Each chain stays within one clock
 domain and holds about 800 flip-flops, so no chain crosses clocks and no
 lockup latch is needed. A lane has 8 chains (6,400 flip-flops at most) and
 the top's own logic 10, so the top has 8 x 8 + 10 = 74 chains. The lane's
