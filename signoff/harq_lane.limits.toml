@@ -32,3 +32,7 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_llr_gsps"        # FIGURE llr_gsps of the workload run
 min = 7.86                       # the ingress peak, 8 LLRs at 983.04 MHz
+
+[[goal]]
+figure = "die_area_um2"          # outline fixed at RTL freeze: 95.256 x 95.040 um,
+max = 9060                       # 58% utilization of the routed lane's 5,125 um2

@@ -78,3 +78,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_llr_gsps"        # FIGURE llr_gsps of the workload run, slowest lane
 min = 7.86                       # the ingress peak, 8 LLRs at 983.04 MHz
+
+[[goal]]
+figure = "die_area_um2"          # outline fixed at RTL freeze: 497.02 x 331.56 um, 3:2,
+max = 164800                     # from the 58% lane, 8 um channels and the 5% keep-out
