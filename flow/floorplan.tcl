@@ -24,8 +24,14 @@ proc snap {value step} {
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
+# Both outlines are fixed in the settings. The lane's placed netlist is
+# reported against its outline as a first look at utilization.
+set die_width   $die_size_x
+set die_height  $die_size_y
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+
 if {$level eq "harq_lane"} {
-  # Cell area of the netlist, and what the swap to scan flip-flops adds.
   set netlist_area 0.0
   set scan_area 0.0
   foreach inst [$block getInsts] {
@@ -38,25 +44,13 @@ if {$level eq "harq_lane"} {
       set scan_area [expr {$scan_area + $twin_area - $area}]
     }
   }
-  set final_area [expr {($netlist_area + $scan_area) * $layout_growth}]
-  set core_area  [expr {$final_area / $target_utilization}]
-  set core_width  [snap [expr {sqrt($core_area)}] [expr {20 * $site_width}]]
-  set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-  set die_width  [expr {$core_width + 2 * $core_margin}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-
+  set core_area [expr {$core_width * $core_height}]
   puts "OUTLINE netlist cell area         [format %9.1f $netlist_area] um2"
   puts "OUTLINE scan flip-flop increase   [format %9.1f $scan_area] um2"
-  puts "OUTLINE final cell area (x $layout_growth)  [format %9.1f $final_area] um2"
-  puts "OUTLINE core area at $target_utilization          [format %9.1f $core_area] um2"
   puts "OUTLINE core                      [format %.3f $core_width] x [format %.3f $core_height] um"
-  puts "OUTLINE die                       [format %.3f $die_width] x [format %.3f $die_height] um"
-} else {
-  set die_width   $die_size_x
-  set die_height  $die_size_y
-  set core_width  [expr {$die_width - 2 * $core_margin}]
-  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts "OUTLINE netlist with scan on core [format %9.1f%% [expr {100 * ($netlist_area + $scan_area) / $core_area}]]"
 }
+puts "OUTLINE die                       [format %.3f $die_width] x [format %.3f $die_height] um"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -7,10 +7,10 @@ set macro_views {}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline holds the final cell area at 58%. Clock tree, scan and repair add
-# about 15% to the area of the scan netlist.
+# Outline fixed at RTL freeze, 58% of the routed lane's cell area
 set target_utilization 0.58
-set layout_growth      1.15
+set die_size_x         95.256
+set die_size_y         95.040
 set core_margin        0.54
 
 set macro_placements {}
