@@ -34,10 +34,10 @@ the slowest lane of the top.
        carries 0.753. If every page spills and returns, the lanes settle
        at 6.4 G LLR/s. Four outstanding reads keep the AXI rate only below
        120 ns of read latency.
-     - The sustained bound is stated: at most 81% of written pages
-       spilled, read latency at most 280 ns with eight outstanding reads,
-       write response latency at most 90 ns, deadlines at least 768 cycles
-       ahead (6.2). Staging is held as page slots (S6).
+     - The sustained bound is stated (6.2). At most 81% of written pages
+       are spilled, the read latency is at most 280 ns with eight
+       outstanding reads, the write response latency at most 90 ns, and
+       deadlines lie at least 768 cycles ahead. Staging is held as page slots (S6).
      - ``top/workload`` inside the bound, ``llr_gsps`` at least 7.86, and
        ``top/beyond`` with late pages counted and nothing lost
      - Passes. ``top/workload`` reports ``llr_gsps`` 7.8616 and
@@ -118,8 +118,8 @@ the slowest lane of the top.
        passes at both levels (run own_checks).
    * - R9
      - serious
-     - ``rst_dem_n`` alone in mid-page: some lines are combined twice on a
-       resend, or the page stays OPEN and leaks.
+     - ``rst_dem_n`` asserted alone in mid-page makes some lines combine
+       twice on a resend, or leaves the page OPEN so that it leaks.
      - The lane ends the transmission with an abort word, and its pages,
        with a page opened ahead for the next transmission, are reported
        lost and counted (3.3).
@@ -151,8 +151,8 @@ the slowest lane of the top.
        placement, not 15%, so the outline is now 95.26 x 95.04 um.
      - utilization check on the routed lane
      - Not met yet. Run own_checks read 55.0%, and run signoff_lane_2
-       55.2%, on outlines sized with the planned 15% growth. The re-
-       derived outline has not been routed.
+       55.2%, on outlines sized with the planned 15% growth. The outline
+       derived again has not been routed.
    * - R13
      - serious
      - A 372 um south row and a 110 x 67 um keep-out overlap by 12 um in a

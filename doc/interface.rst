@@ -6,9 +6,10 @@ Tyree-HARQ interface
 1 Conventions
 ==============================================================================
 
-This document specifies what is seen at the ports and registers of
-``harq_lane`` and ``harq_top``. Formats, page states and page rules are those
-of Tyree-HARQ specification, sections 2 and 5. All ports are synchronous to
+Tyree-HARQ is seen from outside through the ports and registers of its two
+levels, the hardened lane ``harq_lane`` and the top ``harq_top``, which holds
+eight lanes. Formats, page states and page rules are those of Tyree-HARQ
+specification, sections 2 and 5. All ports are synchronous to
 the clock named in their table and are sampled at its rising edge. A
 valid and ready pair transfers at an edge where both are high. A valid that
 is raised stays high, with its data unchanged, until it transfers, unless its
@@ -260,8 +261,9 @@ and then for each stored line it needs.
 
 The frame returned by a LOOKUP is a hint. Lines read on it are used only if
 the later OPEN of the page returns HIT with the same frame, bank and stored
-word count. Tyree-HARQ specification, section 3.3, states the case that this
-test cannot detect. The bank returned by HIT is the page's own and may
+word count. The top keeps the page in that frame until the lane's next OPEN
+or LOST is answered (Tyree-HARQ specification, section 5.4). The bank
+returned by HIT is the page's own and may
 differ from the lane's active bank. The lane reads only lines below the
 stored word count (rounded up to whole lines) and uses a zero prior at and
 past it.
@@ -528,34 +530,35 @@ of requests that reach different ports within a few cycles of one another is
 free, and a testbench must accept the outcome of either order. The outcomes
 for one page are listed below.
 
-===============================================  ===========================================================
-requests on one page                             outcome
-===============================================  ===========================================================
-OPEN and a prefetch grant                        grant first: the page is granted, then opened and the grant
-                                                 cleared. OPEN first: the grant is held until the next open.
-OPEN and a release grant                         release first: the OPEN answers NEW. OPEN first: release
-                                                 pending, and the close frees the page.
-OPEN and a spill start                           spill first: the OPEN finds SPILLING and answers HIT (NEW
-                                                 for ``combine`` 0) on the page's own frame, and the spill
-                                                 frees nothing. OPEN first: no spill.
-OPEN (combine 1) and a prefetch completion       the OPEN waits until the completion, then answers HIT
-CLOSE and a release grant                        either order leaves the page FREE after the close
-a grant and a spill completion                   grant first: the spill frees nothing, the page stays ONCHIP.
-                                                 Completion first: the page is INDDR, and the grant
-                                                 prefetches it.
-a release grant and a spill completion           release first: FREE after the completion. Completion first:
-                                                 INDDR, then FREE.
-a release grant and a prefetch completion        release first: the completion frees the frame. Completion
-                                                 first: ONCHIP, then FREE.
-OPEN (combine 0) and a prefetch in flight        the OPEN waits for the completion, then answers NEW
-LOST and a spill or prefetch in flight           release pending: the completion frees the page
-a prefetch grant and a release grant             release first: the prefetch grant is ignored. Grant first:
-                                                 the release clears grant pending.
-OPEN (combine 0) of page 0 and a grant of        release first: a prefetch grant is ignored on the FREE
-page 1 to 3 of the same process                  page. Grant first: the release frees the page or sets
-                                                 release pending.
-two grants                                       applied in arrival order at ``grant_``
-===============================================  ===========================================================
+================================================  ================================================================
+requests on one page                              outcome
+================================================  ================================================================
+OPEN and a prefetch grant                         With the grant first, the page is granted, then opened, and the
+                                                  grant is cleared. With the OPEN first, the grant is held until
+                                                  the next open.
+OPEN and a release grant                          With the release first, the OPEN answers NEW. With the OPEN
+                                                  first, release pending is set and the close frees the page.
+OPEN and a spill start                            With the spill first, the OPEN finds SPILLING and answers HIT
+                                                  (NEW for ``combine`` 0) on the page's own frame, and the spill
+                                                  frees nothing. With the OPEN first, no spill starts.
+OPEN (combine 1) and a prefetch completion        The OPEN waits until the completion, then answers HIT.
+CLOSE and a release grant                         Either order leaves the page FREE after the close.
+a grant and a spill completion                    With the grant first, the spill frees nothing and the page stays
+                                                  ONCHIP. With the completion first, the page is INDDR and the
+                                                  grant prefetches it.
+a release grant and a spill completion            With the release first, the page is FREE after the completion.
+                                                  With the completion first, it is INDDR, then FREE.
+a release grant and a prefetch completion         With the release first, the completion frees the frame. With
+                                                  the completion first, the page is ONCHIP, then FREE.
+OPEN (combine 0) and a prefetch in flight         The OPEN waits for the completion, then answers NEW.
+LOST and a spill or prefetch in flight            Release pending is set, and the completion frees the page.
+a prefetch grant and a release grant              With the release first, the prefetch grant is ignored. With the
+                                                  grant first, the release clears grant pending.
+OPEN (combine 0) of page 0 and a grant of         With the release first, a prefetch grant is ignored on the FREE
+page 1 to 3 of the same process                   page. With the grant first, the release frees the page or sets
+                                                  release pending.
+two grants                                        They are applied in arrival order at ``grant_``.
+================================================  ================================================================
 
 The releases of pages 1 to 3 that an OPEN of page 0 with ``combine`` = 0
 starts are all selected before any later request of that lane.
@@ -593,8 +596,8 @@ effect in the lane at the third edge after the check, behind the lane's own
 ``cfg_`` register stage. A page opened in between may already use
 the bank. Software must therefore change only the bank that is not active in
 the lane, and switch CTRL.ACTIVE_BANK afterwards. The outcome of a write to
-the active bank while the lane is admitting words is free: words quantized
-around it may use either codeword.
+the active bank while the lane is admitting words is free, and words
+quantized around it may use either codeword.
 
 12.5 AHB against lane traffic
 -----------------------------
@@ -637,28 +640,31 @@ synchronizes it on its own.
 --------------------------------
 
 What each reset does on its own is given in Tyree-HARQ specification, section
-9. The outcomes seen at the ports are these.
+9. The outcomes seen at the ports are listed below.
 
-* ``rst_core_n``: every counter, register and codebook of the top and the
-  lanes returns to its reset value, and every page is FREE. Words in the
-  ingress FIFOs are dropped, and no decoder word is sent for a transmission
-  in progress. On AXI no new burst starts, write beats already owed are sent
-  with WSTRB zero, outstanding responses and read data are taken and
-  dropped, and nothing of them reaches a page.
-* ``rst_dem_n``: every lane sends the abort word of section 4.2 if a
-  transmission was active, closes the page it was writing, and sends LOST for
-  every page of that transmission and for a page opened ahead for the next
-  one. Pages of other transmissions are untouched. Lane registers, counters
-  and codebooks keep their values.
-* ``rst_axi_n``: spills in flight are reported as aborted (rule 8) and
-  prefetches in flight likewise (rule 11), once both sides of the staging
-  have finished the reset handshake. Spilled pages return to ONCHIP with DDR
-  copy valid cleared. Fetched pages return to INDDR, and the sweep starts
-  their prefetches again if grant pending is set, or the next OPEN of the
-  page does. Lines already staged are dropped. No new burst starts until the
-  handshake has finished.
-* ``rst_fab_n``: only the AHB slave resets. A register access already handed
-  to ``clk_core`` completes there, and its answer is dropped.
+=============  ==============================================================================
+reset alone    outcome at the ports
+=============  ==============================================================================
+rst_core_n     Every counter, register and codebook of the top and the lanes returns to its
+               reset value, and every page is FREE. Words in the ingress FIFOs are dropped,
+               and no decoder word is sent for a transmission in progress. On AXI no new
+               burst starts, write beats already owed are sent with WSTRB zero, and
+               outstanding responses and read data are taken and dropped, so nothing of
+               them reaches a page.
+rst_dem_n      Every lane sends the abort word of section 4.2 if a transmission was active,
+               closes the page it was writing, and sends LOST for every page of that
+               transmission and for a page opened ahead for the next one. Pages of other
+               transmissions are untouched. Lane registers, counters and codebooks keep
+               their values.
+rst_axi_n      Spills in flight are reported as aborted (rule 8) and prefetches in flight
+               likewise (rule 11), once both sides of the staging have finished the reset
+               handshake. Spilled pages return to ONCHIP with DDR copy valid cleared.
+               Fetched pages return to INDDR, and the sweep starts their prefetches again
+               if grant pending is set, or the next OPEN of the page does. Lines already
+               staged are dropped. No new burst starts until the handshake has finished.
+rst_fab_n      Only the AHB slave resets. A register access already handed to
+               ``clk_core`` completes there, and its answer is dropped.
+=============  ==============================================================================
 
 13.3 The first cycle after a reset
 ----------------------------------

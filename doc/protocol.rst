@@ -104,20 +104,20 @@ per clk_core cycle.
 stage        work
 ============ ================================================================
 select       one request register (lane, grant, spill engine, scheduler) is
-             chosen and its index compared with the ops in flight
+             chosen, and its index is compared with the operations in flight
 read         the index is presented to the descriptor SRAM
 modify       the read data and the request give the new descriptor, and the
              frame allocator, spill slot and entry table are updated
 write-back   the new descriptor is written to the SRAM
 ============ ================================================================
 
-An op selected at edge 0 is read at edge 1, modified at edge 2 and written
-at edge 3. The in-flight compare stalls a request whose index matches the op
-in the read, modify or write-back stage. The descriptor macros are single
-port, so a request may not be selected while an op of the same macro is in
-the modify stage. Otherwise its read would fall on the edge of that op's
-write. The arbiter's choice is free in the model, so every fixed arbitration
-order is covered.
+An operation selected at edge 0 is read at edge 1, modified at edge 2 and
+written at edge 3. The in-flight compare stalls a request whose index matches
+the operation in the read, modify or write-back stage. The descriptor macros
+are single port, so a request may not be selected while an operation of the
+same macro is in the modify stage. Otherwise its read would fall on the edge
+of that operation's write. The arbiter's choice is free in the model, so
+every fixed arbitration order is covered.
 
 The scheduler part holds the entry table (page, frame, phase, line count,
 deadline), the age matrix, the lanes' pair claims for the cycle and the issue
@@ -220,8 +220,8 @@ of them.
 8. A spill whose page was reopened or released may still read the old frame
    after it has been freed. Such reads are harmless because DDR copy valid is
    already clear, so the copy they write is never used.
-9. The descriptor pipeline stalls selection while an op of the same macro is
-   in the modify stage. With this stall, the compare against the write-back
+9. The descriptor pipeline stalls selection while an operation of the same
+   macro is in the modify stage. With this stall, the compare against the write-back
    stage can be left out (COMPARE 1 passes).
 
 A retransmission whose first transmission was wholly discarded (a clk_dem

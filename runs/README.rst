@@ -30,6 +30,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `top_route_3`_              harq_top    GDS               +12.8     0.0        +19.5    1,379     0        8,069.7
 `signoff_top_2`_            harq_top    sign-off (stop)   -118.6    -903.4     -267.5   1,379     94       8,069.7
 `signoff_top_3`_            harq_top    sign-off          -115.7    -908.1     -270.3   not read  0        8,317.0
+`signoff_lane_4`_           harq_lane   sign-off (pass)   +33.9     0.0        +5.7     17        0        5,084.0
 ==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -47,6 +48,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _top_route_3: top_route_3.rst
 .. _signoff_top_2: signoff_top_2.rst
 .. _signoff_top_3: signoff_top_3.rst
+.. _signoff_lane_4: signoff_lane_4.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
-`lane_quantizers.rst <lane_quantizers.rst>`_.
+`lane_quantizers <lane_quantizers.rst>`_.

@@ -65,5 +65,5 @@ unconnected. Each stage that adds cells now ends with ``global_connect``.
 ==============
 
 Hold, clock trees, routing and the shift mode's timing were not run. The
-outline rests on the 15% growth of the specification and will be derived again from the
-routed lane.
+outline rests on the 15% growth of the specification and will be derived
+again from the routed lane.

@@ -52,8 +52,9 @@ budget for the lane's ports yet.
 2. Note
 =======
 
-The outline is 4 um wider and 2.5 um taller than the 92 x 92 um that the specification expects,
-because the five-quantizer netlist is larger than it assumed.
+The outline is 4 um wider and 2.5 um taller than the 92 x 92 um that the
+specification expects, because the five-quantizer netlist is larger than it
+assumed.
 
 3. Not checked
 ==============

@@ -76,10 +76,10 @@ Offsets are allowed only at the clock pins of the page-buffer SRAMs
 (``fakeram_256x128``) and at registers of ``u_datapath.u_prefetch_sched``. The
 measured offset of an endpoint is the mean arrival of the top's unscheduled
 flip-flops less its own arrival. A page-buffer SRAM that the schedule leaves
-out must measure within the same 20 ps of no offset. The schedule is read from the table in the
-skew schedule document whose header has an endpoints column (name patterns
-in double back quotes) and an offset column in ps. A row with no endpoint
-and an offset of 0 ps stands for an empty schedule.
+out must measure within the same 20 ps of no offset. The schedule is read
+from the table in the skew schedule document whose header has an endpoints
+column (name patterns in double back quotes) and an offset column in ps. A
+row with no endpoint and an offset of 0 ps stands for an empty schedule.
 
 2.3 Simulations
 ---------------
@@ -194,6 +194,6 @@ The parasitics are the flow's own extraction, not the sign-off command's. The
 SRAM views are typical only, so the flat slack and the arrivals at SRAM clock
 pins are estimates. The flat sessions do not count how many nets the SPEF
 files annotate, since unloaded drivers have no parasitics in them, so a
-partial SPEF would be timed with no warning beyond the timer's own. The scan check shifts only, with no capture cycle, and the
-four-state benches start from X in every register but not in the SRAM models'
-contents.
+partial SPEF would be timed with no warning beyond the timer's own. The scan
+check shifts only, with no capture cycle, and the four-state benches start
+from X in every register but not in the SRAM models' contents.

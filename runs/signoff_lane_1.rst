@@ -36,24 +36,24 @@ Every layout, timing and equivalence check passed. The verdict table reads:
 
 The main figures are listed below.
 
-=============================  ==============  ==============
-Figure                         func            shift
-=============================  ==============  ==============
-Setup slack, SS                +32.9 ps        +1,613.7 ps
-Hold slack, FF                 +10.9 ps        +10.9 ps
-Hold slack, SS                 +29.6 ps        +29.6 ps
+=============================  ==================  ==============
+Figure                         func                shift
+=============================  ==================  ==============
+Setup slack, SS                +32.9 ps            +1,613.7 ps
+Hold slack, FF                 +10.9 ps            +10.9 ps
+Hold slack, SS                 +29.6 ps            +29.6 ps
 Mean clock arrival, SS         167 ps
 Clock skew                     18 ps
 Cells (logic, placed)          24,947, 28,792
 Cell area, utilization         4,934 um2, 55.0%
 Router and DRC violations      0 and 0
 Static IR drop                 0.24% (1.7 mV)
-=============================  ==============  ==============
+=============================  ==================  ==============
 
 2. Misses and what followed
 ===========================
 
-One crossing had no entry: the ingress FIFO's words are now also read into
+One crossing had no entry. The ingress FIFO's words are now also read into
 the page control's start tags, beside the head queue. The FIFO words' entry
 was widened to every reader, since each read waits for the synchronized
 write pointer.

@@ -10,7 +10,8 @@ The whole sign-off ran on the second build of `top_route_1
 ==========
 
 Placement, grid, equivalence, electrical limits, LVS, routing, power, DRC
-(on 364 of the die's 1,820 windows) and the benches passed. The verdict table reads:
+(on 364 of the die's 1,820 windows) and the benches passed. The verdict table
+reads:
 
 .. code-block:: text
 
@@ -52,13 +53,13 @@ The slack misses are these:
 The run took 93 minutes, most of it in the timing audits at SS. Its main
 figures are listed below.
 
-=============================  ==============  ==============
-Figure                         func            shift
-=============================  ==============  ==============
-Setup slack, SS                -337.0 ps       +4,263.4 ps
-Setup slack, FF                +13.4 ps        +4,425.3 ps
-Hold slack, SS                 -298.7 ps       -298.7 ps
-Hold slack, FF                 -215.4 ps       -215.4 ps
+=============================  ==================  ==============
+Figure                         func                shift
+=============================  ==================  ==============
+Setup slack, SS                -337.0 ps           +4,263.4 ps
+Setup slack, FF                +13.4 ps            +4,425.3 ps
+Hold slack, SS                 -298.7 ps           -298.7 ps
+Hold slack, FF                 -215.4 ps           -215.4 ps
 Mean clock arrival, SS         370 ps
 Clock skew (top registers)     49 ps
 Port skew                      24 ps
@@ -67,7 +68,7 @@ Cell area, utilization         8,043 um2, 63.1%
 Router and DRC violations      0 and 0
 Static IR drop                 3.85% (26.9 mV)
 Power (workload, TT)           322.4 mW
-=============================  ==============  ==============
+=============================  ==================  ==============
 
 2. Misses
 =========

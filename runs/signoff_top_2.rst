@@ -12,6 +12,8 @@ record was written.
 1. Verdicts
 ===========
 
+The verdicts of the checks that ran are listed below.
+
 .. code-block:: text
 
    PASS  crossings    11 of 11 items passed, 161 s
@@ -33,10 +35,9 @@ record was written.
 The crossings, the static drop (1.04% on VSS, 0.90% on VDD) and the mutants
 (26 of 30) pass for the first time at the top. Setup meets on every register
 path at every corner, +15.9 ps at SS in the functional mode, and the open
-slack items are the two ``tool:`` rows of the llr ports: the eight
+slack items are the two ``tool:`` rows of the llr ports. The eight
 ``llr_ready`` outputs miss setup by 118.6 ps at SS, and the 648 llr inputs
-miss hold by 267.5 ps at SS and 204.2 ps at FF, with no other endpoint
-missing.
+miss hold by 267.5 ps at SS and 204.2 ps at FF. No other endpoint misses.
 
 2. The DRC miss
 ===============

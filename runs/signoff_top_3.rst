@@ -37,11 +37,11 @@ took 55 minutes.
    SIGNOFF FAIL harq_top (not signed off): 26 passed; failed: clocks, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The clocks and record checks failed only on their pending rows, which had
-nothing left under them: every register clock pin now meets the 60 ps slew
+nothing left under them. Every register clock pin now meets the 60 ps slew
 limit at TT (21.9 ps at worst), and the run wrote the top's first 14
 figures to ``runs/signoff.csv``. Both rows are gone. The lock check does not
-apply in a checkout without the locked limits beside it; run from the
-project's own checkout, ``--only lock`` passes.
+apply in a checkout without the locked limits beside it, and ``--only
+lock`` passes when run from the project's own checkout.
 
 2. Open slack
 =============
@@ -81,10 +81,10 @@ for an ECO on the routed top, which has not been made.
 =============================  ==================
 Figure                         signoff_top_3
 =============================  ==================
-Setup slack, SS, func          +22.0 ps on registers; -115.7 ps at llr_ready
+Setup slack, SS, func          +22.0 ps on registers, -115.7 ps at llr_ready
 Setup slack, SS, shift         +4,247.6 ps
 Hold slack, SS                 -270.3 ps (llr inputs)
-Hold slack, FF                 -204.0 ps (llr inputs); -0.2 ps at the staging files
+Hold slack, FF                 -204.0 ps (llr inputs), -0.2 ps at the staging files
 Mean clock arrival, SS         341 ps
 Clock skew (top registers)     31 ps
 Port skew                      17 ps
@@ -100,5 +100,5 @@ llr_gsps                       7.8664
 Bench run time                 43.8 s, on a loaded machine
 =============================  ==================
 
-The DRC deck ran on a fifth of the die's windows, drawn by the command; the
-other windows were not checked.
+The DRC deck ran on a fifth of the die's windows, which the command draws.
+The other windows were not checked.

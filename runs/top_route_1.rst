@@ -62,7 +62,7 @@ then took 3,085 buffers on 2,993 nets, and the top ended with 58,302 cells.
 Every functional path met setup at SS. Path 1 (SRAM to read bus register)
 had +122.8 ps and the paths into the issue loop +92.3 ps, so no clock offset
 was scheduled. The setup misses are all on scan ports in the functional
-mode: a lane's scan output runs from the lane's inner edge to the west edge,
+mode. A lane's scan output runs from the lane's inner edge to the west edge,
 up to 400 um, and the port's 40% budget leaves too little of the period.
 
 .. code-block:: text

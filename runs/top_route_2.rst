@@ -27,14 +27,15 @@ The partial sign-off of that build gave these results.
 =====================  ==================================================================
 Check                  Result
 =====================  ==================================================================
-crossings              64 unlisted crossings from ``scan_in`` into the lanes' scan inputs
-                       (the functional mode's false path made the port asynchronous);
-                       the staging synchronizers' clear read as logic between stages
-slack                  setup met on every clk_core, clk_axi and clk_fab path; the eight
+crossings              64 unlisted crossings from ``scan_in`` into the lanes' scan inputs,
+                       since the functional mode's false path made the port
+                       asynchronous. The staging synchronizers' clear read as logic
+                       between stages.
+slack                  Setup met on every clk_core, clk_axi and clk_fab path. The eight
                        ``llr_ready`` outputs miss by 120.7 ps and the 648 llr inputs miss
-                       hold by 302.5 ps at SS (both against the ideal clk_dem edge)
+                       hold by 302.5 ps at SS (both against the ideal clk_dem edge).
 mutants                24 of 30 caught (80%, 85% required)
-ir                     not run: the lane's whole run was not there yet
+ir                     not run, since the lane's whole run was not there yet
 =====================  ==================================================================
 
 2. Changes
@@ -53,9 +54,9 @@ staging queues, under the staging synchronizers' clears.
 
 Before the rebuild, the tree stage alone was run again on the placed database
 with other settings of the tree builder, judged by the estimate after the
-tree. None brought the tree's depth down: it stays at 11 to 12 levels from the
-north edge to the spine's flip-flops, most of them with a fanout of one to
-three. The SLVT build was kept as it is.
+tree. None brought the tree's depth down. It stays at 11 to 12 levels from
+the north edge to the spine's flip-flops, most of them with a fanout of one
+to three. The SLVT build was kept as it is.
 
 ============================================  =================  ==========  ============  =========
 Setting                                       clk_core latency   WNS (ps)    TNS (ps)      Buffers
@@ -87,8 +88,8 @@ page-buffer SRAM clock pins lie within 21.4 ps of the top's mean, against
 Check                  Result
 =====================  ==================================================================
 crossings              pass (11 of 11 items, the pending rows aside)
-ir                     pass: 1.04% on VSS and 0.90% on VDD, against 2%, on the M6 and M7
-                       grid of commit ``939a1b3``, which no run had measured
+ir                     pass, with 1.04% on VSS and 0.90% on VDD against 2%, on the M6
+                       and M7 grid of commit ``939a1b3``, which no run had measured
 =====================  ==================================================================
 
 Flat timing found three misses that the top's own timing did not show. The
