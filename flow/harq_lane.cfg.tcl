@@ -87,10 +87,12 @@ set clock_trunk_clocks    {}
 # -----------------------------------------------------------------------------
 # Repair margins
 # -----------------------------------------------------------------------------
-# Hold inside the lane reads a few ps worse in flat timing than alone, so the
-# lane keeps a margin for it.
+# Hold inside the lane reads a few ps worse in flat timing than alone, and a
+# lane whose clock pin the top reaches late sees its decoder inputs' hold
+# budget shrink by as much. With 10 ps here lane 7 missed by 0.6 ps at FF,
+# and 20 ps filled the core to 60.1%, so the lane keeps 15 ps.
 set setup_margin 10.0
-set hold_margin  10.0
+set hold_margin  15.0
 
 # -----------------------------------------------------------------------------
 # Routing and fill

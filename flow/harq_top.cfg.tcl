@@ -179,7 +179,10 @@ set macro_grids {
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density 0.60
+# The top's logic gathers in the north band west of the centre, where the
+# lanes' write and read buses meet the arbiter. At 0.60 global routing there
+# ended 1,710 tracks over; 0.45 spreads it along the band and into the south.
+set place_density 0.45
 set tap_distance  25
 
 # -----------------------------------------------------------------------------
@@ -207,7 +210,11 @@ set scan_slab_axis   y
 # the first routed top), so the top leaves it to the repair on the routed
 # database, which runs it only where a limit is broken.
 set route_repair_design 0
-set route_adjustments {M2-M7 0.25}
+
+# The horizontal layers of the bands between the spine and the lane rows carry
+# the buses. M6 and M7 hold only the trunk and the grid, which the router
+# already counts, so they keep less in reserve than the lower layers.
+set route_adjustments {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6-M7 0.10}
 # Each threshold needs its own fillers, since a filler must match the implant
 # of the cells beside it.
 set fill_cells {}
