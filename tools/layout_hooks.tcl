@@ -35,9 +35,15 @@ proc hook_post_route {} {
 # Routed repair
 # -----------------------------------------------------------------------------
 # Repairs on extracted wires, routes and extracts again, and takes back a
-# round that made things worse.
-proc hook_repair_routed {setup_margin hold_margin} {
+# round that made things worse. The hold scope leaves slew and load alone:
+# on the routed top, the design repair's buffers cost some 90 ps of setup,
+# so every round that held them was taken back, hold buffers and all.
+proc hook_repair_routed {setup_margin hold_margin {scope all}} {
+  set options {}
+  if {$scope eq "hold"} {
+    lappend options -skip_design
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-    -design_args {-case_ports -slew_margin 10 -cap_margin 10}
+    -design_args {-case_ports -slew_margin 10 -cap_margin 10} {*}$options
 }
