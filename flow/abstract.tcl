@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl : lane LEF and timing view for the top
+# abstract.tcl : abstract LEF and timing views of a level
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,6 +10,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # take the slow clock-to-output.
 set ::no_driving_cell 1
 open_stage $results/final.odb
+
+# The layout's own exceptions stay out of the views. At the top they take
+# the hold checks off the llr inputs, which the integrator must see.
+if {[info commands ::layout_exceptions] ne ""} {
+  rename ::layout_exceptions {}
+}
 clock_tree_constraints
 routed_parasitics $results/abstract_$corner.spef
 

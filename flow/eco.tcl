@@ -4,9 +4,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The constraints are read again only once the routed parasitics are in,
+# since each port budget takes its reference register from the clock arrivals
+# at that moment. Read on the bare tree, the AXI inputs counted from a staging
+# register file's clock pin, which the routed wire makes 23 ps later than the
+# mean at FF, and hold from them looked that much better than sign-off's.
 open_stage $results/7_route.odb
-clock_tree_constraints
 routed_parasitics $results/8_eco_before.spef
+clock_tree_constraints
 
 set report $results/8_eco.rpt
 puts "ECO before repair"

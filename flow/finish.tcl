@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage $results/$::env(FLOW_SOURCE).odb
-clock_tree_constraints
 global_connect
 
 # The database and DEF are written before extraction, which drops the
@@ -13,13 +12,17 @@ global_connect
 write_db      $results/final.odb
 write_def     $results/final.def
 write_verilog $results/final.v
-write_sdc     $results/final.sdc
 
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
+# The constraints follow the parasitics, so that each port budget takes a
+# register near the routed tree's mean arrival as its reference, as sign-off
+# does.
 check_antennas
 routed_parasitics $results/final.spef
+clock_tree_constraints
+write_sdc $results/final.sdc
 
 set report $results/final.rpt
 report_design_area                                        > $report

@@ -133,9 +133,80 @@ $(TOP)/harq_top_tt.lib: $(TOP)/abstract.stamp
 $(TOP)/harq_top_ff.lib: $(TOP)/abstract.stamp
 	$(call layout,harq_top,flow/abstract.tcl,$(TOP)/abstract_ff.log,FLOW_CORNER=FF)
 
-# GDS, DEF, netlist, SPEF and SDC come with the final stage of each level.
+# Each level's views are collected in a folder of their own. Netlists,
+# parasitics and constraints are written from the final database, each
+# corner's parasitics and each mode's constraints in a session of their own.
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff_spef,LEVEL,CORNER,LIBRARY CORNER)
+define handoff_spef
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF)/$(1)/handoff.stamp
+	$$(call layout,$(1),flow/handoff.tcl,$(HANDOFF)/$(1)/spef_$(2).log,FLOW_VIEW=spef FLOW_CORNER=$(3) FLOW_HANDOFF=$(HANDOFF)/$(1))
+endef
+
+# $(call handoff_sdc,LEVEL,MODE)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/handoff.stamp $(HANDOFF)/$(1)/$(1)_ss.spef
+	$$(call layout,$(1),flow/handoff.tcl,$(HANDOFF)/$(1)/sdc_$(2).log,FLOW_VIEW=sdc FLOW_MODE=$(2) FLOW_CORNERS="SS TT FF" FLOW_HANDOFF=$(HANDOFF)/$(1))
+endef
+
+# $(call handoff_level,LEVEL,FINAL STAGE VARIABLE)
+define handoff_level
+$(HANDOFF)/$(1)/handoff.stamp: $(BUILD)/$(1)/final.def flow/handoff.tcl $(FLOW_SCRIPTS) flow/$(1).cfg.tcl \
+                               constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc FORCE
+	$$(stamp)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(HANDOFF)/$(1)/handoff.stamp
+	$$(call layout,$(1),flow/handoff.tcl,$(HANDOFF)/$(1)/netlist.log,FLOW_VIEW=netlist FLOW_HANDOFF=$(HANDOFF)/$(1))
+
+$(call handoff_spef,$(1),ss,SS)
+$(call handoff_spef,$(1),tt,TT)
+$(call handoff_spef,$(1),ff,FF)
+$(call handoff_sdc,$(1),func)
+$(call handoff_sdc,$(1),shift)
+
+$(HANDOFF)/$(1)/$(1).odb: $(BUILD)/$(1)/final.def
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.odb $$@
+$(HANDOFF)/$(1)/$(1).def: $(BUILD)/$(1)/final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/$(1),.odb .gds .def .lef _ss.lib _tt.lib _ff.lib \
+                                .v _physical.v _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+	@{ printf '%-22s %-24s %s\n' View File Source; \
+	   printf '%-22s %-24s %s\n' database $(1).odb "$(BUILD)/$(1)/final.odb, from $$($(2)).odb"; \
+	   printf '%-22s %-24s %s\n' layout $(1).gds "$(BUILD)/$(1)/final.gds, the DEF merged with the cells' layouts"; \
+	   printf '%-22s %-24s %s\n' "placed and routed" $(1).def "$(BUILD)/$(1)/final.def"; \
+	   printf '%-22s %-24s %s\n' abstract $(1).lef "$(BUILD)/$(1)/$(1).lef, flow/abstract.tcl"; \
+	   for corner in ss tt ff; do \
+	     printf '%-22s %-24s %s\n' "timing $$$$corner" $(1)_$$$$corner.lib "$(BUILD)/$(1)/$(1)_$$$$corner.lib, flow/abstract.tcl"; \
+	   done; \
+	   printf '%-22s %-24s %s\n' netlist $(1).v "final.odb without fillers, decaps and taps, flow/handoff.tcl"; \
+	   printf '%-22s %-24s %s\n' "physical netlist" $(1)_physical.v "final.odb, flow/handoff.tcl"; \
+	   for corner in ss tt ff; do \
+	     printf '%-22s %-24s %s\n' "parasitics $$$$corner" $(1)_$$$$corner.spef "final.odb extracted, flow/handoff.tcl"; \
+	   done; \
+	   for mode in func shift; do \
+	     printf '%-22s %-24s %s\n' "constraints $$$$mode" $(1)_$$$$mode.sdc "constraints/$(1).$$$$mode.sdc after the tree, flow/handoff.tcl"; \
+	   done; } > $$@
+	@cat $$@
+endef
+
+$(eval $(call handoff_level,harq_lane,FINAL_STAGE))
+$(eval $(call handoff_level,harq_top,TOP_FINAL_STAGE))
+
 .PHONY: handoff
-handoff: gds abstract $(TOP)/harq_top.lef $(TOP)/harq_top_ss.lib $(TOP)/harq_top_tt.lib $(TOP)/harq_top_ff.lib
+handoff: $(HANDOFF)/harq_lane/manifest.txt $(HANDOFF)/harq_top/manifest.txt
 
 # -----------------------------------------------------------------------------
 # Stage checks
@@ -176,13 +247,25 @@ $(BUILD)/%/8_eco.stamp: $(BUILD)/%/7_route.odb flow/eco.tcl tools/layout_hooks.t
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_eco.stamp
 	$(call layout,$*,flow/eco.tcl,$(BUILD)/$*/8_eco.log,$(REPAIR_CORNERS))
 
-# The last layout stage: the repair on the routed database.
-FINAL_STAGE ?= 8_eco
+$(BUILD)/%/8_eco_hold.stamp: $(BUILD)/%/8_eco.odb flow/eco_hold.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/8_eco_hold.odb: $(BUILD)/%/8_eco_hold.stamp
+	$(call layout,$*,flow/eco_hold.tcl,$(BUILD)/$*/8_eco_hold.log,$(REPAIR_CORNERS))
+
+# The last layout stage: the repair on the routed database, and at the top
+# the hold repair that follows it.
+FINAL_STAGE     ?= 8_eco
+TOP_FINAL_STAGE ?= 8_eco_hold
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/$(FINAL_STAGE).odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/final.def: $(BUILD)/%/final.stamp
 	$(call layout,$*,flow/finish.tcl,$(BUILD)/$*/final.log,$(REPAIR_CORNERS) FLOW_SOURCE=$(FINAL_STAGE))
+
+# The top's final stage is private to its own target, since the lane's
+# stages, which the top reaches through the lane's views, would take it too.
+$(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_STAGE).odb
+$(TOP)/final.def: private FINAL_STAGE = $(TOP_FINAL_STAGE)
 
 # -----------------------------------------------------------------------------
 # GDS
