@@ -1,7 +1,7 @@
 # =============================================================================
 # harq_lane.sdc : harq_lane clocks, port budgets and crossings
 # =============================================================================
-# Units are those of the ASAP7 Liberty: ps and fF.
+# Times are in ps and loads in fF, as in the ASAP7 Liberty.
 
 source /opt/signoff/sdc.tcl
 
@@ -78,7 +78,7 @@ set_output_delay {*}$dem_outside -min 0.0                         [get_ports llr
 # -----------------------------------------------------------------------------
 # clk_core: decoder port
 # -----------------------------------------------------------------------------
-# The top's budget is 50% each way; 5% more goes to its wire and buffer.
+# The lane adds 5% for the top's wire and buffer to the top's 50% each way.
 set core_outside [at_mean_arrival clk_core]
 
 set_input_delay  {*}$core_outside -max [expr {0.55 * $core_period}] [get_ports dec_ready]
@@ -92,7 +92,7 @@ set_output_delay {*}$core_outside -min 0.0                          $dec_outputs
 # -----------------------------------------------------------------------------
 # These paths run register to register between the lane and the top. Each side
 # gets half of the period, so the top keeps 50% for its wire along the spine.
-set internal_inputs [get_ports {pg_req_ready pg_rsp_* pb_wr_ready pb_rd_ready pb_rsp_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set internal_inputs  [get_ports {pg_req_ready pg_rsp_* pb_wr_ready pb_rd_ready pb_rsp_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set internal_outputs [get_ports {pg_req_valid pg_req_op[*] pg_req_process[*] pg_req_page[*] pg_req_combine pg_req_bank pg_req_words[*] pg_req_last pb_wr_valid pb_wr_addr[*] pb_wr_data[*] pb_rd_valid pb_rd_addr[*] cfg_rdata[*]}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $internal_inputs
 set_input_delay  {*}$core_outside -min 0.0                          $internal_inputs
@@ -108,8 +108,8 @@ set_input_delay  {*}$core_outside -min 0.0                          [get_ports r
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-# Each chain holds the flip-flops of one clock: chains 0 and 1 those of
-# clk_dem, chains 2 to 7 those of clk_core.
+# Each chain holds the flip-flops of one clock. Chains 0 and 1 are on clk_dem
+# and chains 2 to 7 on clk_core.
 set scan_clocks {clk_dem clk_dem clk_core clk_core clk_core clk_core clk_core clk_core}
 for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
   if {[lindex $scan_clocks $chain] eq "clk_dem"} {

@@ -1,7 +1,7 @@
 # =============================================================================
 # harq_top.sdc : harq_top clocks, port budgets and crossings
 # =============================================================================
-# Units are those of the ASAP7 Liberty: ps and fF.
+# Times are in ps and loads in fF, as in the ASAP7 Liberty.
 
 source /opt/signoff/sdc.tcl
 
@@ -13,11 +13,11 @@ if {![info exists sdc_mode]} {
 # Clocks
 # -----------------------------------------------------------------------------
 if {$sdc_mode eq "shift"} {
-  set periods {clk_core 10000.0  clk_dem 10000.0   clk_axi 10000.0 clk_fab 10000.0}
-  set setup   {clk_core 300.0    clk_dem 300.0     clk_axi 300.0   clk_fab 300.0}
+  set periods {clk_core 10000.0  clk_dem 10000.0   clk_axi 10000.0  clk_fab 10000.0}
+  set setup   {clk_core 300.0    clk_dem 300.0     clk_axi 300.0    clk_fab 300.0}
 } else {
-  set periods {clk_core 941.176  clk_dem 1017.253  clk_axi 1250.0  clk_fab 2500.0}
-  set setup   {clk_core 28.24    clk_dem 30.52     clk_axi 37.5    clk_fab 75.0}
+  set periods {clk_core 941.176  clk_dem 1017.253  clk_axi 1250.0   clk_fab 2500.0}
+  set setup   {clk_core 28.24    clk_dem 30.52     clk_axi 37.5     clk_fab 75.0}
 }
 
 dict for {clock period} $periods {
@@ -81,7 +81,7 @@ set_output_delay {*}$dem_outside -min 0.0                         [get_ports llr
 # -----------------------------------------------------------------------------
 set core_outside [at_mean_arrival clk_core]
 
-set core_inputs [get_ports {dec*_ready grant_valid grant_data[*]}]
+set core_inputs  [get_ports {dec*_ready grant_valid grant_data[*]}]
 set core_outputs [get_ports {dec*_valid dec*_data[*] grant_ready}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_inputs
 set_input_delay  {*}$core_outside -min 0.0                          $core_inputs
@@ -93,7 +93,7 @@ set_output_delay {*}$core_outside -min 0.0                          $core_output
 # -----------------------------------------------------------------------------
 set axi_outside [at_mean_arrival clk_axi]
 
-set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
+set axi_inputs  [get_ports {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_awvalid axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
 set_input_delay  {*}$axi_outside -max [expr {0.40 * $axi_period}] $axi_inputs
 set_input_delay  {*}$axi_outside -min 0.0                         $axi_inputs
@@ -105,7 +105,7 @@ set_output_delay {*}$axi_outside -min 0.0                         $axi_outputs
 # -----------------------------------------------------------------------------
 set fab_outside [at_mean_arrival clk_fab]
 
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay  {*}$fab_outside -max [expr {0.50 * $fab_period}] $ahb_inputs
 set_input_delay  {*}$fab_outside -min 0.0                         $ahb_inputs
@@ -137,10 +137,10 @@ for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
 # Setup on the scan ports is timed in the shift mode only. Hold stays timed
 # in both modes.
 if {$sdc_mode eq "func"} {
-  # scan_en is held at 0 here, so every scan flip-flop takes its functional
-  # input. Inside the lanes the case analysis cannot reach through the lane's
-  # timing view; there the proof of the placed lane against its RTL, with
-  # scan_en held at 0, shows that no register takes scan_in.
+  # With scan_en held at 0 every scan flip-flop takes its functional input.
+  # The case analysis cannot reach through a lane's timing view, and there the
+  # proof of the placed lane against its RTL, with scan_en at 0, shows that no
+  # register takes scan_in.
   set_false_path -setup -from [get_ports {scan_in[*]}]
   # nothing outside samples a scan output while scan_en is 0
   set_false_path -setup -to   [get_ports {scan_out[*]}]

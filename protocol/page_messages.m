@@ -40,8 +40,8 @@ type
 
   PageState : enum { FREE, OPEN, ONCHIP, SPILLING, INDDR, PREFETCHING };
 
-  -- soft bits as seen by the checker: owning page and whether they are the
-  -- latest of its transport block; owner undefined means garbage
+  -- soft bits as the checker sees them, with their owning page and whether
+  -- they are the latest of its transport block (an undefined owner is garbage)
   Data : record
     owner : Page;
     fresh : boolean;
@@ -121,8 +121,8 @@ var
 
   lane : Lane;
 
-  -- checker state: no data of the current block (zero prior expected), and
-  -- a grant announced whose retransmission has not opened yet
+  -- checker state, per page: a zero prior expected because the current block
+  -- has no data yet, and a grant announced whose retransmission has not opened
   expect_zero : array [Page] of boolean;
   awaited     : array [Page] of boolean;
 

@@ -21,12 +21,12 @@ const
   PAIRS      : 2;
 
 type
-  Page    : 0..PAGES-1;
-  Frame   : 0..FRAMES-1;
-  Entry   : 0..ENTRIES-1;
-  Line    : 0..LINES-1;
-  Pair    : 0..PAIRS-1;
-  Lines   : 0..LINES;
+  Page     : 0..PAGES-1;
+  Frame    : 0..FRAMES-1;
+  Entry    : 0..ENTRIES-1;
+  Line     : 0..LINES-1;
+  Pair     : 0..PAIRS-1;
+  Lines    : 0..LINES;
   Deadline : 0..1;
 
   PageState : enum { FREE, OPEN, ONCHIP, SPILLING, INDDR, PREFETCHING };
@@ -53,7 +53,7 @@ type
     entry : Entry;
   end;
 
-  -- stage registers; data is the SRAM read data held in the modify stage
+  -- stage registers, with the SRAM read data held in the modify stage
   Stage : record
     op   : Op;
     data : Descriptor;
@@ -209,7 +209,7 @@ begin
   end;
 end;
 
--- the new descriptor for op from d; side effects go to the other tables
+-- new descriptor for op from d, with side effects on the other tables
 procedure Apply(op : Op; var d : Descriptor; deadline : Deadline);
 begin
   switch op.kind
@@ -325,7 +325,7 @@ end;
 -- ============================================================================
 
 -- Agents ask only for a change that the committed descriptor makes useful,
--- to keep the state space small; the change may be stale when it is applied.
+-- to keep the state space small. The change may be stale when it is applied.
 
 -- lane, spill engine and scheduler wait for the result of their last op
 function Waiting(a : Agent) : boolean;

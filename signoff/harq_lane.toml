@@ -66,8 +66,8 @@ reason = "FIFO words are taken on clk_core, into the head queue and the page con
 # Port budgets
 # -----------------------------------------------------------------------------
 # The top keeps 45% and 40% of clk_dem at its LLR ports and 50% of clk_core at
-# its decoder ports; the lane's share adds the top's wire from each pin. The
-# internal ports split each register-to-register path half and half.
+# its decoder ports. The lane's share adds the top's wire from each pin, and
+# the internal ports split each register-to-register path half and half.
 [[timing.port]]
 name       = ["llr_valid", "llr_data*", "llr_ready"]
 input_pct  = [0.0, 50.0]

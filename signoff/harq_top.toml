@@ -1,8 +1,8 @@
 # =============================================================================
 # harq_top.toml : sign-off configuration of the top level
 # =============================================================================
-include = "signoff/harq_top.limits.toml"
-design  = "designs/harq_top.json"
+include  = "signoff/harq_top.limits.toml"
+design   = "designs/harq_top.json"
 patience = 3
 
 [files]

@@ -2,10 +2,10 @@
 // fakeram_256x64.sv : behavioural model of the 256 x 64 SRAM
 // ============================================================================
 module fakeram_256x64 (
-  input  logic         clk,
-  input  logic         ce_in,
-  input  logic         we_in,
-  input  logic [7:0]   addr_in,
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
   input  logic [63:0] wd_in,
   output logic [63:0] rd_out
 );

@@ -12,11 +12,11 @@ module lane_xcheck_tb;
   // Clocks and ports
   // ==========================================================================
 
-  localparam real CORE_HALF_NS = 0.470588;
-  localparam real DEM_HALF_NS  = 0.5086265;
-  localparam int  RESET_CYCLES = 8;
+  localparam real CORE_HALF_NS  = 0.470588;
+  localparam real DEM_HALF_NS   = 0.5086265;
+  localparam int  RESET_CYCLES  = 8;
   localparam int  SETTLE_CYCLES = 40;
-  localparam int  WATCH_CYCLES = 200;
+  localparam int  WATCH_CYCLES  = 200;
 
   logic clk_core = 1'b0;
   logic clk_dem  = 1'b0;
@@ -26,42 +26,42 @@ module lane_xcheck_tb;
   always #(CORE_HALF_NS) clk_core = !clk_core;
   always #(DEM_HALF_NS)  clk_dem  = !clk_dem;
 
-  logic         llr_valid = 1'b0;
-  logic         llr_ready;
-  logic [79:0]  llr_data  = '0;
-  logic         dec_valid;
-  logic         dec_ready = 1'b1;
-  logic [71:0]  dec_data;
-  logic         pg_req_valid;
-  logic         pg_req_ready = 1'b1;
-  logic [1:0]   pg_req_op;
-  logic [3:0]   pg_req_process;
-  logic [1:0]   pg_req_page;
-  logic         pg_req_combine;
-  logic         pg_req_bank;
-  logic [8:0]   pg_req_words;
-  logic         pg_req_last;
-  logic         pg_rsp_valid = 1'b0;
-  logic [1:0]   pg_rsp_status = '0;
-  logic [6:0]   pg_rsp_frame = '0;
-  logic         pg_rsp_bank = 1'b0;
-  logic [8:0]   pg_rsp_words = '0;
-  logic         pb_wr_valid;
-  logic         pb_wr_ready = 1'b1;
-  logic [11:0]  pb_wr_addr;
-  logic [127:0] pb_wr_data;
-  logic         pb_rd_valid;
-  logic         pb_rd_ready = 1'b1;
-  logic [11:0]  pb_rd_addr;
-  logic         pb_rsp_valid = 1'b0;
-  logic [127:0] pb_rsp_data = '0;
-  logic         cfg_valid = 1'b0;
-  logic         cfg_write = 1'b0;
-  logic [5:0]   cfg_addr = '0;
-  logic [31:0]  cfg_wdata = '0;
-  logic [31:0]  cfg_rdata;
-  logic         scan_en = 1'b0;
-  logic [LANE_SCAN_CHAINS-1:0] scan_in = '0;
+  logic                        llr_valid     = 1'b0;
+  logic                        llr_ready;
+  logic [79:0]                 llr_data      = '0;
+  logic                        dec_valid;
+  logic                        dec_ready     = 1'b1;
+  logic [71:0]                 dec_data;
+  logic                        pg_req_valid;
+  logic                        pg_req_ready  = 1'b1;
+  logic [1:0]                  pg_req_op;
+  logic [3:0]                  pg_req_process;
+  logic [1:0]                  pg_req_page;
+  logic                        pg_req_combine;
+  logic                        pg_req_bank;
+  logic [8:0]                  pg_req_words;
+  logic                        pg_req_last;
+  logic                        pg_rsp_valid  = 1'b0;
+  logic [1:0]                  pg_rsp_status = '0;
+  logic [6:0]                  pg_rsp_frame  = '0;
+  logic                        pg_rsp_bank   = 1'b0;
+  logic [8:0]                  pg_rsp_words  = '0;
+  logic                        pb_wr_valid;
+  logic                        pb_wr_ready   = 1'b1;
+  logic [11:0]                 pb_wr_addr;
+  logic [127:0]                pb_wr_data;
+  logic                        pb_rd_valid;
+  logic                        pb_rd_ready   = 1'b1;
+  logic [11:0]                 pb_rd_addr;
+  logic                        pb_rsp_valid  = 1'b0;
+  logic [127:0]                pb_rsp_data   = '0;
+  logic                        cfg_valid     = 1'b0;
+  logic                        cfg_write     = 1'b0;
+  logic [5:0]                  cfg_addr      = '0;
+  logic [31:0]                 cfg_wdata     = '0;
+  logic [31:0]                 cfg_rdata;
+  logic                        scan_en       = 1'b0;
+  logic [LANE_SCAN_CHAINS-1:0] scan_in       = '0;
   logic [LANE_SCAN_CHAINS-1:0] scan_out;
 
   harq_lane dut (.*);
@@ -69,9 +69,9 @@ module lane_xcheck_tb;
   // ==========================================================================
   // Page and page-buffer responders
   // ==========================================================================
-  // Every page request is answered in the next cycle (NEW for an open) and
-  // every line read three cycles after it transfers, so that traffic keeps
-  // moving when a reset arrives.
+  // Page requests are answered in the next cycle (NEW for an open) and line
+  // reads three cycles after they transfer, so that traffic keeps moving when
+  // a reset arrives.
   logic [2:0] read_pipe = '0;
 
   always @(posedge clk_core) begin
@@ -96,9 +96,8 @@ module lane_xcheck_tb;
     return names;
   endfunction
 
-  // Once every domain has seen its reset, every control output is checked at
-  // each clk_core edge, while later resets are asserted too. The first unknown
-  // output of each step is reported.
+  // Checking starts once every domain has seen its reset and goes on through
+  // later resets. Only the first unknown output of each step is reported.
   string step = "";
   bit    monitoring = 1'b0;
   bit    reported [string];
@@ -161,13 +160,12 @@ module lane_xcheck_tb;
     cfg_write = 1'b0;
   endtask
 
-  // Words of one first transmission, page after page, from word 0 after
-  // every reset.
+  // One first transmission, restarted at word 0 after every reset
   logic sending = 1'b0;
   int   word = 0;
 
   int pages_requested = 0;
-  int decoder_words = 0;
+  int decoder_words   = 0;
 
   always @(posedge clk_dem) begin
     if (sending && llr_valid && llr_ready === 1'b1) begin
@@ -189,14 +187,14 @@ module lane_xcheck_tb;
   // Sequence
   // ==========================================================================
   initial begin
-    // From an unknown state each reset is applied alone in turn.
+    // each reset alone from an unknown state
     repeat (4) @(negedge clk_core);
     step = "power-on, each reset alone in turn";
     pulse_core_reset(1'b0);
     pulse_dem_reset(1'b1);
     end_step();
 
-    // Each reset alone again, in mid-traffic.
+    // each reset alone in mid-traffic
     enable_lane();
     sending = 1'b1;
     repeat (120) @(negedge clk_core);
@@ -210,7 +208,8 @@ module lane_xcheck_tb;
     pulse_dem_reset(1'b0);
     end_step();
 
-    $display("XCHECK traffic: %0d words sent, %0d page requests, %0d decoder words", word, pages_requested, decoder_words);
+    $display("XCHECK traffic: %0d words sent, %0d page requests, %0d decoder words", word, pages_requested,
+             decoder_words);
     if (failures == 0) begin
       $display("XCHECK PASS harq_lane");
     end else begin

@@ -12,11 +12,11 @@ module top_xcheck_tb;
   // Clocks and ports
   // ==========================================================================
 
-  localparam real CORE_HALF_NS = 0.470588;
-  localparam real DEM_HALF_NS  = 0.5086265;
-  localparam real AXI_HALF_NS  = 0.625;
-  localparam real FAB_HALF_NS  = 1.25;
-  localparam int  RESET_CYCLES = 8;
+  localparam real CORE_HALF_NS  = 0.470588;
+  localparam real DEM_HALF_NS   = 0.5086265;
+  localparam real AXI_HALF_NS   = 0.625;
+  localparam real FAB_HALF_NS   = 1.25;
+  localparam int  RESET_CYCLES  = 8;
 
   // The descriptor clear after a core reset takes 256 cycles.
   localparam int  SETTLE_CYCLES = 400;
@@ -45,7 +45,7 @@ module top_xcheck_tb;
 
   logic                                grant_valid = 1'b0;
   logic                                grant_ready;
-  logic [63:0]                         grant_data = '0;
+  logic [63:0]                         grant_data  = '0;
 
   logic                                axi_awvalid;
   logic                                axi_awready = 1'b1;
@@ -55,14 +55,14 @@ module top_xcheck_tb;
   logic [2:0]                          axi_awsize;
   logic [1:0]                          axi_awburst;
   logic                                axi_wvalid;
-  logic                                axi_wready = 1'b1;
+  logic                                axi_wready  = 1'b1;
   logic [AXI_DATA_WIDTH-1:0]           axi_wdata;
   logic [AXI_DATA_WIDTH/8-1:0]         axi_wstrb;
   logic                                axi_wlast;
-  logic                                axi_bvalid = 1'b0;
+  logic                                axi_bvalid  = 1'b0;
   logic                                axi_bready;
-  logic [AXI_ID_WIDTH-1:0]             axi_bid = '0;
-  logic [1:0]                          axi_bresp = '0;
+  logic [AXI_ID_WIDTH-1:0]             axi_bid     = '0;
+  logic [1:0]                          axi_bresp   = '0;
   logic                                axi_arvalid;
   logic                                axi_arready = 1'b1;
   logic [AXI_ID_WIDTH-1:0]             axi_arid;
@@ -70,27 +70,27 @@ module top_xcheck_tb;
   logic [7:0]                          axi_arlen;
   logic [2:0]                          axi_arsize;
   logic [1:0]                          axi_arburst;
-  logic                                axi_rvalid = 1'b0;
+  logic                                axi_rvalid  = 1'b0;
   logic                                axi_rready;
-  logic [AXI_ID_WIDTH-1:0]             axi_rid = '0;
-  logic [AXI_DATA_WIDTH-1:0]           axi_rdata = '0;
-  logic [1:0]                          axi_rresp = '0;
-  logic                                axi_rlast = 1'b0;
+  logic [AXI_ID_WIDTH-1:0]             axi_rid     = '0;
+  logic [AXI_DATA_WIDTH-1:0]           axi_rdata   = '0;
+  logic [1:0]                          axi_rresp   = '0;
+  logic                                axi_rlast   = 1'b0;
 
-  logic                                ahb_hsel = 1'b0;
-  logic [15:0]                         ahb_haddr = '0;
+  logic                                ahb_hsel   = 1'b0;
+  logic [15:0]                         ahb_haddr  = '0;
   logic [1:0]                          ahb_htrans = '0;
   logic                                ahb_hwrite = 1'b0;
-  logic [2:0]                          ahb_hsize = 3'd2;
+  logic [2:0]                          ahb_hsize  = 3'd2;
   logic [31:0]                         ahb_hwdata = '0;
   logic                                ahb_hready = 1'b1;
   logic                                ahb_hreadyout;
   logic [31:0]                         ahb_hrdata;
   logic                                ahb_hresp;
 
-  logic                                sending = 1'b0;
-  int                                  word [LANES] = '{default: 0};
-  int                                  words_sent = 0;
+  logic                                sending       = 1'b0;
+  int                                  word [LANES]  = '{default: 0};
+  int                                  words_sent    = 0;
   int                                  decoder_words = 0;
 
   logic                                scan_en = 1'b0;
@@ -147,9 +147,8 @@ module top_xcheck_tb;
     return names;
   endfunction
 
-  // Once every domain has seen its reset, every control output is checked at
-  // each clk_core edge, while later resets are asserted too. The first unknown
-  // output of each step is reported.
+  // Checking starts once every domain has seen its reset and goes on through
+  // later resets. Only the first unknown output of each step is reported.
   string step = "";
   bit    monitoring = 1'b0;
   bit    reported [string];
@@ -243,8 +242,7 @@ module top_xcheck_tb;
     end
   endtask
 
-  // Words of one first transmission on every lane, from word 0 after every
-  // reset.
+  // One first transmission per lane, restarted at word 0 after every reset
   always @(posedge clk_dem) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (sending && llr_valid[lane] && llr_ready[lane] === 1'b1) begin
@@ -273,7 +271,7 @@ module top_xcheck_tb;
   string resets [3] = '{"rst_dem_n", "rst_axi_n", "rst_fab_n"};
 
   initial begin
-    // From an unknown state each reset is applied alone in turn.
+    // each reset alone from an unknown state
     repeat (4) @(negedge clk_core);
     step = "power-on, each reset alone in turn";
     pulse_reset("rst_core_n");
@@ -282,7 +280,7 @@ module top_xcheck_tb;
     pulse_reset("rst_fab_n", 1'b1);
     end_step();
 
-    // Each reset alone again, in mid-traffic.
+    // each reset alone in mid-traffic
     enable_lanes();
     sending = 1'b1;
     repeat (200) @(negedge clk_core);
