@@ -17,6 +17,7 @@ module harq_lane_tb;
   localparam int  LANE_ID       = 0;
   localparam int  PAGES         = 64;
   localparam int  MAX_ERRORS    = 20;
+  localparam int  EGRESS_WORDS  = 4;
 
   real period_ns = 0.941176;
 
@@ -134,23 +135,23 @@ module harq_lane_tb;
   bit    trace     = 1'b0;
 
   // top side behaviour, in percent and clk_core cycles
-  int pg_ready_percent   = 100;
-  int pg_latency         = 5;
-  bit pg_one_at_a_time   = 1'b1;
-  int pg_extra_percent   = 0;
-  int pg_extra_max       = 0;
+  int pg_ready_percent    = 100;
+  int pg_latency          = 5;
+  bit pg_one_at_a_time    = 1'b1;
+  int pg_extra_percent    = 0;
+  int pg_extra_max        = 0;
   int pb_wr_ready_percent = 100;
   int pb_rd_ready_percent = 100;
-  int pb_extra_percent   = 0;
-  int pb_extra_max       = 0;
-  int dec_ready_percent  = 100;
-  int llr_valid_percent  = 100;
-  int spill_percent      = 0;
-  bit lookahead_required = 1'b0;
-  int late_min           = 40;
-  int late_max           = 200;
-  int reuse_percent      = 50;
-  int init_cycles        = 256;
+  int pb_extra_percent    = 0;
+  int pb_extra_max        = 0;
+  int dec_ready_percent   = 100;
+  int llr_valid_percent   = 100;
+  int spill_percent       = 0;
+  bit lookahead_required  = 1'b0;
+  int late_min            = 40;
+  int late_max            = 200;
+  int reuse_percent       = 50;
+  int init_cycles         = 256;
 
   // Own generator, so that both simulators draw the same sequence.
   logic [31:0] rng_state = 32'h2545_f491;
@@ -252,6 +253,10 @@ module harq_lane_tb;
   int words_decoded     = 0;
   int aborts_seen       = 0;
   int opens_seen        = 0;
+  int last_open_process = -1;
+  int last_open_page    = -1;
+  bit last_open_combine = 1'b0;
+  int pages_held        = 0;
   int lookups_seen      = 0;
   int lookahead_pages   = 0;
   int lookahead_missed  = 0;
@@ -260,6 +265,7 @@ module harq_lane_tb;
 
   // ingress tracker for the expected page requests
   bit track_active  = 1'b0;
+  bit track_closed  = 1'b0;
   int track_process = 0;
   int track_page    = 0;
   int track_words   = 0;
@@ -305,7 +311,9 @@ module harq_lane_tb;
 
   function automatic void track_word(logic [79:0] data);
     if (track_active && (llr_process(data) != track_process || llr_page(data) != track_page)) begin
-      push_expected_request(PG_CLOSE, track_process, track_page, track_combine, track_words, 1'b0);
+      if (!track_closed) begin
+        push_expected_request(PG_CLOSE, track_process, track_page, track_combine, track_words, 1'b0);
+      end
       if (llr_process(data) != track_process) begin
         track_active = 1'b0;
       end
@@ -317,13 +325,20 @@ module harq_lane_tb;
       track_page    = -1;
     end
     if (llr_page(data) != track_page) begin
-      track_page = llr_page(data);
+      track_page   = llr_page(data);
+      track_closed = 1'b0;
       push_expected_request(PG_OPEN, track_process, track_page, llr_combine(data), 0, 1'b0);
     end
     track_words = llr_word(data) + 1;
+
+    // The lane may close a full page before the next word arrives, so its
+    // CLOSE is expected from its last word on.
     if (llr_last(data)) begin
       push_expected_request(PG_CLOSE, track_process, track_page, track_combine, track_words, 1'b1);
       track_active = 1'b0;
+    end else if (track_words == WORDS_PER_PAGE) begin
+      push_expected_request(PG_CLOSE, track_process, track_page, track_combine, track_words, 1'b0);
+      track_closed = 1'b1;
     end
   endfunction
 
@@ -439,6 +454,8 @@ module harq_lane_tb;
   int            opened_epoch [PAGES];
   bit            looked_up [PAGES];
   int            raised_epoch = 0;
+  longint        raised_cycle = 0;
+  longint        open_answered_at [PAGES];
   bit            request_waiting = 1'b0;
   int            transmission_serial = 0;
   int            init_remaining = 0;
@@ -450,6 +467,14 @@ module harq_lane_tb;
 
   read_response_t read_queue [$];
   longint         last_read_due = 0;
+
+  // lines read ahead on a lookup's frame
+  longint         line_read_at [FRAMES*LINES_PER_PAGE];
+  bit             lookup_hit [PAGES];
+  int             lookup_frame [PAGES];
+  longint         lookup_answered_at [PAGES];
+  int             read_ahead_pages = 0;
+  int             read_ahead_missed = 0;
 
   // A closing last page that arrives while a clk_dem reset is pending may be
   // the end of the transmission or the abort's close of the same length, so
@@ -530,6 +555,7 @@ module harq_lane_tb;
     page_queue.delete();
     page_due.delete();
     page_outstanding = 0;
+    pages_held       = 0;
     fetch_ready_at   = -1;
     request_waiting  = 1'b0;
     read_queue.delete();
@@ -615,6 +641,23 @@ module harq_lane_tb;
     queue.delete(position);
   endfunction
 
+  // A CLOSE waits until the page being admitted has 32 words in, while a
+  // page slot is free. Only clear cases are judged: the page last opened is
+  // answered, is still taking words, and at most two pages are held.
+  function automatic void check_close_wait();
+    int page;
+    if (last_open_page < 0 || (last_open_page == 0 && last_open_combine)) return;
+    page = page_of(last_open_process, last_open_page);
+    if (page == page_of(int'(pg_req_process), int'(pg_req_page))) return;
+    if (page_state[page] != STATE_OPEN || page_closing[page] || cycle - open_answered_at[page] < 4) return;
+    if (pages_held > 2 || !track_active || track_closed) return;
+    if (track_process != last_open_process || track_page != last_open_page) return;
+    if (track_words < 32) begin
+      fail($sformatf("CLOSE of process %0d page %0d raised with %0d words of process %0d page %0d in, a slot free",
+                     pg_req_process, pg_req_page, track_words, last_open_process, last_open_page));
+    end
+  endfunction
+
   // ==========================================================================
   // Page port requests
   // ==========================================================================
@@ -654,6 +697,10 @@ module harq_lane_tb;
       end
       PG_OPEN: begin
         opens_seen++;
+        last_open_process = request.process_id;
+        last_open_page    = request.page;
+        last_open_combine = request.combine;
+        pages_held++;
         match_request(expected_opens, raised_epoch, PG_OPEN, request.process_id, request.page, request.combine, 0,
                       1'b0);
         opened_epoch[page] = raised_epoch;
@@ -673,6 +720,22 @@ module harq_lane_tb;
             if (lookahead_required) begin
               fail($sformatf("OPEN of process %0d page %0d of a retransmission without a LOOKUP of it",
                              request.process_id, request.page));
+            end
+          end
+
+          // The first line of a page that the lookup found on chip, on the
+          // same frame still, must be read before the page's OPEN is raised.
+          if (looked_up[page] && lookup_hit[page] && page_state[page] == STATE_ONCHIP &&
+              page_frame[page] == lookup_frame[page]) begin
+            longint first_read;
+            first_read = line_read_at[lookup_frame[page]*LINES_PER_PAGE];
+            read_ahead_pages++;
+            if (first_read <= lookup_answered_at[page] || first_read >= raised_cycle) begin
+              read_ahead_missed++;
+              if (lookahead_required) begin
+                fail($sformatf("OPEN of process %0d page %0d raised before line 0 of looked-up frame %0d was read",
+                               request.process_id, request.page, lookup_frame[page]));
+              end
             end
           end
         end
@@ -776,11 +839,15 @@ module harq_lane_tb;
     pg_rsp_words  <= 9'(rand32());
     case (request.op)
       PG_LOOKUP: begin
+        lookup_hit[page] = 1'b0;
         if (page_state[page] == STATE_ONCHIP || page_state[page] == STATE_OPEN) begin
           pg_rsp_status <= PG_HIT;
           pg_rsp_frame  <= 7'(page_frame[page]);
           pg_rsp_bank   <= page_bank[page];
           pg_rsp_words  <= 9'(page_words[page]);
+          lookup_hit[page]         = (page_state[page] == STATE_ONCHIP);
+          lookup_frame[page]       = page_frame[page];
+          lookup_answered_at[page] = cycle;
           if (page_state[page] == STATE_ONCHIP && chance(spill_percent)) begin
             page_spill_at[page] = cycle + below(24);
           end
@@ -802,16 +869,18 @@ module harq_lane_tb;
           page_bank[page]  = request.bank;
           pg_rsp_status <= PG_NEW;
         end
-        page_state[page]    = STATE_OPEN;
-        page_closing[page]  = 1'b0;
-        page_written[page]  = '0;
-        page_spill_at[page] = -1;
+        page_state[page]       = STATE_OPEN;
+        page_closing[page]     = 1'b0;
+        page_written[page]     = '0;
+        page_spill_at[page]    = -1;
+        open_answered_at[page] = cycle;
         pg_rsp_frame <= 7'(page_frame[page]);
         pg_rsp_bank  <= page_bank[page];
         pg_rsp_words <= 9'(page_words[page]);
       end
       PG_CLOSE: begin
         pg_rsp_status <= PG_DONE;
+        pages_held--;
         if (page_state[page] == STATE_OPEN) begin
           page_state[page] = STATE_ONCHIP;
           if (request.combine) begin
@@ -845,6 +914,12 @@ module harq_lane_tb;
   // Page-buffer port
   // ==========================================================================
 
+  function automatic bit write_to_open_page();
+    int owner;
+    owner = frame_owner[pb_wr_addr[11:5]];
+    return owner >= 0 && page_state[owner] == STATE_OPEN && !page_closing[owner];
+  endfunction
+
   function automatic void take_line_write();
     int frame;
     int line;
@@ -852,7 +927,7 @@ module harq_lane_tb;
     frame = int'(pb_wr_addr[11:5]);
     line  = int'(pb_wr_addr[4:0]);
     owner = frame_owner[frame];
-    if (owner < 0 || page_state[owner] != STATE_OPEN || page_closing[owner]) begin
+    if (!write_to_open_page()) begin
       fail($sformatf("line write to frame %0d line %0d, which belongs to no open page", frame, line));
     end else begin
       page_written[owner][line] = 1'b1;
@@ -865,6 +940,7 @@ module harq_lane_tb;
     if (pb_wr_valid && pb_wr_addr == pb_rd_addr) begin
       fail($sformatf("read of line %03h while a write to it is waiting", pb_rd_addr));
     end
+    line_read_at[pb_rd_addr] = cycle;
     response.data = buffer[pb_rd_addr];
     response.due  = cycle + 3 + (chance(pb_extra_percent) ? below(pb_extra_max + 1) : 0);
     if (response.due <= last_read_due) begin
@@ -896,6 +972,12 @@ module harq_lane_tb;
     end
     if (held_rd_valid && (!pb_rd_valid || pb_rd_addr != held_read)) begin
       fail("pb_rd_ request withdrawn or changed before it was taken");
+    end
+
+    // A write is valid only with the frame of an open page, taken or not.
+    if (pb_wr_valid && !write_to_open_page()) begin
+      fail($sformatf("pb_wr_valid with frame %0d line %0d, which belongs to no open page", pb_wr_addr[11:5],
+                     pb_wr_addr[4:0]));
     end
     held_pg_valid   = pg_req_valid && !pg_req_ready;
     held_pg_request = pg_request;
@@ -1017,9 +1099,13 @@ module harq_lane_tb;
         page_outstanding--;
       end
 
-      // epoch in which the waiting page request was raised
+      // epoch and edge at which the waiting page request was raised
       if (pg_req_valid && !request_waiting) begin
         raised_epoch = epoch_at_last_edge;
+        raised_cycle = cycle;
+        if (pg_req_op == PG_CLOSE) begin
+          check_close_wait();
+        end
       end
       request_waiting = pg_req_valid && !pg_req_ready;
 
@@ -1416,6 +1502,8 @@ module harq_lane_tb;
              test_name, words_accepted, words_decoded, words_discarded, opens_seen, lookups_seen, late_opens,
              spills_done, aborts_seen);
     $display("retransmission pages opened without a lookup: %0d of %0d", lookahead_missed, lookahead_pages);
+    $display("looked-up pages opened before their first line was read: %0d of %0d", read_ahead_missed,
+             read_ahead_pages);
     if (errors == 0) begin
       finished = 1'b1;
       $display("BENCH PASS");
@@ -1506,7 +1594,31 @@ module harq_lane_tb;
     send_transmission(3, 1'b1, 300);
     send_transmission(3, 1'b1, 200);
     wait_idle();
+    check_open_ahead();
     check_counters();
+  endtask
+
+  // A retransmission behind a first transmission of another process. The
+  // decoder holds the lane while the last two or three words of the first one
+  // wait at the head, and the retransmission's OPEN must still go out.
+  task automatic check_open_ahead();
+    int hold_at;
+    int opens_before;
+    send_transmission(9, 1'b0, 100);
+    wait_idle();
+    hold_at = words_decoded + 300 - EGRESS_WORDS - 3;
+    send_transmission(10, 1'b0, 300);
+    send_transmission(9, 1'b1, 100);
+    wait (words_decoded >= hold_at);
+    dec_ready_percent = 0;
+    opens_before      = opens_seen;
+    wait_cycles(80);
+    if (opens_seen != opens_before + 1 || last_open_process != 9 || last_open_page != 0) begin
+      fail($sformatf("%0d OPEN requests while the decoder held the lane, expected the one of process 9 page 0",
+                     opens_seen - opens_before));
+    end
+    dec_ready_percent = 100;
+    wait_idle();
   endtask
 
   task automatic run_stalls();
@@ -1539,6 +1651,17 @@ module harq_lane_tb;
       send_transmission(process_id, 1'b1, 1024);
     end
     wait_idle();
+
+    // Slow page answers and a slow write port, so that the first line of a
+    // page waits for its frame behind the last line of the page before.
+    pg_latency          = 40;
+    pg_extra_percent    = 0;
+    pb_wr_ready_percent = 15;
+    spill_percent       = 0;
+    send_transmission(8, 1'b0, 700);
+    wait_idle();
+    pg_latency          = 5;
+    pb_wr_ready_percent = 70;
     begin
       logic [31:0] stalls;
       cfg_read_register(REG_STALL_CYCLES, stalls);
@@ -1613,6 +1736,17 @@ module harq_lane_tb;
     wait_idle();
     if (aborts_seen != 3) begin
       fail($sformatf("%0d abort words after three clk_dem resets in a transmission", aborts_seen));
+    end
+    expect_register(REG_ABORTS, aborts_seen, "ABORTS");
+
+    // reset while a transmission waits between two pages, so the abort word
+    // has no open page to go into
+    send_part(5, 1'b0, 0, WORDS_PER_PAGE);
+    wait_idle();
+    pulse_dem_reset(3.0);
+    wait_idle();
+    if (aborts_seen != 4) begin
+      fail($sformatf("%0d abort words after a clk_dem reset between two pages", aborts_seen - 3));
     end
     expect_register(REG_ABORTS, aborts_seen, "ABORTS");
   endtask
