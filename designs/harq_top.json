@@ -101,16 +101,16 @@
     "plusargs": [
       "+test=workload",
       "+test=beyond",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_dem",
-      "+test=reset_fab",
-      "+test=axi_errors",
+      "+test=reset_axi +then=reset_core",
+      "+test=reset_dem +then=one_page",
+      "+test=reset_fab +then=prefetch_order",
+      "+test=axi_errors +then=grant_deadlines",
       "+test=page_races",
       "+test=grant_burst",
-      "+test=codebook",
-      "+test=one_page",
-      "+test=prefetch_order"
+      "+test=codebook +then=release_peak",
+      "+test=hint_reuse",
+      "+test=fetch_regrant",
+      "+test=reserve_recheck"
     ]
   },
   "spec": "doc/specification.rst",

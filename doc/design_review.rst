@@ -8,14 +8,15 @@ Tyree-HARQ design review
 
 The architecture was checked against the requirements before design work by
 working concrete cases through it (R1 to R18). A second pass over the same
-architecture added cases S1 to S6. Each finding below states the failing
+architecture added cases S1 to S6, and directed tests of the weaknesses left
+after RTL freeze added S7 to S9, each of which changed the RTL. Each finding below states the failing
 case, its severity, the fix now in the specification, the run or check that
 covers it, and the present outcome of that run. Section numbers refer to
 Tyree-HARQ specification. Bench runs are named as ``level/run``, the page
 protocol models are described in Page protocol models, and the other runs
 are those of the run records. The bench outcomes are those of all nine lane
 runs and all twelve top runs of the present RTL in Verilator, every one of
-which ends in BENCH PASS, with ``llr_gsps`` 7.8649 on the lane and 7.8616 on
+which ends in BENCH PASS, with ``llr_gsps`` 7.8649 on the lane and 7.8686 on
 the slowest lane of the top.
 
 .. list-table::
@@ -37,10 +38,11 @@ the slowest lane of the top.
      - The sustained bound is stated (6.2). At most 81% of written pages
        are spilled, the read latency is at most 280 ns with eight
        outstanding reads, the write response latency at most 90 ns, and
-       deadlines lie at least 768 cycles ahead. Staging is held as page slots (S6).
+       deadlines lie at least 1,088 cycles ahead. Staging is held as page
+       slots (S6).
      - ``top/workload`` inside the bound, ``llr_gsps`` at least 7.86, and
        ``top/beyond`` with late pages counted and nothing lost
-     - Passes. ``top/workload`` reports ``llr_gsps`` 7.8616 and
+     - Passes. ``top/workload`` reports ``llr_gsps`` 7.8686 and
        ``top/beyond`` passes on the present RTL.
    * - R2
      - serious
@@ -244,7 +246,7 @@ the slowest lane of the top.
        entry, so every lane stalls for good.
      - A granted page waiting for a frame keeps only its descriptor. The
        sweep re-inserts the waiting granted page with the earliest
-       deadline, and a retry queue of four catches pages that met a busy
+       deadline, and a retry queue of sixteen catches pages that met a busy
        command register (rule 12, 5.4).
      - message model (V6), ``top/grant_burst``
      - Fixed by the sweep re-inserting waiting granted pages. Passes in
@@ -280,3 +282,43 @@ the slowest lane of the top.
        slot allocated at each burst's first beat (4.4).
      - ``top/prefetch_order``
      - Fixed by the four staging slots. Passes in ``top/prefetch_order``.
+   * - S7
+     - serious
+     - A lane looks up its next page, the page is spilled, its frame is
+       written for another page and freed, and the page is fetched back
+       into the same frame before the lane's OPEN. The OPEN answers HIT
+       with the frame, bank and word count of the look-up, so the lane
+       combines lines of the other page.
+     - A page that a look-up found on chip is held there, kept from the
+       sweep's spills and drops and from the reserve rule, until the lane's
+       next OPEN or LOST is answered (3.3, 5.4).
+     - ``top/hint_reuse``
+     - Failed on the frozen RTL with 32 wrong decoder words. Passes with
+       the hold.
+   * - S8
+     - serious
+     - Eight lanes at the ingress peak with release bursts beside their
+       opens. An OPEN answer waits behind other lanes' releases in the
+       descriptor pipeline, and page 0 of every lane lies in one
+       descriptor macro, so answers take up to 23 cycles and lanes 6 and 7
+       drop ``llr_ready`` for 6 and 8 cycles.
+     - Lane requests go ahead of the releases of pages 1 to 3 in stage A,
+       and the macro is selected by index bit 0 XOR lane bit 1 (5.2).
+     - ``top/release_peak``
+     - Failed on the frozen RTL. Passes, with the longest answer 9 cycles.
+       With all eight lanes starting a retransmission on the same edge,
+       ``llr_ready`` still drops for 1 to 3 cycles on five lanes; that
+       case is a listed weakness and not in the bench.
+   * - S9
+     - serious
+     - The largest grant burst that the interface allows, at the shortest
+       lead. Pages that meet a busy command register and do not fit the
+       retry queue of four wait for the sweep, which starts one page per
+       pass over the 512 descriptors, and miss their deadlines by up to
+       1,365 cycles. The lead-time table also left out the first burst's
+       read latency.
+     - A retry queue of sixteen, one for each scheduler entry (5.4), and a
+       shortest lead of 1,088 cycles in place of 768 (6.2).
+     - ``top/grant_deadlines``
+     - Failed on the frozen RTL. Passes with 54 cycles to spare at the
+       shortest lead.

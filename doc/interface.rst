@@ -521,10 +521,11 @@ descriptor sweep and its prefetch starts all change descriptors through one
 pipeline (Tyree-HARQ specification, section 5.2). Each operation is atomic.
 Operations on one descriptor are applied one at a time, and a later operation
 always sees the result of an earlier one. When several are ready in the same
-cycle the pipeline takes them in this order: the release of pages 1 to 3
-after an OPEN of page 0 with ``combine`` = 0, spill completions, prefetch
-completions, lane requests (round robin), grants, prefetch starts and
-reserve spills, and the sweep.
+cycle the pipeline takes them in this order: spill completions, prefetch
+completions, lane requests (round robin), the release of pages 1 to 3 after
+an OPEN of page 0 with ``combine`` = 0, grants, prefetch starts and reserve
+spills, and the sweep. A lane's own later requests wait for its pending
+releases, so only other lanes' requests pass them.
 Because the paths from the ports to the pipeline differ in latency, the order
 of requests that reach different ports within a few cycles of one another is
 free, and a testbench must accept the outcome of either order. The outcomes

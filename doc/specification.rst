@@ -242,14 +242,12 @@ reaches. A CLOSE waits for this only while a page slot is still free.
 The lookup of the next page is a hint. It never allocates, fetches, stalls or
 counts. Lines read on its frame are used only if the later OPEN of the page
 returns HIT with the same frame, bank and stored word count as the lookup.
-This test cannot tell a frame that was freed, given to another page and
-given back to the same page by a prefetch between the lookup and the OPEN.
-At the ingress peak the lookup goes out about 224 cycles before that OPEN.
-In that time the top would have to free the page, allocate and write the
-frame for another page, free it again, and fetch the first page back into it
-with a 32-beat DDR read, which it cannot do so fast. A demapper that pauses
-within a page lengthens the window, and the lane does not guard against the
-sequence, so this remains a limitation of the lookup.
+This test alone cannot tell a frame that was freed, written for another page
+and given back to the same page by a prefetch between the lookup and the
+OPEN, and a demapper that pauses within a page leaves time for that. The top
+therefore keeps a page that a LOOKUP found on chip in its frame until the
+lane's next OPEN or LOST is answered (section 5.4), so lines read on the
+lookup's frame are always the page's own.
 
 After either reset the lane discards ingress words, and counts them, until a
 word with page 0 and word 0 arrives, so a transmission is never taken up in
@@ -419,7 +417,10 @@ PREFETCHING    yes           being read back from DDR into its frame
 
 Every change of a descriptor passes through one read-modify-write pipeline
 of five stages, one ``clk_core`` cycle each, as listed below. Index bit 0
-selects one of the two macros and bits 8:1 its row.
+XOR bit 7 (lane bit 1) selects one of the two macros, and bits 8:1 give its
+row. The pages of one grant and the steps of the sweep then alternate between
+the macros, and lane requests taken in turn use them in pairs of lanes, so a
+read in stage B seldom waits for the write-back of the operation two ahead.
 
 ======  ===========  ===============================================================
 stage   name         work
@@ -442,10 +443,12 @@ which is why stage D needs no compare. Every operation therefore sees the
 result of the one before it on the same page, and no update is lost. The
 pipeline takes one operation a cycle.
 
-When several operations are ready, stage A takes them in this order: the
-release of an older block's pages (rule 5), spill reports, prefetch reports,
-lane requests, grants, prefetch starts (from the sweep and the retry queue,
-section 5.4), and sweep steps.
+When several operations are ready, stage A takes them in this order: spill
+reports, prefetch reports, lane requests, the release of an older block's
+pages (rule 5), grants, prefetch starts (from the sweep and the retry queue,
+section 5.4), and sweep steps. A lane's own requests wait until its releases
+have been selected, so other lanes' answers do not queue behind a burst of
+releases when several lanes begin new blocks at once.
 
 The top queues two ``pg_`` requests per lane and keeps each lane's requests
 in order. The lane request for stage A is picked round robin a cycle ahead,
@@ -563,12 +566,21 @@ frame above the reserve is free, or, with FREE_FRAMES at or below 16, the
 spill of the granted ONCHIP page with the latest deadline, if that deadline
 is later than the waiting page's. The spilled page then waits by rule 12.
 
+Neither the sweep nor the reserve rule spills a page that is held for a
+lane's lookup, or makes it INDDR. Each lane holds at most one page, from the
+answer of a LOOKUP that returns HIT until the lane's next OPEN or LOST is
+answered or its next LOOKUP. A page stays held while its lane is idle, so up
+to eight pages can be kept from spilling. A release or a loss still frees a
+held page.
+
 A prefetch grant, or a prefetch start, that finds a frame above the reserve
 but the prefetch command register busy puts the page into a retry queue of
-four entries. The queue offers its oldest page to stage A again whenever the
-command register is empty and a frame above the reserve is free, ahead of
+sixteen entries. The queue offers its oldest page to stage A again whenever
+the command register is empty and a frame above the reserve is free, ahead of
 the sweep's next step but behind the sweep's own start. A page that finds
-the queue full is left to the sweep.
+the queue full is left to the sweep, which starts one page a sweep. The queue
+holds as many pages as the scheduler has entries, so no page of a grant burst
+inside the DDR bound (section 6.2) waits for the sweep.
 
 5.5 Settled cases and limits
 ----------------------------
@@ -651,20 +663,23 @@ where B is the latency from the last write beat to its response.
 
 A grant is met inside the bound only if its deadline leaves time for the
 prefetch. The lead time is derived below for the worst case inside the bound,
-in which the page's read is the last of 16 scheduler entries and the read
-data bus is saturated, so its last beat arrives 16 x 40 ns after its command
-(more than L + 40 = 320 ns). Reads are assumed to be issued in the order the
-entries were inserted.
+in which 16 pages are granted at once while the read channel is idle. The
+page read last belongs to the last of 16 scheduler entries. With eight reads
+outstanding its address waits for the eighth burst ahead of it to finish, and
+the read data bus is busy from the first burst's first beat on, so its last
+beat arrives L + 16 x 40 ns after the first command. Reads are assumed to be issued in the
+order the entries were inserted.
 
 =============================================  ==========  ============
 step                                           ns          cycles
 =============================================  ==========  ============
 grant queue, descriptor pipeline, command      15.1        16
 command crossing to clk_axi                    5.0         5.3
+read latency of the first burst                280.0       297.5
 16 bursts at the AXI rate                      640.0       680.0
 beat crossing to clk_core                      3.8         4
 32 line writes with busy pairs                 37.6        40
-total                                          701.5       745.3
+total                                          981.5       1,042.8
 =============================================  ==========  ============
 
 The bound is therefore stated as follows. The ingress peak is sustained on
@@ -672,7 +687,7 @@ every lane, and every granted page is on chip by its deadline, while at most
 81% of the written pages are spilled and at most as many prefetched, the read
 latency is at most 280 ns, the write response latency at most 90 ns, more
 than 16 frames are free when a prefetch grant arrives, and every deadline
-lies at least 768 ``clk_core`` cycles (722.8 ns) after its grant was
+lies at least 1,088 ``clk_core`` cycles (1,024 ns) after its grant was
 accepted. An uncontended prefetch at L = 280 ns needs 398 cycles (374 ns).
 Beyond the bound pages are late, never lost.
 
@@ -720,9 +735,10 @@ left for selects and spine wire       665.0
 7.3 Path 2: issue loop
 ----------------------
 
-The scheduler's issue loop closes in one cycle: it looks up whether each
-entry's next pair is free, selects the earliest-deadline ready entry through
-the precedence matrix, and updates the pair busy vector. It closes by logic alone.
+The scheduler's issue loop closes in one cycle. In that cycle it looks up
+whether each entry's next pair is free, selects the earliest-deadline ready
+entry through the precedence matrix, and updates the pair busy vector. It
+closes by logic alone.
 
 7.4 Scheduled offsets
 ---------------------
@@ -1110,7 +1126,10 @@ counterexample becomes a bench test.
 
 Each level has its own self-checking bench. The lane's bench models the top's
 page-buffer and page ports with their latency and stalls. Runs are selected
-with ``+test=NAME`` and an optional ``+seed=N``. Each run has a watchdog and
+with ``+test=NAME`` and an optional ``+seed=N``. In the top bench
+``+then=NAME`` adds a second test to the run, after a reset of every domain
+that returns the bench to its power-up state, so that its seventeen tests
+fit the twelve runs that the sign-off command takes. Each run has a watchdog and
 ends with the line ``BENCH PASS`` or ``BENCH FAIL``, and the runs of one level
 take under 40 s together. The workload runs print ``FIGURE llr_gsps``, the
 combined LLRs per ns on the slowest lane's decoder port, which must reach
@@ -1119,18 +1138,40 @@ combined LLRs per ns on the slowest lane's decoder port, which must reach
 ==============  ===============================================================
 run             checks
 ==============  ===============================================================
-workload        peak ingress with combining, ``FIGURE llr_gsps``
+workload        peak ingress with combining, ``FIGURE llr_gsps``, the first
+                line of every looked-up page read before its OPEN is raised
 lengths         longer, shorter and partial-line retransmissions, transmissions
                 ending mid-page
-one_page        one-page transmissions then retransmissions
-stalls          ``pg_`` and ``pb_`` delays, ``dec_`` back-pressure, bank switch
-reset_dem       ``rst_dem_n`` alone mid-page, the abort word, then an access in
-                the first cycle after
+one_page        one-page transmissions then retransmissions, the OPEN of a
+                retransmission made ahead while ``dec_ready`` holds the lane
+stalls          ``pg_`` and ``pb_`` delays, ``dec_`` back-pressure, bank
+                switch, a first line waiting for its frame behind a write stall
+reset_dem       ``rst_dem_n`` alone mid-page and between two pages, the abort
+                word, then an access in the first cycle after
 reset_core      ``rst_core_n`` alone mid-transmission, discarding to page 0
                 word 0, then an access in the first cycle after
 regs            ``cfg_`` registers, counters and codebooks
 random          seeds 1 and 2
 ==============  ===============================================================
+
+In every run the lane bench also fails a ``pb_wr_valid`` that names the frame
+of no open page, whether or not it is taken, and a CLOSE raised while the
+page being admitted has fewer than 32 words in and a page slot is free.
+
+Two mutants of the lane's control logic change no port or register in any
+sequence that keeps to the port protocol, so no run can catch them:
+
+* ``offset == j`` stuck at 0 for pair 9 and quantizer 0 in ``lane_packer``.
+  No group of five quantizers starts at pair 9 of a line. Pairs arrive four
+  at a time, at most one word a cycle, and a group takes every waiting pair
+  of its line up to five, so a shorter group ends on a word boundary. Pair 9
+  could then only follow a group of five from pair 4, but pair 4 is reached
+  only by a group of four from pair 0, which leaves at most four pairs
+  waiting.
+* ``early_hit`` stuck at 1 in ``lane_page_ctrl``. It differs only when an
+  OPEN made ahead is answered NEW, which carries a stored word count of zero
+  (Tyree-HARQ interface, section 5.2), so the page uses a zero prior for every
+  word and no line is read, as with a correct ``early_hit``.
 
 The top bench's runs are as follows.
 
@@ -1153,6 +1194,21 @@ grant_burst      128 granted pages, deadlines across the time-base wrap, all
 codebook         refused codebook write, bank switch
 one_page         one-page transmissions then retransmissions
 prefetch_order   staged pages written out of arrival order around busy pairs
+hint_reuse       a looked-up page kept on chip while spills are wanted, until
+                 its open, and its lines combined with its own data
+fetch_regrant    a page granted again while fetched, on chip by the new
+                 deadline at the bound's shortest lead
+reserve_recheck  the page that a reserve spill makes room for opened, released
+                 or granted again before the spill ends: no further spill, the
+                 spilled page fetched back with its data, every frame returned
+grant_deadlines  16 pages in DDR granted in four cycles at the shortest lead
+                 of section 6.2, read latency 280 ns, four lanes at the peak:
+                 every page on chip by its deadline, margins printed,
+                 retransmissions opened on their deadlines are not late
+release_peak     every lane at the ingress peak in 512-word blocks, six lanes
+                 opening new blocks (and their releases) while two open
+                 retransmissions, release grants of decoded blocks beside
+                 them: ``llr_ready`` never falls
 ===============  ==============================================================
 
 The workload runs model DDR inside the bound of section 6.2. The benches pass
@@ -1167,6 +1223,31 @@ Mutants run in CI from the first landing whose benches pass, and each
 surviving mutant gets a better test. From RTL freeze, line and branch
 coverage must reach 90% at both levels, with a written reason for every
 exclusion.
+
+Four of the top's 30 drawn mutants survive. None changes a port or register
+in a way that a specification states, for the reasons in the table below.
+
+=================  ===========================================================
+module             mutant and the reason it survives
+=================  ===========================================================
+``top_axi``        ``w_strobe_q`` keeps its value through a ``clk_axi`` reset.
+                   WSTRB then differs only while WVALID is low, until the next
+                   burst's first beat loads the strobe. AXI gives WSTRB no
+                   meaning without WVALID, and the interface states no value
+                   for it then.
+``top_bank_pair``  ``valid_q`` of pair 1 is stuck at 1, so the idle pair reads
+                   row 0 of one SRAM in every idle cycle. The read bus register
+                   takes a pair's output only in the cycle after a scheduled
+                   read, before the next read changes it, so only the SRAM's
+                   pins differ.
+``lane_regs``      Bit 27 of lane 6's WORDS_DISCARDED is stuck at 0. The bit
+                   first sets after 2^27 discarded words, 137 ms at one word a
+                   ``clk_dem`` cycle, and the counter cannot be written.
+``top_spill``      Bit 1 of ``victim_index``'s reset value is inverted. The
+                   index is read only while ``victim_valid`` is set, which
+                   reset clears and which is set in the same cycle that loads
+                   the index, so the mutant is equivalent at every register.
+=================  ===========================================================
 
 13.4 Checks of the project's own
 --------------------------------

@@ -137,7 +137,7 @@ module top_ahb
           end
         end
 
-        // first error cycle; IDLE drives the second one
+        // first error cycle, IDLE drives the second
         ERROR_CYCLE: begin
           ready_q <= 1'b1;
           phase   <= IDLE;

@@ -71,8 +71,8 @@ module top_axi (
   input  logic          axi_rlast
 );
 
-  // Every burst is one page: 32 beats of 16 bytes, INCR, ID 0. Response bit 1
-  // marks SLVERR and DECERR, and IDs are not checked.
+  // Every burst is one page of 32 beats of 16 bytes, INCR, with ID 0.
+  // Response bit 1 marks SLVERR and DECERR, and IDs are not checked.
   localparam logic [7:0] BURST_LENGTH = 8'd31;
   localparam logic [2:0] BEAT_SIZE    = 3'd4;
   localparam logic [1:0] BURST_INCR   = 2'd1;

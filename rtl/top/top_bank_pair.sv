@@ -85,8 +85,8 @@ module top_bank_pair (
   // --------------------------------------------------------------------------
   // Pair select
   // --------------------------------------------------------------------------
-  // Loaded on every edge: it only has to hold the SRAM choice for the one
-  // cycle in which a read's data crosses to the read bus register.
+  // Loaded on every edge, since it only has to hold the SRAM choice for the
+  // one cycle in which a read's data crosses to the read bus register.
   always_ff @(posedge clk_core) begin
     read_ram_q <= ram_q;
   end

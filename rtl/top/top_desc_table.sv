@@ -472,7 +472,10 @@ module top_desc_table
                       && !self_lane[lane_candidate]
                       && !busy_index(lane_candidate_op.index, b_writer, b_op.index, c_writer, c_op.index);
 
-  // priority: self release, mover reports, lanes, grants, scan starts, scan
+  // Lane requests go ahead of the self releases, which the lane's own later
+  // requests wait for anyway, so that one lane's answer never queues behind
+  // the releases of other lanes' new blocks.
+  // priority: mover reports, lanes, self release, grants, scan starts, scan
   always_comb begin
     issue_op           = '0;
     issue              = 1'b0;
@@ -486,11 +489,7 @@ module top_desc_table
     scan_ready         = 1'b0;
     if (b_free && !init_busy) begin
       issue = 1'b1;
-      if (self_clear) begin
-        self_grant     = 1'b1;
-        issue_op.code  = OP_RELEASE;
-        issue_op.index = self_index;
-      end else if (spill_report_clear) begin
+      if (spill_report_clear) begin
         spill_report_ready = 1'b1;
         issue_op.code      = OP_SPILL_DONE;
         issue_op.index     = spill_report_index;
@@ -504,6 +503,10 @@ module top_desc_table
         lane_grant[lane_candidate]      = 1'b1;
         lane_grant_slot[lane_candidate] = lane_candidate_slot;
         issue_op                        = lane_candidate_op;
+      end else if (self_clear) begin
+        self_grant     = 1'b1;
+        issue_op.code  = OP_RELEASE;
+        issue_op.index = self_index;
       end else if (grant_clear) begin
         grant_op_ready    = 1'b1;
         issue_op.code     = grant_op_release ? OP_RELEASE : OP_GRANT;
@@ -534,17 +537,24 @@ module top_desc_table
   // ---------------------------------------------------------------------------
   // Stage B: descriptor read
   // ---------------------------------------------------------------------------
-  // Index bit 0 selects the macro, so the pages of one grant and the steps of
-  // a scan alternate between them. The write-back of stage E has the port;
-  // a read of the same macro waits one cycle, which also keeps it behind the
-  // write to its own index. Matches against stages B and C are held in A.
+  // Index bit 0 XOR lane bit 1 selects the macro. The pages of one grant and
+  // the steps of a scan alternate between the macros, and lane requests taken
+  // in turn use them in pairs of lanes, so that a read in stage B seldom meets
+  // the write-back of the request issued two cycles before it. The write-back
+  // of stage E has the port, and a read of the same macro waits one cycle,
+  // which also keeps it behind the write to its own index. Matches against stages B
+  // and C are held in A.
   logic [1:0]       macro_enable;
   logic [1:0]       macro_write;
   logic [1:0][7:0]  macro_addr;
   logic [1:0][63:0] macro_wdata;
   logic [1:0][63:0] macro_rdata;
 
-  assign b_read_go = b_valid && !(e_write && e_index[0] == b_op.index[0]);
+  function automatic logic macro_of(input logic [DESC_INDEX_BITS-1:0] index);
+    return index[0] ^ index[7];
+  endfunction
+
+  assign b_read_go = b_valid && !(e_write && macro_of(e_index) == macro_of(b_op.index));
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
@@ -553,13 +563,13 @@ module top_desc_table
         macro_write[macro]  = 1'b1;
         macro_addr[macro]   = init_row;
         macro_wdata[macro]  = '0;
-      end else if (e_write && e_index[0] == macro[0]) begin
+      end else if (e_write && macro_of(e_index) == macro[0]) begin
         macro_enable[macro] = 1'b1;
         macro_write[macro]  = 1'b1;
         macro_addr[macro]   = e_index[8:1];
         macro_wdata[macro]  = e_desc;
       end else begin
-        macro_enable[macro] = b_read_go && b_op.index[0] == macro[0];
+        macro_enable[macro] = b_read_go && macro_of(b_op.index) == macro[0];
         macro_write[macro]  = 1'b0;
         macro_addr[macro]   = b_op.index[8:1];
         macro_wdata[macro]  = e_desc;
@@ -608,7 +618,7 @@ module top_desc_table
       c_op    <= b_op;
       d_valid <= c_valid;
       d_op    <= c_op;
-      d_desc  <= macro_rdata[c_op.index[0]];
+      d_desc  <= macro_rdata[macro_of(c_op.index)];
     end
   end
 
@@ -636,12 +646,16 @@ module top_desc_table
   logic                       fetch_alloc_ok;
   logic [WORD_COUNT_BITS-1:0] closed_words;
   desc_t                      freed;
+  logic [LANES-1:0]           hint_held;
+  logic [LANES-1:0][5:0]      hint_page;
+  logic                       d_hinted;
 
   assign lane_op_d      = d_op.code inside {OP_LOOKUP, OP_OPEN, OP_CLOSE, OP_LOST};
   assign d_live         = d_valid && !(lane_op_d && lane_squash[d_op.index[8:6]]);
   assign lane_alloc_ok  = alloc_valid;
   assign fetch_alloc_ok = alloc_valid && above_reserve && fetch_slot;
   assign closed_words   = (d_op.combine && d_desc.words > d_op.words) ? d_desc.words : d_op.words;
+  assign d_hinted       = hint_held[d_op.index[8:6]] && hint_page[d_op.index[8:6]] == d_op.index[5:0];
 
   always_comb begin
     freed                   = '0;
@@ -675,7 +689,7 @@ module top_desc_table
     if (d_live) begin
       unique case (d_op.code)
 
-        // hint only: never allocates, waits or counts
+        // hint only, never allocates, waits or counts
         OP_LOOKUP: begin
           respond = 1'b1;
           status  = (d_desc.state inside {PAGE_OPEN, PAGE_ONCHIP}) ? PG_HIT : PG_MISS;
@@ -705,7 +719,7 @@ module top_desc_table
             retry = 1'b1;
             late  = d_op.combine && !d_op.late_seen;
           end else if (d_desc.state == PAGE_INDDR) begin
-            // Retransmission of a page in DDR: fetch it now at the most
+            // A retransmission of a page in DDR fetches it now at the most
             // urgent deadline, taking a reserved frame if need be.
             retry = 1'b1;
             late  = !d_op.late_seen;
@@ -799,11 +813,11 @@ module top_desc_table
           end
         end
 
-        // Closed, ungranted pages are spilled; a page whose DDR copy is
+        // Closed, ungranted pages are spilled. A page whose DDR copy is
         // still valid is dropped to INDDR without a write.
         OP_SCAN: begin
           if (d_desc.state == PAGE_ONCHIP && !d_desc.grant_pending && !d_desc.release_pending
-              && !d_desc.write_outstanding) begin
+              && !d_desc.write_outstanding && !d_hinted) begin
             if (d_desc.ddr_valid && spill_wanted) begin
               write         = 1'b1;
               frame_release = 1'b1;
@@ -834,10 +848,10 @@ module top_desc_table
           end
         end
 
-        // reserve rule: the granted page with the latest deadline goes out
+        // reserve rule, granted page with the latest deadline
         OP_RESERVE: begin
           if (d_desc.state == PAGE_ONCHIP && d_desc.grant_pending && !d_desc.release_pending
-              && !d_desc.write_outstanding && !above_reserve) begin
+              && !d_desc.write_outstanding && !d_hinted && !above_reserve) begin
             if (d_desc.ddr_valid) begin
               write         = 1'b1;
               frame_release = 1'b1;
@@ -927,6 +941,28 @@ module top_desc_table
     end
   end
 
+  // Pages held on chip for a lane's look-up
+  // A page that a LOOKUP found on chip is neither spilled nor dropped to DDR
+  // until the lane's next OPEN or LOST is answered. The lane reads lines on
+  // the looked-up frame before that OPEN and keeps them if it returns the
+  // same frame, which a page that left the chip and came back into the same
+  // frame would also do.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      hint_held <= '0;
+      hint_page <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_finish[lane] && d_op.code == OP_LOOKUP) begin
+          hint_held[lane] <= status == PG_HIT;
+          hint_page[lane] <= d_op.index[5:0];
+        end else if (lane_finish[lane] && d_op.code inside {OP_OPEN, OP_LOST}) begin
+          hint_held[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Stage E: write-back, responses and events
   // ---------------------------------------------------------------------------
@@ -981,7 +1017,7 @@ module top_desc_table
       scan_result_index    <= d_op.index;
       scan_result_waiting  <= d_desc.state == PAGE_INDDR && d_desc.grant_pending;
       scan_result_victim   <= d_desc.state == PAGE_ONCHIP && d_desc.grant_pending
-                              && !d_desc.release_pending && !d_desc.write_outstanding;
+                              && !d_desc.release_pending && !d_desc.write_outstanding && !d_hinted;
       scan_result_deadline <= d_desc.deadline;
       waiting_created      <= waiting;
       start_again          <= retry_start;

@@ -283,18 +283,19 @@ module top_spill
   // A grant that found a frame above the reserve but met the allocator or the
   // command register busy in that cycle is tried again from this queue within
   // a few cycles, instead of waiting a whole sweep. A full queue leaves the
-  // page to the sweep.
-  localparam int AGAIN_DEPTH = 4;
+  // page to the sweep, which starts one page a sweep, so the queue holds as
+  // many pages as the scheduler has entries.
+  localparam int AGAIN_DEPTH = 16;
 
   logic [AGAIN_DEPTH-1:0][DESC_INDEX_BITS-1:0] again_queue;
-  logic [2:0]                                  again_count;
+  logic [4:0]                                  again_count;
   logic                                        again_offer;
   logic                                        again_pop;
   logic                                        again_push;
 
   assign again_offer = again_count != '0 && fetch_slot && above_reserve;
   assign again_pop   = !sweep_start_valid && again_offer && start_ready;
-  assign again_push  = start_again && again_count != 3'(AGAIN_DEPTH);
+  assign again_push  = start_again && again_count != 5'(AGAIN_DEPTH);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -307,9 +308,9 @@ module top_spill
         end
       end
       if (again_push) begin
-        again_queue[again_count - 3'(again_pop)] <= start_again_index;
+        again_queue[4'(again_count - 5'(again_pop))] <= start_again_index;
       end
-      again_count <= again_count + 3'(again_push) - 3'(again_pop);
+      again_count <= again_count + 5'(again_push) - 5'(again_pop);
     end
   end
 

@@ -328,8 +328,8 @@ module top_staging
   // --------------------------------------------------------------------------
   // Error event pulses
   // --------------------------------------------------------------------------
-  // A spill and a fetch can fail in the same cycle; the second pulse is owed
-  // and sent in the next cycle.
+  // A spill and a fetch can fail in the same cycle. The second pulse is then
+  // owed and sent in the next cycle.
   logic [1:0] owed_q;
   logic [2:0] events;
   logic       event_q;

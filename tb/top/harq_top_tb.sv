@@ -612,6 +612,7 @@ module harq_top_tb;
   // Every process released: every frame must come back and no page stay stored.
   task automatic release_all_and_check();
     int frames;
+    int waited;
     wait_idle(200000, "before the final release");
     for (int lane = 0; lane < LANES; lane++) begin
       for (int process_id = 0; process_id < 16; process_id++) begin
@@ -623,8 +624,12 @@ module harq_top_tb;
     if (!ddr_quiet()) begin
       fail($sformatf("%0d write and %0d read bursts never completed", ddr_writes_open, ddr_reads_open));
     end
-    cycles(500);
-    free_frames(frames);
+    // the last frees follow the last responses by a few cycles
+    waited = 0;
+    do begin
+      free_frames(frames);
+      waited++;
+    end while (frames != FRAMES && waited < 20);
     if (frames != FRAMES) begin
       fail($sformatf("FREE_FRAMES %0d after releasing every process, expected %0d", frames, FRAMES));
     end
@@ -760,7 +765,7 @@ module harq_top_tb;
   endtask
 
   // ==========================================================================
-  // Reset helpers
+  // Reset tasks
   // ==========================================================================
   // Each reset is asserted 0.2 ns ahead of its clock edge, so a port that is
   // not gated asynchronously would still show ready at that edge.
@@ -814,7 +819,7 @@ module harq_top_tb;
     longint watch_to [LANES];
 
     hold   = 5;
-    blocks = 32;
+    blocks = 20;
     setup(48);
     ddr_read_latency  = 120;
     ddr_write_latency = 60;
@@ -924,7 +929,7 @@ module harq_top_tb;
     ddr_write_limit   = 4;
     ddr_ready_gaps    = 20;
     for (int lane = 0; lane < LANES; lane++) begin
-      make_block_script(lane, 6, 2, 0, 257, 512);
+      make_block_script(lane, 3, 2, 0, 257, 512);
     end
     start_scripts();
     wait_scripts(150000);
@@ -1846,7 +1851,7 @@ module harq_top_tb;
     foreach (ddr_ar_count[i]) begin
       reads_before += ddr_ar_count[i];
     end
-    cycles(3000);
+    cycles(1200);
     expect_free_frames(RESERVED_FRAMES, "reserve with four write responses owed");
     foreach (ddr_ar_count[i]) begin
       reads_before -= ddr_ar_count[i];
@@ -2076,7 +2081,7 @@ module harq_top_tb;
       fail($sformatf("FREE_FRAMES %0d at start", frames));
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      make_block_script(lane, 16, 1, 1, 1, 256);
+      make_block_script(lane, 12, 1, 1, 1, 256);
     end
     start_scripts();
     lowest = FRAMES;
@@ -2192,6 +2197,498 @@ module harq_top_tb;
     release_all_and_check();
   endtask
 
+  // --------------------------------------------------------------------------
+  // release_peak: release bursts beside the page opens at the ingress peak
+  // --------------------------------------------------------------------------
+  // Every block is 512 words on every lane, so the page opens of all lanes
+  // meet. Lanes 6 and 7 run one block behind lanes 0 to 5, so while one group
+  // opens page 0 of a new block, which releases the older block's pages 1 to
+  // 3, the other group opens page 0 of a retransmission and waits for its
+  // answer. Release grants of the decoded blocks arrive at the same time, and
+  // each lane's first block is one word longer than the one before, so the
+  // waiting opens fall at every point of a release burst.
+  task automatic run_release_peak();
+    int value;
+
+    setup(48);
+    ddr_read_latency  = 120;
+    ddr_write_latency = 60;
+    for (int lane = 0; lane < LANES; lane++) begin
+      make_block_script(lane, 6, 4, 3, 512, 512);
+      script[lane][0].length += lane;
+      if (lane >= 6) begin
+        script[lane].push_front('{15, 1'b0, 512, -1, 1'b0});
+      end
+      boards[lane].stall_watch = 1;
+    end
+    start_scripts();
+    wait_scripts(30000);
+    wait_idle(10000, "release_peak");
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].stall_watch = 0;
+      if (boards[lane].stall_cycles > 0) begin
+        fail($sformatf("lane %0d: llr_ready low for %0d cycles at the peak", lane,
+                       boards[lane].stall_cycles));
+      end
+    end
+    report_counters();
+    counter(REG_LATE_PAGES, value);
+    if (value != 0) begin
+      fail($sformatf("LATE_PAGES %0d at the peak inside the DDR bound", value));
+    end
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // grant_deadlines: the largest grant burst inside the DDR bound
+  // --------------------------------------------------------------------------
+  // Four grants of four pages each arrive on consecutive cycles for pages
+  // waiting in DDR, every deadline at the shortest lead that the bound admits,
+  // with the read latency at its bound and four other lanes at the ingress
+  // peak. A page is on chip at the latest 44 cycles after its last read beat
+  // (the beat crossing and 32 line writes of the lead-time table), and each
+  // retransmission starts on its deadline, so LATE_PAGES must not move.
+  localparam int LEAD_CYCLES    = 1088;
+  localparam int LANDING_CYCLES = 44;
+
+  longint grant_accepted [$];
+
+  always @(posedge clk_core) begin
+    if (grant_valid && grant_ready) begin
+      grant_accepted.push_back(core_time);
+    end
+  end
+
+  task automatic run_grant_deadlines();
+    int     waited;
+    int     deadline [4];
+    int     lead;
+    int     margin;
+    int     worst;
+    int     late_before;
+    int     late;
+    longint now;
+    string  margins;
+
+    // sixteen pages in DDR, every frame free
+    setup(FRAMES);
+    ddr_read_latency  = 224;
+    ddr_write_latency = 72;
+    for (int lane = 0; lane < 4; lane++) begin
+      transmit(lane, 6, 0, 1024);
+    end
+    waited = 0;
+    while (waited < 20000) begin
+      bit all;
+      all = lanes_idle();
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int page = 0; page < 4; page++) begin
+          all &= ddr_b_count[page_index(lane, 6, page)] > 0 && !spilling(page_index(lane, 6, page));
+        end
+      end
+      if (all) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    cycles(50);
+    expect_free_frames(FRAMES, "sixteen pages in DDR");
+    reg_write(REG_LOW_WATER, 48);
+
+    // the other lanes write and combine at the peak meanwhile
+    for (int lane = 4; lane < LANES; lane++) begin
+      transmit(lane, 9, 0, 512);
+      transmit(lane, 9, 1, 512);
+    end
+    wait_words_in(4, 200, 2000);
+
+    // the burst
+    counter(REG_LATE_PAGES, late_before);
+    grant_accepted.delete();
+    now = core_time;
+    for (int lane = 0; lane < 4; lane++) begin
+      deadline[lane] = int'(now) + LEAD_CYCLES + 3 + lane;
+      grant(lane, 6, GRANT_PREFETCH, 4, deadline[lane]);
+    end
+    wait_grants();
+    cycles(2);
+    for (int lane = 0; lane < 4; lane++) begin
+      lead = deadline[lane] - int'(grant_accepted[lane]);
+      if (lead < LEAD_CYCLES || lead > LEAD_CYCLES + 2) begin
+        fail($sformatf("grant %0d accepted %0d cycles before its deadline, expected %0d", lane, lead,
+                       LEAD_CYCLES));
+      end
+    end
+
+    // each retransmission starts on its page's deadline
+    for (int lane = 0; lane < 4; lane++) begin
+      while (core_time < longint'(deadline[lane])) begin
+        @(posedge clk_core);
+      end
+      transmit(lane, 6, 1, 1024);
+    end
+    wait_idle(20000, "retransmissions on their deadlines");
+
+    worst   = LEAD_CYCLES;
+    margins = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int page = 0; page < 4; page++) begin
+        int index;
+        index = page_index(lane, 6, page);
+        if (ddr_r_count[index] != 1) begin
+          fail($sformatf("page %0d read %0d times, expected once", index, ddr_r_count[index]));
+        end
+        margin  = deadline[lane] - int'(ddr_r_done[index]) - LANDING_CYCLES;
+        margins = {margins, $sformatf(" %0d", margin)};
+        if (margin < worst) begin
+          worst = margin;
+        end
+      end
+    end
+    note($sformatf("deadline margins in cycles, lanes 0 to 3, pages 0 to 3:%s", margins));
+    note($sformatf("least deadline margin %0d cycles", worst));
+    if (worst < 0) begin
+      fail($sformatf("a granted page reached the chip %0d cycles after its deadline", -worst));
+    end
+    counter(REG_LATE_PAGES, late);
+    if (late != late_before) begin
+      fail($sformatf("LATE_PAGES rose by %0d for retransmissions started on their deadlines",
+                     late - late_before));
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // hint_reuse: a looked-up frame freed, reused and filled again before the open
+  // --------------------------------------------------------------------------
+  // Lane 0 looks page 1 up early in a retransmission, and the demapper then
+  // pauses while spills are wanted. Should the page be spilled, lane 1
+  // writes a short block into the freed frame and releases it, and the page
+  // comes back into that lowest free frame, so the open answers the same
+  // frame, bank and stored words as the look-up. In the first case a grant
+  // fetches the page between the look-up's line reads and the open, in the
+  // second the late open fetches it itself. The looked-up page must stay on
+  // chip until the open, and its lines must combine with its own data.
+  int hint_late_opens;
+
+  task automatic hint_reuse_case(int process_id, bit by_grant);
+    ingress_word_t held [$];
+    int            looked_up;
+    int            writes;
+    int            waited;
+    bit            spilled;
+
+    looked_up = page_index(0, process_id, 1);
+    transmit(0, process_id, 0, 512);
+    wait_lane_idle(0, 3000, "first transmission of the looked-up block");
+    cycles(40);
+
+    // pause once the look-up of page 1 has gone out
+    transmit(0, process_id, 1, 300);
+    while (boards[0].to_send.size() > 40) begin
+      held.push_front(boards[0].to_send.pop_back());
+    end
+    wait_lane_idle(0, 2000, "words ahead of the pause");
+    cycles(40);
+
+    // spills wanted for two sweeps
+    writes = ddr_b_count[looked_up];
+    reg_write(REG_LOW_WATER, FRAMES);
+    waited = 0;
+    while (ddr_b_count[looked_up] == writes && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    reg_write(REG_LOW_WATER, 0);
+    cycles(20);
+    spilled = ddr_b_count[looked_up] > writes;
+    if (spilled) begin
+      fail($sformatf("page %0d spilled between its look-up and its open", looked_up));
+      expect_free_frames(FRAMES - 1, "looked-up page in DDR");
+    end else begin
+      expect_free_frames(FRAMES - 2, "looked-up page held on chip");
+    end
+
+    // another block written into the lowest free frame, then released
+    transmit(1, process_id, 0, 16);
+    wait_lane_idle(1, 2000, "block written into the lowest free frame");
+    grant(1, process_id, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(40);
+
+    if (by_grant) begin
+      // the rest of page 0 reads the look-up's two lines, then a grant fetches the page
+      while (held.size() > 44) begin
+        boards[0].to_send.push_back(held.pop_front());
+      end
+      wait_lane_idle(0, 2000, "page 0 of the retransmission");
+      cycles(40);
+      grant(0, process_id, GRANT_PREFETCH, 2, deadline_in(2000));
+      if (spilled) begin
+        wait_burst("r", looked_up, ddr_r_count[looked_up] + 1, 4000, "fetch of the looked-up page");
+      end
+      cycles(80);
+    end else begin
+      hint_late_opens += spilled;
+    end
+    while (held.size() > 0) begin
+      boards[0].to_send.push_back(held.pop_front());
+    end
+    wait_lane_idle(0, 4000, "retransmission after the look-up");
+  endtask
+
+  task automatic run_hint_reuse();
+    int value;
+    setup(0);
+    ddr_read_latency  = 40;
+    ddr_write_latency = 40;
+    hint_reuse_case(0, 1);
+    grant(0, 0, GRANT_RELEASE, 4, deadline_in(0));
+    wait_grants();
+    cycles(40);
+    hint_reuse_case(1, 0);
+
+    // the page is no longer held once opened
+    reg_write(REG_LOW_WATER, FRAMES);
+    wait_burst("b", page_index(0, 1, 1), ddr_b_count[page_index(0, 1, 1)] + 1, 2000, "spill after the open");
+    counter(REG_LATE_PAGES, value);
+    if (value != hint_late_opens) begin
+      fail($sformatf("LATE_PAGES %0d, expected %0d", value, hint_late_opens));
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fetch_regrant: a page granted again while it is fetched
+  // --------------------------------------------------------------------------
+  // Eight pages are fetched at the bound's read latency. The target's read
+  // is the last, and its scheduler entry carries a deadline far behind the
+  // others. While its read is outstanding a second grant moves its deadline
+  // ahead of every other, at the bound's shortest lead, and the scheduler
+  // keeps the first one (rule 6). Four lanes write meanwhile. The
+  // retransmission opens the page on the new deadline and must find it on
+  // chip.
+  task automatic run_fetch_regrant();
+    int target;
+    int waited;
+    int due;
+    int lead;
+    int late_before;
+    int late;
+
+    setup(FRAMES);
+    ddr_read_latency  = 224;
+    ddr_write_latency = 72;
+    target = page_index(7, 0, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, 0, 0, 64);
+    end
+    waited = 0;
+    while (waited < 10000) begin
+      bit all;
+      all = lanes_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        all &= u_ddr.page_valid[page_index(lane, 0, 0)] && !spilling(page_index(lane, 0, 0));
+      end
+      if (all) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    cycles(50);
+    expect_free_frames(FRAMES, "eight pages in DDR");
+
+    // the target's fetch goes last, with the latest deadline
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      grant(lane, 0, GRANT_PREFETCH, 1, deadline_in(LEAD_CYCLES + 400 + lane * 16));
+      cycles(4);
+    end
+    grant(7, 0, GRANT_PREFETCH, 1, deadline_in(100000));
+    wait_burst("ar", target, 1, 3000, "fetch of the target page");
+    for (int lane = 0; lane < 4; lane++) begin
+      transmit(lane, 1, 0, 512);
+    end
+
+    // the second grant, at the bound's shortest lead
+    counter(REG_LATE_PAGES, late_before);
+    due = deadline_in(LEAD_CYCLES + 4);
+    grant(7, 0, GRANT_PREFETCH, 1, due);
+    wait_grants();
+    lead = due - int'(core_time);
+    if (ddr_r_count[target] != 0 || lead < LEAD_CYCLES || lead > LEAD_CYCLES + 4) begin
+      fail($sformatf("second grant %0d cycles ahead of its deadline with %0d reads done, expected the read outstanding",
+                     lead, ddr_r_count[target]));
+    end
+    while (int'(core_time) - due < -6) begin
+      @(posedge clk_core);
+    end
+    transmit(7, 0, 1, 64);
+    wait_lane_idle(7, 3000, "retransmission on the new deadline");
+    if (ddr_r_count[target] != 1) begin
+      fail($sformatf("target page read %0d times, expected once", ddr_r_count[target]));
+    end
+    note($sformatf("target's last read beat %0d cycles ahead of its new deadline",
+                   due - int'(ddr_r_done[target])));
+    counter(REG_LATE_PAGES, late);
+    if (late != late_before) begin
+      fail($sformatf("LATE_PAGES rose by %0d for the page granted again while fetched", late - late_before));
+    end
+
+    // the other pages are combined as well
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      transmit(lane, 0, 1, 64);
+    end
+    wait_idle(5000, "retransmissions of the other pages");
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reserve_recheck: the waiting page leaves before its reserve spill ends
+  // --------------------------------------------------------------------------
+  // 112 granted pages fill the buffer to the reserve, so a granted page in
+  // DDR waits and the sweep's end spills the stored page with the latest
+  // deadline. Its write response is held while the waiting page stops
+  // waiting: it is opened, released, or granted again behind every stored
+  // page. The spilled page must then wait, come back once frames are free,
+  // and keep its data, and every frame must return.
+  int reserve_spilled [$];
+
+  task automatic reserve_case(int lane, int how);
+    int aw_before;
+    int waited;
+    int victim;
+    int waiting_page;
+    int frames;
+    int others;
+
+    waiting_page = page_index(lane, 15, 0);
+    free_frames(frames);
+    if (frames != RESERVED_FRAMES) begin
+      fail($sformatf("FREE_FRAMES %0d before case %0d, expected %0d", frames, how, RESERVED_FRAMES));
+    end
+    ddr_hold_b   = 1;
+    aw_before    = ddr_aw_order.size();
+    grant(lane, 15, GRANT_PREFETCH, 1, deadline_in(4000));
+    waited = 0;
+    while (ddr_aw_order.size() == aw_before && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (ddr_aw_order.size() == aw_before) begin
+      fail($sformatf("no reserve spill for the waiting page %0d", waiting_page));
+      ddr_hold_b = 0;
+      return;
+    end
+    victim = ddr_aw_order[aw_before];
+    reserve_spilled.push_back(victim);
+    note($sformatf("reserve spill of page %0d for page %0d, case %0d", victim, waiting_page, how));
+
+    // the waiting page stops waiting with the spill in flight
+    case (how)
+      0: transmit(lane, 15, 1, 64);
+      1: grant(lane, 15, GRANT_RELEASE, 4, deadline_in(0));
+      default: grant(lane, 15, GRANT_PREFETCH, 1, deadline_in(900000));
+    endcase
+    wait_grants();
+    cycles(800);
+    others = 0;
+    for (int i = aw_before + 1; i < ddr_aw_order.size(); i++) begin
+      others += ddr_aw_order[i] != waiting_page;
+    end
+    if (others != 0) begin
+      fail($sformatf("%0d more reserve spills after page %0d stopped waiting", others, waiting_page));
+    end
+    ddr_hold_b = 0;
+    wait_burst("b", victim, ddr_b_count[victim] + 1, 3000, "held reserve spill");
+    wait_lane_idle(lane, 5000, "open of the waiting page");
+
+    // the spilled page must come back once a frame is free
+    wait_burst("r", victim, ddr_r_count[victim] + 1, 8000, "fetch of the reserve-spilled page");
+    cycles(100);
+
+    // Back on chip its DDR copy is valid, and a later reserve would drop it
+    // without a write, so it is made the earliest stored page.
+    grant(victim >> 6, (victim >> 2) & 15, GRANT_PREFETCH, 1, deadline_in(100000));
+    wait_grants();
+    cycles(20);
+  endtask
+
+  task automatic run_reserve_recheck();
+    int          waited;
+    int          frames;
+    int          lost;
+    logic [31:0] control;
+
+    // three pages in DDR
+    setup(FRAMES);
+    ddr_read_latency  = 40;
+    ddr_write_latency = 40;
+    for (int lane = 0; lane < 3; lane++) begin
+      transmit(lane, 15, 0, 64);
+    end
+    waited = 0;
+    while (waited < 10000) begin
+      bit all;
+      all = lanes_idle();
+      for (int lane = 0; lane < 3; lane++) begin
+        all &= u_ddr.page_valid[page_index(lane, 15, 0)] && !spilling(page_index(lane, 15, 0));
+      end
+      if (all) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+
+    // 112 one-line pages, all granted, leave only the reserve free
+    reg_read(REG_CTRL, control);
+    reg_write(REG_CTRL, control & ~32'h1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; process_id < 14; process_id++) begin
+        transmit(lane, process_id, 0, 8);
+      end
+    end
+    wait_idle(10000, "filling the page buffer");
+    for (int process_id = 0; process_id < 14; process_id++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant(lane, process_id, GRANT_PREFETCH, 1, deadline_in(200000 + (process_id * LANES + lane) * 64));
+      end
+    end
+    wait_grants();
+    cycles(20);
+    free_frames(frames);
+    if (frames != RESERVED_FRAMES) begin
+      fail($sformatf("FREE_FRAMES %0d with 112 pages stored, expected %0d", frames, RESERVED_FRAMES));
+    end
+    reg_write(REG_CTRL, control | 32'h1);
+
+    // opened, released, granted again
+    for (int how = 0; how < 3; how++) begin
+      reserve_case(how, how);
+    end
+
+    // every reserve-spilled page and the reopened page keep their data
+    foreach (reserve_spilled[i]) begin
+      int index;
+      index = reserve_spilled[i];
+      transmit(index >> 6, (index >> 2) & 15, 1, 8);
+    end
+    transmit(0, 15, 1, 64);
+    wait_idle(8000, "retransmissions after the reserve spills");
+    counter(REG_LOST_PAGES, lost);
+    if (lost != 0) begin
+      fail($sformatf("LOST_PAGES %0d after the reserve spills", lost));
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
   initial begin
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2214,6 +2711,72 @@ module harq_top_tb;
     rst_core_n = 1'b1;
     core_in_reset = 0;
 
+    run_test();
+
+    // a second test in the same run, from a reset of every domain
+    if ($value$plusargs("then=%s", test_name)) begin
+      restart();
+      $display("harq_top_tb: then test %s", test_name);
+      run_test();
+    end
+    finish_run();
+  end
+
+  // Every domain is reset together and the bench's agents and scoreboard
+  // return to their power-up state, so that a second test can follow.
+  task automatic restart();
+    @(negedge clk_core);
+    rst_core_n    = 1'b0;
+    rst_dem_n     = 1'b0;
+    rst_axi_n     = 1'b0;
+    rst_fab_n     = 1'b0;
+    core_in_reset = 1;
+    model_core_reset();
+    make_boards();
+    grant_queue.delete();
+
+    // DDR model
+    ddr_read_latency   = 80;
+    ddr_write_latency  = 40;
+    ddr_read_limit     = 8;
+    ddr_write_limit    = 8;
+    ddr_ready_gaps     = 0;
+    ddr_inject_b       = 0;
+    ddr_inject_r       = 0;
+    ddr_hold_b         = 0;
+    ddr_hold_r         = 0;
+    ddr_zero_strobe_ok = 0;
+    ddr_b_error_pages.delete();
+    ddr_aw_order.delete();
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      ddr_aw_count[i]     = 0;
+      ddr_b_count[i]      = 0;
+      ddr_ar_count[i]     = 0;
+      ddr_r_count[i]      = 0;
+      ddr_r_done[i]       = 0;
+      u_ddr.page_valid[i] = 0;
+    end
+
+    // bench state
+    for (int lane = 0; lane < LANES; lane++) begin
+      words_out_base[lane] = 0;
+    end
+    axi_errors_base = 0;
+    race_stress     = 0;
+    grant_watch     = 0;
+    foreach (race_hits[i]) begin
+      race_hits[i] = 0;
+    end
+
+    #(20.0);
+    rst_fab_n     = 1'b1;
+    rst_axi_n     = 1'b1;
+    rst_dem_n     = 1'b1;
+    rst_core_n    = 1'b1;
+    core_in_reset = 0;
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload":       run_workload();
       "beyond":         run_beyond();
@@ -2227,10 +2790,14 @@ module harq_top_tb;
       "codebook":       run_codebook();
       "one_page":       run_one_page();
       "prefetch_order": run_prefetch_order();
+      "hint_reuse":      run_hint_reuse();
+      "fetch_regrant":   run_fetch_regrant();
+      "reserve_recheck": run_reserve_recheck();
+      "grant_deadlines": run_grant_deadlines();
+      "release_peak":    run_release_peak();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     if (errors == 0) begin

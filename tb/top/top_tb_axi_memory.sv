@@ -265,6 +265,7 @@ module top_tb_axi_memory
           burst_t item;
           item = read_queue.pop_front();
           ddr_r_count[item.index]++;
+          ddr_r_done[item.index] = core_time;
           trace_event($sformatf("DDR read done page %0d", item.index));
           ddr_reads_open--;
           read_beat = 0;

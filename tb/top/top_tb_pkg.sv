@@ -53,6 +53,8 @@ package top_tb_pkg;
   int          ddr_writes_open;
   int          ddr_reads_open;
   int          ddr_aw_order [$];
+  // core_time of each page's last read beat
+  longint      ddr_r_done [DESCRIPTORS];
 
   // grant driver
   grant_item_t grant_queue [$];
@@ -78,7 +80,7 @@ package top_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Field helpers
+  // Field functions
   // --------------------------------------------------------------------------
   function automatic logic [63:0] grant_data(int deadline, int lane, int process_id,
                                              int kind, int pages);
