@@ -86,13 +86,23 @@ SIGNOFF_TOP  := $(BUILD)/so_top_full
 
 .PHONY: signoff-lane signoff-top signoff
 signoff-lane: $(LANE)/final.gds
-	signoff run signoff/harq_lane.toml --out $(SIGNOFF_LANE) > $(BUILD)/so_lane_full.log 2>&1; \
+	signoff run signoff/harq_lane.toml --record --out $(SIGNOFF_LANE) > $(BUILD)/so_lane_full.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/so_lane_full.log; exit $$status
 
 signoff-top: $(TOP)/final.gds $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
-	signoff run signoff/harq_top.toml --out $(SIGNOFF_TOP) > $(BUILD)/so_top_full.log 2>&1; \
+	signoff run signoff/harq_top.toml --record --out $(SIGNOFF_TOP) > $(BUILD)/so_top_full.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/so_top_full.log; exit $$status
 
 signoff: signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) checks
+
+# Release runs, after the whole runs have recorded their figures.
+.PHONY: release-lane release-top
+release-lane: $(LANE)/final.gds
+	signoff run signoff/harq_lane.toml --release --out $(BUILD)/so_lane_release > $(BUILD)/so_lane_release.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/so_lane_release.log; exit $$status
+
+release-top: $(TOP)/final.gds $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
+	signoff run signoff/harq_top.toml --release --out $(BUILD)/so_top_release > $(BUILD)/so_top_release.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/so_top_release.log; exit $$status

@@ -252,9 +252,10 @@ set clock_trunk_layers    M6-M7
 # -----------------------------------------------------------------------------
 # The SRAM inputs need 50 ps of hold at every corner, which plain buffers
 # reach only in long strings, so hold repair may use the delay cells too.
-# Timed flat at FF alone, hold into the staging register files came out
-# 22 ps under what the repair saw with both corners loaded, so the top keeps
-# 25 ps in hand.
+# The tree and route stages read the port budgets before any wire delay is
+# known, which left the AXI inputs' hold 22 to 28 ps better than sign-off's,
+# so the top keeps 25 ps in hand there. The stages on the routed database
+# count from the routed tree.
 set setup_margin 10.0
 set hold_margin  25.0
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
