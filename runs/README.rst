@@ -31,6 +31,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_top_2`_            harq_top    sign-off (stop)   -118.6    -903.4     -267.5   1,379     94       8,069.7
 `signoff_top_3`_            harq_top    sign-off          -115.7    -908.1     -270.3   not read  0        8,317.0
 `signoff_lane_4`_           harq_lane   sign-off (pass)   +33.9     0.0        +5.7     17        0        5,084.0
+`top_clock_trunk`_          harq_top    clock tree        not read  not read   not run  not run   not run  not read
+`top_route_4`_              harq_top    GDS               +20.6     0.0        +15.3    6         0        8,343.4
+`signoff_lane_5`_           harq_lane   sign-off (pass)   +37.1     0.0        +13.2    1         0        5,216.7
 ==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -49,6 +52,14 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_top_2: signoff_top_2.rst
 .. _signoff_top_3: signoff_top_3.rst
 .. _signoff_lane_4: signoff_lane_4.rst
+.. _top_clock_trunk: top_clock_trunk.rst
+.. _top_route_4: top_route_4.rst
+.. _signoff_lane_5: signoff_lane_5.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.
+
+The directed tests of the weaknesses left after RTL freeze, and the changes
+that they led to, are recorded in `bench_weaknesses_top
+<bench_weaknesses_top.rst>`_ and `bench_weaknesses_lane
+<bench_weaknesses_lane.rst>`_.

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 signoff_lane_5: the lane with 15 ps of hold margin
-=================================================
+===================================================
 
 Flat timing of the first top on the new outline (`top_route_4
 <top_route_4.rst>`_) missed hold at FF by 0.6 ps inside lane 7, on the path

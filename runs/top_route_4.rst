@@ -25,7 +25,7 @@ stay empty.
 The table lists the overflow by region of the first build.
 
 ==============================  ==================
-Region (um)             Overflow (tracks)
+Region                          Overflow (tracks)
 ==============================  ==================
 north band, x 120 to 320        1,334
 south band, x 120 to 320        246
@@ -43,7 +43,7 @@ the detailed router's violations too.
 Trial                                                       Overflow        Detailed
                                                             (tracks)        route
 ==========================================================  ==============  ============
-first build: density 0.60, reserve 0.25 on M2 to M7        1,710           0 violations
+first build: density 0.60, reserve 0.25 on M2 to M7         1,710           0 violations
 spine 6.5 um lower, north band 31 um, south band 18 um      2,333           0 violations
 reserve 0.10 on M6 and M7 (global route only)               10
 reserve 0.15 on M2 and M4, 0.10 on M6 and M7 (same)         1
