@@ -99,8 +99,9 @@ $(BUILD)/%/5_place.stamp: $(BUILD)/%/4_scan_stitch.odb flow/place.tcl tools/layo
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.stamp
 	$(call layout,$*,flow/place.tcl,$(BUILD)/$*/5_place.log)
 
-# The top's floorplan places the lane's abstract.
-$(TOP)/1_floorplan.stamp: $(LANE_VIEWS)
+# The top's floorplan places the lane's abstract, and the stages from the
+# tree on also time it at FF.
+$(TOP)/1_floorplan.stamp: $(LANE_VIEWS) $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
 
 # -----------------------------------------------------------------------------
 # Lane abstract for the top
