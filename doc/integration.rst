@@ -11,10 +11,14 @@ It contains eight instances of the hardened lane ``harq_lane`` in two rows,
 the 22 SRAMs of the page buffer, descriptors and staging on the spine and in
 the north-west corner, and the top's own logic around them. The ports,
 protocols and registers are specified in Tyree-HARQ interface, and the
-design in Tyree-HARQ specification. Every figure below names the run that
-gave it. The runs are whole sign-off runs of each level (signoff_lane_3,
-signoff_top_3) and the project's own checks on the same routed databases
-(own_checks).
+design in Tyree-HARQ specification.
+
+Every figure below names the run that gave it. Both levels were built from
+a clean checkout by ``make signoff``, which then ran the whole sign-off of
+the lane (run signoff_lane_6) and of the top (run signoff_top_4). The lane
+was built at commit ``2b699a5`` and the top at ``39ace99``, which differs
+from it only in a dependency of the top's layout stages in the makefile. The
+project's own checks (run own_checks) read the same routed databases.
 
 1.1 Outline
 -----------
@@ -22,19 +26,21 @@ signoff_top_3) and the project's own checks on the same routed databases
 The outlines of both levels, as routed and signed off, are listed below. The
 origin is the die's south-west corner.
 
-==================  ========================  ========================  ==============
-item                harq_top                  harq_lane                 run
-==================  ========================  ========================  ==============
-die                 513.216 x 342.360 um      98.280 x 96.660 um        signoff_top_3,
-                                                                        signoff_lane_3
-core                511.056 x 340.200 um      97.200 x 95.580 um        signoff_top_3,
-                                                                        signoff_lane_3
-keep-out            x 429.44 to 513.216 um,                             signoff_top_3
-                    y 0 to 104.98 um
-                    (83.78 x 104.98 um, 5.0%
-                    of the die)
-routing layers      M1 to M7                  M1 to M5
-==================  ========================  ========================  ==============
+==================  ==========================  ========================  ==============
+item                harq_top                    harq_lane                 run
+==================  ==========================  ========================  ==============
+die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_4,
+                                                                          signoff_lane_6
+die area            164,791 um2                 9,053 um2                 signoff_top_4,
+                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_6
+core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_4,
+                                                                          signoff_lane_6
+keep-out            x 417.344 to 497.016 um,                              signoff_top_4
+                    y 0 to 103.360 um
+                    (79.672 x 103.360 um,
+                    5.0% of the die)
+routing layers      M1 to M7                    M1 to M5
+==================  ==========================  ========================  ==============
 
 The keep-out holds the SoC's voltage monitor. The block places no cells in it
 and has placement and routing blockages on M1 to M5 there, so only the
@@ -42,18 +48,13 @@ block's own M6 and M7 wires and its M7 supply straps cross it. The block uses
 no layer above M7, and M8 and above are free for the SoC over the whole
 outline. The LEF view of the block obstructs M1 to M7 over the whole die.
 
-The specification derives a smaller outline from the routed lane (die 497.02
-x 331.56 um with a lane of 95.256 x 95.040 um, Tyree-HARQ specification,
-section 10). It has not been built, and every figure below is that of
-the outline above.
-
 ==============================================================================
 2 Pins
 ==============================================================================
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges. Each lane's LLR and decoder ports stand on the outer edge beside
-their lane. The pins by edge in the routed top (run signoff_top_3) are
+their lane. The pins by edge in the routed top (run signoff_top_4) are
 listed below.
 
 =======  =====  ======  ====================================================
@@ -68,9 +69,9 @@ east     M4     66      ``grant_``
 =======  =====  ======  ====================================================
 
 The clock pins are placed as follows. ``clk_core`` and ``clk_dem`` enter on
-the north edge at x = 296.41 and 296.51 um, in the channel between lanes 1
-and 2. ``clk_axi`` enters on the north edge at x = 29.82 um, above the
-staging macros, and ``clk_fab`` on the west edge at y = 214.24 um.
+the north edge at x = 286.24 and 286.33 um, in the channel between lanes 1
+and 2. ``clk_axi`` enters on the north edge at x = 23.68 um, above the
+staging macros, and ``clk_fab`` on the west edge at y = 204.35 um.
 
 A lane has 156 signal pins on its outer edge (``llr_``, ``dec_``) and 420 on
 its inner edge (``pb_``, ``pg_``, ``cfg_``, clocks, resets, scan), all on M5,
@@ -91,13 +92,14 @@ level    layer        width        pitch        use
 both     M1, M2       0.018 um     rows         cell rails
 lane     M5           0.120 um     5.4 um       straps and supply pins
 top      M5           0.120 um     5.4 um       straps between the macros
+top      M5           0.120 um     1.08 um      straps over each SRAM
 top      M6           0.288 um     5.4 um       straps across the lanes and
                                                 macros
 top      M7           0.544 um     5.4 um       upright straps over the whole
                                                 core, the block's supply pins
 =======  ===========  ===========  ===========  ===============================
 
-The SoC's grid connects to the block's M7 straps, 94 for VDD and 94 for
+The SoC's grid connects to the block's M7 straps, 91 for VDD and 91 for
 VSS, which run over the full core height, through vias from M8. The top
 reaches the lanes' M5 straps from its M6 straps, and each SRAM from M5 straps
 of its own.
@@ -110,15 +112,15 @@ measured are listed below.
 =======  ========  ===================  ===================  ===============
 level    share     VDD                  VSS                  run
 =======  ========  ===================  ===================  ===============
-lane     1%        0.31% (2.16 mV)      0.27% (1.89 mV)      signoff_lane_3
-top      2%        0.81% (5.66 mV)      1.00% (6.98 mV)      signoff_top_3
+lane     1%        0.25% (1.75 mV)      0.27% (1.87 mV)      signoff_lane_6
+top      2%        0.92% (6.42 mV)      1.03% (7.21 mV)      signoff_top_4
+sum      3%        1.17% (8.17 mV)      1.30% (9.08 mV)
 =======  ========  ===================  ===================  ===============
 
-Both levels together drop 1.12% on VDD and 1.27% on VSS at most. The drop of the SoC's own
-grid down to the block's M7 straps is outside this budget and belongs to the
-SoC. The SRAM views carry no power data, so the analysis takes 5 mW per
-``fakeram_256x128`` and 3 mW per other SRAM (98 mW for the 22 macros), and
-the IR figures are estimates.
+The drop of the SoC's own grid down to the block's M7 straps is outside this
+budget and belongs to the SoC. The SRAM views carry no power data, so the
+analysis takes 5 mW per ``fakeram_256x128`` and 3 mW per other SRAM (98 mW
+for the 22 macros), and the IR figures are estimates.
 
 ==============================================================================
 4 Clocks
@@ -127,46 +129,49 @@ the IR figures are estimates.
 The block takes four clocks, asynchronous to one another. No divided or
 generated clock enters the block, and each port belongs to exactly one
 clock. Hold uncertainty is 8 ps on every clock, and in the ``shift`` mode
-every clock runs at 10 ns. The clocks and their mean arrival at the top's
+every clock runs at 10 ns. The clocks and the mean arrival at the top's
 port registers, from the clock pin, are listed below as the sign-off command
-measured them (run signoff_top_3). Each register's arrival is taken midway
+measured them (run signoff_top_4). Each register's arrival is taken midway
 between its early and late arrival.
 
 ============  ==========  ============  ==========  ==========  ==========
 clock         frequency   setup unc.    SS          TT          FF
 ============  ==========  ============  ==========  ==========  ==========
-clk_core      1.0625 GHz  28.24 ps      341.3 ps    269.3 ps    232.6 ps
+clk_core      1.0625 GHz  28.24 ps      360.4 ps    284.3 ps    245.5 ps
 clk_dem       983.04 MHz  30.52 ps      see 4.2     see 4.2     see 4.2
-clk_axi       800 MHz     37.5 ps       129.0 ps    98.5 ps     83.3 ps
-clk_fab       400 MHz     75 ps         111.2 ps    89.6 ps     78.8 ps
+clk_axi       800 MHz     37.5 ps       130.8 ps    100.0 ps    84.6 ps
+clk_fab       400 MHz     75 ps         71.7 ps     53.6 ps     44.7 ps
 ============  ==========  ============  ==========  ==========  ==========
 
 The registers on the port paths of each clock stay within 5% of the period
-of their mean arrival. At SS the farthest register was 17.3 ps from the mean
-on ``clk_core`` (47.1 ps allowed), 10.9 ps on ``clk_axi`` and 1.9 ps on
+of their mean arrival. At SS the farthest register was 10.8 ps from the mean
+on ``clk_core`` (47.1 ps allowed), 10.2 ps on ``clk_axi`` and 0.9 ps on
 ``clk_fab``.
 
 4.1 clk_core inside the block
 -----------------------------
 
-An M7 trunk of SLVT buffers takes ``clk_core`` from the north edge to the
-spine's centre, and a balanced tree serves the top and each lane's clock
+The tree builder takes ``clk_core`` from the north edge to the spine's
+centre and on to a balanced tree that serves the top and each lane's clock
 pin. The late arrivals at SS that the project's flat timing session reads
 across both levels are listed below (run own_checks).
 
 =========================================  ======================  ==========
 sinks                                      late arrival at SS      limit
 =========================================  ======================  ==========
-top flip-flops                             345.0 to 378.4 ps,      350 ps
-                                           mean 362.7 ps
-page-buffer SRAM clock pins                361.5 to 386.6 ps
-lane flip-flops                            up to 388.7 ps          595 ps
-skew over top flip-flops and SRAMs         52.4 ps                 80 ps
-lane flip-flops to top flip-flops          43.6 ps                 100 ps
+top flip-flops (8,274)                     369.8 to 411.1 ps,      350 ps
+                                           mean 385.0 ps
+page-buffer SRAM clock pins                383.5 to 403.3 ps
+lane flip-flops                            343.3 to 403.2 ps       595 ps
+skew over top flip-flops and SRAMs         41.3 ps                 80 ps
+skew within a lane                         20.2 ps                 80 ps
+lane flip-flops to top flip-flops          67.9 ps                 100 ps
 =========================================  ======================  ==========
 
-Inside a lane, ``clk_core`` takes 169.4 ps at SS, 130.5 ps at TT and 110.2
-ps at FF from the lane's pin to its registers (run signoff_lane_3). No
+Inside a lane, ``clk_core`` takes 168.5 ps at SS, 129.9 ps at TT and 109.9
+ps at FF from the lane's pin to its registers (run signoff_lane_6). The
+lanes differ only in the top's distribution to their pins, so lane 3 sees
+its flip-flops at 343.3 to 363.5 ps and lane 2 at 383.0 to 403.2 ps. No
 clock offset is scheduled (Tyree-HARQ clock skew schedule).
 
 4.2 clk_dem and the lanes' LLR registers
@@ -174,26 +179,49 @@ clock offset is scheduled (Tyree-HARQ clock skew schedule).
 
 ``clk_dem`` is distributed to the eight lanes only, and the top has no
 ``clk_dem`` register of its own. The registers that capture ``llr<i>_valid``
-and ``llr<i>_data`` and launch ``llr<i>_ready`` are the lanes' ingress
-registers, and the ``llr`` port budgets count from their mean arrival. The
-demapper's clock must therefore be balanced to the insertion of those
-registers, not to the ``clk_dem`` pin. The arrivals that the flat timing
-sessions read at these registers are listed below (run own_checks).
+and ``llr<i>_data`` (the ingress FIFO's entry registers) and launch
+``llr<i>_ready`` (its ready register) are the lanes' own, and the ``llr``
+port budgets count from the arrival of one reference register near their
+mean. The demapper's clock must therefore be balanced to the insertion of
+those registers, not to the ``clk_dem`` pin. The arrivals that the flat
+timing sessions read at these registers, over all eight lanes, are listed
+below (run own_checks).
 
-===================================================  ==========  ==========
-register and arrival                                 SS          FF
-===================================================  ==========  ==========
-reference register of the ``llr`` budgets, early     306.8 ps    207.9 ps
-reference register of the ``llr`` budgets, late      360.4 ps    241.8 ps
-reference register, midway                           333.6 ps    224.9 ps
-lane 1 data capture (``entry_data[66]``), late       364.0 ps    245.8 ps
-lane 7 ready register (``ready_q``), early           308.9 ps    216.6 ps
-===================================================  ==========  ==========
+=============================================  ===============  ===============
+registers and arrival                          SS               FF
+=============================================  ===============  ===============
+reference register of the ``llr`` budgets,     303.1 ps         208.7 ps
+early
+reference register of the ``llr`` budgets,     356.6 ps         244.0 ps
+late
+capture registers, early                       297.9 to         204.7 to
+                                               307.5 ps         213.0 ps
+capture registers, late                        351.2 to         238.0 to
+                                               363.6 ps         249.0 ps
+ready registers, early                         303.5 to         216.2 to
+                                               306.5 ps         218.4 ps
+ready registers, late                          352.1 to         249.4 to
+                                               356.1 ps         252.4 ps
+=============================================  ===============  ===============
 
-Inside a lane, ``clk_dem`` takes 158.3 ps at SS, 120.2 ps at TT and 100.2 ps
-at FF from the lane's pin to its registers (run signoff_lane_3), so about 175
-ps at SS lie in the top's distribution from the pin to the lanes. The
-spread of the ``llr`` registers across all eight lanes was not measured.
+The capture registers of all eight lanes lie within 12.4 ps of one another
+at SS and 11.0 ps at FF, against the 50.9 ps that 5% of the ``clk_dem``
+period allows. Inside a lane, ``clk_dem`` takes 159.7 ps at SS, 121.3 ps at
+TT and 101.2 ps at FF from the lane's pin to its registers (run
+signoff_lane_6), so about 197 ps at SS lie in the top's distribution from
+the pin to the lanes.
+
+The slack that these sessions give on the ``llr`` ports of all eight lanes
+is listed below.
+
+==================================  ================  ================
+path                                SS                FF
+==================================  ================  ================
+``llr<i>_valid``, ``llr<i>_data``   setup +122.2 ps,  setup +308.1 ps,
+into the lanes                      hold +57.5 ps     hold +15.1 ps
+``llr<i>_ready`` out of the lanes   setup +217.6 ps,  setup +379.5 ps,
+                                    hold +106.0 ps    hold +49.6 ps
+==================================  ================  ================
 
 ==============================================================================
 5 Resets
@@ -239,12 +267,11 @@ must allow for it.
 6 Scan
 ==============================================================================
 
-The block has 74 scan chains with 67,546 flip-flops in all. Each chain holds
+The block has 74 scan chains with 67,712 flip-flops in all. Each chain holds
 the flip-flops of one clock, so no chain crosses clocks and no lockup latch
 is needed. The reset synchronizers and the first stages of the other
 synchronizers are on no chain, and at the top the second stages stay off
-too. The chains in the routed databases are listed below (runs
-signoff_lane_3 and signoff_top_3).
+too. The chains in the routed databases are listed below (run own_checks).
 
 ===================================  ===========  ========  ==========  ==============
 ``scan_in`` and ``scan_out`` bits    level        clock     chains      length
@@ -253,10 +280,10 @@ signoff_lane_3 and signoff_top_3).
 8i + 2 to 8i + 7                     harq_lane    clk_core  48          1,015 each
 64                                   harq_top     clk_fab   1           89
 65                                   harq_top     clk_axi   1           297
-66 to 73                             harq_top     clk_core  8           1,008 each
+66 to 73                             harq_top     clk_core  8           1,028 or 1,029
 ===================================  ===========  ========  ==========  ==============
 
-Shift runs at 100 MHz on every clock, so the longest chain loads in 10.15
+Shift runs at 100 MHz on every clock, so the longest chain loads in 10.29
 us. ``scan_en`` is held static, at 1 in the ``shift`` mode and at 0 in the
 functional mode, and is never timed. It also drives the clock gates' test
 enable, and it reaches every scan flip-flop through a buffer tree that meets
@@ -302,12 +329,12 @@ below.
 =================================  ==============  ==============
 item                               power           run
 =================================  ==============  ==============
-one lane, total                    16.05 mW        signoff_lane_3
-one lane, of it in the clock tree  3.11 mW         signoff_lane_3
-block, total                       324.3 mW        signoff_top_3
-block, in the SRAMs and lanes      300.9 mW        signoff_top_3
-block, top's clock tree            6.74 mW         signoff_top_3
-block, leakage of the top's cells  3.00 mW         signoff_top_3
+one lane, total                    16.20 mW        signoff_lane_6
+one lane, of it in the clock tree  3.12 mW         signoff_lane_6
+block, total                       324.9 mW        signoff_top_4
+block, in the SRAMs and lanes      302.0 mW        signoff_top_4
+block, top's clock tree            6.87 mW         signoff_top_4
+block, leakage of the top's cells  3.02 mW         signoff_top_4
 =================================  ==============  ==============
 
 Each lane counts in the block's total with the power of its own workload
@@ -322,102 +349,114 @@ macro powers of section 3 give, so the totals are estimates.
 The top's sign-off times each lane through its Liberty view, and the
 project's flat timing links every lane's routed netlist and parasitics under
 the top's netlist. The flat reports list the worst three endpoints of each
-clock, so the two can be compared only where both name the same path. Those
-paths are listed below (runs signoff_top_3 and own_checks).
+clock, and the sign-off run gives the worst path into every endpoint, so the
+two are compared below on the top endpoints that both name, and on the
+``llr`` ports of lane 1 (runs signoff_top_4 and own_checks).
 
-=======================================================  ======  ======  ==========  ==================
+=======================================================  ======  ======  ==========  ==========
 path                                                     check   corner  lane view   flat
-=======================================================  ======  ======  ==========  ==================
-``llr1_data[66]`` into lane 1                            hold    SS      -270.3 ps   +40.2 ps
-``llr1_data[66]`` into lane 1                            hold    FF      -204.0 ps   +7.5 ps
-lane 1 ``llr_ready`` to ``llr1_ready``                   setup   SS      -115.7 ps   at least +187.0 ps
-line arbiter ``read_addr[9]`` to ``spill_wait_q[1]``     setup   SS      +22.0 ps    +13.0 ps
-``grant_data[22]`` to ``u_grant.ready_q``                setup   FF      +175.2 ps   +178.2 ps
-``axi_wready`` to the spill staging read enable          hold    FF      -0.2 ps     +0.9 ps
-=======================================================  ======  ======  ==========  ==================
+=======================================================  ======  ======  ==========  ==========
+``llr1_data[49]`` into lane 1                            hold    SS      -248.5 ps   +57.5 ps
+``llr1_data[55]`` into lane 1                            hold    FF      -196.6 ps   +15.1 ps
+lane 1 ``llr_ready`` to ``llr1_ready``                   setup   SS      -100.4 ps   +217.6 ps
+``axi_wready`` to the spill staging read address         setup   SS      +175.7 ps   +166.5 ps
+``ahb_hsize[2]`` to ``u_ahb.bus_addr[7]``                setup   SS      +728.8 ps   +725.4 ps
+spill staging read data to ``axi_wdata[40]``             setup   FF      +415.5 ps   +408.1 ps
+scan input of ``u_axi.capture_data_q[109]``              hold    SS      +57.6 ps    +58.1 ps
+scan input of ``u_axi.r_ready_q``                        hold    FF      +27.4 ps    +27.7 ps
+scan input of ``u_ahb.ahb_hrdata[21]``                   hold    FF      +27.2 ps    +28.5 ps
+=======================================================  ======  ======  ==========  ==========
 
 The differences on the ``llr`` ports come from the reference edge and not
 from the lane's view. With no ``clk_dem`` register of its own at the top,
 the sign-off command counts the ``llr`` budgets from the ideal edge, while
-flat timing counts them from the lanes' registers, about 334 ps later at SS.
-The flat session's worst ``clk_dem`` endpoint is a lane register at +187.0
-ps, so every ``llr<i>_ready`` output has at least that slack. On the paths
-inside the top the two differ by up to 9.0 ps, in either direction, since
-the sign-off command times with its own extraction and the lanes' views and
-the flat sessions with the flow's extraction and the lanes' netlists. No lane port path of ``pb_``, ``pg_``, ``cfg_`` or ``dec_``
-appears in both reports, so the view was not compared on those ports.
+flat timing counts them from the lanes' registers, about 330 ps later at SS
+(section 4.2). On the paths inside the top the two differ by up to 9.2 ps,
+in either direction, since the sign-off command times with its own
+extraction and the flat sessions with the flow's extraction. The worst
+``clk_core`` setup of the sign-off run, +14.2 ps at lane 7's ``pg_rsp_words``
+pin, ends at a lane pin, and the worst of the flat session, +7.9 ps from
+``dec6_ready`` into lane 6's page control, ends inside a lane, so neither
+report names the other's path. No lane port path of ``pb_``, ``pg_``,
+``cfg_`` or ``dec_`` appears in both reports, so the view was not compared
+on those ports.
 
 ==============================================================================
 10 Hand-off views
 ==============================================================================
 
-``make handoff`` builds the routed layout of both levels, merges the GDS and
-writes the abstract and timing views. The views and where they stand in the
-build folder are listed below.
+``make handoff`` collects the views of each level in a folder of its own,
+``build/handoff/harq_lane/`` and ``build/handoff/harq_top/``, and lists them
+with their sources in ``manifest.txt`` there. Netlists, parasitics and
+constraints are written from the final database, one corner or one mode a
+session. The views are listed below, with ``LEVEL`` standing for
+``harq_lane`` or ``harq_top``.
 
-=====================================  ==============================================  =================
-view                                   files                                           levels
-=====================================  ==============================================  =================
-database                               ``final.odb``                                   lane, top
-GDS, with the lanes merged             ``final.gds``                                   lane, top
-DEF                                    ``final.def``                                   lane, top
-LEF abstract                           ``harq_lane.lef``, ``harq_top.lef``             lane, top
-Liberty at SS, TT and FF               ``harq_lane_ss.lib``, ``_tt``, ``_ff``, and     lane, top
-                                       ``harq_top_ss.lib``, ``_tt``, ``_ff``
-netlist with physical cells            ``final.v``                                     lane, top
-SPEF                                   ``final.spef``, one extraction                  lane, top
-SDC, functional mode, as written out   ``final.sdc``                                   lane, top
-=====================================  ==============================================  =================
+=================================  ==============================  ==============================================
+view                               files                           source
+=================================  ==============================  ==============================================
+database                           ``LEVEL.odb``                   final database, after the ECO stage (lane) or
+                                                                   the hold stage that follows it (top)
+layout                             ``LEVEL.gds``                   routed DEF merged with the cells' layouts, and
+                                                                   at the top with the lane's GDS
+placed and routed design           ``LEVEL.def``                   final DEF
+abstract                           ``LEVEL.lef``                   routed database, pins and obstructions
+timing at SS, TT and FF            ``LEVEL_ss.lib``,               routed database, one corner a session, from
+                                   ``LEVEL_tt.lib``,               constraints without the driving cell
+                                   ``LEVEL_ff.lib``
+netlist                            ``LEVEL.v``                     final database without fillers, decaps and
+                                                                   taps
+physical netlist                   ``LEVEL_physical.v``            final database with every cell
+parasitics at SS, TT and FF        ``LEVEL_ss.spef``,              extracted from the final database
+                                   ``LEVEL_tt.spef``,
+                                   ``LEVEL_ff.spef``
+constraints of each mode           ``LEVEL_func.sdc``,             ``constraints/LEVEL.func.sdc`` and
+                                   ``LEVEL_shift.sdc``             ``.shift.sdc`` as read after the tree
+=================================  ==============================  ==============================================
 
-The views that ``make handoff`` does not build yet are a netlist without
-physical cells (fill, decap and taps), a SPEF for each corner, and a
-written-out SDC of the ``shift`` mode. The kit's extraction has one set of
-rules, so the one SPEF serves every corner. The constraints of both modes
-stand in the repository (``constraints/``) and source the sign-off command's
-SDC procedures for the port budgets. In the written-out ``final.sdc`` of the top
-the ``llr`` budgets count from the ideal ``clk_dem`` edge, the ``clk_core``
-budgets from one page-buffer SRAM clock pin, and the case analysis on
-``scan_en`` is missing, so the SoC should take its budgets from section 7.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction. The written constraints carry no layout exception, hold
+``scan_en`` by case analysis, and refer each port budget to a register near
+the mean arrival of its clock over the three corners, as the sign-off
+command reads them. The SoC should still take its budgets from section 7,
+since a register of the written file stands for the mean only in this
+layout. The lane abstract is handed over because the top's own sign-off
+times the lanes through it. The SoC needs it only to repeat the flat timing
+across the levels.
 
-The lane abstract is handed over because the top's own sign-off times the
-lanes through it. The SoC needs it only to repeat the flat timing across the
-levels.
+``make signoff`` does not build these views, and they were not checked
+against the runs above.
 
 ==============================================================================
 11 Open items
 ==============================================================================
 
 The block is not signed off. The lane passed its whole sign-off
-(signoff_lane_3), and the top's (signoff_top_3) passed 26 checks and left
-the items below open.
+(signoff_lane_6), and the top's (signoff_top_4) ended SIGNOFF OPEN, with 27
+checks passed and the slack check open on the rows listed in
+``tb/pending``. The items below are open.
 
 * The sign-off command counts the ``llr`` port budgets from the ideal
   ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss hold by up
-  to 270.3 ps and the eight ``llr<i>_ready`` outputs miss setup by up to
-  115.7 ps. Flat timing, which counts from the lanes' registers, meets setup
-  by 13.0 ps and hold by 0.9 ps at both corners and in both modes.
-* Hold at FF into the read enable of both spill staging register files misses
-  by 0.2 ps and 0.1 ps from ``axi_wready`` in the sign-off command's timing.
-  An ECO on the routed top has not been made.
-* ``clk_core`` reaches the top's flip-flops at up to 378.4 ps at SS, over
-  the 350 ps limit.
-* The even SRAM of page-buffer pair 6 is clocked 23.9 ps after the mean of
-  the top's flip-flops, over the 20 ps allowed without a scheduled offset
-  (Tyree-HARQ clock skew schedule, section 3).
-* The routed lane is at 55.2% utilization against 58%, and the smaller
-  outline derived from it has not been built (section 1.1).
-* The spread of the lanes' ``clk_dem`` port registers across the eight lanes
-  was not measured (section 4.2).
-* The DRC deck ran on 364 of the top's 1,820 windows, which the sign-off
+  to 248.5 ps (196.6 ps at FF) and the eight ``llr<i>_ready`` outputs miss
+  setup by up to 100.4 ps. Flat timing, which counts from the lanes'
+  registers, meets them by at least 15.1 ps at both corners (section 4.2),
+  and meets setup and hold over both levels in both modes.
+* ``clk_core`` reaches the top's flip-flops at up to 411.1 ps at SS, over
+  the 350 ps limit (section 4.1). The skew and every other clock figure meet
+  their limits.
+* The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
-* The top's bench runs took 43.8 s together on a loaded machine, against
-  40 s.
 * Four of the top's 30 mutants survive with no change at the ports, and four
-  of its 20 control mutants survive in the lanes' page control and packer.
-  The known limits of the next-page lookup and of a re-grant of a page being
-  fetched are stated in Tyree-HARQ specification, sections 3.3 and 5.3.
-* The hand-off lacks a netlist without physical cells, a SPEF per corner and
-  a written-out SDC of the ``shift`` mode, and the written-out functional
-  SDC does not carry the budgets' reference points (section 10).
+  of its 20 control mutants survive, three in the lanes' page control and
+  packer and one in the hold of a looked-up page in the descriptor table.
+* With all eight lanes starting a retransmission on the same ``clk_dem``
+  edge, ``llr_ready`` falls for 1 to 3 cycles on five lanes. A grant burst
+  that arrives while earlier prefetches still hold scheduler entries has not
+  been simulated. The known limits of the next-page lookup and of a re-grant
+  of a page being fetched are stated in Tyree-HARQ specification, sections
+  3.3 and 5.3.
+* The top's bench runs took 43 s together on a loaded machine, against 40
+  s.
 * The SRAM views are typical only and carry no power, so every timing,
   power and IR figure that rests on an SRAM is an estimate.

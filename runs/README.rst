@@ -12,29 +12,32 @@ routing, and DRC counts the router's and the deck's violations.
 
 The table lists the runs in the order they were made.
 
-==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
-Run                         Level       Stage reached     WNS (ps)  TNS (ps)   Hold     Overflow  DRC      Cell area (um2)
-==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
-`lane_place_1`_             harq_lane   placement         +40.2     0.0        not run  not run   not run  3,821.5
-`top_place_1`_              harq_top    placement         -59.3     -4,887.8   not run  not run   not run  7,392.5
-`top_global_place_1`_       harq_top    global placement  not read  not read   not run  not run   not run  7,796.8
-`lane_place_2`_             harq_lane   placement         +40.9     0.0        not run  not run   not run  4,669.6
-`top_place_2`_              harq_top    placement         +8.3      0.0        not run  not run   not run  7,472.2
-`lane_route_1`_             harq_lane   GDS               +32.9     0.0        +10.9    1         0        4,934.3
-`top_route_1`_              harq_top    GDS               -406.2    -12,458.6  +4.8     668       0        not read
-`signoff_lane_1`_           harq_lane   sign-off          +32.9     0.0        +10.9    1         0        4,934.3
-`signoff_lane_2`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0        5,088.9
-`signoff_top_1`_            harq_top    sign-off          -337.0    -4,477.0   -298.7   663       0        8,043.1
-`signoff_lane_3`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0        5,088.9
-`top_route_2`_              harq_top    GDS               -81.5     -1,014.5   +12.5    not read  0        8,202.1
-`top_route_3`_              harq_top    GDS               +12.8     0.0        +19.5    1,379     0        8,069.7
-`signoff_top_2`_            harq_top    sign-off (stop)   -118.6    -903.4     -267.5   1,379     94       8,069.7
-`signoff_top_3`_            harq_top    sign-off          -115.7    -908.1     -270.3   not read  0        8,317.0
-`signoff_lane_4`_           harq_lane   sign-off (pass)   +33.9     0.0        +5.7     17        0        5,084.0
-`top_clock_trunk`_          harq_top    clock tree        not read  not read   not run  not run   not run  not read
-`top_route_4`_              harq_top    GDS               +20.6     0.0        +15.3    6         0        8,343.4
-`signoff_lane_5`_           harq_lane   sign-off (pass)   +37.1     0.0        +13.2    1         0        5,216.7
-==========================  ==========  ================  ========  =========  =======  ========  =======  ===============
+==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
+Run                         Level       Stage reached     WNS (ps)  TNS (ps)   Hold     Overflow  DRC       Cell area (um2)
+==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
+`lane_place_1`_             harq_lane   placement         +40.2     0.0        not run  not run   not run   3,821.5
+`top_place_1`_              harq_top    placement         -59.3     -4,887.8   not run  not run   not run   7,392.5
+`top_global_place_1`_       harq_top    global placement  not read  not read   not run  not run   not run   7,796.8
+`lane_place_2`_             harq_lane   placement         +40.9     0.0        not run  not run   not run   4,669.6
+`top_place_2`_              harq_top    placement         +8.3      0.0        not run  not run   not run   7,472.2
+`lane_route_1`_             harq_lane   GDS               +32.9     0.0        +10.9    1         0         4,934.3
+`top_route_1`_              harq_top    GDS               -406.2    -12,458.6  +4.8     668       0         not read
+`signoff_lane_1`_           harq_lane   sign-off          +32.9     0.0        +10.9    1         0         4,934.3
+`signoff_lane_2`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0         5,088.9
+`signoff_top_1`_            harq_top    sign-off          -337.0    -4,477.0   -298.7   663       0         8,043.1
+`signoff_lane_3`_           harq_lane   sign-off (pass)   +33.0     0.0        +10.2    1         0         5,088.9
+`top_route_2`_              harq_top    GDS               -81.5     -1,014.5   +12.5    not read  0         8,202.1
+`top_route_3`_              harq_top    GDS               +12.8     0.0        +19.5    1,379     0         8,069.7
+`signoff_top_2`_            harq_top    sign-off (stop)   -118.6    -903.4     -267.5   1,379     94        8,069.7
+`signoff_top_3`_            harq_top    sign-off          -115.7    -908.1     -270.3   not read  0         8,317.0
+`signoff_lane_4`_           harq_lane   sign-off (pass)   +33.9     0.0        +5.7     17        0         5,084.0
+`top_clock_trunk`_          harq_top    clock tree        not read  not read   not run  not run   not run   not read
+`top_route_4`_              harq_top    GDS               +20.6     0.0        +15.3    6         0         8,343.4
+`signoff_lane_5`_           harq_lane   sign-off (pass)   +37.1     0.0        +13.2    1         0         5,216.7
+`signoff_lane_6`_           harq_lane   sign-off (pass)   +37.1     0.0        +13.2    1         0         5,216.7
+`top_route_5`_              harq_top    GDS               +11.4     0.0        +20.3    3         0         8,626.5
+`signoff_top_4`_            harq_top    sign-off          -100.4    -780.3     -248.5   not read  0         8,626.5
+==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -55,6 +58,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _top_clock_trunk: top_clock_trunk.rst
 .. _top_route_4: top_route_4.rst
 .. _signoff_lane_5: signoff_lane_5.rst
+.. _signoff_lane_6: signoff_lane_6.rst
+.. _top_route_5: top_route_5.rst
+.. _signoff_top_4: signoff_top_4.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.
@@ -63,3 +69,7 @@ The directed tests of the weaknesses left after RTL freeze, and the changes
 that they led to, are recorded in `bench_weaknesses_top
 <bench_weaknesses_top.rst>`_ and `bench_weaknesses_lane
 <bench_weaknesses_lane.rst>`_.
+
+The project's own checks of the targets that the sign-off command does not
+measure, on the build that signoff_lane_6 and signoff_top_4 read, are
+recorded in `own_checks <own_checks.rst>`_.

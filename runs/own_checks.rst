@@ -112,29 +112,31 @@ top    every ``llr<i>_ready`` and ``dec<i>_valid``, ``grant_ready``, the AXI
 3. Results
 ==========
 
-The figures below come from the routed databases that the whole run
-`signoff_top_3 <signoff_top_3.rst>`_ read (the top of `top_route_3
-<top_route_3.rst>`_ with its M7 straps narrowed) and of the lane of
-`signoff_lane_3 <signoff_lane_3.rst>`_
-(``build/harq_lane/final`` and ``build/harq_top/final``, the top built on that
-lane's views), with the parasitics that the flow extracted.
+The figures below come from the routed databases of the clean build that
+the whole runs `signoff_lane_6 <signoff_lane_6.rst>`_ and `signoff_top_4
+<signoff_top_4.rst>`_ read (the top of `top_route_5 <top_route_5.rst>`_),
+with the parasitics that the flow extracted. ``make signoff`` stopped at the
+top's layout before it reached the checks, so ``make checks`` was run in the
+same folder after the top's sign-off. Every verdict line and figure matches
+those that the same checks gave earlier in the working checkout on databases
+whose netlists, DEF, parasitics and scan orders are byte for byte the same.
 
 ==================  ==========  ==================================================  =======
 Check               Level       Figure                                              Verdict
 ==================  ==========  ==================================================  =======
-Lane utilization    lane        55.2% (5,125.1 um2 over 97.20 x 95.58 um)           FAIL
+Lane utilization    lane        59.4% (5,252.3 um2 over 94.18 x 93.96 um)           PASS
 Plain channels      top         widest 8.02 um (lane 7 to the keep-out)             PASS
-Hold-buffer area    lane        2.73% (1,746 hold cells, 139.0 um2)                 PASS
-Hold-buffer area    top         6.28% (8,218 hold cells, 521.9 um2)                 PASS
-SLVT share          lane        4.2% (1,232 of 29,246 cells)                        PASS
-SLVT share          top         12.7% (7,650 of 60,101 cells)                       PASS
-Flat timing         func SS     setup +13.0 ps, hold +5.9 ps                        PASS
-Flat timing         func FF     setup +178.2 ps, hold +0.9 ps                       PASS
-Flat timing         shift SS    setup +4,239.3 ps, hold +5.9 ps                     PASS
-Flat timing         shift FF    setup +4,435.9 ps, hold +0.9 ps                     PASS
+Hold-buffer area    lane        4.96% (3,427 hold cells, 258.6 um2)                 PASS
+Hold-buffer area    top         7.58% (10,440 hold cells, 653.5 um2)                PASS
+SLVT share          lane        4.4% (1,363 of 30,961 cells)                        PASS
+SLVT share          top         13.9% (9,237 of 66,684 cells)                       PASS
+Flat timing         func SS     setup +7.9 ps, hold +31.3 ps                        PASS
+Flat timing         func FF     setup +201.1 ps, hold +15.1 ps                      PASS
+Flat timing         shift SS    setup +4,250.4 ps, hold +31.3 ps                    PASS
+Flat timing         shift FF    setup +4,458.8 ps, hold +15.1 ps                    PASS
 clk_core tree       both        see below                                           FAIL
 Scan shift          lane        8 chains, 648 to 1,015 flip-flops, 1,079 shifts     PASS
-Scan shift          top         74 chains, 67,546 flip-flops, 1,079 shifts          PASS
+Scan shift          top         74 chains, 67,712 flip-flops, 1,093 shifts          PASS
 Four-state reset    lane RTL    all control outputs known in every step             PASS
 Four-state reset    top RTL     all control outputs known in every step             PASS
 ==================  ==========  ==================================================  =======
@@ -144,35 +146,55 @@ The tree check gave the figures below at SS, with no offset in the schedule.
 ===================================================  ==========  ==========
 Figure                                               Measured    Limit
 ===================================================  ==========  ==========
-insertion at top flip-flops                          378.4 ps    350 ps
-skew over top flip-flops and SRAM clock pins         52.4 ps     80 ps
-insertion at lane flip-flops                         388.7 ps    595 ps
-skew within a lane                                   18.5 ps     80 ps
-lane flip-flops to top flip-flops                    43.6 ps     100 ps
-unscheduled page-buffer SRAM against the top mean    -23.9 ps    20 ps
+insertion at top flip-flops                          411.1 ps    350 ps
+skew over top flip-flops and SRAM clock pins         41.3 ps      80 ps
+insertion at lane flip-flops                         403.2 ps    595 ps
+skew within a lane                                   20.2 ps      80 ps
+lane flip-flops to top flip-flops                    67.9 ps      100 ps
+unscheduled page-buffer SRAM against the top mean    -18.4 ps    20 ps
 ===================================================  ==========  ==========
 
-The top's flip-flops see 345.0 to 378.3 ps, 362.7 ps on average, so the tree
-is over its insertion limit as a whole and not at a few far sinks. The tree
-builder takes 11 to 12 levels from the north edge to the spine, most with a
-fanout of one to three, and none of its settings tried in `top_route_2
-<top_route_2.rst>`_ shortened that. The page-buffer SRAM clock pins see 361.5
-to 386.6 ps, each from a buffer of its own beside its SRAM.
+The check fails on the insertion at the top's flip-flops alone, which the
+project lists as pending (``clock_tree`` in ``tb/pending``). The top's 8,274
+flip-flops see 369.8 to 411.1 ps, 385.0 ps on average, so the tree is over
+its limit as a whole and not at a few far sinks (`top_clock_trunk
+<top_clock_trunk.rst>`_). The 16 page-buffer SRAM clock pins see 383.5 to
+403.3 ps, each from a buffer of its own beside its SRAM, and all lie within
+the 20 ps that an SRAM left out of the schedule is allowed.
 
-The routed lane is 3 points under its utilization target. Its cells and taps
-grew 4.7% from placement to routing, against the 15% that the outline was
-derived with.
+.. code-block:: text
 
-The first routed top (before run `top_route_2 <top_route_2.rst>`_) read
-setup -344.4 ps in flat timing, on the scan ports, which its constraints then
-timed in the functional mode too, and -87.8 ps on the ``cfg_`` bus to lane 3,
-which the top now registers once for each lane. The build of top_route_2 read
--76.1 ps on the demapper reset into lane 7 and -9.8 ps of hold at FF into the
-staging register files, both mended in top_route_3.
+   FAIL  top flip-flop insertion 411.1 ps (limit 350)
+   ok    top skew 41.3 ps over 8294 flip-flops and SRAM clock pins (limit 80)
+   ok    lane flip-flop insertion 403.2 ps (limit 595)
+   ok    worst skew within a lane 20.2 ps (limit 80)
+   ok    lane flip-flops to top flip-flops at most 67.9 ps apart (limit 100)
+   ok    no offset scheduled
+   ok    16 unscheduled page-buffer SRAM clock pins within 20 ps of the top's mean (worst: u_datapath.g_pair[7].u_bank_pair.u_ram_even.u_ram/clk measured -18.4 ps)
+   CLOCK_TREE FAIL top insertion 411.1 ps, lane insertion 403.2 ps, skew top 41.3 and lane 20.2 ps, lane to top 67.9 ps, 0 scheduled endpoints (1 items failed)
+
+The flat sessions meet setup and hold in both modes at both corners. The
+worst setup at SS is +7.9 ps, from ``dec6_ready`` into lane 6's page
+control, and the worst hold at FF +15.1 ps, from ``llr1_data`` into lane 1's
+ingress FIFO.
+
+The lane's layout is that of `signoff_lane_5 <signoff_lane_5.rst>`_, whose
+utilization the check first read there. Each lane's flip-flops span
+20.2 ps, and the lanes differ only in the top's distribution to their clock
+pins, from 343.3 ps (lane 3) to 403.2 ps (lane 2) at the latest.
+
+Besides the checks, two more sessions, one at SS and one at FF, loaded the
+same databases exactly as the flat timing check does and were then queried
+for the arrivals at the lanes' ``clk_dem`` port registers, the slack of the
+``llr`` ports of each lane and the slack of the two one-cycle paths. They
+give figures and no verdict, and the integration notes (section 4.2) and the
+clock skew schedule (section 2) quote them.
 
 Every bad input failed its check (``make checks-bad``, on the databases of
 top_route_3), with the lines below. The tightened clock moved the worst
 ``clk_core`` path by exactly the added 600 ps, from +27.7 to -572.3 ps.
+``make signoff`` does not run the bad inputs, and they were not run again
+on this build.
 
 .. code-block:: text
 
