@@ -8,103 +8,129 @@ all that was received before. The shared top (`harq_top`) holds the 64 KB page
 buffer in 16 SRAMs on the spine, 512 page descriptors behind one
 read-modify-write pipeline, the deadline-ordered prefetch scheduler, the spill
 and prefetch staging, the AXI4 master and the AHB-Lite registers: 22 SRAMs
-and about 236,000 logic cells in all.
+and about 237,000 logic cells in all.
 
 ![harq_top layout](doc/figures/harq_top.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review findings with the runs that cover them are
-in `doc/design_review.rst`.
+`doc/interface.rst`, the review findings with the runs that cover them are in
+`doc/design_review.rst`, and the notes for the SoC integrator are in
+`doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-**Not signed off.** The lane passes the whole sign-off (SIGNOFF PASS, run
-`signoff_lane_3`). The top has been taken to GDS and through a whole sign-off
-run (`signoff_top_3`), in which 26 checks pass and slack stays open on the
-items listed in `tb/pending` and below; its clocks and record checks failed
-only on two pending rows that had nothing left under them, and those rows are
-gone. Both runs read the layouts that the flow of commit `9d7b1b9` builds
-from the frozen RTL, and the figures below come from those runs and from the
-project's own checks on the same databases (`runs/own_checks.rst`). Each run
-has a record in `runs/`.
+Release 1.0 is the commit tagged `v1.0`. **It is not signed off.** The lane
+is: its whole sign-off gives SIGNOFF PASS. The top is not: its whole sign-off
+ends SIGNOFF OPEN, with slack open only on the `tool:` rows of the llr ports,
+and the project's own clock-tree check fails on the top's insertion. The
+figures below come from one build of commit `2b699a5` from a clean checkout,
+continued after the Makefile fix of commit `39ace99` (the top's stages now
+wait for the lane's TT and FF views), which changes no result: the lane's
+whole sign-off `signoff_lane_6`, the top's `signoff_top_4`, the project's
+own checks on the same databases (`own_checks`), the layout records
+`top_route_5` and `top_route_4`, and the lane's release run `release_1`.
+The top's release run was not made in this release: a whole run of the top
+takes about 95 minutes beside other jobs, and with slack open it cannot pass
+the release bars. Later commits change only documents and records, and CI
+passed on commit `f5bda8b`, whose code is that of the release. Each run has a
+record in `runs/`.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
-| setup at SS, functional mode | >= 0 | +33.0 ps | +22.0 ps on every register path; the 8 `llr_ready` outputs -115.7 ps against the ideal `clk_dem` edge (open) | signoff_lane_3, signoff_top_3 |
-| setup at SS, shift mode | >= 0 | +1,610.1 ps | +4,247.6 ps | signoff_lane_3, signoff_top_3 |
-| hold at SS, TT and FF, both modes | >= 0 | +10.2 ps | -270.3 ps at SS and -204.0 ps at FF on the 648 llr inputs, against the ideal `clk_dem` edge, and -0.2 ps at FF into the staging register files' read enable (open) | signoff_lane_3, signoff_top_3 |
-| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +13.0 ps, hold +0.9 ps | own checks |
-| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8664 on the slowest lane | signoff_lane_3, signoff_top_3 |
-| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 169 ps inside the lane (160 planned) | 378.4 ps at top flops (open); 388.7 ps at lane flops | signoff_lane_3, own checks |
-| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 18.5 ps | 52.4 ps; lane to top 43.6 ps | own checks |
-| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; the latest page-buffer SRAM is 23.9 ps behind the top's mean where 20 ps is allowed unscheduled (open) | own checks |
-| hold-buffer area | < 8% lane, < 10% top | 2.73% | 6.28% | own checks |
-| SLVT share of cells | <= 35% | 4.2% | 12.7% | own checks |
-| lane utilization | 58% +- 2 points | 55.2% (open) | | own checks |
-| plain channels | <= 12 um | | 8.02 um | own checks |
-| static IR drop | 1% lane, 2% top | 0.31% | 1.00% | signoff_lane_3, signoff_top_3 |
-| DRC and router violations | 0 | 0 | 0 (the deck on 364 of 1,820 windows) | signoff_lane_3, signoff_top_3 |
-| scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,546 flip-flops | own checks |
-| no control output unknown after each reset | every output | pass | pass | own checks |
-| mutants caught | 85% | 86.7% | 86.7% | signoff_lane_3, signoff_top_3 |
-| lines and branches covered | 90% | 98.5%, 98.4% | 98.2%, 97.1% | signoff_lane_3, signoff_top_3 |
-| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 33,868 own logic | signoff_lane_3, signoff_top_3 |
+| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_6, signoff_top_4 |
+| setup at SS, functional mode | >= 0 | +37.1 ps | +14.2 ps on every register path; the 8 `llr_ready` outputs -100.4 ps against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_6, signoff_top_4 |
+| setup at SS, shift mode | >= 0 | +1,598.9 ps | +4,203.2 ps | signoff_lane_6, signoff_top_4 |
+| hold at SS, TT and FF, both modes | >= 0 | +13.2 ps | met at every endpoint but the 648 llr inputs, which read -248.5 ps at SS and -196.6 ps at FF against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_6, signoff_top_4 |
+| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +7.9 ps, hold +15.1 ps | own_checks |
+| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_6, signoff_top_4 |
+| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 169 ps inside the lane (160 planned) | 411.1 ps at top flops (open); 403.2 ps at lane flops | signoff_lane_6, own_checks |
+| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 17.1 ps | 41.3 ps; lane to top 67.9 ps | signoff_lane_6, own_checks |
+| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 18.4 ps of the top's mean | own_checks |
+| hold-buffer area | < 8% lane, < 10% top | 4.96% | 7.58% | own_checks |
+| SLVT share of cells | <= 35% | 4.4% | 13.9% | own_checks |
+| lane utilization | 58% +- 2 points | 59.4% | | own_checks |
+| plain channels | <= 12 um | | 8.02 um | own_checks |
+| static IR drop | 1% lane, 2% top | 0.27% | 1.03% | signoff_lane_6, signoff_top_4 |
+| global-route overflow before detailed routing | none | 1 track | 3 tracks (open) | top_route_5 |
+| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_6, signoff_top_4 |
+| scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,712 flip-flops | own_checks |
+| no control output unknown after each reset | every output | pass | pass | own_checks |
+| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 80.0%) | signoff_lane_6, signoff_top_4 |
+| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_6, signoff_top_4 |
+| bench runs together | 40 s | 5.7 s | 43.4 s | signoff_lane_6, signoff_top_4 |
+| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,934 own logic | signoff_lane_6, signoff_top_4 |
+
+## Closed since RTL freeze
+
+- Both levels are built on the outline fixed at RTL freeze, and both die
+  area goals are met. The lane fills 59.4% of its core with a hold repair
+  margin of 15 ps, which flat timing of the top showed was needed at its
+  decoder inputs (`runs/signoff_lane_5.rst`).
+- Five weaknesses found by tracing were tested at the ports
+  (`runs/bench_weaknesses_top.rst`). Three failed on the frozen RTL and led
+  to RTL changes, entered as S7 to S9 in `doc/design_review.rst`: a looked-up
+  page is now held on chip until the lane's OPEN, lane requests go ahead of
+  page releases in the descriptor pipeline and the descriptor macro is chosen
+  by index bit 0 XOR lane bit 1, and the prefetch retry queue holds 16 pages
+  with a shortest grant lead of 1,088 cycles. A re-grant during a prefetch
+  and a reserve spill whose page stops waiting pass unchanged.
+- Top congestion: global routing ended 1,710 tracks over on the new outline,
+  and ends 3 over at placement density 0.45 with less reserve on M6 and M7
+  (`runs/top_route_4.rst`).
+- The staging register files' hold at FF: the routed repair read the port
+  budgets before the parasitics and saw the AXI inputs 28 ps better than
+  sign-off. The order is fixed, and a scripted hold stage after the ECO mends
+  what is left (`runs/top_route_5.rst`).
+- Lane mutants: 29 of 30 caught, 18 of 20 control mutants, with new bench
+  checks (`runs/bench_weaknesses_lane.rst`).
+- `make handoff` builds every hand-off view of both levels, and `make
+  release-lane` and `make release-top` run the release bars.
 
 ## Open items
 
-Every miss stands in `tb/pending` with its figure. In short:
+Every miss of a sign-off check or an own check stands in `tb/pending` with
+its figure. In short:
 
-- Top port budgets on `clk_dem`: the sign-off command counts the budget of
-  the llr ports from the mean arrival of the top's own `clk_dem` registers,
-  and the top has none, since every `clk_dem` register lies inside a hardened
-  lane. It therefore counts from the ideal edge, while the lanes capture and
-  launch about 350 ps later, and the 648 llr inputs miss hold and the eight
-  `llr_ready` outputs miss setup. These stand as `tool:` rows. The project's
-  flat timing across both levels, which sees the lanes' registers, stands in
-  for them and passes.
-- Top hold at FF into the staging register files: `axi_wready` reaches their
-  read enable 0.2 ps and 0.1 ps short, because each file's read clock comes
-  through its own buffer about 45 ps after the neighbouring leaf, and the
-  layout's repair, with both corners loaded on one set of parasitics, saw the
-  paths as met. An ECO on the routed top is due.
-- Top clock tree: the top's flip-flops see 345.0 to 378.3 ps at SS against
-  350 ps. The tree builder takes 11 to 12 levels from the north edge to the
-  spine, and none of its settings tried shortened that (`runs/top_route_2.rst`);
-  a trunk of our own down the channel to the spine is not built. The latest
-  page-buffer SRAM clock pin is 23.9 ps behind the top's mean, where 20 ps is
-  allowed without a scheduled offset.
-- Lane utilization 55.2% against 58%: the outline was sized for 15% growth
-  after placement and the cells grew 4.7%.
-- Known weaknesses, found by the benches and by tracing: with an earlier bench
-  the top workload run showed one `clk_dem` cycle of `llr_ready` low on one
-  lane (a page answer delayed 14 cycles by releases queued in the descriptor
-  pipeline, so the lane's 28 words of buffering ran out); the next-page hint
-  cannot detect a frame freed, reused and refetched between the look-up and
-  the open; a re-grant of a page being prefetched leaves the scheduler entry
-  at its old deadline; a granted page waiting in DDR gets one prefetch start
-  per descriptor sweep; the reserve spill does not check again that the page
-  it makes room for still waits. Four of the top's 30 mutants survive with
-  no change at the ports (an AXI write strobe while WVALID is low, an extra
-  read of an idle bank pair, bit 27 of a lane counter, a reset value that is
-  loaded before it is read), and four of its 20 control mutants survive in
-  the lane's page control and packer. The Murphi models leave out word
+- Top port budgets on `clk_dem` (`tool:` rows): the sign-off command counts
+  the budget of the llr ports from the mean arrival of the top's own
+  `clk_dem` registers, and the top has none, since every `clk_dem` register
+  lies inside a hardened lane. It therefore counts from the ideal edge, while
+  the lanes capture and launch about 350 ps later, and the 648 llr inputs
+  miss hold and the eight `llr_ready` outputs miss setup. The project's flat
+  timing across both levels, which sees the lanes' registers, stands in for
+  them and passes (setup +7.9 ps at SS, hold +15.1 ps at FF).
+- Top clock insertion: the top's flip-flops see up to 411.1 ps at SS against
+  350 ps. The tree builder takes 11 to 13 levels from the `clk_core` port on
+  the north edge to sinks whose centre lies 170 um west of it. Three trunks
+  of our own (a two-buffer trunk down the channel, a trunk with eight branch
+  drivers and 64 taps, and a repeated trunk with a four-way split) came in
+  later than the builder's tree (`runs/top_clock_trunk.rst`), so the flow
+  keeps the builder's tree.
+- Top congestion: global routing ends 3 tracks over on 3 gcells at the page
+  buffer SRAMs' upper and lower edges, so detailed routing does not start from
+  a route without overflow. It closes them with no violation.
+- Known weaknesses: with all eight lanes starting a retransmission on the
+  same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
+  lanes (not in the bench); the top bench's runs take 43.4 s together
+  against 40 s (shorter runs brought it from 43.8 s); four of the top's 30
+  mutants survive with no effect on any documented port or register, one of
+  them equivalent (`doc/specification.rst`, section 13.3); a control mutant
+  of the new look-up hold (`d_op.code == OP_LOOKUP` stuck at 1 in
+  `top_desc_table`) survives and has no better test yet; lane mutant 3
+  survives with no check and no proof; the Murphi models leave out word
   counts, banks, look-ups, deadlines and the clk_core reset
-  (`doc/protocol.rst`).
-- The top bench's runs take about 30 s together on an idle machine, and the
-  whole run of the top measured 43.8 s with other checks beside it, against
-  40 s.
-- The DRC deck ran on a fifth of the top's windows, which the sign-off
-  command draws; the rest were not checked.
+  (`doc/protocol.rst`); the DRC deck reads the windows of the top that the
+  sign-off command draws, not the whole die; the lane's RTL keeps a few
+  comments that the style pass did not reach, since an edit there rebuilds
+  the signed-off lane.
+- The lock check reads N/A in a clone outside the project's folder; it was
+  run from the project's own checkout and passes.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit `d975884` (the last RTL change). Later changes
-need a reason from a report, a review finding or a failing test. The lane
-outline derived from it is 98.28 x 96.66 um (58% of the synthesized area with
-scan flip-flops plus 15%), which gives a die of 513.22 x 342.36 um with the
-keep-out at the south-east corner; the routed lane reads 55.2% utilization,
-so the outline is due to be derived again from the routed area
-(`doc/specification.rst`, floorplan section).
+The RTL was frozen at commit `d975884`. Later RTL changes come only from the
+three failing directed tests above (commit `ebd3699`), and change the top
+alone; the lane's RTL is as frozen.
 
 ## Build and test
 
@@ -119,10 +145,11 @@ to a folder outside the checkout (for example under `/var/cache`).
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks of the lane, lock, design, bench and coverage of the top, the lane through global placement with its stage checks and the proof of its netlist, early sign-off of both levels and the floorplan check; ends with `N passed, M failed` |
 | `make all` | both levels from RTL to placement, and the lane's views |
 | `make gds` | both levels to routed, filled GDS |
-| `make handoff` | GDS, DEF, netlist, SPEF and SDC of both levels, with LEF and SS, TT and FF Liberty views of each |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`: database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist with and without physical cells, SPEF at each corner and SDC of each mode, with a manifest |
 | `make model` | the Murphi models of the page protocol (outside CI; needs the Debian package `rumur`) |
 | `make checks` | the project's own checks on the final databases (`make checks-bad` shows each failing on its bad input) |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of the lane and of the top, then the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of the lane and of the top with their figures recorded, then the own checks |
+| `make release-lane`, `make release-top` | the release runs of each level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
