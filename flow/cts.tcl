@@ -27,21 +27,6 @@ foreach inst [$block getInsts] {
 }
 puts "CTS macro clock pins detached  [llength $macro_clock_pins]"
 
-# The hardened lanes' pins of the tapped clocks come off too, and get the
-# tap tree below once the top's tree is built.
-set lane_tap_pins {}
-if {[info exists lane_tap_clocks]} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach clock $lane_tap_clocks {
-      set iterm [$inst findITerm $clock]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      dict lappend lane_tap_pins $clock $iterm
-      $iterm disconnect
-    }
-  }
-}
-
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
@@ -117,87 +102,6 @@ foreach entry $macro_clock_pins {
 if {$macro_buffer_count > 0} {
   global_connect
   detailed_placement
-}
-
-# -----------------------------------------------------------------------------
-# Lane clock taps
-# -----------------------------------------------------------------------------
-# An H-tree from the port to the lane pins: root, a repeater straight below
-# the port at the north row's inner edge, the centre at the pins' centroid,
-# a west and an east branch at the centroids of their halves, and a tap
-# between each pair of pins in a row, set into the spine by the inset.
-# Every stage drives about 100 um, and the legalizer moves each buffer to
-# the nearest free site.
-proc tap_buffer {name x y input} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::lane_tap_buffer]
-  set dbu    [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-proc centroid {points} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    lassign $point x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-dict for {clock pins} $lane_tap_pins {
-  set points {}
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  lassign [centroid $points] centre_x centre_y
-  lassign [[$block findBTerm $clock] getFirstPinLocation] found port_x port_y
-  set port_x [expr {double($port_x) / $dbu}]
-  set port_y [expr {double($port_y) / $dbu}]
-
-  # Pins fall into four groups by side of the centroid.
-  set groups {}
-  foreach iterm $pins point $points {
-    lassign $point x y
-    set side [expr {$x < $centre_x ? "west" : "east"}]
-    set row  [expr {$y < $centre_y ? "south" : "north"}]
-    dict lappend groups $side $point
-    dict lappend groups $row.$side [list $iterm $x $y]
-  }
-  set north_y [tcl::mathfunc::min {*}[lmap point $points { expr {[lindex $point 1] >= $centre_y ? [lindex $point 1] : 1e9} }]]
-
-  set root   [tap_buffer lanetap_root_$clock $port_x [expr {$port_y - $lane_tap_inset}] [[$block findBTerm $clock] getNet]]
-  set repeat [tap_buffer lanetap_repeat_$clock $port_x [expr {$north_y - $lane_tap_inset}] $root]
-  set centre [tap_buffer lanetap_centre_$clock $centre_x $centre_y $repeat]
-  foreach side {west east} {
-    lassign [centroid [dict get $groups $side]] side_x side_y
-    set branch [tap_buffer lanetap_${side}_$clock $side_x $centre_y $centre]
-    foreach row {north south} {
-      set members [dict get $groups $row.$side]
-      lassign [centroid [lmap member $members { lrange $member 1 2 }]] tap_x tap_y
-      set inset [expr {$row eq "north" ? -$lane_tap_inset : $lane_tap_inset}]
-      set tap [tap_buffer lanetap_${row}_${side}_$clock $tap_x [expr {$tap_y + $inset}] $branch]
-      foreach member $members {
-        [lindex $member 0] connect $tap
-      }
-    }
-  }
-  puts "CTS $clock taps [llength $pins] lane pins from [format %.1f,%.1f $port_x $port_y] by way of [format %.1f,%.1f $centre_x $centre_y]"
-}
-if {[dict size $lane_tap_pins]} {
-  detailed_placement
-  set tap_buffers [lmap inst [$block getInsts] { expr {[string match lanetap_* [$inst getName]] ? [$inst getName] : [continue]} }]
-  set_dont_touch [get_cells $tap_buffers]
 }
 
 # -----------------------------------------------------------------------------

@@ -230,14 +230,10 @@ foreach vt {R L SL} {
 # buffers down to the last level before the registers form the trunk and
 # branches, which are routed on M6 and M7, clear of the lanes' own wiring.
 # They are SLVT, as in the lane: with LVT the top's flip-flops were reached
-# at up to 421 ps against 350. The SRAMs are taken off the tree while it is
-# built, and each clock pin then gets a buffer of its own beside a leaf
-# buffer of its clock.
-#
-# The lanes' clk_core pins are fed by a tap tree of their own (see the tap
-# section below), not by the tree builder. Balanced against the top's
-# registers by the insertion of the lane view, lane 4's pin, 475 um from the
-# port, held every top flip-flop back to 407 ps (placement estimate).
+# at up to 421 ps against 350. The lanes' clock pins are balanced by the
+# insertion that their views give, so they are reached early by that much.
+# The SRAMs are taken off the tree while it is built, and each clock pin then
+# gets a buffer of its own beside a leaf buffer of its clock.
 set clock_wire_layer      M5
 set cts_root_buffer       BUFx24_ASAP7_75t_SL
 set cts_buffers           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -250,17 +246,6 @@ set cts_macro_clock_pin_names {clk wclk rclk}
 set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
 set clock_trunk_clocks    {clk_core clk_dem}
 set clock_trunk_layers    M6-M7
-
-# Lane clock taps
-# The tap tree is an H-tree of BUFx12f: a root at the port, a repeater at
-# the north row's inner edge, a centre at the lane pins' centroid, a west
-# and an east branch, and one tap between each pair of lane pins. BUFx12f
-# reached the pins at 221 to 226 ps by the placement estimate, against 229
-# to 234 with BUFx16f, 249 to 256 with BUFx24 and 241 to 247 for the tree
-# builder's own tree on the same pins.
-set lane_tap_clocks       {clk_core}
-set lane_tap_buffer       BUFx12f_ASAP7_75t_SL
-set lane_tap_inset        4.0
 
 # -----------------------------------------------------------------------------
 # Repair margins and cells
