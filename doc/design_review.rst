@@ -172,10 +172,13 @@ the slowest lane of the top.
      - Root on the north edge with a low-Vt M7 trunk, lane insertion at
        most 160 ps set before hardening, top flops at 330 ps (8.2).
      - lane clock-tree report, clock-tree check at the top
-     - Open. Lane flops are 46.0 ps from top flops and skew within a lane
-       is 21.5 ps, but the top's flops see 420.9 ps against 350 ps and its
-       skew is 101.9 ps (run own_checks). The lane's mean insertion is 169
-       ps against 160 ps (run signoff_lane_2).
+     - Open. Lane flops are 67.9 ps from top flops and skew within a lane
+       is 20.2 ps, but the top's flops see 411.1 ps against 350 ps (run
+       own_checks). Lane 4's clock pin lies 475 um from the port and is
+       reached at 218 ps at best, against 170 ps budgeted, and the lane's
+       own tree takes about 180 ps against 160 ps. A tree of the lanes' own
+       brought the top's flops to 332.4 ps but put the lanes 111.6 ps
+       behind them (run top_clock_taps).
    * - R15
      - minor
      - An offset on the issue-loop registers moves launch and capture

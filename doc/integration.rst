@@ -444,7 +444,9 @@ checks passed and the slack check open on the rows listed in
   and meets setup and hold over both levels in both modes.
 * ``clk_core`` reaches the top's flip-flops at up to 411.1 ps at SS, over
   the 350 ps limit (section 4.1). The skew and every other clock figure meet
-  their limits.
+  their limits. The tree is held back by lane 4's clock pin, 475 um from the
+  port, and by the lane's own insertion of about 180 ps (run
+  top_clock_taps).
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
 * Four of the top's 30 mutants survive with no change at the ports, and four

@@ -38,7 +38,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `top_route_5`_              harq_top    GDS               +11.4     0.0        +20.3    3         0         8,626.5
 `signoff_top_4`_            harq_top    sign-off          -100.4    -780.3     -248.5   not read  0         8,626.5
 `release_1`_                harq_lane   release (pass)    +37.1     0.0        +13.2    1         0         5,216.7
+`release_1`_                harq_top    release (fail)    -100.4    -780.3     -248.5   not read  0         8,626.5
 `top_clock_taps`_           harq_top    GDS (trial)       +4.8      0.0        +7.4     8         0         8,508.3
+`top_route_reserve`_        harq_top    global route      +13.2     0.0        +25.0    3 to 4    not run   not read
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -65,6 +67,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_top_4: signoff_top_4.rst
 .. _release_1: release_1.rst
 .. _top_clock_taps: top_clock_taps.rst
+.. _top_route_reserve: top_route_reserve.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

@@ -31,10 +31,30 @@ levels).
 2. Release run of the top
 =========================
 
-The top's release run was not made. Its whole run took 95 minutes beside
-other jobs, and with slack open on the ``tool:`` rows of the llr ports and
-the own clock-tree check failing, it cannot pass the release bars, which
-allow nothing open. ``make release-top`` runs it.
+``make release-top`` ran the top's release bars on the same build (signoff
+1.6d) in 82 minutes, beside layout trials on the same machine. It ends
+SIGNOFF FAIL on slack alone. Under ``--release`` the pending rows count as
+failures, and the seven items that fail are the ``tool:`` rows of the llr
+ports, with the figures of the whole run. Every other check passed, and the
+record check found the figures within their bounds of the ones that the
+whole run recorded.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 42 items passed, 506 s
+   PASS  drc          3 of 3 items passed, 4657 s
+   PASS  mutants      2 of 2 items passed, 4882 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+         fail output_setup/func/SS: -0.10038 ns (at least 0), u_lane1/llr_ready to llr1_ready
+         fail hold/func/SS: -0.24851 ns (at least 0), llr1_data[49] to u_lane1/llr_data[49]
+         fail hold/func/FF: -0.19658 ns (at least 0), llr1_data[55] to u_lane1/llr_data[55]
+   SIGNOFF FAIL harq_top (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The hold rows at TT and the three rows of the shift mode read as in the
+functional mode (-0.21108 ns at TT). The own clock-tree check, which the
+command does not make, fails on the top's insertion as before
+(`own_checks <own_checks.rst>`_).
 
 3. Hand-off views
 =================

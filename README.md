@@ -19,7 +19,7 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. **It is not signed off.** The lane
+Release 1.0 is commit `ae23887`, tagged `v1.0`. **It is not signed off.** The lane
 is: its whole sign-off gives SIGNOFF PASS. The top is not: its whole sign-off
 ends SIGNOFF OPEN, with slack open only on the `tool:` rows of the llr ports,
 and the project's own clock-tree check fails on the top's insertion. The
@@ -29,11 +29,13 @@ wait for the lane's TT and FF views), which changes no result: the lane's
 whole sign-off `signoff_lane_6`, the top's `signoff_top_4`, the project's
 own checks on the same databases (`own_checks`), the layout records
 `top_route_5` and `top_route_4`, and the lane's release run `release_1`.
-The top's release run was not made in this release: a whole run of the top
-takes about 95 minutes beside other jobs, and with slack open it cannot pass
-the release bars. Later commits change only documents and records, and CI
-passed on commit `f5bda8b`, whose code is that of the release. Each run has a
-record in `runs/`.
+The top's release run (`release_1`, signoff 1.6d, on the same build) ends
+SIGNOFF FAIL on slack alone: under `--release` the pending rows count, and
+the seven items that fail are the `tool:` rows of the llr ports; its record
+check passes 16 of 16. After the tag, a clock-tree trial was built and taken
+back (commits `c32bd8a` and `f91f9f0`, which together leave the code
+unchanged), and the other commits change only documents, records and
+pending rows, so the figures below stand for the code of the tag. Each run has a record in `runs/`.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
@@ -98,17 +100,26 @@ its figure. In short:
   the lanes capture and launch about 350 ps later, and the 648 llr inputs
   miss hold and the eight `llr_ready` outputs miss setup. The project's flat
   timing across both levels, which sees the lanes' registers, stands in for
-  them and passes (setup +7.9 ps at SS, hold +15.1 ps at FF).
+  them and passes (setup +7.9 ps at SS, hold +15.1 ps at FF). signoff 1.6d,
+  run again on the release build, gives the same figures.
 - Top clock insertion: the top's flip-flops see up to 411.1 ps at SS against
-  350 ps. The tree builder takes 11 to 13 levels from the `clk_core` port on
-  the north edge to sinks whose centre lies 170 um west of it. Three trunks
-  of our own (a two-buffer trunk down the channel, a trunk with eight branch
-  drivers and 64 taps, and a repeated trunk with a four-way split) came in
-  later than the builder's tree (`runs/top_clock_trunk.rst`), so the flow
+  350 ps. The tree builder balances each lane's `clk_core` pin against the
+  top's registers by the insertion of the lane view (about 180 ps), and lane
+  4's pin lies 475 um from the port, which no tree reached in under 218 ps.
+  A tree of the lanes' own took the top's flip-flops to 332.4 ps, but put the
+  lanes 111.6 ps behind them (100 allowed) and their `dec_` registers 60 to
+  80 ps behind the port budget's reference, so flat timing failed by 76.9 ps
+  (`runs/top_clock_taps.rst`). Three trunks of our own came in later than the
+  builder's tree (`runs/top_clock_trunk.rst`). Closing the target needs a
+  lane tree of about 150 ps, so the lane would be hardened again; the flow
   keeps the builder's tree.
 - Top congestion: global routing ends 3 tracks over on 3 gcells at the page
   buffer SRAMs' upper and lower edges, so detailed routing does not start from
-  a route without overflow. It closes them with no violation.
+  a route without overflow. It closes them with no violation. Less reserve on
+  M2 to M5 (0.15 or 0.10 in place of 0.20 to 0.25) left 4 and 3 tracks over
+  at global routing and 2 and 5 after the repair's incremental route, on the
+  release build's placement, so the setting was kept
+  (`runs/top_route_reserve.rst`).
 - Known weaknesses: with all eight lanes starting a retransmission on the
   same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
   lanes (not in the bench); the top bench's runs take 43.4 s together
