@@ -122,6 +122,28 @@ setting of the lane's tree that was tried came below that (a slew aim of
 206.8 ps), so closing the target means hardening the lane again with a
 shorter tree. That was not done.
 
+The lane's latest flip-flop on its routed database (signoff_lane_6) shows
+where such a tree would save time. A third of the path lies in the clock
+gate and the two levels behind it.
+
+.. code-block:: text
+
+   clkbuf_0_clk_core                  BUFx24_ASAP7_75t_SL   fanout  1    30.0 ps
+   clkbuf_1_0__f_clk_core             BUFx12f_ASAP7_75t_SL  fanout  4    57.9 ps
+   clkbuf_leaf_3_clk_core             BUFx12f_ASAP7_75t_SL  fanout 12    92.0 ps
+   u_ingress.g_head[5].u_head_gate    ICGx1_ASAP7_75t_R     fanout  1   134.8 ps
+   clkbuf_0__07408_                   BUFx24_ASAP7_75t_SL   fanout  3   166.1 ps
+   clkbuf_leaf_1__07408_              BUFx12f_ASAP7_75t_SL  fanout 29   191.8 ps
+   u_ingress.g_head[5].head_word[52]  clock pin                         195.4 ps
+
+The clock gates are the smallest RVT cell, which the RTL's wrapper names
+and the flow keeps from resizing, and each takes about 43 ps. Larger low-Vt
+gates, placed where a
+gated group's leaves can hang on them directly, would be the first change
+of such a lane tree. Cluster sizes of 16 and 32, spans of 20 to 80 um, a
+skew limit of 80 ps and a slew aim of 60 ps all left the lane's tree
+between 183.8 and 208.5 ps at placement.
+
 5. Not checked
 ==============
 
