@@ -138,9 +138,8 @@ gate and the two levels behind it.
 
 The clock gates are the smallest RVT cell, which the RTL's wrapper names
 and the flow keeps from resizing, and each takes about 43 ps. Larger low-Vt
-gates, placed where a
-gated group's leaves can hang on them directly, would be the first change
-of such a lane tree. Cluster sizes of 16 and 32, spans of 20 to 80 um, a
+gates, placed where a gated group's leaves can hang on them directly, would
+be the first change of such a lane tree. Cluster sizes of 16 and 32, spans of 20 to 80 um, a
 skew limit of 80 ps and a slew aim of 60 ps all left the lane's tree
 between 183.8 and 208.5 ps at placement.
 
