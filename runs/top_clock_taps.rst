@@ -139,9 +139,12 @@ gate and the two levels behind it.
 The clock gates are the smallest RVT cell, which the RTL's wrapper names
 and the flow keeps from resizing, and each takes about 43 ps. Larger low-Vt
 gates, placed where a gated group's leaves can hang on them directly, would
-be the first change of such a lane tree. Cluster sizes of 16 and 32, spans of 20 to 80 um, a
-skew limit of 80 ps and a slew aim of 60 ps all left the lane's tree
-between 183.8 and 208.5 ps at placement.
+be the first change of such a lane tree. With all 70 clock gates swapped
+before the tree, the lane's placement estimate read 174.1 to 196.1 ps with
+ICGx2 SLVT, 165.5 to 188.3 ps with ICGx4 SLVT and 169.6 to 182.0 ps with
+ICGx8DC SLVT, against 184.2 to 201.5 ps. Cluster sizes of 16 and 32, spans
+of 20 to 80 um, a skew limit of 80 ps and a slew aim of 60 ps left it
+between 183.8 and 208.5 ps. None of these reaches 150 ps alone.
 
 5. Not checked
 ==============
