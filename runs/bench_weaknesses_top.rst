@@ -480,3 +480,81 @@ their reset values, about 5 us, which is a third of the bench's simulated
 time. An AHB master that overlaps each address phase with the previous data
 phase would save about one cycle in nine of every access, about 11 us in
 all. It was not written.
+
+8 Item h: control mutant of the look-up hold
+============================================
+
+8.1 Survivor
+------------
+
+The whole runs of the release build (signoff_top_4 and the top's release
+run in release_1) left this control mutant alive:
+
+.. code-block:: text
+
+   survivor 110 (control): rtl/top/top_desc_table.sv:956: 'd_op.code == OP_LOOKUP' stuck at 1, in the logic of u_desc_table.hint_held
+
+With it, every answered request of a lane rewrites that lane's hold. A CLOSE
+or LOST answered after the LOOKUP of the next page (status DONE) ends the
+hold early, and an OPEN answered HIT holds the opened page instead, until
+the next LOOKUP. Tyree-HARQ specification, section 5.4, ends the hold only
+at the lane's next OPEN, LOST or LOOKUP.
+
+8.2 Why ``hint_reuse`` missed it
+--------------------------------
+
+In run ``+test=hint_reuse`` no request of lane 0 is answered between the
+LOOKUP of page 1 and that page's OPEN while spills are wanted. The CLOSE of
+the first transmission's page 1 is answered long before the
+retransmission's LOOKUP. In the case with a prefetch grant, page 0 of the
+retransmission closes after the LOOKUP, and the mutant does drop the hold
+there, but spills are no longer wanted by then. The mutant's other effect,
+holding an opened page, is undone by the next LOOKUP and cannot be seen at
+the ports.
+
+8.3 Change and result
+---------------------
+
+The case with a prefetch grant now wants spills again once page 0 has
+closed behind the look-up. It waits for the spill of page 0, which shows
+that the sweep has reached the lane's pages, then watches page 1 for 1,100
+cycles, two sweeps, because a sweep passes a page by while the spill
+command register still holds the one before. A write burst of page 1 fails
+the run, and otherwise FREE_FRAMES must read one frame short of all (page 0
+in DDR, page 1 held). The step adds about 1.2 us to the run.
+
+The mutant, built by hand in a copy of the RTL, fails the run in the
+simulator with three seeds and under Verilator:
+
+.. code-block:: text
+
+   7728466724 ERROR page 1 spilled after the close of page 0, before its open
+   BENCH FAIL
+
+The RTL passes with three seeds (SPILLS 3, PREFETCHES 1, no late or lost
+page). ``signoff run signoff/harq_top.toml --only bench,coverage,mutants``
+(run ``bench3``, signoff 1.6d, on the release build) then gave the figures
+below against the whole run.
+
+=================================  ==================  ==================
+figure                             signoff_top_4       bench3
+=================================  ==================  ==================
+mutants caught, all modules        26 of 30 (86.7%)    26 of 30 (86.7%)
+mutants caught, control logic      16 of 20 (80.0%)    17 of 20 (85.0%)
+control survivors                  91, 98, 106, 110    91, 98, 106
+lines and branches covered         98.6%, 97.3%        98.6%, 97.3%
+runs' wall time                    43.4 s              44.5 s
+``bench_llr_gsps``                 7.8686              7.8686
+=================================  ==================  ==================
+
+The runs' time moves with the load of other jobs on the machine, and stays
+over the 40 s of section 7.
+
+8.4 Not checked
+---------------
+
+The three control survivors left are in the lanes' RTL, which the top bench
+drives only through the lanes' ports: 98 on the packer's line that the
+lane's argument for mutant 108 covers with a different change (Tyree-HARQ
+specification, section 13.2), and 91 and 106 in the page control's head
+release. None of the three was worked through for the top's draw.

@@ -2370,13 +2370,16 @@ module harq_top_tb;
   // comes back into that lowest free frame, so the open answers the same
   // frame, bank and stored words as the look-up. In the first case a grant
   // fetches the page between the look-up's line reads and the open, in the
-  // second the late open fetches it itself. The looked-up page must stay on
+  // second the late open fetches it itself. The first case also pauses once
+  // page 0 is closed, with spills wanted again, because a close answered
+  // after the look-up must not end the hold. The looked-up page must stay on
   // chip until the open, and its lines must combine with its own data.
   int hint_late_opens;
 
   task automatic hint_reuse_case(int process_id, bit by_grant);
     ingress_word_t held [$];
     int            looked_up;
+    int            closed;
     int            writes;
     int            waited;
     bit            spilled;
@@ -2426,6 +2429,28 @@ module harq_top_tb;
       end
       wait_lane_idle(0, 2000, "page 0 of the retransmission");
       cycles(40);
+
+      // spills wanted again after page 0 closed behind the look-up
+      // The looked-up page is watched for two sweeps after page 0's spill,
+      // because a sweep passes a page by while the spill command register is
+      // still busy with the one before it.
+      closed = page_index(0, process_id, 0);
+      writes = ddr_aw_count[looked_up];
+      reg_write(REG_LOW_WATER, FRAMES);
+      wait_burst("aw", closed, ddr_aw_count[closed] + 1, 1000, "spill of the closed page 0");
+      waited = 0;
+      while (ddr_aw_count[looked_up] == writes && waited < 1100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      reg_write(REG_LOW_WATER, 0);
+      cycles(80);
+      if (ddr_aw_count[looked_up] > writes) begin
+        fail($sformatf("page %0d spilled after the close of page 0, before its open", looked_up));
+        spilled = 1;
+      end else begin
+        expect_free_frames(FRAMES - 1, "closed page 0 in DDR, looked-up page held");
+      end
       grant(0, process_id, GRANT_PREFETCH, 2, deadline_in(2000));
       if (spilled) begin
         wait_burst("r", looked_up, ddr_r_count[looked_up] + 1, 4000, "fetch of the looked-up page");
