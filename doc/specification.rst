@@ -1158,8 +1158,8 @@ In every run the lane bench also fails a ``pb_wr_valid`` that names the frame
 of no open page, whether or not it is taken, and a CLOSE raised while the
 page being admitted has fewer than 32 words in and a page slot is free.
 
-Two mutants of the lane's control logic change no port or register in any
-sequence that keeps to the port protocol, so no run can catch them:
+Three mutants of the lane change no port or register in any sequence that
+keeps to the port protocol, so no run can catch them:
 
 * ``offset == j`` stuck at 0 for pair 9 and quantizer 0 in ``lane_packer``.
   No group of five quantizers starts at pair 9 of a line. Pairs arrive four
@@ -1172,6 +1172,18 @@ sequence that keeps to the port protocol, so no run can catch them:
   OPEN made ahead is answered NEW, which carries a stored word count of zero
   (Tyree-HARQ interface, section 5.2), so the page uses a zero prior for every
   word and no line is read, as with a correct ``early_hit``.
+* The page-end flag of a group whose first pair ends a line, inverted in
+  ``lane_quant_array``. In the netlist the inverted value is also the flag of
+  every group that ends no line, which the packer reads only with a line
+  end. A group can start at a line's last pair only after three groups of
+  five from the start of a four-word line, since a shorter group ends on a
+  word boundary and a line has at most eight words. The first of those
+  groups must issue in the cycle after the previous line's last group, and
+  the third needs the line's fourth word in the pair queue two cycles later.
+  A word reaches the queue three cycles after it is admitted, so the fourth
+  word would have to be admitted while the line's first three words and at
+  least one pair of the previous line are still charged against the pair
+  credit, 13 pairs or more. A word is admitted only with 12 or fewer.
 
 The top bench's runs are as follows.
 
