@@ -449,16 +449,17 @@ checks passed and the slack check open on the rows listed in
   top_clock_taps).
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
-* Four of the top's 30 mutants survive with no change at the ports, and four
-  of its 20 control mutants survive, three in the lanes' page control and
-  packer and one in the hold of a looked-up page in the descriptor table.
+* Four of the top's 30 mutants survive with no change at the ports, and
+  three of its 20 control mutants survive, in the lanes' page control and
+  packer (run bench3, with the bench step that catches the mutant of the
+  look-up hold).
 * With all eight lanes starting a retransmission on the same ``clk_dem``
   edge, ``llr_ready`` falls for 1 to 3 cycles on five lanes. A grant burst
   that arrives while earlier prefetches still hold scheduler entries has not
   been simulated. The known limits of the next-page lookup and of a re-grant
   of a page being fetched are stated in Tyree-HARQ specification, sections
   3.3 and 5.3.
-* The top's bench runs took 43 s together on a loaded machine, against 40
-  s.
+* The top's bench runs took 44.5 s together on a loaded machine (run
+  bench3), against 40 s.
 * The SRAM views are typical only and carry no power, so every timing,
   power and IR figure that rests on an SRAM is an estimate.

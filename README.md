@@ -34,8 +34,11 @@ SIGNOFF FAIL on slack alone: under `--release` the pending rows count, and
 the seven items that fail are the `tool:` rows of the llr ports; its record
 check passes 16 of 16. After the tag, a clock-tree trial was built and taken
 back (commits `c32bd8a` and `f91f9f0`, which together leave the code
-unchanged), and the other commits change only documents, records and
-pending rows, so the figures below stand for the code of the tag. Each run has a record in `runs/`.
+unchanged), one bench step was added that catches a control mutant of the
+top's look-up hold (run `bench3`, on the release build, gives the top's
+bench, coverage and mutant figures below), and the other commits change only
+documents, records and pending rows. The layout figures below therefore
+stand for the code of the tag. Each run has a record in `runs/`.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
@@ -57,9 +60,9 @@ pending rows, so the figures below stand for the code of the tag. Each run has a
 | DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_6, signoff_top_4 |
 | scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,712 flip-flops | own_checks |
 | no control output unknown after each reset | every output | pass | pass | own_checks |
-| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 80.0%) | signoff_lane_6, signoff_top_4 |
-| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_6, signoff_top_4 |
-| bench runs together | 40 s | 5.7 s | 43.4 s | signoff_lane_6, signoff_top_4 |
+| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_6, bench3 |
+| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_6, bench3 |
+| bench runs together | 40 s | 5.7 s | 44.5 s (open) | signoff_lane_6, bench3 |
 | cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,934 own logic | signoff_lane_6, signoff_top_4 |
 
 ## Closed since RTL freeze
@@ -85,6 +88,10 @@ pending rows, so the figures below stand for the code of the tag. Each run has a
   what is left (`runs/top_route_5.rst`).
 - Lane mutants: 29 of 30 caught, 18 of 20 control mutants, with new bench
   checks (`runs/bench_weaknesses_lane.rst`).
+- Top mutants: the control mutant of the look-up hold (`d_op.code ==
+  OP_LOOKUP` stuck at 1 in `top_desc_table`) is caught by a new step of the
+  look-up run, 17 of 20 control mutants (`runs/bench_weaknesses_top.rst`,
+  item h).
 - `make handoff` builds every hand-off view of both levels, and `make
   release-lane` and `make release-top` run the release bars.
 
@@ -122,13 +129,14 @@ its figure. In short:
   (`runs/top_route_reserve.rst`).
 - Known weaknesses: with all eight lanes starting a retransmission on the
   same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
-  lanes (not in the bench); the top bench's runs take 43.4 s together
-  against 40 s (shorter runs brought it from 43.8 s); four of the top's 30
-  mutants survive with no effect on any documented port or register, one of
-  them equivalent (`doc/specification.rst`, section 13.3); a control mutant
-  of the new look-up hold (`d_op.code == OP_LOOKUP` stuck at 1 in
-  `top_desc_table`) survives and has no better test yet; lane mutant 3
-  survives with no check and no proof; the Murphi models leave out word
+  lanes (not in the bench); the top bench's runs take 44.5 s together
+  against 40 s (shorter runs brought them from 43.8 s to 43.4 s, and the
+  look-up hold step below added about 1 s); four of the top's 30 mutants
+  survive with no effect on any documented port or register, one of them
+  equivalent (`doc/specification.rst`, section 13.3); three control mutants
+  of the lanes' RTL survive the top's draw without an argument for that
+  draw; lane mutant 3 survives, and a cycle-by-cycle argument shows that no
+  sequence at the lane's ports reaches it (section 13.2); the Murphi models leave out word
   counts, banks, look-ups, deadlines and the clk_core reset
   (`doc/protocol.rst`); the DRC deck reads the windows of the top that the
   sign-off command draws, not the whole die; the lane's RTL keeps a few
