@@ -8,8 +8,9 @@ CHECK_LEVELS := harq_lane harq_top
 # Floorplan and scan targets on placed designs
 # -----------------------------------------------------------------------------
 # The check reads DEF, in the open timer's own session.
+# $(call check_floorplan,LEVEL,STAGE[,MORE ENVIRONMENT])
 define check_floorplan
-	FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/$(2).def PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/$(2).def PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
 	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.$(2).log 2>&1 \
 	  || { grep FLOORPLAN $(BUILD)/$(1)/check_floorplan.$(2).log; tail -5 $(BUILD)/$(1)/check_floorplan.$(2).log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/check_floorplan.$(2).log
@@ -22,6 +23,12 @@ $(BUILD)/%/check_floorplan.5_place.pass: $(BUILD)/%/5_place.odb scripts/check_fl
 $(BUILD)/%/check_floorplan.4_global_place.pass: $(BUILD)/%/4_global_place.odb scripts/check_floorplan.tcl flow/%.cfg.tcl
 	$(call check_floorplan,$*,4_global_place)
 
+# The routed top adds the layers of its clock trunks. The lane's final
+# database holds its clock tree and hold repair, so its placed targets are
+# read at placement only.
+$(BUILD)/harq_top/check_floorplan.final.pass: $(BUILD)/harq_top/final.odb scripts/check_floorplan.tcl flow/harq_top.cfg.tcl
+	$(call check_floorplan,harq_top,final,FLOW_ROUTED=1)
+
 # The check must fail on a layout that breaks the floorplan.
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
@@ -33,9 +40,21 @@ check-floorplan-bad:
 	  grep 'FLOORPLAN FAIL' $(BUILD)/check_floorplan_bad/check.log; \
 	  echo "floorplan check failed on the bad layout, as it must"; \
 	fi
+	@if FLOW_LEVEL=harq_top FLOW_DEF=tests/cases/check_floorplan_clock_bad.def FLOW_ROUTED=1 \
+	    FLOW_CONFIG=tests/cases/check_floorplan_clock.cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad/clock.log 2>&1; then \
+	  echo "floorplan check passed a top with its clock port misplaced"; exit 1; \
+	fi; \
+	for item in 'clock port clk_core' 'no llr1_ or dec1_ pin' 'clk_core trunk'; do \
+	  grep "^FLOORPLAN FAIL $$item" $(BUILD)/check_floorplan_bad/clock.log \
+	    || { echo "floorplan check did not fail on '$$item'"; exit 1; }; \
+	done; \
+	echo "floorplan check failed on the clock entry of the bad top, as it must"
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-final check-floorplan-final-bad
 check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_floorplan.5_place.pass) check-floorplan-bad
+check-floorplan-final: $(BUILD)/harq_top/check_floorplan.final.pass
+check-floorplan-final-bad: check-floorplan-bad
 
 # -----------------------------------------------------------------------------
 # Equivalence of the CI flow's last netlist with the RTL

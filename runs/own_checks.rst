@@ -24,8 +24,12 @@ Hold-buffer area          ``check-hold-buffers``  under 8% (lane), 10% (top) of 
 SLVT share                ``check-slvt``          at most 35% of cells at each level           six of ten cells SLVT
 Flat timing               ``check-flat-timing``   no negative slack, SS and FF, both modes     600 ps more setup uncertainty,
                                                                                                a lane SPEF missing
-clk_core tree             ``check-clock-tree``    section 2.2                                  skew 130 ps, offset of 200 ps,
-                                                                                               offset on a grant register
+Clock tree                ``check-clock-tree``    sections 2.2 and 2.3                         skew 130 ps, offset of 200 ps,
+                                                                                               offset on a grant register,
+                                                                                               lanes behind the top, a late
+                                                                                               top flip-flop, lane ports
+                                                                                               17.5 ps apart, an llr register
+                                                                                               21.1 ps off the mean
 Scan shift                ``check-scan``          every chain shifts in order                  two links swapped, a chain cut
 Four-state reset          ``check-reset-xcheck``  no control output unknown after each reset   egress count without reset
 ========================  ======================  ===========================================  ==============================
@@ -81,7 +85,50 @@ from the table in the skew schedule document whose header has an endpoints
 column (name patterns in double back quotes) and an offset column in ps. A
 row with no endpoint and an offset of 0 ps stands for an empty schedule.
 
-2.3 Simulations
+2.3 Clock entry
+---------------
+
+The functional sessions at SS and FF both write their arrivals
+(``arrivals.tsv`` and ``arrivals_FF.tsv``). Besides the ``clk_core`` register
+and SRAM clock pins, each file holds the arrival at the ``clk_core`` and
+``clk_dem`` pins of every lane instance, and the ``clk_dem`` arrival at every
+register that an ``llr`` input reaches before any other register (the llr
+capture registers). A fifth column gives the kind of pin. The tree check
+holds the figures below to their limits.
+
+=========================================================  ======  ==========
+Figure                                                     Corner  Limit (ps)
+=========================================================  ======  ==========
+lane flip-flops' mean ahead of the top flip-flops' mean    SS, FF  0 to 20
+latest top flip-flop after the top flip-flops' mean        SS, FF  12
+spread of the eight lane ``clk_core`` pins                 SS      10
+llr capture register from the mean of all of them          FF      10
+=========================================================  ======  ==========
+
+The top's mean is taken over its unscheduled flip-flops and the lanes' over
+all lane flip-flops, with SRAM clock pins left out of both. The latest top
+flip-flop is taken net of its scheduled offset. Each lane's tree from its
+``clk_core`` pin to its latest flip-flop and its ``clk_dem`` pin arrival are
+printed beside the lane's pin for reference, without a limit. The llr valid
+inputs also reach the enables of the ingress clock gates, which are counted
+in the file's comment line and not judged.
+
+The floorplan check holds the top's clock entry to the ``clock_port_x`` of
+the top's settings. Both clock ports must stand on the north edge within
+5 um of that x, and no ``llr1_`` or ``dec1_`` pin may lie within 10 um of
+it. Settings without ``clock_port_x`` fail the check. On the routed top
+(``make check-floorplan-final``) the nets whose names begin with
+``clk_core_trunk`` and ``clk_dem_trunk`` must have at least 90% of their wire
+length on M6 and M7, for each clock. A placed layout has no trunk wires, so
+there the check prints a note that the trunk layers were not read.
+
+Each entry case of the tree check breaks one item of a small pair of files
+that passes, and the bad target requires the check's FAIL line and the
+failed item both. The floorplan's bad top has ``clk_core`` at x = 286.24 um
+against 207.00 um, an ``llr1_`` pin 5 um from that x and a ``clk_core`` trunk
+with 58% of its wire on M5, in settings of its own that need no build.
+
+2.4 Simulations
 ---------------
 
 The scan check traces every chain of the netlist against the stitch's order
@@ -209,6 +256,48 @@ on this build.
    SCAN FAIL check_scan_example_cut
    XCHECK FAIL harq_lane: 3 resets left a control output unknown
 
+The clock entry items were run later on copies of the same routed
+databases, which reproduce the flat timing and tree figures above, with the
+figures below. The window between the two means holds at both corners,
+while the top's latest flip-flop, the spread of the lane pins and the clock
+ports fail. The routed top has no trunk nets, and its settings have no
+``clock_port_x`` yet, so the port figures come from a run with the clock
+entry case's 207.0 um.
+
+===============================================  ====================  ====================  ============  =======
+Figure                                           SS                    FF                    Limit         Verdict
+===============================================  ====================  ====================  ============  =======
+lanes' mean ahead of the top's mean              3.1 ps (381.9,        0.4 ps (259.8,        0 to 20 ps    ok
+                                                 385.0)                260.2)
+latest top flip-flop after the top's mean        26.2 ps (411.1)       22.4 ps (282.6)       12 ps         FAIL
+lane ``clk_core`` pins apart                     46.4 ps (168.3 to                           10 ps         FAIL
+                                                 214.7)
+llr capture registers off their mean                                   8.9 ps (238.0 to      10 ps         ok
+                                                                       252.6, mean 243.7)
+``clk_core`` and ``clk_dem`` ports at x          286.24 and 286.33 um                        207 +- 5 um   FAIL
+``llr1_`` and ``dec1_`` pins within 10 um        none (nearest at                            none          ok
+                                                 221.15 um)
+trunk wire on M6 and M7                          no trunk net                                90%           FAIL
+===============================================  ====================  ====================  ============  =======
+
+The lane pins are 200.9 to 214.7 ps except lane 3's at 168.3 ps, and each
+lane's own tree adds 188.4 to 195.2 ps. The 10,328 llr capture registers are
+the 1,280 entry registers of each lane's ingress FIFO, at 238.0 to 249.0 ps,
+and the 11 write pointer and ready registers of each lane, at 249.0 to
+252.6 ps.
+
+The entry cases and the floorplan's bad top failed with the lines below.
+
+.. code-block:: text
+
+   FAIL  SS lane flip-flops ahead of the top's by -5.2 ps (means: lanes 342.5 over 24, top 337.2 over 4; window 0 to 20)
+   FAIL  FF latest top flip-flop 14.0 ps after the top's mean (222.0 ps; limit 12)
+   FAIL  SS lane clk_core ports within 17.5 ps (160.0 to 177.5 ps; limit 10)
+   FAIL  FF llr capture registers within 21.1 ps of their mean 244.9 ps (16 registers, 240.0 to 266.0 ps; limit 10)
+   FLOORPLAN FAIL clock port clk_core on the top edge at x = 286.24 um (top edge at 207.00 +- 5 um)
+   FLOORPLAN FAIL no llr1_ or dec1_ pin within 10 um of x = 207.00 um (1 found, such as llr1_data[0] at x = 212.00 um)
+   FLOORPLAN FAIL clk_core trunk 42.4% of 347.0 um on M6 and M7 (1 nets; limit 90%)
+
 4. Not checked
 ==============
 
@@ -218,4 +307,7 @@ pins are estimates. The flat sessions do not count how many nets the SPEF
 files annotate, since unloaded drivers have no parasitics in them, so a
 partial SPEF would be timed with no warning beyond the timer's own. The scan
 check shifts only, with no capture cycle, and the four-state benches start
-from X in every register but not in the SRAM models' contents.
+from X in every register but not in the SRAM models' contents. The lane
+pins are held together at SS only, and the llr capture registers at FF only.
+The clock gate enables that the llr inputs reach are not judged, and the
+trunk layers are read on the routed top alone.

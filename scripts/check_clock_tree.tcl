@@ -1,9 +1,13 @@
 #!/usr/bin/env tclsh
 # =============================================================================
-# check_clock_tree.tcl : clk_core insertion, skew and the skew schedule
+# check_clock_tree.tcl : clock insertion, skew, entry and the skew schedule
 # =============================================================================
 
-lassign $argv arrivals_file schedule_file
+if {[llength $argv] != 3} {
+  puts "CLOCK_TREE FAIL usage: check_clock_tree.tcl SS_ARRIVALS FF_ARRIVALS SCHEDULE"
+  exit 1
+}
+lassign $argv arrivals_file ff_arrivals_file schedule_file
 
 # -----------------------------------------------------------------------------
 # Limits at SS, net of scheduled offsets
@@ -17,6 +21,13 @@ set offset_limit         150.0
 # A scheduled endpoint must sit within this much of its stated offset, a
 # quarter of the skew allowed in a level.
 set offset_tolerance     20.0
+
+# Clock entry, at SS and FF as marked
+set lane_lead_low        0.0
+set lane_lead_high       20.0
+set top_latest_limit     12.0
+set lane_port_spread     10.0
+set llr_capture_limit    10.0
 
 set failures 0
 proc verdict {ok text} {
@@ -127,31 +138,54 @@ set schedule $listed
 # -----------------------------------------------------------------------------
 # Arrivals
 # -----------------------------------------------------------------------------
-if {![file exists $arrivals_file]} {
-  give_up "no clock arrivals $arrivals_file"
-}
-set stream [open $arrivals_file]
-set header [gets $stream]
-if {[string match "*ideal clocks*" $header]} {
-  close $stream
-  give_up "clocks are ideal in $arrivals_file: no tree to measure"
-}
-set sinks {}
-while {[gets $stream line] >= 0} {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
-  set fields [split $line \t]
-  if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 2]]} {
-    close $stream
-    give_up "unreadable line in $arrivals_file: $line"
+# A line without the kind column is a clk_core register or SRAM clock pin.
+proc read_arrivals {file} {
+  if {![file exists $file]} {
+    give_up "no clock arrivals $file"
   }
-  lassign $fields pin master late early
-  set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  dict set sinks $pin [dict create instance $instance master $master late $late offset 0.0]
+  set stream [open $file]
+  set header [gets $stream]
+  if {[string match "*ideal clocks*" $header]} {
+    close $stream
+    give_up "clocks are ideal in $file: no tree to measure"
+  }
+  set registers {}
+  set entry {}
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] ni {4 5} || ![string is double -strict [lindex $fields 2]]} {
+      close $stream
+      give_up "unreadable line in $file: $line"
+    }
+    lassign $fields pin master late early kind
+    if {$kind eq ""} {
+      set kind register
+    }
+    set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set sink [dict create instance $instance master $master late $late offset 0.0]
+    switch -- $kind {
+      register {
+        dict set registers $pin $sink
+      }
+      clk_core_port - clk_dem_port - llr_capture {
+        dict set entry $kind $pin $sink
+      }
+      default {
+        close $stream
+        give_up "unknown kind '$kind' in $file: $line"
+      }
+    }
+  }
+  close $stream
+  if {[dict size $registers] == 0} {
+    give_up "no register arrivals in $file"
+  }
+  list $registers $entry
 }
-close $stream
-if {[dict size $sinks] == 0} {
-  give_up "no arrivals in $arrivals_file"
-}
+
+lassign [read_arrivals $arrivals_file] sinks entry_pins
+lassign [read_arrivals $ff_arrivals_file] ff_sinks ff_entry_pins
 
 # -----------------------------------------------------------------------------
 # Scheduled offsets
@@ -283,10 +317,123 @@ if {$unscheduled} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock entry
+# -----------------------------------------------------------------------------
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc lane_of {pin} {
+  if {[regexp {^(u_lane\d+)/} $pin -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
+# The lanes lead the top by the difference of the two means, since flat
+# timing counts the port budgets from the mean of all registers. The top's
+# latest flip-flop is taken net of its scheduled offset.
+set means {}
+foreach corner {SS FF} corner_sinks [list $sinks $ff_sinks] {
+  set lane_values {}
+  set top_values {}
+  set top_reference {}
+  dict for {pin sink} $corner_sinks {
+    if {[string match fake* [dict get $sink master]]} continue
+    set late [dict get $sink late]
+    if {[lane_of $pin] ne ""} {
+      lappend lane_values $late
+      continue
+    }
+    if {[dict exists $scheduled $pin]} {
+      lappend top_values [expr {$late + [dict get $scheduled $pin]}]
+    } else {
+      lappend top_values $late
+      lappend top_reference $late
+    }
+  }
+  if {[llength $lane_values] == 0 || [llength $top_reference] == 0} {
+    verdict 0 "$corner: [llength $lane_values] lane and [llength $top_reference] unscheduled top flip-flops"
+    continue
+  }
+  set lane_mean [mean $lane_values]
+  set top_mean [mean $top_reference]
+  set lead [expr {$top_mean - $lane_mean}]
+  dict set means $corner [format "lanes %.1f, top %.1f ps" $lane_mean $top_mean]
+  verdict [expr {$lead >= $lane_lead_low && $lead <= $lane_lead_high}] \
+    [format "%s lane flip-flops ahead of the top's by %.1f ps (means: lanes %.1f over %d, top %.1f over %d; window %.0f to %.0f)" \
+      $corner $lead $lane_mean [llength $lane_values] $top_mean [llength $top_reference] $lane_lead_low $lane_lead_high]
+  set latest [expr {[maximum $top_values] - $top_mean}]
+  verdict [expr {$latest <= $top_latest_limit}] \
+    [format "%s latest top flip-flop %.1f ps after the top's mean (%.1f ps; limit %.0f)" \
+      $corner $latest [maximum $top_values] $top_latest_limit]
+}
+
+# Lane clock ports at SS. The lane's own tree from its port to its latest
+# flip-flop, and the clk_dem port, are given for reference.
+set port_values {}
+if {[dict exists $entry_pins clk_core_port]} {
+  dict for {pin sink} [dict get $entry_pins clk_core_port] {
+    set lane [lane_of $pin]
+    set late [dict get $sink late]
+    lappend port_values $late
+    set text [format "        %-8s clk_core port %6.1f ps" $lane $late]
+    if {[dict exists $lane_flops $lane]} {
+      append text [format ", to its latest flip-flop %6.1f ps" [expr {[maximum [dict get $lane_flops $lane]] - $late}]]
+    }
+    if {[dict exists $entry_pins clk_dem_port $lane/clk_dem]} {
+      append text [format ", clk_dem port %6.1f ps" [dict get $entry_pins clk_dem_port $lane/clk_dem late]]
+    }
+    puts $text
+  }
+}
+if {[llength $port_values] == 8} {
+  set spread [expr {[maximum $port_values] - [minimum $port_values]}]
+  verdict [expr {$spread <= $lane_port_spread}] \
+    [format "SS lane clk_core ports within %.1f ps (%.1f to %.1f ps; limit %.0f)" \
+      $spread [minimum $port_values] [maximum $port_values] $lane_port_spread]
+} else {
+  set spread ""
+  verdict 0 "SS lane clk_core ports: [llength $port_values] in $arrivals_file (8 expected)"
+}
+
+# LLR capture registers at FF, against their mean over all lanes
+set capture_values {}
+set capture_lanes {}
+if {[dict exists $ff_entry_pins llr_capture]} {
+  dict for {pin sink} [dict get $ff_entry_pins llr_capture] {
+    lappend capture_values [dict get $sink late]
+    dict lappend capture_lanes [lane_of $pin] [dict get $sink late]
+  }
+}
+if {[dict size $capture_lanes] == 8 && ![dict exists $capture_lanes ""]} {
+  set capture_mean [mean $capture_values]
+  set capture_worst [expr {max([maximum $capture_values] - $capture_mean, $capture_mean - [minimum $capture_values])}]
+  foreach lane [lsort -dictionary [dict keys $capture_lanes]] {
+    set values [dict get $capture_lanes $lane]
+    puts [format "        %-8s %6d llr capture registers at FF, clk_dem %6.1f to %6.1f ps" $lane [llength $values] \
+      [minimum $values] [maximum $values]]
+  }
+  verdict [expr {$capture_worst <= $llr_capture_limit}] \
+    [format "FF llr capture registers within %.1f ps of their mean %.1f ps (%d registers, %.1f to %.1f ps; limit %.0f)" \
+      $capture_worst $capture_mean [llength $capture_values] [minimum $capture_values] [maximum $capture_values] $llr_capture_limit]
+} else {
+  set capture_worst ""
+  verdict 0 "FF llr capture registers: [llength $capture_values] in $ff_arrivals_file, in [dict size $capture_lanes] lanes (8 expected)"
+}
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 set figure [format "top insertion %.1f ps, lane insertion %.1f ps, skew top %.1f and lane %.1f ps, lane to top %.1f ps, %d scheduled endpoints" \
   $top_insertion $lane_insertion $top_skew $lane_skew $lane_to_top [dict size $scheduled]]
+foreach corner {SS FF} {
+  if {[dict exists $means $corner]} {
+    append figure ", $corner means [dict get $means $corner]"
+  }
+}
+append figure [expr {$spread eq "" ? ", lane ports not read" : [format ", lane ports %.1f ps apart" $spread]}]
+append figure [expr {$capture_worst eq "" ? ", llr captures not read" : [format ", llr captures %.1f ps off their mean" $capture_worst]}]
 if {$failures} {
   puts "CLOCK_TREE FAIL $figure ($failures items failed)"
   exit 1

@@ -118,17 +118,59 @@ set figure [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" \
 # -----------------------------------------------------------------------------
 # Clock arrivals
 # -----------------------------------------------------------------------------
-# Every clk_core register and SRAM clock pin of both levels, for the tree check.
+# For the tree check: every clk_core register and SRAM clock pin of both
+# levels, each lane's two clock ports, and the clk_dem registers that the
+# llr inputs reach first. The last column gives the kind of pin.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    puts "FLAT_TIMING FAIL $::label: no $clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  list $late $early
+}
+
 if {[info exists ::env(CHECK_ARRIVALS)]} {
   set stream [open $::env(CHECK_ARRIVALS) w]
-  puts $stream "# clk_core arrivals at $label ($clocks clocks), ps: pin, master, late rise, early rise"
+  puts $stream "# clock arrivals at $label ($clocks clocks), ps: pin, master, late rise, early rise, kind"
   foreach pin [all_registers -clock_pins -rise_clock clk_core] {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-      puts "FLAT_TIMING FAIL $label: no clk_core arrival at [get_full_name $pin]"
-      exit 1
+    lassign [clock_arrival $pin clk_core] late early
+    puts $stream "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t$late\t$early\tregister"
+  }
+
+  # Lane ports
+  foreach lane [lsort -dictionary [dict keys $lanes]] {
+    foreach clock {clk_core clk_dem} {
+      lassign [clock_arrival [get_pins $lane/$clock] $clock] late early
+      puts $stream "$lane/$clock\tharq_lane\t$late\t$early\t${clock}_port"
     }
-    puts $stream "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t$late\t$early"
+  }
+
+  # LLR capture registers
+  set dem_clock_pins {}
+  foreach pin [all_registers -clock_pins -rise_clock clk_dem] {
+    dict set dem_clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set captures {}
+  set others {}
+  set paths [find_timing_paths -path_delay min -from [get_ports {llr*_valid llr*_data[*]}] \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set instance [get_full_name [[get_property $path endpoint] instance]]
+    if {[dict exists $dem_clock_pins $instance]} {
+      dict set captures $instance [dict get $dem_clock_pins $instance]
+    } else {
+      lappend others [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {[dict size $captures] == 0} {
+    puts "FLAT_TIMING FAIL $label: no clk_dem register reached from the llr inputs"
+    exit 1
+  }
+  puts $stream "# [dict size $captures] llr capture registers, [llength $others] other endpoints of the llr inputs[expr {[llength $others] ? " (such as [lindex $others 0])" : ""}]"
+  dict for {instance pin} $captures {
+    lassign [clock_arrival $pin clk_dem] late early
+    puts $stream "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t$late\t$early\tllr_capture"
   }
   close $stream
 }

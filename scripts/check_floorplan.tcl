@@ -8,8 +8,14 @@ set platform $::env(PLATFORM_DIR)
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set results  [file dirname [file normalize $def_file]]
 set corner   SS
+set routed   [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)}]
 
-source $root/flow/$level.cfg.tcl
+# A bad layout can bring settings of its own.
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source $root/flow/$level.cfg.tcl
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -142,6 +148,95 @@ foreach {region patterns} $pin_edges {
 result [expr {$wrong == 0 && $placed > 0}] "pins on their edges ($placed checked, $wrong misplaced)"
 
 # -----------------------------------------------------------------------------
+# Clock entry
+# -----------------------------------------------------------------------------
+# Both clock ports on the north edge at the configured x, with lane 1's
+# ports clear of them. On a routed layout the trunks must run on M6 and M7.
+set clock_port_tolerance 5.0
+set clock_span           10.0
+set trunk_share_limit    0.90
+set trunk_layers         {M6 M7}
+
+if {$level eq "harq_top" && ![info exists clock_port_x]} {
+  result 0 "clock ports: the configuration sets no clock_port_x"
+} elseif {$level eq "harq_top"} {
+  foreach name {clk_core clk_dem} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      result 0 "clock port $name not placed"
+      continue
+    }
+    lassign [pin_edge $bterm] side x y
+    result [expr {$side eq "top" && abs($x - $clock_port_x) <= $clock_port_tolerance}] \
+      [format "clock port %s on the %s edge at x = %.2f um (top edge at %.2f +- %.0f um)" $name $side $x $clock_port_x $clock_port_tolerance]
+  }
+
+  set crowded {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match llr1_* $name] && ![string match dec1_* $name]} continue
+    if {[llength [$bterm getBPins]] == 0} continue
+    lassign [pin_edge $bterm] side x y
+    if {abs($x - $clock_port_x) <= $clock_span} {
+      lappend crowded [format "%s at x = %.2f um" $name $x]
+    }
+  }
+  result [expr {[llength $crowded] == 0}] \
+    [format "no llr1_ or dec1_ pin within %.0f um of x = %.2f um (%d found%s)" $clock_span $clock_port_x [llength $crowded] \
+      [expr {[llength $crowded] ? ", such as [lindex $crowded 0]" : ""}]]
+}
+
+# Segment length is the longer side of its shape less the wire width.
+proc trunk_wire {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set length [expr {abs([$shape getDX] - [$shape getDY])}]
+      dict incr lengths [[$path_shape cget -layer] getName] $length
+    }
+  }
+  return $lengths
+}
+
+if {$level eq "harq_top" && !$routed} {
+  puts "FLOORPLAN note trunk layers not read: $def_file is taken as placed (FLOW_ROUTED unset)"
+} elseif {$level eq "harq_top"} {
+  foreach clock {clk_core clk_dem} {
+    set total 0
+    set upper 0
+    set nets 0
+    foreach net [$block getNets] {
+      if {![string match ${clock}_trunk* [$net getName]]} continue
+      incr nets
+      dict for {layer length} [trunk_wire $net] {
+        incr total $length
+        if {$layer in $trunk_layers} {
+          incr upper $length
+        }
+      }
+    }
+    if {$total == 0} {
+      result 0 "$clock trunk: $nets routed nets named ${clock}_trunk*"
+      continue
+    }
+    set share [expr {double($upper) / $total}]
+    result [expr {$share >= $trunk_share_limit}] \
+      [format "%s trunk %.1f%% of %.1f um on %s (%d nets; limit %.0f%%)" $clock [expr {100 * $share}] [um $total] \
+        [join $trunk_layers " and "] $nets [expr {100 * $trunk_share_limit}]]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Macros and lanes
 # -----------------------------------------------------------------------------
 foreach placement $macro_placements {
@@ -263,7 +358,7 @@ result [expr {$plain == 0 && [llength $scan_flops] > 0}] \
   "flip-flops swapped to scan ([llength $scan_flops] scan, $first_stages first synchronizer stages plain, $plain left plain)"
 
 # The pin that drives a net, past buffers and inverters, which repair inserts
-# in pairs.
+# in pairs, and past the hold buffers of a routed layout.
 proc source_pin {net} {
   for {set steps 0} {$steps < 256 && $net ne "NULL"} {incr steps} {
     set driver [$net getFirstOutput]
@@ -271,7 +366,7 @@ proc source_pin {net} {
       return [list port [$net getName]]
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       return [list [$inst getName] [[$driver getMTerm] getName]]
     }
     set net [[$inst findITerm A] getNet]

@@ -133,9 +133,11 @@ check-slvt-bad:
 # -----------------------------------------------------------------------------
 # Flat timing across the hierarchy
 # -----------------------------------------------------------------------------
-# Each mode and corner in a session of its own. The functional session at SS
-# also writes the clock arrivals for the tree check.
+# Each mode and corner in a session of its own. The functional sessions also
+# write the clock arrivals for the tree check.
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+ARRIVALS_func_SS := $(CHECKS)/arrivals.tsv
+ARRIVALS_func_FF := $(CHECKS)/arrivals_FF.tsv
 
 # $(call flat_timing,MODE,CORNER,SDC,LANE SPEF,LOG[,MORE ENVIRONMENT])
 flat_timing = $(call layout,harq_top,scripts/check_flat_timing.tcl,$(5), \
@@ -152,9 +154,9 @@ check-flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_$(run).log)
 
 $(CHECKS)/flat_%.log: $(CHECK_ESTIMATES) scripts/check_flat_timing.tcl FORCE
 	@mkdir -p $(CHECKS)
-	@rm -f $@ $(if $(filter func_SS,$*),$(CHECKS)/arrivals.tsv)
+	@rm -f $@ $(ARRIVALS_$*)
 	-@$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/harq_top.$(word 1,$(subst _, ,$*)).sdc,$(CHECK_LANE_SPEF),$@, \
-	  $(if $(filter func_SS,$*),CHECK_ARRIVALS=$(CHECKS)/arrivals.tsv))
+	  $(if $(ARRIVALS_$*),CHECK_ARRIVALS=$(ARRIVALS_$*)))
 
 $(CHECKS)/flat_%.log: THREADS := $(CHECK_THREADS)
 
@@ -174,19 +176,35 @@ check-flat-timing-bad: $(CHECK_ESTIMATES)
 	  > /dev/null 2>&1; $(call shows_failure,FLAT_TIMING,$(CHECKS)/flat_bad_spef.log,$$?)
 
 # -----------------------------------------------------------------------------
-# Clock tree: insertion, skew and the skew schedule
+# Clock tree: insertion, skew, entry and the skew schedule
 # -----------------------------------------------------------------------------
 .PHONY: check-clock-tree check-clock-tree-bad
-check-clock-tree: $(CHECKS)/flat_func_SS.log
-	@tclsh scripts/check_clock_tree.tcl $(CHECKS)/arrivals.tsv doc/skew_schedule.rst > $(CHECKS)/clock_tree.log 2>&1; \
+check-clock-tree: $(CHECKS)/flat_func_SS.log $(CHECKS)/flat_func_FF.log
+	@tclsh scripts/check_clock_tree.tcl $(ARRIVALS_func_SS) $(ARRIVALS_func_FF) doc/skew_schedule.rst > $(CHECKS)/clock_tree.log 2>&1; \
 	  grep -v '^CLOCK_TREE' $(CHECKS)/clock_tree.log; $(call verdict,CLOCK_TREE,$(CHECKS)/clock_tree.log)
 
+# Each entry case breaks one item of the good pair, and must fail on that
+# item.
+# $(call clock_entry_case,SS FILE,FF FILE,ITEM)
+clock_entry_case = tclsh scripts/check_clock_tree.tcl tests/cases/$(1) tests/cases/$(2) tests/cases/check_clock_tree_schedule.rst \
+  > $(CHECKS)/clock_tree_entry.log 2>&1; $(call shows_failure,CLOCK_TREE,$(CHECKS)/clock_tree_entry.log,$$?); \
+  grep -E '^  FAIL  $(3)' $(CHECKS)/clock_tree_entry.log || { echo "CLOCK_TREE failed without the item '$(3)'"; exit 1; }
+
 # A tree over its limits, and a schedule with an offset over 150 ps and one
-# on a grant register.
+# on a grant register. Then the clock entry: lanes behind the top, a late top
+# flip-flop, lane clock ports apart and an llr capture register off the mean.
 check-clock-tree-bad:
 	@mkdir -p $(CHECKS)
-	@tclsh scripts/check_clock_tree.tcl tests/cases/check_clock_tree_bad.tsv tests/cases/check_clock_tree_bad_schedule.rst \
-	  > $(CHECKS)/clock_tree_bad.log 2>&1; $(call shows_failure,CLOCK_TREE,$(CHECKS)/clock_tree_bad.log,$$?)
+	@tclsh scripts/check_clock_tree.tcl tests/cases/check_clock_tree_bad.tsv tests/cases/check_clock_tree_entry_FF.tsv \
+	  tests/cases/check_clock_tree_bad_schedule.rst > $(CHECKS)/clock_tree_bad.log 2>&1; \
+	  $(call shows_failure,CLOCK_TREE,$(CHECKS)/clock_tree_bad.log,$$?)
+	@tclsh scripts/check_clock_tree.tcl tests/cases/check_clock_tree_entry_SS.tsv tests/cases/check_clock_tree_entry_FF.tsv \
+	  tests/cases/check_clock_tree_schedule.rst > $(CHECKS)/clock_tree_good.log 2>&1; \
+	  $(call verdict,CLOCK_TREE,$(CHECKS)/clock_tree_good.log)
+	@$(call clock_entry_case,check_clock_tree_lanes_late_SS.tsv,check_clock_tree_entry_FF.tsv,SS lane flip-flops ahead)
+	@$(call clock_entry_case,check_clock_tree_entry_SS.tsv,check_clock_tree_top_late_FF.tsv,FF latest top flip-flop)
+	@$(call clock_entry_case,check_clock_tree_lane_ports_SS.tsv,check_clock_tree_entry_FF.tsv,SS lane clk_core ports)
+	@$(call clock_entry_case,check_clock_tree_entry_SS.tsv,check_clock_tree_llr_FF.tsv,FF llr capture registers)
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation
@@ -269,7 +287,7 @@ check-reset-xcheck-bad:
 # All checks
 # -----------------------------------------------------------------------------
 OWN_CHECKS := check-utilization check-channels check-hold-buffers check-slvt check-flat-timing \
-              check-clock-tree check-scan check-reset-xcheck
+              check-clock-tree check-floorplan-final check-scan check-reset-xcheck
 
 .PHONY: checks checks-bad
 checks:
