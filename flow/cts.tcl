@@ -28,8 +28,28 @@ foreach inst [$block getInsts] {
 puts "CTS macro clock pins detached  [llength $macro_clock_pins]"
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+if {[info exists clock_gate_cell]} {
+  set gate_master [$db findMaster $clock_gate_cell]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $gate_master
+    incr gates
+  }
+  detailed_placement
+  puts "CTS clock gates sized to $clock_gate_cell: $gates"
+}
+
+# -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
+if {[info exists lane_trunk_clocks]} {
+  source $flow_dir/clock_trunk.tcl
+  detach_lane_clock_pins
+}
+
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -37,6 +57,10 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_options
+
+if {[info exists lane_trunk_clocks]} {
+  build_lane_trunks
+}
 
 # Each detached pin gets a buffer of its own beside it, a sibling of the
 # nearest leaf buffer that has the same clock through the same clock gates.

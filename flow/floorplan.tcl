@@ -111,6 +111,21 @@ tapcell -distance $tap_distance \
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
+# Clock pins go first, by coordinate on the nearest track, and the groups are
+# placed around them.
+if {[info exists clock_pins]} {
+  set grid [$block findTrackGrid [$tech findLayer $pin_layer_vertical]]
+  foreach entry $clock_pins {
+    lassign $entry name edge x
+    set track [lindex [lsort -integer -index 1 [lmap candidate [$grid getGridX] {
+      list $candidate [expr {abs($candidate - round($x * $dbu))}]
+    }]] 0 0]
+    set y [expr {$edge eq "top" ? $die_height : 0.0}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {double($track) / $dbu}] $y] -force_to_die_boundary
+    puts "PINS $name fixed at [format %.3f [expr {double($track) / $dbu}]] on the $edge edge"
+  }
+}
+
 foreach {edge patterns} $pin_edges {
   set names {}
   foreach port [get_ports $patterns] {

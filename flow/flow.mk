@@ -233,7 +233,7 @@ abstract:     $(LANE_VIEWS) $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
 # These stages load the slow and the fast corner, so hold is repaired at FF.
 REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 
-$(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
+$(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_trunk.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
 	$(call layout,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(REPAIR_CORNERS))

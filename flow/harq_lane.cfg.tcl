@@ -22,8 +22,14 @@ set keepout_layers    {}
 # one abstract serves the north row and, mirrored, the south row.
 set pin_edges {
   top:*    {llr_* dec_*}
-  bottom:* {pb_* pg_* cfg_* clk_core clk_dem rst_* scan_*}
+  bottom:* {pb_* pg_* cfg_* rst_* scan_*}
 }
+
+# Both clocks enter at the middle of the inner edge, where the lane's trees
+# are shortest, and the top's trunks end under the same point of every lane.
+set clock_pins [list \
+  [list clk_core bottom [expr {$die_size_x / 2.0 - 1.2}]] \
+  [list clk_dem  bottom [expr {$die_size_x / 2.0 + 1.2}]]]
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
@@ -78,10 +84,11 @@ set cts_buffers           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP
 set cts_max_skew          40.0
 set cts_cluster_size      32
 set cts_cluster_diameter  40
-set cts_options           {}
+set cts_options           {-max_slew 40}
 set cts_detached_macros   {}
 set cts_macro_clock_pin_names {}
 set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
+set clock_gate_cell       ICGx4_ASAP7_75t_SL
 set clock_trunk_clocks    {}
 
 # -----------------------------------------------------------------------------
@@ -93,6 +100,15 @@ set clock_trunk_clocks    {}
 # and 20 ps filled the core to 60.1%, so the lane keeps 15 ps.
 set setup_margin 10.0
 set hold_margin  15.0
+
+# The llr inputs keep 25 ps, because the top cannot repair them (eight
+# copies of one abstract) and a lane whose clk_dem pin comes late loses
+# their hold first.
+set llr_hold_margin 25.0
+proc layout_exceptions {} {
+  set extra [expr {$::hold_margin - $::llr_hold_margin}]
+  set_input_delay {*}[at_mean_arrival clk_dem] -min $extra [get_ports {llr_valid llr_data[*]}]
+}
 
 # -----------------------------------------------------------------------------
 # Routing and fill

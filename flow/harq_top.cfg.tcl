@@ -26,9 +26,10 @@ set edge_gap      4.32
 set core_margin   1.08
 set keepout_share 0.05
 
-set channel_file [open $lane_dir/harq_lane.lef]
-regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $channel_file] -> lane_width lane_height
-close $channel_file
+set lane_lef_file [open $lane_dir/harq_lane.lef]
+set lane_lef [read $lane_lef_file]
+close $lane_lef_file
+regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $lane_lef -> lane_width lane_height
 
 set row_length     [expr {4 * $lane_width + 3 * $channel}]
 set keepout_height [expr {$edge_gap + $lane_height + 4.0}]
@@ -125,20 +126,68 @@ set keepouts [list [list [expr {$die_size_x - $keepout_width}] 0.0 $die_size_x $
 set keepout_layers {M1 M2 M3 M4 M5}
 
 # -----------------------------------------------------------------------------
+# Clock entry
+# -----------------------------------------------------------------------------
+# clk_core and clk_dem enter on the north edge where the longest way to the
+# eight lanes' clock pins is shortest. The lane's pins sit at the middle of
+# its inner edge, the north row's facing south and the south row's, mirrored,
+# facing north.
+proc lane_pin_offset {lef pin} {
+  set number {([0-9.]+)}
+  if {![regexp "PIN $pin\\s.*?RECT\\s+$number\\s+$number\\s+$number\\s+$number\\s*;" $lef -> x0 y0 x1 y1]} {
+    error "no pin $pin in the lane's abstract"
+  }
+  expr {($x0 + $x1) / 2.0}
+}
+set core_pin_offset [lane_pin_offset $lane_lef clk_core]
+set dem_pin_offset  [lane_pin_offset $lane_lef clk_dem]
+
+set lane_clock_pins {}
+dict for {index span} $lane_spans {
+  set y [expr {$index < 4 ? $north_y : $south_y + $lane_height}]
+  lappend lane_clock_pins [list [expr {[lindex $span 0] + $core_pin_offset}] $y]
+}
+set clock_port_x  0.0
+set longest_way   1e9
+set pin_xs        [lmap pin $lane_clock_pins { lindex $pin 0 }]
+for {set x [tcl::mathfunc::min {*}$pin_xs]} {$x <= [tcl::mathfunc::max {*}$pin_xs]} {set x [expr {$x + 0.048}]} {
+  set way 0.0
+  foreach pin $lane_clock_pins {
+    lassign $pin pin_x pin_y
+    set way [expr {max($way, abs($x - $pin_x) + $die_size_y - $pin_y)}]
+  }
+  if {$way < $longest_way} {
+    set longest_way $way
+    set clock_port_x $x
+  }
+}
+set clock_pins [list \
+  [list clk_core top $clock_port_x] \
+  [list clk_dem  top [expr {$clock_port_x + $dem_pin_offset - $core_pin_offset}]]]
+set clock_span [list [expr {$clock_port_x - 10.0}] [expr {$clock_port_x + $dem_pin_offset - $core_pin_offset + 10.0}]]
+puts "OUTLINE clock ports at x      [format %.2f $clock_port_x] um, longest way to a lane pin [format %.1f $longest_way] um"
+
+# -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# Each lane's LLR and decoder ports stand beside it on the outer edge. The
-# clocks enter in the channel between lanes 1 and 2.
+# Each lane's LLR and decoder ports stand beside it on the outer edge. Where
+# the clock ports fall over a lane, that lane's ports keep to the longer side
+# of them.
 set pin_edges {}
 dict for {index span} $lane_spans {
   lassign $span x0 x1
+  lassign $clock_span clock_x0 clock_x1
+  if {$index < 4 && $clock_x0 < $x1 && $clock_x1 > $x0} {
+    if {$clock_x0 - $x0 > $x1 - $clock_x1} {
+      set x1 $clock_x0
+    } else {
+      set x0 $clock_x1
+    }
+  }
   set edge [expr {$index < 4 ? "top" : "bottom"}]
   lappend pin_edges $edge:[format %.2f $x0]-[format %.2f $x1] [list llr${index}_* dec${index}_*]
 }
-set clock_x0 [lindex [dict get $lane_spans 1] 1]
-set clock_x1 [lindex [dict get $lane_spans 2] 0]
 lappend pin_edges \
-  top:[format %.2f $clock_x0]-[format %.2f $clock_x1] {clk_core clk_dem} \
   left:* {axi_* ahb_* scan_* rst_*} \
   right:[format %.2f [expr {$keepout_height + 2.0}]]-[format %.2f [expr {$die_size_y - 2.0}]] {grant_*}
 set pin_layer_horizontal M4
@@ -226,14 +275,14 @@ foreach vt {R L SL} {
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# clk_core enters on the north edge between lanes 1 and 2. The tree's
-# buffers down to the last level before the registers form the trunk and
-# branches, which are routed on M6 and M7, clear of the lanes' own wiring.
-# They are SLVT, as in the lane: with LVT the top's flip-flops were reached
-# at up to 421 ps against 350. The lanes' clock pins are balanced by the
-# insertion that their views give, so they are reached early by that much.
-# The SRAMs are taken off the tree while it is built, and each clock pin then
-# gets a buffer of its own beside a leaf buffer of its clock.
+# The lanes' clock pins are taken off before the tree builder runs, and the
+# builder serves the top's own registers. Its buffers down to the last level
+# before the registers are routed on M6 and M7, clear of the lanes' own
+# wiring, and are SLVT, as in the lane. The SRAMs are taken off the tree
+# while it is built, and each clock pin then gets a buffer of its own beside
+# a leaf buffer of its clock. A limit of 15 ps on the builder's skew made its
+# tree 30 ps later and its latest registers no nearer their mean, and ICGx4
+# gates widened the tree by 5 ps, so the top keeps 40 ps and its gates.
 set clock_wire_layer      M5
 set cts_root_buffer       BUFx24_ASAP7_75t_SL
 set cts_buffers           {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -246,6 +295,20 @@ set cts_macro_clock_pin_names {clk wclk rclk}
 set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
 set clock_trunk_clocks    {clk_core clk_dem}
 set clock_trunk_layers    M6-M7
+
+# Lane trunks
+# Both clocks reach the eight lane pins through a balanced trunk of SLVT
+# BUFx12f (clock_trunk.tcl), on M6 and M7 at twice the width and spacing.
+# BUFx16f and BUFx24 stages were 5 to 15 ps slower by the global routes'
+# estimate. The branches stand 12 um off the pins, in the bands beside the
+# spine.
+set lane_trunk_clocks      {clk_core clk_dem}
+set lane_trunk_root_buffer BUFx16f_ASAP7_75t_SL
+set lane_trunk_buffer      BUFx12f_ASAP7_75t_SL
+set lane_trunk_tap_inset   12.0
+set lane_trunk_root_inset  2.0
+set lane_trunk_rule        {-width {M6:M7 *2} -spacing {M6:M7 *2}}
+set lane_trunk_split_lift  15.0
 
 # -----------------------------------------------------------------------------
 # Repair margins and cells
