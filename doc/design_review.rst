@@ -7,7 +7,8 @@ Tyree-HARQ design review
 ==============================================================================
 
 The architecture was checked against the requirements before design work by
-working concrete cases through it (R1 to R18). A second pass over the same
+working concrete cases through it (R1 to R18), and its clock section was
+checked again against the budgets of release 1.0 (R19 to R23). A second pass over the same
 architecture added cases S1 to S6, and directed tests of the weaknesses left
 after RTL freeze added S7 to S9, each of which changed the RTL. Each finding below states the failing
 case, its severity, the fix now in the specification, the run or check that
@@ -172,13 +173,13 @@ the slowest lane of the top.
      - Root on the north edge with a low-Vt M7 trunk, lane insertion at
        most 160 ps set before hardening, top flops at 330 ps (8.2).
      - lane clock-tree report, clock-tree check at the top
-     - Open. Lane flops are 67.9 ps from top flops and skew within a lane
-       is 20.2 ps, but the top's flops see 411.1 ps against 350 ps (run
-       own_checks). Lane 4's clock pin lies 475 um from the port and is
-       reached at 218 ps at best, against 170 ps budgeted, and the lane's
-       own tree takes about 180 ps against 160 ps. A tree of the lanes' own
-       brought the top's flops to 332.4 ps but put the lanes 111.6 ps
-       behind them (run top_clock_taps).
+     - Open. Release 1.1 moves the ports to x = 205.6 um and feeds the
+       lane pins by balanced trunks (R19 to R23): lane flops are 31.3 ps
+       from top flops and skew within a lane is 17.6 ps, but the top's
+       flops see 362.2 ps against 350 ps (411.1 ps in release 1.0). The
+       lane pins are reached at 171 to 175 ps, and the lane's own tree
+       takes 167.6 ps on average against 150 ps (runs top_clock_entry,
+       lane_clock_tree and own_checks).
    * - R15
      - minor
      - An offset on the issue-loop registers moves launch and capture
@@ -217,6 +218,77 @@ the slowest lane of the top.
      - fast-corner hold report on the SRAM to E4 paths
      - No offset is scheduled, so no such cost arises. Hold at FF reads
        +11.9 ps at the top after repair (run top_route_1, second build).
+   * - R19
+     - serious
+     - With the lane pins at the middle of their inner edges, the farthest
+       pins are lane 4's, lane 7's and lane 3's. A north-edge port at
+       x = 207 um is 387 um from them, and one tap per lane from
+       x = 230 um puts lane 1's pin and lane 4's about 144 ps apart.
+     - Port at the x that minimizes the farthest pin's way, found by the
+       floorplan settings (205.6 um), and a trunk balanced to equal length
+       with the lane pins within 10 ps (8.2).
+     - derivation table (8.2), lane pin arrivals in the clock-tree check,
+       clock port position in the floorplan check
+     - Done. The ports stand at x = 205.6 and 208.0 um (floorplan check
+       passes on the placed and the routed top), and the eight lane pins
+       arrive at 171.3 to 175.2 ps, 4.0 ps apart (run own_checks of the
+       release 1.1 build, recorded in run top_clock_entry).
+   * - R20
+     - serious
+     - Flat timing counts port budgets from the mean of all clk_core
+       registers, 86% of them in the lanes, while the top pads
+       ``dec_ready`` for hold against its own. Each ps of lane lag costs
+       about 1.1 ps of ``dec_ready`` setup.
+     - Lanes' mean 0 to 20 ps ahead of the top's at SS and FF, the top's
+       latest flip-flop at most 12 ps after its mean, and a trunk kept only
+       if flat timing passes after the tree stage (8.2).
+     - flat timing check (SS and FF, both modes), clock-tree check (both
+       means at SS and FF), trunk trials (run top_clock_entry)
+     - The window holds: the lanes are 5.9 ps ahead of the top at SS and
+       5.1 ps at FF, and flat timing passes at SS and FF in both modes
+       (setup +38.3 ps, hold +11.0 ps). The top's latest flip-flop comes
+       15.4 ps after its mean at SS (11.6 ps at FF), which is open, and the
+       top's insertion is 362.2 ps against 350 ps (run own_checks, trials
+       in run top_clock_entry).
+   * - R21
+     - serious
+     - Flat hold on the llr inputs at FF had 15.1 ps, and nothing repairs
+       it at the top (eight copies of one abstract, hold excepted in the
+       top's layout), so a lane 25 ps late reads -4.9 ps.
+     - llr capture registers within 10 ps of their flat mean at FF, by a
+       balanced ``clk_dem`` trunk, and 25 ps of hold margin on the lane's
+       llr inputs (8.2).
+     - clock-tree check (llr capture registers at FF), flat hold at FF
+     - The lanes' llr capture registers lie within 6.7 ps of their mean at
+       FF (215.6 to 228.4 ps), and the lane repairs its llr inputs' hold
+       with 25 ps of margin (run own_checks, run lane_clock_tree).
+   * - R22
+     - minor
+     - Moving the lane's clock pin to the middle saves about 4 ps, and the
+       best clock-gate swap tried (ICGx8DC SLVT) cut the placement maximum
+       from 201.5 to 182.0 ps for 30.6 um2.
+     - The lane's tree is built on the placed lane and measured before the
+       lane is committed, and the measured figure replaces 150 ps in the
+       budget (8.2).
+     - lane tree trials (run lane_clock_tree), lane insertion in the
+       clock-tree check
+     - Measured: with ICGx4 SLVT gates and a slew aim of 40 ps the routed
+       lane reaches its registers at 161.6 to 179.2 ps alone, and 167.6 ps
+       on average after its pin in flat timing, against 150 ps budgeted.
+       ICGx8DC was no better on the mean (run lane_clock_tree).
+   * - R23
+     - minor
+     - A port at x = 210 to 250 um falls inside lane 1's pin span, where
+       the flow would place 156 ``llr1_`` and ``dec1_`` pins over a lane
+       that blocks M1 to M5. M7 runs north to south in ASAP7.
+     - Clock ports placed by coordinate before the lanes' groups, lane 1's
+       group kept east of their span, root buffer in the strip above lane
+       1, trunk on M7 upright and M6 across (8.2).
+     - floorplan check (clock ports, no ``llr1_`` or ``dec1_`` pin within
+       10 um, trunk wire on M6 and M7 in the routed top)
+     - Passes: lane 1's pins keep east of x = 218.0 um, the root stands
+       above lane 1, and 99.6% of each trunk's wire is on M6 and M7 in the
+       routed top (floorplan check).
    * - S1
      - serious
      - A first transmission of a new block fills fewer pages than the old

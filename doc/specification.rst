@@ -764,30 +764,93 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, both with 5%
 OCV, in both modes. Hold buffers must stay under 8% of cell area in the lane
 and 10% at the top, and SLVT cells at most 35% of cells at each level.
 
-8.2 clk_core tree
------------------
+8.2 Clock entry and trunks
+--------------------------
 
-``clk_core`` enters on the north edge in the channel between lanes 1 and 2,
-and an M7 trunk of SLVT buffers takes it to the spine's centre. From there
-a balanced tree serves the top, and each lane's clock pin is tapped early by
-the lane's own insertion. The budgets at SS are as follows, all net of
-scheduled offsets.
+``clk_core`` and ``clk_dem`` enter on the north edge at the x that makes the
+longest way to the eight lanes' clock pins shortest. Each lane has its two
+clock pins at the middle of its inner edge (``clk_core`` at 46.43 um and
+``clk_dem`` at 48.83 um from its west end), so the pins of the north row lie
+at y = 232.20 um and those of the mirrored south row at y = 99.36 um. The
+longest way from a north-edge port at x is the largest of the Manhattan
+distances below, and the floorplan settings find x by a search on the M5
+track grid. The table lists the way for some positions.
 
-========================================  ==========  ==========
-item                                      budget      limit
-========================================  ==========  ==========
-insertion inside the lane                 160 ps      set before hardening
-insertion to top flops                    330 ps      350 ps
-lane clock pin arrival (330 - 160)        170 ps
-lane flops (170 + 160)                    330 ps      595 ps
-lane flops to top flops                   0 ps        100 ps
-skew within each level                    80 ps       80 ps
-========================================  ==========  ==========
+===========  ==================  ==========================
+port x (um)  longest way (um)    farthest pin
+===========  ==================  ==========================
+150.0        442.7               lane 7 (360.49, 99.36)
+180.0        412.7               lane 7
+205.6        387.1               lanes 4 and 7
+230.0        411.5               lane 4 (50.75, 99.36)
+250.0        431.5               lane 4
+286.2        467.7               lane 4 (release 1.0 port)
+===========  ==================  ==========================
 
-The margins are 20 ps of top insertion, 100 ps between lane and top flops
-less half of each level's skew (100 - 40 - 40 = 20 ps in the worst case), and
-265 ps of lane insertion. ``clk_dem`` enters beside ``clk_core`` and is
-balanced across the eight lanes only.
+``clk_core`` is placed at x = 205.60 um and ``clk_dem`` 2.40 um east of it,
+over the west end of lane 1, before the lanes' port groups are placed. Lane
+1's ``llr1_`` and ``dec1_`` pins keep to x = 218.0 to 286.2 um, east of the
+clocks' span.
+
+Each clock has a trunk of its own to the eight lane pins. A root buffer
+stands in the strip above lane 1, 2 um below its port. It drives a split
+buffer in the channel of page-buffer pair 3, which drives a centre in each
+band between a lane row and the spine. Each centre drives a branch between
+the pins of each pair of lanes, and each branch drives two lane pins. The
+branches stand 12 um off the pins. All these buffers are SLVT BUFx12f (the
+root BUFx16f), their places are found by query of the pins and macros, and
+the layout keeps them and their nets untouched. The trunk is routed on M6
+across and M7 upright at twice the width and spacing. The split stands 15 um
+north of the point of equal length, because the north centre and its
+branches were 6 to 8 ps slower than the south ones on equal wire, so the
+south row's pins are reached through 403 um of wire and the north row's
+through 373 um (398 and 368 um for ``clk_dem``). The tree
+builder grows the top's own tree from the port before the trunk is built.
+Its root, near the port, is then driven by a feed buffer beside the split,
+on the root's net, through 130 um of wire.
+
+Flat timing counts the port budgets from the mean arrival of all
+``clk_core`` registers, 86% of which are in the lanes, while the top's
+layout pads ``dec_ready`` for hold against its own registers. Each ps by
+which the lanes lag the top costs about 1.1 ps of setup on the
+``dec_ready`` paths, and the top may lag the lanes by no more than the grant
+inputs' hold slack at the fast corner. The lanes' mean arrival is therefore
+held 0 to 20 ps ahead of the top's at SS and FF, and the top's latest
+flip-flop at most 12 ps after the top's mean. The feed's wire sets the
+top's tree behind the lanes' by the same at SS and FF. A chain of SLVT
+buffers on the root scaled 1.6 times from FF to SS, against 1.46 for the
+lanes, and could not hold the window at both corners.
+
+The lane's clock gates are sized up to ICGx4 SLVT before its tree is built,
+and its tree aims at a slew of 40 ps. The tree was built on the placed lane
+and measured before the lane was committed. Routed and alone, with the
+constraints' driving cell on its port, the lane reaches its ``clk_core``
+registers at 161.6 to 179.2 ps (mean 168.8 ps), against 175.2 to 195.4 ps in
+release 1.0. The 25 ps of hold margin on its llr inputs is kept by the
+layout's own constraints, 10 ps above the lane's margin elsewhere.
+
+The budgets at SS, routed and net of scheduled offsets, are listed below
+with the figures of the release 1.1 build.
+
+========================================  ==========  ============  ==========
+item                                      budget      release 1.1   limit
+========================================  ==========  ============  ==========
+port to lane clock pins                   187 ps      171 to 175 ps
+lane pin to the lane's flops (mean)       150 ps      167.6 ps
+lanes' mean                               328 ps      340.9 ps
+top's mean (lanes 0 to 20 ps ahead)       335 ps      346.8 ps
+top's latest flip-flop                    347 ps      362.2 ps      350 ps
+lane flops to top flops                               31.3 ps       100 ps
+skew within the top                                   32.1 ps       80 ps
+skew within a lane                                    17.6 ps       80 ps
+========================================  ==========  ============  ==========
+
+The top's insertion is missed by 12.2 ps. With the lanes' mean at 340.9 ps,
+the top's mean may not come earlier, and the builder's tree of the top has
+its latest registers 15.4 ps after their mean (11.6 ps at FF), so the limit
+of 350 ps holds only with a lane tree of about 150 ps from its pin, against
+the 167.6 ps that the lane's tree takes on average. The figures come from
+the project's own checks on the release 1.1 build.
 
 8.3 Port registers
 ------------------
@@ -1043,7 +1106,7 @@ ports                                 edge
 ``axi_``, ``ahb_``, ``scan_``,        west
 ``rst_``
 ``grant_``                            east
-``clk_core``, ``clk_dem``             north, in the channel between lanes 1 and 2
+``clk_core``, ``clk_dem``             north, at x = 205.6 and 208.0 um (section 8.2)
 ====================================  =================================================
 
 The pin counts per edge are listed below, with the share of routing tracks
@@ -1063,9 +1126,8 @@ lane, inner edge           ``pb_``, ``pg_``, ``cfg_``, clocks,    420     95 um 
 lane, outer edge           ``llr_``, ``dec_``                     156     95 um     8%
 =========================  =====================================  ======  ========  ==========
 
-The channel between lanes 1 and 2 lies at x = 286.2 to 294.2 um, 42 um east
-of the die's centre line because the north row is pushed east, so the clock
-trunk jogs west to the spine's centre. A lane has its ``llr_`` and ``dec_``
+The clock ports stand over the west end of lane 1, where the longest way to
+a lane's clock pin is shortest, and lane 1's ports keep east of them. A lane has its ``llr_`` and ``dec_``
 pins on its outer edge and its ``pb_``, ``pg_``, ``cfg_``, clock, reset and
 scan pins on its inner edge, so one abstract serves both rows. Lanes route on
 M1 to M5 and keep their supply at M5 or below. The top routes to M7 and keeps

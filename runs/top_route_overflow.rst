@@ -1,0 +1,199 @@
+=====================================================
+top_route_overflow: the last global-route overflow
+=====================================================
+
+Global routing of the release top (`top_route_5 <top_route_5.rst>`_) ends
+3 tracks over its adjusted capacity on 3 gcell edges. Less reserve on M2 to
+M5 (`top_route_reserve <top_route_reserve.rst>`_) only moved them. The
+overflow was located on the release build's clock tree database
+(``6_cts``), its cause traced, and changes to the routing set-up, the grid,
+the floorplan and the placement were tried. None ends global routing without overflow, so
+the flow keeps its settings.
+
+1. Location
+===========
+
+The congestion report of the route stage lists three edges, all on the
+horizontal layers (two on M2 and one on M4 in the final summary).
+
+.. code-block:: text
+
+   comment: capacity:25 usage:26 congestion:1
+   bbox = (164.1600, 216.6000) - (164.7300, 217.1700) on Layer -
+   comment: capacity:23 usage:24 congestion:1
+   bbox = (196.6500, 218.3100) - (197.2200, 218.8800) on Layer -
+   comment: capacity:17 usage:18 congestion:1
+   bbox = (164.1600, 218.8800) - (164.7300, 219.4500) on Layer -
+
+The three gcells lie in the north band, the 24.5 um between the top edge of
+the page-buffer SRAMs (y = 207.70 um) and the inner edge of the north lanes
+(y = 232.20 um). They are 8.9 to 11.8 um above the SRAMs, not at an SRAM
+edge or in a halo. The tightest area of the same route, (256.5, 204.1) to
+(258.8, 206.3) um at the north-west corner of pair 4's even SRAM, is 122%
+full but holds no overflow.
+
+Both x positions are gcell columns of the M5 strap pairs (VSS at
+x = 164.58 and 196.98 um, VDD 0.19 um east of it). The pair is tied down to
+the M2 rails by a via stack on every rail, one each 0.27 um, and the M4
+landing of each stack takes an M4 track. Such a column loses about two M4
+tracks of twelve in every gcell row.
+
+2. Cause
+========
+
+The north band is full on all three horizontal layers over x = 150 to
+290 um, while the vertical layers there stay half empty. The table gives
+the global router's use of the overflowing gcell at (164.4, 216.9) um in
+tracks, blockages included.
+
+=======  ==========  =====  =========
+Layer    Direction   Used   Capacity
+=======  ==========  =====  =========
+M2       horizontal  15     15
+M3       vertical    7      16
+M4       horizontal  13     12
+M5       vertical    8      12
+M6       horizontal  9      9
+M7       vertical    2      9
+=======  ==========  =====  =========
+
+The route guides give the number of crossings of a vertical line in each
+band on M2, M4 and M6, where a net counts once on each layer. The north
+band carries up to 1,122, against an estimated 1,170 tracks left after the
+rails, the M6 straps and the reserve.
+
+===========  ==========  ==========
+x (um)       North band  South band
+===========  ==========  ==========
+120.0        858         633
+150.3        933         646
+164.4        1,082       775
+167.0        1,122       not read
+200.0        1,098       907
+230.0        1,023       1,018
+283.0        1,095       875
+===========  ==========  ==========
+
+Of the 1,025 nets behind the crossings at x = 164.4 um, 235 run
+between two parts of bank pairs 0, 1 and 2. The placer put most of the
+logic of those pairs near the spine's centre, at a median x of 228, 212
+and 216 um, while their SRAMs stand between x = 12.7 and 179.2 um, so their
+buffered buses run the length of the north band. Pairs 6 and 7 do the same
+from the east (median x of 339 and 342 um). No pair has logic in the south
+band. Among the other crossing nets are 114 of the read broadcast, 115 of
+the prefetch scheduler and 95 of the descriptor table.
+
+The SRAM edges are not the cause. The farthest end of an SRAM pin's net
+lies a median 11.5 to 36.0 um from the SRAM, and at most two pins of an
+SRAM reach more than 50 um. Room is left beside the band but not reached by
+the routes. Over the north lanes, M6 carries 118 crossings in 95 um, and
+over the SRAMs 454 in 84 um.
+
+The band is so close to its limit that small changes decide where the last
+tracks land. A reserve of 0.15 instead of 0.10 on M6 takes one M6 track
+from each gcell and gives 213 tracks over. Without any M5 strap the route
+still ends 4 over, at other places, so the strap columns only mark where
+the full band overflows first.
+
+3. Routing and grid trials
+==========================
+
+Each trial ran the route stage's global route alone (100 congestion
+rounds, slow and fast corners loaded) on the release clock tree database.
+The grid trials rebuilt the grid on that database with the given straps.
+The table compares the overflow at the end of the global route.
+
+==============================================  ===================
+Change from the release flow                    Overflow (tracks)
+==============================================  ===================
+none                                            3
+M6 reserve 0.05                                 3
+M6 reserve 0                                    6
+M6 and M7 reserve 0                             11
+M6 reserve 0.15                                 213
+M2 reserve 0.15                                 2
+M2 reserve 0.25                                 11
+M4 reserve 0.15                                 4
+M4 reserve 0.25                                 9
+M2 and M4 reserve 0.15, M6 0.05                 4
+M3 and M5 reserve 0.20                          8
+M7 reserve 0                                    7
+routes without timing weights                   9
+300 congestion rounds                           3
+incremental pass after the route                3
+M6 straps at offset 5.2 um (4 pairs a band)     14
+M6 straps at offset 0.2, 4.8 and 5.6 um         6, 10 and 6
+M6 offset 5.2 um and M6 reserve 0               4
+M6 offset 5.2 um and M2 reserve 0.15            4
+M6 offset 5.2 um, M2 and M4 reserve 0.15        3
+M5 VDD and VSS straps 2.7 um apart              7
+M5 straps at 10.8 um pitch                      13
+no M5 straps (grid not usable)                  4
+==============================================  ===================
+
+Every trial that ended within a few tracks stopped after 23 to 26 rounds,
+whatever the limit. The M6 offset of the release grid (2.0 um) puts five
+strap pairs into each band, where offsets from 4.5 to 5.9 um put four, yet
+that extra M6 room did not help either.
+
+4. Floorplan and placement trials
+=================================
+
+Four changes that move cells were run from the floorplan or the global
+placement through the clock tree stage, followed by the same global route.
+The pair regions held each bank pair's logic over its own pair (from 8 um
+west of the even SRAM to 8 um east of the odd one, between the lane rows)
+during global placement. The split by band held the logic of the even pairs
+in the north band and that of the odd pairs in the south band during global
+placement. The spine was moved 1.08 um south, which widens the north band
+by two rows, and the macro halo was narrowed from 2.0 to 1.0 um. The table
+compares the stage reports and the overflow.
+
+=======================  ===========  ===========  ===========  ==========
+Trial                    Setup,       Setup,       Hold,        Overflow
+                         placement    clock tree   clock tree   (tracks)
+=======================  ===========  ===========  ===========  ==========
+release flow             +47.7 ps     +11.4 ps     +24.4 ps     3
+pair regions             -1,157.8 ps  -1,183.4 ps  +7.0 ps      933
+pairs split by band      -469.9 ps    -512.2 ps    +10.9 ps     94
+spine 1.08 um south      +40.5 ps     +0.2 ps      +24.1 ps     24
+macro halo 1.0 um        +20.1 ps     -45.5 ps     +23.4 ps     21
+=======================  ===========  ===========  ===========  ==========
+
+The pair regions fail setup on the one-cycle paths between the centre and
+the pairs (``u_datapath.g_pair[1].u_bank_pair.data_q[6]``), and the split
+by band on the descriptor table's paths (``u_desc_table.b_op[55]``), so
+the placer's choice of place for that logic is bound by timing. With the
+spine moved or the halo narrowed, the overflow again lands on strap columns
+of the north band (x = 175.4, 202.4, 218.6, 224.0, 234.8 and 245.6 um) and,
+with the spine moved, also in the south band.
+
+5. Result
+=========
+
+No change was adopted, and the route stage keeps its figures.
+
+==============================  ===============
+Figure                          top_route_5
+==============================  ===============
+Global-route overflow           3
+Overflow after the repair       22
+Router violations               0
+Setup, route report             +13.2 ps
+Hold, route report              +25.0 ps
+Setup, hold stage report        +11.4 ps
+Hold, hold stage report         +20.3 ps
+==============================  ===============
+
+The remaining overflow asks for fewer east-west nets through the north band
+or more horizontal room in it. The placement of the outer pairs' logic
+decides the first, and closing their one-cycle paths from the pair channels
+needs a change in the pipeline or the floorplan.
+
+6. Not checked
+==============
+
+Each trial is one global route on one placement, and none was routed in
+detail or timed after the repair. The grid trials were not analysed for IR
+drop. The clock ports at their new position on the north edge were not part
+of any trial.
