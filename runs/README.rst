@@ -41,6 +41,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `release_1`_                harq_top    release (fail)    -100.4    -780.3     -248.5   not read  0         8,626.5
 `top_clock_taps`_           harq_top    GDS (trial)       +4.8      0.0        +7.4     8         0         8,508.3
 `top_route_reserve`_        harq_top    global route      +13.2     0.0        +25.0    3 to 4    not run   not read
+`top_route_overflow`_       harq_top    global route      not read  not read   not read 2 to 933  not run   not read
+`lane_clock_tree`_          harq_lane   GDS               +30.7     0.0        +15.1    0         0         not read
+`top_clock_entry`_          harq_top    GDS (trials)      +37.7     0.0        +15.0    9         0         not read
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -68,6 +71,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _release_1: release_1.rst
 .. _top_clock_taps: top_clock_taps.rst
 .. _top_route_reserve: top_route_reserve.rst
+.. _top_route_overflow: top_route_overflow.rst
+.. _lane_clock_tree: lane_clock_tree.rst
+.. _top_clock_entry: top_clock_entry.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

@@ -94,6 +94,21 @@ report_checks -path_delay min -group_path_count 3 -format end >> $report
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
 
+# Slack on the llr ports of all lanes, which the top's sign-off times
+# against the ideal clk_dem edge only
+set stream [open $report a]
+foreach {name ports kind} {
+  "llr inputs"  {llr*_valid llr*_data[*]} from
+  "llr_ready"   {llr*_ready}              to
+} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -$kind [get_ports $ports] -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $stream "llr port slack: $name $check $slack ps"
+  }
+}
+close $stream
+
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 set failures 0
