@@ -44,6 +44,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `top_route_overflow`_       harq_top    global route      not read  not read   not read 2 to 933  not run   not read
 `lane_clock_tree`_          harq_lane   GDS               +30.7     0.0        +15.1    0         0         not read
 `top_clock_entry`_          harq_top    GDS (trials)      +37.7     0.0        +15.0    9         0         not read
+`signoff_lane_7`_           harq_lane   sign-off (pass)   +40.7     0.0        +15.0    0         0         5,131.3
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -74,6 +75,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _top_route_overflow: top_route_overflow.rst
 .. _lane_clock_tree: lane_clock_tree.rst
 .. _top_clock_entry: top_clock_entry.rst
+.. _signoff_lane_7: signoff_lane_7.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

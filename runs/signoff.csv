@@ -1,18 +1,18 @@
 name,figure,value
 harq_lane,bench_llr_gsps,7.8649
-harq_lane,cell_area_um2,5216.71
+harq_lane,cell_area_um2,5131.34
 harq_lane,core_area_um2,8848.78
 harq_lane,die_area_um2,9053.13
 harq_lane,excepted_endpoints,3992
 harq_lane,exceptions,8
-harq_lane,hold_slack_ns,0.013233
+harq_lane,hold_slack_ns,0.015033
 harq_lane,max_delays_ns,11.9584
 harq_lane,period_ns,0.941176
-harq_lane,power_mw,16.1973
-harq_lane,setup_slack_ns,0.037062
+harq_lane,power_mw,15.9886
+harq_lane,setup_slack_ns,0.040708
 harq_lane,synth_cells,25284
 harq_lane,timed_endpoints,30300
-harq_lane,wire_length_um,154828
+harq_lane,wire_length_um,151202
 harq_top,bench_llr_gsps,7.8686
 harq_top,cell_area_um2,8626.55
 harq_top,core_area_um2,163006
