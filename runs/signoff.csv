@@ -14,16 +14,16 @@ harq_lane,synth_cells,25284
 harq_lane,timed_endpoints,30300
 harq_lane,wire_length_um,151202
 harq_top,bench_llr_gsps,7.8686
-harq_top,cell_area_um2,8626.55
+harq_top,cell_area_um2,8173.18
 harq_top,core_area_um2,163006
 harq_top,die_area_um2,164791
 harq_top,excepted_endpoints,1028
 harq_top,exceptions,13
-harq_top,hold_slack_ns,-0.24851
+harq_top,hold_slack_ns,-0.197251
 harq_top,max_delays_ns,23.9714
 harq_top,period_ns,0.941176
-harq_top,power_mw,324.938
-harq_top,setup_slack_ns,-0.100377
-harq_top,synth_cells,35177
+harq_top,power_mw,322.85
+harq_top,setup_slack_ns,-0.02029
+harq_top,synth_cells,35168
 harq_top,timed_endpoints,45990
-harq_top,wire_length_um,1.32553e+06
+harq_top,wire_length_um,1.29466e+06
