@@ -13,12 +13,11 @@ the north-west corner, and the top's own logic around them. The ports,
 protocols and registers are specified in Tyree-HARQ interface, and the
 design in Tyree-HARQ specification.
 
-Every figure below names the run that gave it. Both levels were built from
-a clean checkout by ``make signoff``, which then ran the whole sign-off of
-the lane (run signoff_lane_6) and of the top (run signoff_top_4). The lane
-was built at commit ``2b699a5`` and the top at ``39ace99``, which differs
-from it only in a dependency of the top's layout stages in the makefile. The
-project's own checks (run own_checks) read the same routed databases.
+Every figure below names the run that gave it. The notes describe release
+1.1. Both levels were built from a clean checkout of commit ``a29ba81`` by
+``make signoff``, which then ran the whole sign-off of the lane (run
+signoff_lane_7) and of the top (run signoff_top_5). The project's own checks
+(run own_checks) read the same routed databases.
 
 1.1 Outline
 -----------
@@ -29,13 +28,13 @@ origin is the die's south-west corner.
 ==================  ==========================  ========================  ==============
 item                harq_top                    harq_lane                 run
 ==================  ==========================  ========================  ==============
-die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_4,
-                                                                          signoff_lane_6
-die area            164,791 um2                 9,053 um2                 signoff_top_4,
-                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_6
-core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_4,
-                                                                          signoff_lane_6
-keep-out            x 417.344 to 497.016 um,                              signoff_top_4
+die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_5,
+                                                                          signoff_lane_7
+die area            164,791 um2                 9,053 um2                 signoff_top_5,
+                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_7
+core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_5,
+                                                                          signoff_lane_7
+keep-out            x 417.344 to 497.016 um,                              signoff_top_5
                     y 0 to 103.360 um
                     (79.672 x 103.360 um,
                     5.0% of the die)
@@ -54,7 +53,7 @@ outline. The LEF view of the block obstructs M1 to M7 over the whole die.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges. Each lane's LLR and decoder ports stand on the outer edge beside
-their lane. The pins by edge in the routed top (run signoff_top_4) are
+their lane. The pins by edge in the routed top (run signoff_top_5) are
 listed below.
 
 =======  =====  ======  ====================================================
@@ -69,8 +68,8 @@ east     M4     66      ``grant_``
 =======  =====  ======  ====================================================
 
 The clock pins are placed as follows. ``clk_core`` and ``clk_dem`` enter on
-the north edge at x = 286.24 and 286.33 um, in the channel between lanes 1
-and 2. ``clk_axi`` enters on the north edge at x = 23.68 um, above the
+the north edge at x = 205.60 and 208.00 um, over the west end of lane 1,
+where the longest way to a lane's clock pin is shortest. ``clk_axi`` enters on the north edge at x = 23.68 um, above the
 staging macros, and ``clk_fab`` on the west edge at y = 204.35 um.
 
 A lane has 156 signal pins on its outer edge (``llr_``, ``dec_``) and 420 on
@@ -112,9 +111,9 @@ measured are listed below.
 =======  ========  ===================  ===================  ===============
 level    share     VDD                  VSS                  run
 =======  ========  ===================  ===================  ===============
-lane     1%        0.25% (1.75 mV)      0.27% (1.87 mV)      signoff_lane_6
-top      2%        0.92% (6.42 mV)      1.03% (7.21 mV)      signoff_top_4
-sum      3%        1.17% (8.17 mV)      1.30% (9.08 mV)
+lane     1%        0.28% (1.96 mV)      0.23% (1.58 mV)      signoff_lane_7
+top      2%        0.91% (6.34 mV)      1.02% (7.12 mV)      signoff_top_5
+sum      3%        1.19% (8.30 mV)      1.25% (8.70 mV)
 =======  ========  ===================  ===================  ===============
 
 The drop of the SoC's own grid down to the block's M7 straps is outside this
@@ -131,96 +130,93 @@ generated clock enters the block, and each port belongs to exactly one
 clock. Hold uncertainty is 8 ps on every clock, and in the ``shift`` mode
 every clock runs at 10 ns. The clocks and the mean arrival at the top's
 port registers, from the clock pin, are listed below as the sign-off command
-measured them (run signoff_top_4). Each register's arrival is taken midway
+measured them (run signoff_top_5). Each register's arrival is taken midway
 between its early and late arrival.
 
 ============  ==========  ============  ==========  ==========  ==========
 clock         frequency   setup unc.    SS          TT          FF
 ============  ==========  ============  ==========  ==========  ==========
-clk_core      1.0625 GHz  28.24 ps      360.4 ps    284.3 ps    245.5 ps
+clk_core      1.0625 GHz  28.24 ps      324.8 ps    259.2 ps    225.6 ps
 clk_dem       983.04 MHz  30.52 ps      see 4.2     see 4.2     see 4.2
-clk_axi       800 MHz     37.5 ps       130.8 ps    100.0 ps    84.6 ps
-clk_fab       400 MHz     75 ps         71.7 ps     53.6 ps     44.7 ps
+clk_axi       800 MHz     37.5 ps       145.8 ps    113.6 ps    97.1 ps
+clk_fab       400 MHz     75 ps         68.4 ps     51.8 ps     43.6 ps
 ============  ==========  ============  ==========  ==========  ==========
 
 The registers on the port paths of each clock stay within 5% of the period
-of their mean arrival. At SS the farthest register was 10.8 ps from the mean
-on ``clk_core`` (47.1 ps allowed), 10.2 ps on ``clk_axi`` and 0.9 ps on
-``clk_fab``.
+of their mean arrival. The sign-off command found the farthest register
+12.4 ps from its clock's mean over all clocks (47.1 ps allowed on
+``clk_core``, 62.5 ps on ``clk_axi``).
 
 4.1 clk_core inside the block
 -----------------------------
 
-The tree builder takes ``clk_core`` from the north edge to the spine's
-centre and on to a balanced tree that serves the top and each lane's clock
-pin. The late arrivals at SS that the project's flat timing session reads
-across both levels are listed below (run own_checks).
+``clk_core`` reaches the eight lanes' clock pins through a balanced trunk of
+SLVT buffers on M6 and M7, and the top's own registers through the tree
+builder's tree, which hangs on a feed beside the trunk's split
+(Tyree-HARQ specification, section 8.2). The late arrivals at SS that the
+project's flat timing session reads across both levels are listed below
+(run own_checks).
 
 =========================================  ======================  ==========
 sinks                                      late arrival at SS      limit
 =========================================  ======================  ==========
-top flip-flops (8,274)                     369.8 to 411.1 ps,      350 ps
-                                           mean 385.0 ps
-page-buffer SRAM clock pins                383.5 to 403.3 ps
-lane flip-flops                            343.3 to 403.2 ps       595 ps
-skew over top flip-flops and SRAMs         41.3 ps                 80 ps
-skew within a lane                         20.2 ps                 80 ps
-lane flip-flops to top flip-flops          67.9 ps                 100 ps
+lane clock pins                            171.3 to 175.2 ps
+top flip-flops (8,274)                     334.4 to 362.2 ps,      350 ps
+                                           mean 346.8 ps
+SRAM clock pins (20)                       338.1 to 366.5 ps
+lane flip-flops (48,776)                   331.0 to 353.6 ps,      595 ps
+                                           mean 340.9 ps
+skew over top flip-flops and SRAMs         32.1 ps                 80 ps
+skew within a lane                         17.6 ps                 80 ps
+lane flip-flops to top flip-flops          31.3 ps                 100 ps
 =========================================  ======================  ==========
 
-Inside a lane, ``clk_core`` takes 168.5 ps at SS, 129.9 ps at TT and 109.9
-ps at FF from the lane's pin to its registers (run signoff_lane_6). The
-lanes differ only in the top's distribution to their pins, so lane 3 sees
-its flip-flops at 343.3 to 363.5 ps and lane 2 at 383.0 to 403.2 ps. No
-clock offset is scheduled (Tyree-HARQ clock skew schedule).
+At FF the lane pins see 120.8 to 125.2 ps, the top's flip-flops 226.7 to
+250.9 ps (mean 239.3 ps) and the lanes' 224.2 to 243.8 ps (mean 234.2 ps).
+The lanes lead the top by 5.9 ps at SS and 5.1 ps at FF, which keeps the
+``dec_`` and ``grant_`` port registers together within the 47.1 ps that the
+port budgets allow. No clock offset is scheduled (Tyree-HARQ clock skew
+schedule).
 
 4.2 clk_dem and the lanes' LLR registers
 ----------------------------------------
 
-``clk_dem`` is distributed to the eight lanes only, and the top has no
-``clk_dem`` register of its own. The registers that capture ``llr<i>_valid``
-and ``llr<i>_data`` (the ingress FIFO's entry registers) and launch
-``llr<i>_ready`` (its ready register) are the lanes' own, and the ``llr``
-port budgets count from the arrival of one reference register near their
-mean. The demapper's clock must therefore be balanced to the insertion of
-those registers, not to the ``clk_dem`` pin. The arrivals that the flat
-timing sessions read at these registers, over all eight lanes, are listed
-below (run own_checks).
+``clk_dem`` is distributed to the eight lanes only, through a trunk of its
+own beside that of ``clk_core``, and the top has no ``clk_dem`` register of
+its own. The registers that capture ``llr<i>_valid`` and ``llr<i>_data``
+(the ingress FIFO's entry registers) and launch ``llr<i>_ready`` are the
+lanes' own, and the ``llr`` port budgets count from a reference register
+near their mean. The demapper's clock must therefore be balanced to the
+insertion of those registers, not to the ``clk_dem`` pin. The arrivals that
+the flat timing sessions read over all eight lanes are listed below (run
+own_checks).
 
 =============================================  ===============  ===============
 registers and arrival                          SS               FF
 =============================================  ===============  ===============
-reference register of the ``llr`` budgets,     303.1 ps         208.7 ps
-early
-reference register of the ``llr`` budgets,     356.6 ps         244.0 ps
-late
-capture registers, early                       297.9 to         204.7 to
-                                               307.5 ps         213.0 ps
-capture registers, late                        351.2 to         238.0 to
-                                               363.6 ps         249.0 ps
-ready registers, early                         303.5 to         216.2 to
-                                               306.5 ps         218.4 ps
-ready registers, late                          352.1 to         249.4 to
-                                               356.1 ps         252.4 ps
+lane ``clk_dem`` pins, late                    165.9 to         115.5 to
+                                               172.2 ps         121.7 ps
+capture registers, early                       271.1 to         186.9 to
+                                               282.4 ps         197.6 ps
+capture registers, late                        314.7 to         215.6 to
+                                               328.5 ps         228.4 ps
+capture registers, late mean                   321.4 ps         222.4 ps
 =============================================  ===============  ===============
 
-The capture registers of all eight lanes lie within 12.4 ps of one another
-at SS and 11.0 ps at FF, against the 50.9 ps that 5% of the ``clk_dem``
-period allows. Inside a lane, ``clk_dem`` takes 159.7 ps at SS, 121.3 ps at
-TT and 101.2 ps at FF from the lane's pin to its registers (run
-signoff_lane_6), so about 197 ps at SS lie in the top's distribution from
-the pin to the lanes.
+The capture registers of all eight lanes lie within 13.8 ps of one another
+at SS and 12.8 ps at FF (6.7 ps of their mean at FF), against the 50.9 ps
+that 5% of the ``clk_dem`` period allows.
 
 The slack that these sessions give on the ``llr`` ports of all eight lanes
-is listed below.
+is listed below (run own_checks, from the flat timing report).
 
 ==================================  ================  ================
 path                                SS                FF
 ==================================  ================  ================
-``llr<i>_valid``, ``llr<i>_data``   setup +122.2 ps,  setup +308.1 ps,
-into the lanes                      hold +57.5 ps     hold +15.1 ps
-``llr<i>_ready`` out of the lanes   setup +217.6 ps,  setup +379.5 ps,
-                                    hold +106.0 ps    hold +49.6 ps
+``llr<i>_valid``, ``llr<i>_data``   setup +109.6 ps,  setup +304.7 ps,
+into the lanes                      hold +83.0 ps     hold +26.8 ps
+``llr<i>_ready`` out of the lanes   setup +269.1 ps,  setup +420.3 ps,
+                                    hold +143.2 ps    hold +58.0 ps
 ==================================  ================  ================
 
 ==============================================================================
@@ -329,12 +325,12 @@ below.
 =================================  ==============  ==============
 item                               power           run
 =================================  ==============  ==============
-one lane, total                    16.20 mW        signoff_lane_6
-one lane, of it in the clock tree  3.12 mW         signoff_lane_6
-block, total                       324.9 mW        signoff_top_4
-block, in the SRAMs and lanes      302.0 mW        signoff_top_4
-block, top's clock tree            6.87 mW         signoff_top_4
-block, leakage of the top's cells  3.02 mW         signoff_top_4
+one lane, total                    15.99 mW        signoff_lane_7
+one lane, of it in the clock tree  3.04 mW         signoff_lane_7
+block, total                       322.8 mW        signoff_top_5
+block, in the SRAMs and lanes      300.4 mW        signoff_top_5
+block, top's clock tree            6.61 mW         signoff_top_5
+block, leakage of the top's cells  3.00 mW         signoff_top_5
 =================================  ==============  ==============
 
 Each lane counts in the block's total with the power of its own workload
@@ -351,14 +347,16 @@ project's flat timing links every lane's routed netlist and parasitics under
 the top's netlist. The flat reports list the worst three endpoints of each
 clock, and the sign-off run gives the worst path into every endpoint, so the
 two are compared below on the top endpoints that both name, and on the
-``llr`` ports of lane 1 (runs signoff_top_4 and own_checks).
+``llr`` ports. The ``llr`` rows come from release 1.1 (runs signoff_top_5 and
+own_checks, worst over all lanes). The other rows come from release 1.0
+(runs signoff_top_4 and its own checks) and were not compared again.
 
 =======================================================  ======  ======  ==========  ==========
 path                                                     check   corner  lane view   flat
 =======================================================  ======  ======  ==========  ==========
-``llr1_data[49]`` into lane 1                            hold    SS      -248.5 ps   +57.5 ps
-``llr1_data[55]`` into lane 1                            hold    FF      -196.6 ps   +15.1 ps
-lane 1 ``llr_ready`` to ``llr1_ready``                   setup   SS      -100.4 ps   +217.6 ps
+``llr`` inputs into the lanes                            hold    SS      -197.3 ps   +83.0 ps
+``llr`` inputs into the lanes                            hold    FF      -169.8 ps   +26.8 ps
+lanes' ``llr_ready`` to ``llr<i>_ready``                 setup   SS      -20.3 ps    +269.1 ps
 ``axi_wready`` to the spill staging read address         setup   SS      +175.7 ps   +166.5 ps
 ``ahb_hsize[2]`` to ``u_ahb.bus_addr[7]``                setup   SS      +728.8 ps   +725.4 ps
 spill staging read data to ``axi_wdata[40]``             setup   FF      +415.5 ps   +408.1 ps
@@ -370,11 +368,11 @@ scan input of ``u_ahb.ahb_hrdata[21]``                   hold    FF      +27.2 p
 The differences on the ``llr`` ports come from the reference edge and not
 from the lane's view. With no ``clk_dem`` register of its own at the top,
 the sign-off command counts the ``llr`` budgets from the ideal edge, while
-flat timing counts them from the lanes' registers, about 330 ps later at SS
-(section 4.2). On the paths inside the top the two differ by up to 9.2 ps,
+flat timing counts them from the lanes' registers, about 320 ps later at SS
+(section 4.2). On the paths inside the top the two differed by up to 9.2 ps,
 in either direction, since the sign-off command times with its own
-extraction and the flat sessions with the flow's extraction. The worst
-``clk_core`` setup of the sign-off run, +14.2 ps at lane 7's ``pg_rsp_words``
+extraction and the flat sessions with the flow's extraction. In release
+1.0 the worst ``clk_core`` setup of the sign-off run, +14.2 ps at lane 7's ``pg_rsp_words``
 pin, ends at a lane pin, and the worst of the flat session, +7.9 ps from
 ``dec6_ready`` into lane 6's page control, ends inside a lane, so neither
 report names the other's path. No lane port path of ``pb_``, ``pg_``,
@@ -424,34 +422,40 @@ layout. The lane abstract is handed over because the top's own sign-off
 times the lanes through it. The SoC needs it only to repeat the flat timing
 across the levels.
 
-``make signoff`` does not build these views, and they were not checked
-against the runs above.
+``make signoff`` does not build these views. For release 1.1 ``make
+handoff`` built them in the same clean checkout from the databases of the
+runs above, and they were not checked against those runs.
 
 ==============================================================================
 11 Open items
 ==============================================================================
 
 The block is not signed off. The lane passed its whole sign-off
-(signoff_lane_6), and the top's (signoff_top_4) ended SIGNOFF OPEN, with 27
+(signoff_lane_7), and the top's (signoff_top_5) ended SIGNOFF OPEN, with 27
 checks passed and the slack check open on the rows listed in
 ``tb/pending``. The items below are open.
 
 * The sign-off command counts the ``llr`` port budgets from the ideal
   ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss hold by up
-  to 248.5 ps (196.6 ps at FF) and the eight ``llr<i>_ready`` outputs miss
-  setup by up to 100.4 ps. Flat timing, which counts from the lanes'
-  registers, meets them by at least 15.1 ps at both corners (section 4.2),
+  to 197.3 ps (169.8 ps at FF) and the eight ``llr<i>_ready`` outputs miss
+  setup by up to 20.3 ps. Flat timing, which counts from the lanes'
+  registers, meets them by at least 26.8 ps at both corners (section 4.2),
   and meets setup and hold over both levels in both modes.
-* ``clk_core`` reaches the top's flip-flops at up to 411.1 ps at SS, over
-  the 350 ps limit (section 4.1). The skew and every other clock figure meet
-  their limits. The tree is held back by lane 4's clock pin, 475 um from the
-  port, and by the lane's own insertion of about 180 ps (run
-  top_clock_taps).
+* ``clk_core`` reaches the top's flip-flops at up to 362.2 ps at SS, over
+  the 350 ps limit, and the latest comes 15.4 ps after the top's mean where
+  the specification allows 12 ps (section 4.1). The lanes lead the top by
+  5.9 ps at SS and 5.1 ps at FF, inside their window, and the skews meet
+  their limits. The top's mean may not come earlier than the lanes', whose
+  registers come 167.6 ps after their pins on average against the 150 ps
+  that the limit needs (Tyree-HARQ specification, section 8.2).
+* Global routing of the top ends 9 tracks over in the band between the
+  spine and the north lanes, and detailed routing closes them with no
+  violation.
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
 * Four of the top's 30 mutants survive with no change at the ports, and
   three of its 20 control mutants survive, in the lanes' page control and
-  packer (run bench3, with the bench step that catches the mutant of the
+  packer (run signoff_top_5, with the bench step that catches the mutant of the
   look-up hold).
 * With all eight lanes starting a retransmission on the same ``clk_dem``
   edge, ``llr_ready`` falls for 1 to 3 cycles on five lanes. A grant burst
@@ -459,7 +463,7 @@ checks passed and the slack check open on the rows listed in
   been simulated. The known limits of the next-page lookup and of a re-grant
   of a page being fetched are stated in Tyree-HARQ specification, sections
   3.3 and 5.3.
-* The top's bench runs took 44.5 s together on a loaded machine (run
-  bench3), against 40 s.
+* The top's bench runs took 44.7 s together (run signoff_top_5), against
+  40 s.
 * The SRAM views are typical only and carry no power, so every timing,
   power and IR figure that rests on an SRAM is an estimate.

@@ -45,6 +45,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `lane_clock_tree`_          harq_lane   GDS               +30.7     0.0        +15.1    0         0         not read
 `top_clock_entry`_          harq_top    GDS (trials)      +37.7     0.0        +15.0    9         0         not read
 `signoff_lane_7`_           harq_lane   sign-off (pass)   +40.7     0.0        +15.0    0         0         5,131.3
+`signoff_top_5`_            harq_top    sign-off          -20.3     -127.8     -197.3   9         0         8,173.2
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -76,6 +77,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _lane_clock_tree: lane_clock_tree.rst
 .. _top_clock_entry: top_clock_entry.rst
 .. _signoff_lane_7: signoff_lane_7.rst
+.. _signoff_top_5: signoff_top_5.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

@@ -159,83 +159,69 @@ top    every ``llr<i>_ready`` and ``dec<i>_valid``, ``grant_ready``, the AXI
 3. Results
 ==========
 
-The figures below come from the routed databases of the clean build that
-the whole runs `signoff_lane_6 <signoff_lane_6.rst>`_ and `signoff_top_4
-<signoff_top_4.rst>`_ read (the top of `top_route_5 <top_route_5.rst>`_),
-with the parasitics that the flow extracted. ``make signoff`` stopped at the
-top's layout before it reached the checks, so ``make checks`` was run in the
-same folder after the top's sign-off. Every verdict line and figure matches
-those that the same checks gave earlier in the working checkout on databases
-whose netlists, DEF, parasitics and scan orders are byte for byte the same.
+The figures below come from the routed databases of release 1.1 (commit
+``a29ba81``) that the whole runs `signoff_lane_7 <signoff_lane_7.rst>`_ and
+`signoff_top_5 <signoff_top_5.rst>`_ read, with the parasitics that the flow
+extracted. ``make signoff`` ran the checks in the same clean checkout after
+the top's sign-off. The same checks gave the same verdict lines and figures
+in the working checkout, on a build whose routed DEF files are byte for
+byte the same.
 
 ==================  ==========  ==================================================  =======
 Check               Level       Figure                                              Verdict
 ==================  ==========  ==================================================  =======
-Lane utilization    lane        59.4% (5,252.3 um2 over 94.18 x 93.96 um)           PASS
+Lane utilization    lane        58.4% (5,166.9 um2 over 94.18 x 93.96 um)           PASS
 Plain channels      top         widest 8.02 um (lane 7 to the keep-out)             PASS
-Hold-buffer area    lane        4.96% (3,427 hold cells, 258.6 um2)                 PASS
-Hold-buffer area    top         7.58% (10,440 hold cells, 653.5 um2)                PASS
-SLVT share          lane        4.4% (1,363 of 30,961 cells)                        PASS
-SLVT share          top         13.9% (9,237 of 66,684 cells)                       PASS
-Flat timing         func SS     setup +7.9 ps, hold +31.3 ps                        PASS
-Flat timing         func FF     setup +201.1 ps, hold +15.1 ps                      PASS
-Flat timing         shift SS    setup +4,250.4 ps, hold +31.3 ps                    PASS
-Flat timing         shift FF    setup +4,458.8 ps, hold +15.1 ps                    PASS
+Hold-buffer area    lane        3.93% (2,624 hold cells, 201.5 um2)                 PASS
+Hold-buffer area    top         7.22% (9,347 hold cells, 590.3 um2)                 PASS
+SLVT share          lane        3.7% (1,125 of 30,118 cells)                        PASS
+SLVT share          top         12.9% (7,783 of 60,321 cells)                       PASS
+Flat timing         func SS     setup +38.3 ps, hold +32.4 ps                       PASS
+Flat timing         func FF     setup +213.9 ps, hold +11.0 ps                      PASS
+Flat timing         shift SS    setup +4,295.9 ps, hold +32.4 ps                    PASS
+Flat timing         shift FF    setup +4,471.6 ps, hold +11.0 ps                    PASS
 clk_core tree       both        see below                                           FAIL
+Floorplan, routed   top         clock ports, lane 1's pins, trunk layers            PASS
 Scan shift          lane        8 chains, 648 to 1,015 flip-flops, 1,079 shifts     PASS
 Scan shift          top         74 chains, 67,712 flip-flops, 1,093 shifts          PASS
 Four-state reset    lane RTL    all control outputs known in every step             PASS
 Four-state reset    top RTL     all control outputs known in every step             PASS
 ==================  ==========  ==================================================  =======
 
-The tree check gave the figures below at SS, with no offset in the schedule.
-
-===================================================  ==========  ==========
-Figure                                               Measured    Limit
-===================================================  ==========  ==========
-insertion at top flip-flops                          411.1 ps    350 ps
-skew over top flip-flops and SRAM clock pins         41.3 ps      80 ps
-insertion at lane flip-flops                         403.2 ps    595 ps
-skew within a lane                                   20.2 ps      80 ps
-lane flip-flops to top flip-flops                    67.9 ps      100 ps
-unscheduled page-buffer SRAM against the top mean    -18.4 ps    20 ps
-===================================================  ==========  ==========
-
-The check fails on the insertion at the top's flip-flops alone, which the
-project lists as pending (``clock_tree`` in ``tb/pending``). The top's 8,274
-flip-flops see 369.8 to 411.1 ps, 385.0 ps on average, so the tree is over
-its limit as a whole and not at a few far sinks (`top_clock_trunk
-<top_clock_trunk.rst>`_). The 16 page-buffer SRAM clock pins see 383.5 to
-403.3 ps, each from a buffer of its own beside its SRAM, and all lie within
-the 20 ps that an SRAM left out of the schedule is allowed.
+The tree check gave the lines below, with no offset in the schedule.
 
 .. code-block:: text
 
-   FAIL  top flip-flop insertion 411.1 ps (limit 350)
-   ok    top skew 41.3 ps over 8294 flip-flops and SRAM clock pins (limit 80)
-   ok    lane flip-flop insertion 403.2 ps (limit 595)
-   ok    worst skew within a lane 20.2 ps (limit 80)
-   ok    lane flip-flops to top flip-flops at most 67.9 ps apart (limit 100)
-   ok    no offset scheduled
-   ok    16 unscheduled page-buffer SRAM clock pins within 20 ps of the top's mean (worst: u_datapath.g_pair[7].u_bank_pair.u_ram_even.u_ram/clk measured -18.4 ps)
-   CLOCK_TREE FAIL top insertion 411.1 ps, lane insertion 403.2 ps, skew top 41.3 and lane 20.2 ps, lane to top 67.9 ps, 0 scheduled endpoints (1 items failed)
+   FAIL  top flip-flop insertion 362.2 ps (limit 350)
+   ok    top skew 32.1 ps over 8294 flip-flops and SRAM clock pins (limit 80)
+   ok    lane flip-flop insertion 353.6 ps (limit 595)
+   ok    worst skew within a lane 17.6 ps (limit 80)
+   ok    lane flip-flops to top flip-flops at most 31.3 ps apart (limit 100)
+   ok    SS lane flip-flops ahead of the top's by 5.9 ps (means: lanes 340.9 over 48776, top 346.8 over 8274; window 0 to 20)
+   FAIL  SS latest top flip-flop 15.4 ps after the top's mean (362.2 ps; limit 12)
+   ok    FF lane flip-flops ahead of the top's by 5.1 ps (means: lanes 234.2 over 48776, top 239.3 over 8274; window 0 to 20)
+   ok    FF latest top flip-flop 11.6 ps after the top's mean (250.9 ps; limit 12)
+   ok    SS lane clk_core ports within 4.0 ps (171.3 to 175.2 ps; limit 10)
+   ok    FF llr capture registers within 6.7 ps of their mean 222.4 ps (10328 registers, 215.6 to 228.4 ps; limit 10)
+   CLOCK_TREE FAIL top insertion 362.2 ps, lane insertion 353.6 ps, skew top 32.1 and lane 17.6 ps, lane to top 31.3 ps, 0 scheduled endpoints, SS means lanes 340.9, top 346.8 ps, FF means lanes 234.2, top 239.3 ps, lane ports 4.0 ps apart, llr captures 6.7 ps off their mean (2 items failed)
+
+The check fails on the top's insertion and on its latest flip-flop against
+its mean, which the project lists as pending (``clock_tree`` in
+``tb/pending``). The 16 page-buffer SRAM clock pins lie within 11.5 ps of
+the top's mean. The routed floorplan check puts ``clk_core`` at
+x = 205.60 um and ``clk_dem`` at 208.00 um, finds no ``llr1_`` or ``dec1_``
+pin within 10 um, and reads 99.6% of the ``clk_core`` trunk's 1,246 um and
+99.7% of the ``clk_dem`` trunk's 1,231 um on M6 and M7.
 
 The flat sessions meet setup and hold in both modes at both corners. The
-worst setup at SS is +7.9 ps, from ``dec6_ready`` into lane 6's page
-control, and the worst hold at FF +15.1 ps, from ``llr1_data`` into lane 1's
-ingress FIFO.
-
-The lane's layout is that of `signoff_lane_5 <signoff_lane_5.rst>`_, whose
-utilization the check first read there. Each lane's flip-flops span
-20.2 ps, and the lanes differ only in the top's distribution to their clock
-pins, from 343.3 ps (lane 3) to 403.2 ps (lane 2) at the latest.
+flat timing report now also gives the worst slack of the ``llr`` ports over
+all lanes: the inputs meet hold by +83.0 ps at SS and +26.8 ps at FF, and
+the ``llr_ready`` outputs setup by +269.1 ps at SS.
 
 Besides the checks, two more sessions, one at SS and one at FF, loaded the
 same databases exactly as the flat timing check does and were then queried
-for the arrivals at the lanes' ``clk_dem`` port registers, the slack of the
-``llr`` ports of each lane and the slack of the two one-cycle paths. They
-give figures and no verdict, and the integration notes (section 4.2) and the
-clock skew schedule (section 2) quote them.
+for the slack of the two one-cycle paths. They give figures and no verdict,
+and the clock skew schedule (section 2) quotes them.
 
 Every bad input failed its check (``make checks-bad``, on the databases of
 top_route_3), with the lines below. The tightened clock moved the worst
@@ -256,9 +242,9 @@ on this build.
    SCAN FAIL check_scan_example_cut
    XCHECK FAIL harq_lane: 3 resets left a control output unknown
 
-The clock entry items were run later on copies of the same routed
-databases, which reproduce the flat timing and tree figures above, with the
-figures below. The window between the two means holds at both corners,
+The clock entry items were first run on copies of the routed databases of
+release 1.0, which reproduce that release's flat timing and tree figures,
+with the figures below. The window between the two means holds at both corners,
 while the top's latest flip-flop, the spread of the lane pins and the clock
 ports fail. The routed top has no trunk nets, and its settings have no
 ``clock_port_x`` yet, so the port figures come from a run with the clock
@@ -286,7 +272,9 @@ the 1,280 entry registers of each lane's ingress FIFO, at 238.0 to 249.0 ps,
 and the 11 write pointer and ready registers of each lane, at 249.0 to
 252.6 ps.
 
-The entry cases and the floorplan's bad top failed with the lines below.
+The entry cases and the floorplan's bad top failed with the lines below,
+and again on the release 1.1 checkout (``make check-clock-tree-bad
+check-floorplan-bad``).
 
 .. code-block:: text
 

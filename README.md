@@ -17,53 +17,64 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/design_review.rst`, and the notes for the SoC integrator are in
 `doc/integration.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `ae23887`, tagged `v1.0`. **It is not signed off.** The lane
-is: its whole sign-off gives SIGNOFF PASS. The top is not: its whole sign-off
-ends SIGNOFF OPEN, with slack open only on the `tool:` rows of the llr ports,
-and the project's own clock-tree check fails on the top's insertion. The
-figures below come from one build of commit `2b699a5` from a clean checkout,
-continued after the Makefile fix of commit `39ace99` (the top's stages now
-wait for the lane's TT and FF views), which changes no result: the lane's
-whole sign-off `signoff_lane_6`, the top's `signoff_top_4`, the project's
-own checks on the same databases (`own_checks`), the layout records
-`top_route_5` and `top_route_4`, and the lane's release run `release_1`.
-The top's release run (`release_1`, signoff 1.6d, on the same build) ends
-SIGNOFF FAIL on slack alone: under `--release` the pending rows count, and
-the seven items that fail are the `tool:` rows of the llr ports; its record
-check passes 16 of 16. After the tag, a clock-tree trial was built and taken
-back (commits `c32bd8a` and `f91f9f0`, which together leave the code
-unchanged), one bench step was added that catches a control mutant of the
-top's look-up hold (run `bench3`, on the release build, gives the top's
-bench, coverage and mutant figures below), and the other commits change only
-documents, records and pending rows. The layout figures below therefore
-stand for the code of the tag. Each run has a record in `runs/`.
+Release 1.1 is tagged `v1.1`. Its layout and code are those of commit
+`a29ba81`, which `make signoff` built from a clean checkout; the commits
+after it change only records, documents, pending rows and a report line of
+the flat timing check. It moves the clock ports to x = 205.6 um on the north
+edge, feeds the eight lanes' clock pins through balanced trunks of their
+own, and hardens the lane again with a shorter clock tree
+(`doc/specification.rst`, section 8.2; `runs/top_clock_entry.rst`,
+`runs/lane_clock_tree.rst`). **It is not signed off at the top**: the lane's
+whole sign-off gives SIGNOFF PASS (`signoff_lane_7`); the top's
+(`signoff_top_5`) ends SIGNOFF OPEN, with slack open only on the `tool:`
+rows of the llr ports, as in release 1.0, and the project's own clock-tree
+check fails. The top's flip-flops come at up to 362.2 ps
+against 350 ps, and global routing still ends 9 tracks over; both stand in
+`tb/pending` with their causes and attempts.
+
+The figures below come from the whole sign-off runs `signoff_lane_7` and
+`signoff_top_5` and the project's own checks on the same databases
+(`own_checks`). Release 1.0's figures are in brackets where they changed.
+The release runs of release 1.1 had not been made when these figures were
+written.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
-| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_6, signoff_top_4 |
-| setup at SS, functional mode | >= 0 | +37.1 ps | +14.2 ps on every register path; the 8 `llr_ready` outputs -100.4 ps against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_6, signoff_top_4 |
-| setup at SS, shift mode | >= 0 | +1,598.9 ps | +4,203.2 ps | signoff_lane_6, signoff_top_4 |
-| hold at SS, TT and FF, both modes | >= 0 | +13.2 ps | met at every endpoint but the 648 llr inputs, which read -248.5 ps at SS and -196.6 ps at FF against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_6, signoff_top_4 |
-| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +7.9 ps, hold +15.1 ps | own_checks |
-| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_6, signoff_top_4 |
-| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 169 ps inside the lane (160 planned) | 411.1 ps at top flops (open); 403.2 ps at lane flops | signoff_lane_6, own_checks |
-| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 17.1 ps | 41.3 ps; lane to top 67.9 ps | signoff_lane_6, own_checks |
-| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 18.4 ps of the top's mean | own_checks |
-| hold-buffer area | < 8% lane, < 10% top | 4.96% | 7.58% | own_checks |
-| SLVT share of cells | <= 35% | 4.4% | 13.9% | own_checks |
-| lane utilization | 58% +- 2 points | 59.4% | | own_checks |
+| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_7, signoff_top_5 |
+| setup at SS, functional mode | >= 0 | +40.7 ps [+37.1] | every register path met (worst listed +59.1 ps); the 8 `llr_ready` outputs -20.3 ps [-100.4] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_7, signoff_top_5 |
+| setup at SS, shift mode | >= 0 | +1,597.6 ps | +4,323.1 ps | signoff_lane_7, signoff_top_5 |
+| hold at SS, TT and FF, both modes | >= 0 | +15.0 ps [+13.2] | met at every endpoint but the 648 llr inputs, which read -197.3 ps at SS [-248.5] and -169.8 ps at FF [-196.6] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_7, signoff_top_5 |
+| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +38.3 ps [+7.9], hold +11.0 ps [+15.1]; llr inputs' hold +26.8 ps at FF [+15.1] | own_checks |
+| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_7, signoff_top_5 |
+| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 155.0 ps mean inside the lane [168.5] | 362.2 ps at top flops [411.1] (open); 353.6 ps at lane flops | signoff_lane_7, own_checks |
+| lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | 5.9 ps and 5.1 ps | own_checks |
+| top's latest flip-flop after its mean, SS and FF | 12 ps | | 15.4 ps (open) and 11.6 ps | own_checks |
+| lane clock pins apart (SS); llr capture registers off their mean (FF) | 10 ps each | | 4.0 ps; 6.7 ps | own_checks |
+| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.6 ps [17.1] | 32.1 ps [41.3]; lane to top 31.3 ps [67.9] | signoff_lane_7, own_checks |
+| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 11.5 ps of the top's mean | own_checks |
+| hold-buffer area | < 8% lane, < 10% top | 3.93% | 7.22% | own_checks |
+| SLVT share of cells | <= 35% | 3.7% | 12.9% | own_checks |
+| lane utilization | 58% +- 2 points | 58.4% | | own_checks |
 | plain channels | <= 12 um | | 8.02 um | own_checks |
-| static IR drop | 1% lane, 2% top | 0.27% | 1.03% | signoff_lane_6, signoff_top_4 |
-| global-route overflow before detailed routing | none | 1 track | 3 tracks (open) | top_route_5 |
-| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_6, signoff_top_4 |
+| static IR drop | 1% lane, 2% top | 0.28% | 1.02% | signoff_lane_7, signoff_top_5 |
+| global-route overflow before detailed routing | none | none | 9 tracks [3] (open) | top_clock_entry |
+| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_7, signoff_top_5 |
 | scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,712 flip-flops | own_checks |
 | no control output unknown after each reset | every output | pass | pass | own_checks |
-| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_6, bench3 |
-| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_6, bench3 |
-| bench runs together | 40 s | 5.7 s | 44.5 s (open) | signoff_lane_6, bench3 |
-| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,934 own logic | signoff_lane_6, signoff_top_4 |
+| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_7, signoff_top_5 |
+| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_7, signoff_top_5 |
+| bench runs together | 40 s | 4.7 s | 44.7 s (open) | signoff_lane_7, signoff_top_5 |
+| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,927 own logic | signoff_lane_7, signoff_top_5 |
+
+## Release 1.0
+
+Release 1.0 is commit `ae23887`, tagged `v1.0`, and stays buildable from its
+tag. It is not signed off at the top: the top's release run ended SIGNOFF
+FAIL on the `tool:` rows of the llr ports, and the top's flip-flops came at
+up to 411.1 ps. Its runs are `signoff_lane_6`, `signoff_top_4` and
+`release_1`.
 
 ## Closed since RTL freeze
 
@@ -94,6 +105,20 @@ stand for the code of the tag. Each run has a record in `runs/`.
   item h).
 - `make handoff` builds every hand-off view of both levels, and `make
   release-lane` and `make release-top` run the release bars.
+- Release 1.1 clock entry: the ports stand where the longest way to a lane
+  clock pin is shortest (387 um, from 468 um), and each of `clk_core` and
+  `clk_dem` reaches the lane pins through a balanced SLVT trunk on M6 and M7
+  (lane pins 4.0 ps apart at SS). The lanes lead the top by 5.9 ps at SS and
+  5.1 ps at FF, the llr capture registers lie within 6.7 ps of their mean at
+  FF, and flat timing passes with setup +38.3 ps and hold +11.0 ps (from
+  +7.9 and +15.1). The llr inputs' flat hold at FF rose from +15.1 to +26.8
+  ps. Findings R19 to R23 of `doc/design_review.rst` each have their check
+  and outcome (`runs/top_clock_entry.rst`, `runs/lane_clock_tree.rst`).
+- The own checks report both levels' mean clock arrivals at SS and FF, the
+  top's latest flip-flop against its mean, the lane pins' spread, the llr
+  capture registers' spread at FF, the clock ports' position and the trunks'
+  layers, each seen to fail on a bad input (`runs/own_checks.rst`).
+- CI builds in a new, empty folder on every run.
 
 ## Open items
 
@@ -109,24 +134,27 @@ its figure. In short:
   timing across both levels, which sees the lanes' registers, stands in for
   them and passes (setup +7.9 ps at SS, hold +15.1 ps at FF). signoff 1.6d,
   run again on the release build, gives the same figures.
-- Top clock insertion: the top's flip-flops see up to 411.1 ps at SS against
-  350 ps. The tree builder balances each lane's `clk_core` pin against the
-  top's registers by the insertion of the lane view (about 180 ps), and lane
-  4's pin lies 475 um from the port, which no tree reached in under 218 ps.
-  A tree of the lanes' own took the top's flip-flops to 332.4 ps, but put the
-  lanes 111.6 ps behind them (100 allowed) and their `dec_` registers 60 to
-  80 ps behind the port budget's reference, so flat timing failed by 76.9 ps
-  (`runs/top_clock_taps.rst`). Three trunks of our own came in later than the
-  builder's tree (`runs/top_clock_trunk.rst`). Closing the target needs a
-  lane tree of about 150 ps, so the lane would be hardened again; the flow
-  keeps the builder's tree.
-- Top congestion: global routing ends 3 tracks over on 3 gcells at the page
-  buffer SRAMs' upper and lower edges, so detailed routing does not start from
-  a route without overflow. It closes them with no violation. Less reserve on
-  M2 to M5 (0.15 or 0.10 in place of 0.20 to 0.25) left 4 and 3 tracks over
-  at global routing and 2 and 5 after the repair's incremental route, on the
-  release build's placement, so the setting was kept
-  (`runs/top_route_reserve.rst`).
+- Top clock insertion: the top's flip-flops see up to 362.2 ps at SS
+  against 350 ps (411.1 ps in release 1.0), and the latest comes 15.4 ps
+  after the top's mean where 12 ps are allowed (11.6 ps at FF). The lanes'
+  registers come at 340.9 ps on average, and the top's mean may not come
+  earlier, because the lane's tree takes 167.6 ps after its pin against the
+  150 ps that the target needs. Release 1.1 tried the clock entry and
+  balanced trunks, the top's tree on the trunk's root, split and a feed
+  beside it, delay chains and skew limits (`runs/top_clock_entry.rst`), and
+  larger low-Vt clock gates, slew aims and cluster settings in the lane
+  (`runs/lane_clock_tree.rst`); release 1.0 tried three trunks and a tree of
+  the lanes' own. A lane tree of the lane's own, with the gated groups'
+  leaves on the gates and the free branches not delayed to them, is the
+  remaining way and was not built.
+- Top congestion: global routing ends 9 tracks over (3 in release 1.0), all
+  on M2 and M4 in the band between the spine and the north lanes, which is
+  full because the bank pairs' logic sits near the spine's centre, where
+  timing holds it; the trunks' wires now cross that band too. Detailed
+  routing closes them with no violation. Routing reserves, strap offsets
+  and pitches, more rounds, the spine moved south, a narrower halo and
+  regions for the pairs' logic were tried without reaching zero
+  (`runs/top_route_overflow.rst`, `runs/top_route_reserve.rst`).
 - Known weaknesses: with all eight lanes starting a retransmission on the
   same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
   lanes (not in the bench); the top bench's runs take 44.5 s together
