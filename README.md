@@ -129,11 +129,12 @@ its figure. In short:
   the budget of the llr ports from the mean arrival of the top's own
   `clk_dem` registers, and the top has none, since every `clk_dem` register
   lies inside a hardened lane. It therefore counts from the ideal edge, while
-  the lanes capture and launch about 350 ps later, and the 648 llr inputs
-  miss hold and the eight `llr_ready` outputs miss setup. The project's flat
-  timing across both levels, which sees the lanes' registers, stands in for
-  them and passes (setup +7.9 ps at SS, hold +15.1 ps at FF). signoff 1.6d,
-  run again on the release build, gives the same figures.
+  the lanes capture and launch about 320 ps later, and the 648 llr inputs
+  miss hold (197.3 ps at SS) and the eight `llr_ready` outputs miss setup
+  (20.3 ps). The project's flat timing across both levels, which sees the
+  lanes' registers, stands in for them and passes (those inputs' hold
+  +26.8 ps at FF, every path's setup +38.3 ps at SS). The rows were checked
+  again with the release 1.1 clock arrivals and signoff 1.6d.
 - Top clock insertion: the top's flip-flops see up to 362.2 ps at SS
   against 350 ps (411.1 ps in release 1.0), and the latest comes 15.4 ps
   after the top's mean where 12 ps are allowed (11.6 ps at FF). The lanes'
