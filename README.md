@@ -199,7 +199,8 @@ to a folder outside the checkout (for example under `/var/cache`).
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of the lane and of the top with their figures recorded, then the own checks |
 | `make release-lane`, `make release-top` | the release runs of each level |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+CI runs `.ci/run`, which installs what it needs, links `build/` to a new,
+empty folder under `/var/cache/tyree-harq` and calls `make ci`.
 
 ## Repository
 
