@@ -46,6 +46,10 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `top_clock_entry`_          harq_top    GDS (trials)      +37.7     0.0        +15.0    9         0         not read
 `signoff_lane_7`_           harq_lane   sign-off (pass)   +40.7     0.0        +15.0    0         0         5,131.3
 `signoff_top_5`_            harq_top    sign-off          -20.3     -127.8     -197.3   9         0         8,173.2
+`signoff_lane_8`_           harq_lane   sign-off (pass)   +40.7     0.0        +15.0    0         0         5,131.3
+`signoff_top_6`_            harq_top    sign-off          -20.3     -127.8     -197.3   9         0         8,173.2
+`release_1_1`_              harq_lane   release (pass)    +40.7     0.0        +15.0    0         0         5,131.3
+`release_1_1`_              harq_top    release (fail)    -20.3     -127.8     -197.3   9         0         8,173.2
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -78,6 +82,9 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _top_clock_entry: top_clock_entry.rst
 .. _signoff_lane_7: signoff_lane_7.rst
 .. _signoff_top_5: signoff_top_5.rst
+.. _signoff_lane_8: signoff_lane_8.rst
+.. _signoff_top_6: signoff_top_6.rst
+.. _release_1_1: release_1_1.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

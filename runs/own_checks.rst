@@ -159,13 +159,14 @@ top    every ``llr<i>_ready`` and ``dec<i>_valid``, ``grant_ready``, the AXI
 3. Results
 ==========
 
-The figures below come from the routed databases of release 1.1 (commit
-``a29ba81``) that the whole runs `signoff_lane_7 <signoff_lane_7.rst>`_ and
-`signoff_top_5 <signoff_top_5.rst>`_ read, with the parasitics that the flow
-extracted. ``make signoff`` ran the checks in the same clean checkout after
-the top's sign-off. The same checks gave the same verdict lines and figures
-in the working checkout, on a build whose routed DEF files are byte for
-byte the same.
+The figures below come from the routed databases of release 1.1 (layout and
+code of commit ``a29ba81``) that the whole runs `signoff_lane_8
+<signoff_lane_8.rst>`_ and `signoff_top_6 <signoff_top_6.rst>`_ read, with
+the parasitics that the flow extracted. ``make signoff`` built them from RTL
+in the project's checkout at commit ``ded52a2`` with an empty build folder,
+and ran the checks after the top's sign-off. The same checks had given the
+same verdict lines and figures on the build of signoff_lane_7 and
+signoff_top_5.
 
 ==================  ==========  ==================================================  =======
 Check               Level       Figure                                              Verdict

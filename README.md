@@ -19,54 +19,55 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its layout and code are those of commit
-`a29ba81`, which `make signoff` built from a clean checkout; the commits
-after it change only records, documents, pending rows and a report line of
-the flat timing check. It moves the clock ports to x = 205.6 um on the north
-edge, feeds the eight lanes' clock pins through balanced trunks of their
-own, and hardens the lane again with a shorter clock tree
-(`doc/specification.rst`, section 8.2; `runs/top_clock_entry.rst`,
-`runs/lane_clock_tree.rst`). **It is not signed off at the top**: the lane's
-whole sign-off gives SIGNOFF PASS (`signoff_lane_7`); the top's
-(`signoff_top_5`) ends SIGNOFF OPEN, with slack open only on the `tool:`
-rows of the llr ports, as in release 1.0, and the project's own clock-tree
-check fails. The top's flip-flops come at up to 362.2 ps
-against 350 ps, and global routing still ends 9 tracks over; both stand in
-`tb/pending` with their causes and attempts.
+Release 1.1 is tagged `v1.1`. `make signoff` built it from RTL in the
+project's checkout at commit `ded52a2`, with an empty build folder and
+nothing uncommitted; its layout and code are those of commit `a29ba81`, and
+the commits after that change only records and documents. It moves the
+clock ports to x = 205.6 um on the north edge, feeds the eight lanes' clock
+pins through balanced trunks of their own, and hardens the lane again with
+a shorter clock tree (`doc/specification.rst`, section 8.2;
+`runs/top_clock_entry.rst`, `runs/lane_clock_tree.rst`). **It is not signed
+off at the top**: the lane's whole sign-off and release run give SIGNOFF
+PASS (`signoff_lane_8`, `release_1_1`); the top's whole sign-off
+(`signoff_top_6`) ends SIGNOFF OPEN and its release run SIGNOFF FAIL, both
+with slack failing only on the `tool:` rows of the llr ports, as in release
+1.0, and the project's own clock-tree check fails. The top's flip-flops
+come at up to 362.2 ps against 350 ps, and global routing still ends 9
+tracks over; both stand in `tb/pending` with their causes and attempts.
 
-The figures below come from the whole sign-off runs `signoff_lane_7` and
-`signoff_top_5` and the project's own checks on the same databases
-(`own_checks`). Release 1.0's figures are in brackets where they changed.
-The release runs of release 1.1 had not been made when these figures were
-written.
+The figures below come from the whole sign-off runs `signoff_lane_8` and
+`signoff_top_6` and the project's own checks on the same databases
+(`own_checks`), all made at commit `ded52a2`; they equal those of the
+earlier runs `signoff_lane_7` and `signoff_top_5` of the same layout.
+Release 1.0's figures are in brackets where they changed.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
-| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_7, signoff_top_5 |
-| setup at SS, functional mode | >= 0 | +40.7 ps [+37.1] | every register path met (worst listed +59.1 ps); the 8 `llr_ready` outputs -20.3 ps [-100.4] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_7, signoff_top_5 |
-| setup at SS, shift mode | >= 0 | +1,597.6 ps | +4,323.1 ps | signoff_lane_7, signoff_top_5 |
-| hold at SS, TT and FF, both modes | >= 0 | +15.0 ps [+13.2] | met at every endpoint but the 648 llr inputs, which read -197.3 ps at SS [-248.5] and -169.8 ps at FF [-196.6] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_7, signoff_top_5 |
+| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_8, signoff_top_6 |
+| setup at SS, functional mode | >= 0 | +40.7 ps [+37.1] | every register path met (worst listed +59.1 ps); the 8 `llr_ready` outputs -20.3 ps [-100.4] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_8, signoff_top_6 |
+| setup at SS, shift mode | >= 0 | +1,597.6 ps | +4,323.1 ps | signoff_lane_8, signoff_top_6 |
+| hold at SS, TT and FF, both modes | >= 0 | +15.0 ps [+13.2] | met at every endpoint but the 648 llr inputs, which read -197.3 ps at SS [-248.5] and -169.8 ps at FF [-196.6] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_8, signoff_top_6 |
 | flat timing across the levels, SS and FF, both modes | >= 0 | | setup +38.3 ps [+7.9], hold +11.0 ps [+15.1]; llr inputs' hold +26.8 ps at FF [+15.1] | own_checks |
-| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_7, signoff_top_5 |
-| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 155.0 ps mean inside the lane [168.5] | 362.2 ps at top flops [411.1] (open); 353.6 ps at lane flops | signoff_lane_7, own_checks |
+| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_8, signoff_top_6 |
+| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 155.0 ps mean inside the lane [168.5] | 362.2 ps at top flops [411.1] (open); 353.6 ps at lane flops | signoff_lane_8, own_checks |
 | lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | 5.9 ps and 5.1 ps | own_checks |
 | top's latest flip-flop after its mean, SS and FF | 12 ps | | 15.4 ps (open) and 11.6 ps | own_checks |
 | lane clock pins apart (SS); llr capture registers off their mean (FF) | 10 ps each | | 4.0 ps; 6.7 ps | own_checks |
-| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.6 ps [17.1] | 32.1 ps [41.3]; lane to top 31.3 ps [67.9] | signoff_lane_7, own_checks |
+| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.6 ps [17.1] | 32.1 ps [41.3]; lane to top 31.3 ps [67.9] | signoff_lane_8, own_checks |
 | scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 11.5 ps of the top's mean | own_checks |
 | hold-buffer area | < 8% lane, < 10% top | 3.93% | 7.22% | own_checks |
 | SLVT share of cells | <= 35% | 3.7% | 12.9% | own_checks |
 | lane utilization | 58% +- 2 points | 58.4% | | own_checks |
 | plain channels | <= 12 um | | 8.02 um | own_checks |
-| static IR drop | 1% lane, 2% top | 0.28% | 1.02% | signoff_lane_7, signoff_top_5 |
+| static IR drop | 1% lane, 2% top | 0.28% | 1.02% | signoff_lane_8, signoff_top_6 |
 | global-route overflow before detailed routing | none | none | 9 tracks [3] (open) | top_clock_entry |
-| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_7, signoff_top_5 |
+| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_8, signoff_top_6 |
 | scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,712 flip-flops | own_checks |
 | no control output unknown after each reset | every output | pass | pass | own_checks |
-| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_7, signoff_top_5 |
-| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_7, signoff_top_5 |
-| bench runs together | 40 s | 4.7 s | 44.7 s (open) | signoff_lane_7, signoff_top_5 |
-| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,927 own logic | signoff_lane_7, signoff_top_5 |
+| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_8, signoff_top_6 |
+| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_8, signoff_top_6 |
+| bench runs together | 40 s | 4.7 s | 44.7 s (open) | signoff_lane_8, signoff_top_6 |
+| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,927 own logic | signoff_lane_8, signoff_top_6 |
 
 ## Release 1.0
 
@@ -134,7 +135,11 @@ its figure. In short:
   (20.3 ps). The project's flat timing across both levels, which sees the
   lanes' registers, stands in for them and passes (those inputs' hold
   +26.8 ps at FF, every path's setup +38.3 ps at SS). The rows were checked
-  again with the release 1.1 clock arrivals and signoff 1.6d.
+  again with the release 1.1 clock arrivals and signoff 1.6d, and once more
+  in `signoff_top_6`, where each of the lane's timing views is seen to be
+  written with its own corner alone (the FF view's `llr_ready`
+  clock-to-output is 159.4 ps against 276.7 ps in the SS view): the same
+  seven items fail with the same figures (`runs/signoff_top_6.rst`).
 - Top clock insertion: the top's flip-flops see up to 362.2 ps at SS
   against 350 ps (411.1 ps in release 1.0), and the latest comes 15.4 ps
   after the top's mean where 12 ps are allowed (11.6 ps at FF). The lanes'
