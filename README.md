@@ -19,7 +19,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. `make signoff` built it from RTL in the
+Release 1.1 is tagged `v1.1`, on commit `8370ad3`, which adds the release
+runs' records to commit `ded52a2`. `make signoff` built it from RTL in the
 project's checkout at commit `ded52a2`, with an empty build folder and
 nothing uncommitted; its layout and code are those of commit `a29ba81`, and
 the commits after that change only records and documents. It moves the
@@ -119,7 +120,9 @@ up to 411.1 ps. Its runs are `signoff_lane_6`, `signoff_top_4` and
   top's latest flip-flop against its mean, the lane pins' spread, the llr
   capture registers' spread at FF, the clock ports' position and the trunks'
   layers, each seen to fail on a bad input (`runs/own_checks.rst`).
-- CI builds in a new, empty folder on every run.
+- CI builds in a new, empty folder on every run; in a fresh clone of
+  commit `8370ad3` with an empty HOME it ended 3 passed, 0 failed in 10.4
+  minutes.
 
 ## Open items
 
