@@ -62,6 +62,33 @@ if {[info exists lane_trunk_clocks]} {
   build_lane_trunks
 }
 
+# The top's trunk taps drive the lane's clock pins from a few microns away,
+# so the builder's buffer at each pin only adds a stage. It is taken out, and
+# the pin drives the wire to the tree's first branch itself.
+foreach clock $cts_pin_driven_clocks {
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+    error "the tree of $clock does not start with one buffer at its pin"
+  }
+  set below [[$root findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  puts "CTS $clock pin drives [$below getName]'s loads, [$root getName] taken out"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+}
+
 # Each detached pin gets a buffer of its own beside it, a sibling of the
 # nearest leaf buffer that has the same clock through the same clock gates.
 # Hung on the leaf's wire instead, an SRAM pin across the channel saw 85 to

@@ -90,6 +90,7 @@ set cts_macro_clock_pin_names {}
 set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
 set clock_gate_cell       ICGx4_ASAP7_75t_SL
 set clock_trunk_clocks    {}
+set cts_pin_driven_clocks {clk_core clk_dem}
 
 # -----------------------------------------------------------------------------
 # Repair margins

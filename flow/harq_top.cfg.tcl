@@ -294,6 +294,7 @@ set cts_detached_macros   {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set cts_macro_clock_pin_names {clk wclk rclk}
 set cts_macro_buffer      BUFx12f_ASAP7_75t_SL
 set clock_trunk_clocks    {clk_core clk_dem}
+set cts_pin_driven_clocks {}
 set clock_trunk_layers    M6-M7
 
 # Lane trunks
