@@ -84,7 +84,7 @@ proc detach_lane_clock_pins {} {
 # of equal length, since the north row's centre and branches were 6 to 8 ps
 # slower than the south row's on equal wire.
 proc build_lane_trunks {} {
-  global lane_trunk_tap_inset lane_trunk_root_inset lane_trunk_root_buffer lane_trunk_buffer
+  global lane_trunk_tap_inset lane_trunk_root_inset lane_trunk_root_buffer lane_trunk_buffer lane_trunk_tap_buffer
   set block [ord::get_db_block]
   set ::trunk_buffers {}
   set ::trunk_nets {}
@@ -131,7 +131,7 @@ proc build_lane_trunks {} {
       foreach side {west east} first {0 2} {
         set pair [lrange $members $first [expr {$first + 1}]]
         set tap_point [list [mean_x $pair] [lindex $row_point 1]]
-        set tap [trunk_buffer ${clock}_trunk_${row}_$side $lane_trunk_buffer $tap_point $centre]
+        set tap [trunk_buffer ${clock}_trunk_${row}_$side $lane_trunk_tap_buffer $tap_point $centre]
         foreach pin $pair {
           [lindex $pin 2] connect $tap
           lappend legs [expr {[manhattan $root_point $split_point] + [manhattan $split_point $row_point] + \

@@ -306,6 +306,7 @@ set clock_trunk_layers    M6-M7
 set lane_trunk_clocks      {clk_core clk_dem}
 set lane_trunk_root_buffer BUFx16f_ASAP7_75t_SL
 set lane_trunk_buffer      BUFx12f_ASAP7_75t_SL
+set lane_trunk_tap_buffer  BUFx16f_ASAP7_75t_SL
 set lane_trunk_tap_inset   12.0
 set lane_trunk_root_inset  2.0
 set lane_trunk_rule        {-width {M6:M7 *2} -spacing {M6:M7 *2}}
