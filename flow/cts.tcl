@@ -161,6 +161,19 @@ if {$macro_buffer_count > 0} {
 clock_tree_constraints
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Late branches
+# -----------------------------------------------------------------------------
+# The builder balances in its own delay model, and some leaf groups of the
+# top still came 10 to 15 ps after the level's mean on the routed tree. They
+# are trimmed against that mean, never against a fixed latency.
+if {[info exists cts_tail_aim]} {
+  source $flow_dir/clock_tail.tcl
+  trim_clock_tail $cts_tail_clock
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set report $results/6_cts.rpt
 report_clock_skew -setup                                   > $report
 report_clock_skew -hold                                   >> $report

@@ -238,6 +238,9 @@ $(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_trunk.tcl
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
 	$(call layout,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(REPAIR_CORNERS))
 
+# The top's tree stage also trims the late leaf groups.
+$(TOP)/6_cts.stamp: flow/clock_tail.tcl
+
 $(BUILD)/%/7_route.stamp: $(BUILD)/%/6_cts.odb flow/route.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.stamp

@@ -297,6 +297,18 @@ set clock_trunk_clocks    {clk_core clk_dem}
 set cts_pin_driven_clocks {}
 set clock_trunk_layers    M6-M7
 
+# Late leaf groups
+# After the tree is built, leaf groups of clk_core later than 5 ps after the
+# level's mean, at SS or FF by the placement's estimate, are mended from
+# their clock paths (clock_tail.tcl). The estimate reads the routed tree's
+# late groups 2 ps apart on average, so the aim stands well inside the
+# 12 ps that the top allows. Only buffers with 6 loads or more are split.
+set cts_tail_clock        clk_core
+set cts_tail_aim          5.0
+set cts_tail_rounds       40
+set cts_tail_split_loads  6
+set cts_tail_mean_shift   1.5
+
 # Lane trunks
 # Both clocks reach the eight lane pins through a balanced trunk of SLVT
 # BUFx12f (clock_trunk.tcl), on M6 and M7 at twice the width and spacing.
