@@ -105,15 +105,27 @@ proc clock_path {net} {
 # -----------------------------------------------------------------------------
 # Moves
 # -----------------------------------------------------------------------------
+# Moves that the stage allows, and whether the wires are estimated again
+# after each one. On routed wires only a gate's threshold may change.
+set ::tail_kinds    {threshold split}
+set ::tail_estimate 1
+
+proc tail_refresh {} {
+  if {$::tail_estimate} {
+    estimate_parasitics -placement
+  }
+}
+
 proc tail_moves {cells} {
   set moves {}
   foreach cell $cells {
     set master [[$cell getMaster] getName]
-    if {[regexp {^(ICG.*_)(R|L)$} $master -> stem vt]} {
+    if {[regexp {^(ICG.*_)(R|L)$} $master -> stem vt] && "threshold" in $::tail_kinds} {
       foreach faster [lrange {R L SL} [lsearch {R L SL} $vt]+1 end] {
         lappend moves [list threshold $cell $stem$faster]
       }
-    } elseif {[string match BUF* $master] && [load_count [[$cell findITerm Y] getNet]] >= $::cts_tail_split_loads} {
+    } elseif {[string match BUF* $master] && "split" in $::tail_kinds && \
+              [load_count [[$cell findITerm Y] getNet]] >= $::cts_tail_split_loads} {
       lappend moves [list split $cell {}]
     }
   }
@@ -208,7 +220,7 @@ proc trim_clock_tail {clock} {
     set best_excess [expr {0.97 * $excess}]
     foreach move [tail_moves [clock_path [[ord::get_db_block] findNet $leaf]]] {
       set undo [tail_move $move]
-      estimate_parasitics -placement
+      tail_refresh
       lassign [tail_excess $sinks [tail_arrivals $clock $sinks] $aim] trial_excess trial_latest trial_means
       tail_move $undo
       set shift 0.0
@@ -221,12 +233,12 @@ proc trim_clock_tail {clock} {
       }
     }
     if {$best eq ""} {
-      estimate_parasitics -placement
+      tail_refresh
       continue
     }
 
     tail_move $best
-    estimate_parasitics -placement
+    tail_refresh
     set arrivals [tail_arrivals $clock $sinks]
     lassign [tail_excess $sinks $arrivals $aim] excess latest means
     puts [format "CTS %s tail: %s for %s, latest %.1f ps after the mean, excess %.0f" $clock [move_text $best] $leaf $latest $excess]

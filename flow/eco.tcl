@@ -13,6 +13,20 @@ open_stage $results/7_route.odb
 routed_parasitics $results/8_eco_before.spef
 clock_tree_constraints
 
+# -----------------------------------------------------------------------------
+# Late clock gates
+# -----------------------------------------------------------------------------
+# The tree stage trims late leaf groups by the placement estimate, which
+# reads long clock wires up to 12 ps off. On the routed wires, the groups
+# still late get faster clock gates of the same footprint, which need no new
+# routing.
+if {[info exists cts_tail_aim]} {
+  source $flow_dir/clock_tail.tcl
+  set tail_kinds    threshold
+  set tail_estimate 0
+  trim_clock_tail $cts_tail_clock
+}
+
 set report $results/8_eco.rpt
 puts "ECO before repair"
 report_worst_slack -max -digits 1

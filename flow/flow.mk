@@ -238,8 +238,9 @@ $(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_trunk.tcl
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
 	$(call layout,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(REPAIR_CORNERS))
 
-# The top's tree stage also trims the late leaf groups.
+# The top's tree and routed repair stages also trim the late leaf groups.
 $(TOP)/6_cts.stamp: flow/clock_tail.tcl
+$(TOP)/8_eco.stamp: flow/clock_tail.tcl
 
 $(BUILD)/%/7_route.stamp: $(BUILD)/%/6_cts.odb flow/route.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
