@@ -1,29 +1,29 @@
 name,figure,value
 harq_lane,bench_llr_gsps,7.8649
-harq_lane,cell_area_um2,5131.34
+harq_lane,cell_area_um2,5131.55
 harq_lane,core_area_um2,8848.78
 harq_lane,die_area_um2,9053.13
 harq_lane,excepted_endpoints,3992
 harq_lane,exceptions,8
-harq_lane,hold_slack_ns,0.015033
+harq_lane,hold_slack_ns,0.014762
 harq_lane,max_delays_ns,11.9584
 harq_lane,period_ns,0.941176
-harq_lane,power_mw,15.9886
-harq_lane,setup_slack_ns,0.040708
+harq_lane,power_mw,15.9118
+harq_lane,setup_slack_ns,0.041416
 harq_lane,synth_cells,25284
 harq_lane,timed_endpoints,30300
-harq_lane,wire_length_um,151202
+harq_lane,wire_length_um,152748
 harq_top,bench_llr_gsps,7.8686
-harq_top,cell_area_um2,8173.18
+harq_top,cell_area_um2,8151.81
 harq_top,core_area_um2,163006
 harq_top,die_area_um2,164791
 harq_top,excepted_endpoints,1028
 harq_top,exceptions,13
-harq_top,hold_slack_ns,-0.197251
+harq_top,hold_slack_ns,-0.19628
 harq_top,max_delays_ns,23.9714
 harq_top,period_ns,0.941176
-harq_top,power_mw,322.85
-harq_top,setup_slack_ns,-0.02029
-harq_top,synth_cells,35168
+harq_top,power_mw,322.419
+harq_top,setup_slack_ns,-0.050376
+harq_top,synth_cells,33413
 harq_top,timed_endpoints,45990
-harq_top,wire_length_um,1.29466e+06
+harq_top,wire_length_um,1.30303e+06
