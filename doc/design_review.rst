@@ -173,13 +173,13 @@ the slowest lane of the top.
      - Root on the north edge with a low-Vt M7 trunk, lane insertion at
        most 160 ps set before hardening, top flops at 330 ps (8.2).
      - lane clock-tree report, clock-tree check at the top
-     - Open. Release 1.1 moves the ports to x = 205.6 um and feeds the
-       lane pins by balanced trunks (R19 to R23): lane flops are 31.3 ps
-       from top flops and skew within a lane is 17.6 ps, but the top's
-       flops see 362.2 ps against 350 ps (411.1 ps in release 1.0). The
-       lane pins are reached at 171 to 175 ps, and the lane's own tree
-       takes 167.6 ps on average against 150 ps (runs top_clock_entry,
-       lane_clock_tree and own_checks).
+     - Passes in release 1.2. Release 1.1 moved the ports to x = 205.6
+       um and fed the lane pins by balanced trunks (R19 to R23), and
+       release 1.2 takes the buffer at the lane's clock pins out and
+       trims the top's late leaf groups: the top's flops see at most 345.0
+       ps against 350 ps (362.2 ps in release 1.1, 411.1 ps in 1.0), lane
+       flops are 34.7 ps from top flops, and skew within a lane is 18.1 ps
+       (runs lane_clock_tree, top_clock_tail and own_checks).
    * - R15
      - minor
      - An offset on the issue-loop registers moves launch and capture
@@ -230,9 +230,10 @@ the slowest lane of the top.
      - derivation table (8.2), lane pin arrivals in the clock-tree check,
        clock port position in the floorplan check
      - Done. The ports stand at x = 205.6 and 208.0 um (floorplan check
-       passes on the placed and the routed top), and the eight lane pins
-       arrive at 171.3 to 175.2 ps, 4.0 ps apart (run own_checks of the
-       release 1.1 build, recorded in run top_clock_entry).
+       passes on the placed and the routed top). The eight lane pins
+       arrive at 180.5 to 190.3 ps, 9.8 ps apart, in release 1.2 (4.0 ps
+       in release 1.1, before each branch drove the pins' wires into the
+       lanes; runs own_checks, top_clock_entry and lane_clock_tree).
    * - R20
      - serious
      - Flat timing counts port budgets from the mean of all clk_core
@@ -244,12 +245,12 @@ the slowest lane of the top.
        if flat timing passes after the tree stage (8.2).
      - flat timing check (SS and FF, both modes), clock-tree check (both
        means at SS and FF), trunk trials (run top_clock_entry)
-     - The window holds: the lanes are 5.9 ps ahead of the top at SS and
-       5.1 ps at FF, and flat timing passes at SS and FF in both modes
-       (setup +38.3 ps, hold +11.0 ps). The top's latest flip-flop comes
-       15.4 ps after its mean at SS (11.6 ps at FF), which is open, and the
-       top's insertion is 362.2 ps against 350 ps (run own_checks, trials
-       in run top_clock_entry).
+     - Passes in release 1.2: the lanes are 10.6 ps ahead of the top at SS
+       and 8.9 ps at FF, the top's latest flip-flop comes 10.7 ps after its
+       mean at SS and 11.7 ps at FF, and flat timing passes at SS and FF in
+       both modes (setup +30.9 ps, hold +12.4 ps). A trim that left the
+       lanes 3.7 ps ahead cost ``dec7_ready`` its setup down to +6.7 ps
+       (runs own_checks, top_clock_tail, trials in top_clock_entry).
    * - R21
      - serious
      - Flat hold on the llr inputs at FF had 15.1 ps, and nothing repairs
@@ -259,9 +260,10 @@ the slowest lane of the top.
        balanced ``clk_dem`` trunk, and 25 ps of hold margin on the lane's
        llr inputs (8.2).
      - clock-tree check (llr capture registers at FF), flat hold at FF
-     - The lanes' llr capture registers lie within 6.7 ps of their mean at
-       FF (215.6 to 228.4 ps), and the lane repairs its llr inputs' hold
-       with 25 ps of margin (run own_checks, run lane_clock_tree).
+     - The lanes' llr capture registers lie within 7.7 ps of their mean at
+       FF (217.8 to 231.9 ps) in release 1.2, the lane repairs its llr
+       inputs' hold with 25 ps of margin, and flat hold on them reads
+       +26.1 ps at FF (runs own_checks and lane_clock_tree).
    * - R22
      - minor
      - Moving the lane's clock pin to the middle saves about 4 ps, and the
@@ -273,9 +275,11 @@ the slowest lane of the top.
      - lane tree trials (run lane_clock_tree), lane insertion in the
        clock-tree check
      - Measured: with ICGx4 SLVT gates and a slew aim of 40 ps the routed
-       lane reaches its registers at 161.6 to 179.2 ps alone, and 167.6 ps
-       on average after its pin in flat timing, against 150 ps budgeted.
-       ICGx8DC was no better on the mean (run lane_clock_tree).
+       lane took 167.6 ps on average after its pin in flat timing (release
+       1.1). With the buffer at the pin taken out it takes 137.4 ps, and
+       140.9 ps alone in its sign-off run, against 150 ps budgeted.
+       ICGx8DC and trees of the lane's own were no better (run
+       lane_clock_tree).
    * - R23
      - minor
      - A port at x = 210 to 250 um falls inside lane 1's pin span, where

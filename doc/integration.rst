@@ -14,9 +14,9 @@ protocols and registers are specified in Tyree-HARQ interface, and the
 design in Tyree-HARQ specification.
 
 Every figure below names the run that gave it. The notes describe release
-1.1. Both levels were built from a clean checkout of commit ``a29ba81`` by
+1.2. Both levels were built from a clean checkout of commit ``f898ca8`` by
 ``make signoff``, which then ran the whole sign-off of the lane (run
-signoff_lane_7) and of the top (run signoff_top_5). The project's own checks
+signoff_lane_9) and of the top (run signoff_top_7). The project's own checks
 (run own_checks) read the same routed databases.
 
 1.1 Outline
@@ -28,13 +28,13 @@ origin is the die's south-west corner.
 ==================  ==========================  ========================  ==============
 item                harq_top                    harq_lane                 run
 ==================  ==========================  ========================  ==============
-die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_5,
-                                                                          signoff_lane_7
-die area            164,791 um2                 9,053 um2                 signoff_top_5,
-                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_7
-core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_5,
-                                                                          signoff_lane_7
-keep-out            x 417.344 to 497.016 um,                              signoff_top_5
+die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_7,
+                                                                          signoff_lane_9
+die area            164,791 um2                 9,053 um2                 signoff_top_7,
+                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_9
+core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_7,
+                                                                          signoff_lane_9
+keep-out            x 417.344 to 497.016 um,                              signoff_top_7
                     y 0 to 103.360 um
                     (79.672 x 103.360 um,
                     5.0% of the die)
@@ -53,7 +53,7 @@ outline. The LEF view of the block obstructs M1 to M7 over the whole die.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges. Each lane's LLR and decoder ports stand on the outer edge beside
-their lane. The pins by edge in the routed top (run signoff_top_5) are
+their lane. The pins by edge in the routed top (run signoff_top_7) are
 listed below.
 
 =======  =====  ======  ====================================================
@@ -111,9 +111,9 @@ measured are listed below.
 =======  ========  ===================  ===================  ===============
 level    share     VDD                  VSS                  run
 =======  ========  ===================  ===================  ===============
-lane     1%        0.28% (1.96 mV)      0.23% (1.58 mV)      signoff_lane_7
-top      2%        0.91% (6.34 mV)      1.02% (7.12 mV)      signoff_top_5
-sum      3%        1.19% (8.30 mV)      1.25% (8.70 mV)
+lane     1%        0.24% (1.69 mV)      0.24% (1.71 mV)      signoff_lane_9
+top      2%        1.24% (8.67 mV)      1.01% (7.08 mV)      signoff_top_7
+sum      3%        1.48% (10.36 mV)     1.25% (8.79 mV)
 =======  ========  ===================  ===================  ===============
 
 The drop of the SoC's own grid down to the block's M7 straps is outside this
@@ -130,21 +130,21 @@ generated clock enters the block, and each port belongs to exactly one
 clock. Hold uncertainty is 8 ps on every clock, and in the ``shift`` mode
 every clock runs at 10 ns. The clocks and the mean arrival at the top's
 port registers, from the clock pin, are listed below as the sign-off command
-measured them (run signoff_top_5). Each register's arrival is taken midway
+measured them (run signoff_top_7). Each register's arrival is taken midway
 between its early and late arrival.
 
 ============  ==========  ============  ==========  ==========  ==========
 clock         frequency   setup unc.    SS          TT          FF
 ============  ==========  ============  ==========  ==========  ==========
-clk_core      1.0625 GHz  28.24 ps      324.8 ps    259.2 ps    225.6 ps
+clk_core      1.0625 GHz  28.24 ps      313.1 ps    251.7 ps    220.4 ps
 clk_dem       983.04 MHz  30.52 ps      see 4.2     see 4.2     see 4.2
-clk_axi       800 MHz     37.5 ps       145.8 ps    113.6 ps    97.1 ps
-clk_fab       400 MHz     75 ps         68.4 ps     51.8 ps     43.6 ps
+clk_axi       800 MHz     37.5 ps       135.1 ps    102.8 ps    86.3 ps
+clk_fab       400 MHz     75 ps         83.0 ps     62.5 ps     52.4 ps
 ============  ==========  ============  ==========  ==========  ==========
 
 The registers on the port paths of each clock stay within 5% of the period
 of their mean arrival. The sign-off command found the farthest register
-12.4 ps from its clock's mean over all clocks (47.1 ps allowed on
+19.9 ps from its clock's mean over all clocks (47.1 ps allowed on
 ``clk_core``, 62.5 ps on ``clk_axi``).
 
 4.1 clk_core inside the block
@@ -152,28 +152,29 @@ of their mean arrival. The sign-off command found the farthest register
 
 ``clk_core`` reaches the eight lanes' clock pins through a balanced trunk of
 SLVT buffers on M6 and M7, and the top's own registers through the tree
-builder's tree, which hangs on a feed beside the trunk's split
-(Tyree-HARQ specification, section 8.2). The late arrivals at SS that the
+builder's tree, which hangs on a feed beside the trunk's split, with its
+late leaf groups trimmed (Tyree-HARQ specification, section 8.2). Each lane
+pin drives the wire to its tree's first branch, with no buffer at the pin. The late arrivals at SS that the
 project's flat timing session reads across both levels are listed below
 (run own_checks).
 
 =========================================  ======================  ==========
 sinks                                      late arrival at SS      limit
 =========================================  ======================  ==========
-lane clock pins                            171.3 to 175.2 ps
-top flip-flops (8,274)                     334.4 to 362.2 ps,      350 ps
-                                           mean 346.8 ps
-SRAM clock pins (20)                       338.1 to 366.5 ps
-lane flip-flops (48,776)                   331.0 to 353.6 ps,      595 ps
-                                           mean 340.9 ps
-skew over top flip-flops and SRAMs         32.1 ps                 80 ps
-skew within a lane                         17.6 ps                 80 ps
-lane flip-flops to top flip-flops          31.3 ps                 100 ps
+lane clock pins                            180.5 to 190.3 ps
+top flip-flops (8,274)                     309.3 to 345.0 ps,      350 ps
+                                           mean 334.3 ps
+SRAM clock pins (20)                       316.2 to 352.1 ps
+lane flip-flops (48,776)                   310.3 to 339.0 ps,      595 ps
+                                           mean 323.6 ps
+skew over top flip-flops and SRAMs         42.8 ps                 80 ps
+skew within a lane                         18.1 ps                 80 ps
+lane flip-flops to top flip-flops          34.7 ps                 100 ps
 =========================================  ======================  ==========
 
-At FF the lane pins see 120.8 to 125.2 ps, the top's flip-flops 226.7 to
-250.9 ps (mean 239.3 ps) and the lanes' 224.2 to 243.8 ps (mean 234.2 ps).
-The lanes lead the top by 5.9 ps at SS and 5.1 ps at FF, which keeps the
+At FF the lane pins see 130.1 to 139.1 ps, the top's flip-flops 221.2 to
+245.0 ps (mean 233.4 ps) and the lanes' 211.8 to 235.6 ps (mean 224.5 ps).
+The lanes lead the top by 10.6 ps at SS and 8.9 ps at FF, which keeps the
 ``dec_`` and ``grant_`` port registers together within the 47.1 ps that the
 port budgets allow. No clock offset is scheduled (Tyree-HARQ clock skew
 schedule).
@@ -194,17 +195,17 @@ own_checks).
 =============================================  ===============  ===============
 registers and arrival                          SS               FF
 =============================================  ===============  ===============
-lane ``clk_dem`` pins, late                    165.9 to         115.5 to
-                                               172.2 ps         121.7 ps
-capture registers, early                       271.1 to         186.9 to
-                                               282.4 ps         197.6 ps
-capture registers, late                        314.7 to         215.6 to
-                                               328.5 ps         228.4 ps
-capture registers, late mean                   321.4 ps         222.4 ps
+lane ``clk_dem`` pins, late                    195.3 to         143.3 to
+                                               202.3 ps         149.6 ps
+capture registers, early                       269.2 to         189.1 to
+                                               280.6 ps         200.5 ps
+capture registers, late                        312.1 to         217.8 to
+                                               326.5 ps         231.9 ps
+capture registers, late mean                   319.6 ps         225.6 ps
 =============================================  ===============  ===============
 
-The capture registers of all eight lanes lie within 13.8 ps of one another
-at SS and 12.8 ps at FF (6.7 ps of their mean at FF), against the 50.9 ps
+The capture registers of all eight lanes lie within 14.4 ps of one another
+at SS and 14.0 ps at FF (7.7 ps of their mean at FF), against the 50.9 ps
 that 5% of the ``clk_dem`` period allows.
 
 The slack that these sessions give on the ``llr`` ports of all eight lanes
@@ -213,10 +214,10 @@ is listed below (run own_checks, from the flat timing report).
 ==================================  ================  ================
 path                                SS                FF
 ==================================  ================  ================
-``llr<i>_valid``, ``llr<i>_data``   setup +109.6 ps,  setup +304.7 ps,
-into the lanes                      hold +83.0 ps     hold +26.8 ps
-``llr<i>_ready`` out of the lanes   setup +269.1 ps,  setup +420.3 ps,
-                                    hold +143.2 ps    hold +58.0 ps
+``llr<i>_valid``, ``llr<i>_data``   setup +145.2 ps,  setup +307.5 ps,
+into the lanes                      hold +82.2 ps     hold +26.1 ps
+``llr<i>_ready`` out of the lanes   setup +237.2 ps,  setup +402.3 ps,
+                                    hold +140.6 ps    hold +60.9 ps
 ==================================  ================  ================
 
 ==============================================================================
@@ -325,12 +326,12 @@ below.
 =================================  ==============  ==============
 item                               power           run
 =================================  ==============  ==============
-one lane, total                    15.99 mW        signoff_lane_7
-one lane, of it in the clock tree  3.04 mW         signoff_lane_7
-block, total                       322.8 mW        signoff_top_5
-block, in the SRAMs and lanes      300.4 mW        signoff_top_5
-block, top's clock tree            6.61 mW         signoff_top_5
-block, leakage of the top's cells  3.00 mW         signoff_top_5
+one lane, total                    15.91 mW        signoff_lane_9
+one lane, of it in the clock tree  3.01 mW         signoff_lane_9
+block, total                       322.4 mW        signoff_top_7
+block, in the SRAMs and lanes      299.8 mW        signoff_top_7
+block, top's clock tree            6.73 mW         signoff_top_7
+block, leakage of the top's cells  3.02 mW         signoff_top_7
 =================================  ==============  ==============
 
 Each lane counts in the block's total with the power of its own workload
@@ -347,16 +348,16 @@ project's flat timing links every lane's routed netlist and parasitics under
 the top's netlist. The flat reports list the worst three endpoints of each
 clock, and the sign-off run gives the worst path into every endpoint, so the
 two are compared below on the top endpoints that both name, and on the
-``llr`` ports. The ``llr`` rows come from release 1.1 (runs signoff_top_5 and
+``llr`` ports. The ``llr`` rows come from release 1.2 (runs signoff_top_7 and
 own_checks, worst over all lanes). The other rows come from release 1.0
 (runs signoff_top_4 and its own checks) and were not compared again.
 
 =======================================================  ======  ======  ==========  ==========
 path                                                     check   corner  lane view   flat
 =======================================================  ======  ======  ==========  ==========
-``llr`` inputs into the lanes                            hold    SS      -197.3 ps   +83.0 ps
-``llr`` inputs into the lanes                            hold    FF      -169.8 ps   +26.8 ps
-lanes' ``llr_ready`` to ``llr<i>_ready``                 setup   SS      -20.3 ps    +269.1 ps
+``llr`` inputs into the lanes                            hold    SS      -196.3 ps   +82.2 ps
+``llr`` inputs into the lanes                            hold    FF      -173.1 ps   +26.1 ps
+lanes' ``llr_ready`` to ``llr<i>_ready``                 setup   SS      -50.4 ps    +237.2 ps
 ``axi_wready`` to the spill staging read address         setup   SS      +175.7 ps   +166.5 ps
 ``ahb_hsize[2]`` to ``u_ahb.bus_addr[7]``                setup   SS      +728.8 ps   +725.4 ps
 spill staging read data to ``axi_wdata[40]``             setup   FF      +415.5 ps   +408.1 ps
@@ -422,7 +423,7 @@ layout. The lane abstract is handed over because the top's own sign-off
 times the lanes through it. The SoC needs it only to repeat the flat timing
 across the levels.
 
-``make signoff`` does not build these views. For release 1.1 ``make
+``make signoff`` does not build these views. For release 1.2 ``make
 handoff`` built them in the same clean checkout from the databases of the
 runs above, and they were not checked against those runs.
 
@@ -431,23 +432,16 @@ runs above, and they were not checked against those runs.
 ==============================================================================
 
 The block is not signed off. The lane passed its whole sign-off
-(signoff_lane_7), and the top's (signoff_top_5) ended SIGNOFF OPEN, with 27
+(signoff_lane_9), and the top's (signoff_top_7) ended SIGNOFF OPEN, with 28
 checks passed and the slack check open on the rows listed in
 ``tb/pending``. The items below are open.
 
 * The sign-off command counts the ``llr`` port budgets from the ideal
   ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss hold by up
-  to 197.3 ps (169.8 ps at FF) and the eight ``llr<i>_ready`` outputs miss
-  setup by up to 20.3 ps. Flat timing, which counts from the lanes'
-  registers, meets them by at least 26.8 ps at both corners (section 4.2),
+  to 196.3 ps (173.1 ps at FF) and the eight ``llr<i>_ready`` outputs miss
+  setup by up to 50.4 ps. Flat timing, which counts from the lanes'
+  registers, meets them by at least 26.1 ps at both corners (section 4.2),
   and meets setup and hold over both levels in both modes.
-* ``clk_core`` reaches the top's flip-flops at up to 362.2 ps at SS, over
-  the 350 ps limit, and the latest comes 15.4 ps after the top's mean where
-  the specification allows 12 ps (section 4.1). The lanes lead the top by
-  5.9 ps at SS and 5.1 ps at FF, inside their window, and the skews meet
-  their limits. The top's mean may not come earlier than the lanes', whose
-  registers come 167.6 ps after their pins on average against the 150 ps
-  that the limit needs (Tyree-HARQ specification, section 8.2).
 * Global routing of the top ends 9 tracks over in the band between the
   spine and the north lanes, and detailed routing closes them with no
   violation.
@@ -455,7 +449,7 @@ checks passed and the slack check open on the rows listed in
   command draws. The other windows were not checked.
 * Four of the top's 30 mutants survive with no change at the ports, and
   three of its 20 control mutants survive, in the lanes' page control and
-  packer (run signoff_top_5, with the bench step that catches the mutant of the
+  packer (run signoff_top_7, with the bench step that catches the mutant of the
   look-up hold).
 * With all eight lanes starting a retransmission on the same ``clk_dem``
   edge, ``llr_ready`` falls for 1 to 3 cycles on five lanes. A grant burst

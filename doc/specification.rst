@@ -797,9 +797,11 @@ stands in the strip above lane 1, 2 um below its port. It drives a split
 buffer in the channel of page-buffer pair 3, which drives a centre in each
 band between a lane row and the spine. Each centre drives a branch between
 the pins of each pair of lanes, and each branch drives two lane pins. The
-branches stand 12 um off the pins. All these buffers are SLVT BUFx12f (the
-root BUFx16f), their places are found by query of the pins and macros, and
-the layout keeps them and their nets untouched. The trunk is routed on M6
+branches stand 12 um off the pins. All these buffers are SLVT BUFx12f, but
+the root and the branches are BUFx16f, since each branch also drives the
+48 um of wire from each of its two pins into the lane. Their places are
+found by query of the pins and macros, and the layout keeps them and their
+nets untouched. The trunk is routed on M6
 across and M7 upright at twice the width and spacing. The split stands 15 um
 north of the point of equal length, because the north centre and its
 branches were 6 to 8 ps slower than the south ones on equal wire, so the
@@ -822,35 +824,50 @@ buffers on the root scaled 1.6 times from FF to SS, against 1.46 for the
 lanes, and could not hold the window at both corners.
 
 The lane's clock gates are sized up to ICGx4 SLVT before its tree is built,
-and its tree aims at a slew of 40 ps. The tree was built on the placed lane
-and measured before the lane was committed. Routed and alone, with the
-constraints' driving cell on its port, the lane reaches its ``clk_core``
-registers at 161.6 to 179.2 ps (mean 168.8 ps), against 175.2 to 195.4 ps in
-release 1.0. The 25 ps of hold margin on its llr inputs is kept by the
-layout's own constraints, 10 ps above the lane's margin elsewhere.
+and its tree aims at a slew of 40 ps. The buffer that the tree builder puts
+at each clock pin is then taken out, and the pin drives the wire to the
+tree's first branch itself, because the top's branch buffer drives the pin
+from 12 um away and a buffer at the pin only adds a stage. The tree was
+built on the placed lane and measured before the lane was committed. The
+25 ps of hold margin on its llr inputs is kept by the layout's own
+constraints, 10 ps above the lane's margin elsewhere.
+
+The builder balances the top's tree in its own delay model, and some leaf
+groups behind slow clock gates and long leaf nets still came 10 to 15 ps
+after the top's mean. Right after the tree is built, each leaf group more
+than 5 ps after the mean at SS or FF, by the placement estimate, gets the
+move on its clock path that lowers the lateness most: a lower threshold for
+a clock gate, or a copy of a buffer with six or more loads that takes the
+farther half of them. The routed repair stage does the same on the
+extracted wires with gate thresholds alone, which keep the footprint and
+need no new routing.
 
 The budgets at SS, routed and net of scheduled offsets, are listed below
-with the figures of the release 1.1 build.
+with the figures of the release 1.1 and release 1.2 builds.
 
-========================================  ==========  ============  ==========
-item                                      budget      release 1.1   limit
-========================================  ==========  ============  ==========
-port to lane clock pins                   187 ps      171 to 175 ps
-lane pin to the lane's flops (mean)       150 ps      167.6 ps
-lanes' mean                               328 ps      340.9 ps
-top's mean (lanes 0 to 20 ps ahead)       335 ps      346.8 ps
-top's latest flip-flop                    347 ps      362.2 ps      350 ps
-lane flops to top flops                               31.3 ps       100 ps
-skew within the top                                   32.1 ps       80 ps
-skew within a lane                                    17.6 ps       80 ps
-========================================  ==========  ============  ==========
+========================================  ==========  ============  ============  ==========
+item                                      budget      release 1.1   release 1.2   limit
+========================================  ==========  ============  ============  ==========
+port to lane clock pins                   187 ps      171 to 175    181 to 190
+                                                      ps            ps
+lane pin to the lane's flops (mean)       150 ps      167.6 ps      137.4 ps
+lanes' mean                               328 ps      340.9 ps      323.6 ps
+top's mean (lanes 0 to 20 ps ahead)       335 ps      346.8 ps      334.3 ps
+top's latest flip-flop                    347 ps      362.2 ps      345.0 ps      350 ps
+top's latest flip-flop after its mean                 15.4 ps       10.7 ps       12 ps
+lane flops to top flops                               31.3 ps       34.7 ps       100 ps
+skew within the top                                   32.1 ps       42.8 ps       80 ps
+skew within a lane                                    17.6 ps       18.1 ps       80 ps
+========================================  ==========  ============  ============  ==========
 
-The top's insertion is missed by 12.2 ps. With the lanes' mean at 340.9 ps,
-the top's mean may not come earlier, and the builder's tree of the top has
-its latest registers 15.4 ps after their mean (11.6 ps at FF), so the limit
-of 350 ps holds only with a lane tree of about 150 ps from its pin, against
-the 167.6 ps that the lane's tree takes on average. The figures come from
-the project's own checks on the release 1.1 build.
+In release 1.2 the lane's tree takes 137.4 ps after its pin on average, 12.6
+ps inside its budget, and the pins come 3 to 13 ps later than the 187 ps
+budgeted, since each branch now drives the pins' wires into the lanes. The
+top's insertion is met with 5.0 ps to spare, and its latest flip-flop comes
+10.7 ps after its mean at SS and 11.7 ps at FF. The lane pins lie 9.8 ps
+apart against 10 ps, because the branch of lanes 2 and 3 carries less wire
+than the others in the routed top. The figures come from the project's own
+checks on the release builds.
 
 8.3 Port registers
 ------------------

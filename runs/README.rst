@@ -41,7 +41,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `release_1`_                harq_top    release (fail)    -100.4    -780.3     -248.5   not read  0         8,626.5
 `top_clock_taps`_           harq_top    GDS (trial)       +4.8      0.0        +7.4     8         0         8,508.3
 `top_route_reserve`_        harq_top    global route      +13.2     0.0        +25.0    3 to 4    not run   not read
-`top_route_overflow`_       harq_top    global route      not read  not read   not read 2 to 933  not run   not read
+`top_route_overflow`_       harq_top    global route      not read  not read   not read 0 to 933  not run   not read
 `lane_clock_tree`_          harq_lane   GDS               +30.7     0.0        +15.1    0         0         not read
 `top_clock_entry`_          harq_top    GDS (trials)      +37.7     0.0        +15.0    9         0         not read
 `signoff_lane_7`_           harq_lane   sign-off (pass)   +40.7     0.0        +15.0    0         0         5,131.3
@@ -50,6 +50,11 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_top_6`_            harq_top    sign-off          -20.3     -127.8     -197.3   9         0         8,173.2
 `release_1_1`_              harq_lane   release (pass)    +40.7     0.0        +15.0    0         0         5,131.3
 `release_1_1`_              harq_top    release (fail)    -20.3     -127.8     -197.3   9         0         8,173.2
+`top_clock_tail`_           harq_top    GDS (trials)      +32.0     0.0        +13.1    9         0         8,151.8
+`signoff_lane_9`_           harq_lane   sign-off (pass)   +41.4     0.0        +14.8    0         0         5,131.5
+`signoff_top_7`_            harq_top    sign-off          -50.4     -385.6     -196.3   9         0         8,151.8
+`release_1_2`_              harq_lane   release (pass)    +41.4     0.0        +14.8    0         0         5,131.5
+`release_1_2`_              harq_top    release (fail)    -50.4     -385.6     -196.3   9         0         8,151.8
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -85,6 +90,10 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_8: signoff_lane_8.rst
 .. _signoff_top_6: signoff_top_6.rst
 .. _release_1_1: release_1_1.rst
+.. _top_clock_tail: top_clock_tail.rst
+.. _signoff_lane_9: signoff_lane_9.rst
+.. _signoff_top_7: signoff_top_7.rst
+.. _release_1_2: release_1_2.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

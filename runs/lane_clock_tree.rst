@@ -67,8 +67,59 @@ setting of the tree builder tried here comes nearer. A tree of the lane's
 own, with the gated groups' leaves hung on larger gates and the free
 branches not delayed to them, is the remaining way, and was not built.
 
-3. Not checked
+3. The pin's buffer taken out
+=============================
+
+In flat timing of the release 1.1 build, the path from the top's trunk tap
+to a lane's first branch passed two buffers: the tap (BUFx12f, 39.9 ps at
+SS) and the buffer that the tree builder puts at the lane's pin (BUFx24,
+37.1 ps), which drove 48 um of wire to the lane's centre. The tap already
+drives the pin from 12 um away, so the buffer at the pin only adds a stage.
+The tree stage now takes it out after the tree is built, for both clocks,
+and the pin drives the wire to the first branch itself. Trees of the lane's
+own were tried first, on the placed lane with the placement estimate (SS,
+mean of the registers' early and late arrivals, port driven by the
+constraints' BUFx4 cell).
+
+==============================================================  =====================
+Tree                                                            clk_core mean (ps)
+==============================================================  =====================
+builder, release 1.1 settings                                   163.9
+builder, no skew limit                                          158.0
+own centre, quadrant and tap buffers, builder below each tap    197.9
+own centre, quadrants, taps and leaf buffers of 28 registers    177.1
+own centre buffer, builder below it and below each gate         up to 290 ps late
+==============================================================  =====================
+
+The builder adds a root buffer and two or three levels to every net that it
+is given, so trees of 215 registers below a tap took 57 to 104 ps. With its
+own leaves the tree had four levels, but each carried 30 to 60 fF and took
+38 to 47 ps, and the small gated groups came 111 ps apart from the rest.
+Given a gated net of its own, the builder does not balance it against the
+rest of the tree. The builder's tree with the pin's buffer taken out was
+then built to GDS and read in flat timing of the top (SS).
+
+==========================================  ==================  ==================
+Figure                                      release 1.1         pin buffer out
+==========================================  ==================  ==================
+lane alone, clk_core arrival (sign-off)     155.0 ps            140.9 ps
+lane pin to its latest register, flat       178.4 ps            148.5 ps
+lane clk_core pins, flat                    171.3 to 175.2 ps   183.3 to 192.6 ps
+lanes' mean, flat                           340.9 ps            326.8 ps
+==========================================  ==================  ==================
+
+The tap now drives two pins' wires into the lanes as well, so its stage took
+5 ps more and the pins came 9.3 ps apart (limit 10). The taps were made
+BUFx16f, which brought the pins to 4.6 ps apart in the next build. The lane
+keeps its outline, 58.4% utilization and a whole sign-off to SIGNOFF PASS
+(setup +41.4 ps, hold +14.8 ps).
+
+4. Not checked
 ==============
 
 The trials of section 1 are placement estimates, which read 5 to 10 ps later
 than the routed lane. The lane's sign-off figures are those of its whole run.
+The trees of the lane's own in section 3 were built once each on the placed
+lane and not routed. The lane without the pin's buffer was signed off in
+`signoff_lane_9 <signoff_lane_9.rst>`_, and its flat figures are those of
+the release 1.2 build (`own_checks <own_checks.rst>`_).

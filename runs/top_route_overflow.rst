@@ -190,10 +190,75 @@ or more horizontal room in it. The placement of the outer pairs' logic
 decides the first, and closing their one-cycle paths from the pair channels
 needs a change in the pipeline or the floorplan.
 
-6. Not checked
+6. Trials after release 1.1
+===========================
+
+Release 1.1 ends global routing 9 tracks over (M2 5, M4 4) on 9 horizontal
+gcell edges, all on M5 strap columns of the bands beside the spine: five at
+x = 207.48 um in the north band, others at x = 293.6 and 299.3 um (north)
+and 234.3 um (south). The release 1.1 database was read again.
+
+Each via stack from a rail to the M5 straps puts a 104 x 24 nm M4 pad off
+the M4 tracks, which blocks two tracks. The adjusted M4 capacity of a gcell
+is 11 tracks, 9 to 10 on a strap column, and 8 to 9 where the VDD and VSS
+straps fall in one gcell, as at x = 207.48 um. The north band is also
+packed with the top's flip-flops, whose M2 obstructions cover three of the
+seven M2 tracks along each SDFHx1, so its adjusted M2 capacity ranges from 5
+to 14 tracks a gcell. The cut at x = 207.5 um is the busiest, with about 930
+track uses over the band's 43 rows against 870 to 900 at the neighbouring
+strap columns. 668 of the 957 nets across it are buffered bus segments of
+50 to 100 um, and the descriptor table's lane-entry logic (259 cells in a
+5.4 um strip) and 82 of the prefetch scheduler's write-data nets sit there.
+The clock trunks' north legs run on M6 in the same band, and with the
+wide-wire rule taken off every clock net, as a diagnostic, the route ends 6
+over. The router stops after 20 to 26 rounds once every remaining edge is
+over its adjusted capacity, and any small change moves that end by about 3
+tracks either way.
+
+The table gives the overflow at the first global route and after the
+repair's incremental route. Unless marked, each trial is a global route
+alone on the release 1.1 tree database.
+
+==============================================================  ============  ========================================
+Trial                                                           Overflow      Timing or note
+==============================================================  ============  ========================================
+release 1.1 flow                                                9 / 21        route +33.5 ps, hold stage +37.7 ps
+via stacks on the M3 and M4 tracks                              6 / 10
+M6 straps 0.160 um wide, with stacks on the tracks              3 / 3         setup after repair +26.9 ps (estimate)
+stacks on the tracks, VDD and VSS M5 straps 2.7 um apart        3
+M3 straps in place of M5                                        3
+routability-driven global placement                             9             placement unchanged
+placement density 0.40, stacks on the tracks, M6 0.160 um       1             tree-stage setup +27.5 ps (+36.3)
+placement density 0.35, stacks on the tracks                    1             tree-stage setup +6.7 ps
+a second full route after the repair                            11
+nets spanning 40, 50, 60 or 80 um held to M6 and M7             0, 0, 1, 13
+the same at 50 um, held through detailed routing (full flow)    0 / 0         210,447 router violations, stopped
+the same, let go before detailed routing (full flow)            0 / 0         flat setup at SS -1.8 ps (fails)
+long nets with 100 ps of slack or more, stacks on the tracks    0 / 2
+the same and a second full route (full flow)                    0 / 0         routed repair from -20.1 ps, not kept
+nets spanning 50 um held to M4 to M7                            1 / 1
+==============================================================  ============  ========================================
+
+Only holding the long nets on M6 and M7 over the lanes and the SRAMs reached
+zero, and the detours cost about 15 ps on the descriptor table's
+lane-candidate paths and the decoder outputs, so that flat setup at SS
+failed by 1.8 ps. Leaving the nets with less slack in the band brought the
+overflow back to 1 to 7 tracks. The stacks on the tracks changed the grid,
+and with it the placement and the clock tree.
+
+The long nets at 50 um were then tried on the release 1.2 flow (shorter
+lane tree and trimmed top tree), through GDS and the project's own checks.
+Global routing of that build ended 1 track over, flat setup at SS passed
+with +13.4 ps, and the clock-tree check failed on two items that pass in
+the release 1.2 build: the top's latest flip-flop came 12.0 ps after the
+top's mean at FF, and the lane pins 10.3 ps apart at SS. No change was
+adopted.
+
+7. Not checked
 ==============
 
-Each trial is one global route on one placement, and none was routed in
-detail or timed after the repair. The grid trials were not analysed for IR
-drop. The clock ports at their new position on the north edge were not part
-of any trial.
+Each trial of sections 3 and 4 is one global route on one placement, and
+none was routed in detail or timed after the repair. The clock ports at
+their new position on the north edge were not part of them. The trials of
+section 6 are one build each, and only the four marked full flow were
+routed in detail. No grid trial was analysed for IR drop.

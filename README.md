@@ -17,58 +17,67 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/design_review.rst`, and the notes for the SoC integrator are in
 `doc/integration.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1`, on commit `8370ad3`, which adds the release
-runs' records to commit `ded52a2`. `make signoff` built it from RTL in the
-project's checkout at commit `ded52a2`, with an empty build folder and
-nothing uncommitted; its layout and code are those of commit `a29ba81`, and
-the commits after that change only records and documents. It moves the
-clock ports to x = 205.6 um on the north edge, feeds the eight lanes' clock
-pins through balanced trunks of their own, and hardens the lane again with
-a shorter clock tree (`doc/specification.rst`, section 8.2;
-`runs/top_clock_entry.rst`, `runs/lane_clock_tree.rst`). **It is not signed
-off at the top**: the lane's whole sign-off and release run give SIGNOFF
-PASS (`signoff_lane_8`, `release_1_1`); the top's whole sign-off
-(`signoff_top_6`) ends SIGNOFF OPEN and its release run SIGNOFF FAIL, both
-with slack failing only on the `tool:` rows of the llr ports, as in release
-1.0, and the project's own clock-tree check fails. The top's flip-flops
-come at up to 362.2 ps against 350 ps, and global routing still ends 9
-tracks over; both stand in `tb/pending` with their causes and attempts.
+Release 1.2 is built from commit `f898ca8`: `make signoff` built both levels
+from RTL in the project's checkout at that commit, with an empty build
+folder and nothing uncommitted, and the release runs followed at commit
+`3091872`, which adds only the recorded figures. It closes the clock targets
+of release 1.1: each lane's clock pin drives the wire to its tree's first
+branch with no buffer at the pin, the trunk's branches are BUFx16f, and the
+top's late leaf groups are trimmed at the tree stage and, by gate threshold
+alone, on the routed wires (`doc/specification.rst`, section 8.2;
+`runs/lane_clock_tree.rst`, `runs/top_clock_tail.rst`). The project's own
+checks all pass, the clock-tree check included. **It is not signed off at
+the top**: the lane's whole sign-off and release run give SIGNOFF PASS
+(`signoff_lane_9`, `release_1_2`); the top's whole sign-off
+(`signoff_top_7`) ends SIGNOFF OPEN and its release run SIGNOFF FAIL, both
+with slack failing only on the `tool:` rows of the llr ports, as in
+releases 1.0 and 1.1. Global routing of the top still ends 9 tracks over,
+which stands in `tb/pending`.
 
-The figures below come from the whole sign-off runs `signoff_lane_8` and
-`signoff_top_6` and the project's own checks on the same databases
-(`own_checks`), all made at commit `ded52a2`; they equal those of the
-earlier runs `signoff_lane_7` and `signoff_top_5` of the same layout.
-Release 1.0's figures are in brackets where they changed.
+The figures below come from the whole sign-off runs `signoff_lane_9` and
+`signoff_top_7` and the project's own checks on the same databases
+(`own_checks`), all made at commit `f898ca8`. Release 1.1's figures are in
+brackets where they changed.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
-| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_8, signoff_top_6 |
-| setup at SS, functional mode | >= 0 | +40.7 ps [+37.1] | every register path met (worst listed +59.1 ps); the 8 `llr_ready` outputs -20.3 ps [-100.4] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_8, signoff_top_6 |
-| setup at SS, shift mode | >= 0 | +1,597.6 ps | +4,323.1 ps | signoff_lane_8, signoff_top_6 |
-| hold at SS, TT and FF, both modes | >= 0 | +15.0 ps [+13.2] | met at every endpoint but the 648 llr inputs, which read -197.3 ps at SS [-248.5] and -169.8 ps at FF [-196.6] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_8, signoff_top_6 |
-| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +38.3 ps [+7.9], hold +11.0 ps [+15.1]; llr inputs' hold +26.8 ps at FF [+15.1] | own_checks |
-| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_8, signoff_top_6 |
-| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 155.0 ps mean inside the lane [168.5] | 362.2 ps at top flops [411.1] (open); 353.6 ps at lane flops | signoff_lane_8, own_checks |
-| lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | 5.9 ps and 5.1 ps | own_checks |
-| top's latest flip-flop after its mean, SS and FF | 12 ps | | 15.4 ps (open) and 11.6 ps | own_checks |
-| lane clock pins apart (SS); llr capture registers off their mean (FF) | 10 ps each | | 4.0 ps; 6.7 ps | own_checks |
-| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.6 ps [17.1] | 32.1 ps [41.3]; lane to top 31.3 ps [67.9] | signoff_lane_8, own_checks |
-| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 11.5 ps of the top's mean | own_checks |
-| hold-buffer area | < 8% lane, < 10% top | 3.93% | 7.22% | own_checks |
-| SLVT share of cells | <= 35% | 3.7% | 12.9% | own_checks |
+| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_9, signoff_top_7 |
+| setup at SS, functional mode | >= 0 | +41.4 ps [+40.7] | every register path met (worst listed +35.6 ps [+59.1]); the 8 `llr_ready` outputs -50.4 ps [-20.3] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_9, signoff_top_7 |
+| setup at SS, shift mode | >= 0 | +1,593.9 ps | +4,292.1 ps | signoff_lane_9, signoff_top_7 |
+| hold at SS, TT and FF, both modes | >= 0 | +14.8 ps [+15.0] | met at every endpoint but the 648 llr inputs, which read -196.3 ps at SS [-197.3] and -173.1 ps at FF [-169.8] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_9, signoff_top_7 |
+| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +30.9 ps [+38.3], hold +12.4 ps [+11.0]; llr inputs' hold +26.1 ps at FF [+26.8] | own_checks |
+| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_9, signoff_top_7 |
+| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 140.9 ps mean inside the lane [155.0] | 345.0 ps at top flops [362.2]; 339.0 ps at lane flops | signoff_lane_9, own_checks |
+| lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | 10.6 ps and 8.9 ps [5.9, 5.1] | own_checks |
+| top's latest flip-flop after its mean, SS and FF | 12 ps | | 10.7 ps [15.4] and 11.7 ps [11.6] | own_checks |
+| lane clock pins apart (SS); llr capture registers off their mean (FF) | 10 ps each | | 9.8 ps [4.0]; 7.7 ps [6.7] | own_checks |
+| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.8 ps [13.6] | 42.8 ps [32.1]; lane to top 34.7 ps [31.3] | signoff_lane_9, own_checks |
+| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 18.1 ps of the top's mean [11.5] | own_checks |
+| hold-buffer area | < 8% lane, < 10% top | 3.87% | 6.28% [7.22%] | own_checks |
+| SLVT share of cells | <= 35% | 5.0% | 14.2% | own_checks |
 | lane utilization | 58% +- 2 points | 58.4% | | own_checks |
 | plain channels | <= 12 um | | 8.02 um | own_checks |
-| static IR drop | 1% lane, 2% top | 0.28% | 1.02% | signoff_lane_8, signoff_top_6 |
-| global-route overflow before detailed routing | none | none | 9 tracks [3] (open) | top_clock_entry |
-| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_8, signoff_top_6 |
+| static IR drop | 1% lane, 2% top | 0.24% | 1.24% [1.02%] | signoff_lane_9, signoff_top_7 |
+| global-route overflow before detailed routing | none | none | 9 tracks (open) | signoff_top_7's build, top_route_overflow |
+| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_9, signoff_top_7 |
 | scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,712 flip-flops | own_checks |
 | no control output unknown after each reset | every output | pass | pass | own_checks |
-| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_8, signoff_top_6 |
-| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_8, signoff_top_6 |
-| bench runs together | 40 s | 4.7 s | 44.7 s (open) | signoff_lane_8, signoff_top_6 |
-| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 34,927 own logic | signoff_lane_8, signoff_top_6 |
+| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_9, signoff_top_7 |
+| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_9, signoff_top_7 |
+| bench runs together | 40 s | 4.7 s | 44.7 s (open, signoff_top_5) | signoff_lane_8, signoff_top_5 |
+| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 33,227 own logic | signoff_lane_9, signoff_top_7 |
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1` on commit `8370ad3` and stays buildable from
+its tag. It moved the clock ports to x = 205.6 um, fed the lane pins through
+balanced trunks and hardened the lane with a shorter tree. It is not signed
+off at the top: its release run ended SIGNOFF FAIL on the same `tool:` rows,
+the top's flip-flops came at up to 362.2 ps, 15.4 ps after the top's mean,
+and global routing ended 9 tracks over. Its runs are `signoff_lane_8`,
+`signoff_top_6` and `release_1_1`.
 
 ## Release 1.0
 
@@ -116,6 +125,15 @@ up to 411.1 ps. Its runs are `signoff_lane_6`, `signoff_top_4` and
   +7.9 and +15.1). The llr inputs' flat hold at FF rose from +15.1 to +26.8
   ps. Findings R19 to R23 of `doc/design_review.rst` each have their check
   and outcome (`runs/top_clock_entry.rst`, `runs/lane_clock_tree.rst`).
+- Release 1.2 clock targets: the lane's clock pins drive the wire to the
+  tree's first branch, since the top's trunk branch drives each pin from
+  12 um away (the lane's mean after its pin 137.4 ps in flat timing, from
+  167.6), and the top's late leaf groups are trimmed after the tree is
+  built and again, by gate threshold alone, on the routed wires. The top's
+  flip-flops come at up to 345.0 ps (limit 350) and 10.7 ps after their
+  mean at SS, 11.7 ps at FF (limit 12), and the own clock-tree check
+  passes. Trees of the lane's own were tried and came later than the
+  builder's (`runs/lane_clock_tree.rst`, `runs/top_clock_tail.rst`).
 - The own checks report both levels' mean clock arrivals at SS and FF, the
   top's latest flip-flop against its mean, the lane pins' spread, the llr
   capture registers' spread at FF, the clock ports' position and the trunks'
@@ -135,35 +153,31 @@ its figure. In short:
   lies inside a hardened lane. It therefore counts from the ideal edge, while
   the lanes capture and launch about 320 ps later, and the 648 llr inputs
   miss hold (197.3 ps at SS) and the eight `llr_ready` outputs miss setup
-  (20.3 ps). The project's flat timing across both levels, which sees the
-  lanes' registers, stands in for them and passes (those inputs' hold
-  +26.8 ps at FF, every path's setup +38.3 ps at SS). The rows were checked
-  again with the release 1.1 clock arrivals and signoff 1.6d, and once more
-  in `signoff_top_6`, where each of the lane's timing views is seen to be
-  written with its own corner alone (the FF view's `llr_ready`
-  clock-to-output is 159.4 ps against 276.7 ps in the SS view): the same
-  seven items fail with the same figures (`runs/signoff_top_6.rst`).
-- Top clock insertion: the top's flip-flops see up to 362.2 ps at SS
-  against 350 ps (411.1 ps in release 1.0), and the latest comes 15.4 ps
-  after the top's mean where 12 ps are allowed (11.6 ps at FF). The lanes'
-  registers come at 340.9 ps on average, and the top's mean may not come
-  earlier, because the lane's tree takes 167.6 ps after its pin against the
-  150 ps that the target needs. Release 1.1 tried the clock entry and
-  balanced trunks, the top's tree on the trunk's root, split and a feed
-  beside it, delay chains and skew limits (`runs/top_clock_entry.rst`), and
-  larger low-Vt clock gates, slew aims and cluster settings in the lane
-  (`runs/lane_clock_tree.rst`); release 1.0 tried three trunks and a tree of
-  the lanes' own. A lane tree of the lane's own, with the gated groups'
-  leaves on the gates and the free branches not delayed to them, is the
-  remaining way and was not built.
+  (50.4 ps in release 1.2, 20.3 ps in 1.1, since the lanes' `clk_dem` pins
+  now come about 30 ps later). The project's flat timing across both
+  levels, which sees the lanes' registers, stands in for them and passes
+  (those inputs' hold +26.1 ps at FF, every path's setup +30.9 ps at SS).
+  The rows were checked again in `signoff_top_6`, where each of the lane's
+  timing views is seen to be written with its own corner alone (the FF
+  view's `llr_ready` clock-to-output is 159.4 ps against 276.7 ps in the SS
+  view), and in `signoff_top_7` with the release 1.2 clock arrivals: the
+  same seven items fail (`runs/signoff_top_6.rst`, `runs/signoff_top_7.rst`).
+- Thin clock margins in release 1.2: the top's latest flip-flop at FF
+  (11.7 ps against 12), the lane pins' spread (9.8 ps against 10) and pair
+  6's SRAM clock pins (18.1 ps against 20) pass by 2 ps or less. The
+  builder's tree moves by up to 15 ps between builds, and a build with the
+  long nets of the next item failed the first two.
 - Top congestion: global routing ends 9 tracks over (3 in release 1.0), all
-  on M2 and M4 in the band between the spine and the north lanes, which is
-  full because the bank pairs' logic sits near the spine's centre, where
-  timing holds it; the trunks' wires now cross that band too. Detailed
-  routing closes them with no violation. Routing reserves, strap offsets
-  and pitches, more rounds, the spine moved south, a narrower halo and
-  regions for the pairs' logic were tried without reaching zero
-  (`runs/top_route_overflow.rst`, `runs/top_route_reserve.rst`).
+  on M2 and M4 on M5 strap columns of the bands beside the spine, where the
+  rails' via stacks block M4 tracks, the top's flip-flops obstruct M2, and
+  buffered buses of the bank pairs and the descriptor table run the band's
+  length; the trunks' wires cross that band too. Detailed routing closes
+  them with no violation. Routing reserves, strap offsets, widths and
+  pitches, via stacks on the tracks, M3 straps, more rounds, the spine
+  moved south, a narrower halo, regions for the pairs' logic and lower
+  placement density were tried without reaching zero; long nets held to M6
+  and M7 reached zero on the release 1.1 flow but failed flat setup by
+  1.8 ps (`runs/top_route_overflow.rst`, `runs/top_route_reserve.rst`).
 - Known weaknesses: with all eight lanes starting a retransmission on the
   same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
   lanes (not in the bench); the top bench's runs take 44.5 s together
