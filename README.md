@@ -19,7 +19,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Release 1.2
 
-Release 1.2 is built from commit `f898ca8`: `make signoff` built both levels
+Release 1.2 is tagged `v1.2`, on commit `898f2eb`, which adds the release
+runs' records and layout pictures to commit `f898ca8`. `make signoff` built both levels
 from RTL in the project's checkout at that commit, with an empty build
 folder and nothing uncommitted, and the release runs followed at commit
 `3091872`, which adds only the recorded figures. It closes the clock targets
@@ -139,8 +140,8 @@ up to 411.1 ps. Its runs are `signoff_lane_6`, `signoff_top_4` and
   capture registers' spread at FF, the clock ports' position and the trunks'
   layers, each seen to fail on a bad input (`runs/own_checks.rst`).
 - CI builds in a new, empty folder on every run; in a fresh clone of
-  commit `8370ad3` with an empty HOME it ended 3 passed, 0 failed in 10.4
-  minutes.
+  commit `898f2eb` (release 1.2) with an empty HOME it ended 3 passed,
+  0 failed in 14.9 minutes.
 
 ## Open items
 
