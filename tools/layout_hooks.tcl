@@ -20,6 +20,19 @@ proc hook_clock_trunk {layers nets} {
 }
 
 # -----------------------------------------------------------------------------
+# Net layers
+# -----------------------------------------------------------------------------
+# Signal nets held to a range of layers by the router and repairs, or let go
+# again with an empty range.
+proc hook_net_layers {layers nets} {
+  if {$layers eq ""} {
+    set_net_routing -reset $nets
+  } else {
+    set_net_routing -layers $layers $nets
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 # Markers that the router left are mended in place, and the wiring is traced
