@@ -14,6 +14,16 @@ routed_parasitics $results/8_eco_before.spef
 clock_tree_constraints
 
 # -----------------------------------------------------------------------------
+# Lane trunks
+# -----------------------------------------------------------------------------
+if {[info exists trunk_balance_clocks]} {
+  source $flow_dir/trunk_balance.tcl
+  foreach clock $trunk_balance_clocks {
+    balance_lane_trunk $clock
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Late clock gates
 # -----------------------------------------------------------------------------
 # The tree stage trims late leaf groups by the placement estimate, which

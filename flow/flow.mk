@@ -238,9 +238,10 @@ $(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_trunk.tcl
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
 	$(call layout,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(REPAIR_CORNERS))
 
-# The top's tree and routed repair stages also trim the late leaf groups.
+# The top's tree and routed repair stages also trim the late leaf groups,
+# and the routed repair stage balances the lane trunks.
 $(TOP)/6_cts.stamp: flow/clock_tail.tcl
-$(TOP)/8_eco.stamp: flow/clock_tail.tcl
+$(TOP)/8_eco.stamp: flow/clock_tail.tcl flow/trunk_balance.tcl
 
 $(BUILD)/%/7_route.stamp: $(BUILD)/%/6_cts.odb flow/route.tcl tools/layout_hooks.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)

@@ -264,6 +264,16 @@ set route_repair_design 0
 # the buses. M6 and M7 hold only the trunk and the grid, which the router
 # already counts, so they keep less in reserve than the lower layers.
 set route_adjustments {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6-M7 0.10}
+
+# Nets whose pins lie 50 um or more apart in x are held to M6 and M7 while
+# they are globally routed and repaired. Most of them are buffered buses
+# along the bands beside the spine, which are full on M2, M4 and M6 (the
+# busiest cut, at x = 207.5 um, is crossed by 957 nets, 668 of them bus
+# segments of 50 to 100 um), while M6 over the lanes and the SRAMs is
+# little used. After the repair on global routes the top is routed once more.
+set long_net_span   50.0
+set long_net_layers M6-M7
+set route_second_pass 1
 # Each threshold needs its own fillers, since a filler must match the implant
 # of the cells beside it.
 set fill_cells {}
@@ -323,6 +333,14 @@ set lane_trunk_tap_inset   12.0
 set lane_trunk_root_inset  2.0
 set lane_trunk_rule        {-width {M6:M7 *2} -spacing {M6:M7 *2}}
 set lane_trunk_split_lift  15.0
+
+# On the routed wires, the lane pins of each trunk are brought closer by a
+# slower threshold on the tap buffer of an early pair (trunk_balance.tcl), in
+# steps that narrow the slow corner's spread by 0.3 ps at least and leave the
+# fast corner's within 8 ps or its start.
+set trunk_balance_clocks {clk_core clk_dem}
+set trunk_balance_step   0.3
+set trunk_balance_aim    8.0
 
 # -----------------------------------------------------------------------------
 # Repair margins and cells
