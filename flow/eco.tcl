@@ -35,6 +35,10 @@ if {[info exists cts_tail_aim]} {
   set tail_kinds    threshold
   set tail_estimate 0
   trim_clock_tail $cts_tail_clock
+  # Early SRAM clock pins then take a slower buffer of the same footprint.
+  if {[info exists sram_pin_aim]} {
+    balance_sram_clock_pins $cts_tail_clock
+  }
 }
 
 set report $results/8_eco.rpt

@@ -342,6 +342,10 @@ set trunk_balance_clocks {clk_core clk_dem}
 set trunk_balance_step   0.3
 set trunk_balance_aim    8.0
 
+# An SRAM clock pin of clk_core more than 12 ps before the top's mean at SS
+# or FF, on the routed wires, gets a slower threshold on its own buffer.
+set sram_pin_aim 12.0
+
 # -----------------------------------------------------------------------------
 # Repair margins and cells
 # -----------------------------------------------------------------------------

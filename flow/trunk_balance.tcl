@@ -91,3 +91,74 @@ proc balance_lane_trunk {clock} {
       $clock [$tap getName] $slower $slow $fast]
   }
 }
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+# Each SRAM clock pin has a buffer of its own beside a leaf buffer of its
+# clock (cts.tcl). A pin that comes more than the aim before the mean of the
+# level's registers, at either corner, takes a slower threshold on its
+# buffer, one step at a time, while its worst distance from the mean shrinks.
+
+# Clock pins of the level's SRAMs on the clock
+proc sram_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[lsearch -exact $::cts_detached_macros $cell] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Distances of a pin's late arrival from the means, by scene, in ps
+proc pin_offsets {clock pin means} {
+  set offsets {}
+  dict for {scene mean} $means {
+    set option [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    with_output_to_variable text {report_arrival {*}$option -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r \[-\\d.\]+:(\[-\\d.\]+)" $text -> late]} {
+      error "no $clock arrival at [get_full_name $pin]"
+    }
+    lappend offsets [expr {$late - $mean}]
+  }
+  return $offsets
+}
+
+proc worst_distance {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]
+}
+
+proc balance_sram_clock_pins {clock} {
+  set aim $::sram_pin_aim
+  set block [ord::get_db_block]
+  set sinks [tail_sinks $clock]
+  set means [lindex [tail_excess $sinks [tail_arrivals $clock $sinks] $aim] 2]
+  set pins [sram_clock_pins $clock]
+  if {![llength $pins]} {
+    error "no SRAM clock pin on $clock"
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set offsets [pin_offsets $clock $pin $means]
+    puts [format "CTS %s: %s ps from the means" $name [join [lmap value $offsets { format %.1f $value }] /]]
+    while {-[tcl::mathfunc::min {*}$offsets] > $aim} {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^(BUF.*_)(SL|L)$} $master -> stem vt]} break
+      set slower $stem[expr {$vt eq "SL" ? "L" : "R"}]
+      $buffer swapMaster [[ord::get_db] findMaster $slower]
+      set trial [pin_offsets $clock $pin $means]
+      if {[worst_distance $trial] >= [worst_distance $offsets]} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      puts [format "CTS %s: %s to %s, %s ps from the means (%s before)" $name [$buffer getName] $slower \
+        [join [lmap value $trial { format %.1f $value }] /] [join [lmap value $offsets { format %.1f $value }] /]]
+      set offsets $trial
+    }
+  }
+}
