@@ -14,16 +14,16 @@ harq_lane,synth_cells,25284
 harq_lane,timed_endpoints,30300
 harq_lane,wire_length_um,152748
 harq_top,bench_llr_gsps,7.8686
-harq_top,cell_area_um2,8151.81
+harq_top,cell_area_um2,8460.54
 harq_top,core_area_um2,163006
 harq_top,die_area_um2,164791
 harq_top,excepted_endpoints,1028
 harq_top,exceptions,13
-harq_top,hold_slack_ns,-0.19628
+harq_top,hold_slack_ns,-0.196685
 harq_top,max_delays_ns,23.9714
 harq_top,period_ns,0.941176
-harq_top,power_mw,322.419
-harq_top,setup_slack_ns,-0.050376
+harq_top,power_mw,322.479
+harq_top,setup_slack_ns,-0.051169
 harq_top,synth_cells,33413
 harq_top,timed_endpoints,45990
-harq_top,wire_length_um,1.30303e+06
+harq_top,wire_length_um,1.31601e+06
