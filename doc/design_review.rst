@@ -173,13 +173,14 @@ the slowest lane of the top.
      - Root on the north edge with a low-Vt M7 trunk, lane insertion at
        most 160 ps set before hardening, top flops at 330 ps (8.2).
      - lane clock-tree report, clock-tree check at the top
-     - Passes in release 1.2. Release 1.1 moved the ports to x = 205.6
+     - Passes in release 1.3. Release 1.1 moved the ports to x = 205.6
        um and fed the lane pins by balanced trunks (R19 to R23), and
        release 1.2 takes the buffer at the lane's clock pins out and
-       trims the top's late leaf groups: the top's flops see at most 345.0
-       ps against 350 ps (362.2 ps in release 1.1, 411.1 ps in 1.0), lane
-       flops are 34.7 ps from top flops, and skew within a lane is 18.1 ps
-       (runs lane_clock_tree, top_clock_tail and own_checks).
+       trims the top's late leaf groups: the top's flops see at most 345.7
+       ps against 350 ps in release 1.3 (345.0 ps in 1.2, 362.2 ps in 1.1,
+       411.1 ps in 1.0), lane flops are 28.9 ps from top flops, and skew
+       within a lane is 18.1 ps (runs lane_clock_tree, top_clock_tail and
+       own_checks).
    * - R15
      - minor
      - An offset on the issue-loop registers moves launch and capture
@@ -231,9 +232,12 @@ the slowest lane of the top.
        clock port position in the floorplan check
      - Done. The ports stand at x = 205.6 and 208.0 um (floorplan check
        passes on the placed and the routed top). The eight lane pins
-       arrive at 180.5 to 190.3 ps, 9.8 ps apart, in release 1.2 (4.0 ps
-       in release 1.1, before each branch drove the pins' wires into the
-       lanes; runs own_checks, top_clock_entry and lane_clock_tree).
+       arrive at 186.7 to 188.4 ps, 1.7 ps apart, in release 1.3, where
+       the routed repair stage balances each trunk by the threshold of its
+       tap buffers (9.8 ps in release 1.2, and 10.0 ps in a release 1.3
+       trial without the balance; 4.0 ps in release 1.1, before each
+       branch drove the pins' wires into the lanes; runs own_checks,
+       top_clock_balance, top_clock_entry and lane_clock_tree).
    * - R20
      - serious
      - Flat timing counts port budgets from the mean of all clk_core
@@ -245,11 +249,12 @@ the slowest lane of the top.
        if flat timing passes after the tree stage (8.2).
      - flat timing check (SS and FF, both modes), clock-tree check (both
        means at SS and FF), trunk trials (run top_clock_entry)
-     - Passes in release 1.2: the lanes are 10.6 ps ahead of the top at SS
-       and 8.9 ps at FF, the top's latest flip-flop comes 10.7 ps after its
-       mean at SS and 11.7 ps at FF, and flat timing passes at SS and FF in
-       both modes (setup +30.9 ps, hold +12.4 ps). A trim that left the
-       lanes 3.7 ps ahead cost ``dec7_ready`` its setup down to +6.7 ps
+     - Passes in release 1.3: the lanes are 10.0 ps ahead of the top at SS
+       and 9.8 ps at FF, the top's latest flip-flop comes 10.8 ps after its
+       mean at SS and 11.9 ps at FF, and flat timing passes at SS and FF in
+       both modes (setup +11.5 ps, hold +15.0 ps; +30.9 and +12.4 ps in
+       release 1.2, before the long nets were held to M6 and M7). A trim
+       that left the lanes 3.7 ps ahead cost ``dec7_ready`` its setup down to +6.7 ps
        (runs own_checks, top_clock_tail, trials in top_clock_entry).
    * - R21
      - serious
@@ -260,10 +265,11 @@ the slowest lane of the top.
        balanced ``clk_dem`` trunk, and 25 ps of hold margin on the lane's
        llr inputs (8.2).
      - clock-tree check (llr capture registers at FF), flat hold at FF
-     - The lanes' llr capture registers lie within 7.7 ps of their mean at
-       FF (217.8 to 231.9 ps) in release 1.2, the lane repairs its llr
-       inputs' hold with 25 ps of margin, and flat hold on them reads
-       +26.1 ps at FF (runs own_checks and lane_clock_tree).
+     - The lanes' llr capture registers lie within 7.0 ps of their mean at
+       FF (216.4 to 229.4 ps) in release 1.3 (7.7 ps in release 1.2), the
+       lane repairs its llr inputs' hold with 25 ps of margin, and flat
+       hold on them reads +26.6 ps at FF (runs own_checks and
+       lane_clock_tree).
    * - R22
      - minor
      - Moving the lane's clock pin to the middle saves about 4 ps, and the

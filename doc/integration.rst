@@ -14,10 +14,11 @@ protocols and registers are specified in Tyree-HARQ interface, and the
 design in Tyree-HARQ specification.
 
 Every figure below names the run that gave it. The notes describe release
-1.2. Both levels were built from a clean checkout of commit ``f898ca8`` by
+1.3. Both levels were built from a clean checkout of commit ``0ae2f0d`` by
 ``make signoff``, which then ran the whole sign-off of the lane (run
-signoff_lane_9) and of the top (run signoff_top_7). The project's own checks
-(run own_checks) read the same routed databases.
+signoff_lane_10) and of the top (run signoff_top_8). The project's own
+checks (run own_checks) read the same routed databases. The lane of release
+1.3 is that of release 1.2, unchanged.
 
 1.1 Outline
 -----------
@@ -28,13 +29,13 @@ origin is the die's south-west corner.
 ==================  ==========================  ========================  ==============
 item                harq_top                    harq_lane                 run
 ==================  ==========================  ========================  ==============
-die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_7,
-                                                                          signoff_lane_9
-die area            164,791 um2                 9,053 um2                 signoff_top_7,
-                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_9
-core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_7,
-                                                                          signoff_lane_9
-keep-out            x 417.344 to 497.016 um,                              signoff_top_7
+die                 497.016 x 331.560 um        95.256 x 95.040 um        signoff_top_8,
+                                                                          signoff_lane_10
+die area            164,791 um2                 9,053 um2                 signoff_top_8,
+                    (goal 164,800 um2)          (goal 9,060 um2)          signoff_lane_10
+core                494.856 x 329.400 um        94.176 x 93.960 um        signoff_top_8,
+                                                                          signoff_lane_10
+keep-out            x 417.344 to 497.016 um,                              signoff_top_8
                     y 0 to 103.360 um
                     (79.672 x 103.360 um,
                     5.0% of the die)
@@ -53,7 +54,7 @@ outline. The LEF view of the block obstructs M1 to M7 over the whole die.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges. Each lane's LLR and decoder ports stand on the outer edge beside
-their lane. The pins by edge in the routed top (run signoff_top_7) are
+their lane. The pins by edge in the routed top (run signoff_top_8) are
 listed below.
 
 =======  =====  ======  ====================================================
@@ -111,9 +112,9 @@ measured are listed below.
 =======  ========  ===================  ===================  ===============
 level    share     VDD                  VSS                  run
 =======  ========  ===================  ===================  ===============
-lane     1%        0.24% (1.69 mV)      0.24% (1.71 mV)      signoff_lane_9
-top      2%        1.24% (8.67 mV)      1.01% (7.08 mV)      signoff_top_7
-sum      3%        1.48% (10.36 mV)     1.25% (8.79 mV)
+lane     1%        0.24% (1.69 mV)      0.24% (1.71 mV)      signoff_lane_10
+top      2%        1.23% (8.61 mV)      1.01% (7.09 mV)      signoff_top_8
+sum      3%        1.47% (10.30 mV)     1.25% (8.80 mV)
 =======  ========  ===================  ===================  ===============
 
 The drop of the SoC's own grid down to the block's M7 straps is outside this
@@ -130,21 +131,21 @@ generated clock enters the block, and each port belongs to exactly one
 clock. Hold uncertainty is 8 ps on every clock, and in the ``shift`` mode
 every clock runs at 10 ns. The clocks and the mean arrival at the top's
 port registers, from the clock pin, are listed below as the sign-off command
-measured them (run signoff_top_7). Each register's arrival is taken midway
+measured them (run signoff_top_8). Each register's arrival is taken midway
 between its early and late arrival.
 
 ============  ==========  ============  ==========  ==========  ==========
 clock         frequency   setup unc.    SS          TT          FF
 ============  ==========  ============  ==========  ==========  ==========
-clk_core      1.0625 GHz  28.24 ps      313.1 ps    251.7 ps    220.4 ps
+clk_core      1.0625 GHz  28.24 ps      314.4 ps    252.9 ps    221.6 ps
 clk_dem       983.04 MHz  30.52 ps      see 4.2     see 4.2     see 4.2
-clk_axi       800 MHz     37.5 ps       135.1 ps    102.8 ps    86.3 ps
-clk_fab       400 MHz     75 ps         83.0 ps     62.5 ps     52.4 ps
+clk_axi       800 MHz     37.5 ps       135.7 ps    103.2 ps    86.6 ps
+clk_fab       400 MHz     75 ps         81.7 ps     61.6 ps     51.6 ps
 ============  ==========  ============  ==========  ==========  ==========
 
 The registers on the port paths of each clock stay within 5% of the period
 of their mean arrival. The sign-off command found the farthest register
-19.9 ps from its clock's mean over all clocks (47.1 ps allowed on
+21.7 ps from its clock's mean over all clocks (47.1 ps allowed on
 ``clk_core``, 62.5 ps on ``clk_axi``).
 
 4.1 clk_core inside the block
@@ -154,27 +155,29 @@ of their mean arrival. The sign-off command found the farthest register
 SLVT buffers on M6 and M7, and the top's own registers through the tree
 builder's tree, which hangs on a feed beside the trunk's split, with its
 late leaf groups trimmed (Tyree-HARQ specification, section 8.2). Each lane
-pin drives the wire to its tree's first branch, with no buffer at the pin. The late arrivals at SS that the
+pin drives the wire to its tree's first branch, with no buffer at the pin,
+and the trunk's tap buffers take the threshold that brings the eight pins
+closest on the routed wires. The late arrivals at SS that the
 project's flat timing session reads across both levels are listed below
 (run own_checks).
 
 =========================================  ======================  ==========
 sinks                                      late arrival at SS      limit
 =========================================  ======================  ==========
-lane clock pins                            180.5 to 190.3 ps
-top flip-flops (8,274)                     309.3 to 345.0 ps,      350 ps
-                                           mean 334.3 ps
-SRAM clock pins (20)                       316.2 to 352.1 ps
-lane flip-flops (48,776)                   310.3 to 339.0 ps,      595 ps
-                                           mean 323.6 ps
-skew over top flip-flops and SRAMs         42.8 ps                 80 ps
+lane clock pins                            186.7 to 188.4 ps
+top flip-flops (8,274)                     308.0 to 345.7 ps,      350 ps
+                                           mean 335.0 ps
+SRAM clock pins (20)                       327.2 to 352.3 ps
+lane flip-flops (48,776)                   316.8 to 336.8 ps,      595 ps
+                                           mean 325.0 ps
+skew over top flip-flops and SRAMs         44.4 ps                 80 ps
 skew within a lane                         18.1 ps                 80 ps
-lane flip-flops to top flip-flops          34.7 ps                 100 ps
+lane flip-flops to top flip-flops          28.9 ps                 100 ps
 =========================================  ======================  ==========
 
-At FF the lane pins see 130.1 to 139.1 ps, the top's flip-flops 221.2 to
-245.0 ps (mean 233.4 ps) and the lanes' 211.8 to 235.6 ps (mean 224.5 ps).
-The lanes lead the top by 10.6 ps at SS and 8.9 ps at FF, which keeps the
+At FF the lane pins see 132.2 to 136.6 ps, the top's flip-flops 221.7 to
+245.7 ps (mean 233.8 ps) and the lanes' 214.0 to 233.0 ps (mean 224.0 ps).
+The lanes lead the top by 10.0 ps at SS and 9.8 ps at FF, which keeps the
 ``dec_`` and ``grant_`` port registers together within the 47.1 ps that the
 port budgets allow. No clock offset is scheduled (Tyree-HARQ clock skew
 schedule).
@@ -195,17 +198,17 @@ own_checks).
 =============================================  ===============  ===============
 registers and arrival                          SS               FF
 =============================================  ===============  ===============
-lane ``clk_dem`` pins, late                    195.3 to         143.3 to
-                                               202.3 ps         149.6 ps
-capture registers, early                       269.2 to         189.1 to
-                                               280.6 ps         200.5 ps
-capture registers, late                        312.1 to         217.8 to
-                                               326.5 ps         231.9 ps
-capture registers, late mean                   319.6 ps         225.6 ps
+lane ``clk_dem`` pins, late                    196.7 to         142.0 to
+                                               199.4 ps         147.1 ps
+capture registers, early                       270.1 to         187.8 to
+                                               277.9 ps         198.2 ps
+capture registers, late                        313.4 to         216.4 to
+                                               323.5 ps         229.4 ps
+capture registers, late mean                   318.1 ps         223.5 ps
 =============================================  ===============  ===============
 
-The capture registers of all eight lanes lie within 14.4 ps of one another
-at SS and 14.0 ps at FF (7.7 ps of their mean at FF), against the 50.9 ps
+The capture registers of all eight lanes lie within 10.0 ps of one another
+at SS and 13.0 ps at FF (7.0 ps of their mean at FF), against the 50.9 ps
 that 5% of the ``clk_dem`` period allows.
 
 The slack that these sessions give on the ``llr`` ports of all eight lanes
@@ -214,10 +217,10 @@ is listed below (run own_checks, from the flat timing report).
 ==================================  ================  ================
 path                                SS                FF
 ==================================  ================  ================
-``llr<i>_valid``, ``llr<i>_data``   setup +145.2 ps,  setup +307.5 ps,
-into the lanes                      hold +82.2 ps     hold +26.1 ps
-``llr<i>_ready`` out of the lanes   setup +237.2 ps,  setup +402.3 ps,
-                                    hold +140.6 ps    hold +60.9 ps
+``llr<i>_valid``, ``llr<i>_data``   setup +146.8 ps,  setup +308.2 ps,
+into the lanes                      hold +84.2 ps     hold +26.6 ps
+``llr<i>_ready`` out of the lanes   setup +238.5 ps,  setup +404.2 ps,
+                                    hold +138.8 ps    hold +58.3 ps
 ==================================  ================  ================
 
 ==============================================================================
@@ -326,12 +329,12 @@ below.
 =================================  ==============  ==============
 item                               power           run
 =================================  ==============  ==============
-one lane, total                    15.91 mW        signoff_lane_9
-one lane, of it in the clock tree  3.01 mW         signoff_lane_9
-block, total                       322.4 mW        signoff_top_7
-block, in the SRAMs and lanes      299.8 mW        signoff_top_7
-block, top's clock tree            6.73 mW         signoff_top_7
-block, leakage of the top's cells  3.02 mW         signoff_top_7
+one lane, total                    15.91 mW        signoff_lane_10
+one lane, of it in the clock tree  3.01 mW         signoff_lane_10
+block, total                       322.5 mW        signoff_top_8
+block, in the SRAMs and lanes      299.8 mW        signoff_top_8
+block, top's clock tree            6.73 mW         signoff_top_8
+block, leakage of the top's cells  3.01 mW         signoff_top_8
 =================================  ==============  ==============
 
 Each lane counts in the block's total with the power of its own workload
@@ -348,16 +351,16 @@ project's flat timing links every lane's routed netlist and parasitics under
 the top's netlist. The flat reports list the worst three endpoints of each
 clock, and the sign-off run gives the worst path into every endpoint, so the
 two are compared below on the top endpoints that both name, and on the
-``llr`` ports. The ``llr`` rows come from release 1.2 (runs signoff_top_7 and
+``llr`` ports. The ``llr`` rows come from release 1.3 (runs signoff_top_8 and
 own_checks, worst over all lanes). The other rows come from release 1.0
 (runs signoff_top_4 and its own checks) and were not compared again.
 
 =======================================================  ======  ======  ==========  ==========
 path                                                     check   corner  lane view   flat
 =======================================================  ======  ======  ==========  ==========
-``llr`` inputs into the lanes                            hold    SS      -196.3 ps   +82.2 ps
-``llr`` inputs into the lanes                            hold    FF      -173.1 ps   +26.1 ps
-lanes' ``llr_ready`` to ``llr<i>_ready``                 setup   SS      -50.4 ps    +237.2 ps
+``llr`` inputs into the lanes                            hold    SS      -196.7 ps   +84.2 ps
+``llr`` inputs into the lanes                            hold    FF      -174.6 ps   +26.6 ps
+lanes' ``llr_ready`` to ``llr<i>_ready``                 setup   SS      -51.2 ps    +238.5 ps
 ``axi_wready`` to the spill staging read address         setup   SS      +175.7 ps   +166.5 ps
 ``ahb_hsize[2]`` to ``u_ahb.bus_addr[7]``                setup   SS      +728.8 ps   +725.4 ps
 spill staging read data to ``axi_wdata[40]``             setup   FF      +415.5 ps   +408.1 ps
@@ -423,7 +426,7 @@ layout. The lane abstract is handed over because the top's own sign-off
 times the lanes through it. The SoC needs it only to repeat the flat timing
 across the levels.
 
-``make signoff`` does not build these views. For release 1.2 ``make
+``make signoff`` does not build these views. For release 1.3 ``make
 handoff`` built them in the same clean checkout from the databases of the
 runs above, and they were not checked against those runs.
 
@@ -432,24 +435,21 @@ runs above, and they were not checked against those runs.
 ==============================================================================
 
 The block is not signed off. The lane passed its whole sign-off
-(signoff_lane_9), and the top's (signoff_top_7) ended SIGNOFF OPEN, with 28
+(signoff_lane_10), and the top's (signoff_top_8) ended SIGNOFF OPEN, with 28
 checks passed and the slack check open on the rows listed in
 ``tb/pending``. The items below are open.
 
 * The sign-off command counts the ``llr`` port budgets from the ideal
   ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss hold by up
-  to 196.3 ps (173.1 ps at FF) and the eight ``llr<i>_ready`` outputs miss
-  setup by up to 50.4 ps. Flat timing, which counts from the lanes'
-  registers, meets them by at least 26.1 ps at both corners (section 4.2),
+  to 196.7 ps (174.6 ps at FF) and the eight ``llr<i>_ready`` outputs miss
+  setup by up to 51.2 ps. Flat timing, which counts from the lanes'
+  registers, meets them by at least 26.6 ps at both corners (section 4.2),
   and meets setup and hold over both levels in both modes.
-* Global routing of the top ends 9 tracks over in the band between the
-  spine and the north lanes, and detailed routing closes them with no
-  violation.
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
 * Four of the top's 30 mutants survive with no change at the ports, and
   three of its 20 control mutants survive, in the lanes' page control and
-  packer (run signoff_top_7, with the bench step that catches the mutant of the
+  packer (run signoff_top_8, with the bench step that catches the mutant of the
   look-up hold).
 * With all eight lanes starting a retransmission on the same ``clk_dem``
   edge, ``llr_ready`` falls for 1 to 3 cycles on five lanes. A grant burst

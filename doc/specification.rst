@@ -843,31 +843,36 @@ extracted wires with gate thresholds alone, which keep the footprint and
 need no new routing.
 
 The budgets at SS, routed and net of scheduled offsets, are listed below
-with the figures of the release 1.1 and release 1.2 builds.
+with the figures of the release 1.2 and release 1.3 builds.
 
-========================================  ==========  ============  ============  ==========
-item                                      budget      release 1.1   release 1.2   limit
-========================================  ==========  ============  ============  ==========
-port to lane clock pins                   187 ps      171 to 175    181 to 190
-                                                      ps            ps
-lane pin to the lane's flops (mean)       150 ps      167.6 ps      137.4 ps
-lanes' mean                               328 ps      340.9 ps      323.6 ps
-top's mean (lanes 0 to 20 ps ahead)       335 ps      346.8 ps      334.3 ps
-top's latest flip-flop                    347 ps      362.2 ps      345.0 ps      350 ps
-top's latest flip-flop after its mean                 15.4 ps       10.7 ps       12 ps
-lane flops to top flops                               31.3 ps       34.7 ps       100 ps
-skew within the top                                   32.1 ps       42.8 ps       80 ps
-skew within a lane                                    17.6 ps       18.1 ps       80 ps
-========================================  ==========  ============  ============  ==========
+=====================================  ======  =============  =============  ======
+item                                   budget  release 1.2    release 1.3    limit
+=====================================  ======  =============  =============  ======
+port to lane clock pins                187 ps  181 to 190 ps  187 to 188 ps
+lane pin to the lane's flops (mean)    150 ps  137.4 ps       137.4 ps
+lanes' mean                            328 ps  323.6 ps       325.0 ps
+top's mean (lanes 0 to 20 ps ahead)    335 ps  334.3 ps       335.0 ps
+top's latest flip-flop                 347 ps  345.0 ps       345.7 ps       350 ps
+top's latest flip-flop after its mean          10.7 ps        10.8 ps        12 ps
+lane clock pins apart                          9.8 ps         1.7 ps         10 ps
+lane flops to top flops                        34.7 ps        28.9 ps        100 ps
+skew within the top                            42.8 ps        44.4 ps        80 ps
+skew within a lane                             18.1 ps        18.1 ps        80 ps
+=====================================  ======  =============  =============  ======
 
-In release 1.2 the lane's tree takes 137.4 ps after its pin on average, 12.6
-ps inside its budget, and the pins come 3 to 13 ps later than the 187 ps
-budgeted, since each branch now drives the pins' wires into the lanes. The
-top's insertion is met with 5.0 ps to spare, and its latest flip-flop comes
-10.7 ps after its mean at SS and 11.7 ps at FF. The lane pins lie 9.8 ps
-apart against 10 ps, because the branch of lanes 2 and 3 carries less wire
-than the others in the routed top. The figures come from the project's own
-checks on the release builds.
+In release 1.3 the lane's tree takes 137.4 ps after its pin on average, 12.6
+ps inside its budget, and the pins come at 187 to 188 ps, as budgeted. The
+top's insertion is met with 4.3 ps to spare, and its latest flip-flop comes
+10.8 ps after its mean at SS and 11.9 ps at FF. The trunk's equal lengths
+of wire left the pins of lanes 2 and 3 about 10 ps before the others once
+routed, so the routed repair stage balances each trunk by threshold: each
+round gives the tap buffer of the pair that narrows the pins' spread at SS
+most a slower threshold of the same footprint (SLVT to LVT to RVT), while
+the spread at FF stays within 8 ps, and stops when no move narrows it by
+0.3 ps. The same stage gives an SRAM clock pin more than 12 ps before the
+top's mean at SS or FF a slower threshold on its own buffer. Neither needs
+new routing. The figures come from the project's own checks on the release
+builds.
 
 8.3 Port registers
 ------------------
@@ -1150,6 +1155,16 @@ scan pins on its inner edge, so one abstract serves both rows. Lanes route on
 M1 to M5 and keep their supply at M5 or below. The top routes to M7 and keeps
 its supply at M7 or below, with M6 and M7 crossing the lanes and the
 keep-out.
+
+The bands above and below the spine are full on their horizontal layers
+(M2, M4 and M6): the bank pairs' and the descriptor table's buffered buses
+run along them, the top's flip-flops obstruct M2, and the rails' via stacks
+to the M5 straps block M4 tracks. M6 over the lanes and the SRAMs has room.
+The top's signal nets whose pins lie 50 um or more apart in x are therefore
+held to M6 and M7 while they are globally routed and repaired, the whole
+top is routed globally once more after the repair, and the nets are let go
+before detailed routing, which follows their guides. Global routing then
+ends without overflow (run top_route_overflow, section 7).
 
 ==============================================================================
 11 Power and IR drop

@@ -41,7 +41,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `release_1`_                harq_top    release (fail)    -100.4    -780.3     -248.5   not read  0         8,626.5
 `top_clock_taps`_           harq_top    GDS (trial)       +4.8      0.0        +7.4     8         0         8,508.3
 `top_route_reserve`_        harq_top    global route      +13.2     0.0        +25.0    3 to 4    not run   not read
-`top_route_overflow`_       harq_top    global route      not read  not read   not read 0 to 933  not run   not read
+`top_route_overflow`_       harq_top    GDS (trials)      +2.9      0.0        +27.1    0 to 933  0         not read
 `lane_clock_tree`_          harq_lane   GDS               +30.7     0.0        +15.1    0         0         not read
 `top_clock_entry`_          harq_top    GDS (trials)      +37.7     0.0        +15.0    9         0         not read
 `signoff_lane_7`_           harq_lane   sign-off (pass)   +40.7     0.0        +15.0    0         0         5,131.3
@@ -55,6 +55,11 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_top_7`_            harq_top    sign-off          -50.4     -385.6     -196.3   9         0         8,151.8
 `release_1_2`_              harq_lane   release (pass)    +41.4     0.0        +14.8    0         0         5,131.5
 `release_1_2`_              harq_top    release (fail)    -50.4     -385.6     -196.3   9         0         8,151.8
+`top_clock_balance`_        harq_top    GDS (trials)      +3.2      0.0        +27.1    0         0         not read
+`signoff_lane_10`_          harq_lane   sign-off (pass)   +41.4     0.0        +14.8    0         0         5,131.5
+`signoff_top_8`_            harq_top    sign-off          -51.2     -394.0     -196.7   0         0         8,460.5
+`release_1_3`_              harq_lane   release (pass)    +41.4     0.0        +14.8    0         0         5,131.5
+`release_1_3`_              harq_top    release (fail)    -51.2     -394.0     -196.7   0         0         8,460.5
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -94,6 +99,10 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_9: signoff_lane_9.rst
 .. _signoff_top_7: signoff_top_7.rst
 .. _release_1_2: release_1_2.rst
+.. _top_clock_balance: top_clock_balance.rst
+.. _signoff_lane_10: signoff_lane_10.rst
+.. _signoff_top_8: signoff_top_8.rst
+.. _release_1_3: release_1_3.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.

@@ -7,8 +7,10 @@ Global routing of the release top (`top_route_5 <top_route_5.rst>`_) ends
 M5 (`top_route_reserve <top_route_reserve.rst>`_) only moved them. The
 overflow was located on the release build's clock tree database
 (``6_cts``), its cause traced, and changes to the routing set-up, the grid,
-the floorplan and the placement were tried. None ends global routing without overflow, so
-the flow keeps its settings.
+the floorplan and the placement were tried (sections 1 to 6), and none
+ended global routing without overflow. Section 7 gives the setting that
+does, adopted in release 1.3: long nets held to M6 and M7 through global
+routing and the repair on it, and a second full route.
 
 1. Location
 ===========
@@ -254,11 +256,83 @@ the release 1.2 build: the top's latest flip-flop came 12.0 ps after the
 top's mean at FF, and the lane pins 10.3 ps apart at SS. No change was
 adopted.
 
-7. Not checked
+7. Long nets held to M6 and M7, release 1.3
+============================================
+
+The trials of section 6 had reached zero only by holding the long nets on
+M6 and M7. In the release 1.1 flow they cost flat setup, and in the first
+trial on the release 1.2 flow the route ended 1 track over and two clock
+items failed. Those trials held only the nets that spanned 50 um when the
+route began, and routed once. The repair on the global routes then splits
+long nets with its buffers, and its incremental route reroutes only around
+its changes, so it ended 4 to 27 tracks over whatever the first route had
+reached.
+
+The route stage now holds every signal net whose pins lie 50 um or more
+apart in x to M6 and M7, routes, repairs, takes the long nets again (the
+repair's new nets included) and routes the whole top a second time. The
+nets are let go before detailed routing, which follows their guides.
+
+The table gives each trial's overflow in tracks at the first global route,
+after the repair's incremental route and after the second full route, with
+the worst setup slack on the global routes' parasitics after the repair and
+after the second route (the layout's constraints, an estimate). Each trial
+is a global route, repair and second route alone on the release 1.2 tree
+database (``6_cts`` of the release 1.2 build).
+
+=============================================================  =============  ==============================
+Trial                                                          Overflow       Setup after repair, second
+=============================================================  =============  ==============================
+release 1.2 flow, with a second full route                     9 / 27 / 12    +19.8 ps, +13.3 ps
+nets spanning 50 um with 100 ps of slack at placement (5,821)  2 / 6 / 1      +1.1 ps, -5.1 ps
+nets spanning 40 um with 100 ps of slack (7,385)               2 / 3 / 3      +0.7 ps, -0.6 ps
+nets spanning 50 um with 50 ps of slack; 58 others on M4-M7    1 / 0 / 0      +0.4 ps, -5.0 ps
+nets spanning 50 um with 20 ps of slack; 5 others on M4-M7     0 / 23 / 0     +0.5 ps, +3.2 ps
+every net spanning 50 um (6,192)                               0 / 4 / 0      +1.3 ps, -5.7 ps
+=============================================================  =============  ==============================
+
+The slack bound left out few nets and did not help, so every net spanning
+50 um is held. Its estimate after the second route missed setup on the
+decoder ready outputs of lanes 6 and 7 (-5.7 ps), which the repair on the
+routed database mends.
+
+That setting was then run through GDS and the project's own checks from
+the top's floorplan, on the release 1.2 lane (trial build A). Trial builds
+B and C reran the routed repair and hold stages on A's routed database
+with the two balancing steps that `top_clock_balance
+<top_clock_balance.rst>`_ records.
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 release 1.2     A               B               C
+=====================================  ==============  ==============  ==============  ==============
+Overflow, first / repair / second      9 / 27 / none   0 / 4 / 0       0 / 4 / 0       0 / 4 / 0
+Router violations                      0               0               0               0
+Flat setup at SS                       +30.9 ps        +13.0 ps        +10.8 ps        +11.5 ps
+Flat hold at FF                        +12.4 ps        +15.0 ps        +15.0 ps        +15.0 ps
+Lane clk_core pins apart at SS         9.8 ps          10.0 ps         1.5 ps          1.7 ps
+Top's latest flop after mean, SS / FF  10.7 / 11.7 ps  10.8 / 11.9 ps  10.7 / 11.9 ps  10.8 / 11.9 ps
+Page-buffer SRAM pins off the mean     18.1 ps         19.8 ps         19.8 ps         14.4 ps
+Top hold-buffer area                   6.28%           6.99%           6.98%           7.00%
+=====================================  ==============  ==============  ==============  ==============
+
+Build A ends global routing without overflow both times that detailed
+routing reads, and passes every own check, but the lane pins' spread sits
+on its limit and two other clock items pass by less than a ps. Builds B and
+C bring the lane pins and the SRAM pins well inside their limits. The held
+nets detour over the lanes and the SRAMs, and the flat setup margin falls
+from +30.9 to +11.5 ps; the worst path is now a page-buffer response into
+lane 4 (``u_lane4/u_egress.entry[66]``). The second route takes about 4 s.
+
+Build C's settings are those of release 1.3, whose own build from an empty
+folder gives the figures of `release_1_3 <release_1_3.rst>`_.
+
+8. Not checked
 ==============
 
 Each trial of sections 3 and 4 is one global route on one placement, and
 none was routed in detail or timed after the repair. The clock ports at
 their new position on the north edge were not part of them. The trials of
 section 6 are one build each, and only the four marked full flow were
-routed in detail. No grid trial was analysed for IR drop.
+routed in detail. The trials of section 7 were run on the release 1.2 tree
+database, and only builds A to C were routed in detail. No grid trial was
+analysed for IR drop; the grid of release 1.3 is that of release 1.2.

@@ -17,58 +17,67 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/design_review.rst`, and the notes for the SoC integrator are in
 `doc/integration.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is tagged `v1.2`, on commit `898f2eb`, which adds the release
-runs' records and layout pictures to commit `f898ca8`. `make signoff` built both levels
-from RTL in the project's checkout at that commit, with an empty build
-folder and nothing uncommitted, and the release runs followed at commit
-`3091872`, which adds only the recorded figures. It closes the clock targets
-of release 1.1: each lane's clock pin drives the wire to its tree's first
-branch with no buffer at the pin, the trunk's branches are BUFx16f, and the
-top's late leaf groups are trimmed at the tree stage and, by gate threshold
-alone, on the routed wires (`doc/specification.rst`, section 8.2;
-`runs/lane_clock_tree.rst`, `runs/top_clock_tail.rst`). The project's own
-checks all pass, the clock-tree check included. **It is not signed off at
-the top**: the lane's whole sign-off and release run give SIGNOFF PASS
-(`signoff_lane_9`, `release_1_2`); the top's whole sign-off
-(`signoff_top_7`) ends SIGNOFF OPEN and its release run SIGNOFF FAIL, both
-with slack failing only on the `tool:` rows of the llr ports, as in
-releases 1.0 and 1.1. Global routing of the top still ends 9 tracks over,
-which stands in `tb/pending`.
+Release 1.3 is tagged `v1.3`, on the commit that adds the release runs'
+records and layout pictures to commit `0ae2f0d`. `make signoff` built
+both levels from RTL in the project's checkout at that commit, with an empty
+build folder and nothing uncommitted, and the release runs followed at
+commit `173adea`, which adds only the recorded figures. It ends the top's
+global routing without overflow: the route stage holds every net whose pins
+lie 50 um or more apart to M6 and M7 through global routing and the repair
+on it, and routes the top globally a second time after the repair
+(`doc/specification.rst`, section 10.4; `runs/top_route_overflow.rst`,
+section 7). The routed repair stage also balances the lane trunks' pins and
+the early SRAM clock pins by the threshold of their buffers
+(`runs/top_clock_balance.rst`). The lane is that of release 1.2, unchanged.
+The project's own checks all pass. **It is not signed off at the top**: the
+lane's whole sign-off and release run give SIGNOFF PASS (`signoff_lane_10`,
+`release_1_3`); the top's whole sign-off (`signoff_top_8`) ends SIGNOFF OPEN
+and its release run SIGNOFF FAIL, both with slack failing only on the
+`tool:` rows of the llr ports, as in releases 1.0 to 1.2.
 
-The figures below come from the whole sign-off runs `signoff_lane_9` and
-`signoff_top_7` and the project's own checks on the same databases
-(`own_checks`), all made at commit `f898ca8`. Release 1.1's figures are in
+The figures below come from the whole sign-off runs `signoff_lane_10` and
+`signoff_top_8` and the project's own checks on the same databases
+(`own_checks`), all made at commit `0ae2f0d`. Release 1.2's figures are in
 brackets where they changed.
 
 | target | limit | harq_lane | harq_top | run |
 |---|---|---|---|---|
-| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_9, signoff_top_7 |
-| setup at SS, functional mode | >= 0 | +41.4 ps [+40.7] | every register path met (worst listed +35.6 ps [+59.1]); the 8 `llr_ready` outputs -50.4 ps [-20.3] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_9, signoff_top_7 |
-| setup at SS, shift mode | >= 0 | +1,593.9 ps | +4,292.1 ps | signoff_lane_9, signoff_top_7 |
-| hold at SS, TT and FF, both modes | >= 0 | +14.8 ps [+15.0] | met at every endpoint but the 648 llr inputs, which read -196.3 ps at SS [-197.3] and -173.1 ps at FF [-169.8] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_9, signoff_top_7 |
-| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +30.9 ps [+38.3], hold +12.4 ps [+11.0]; llr inputs' hold +26.1 ps at FF [+26.8] | own_checks |
-| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_9, signoff_top_7 |
-| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 140.9 ps mean inside the lane [155.0] | 345.0 ps at top flops [362.2]; 339.0 ps at lane flops | signoff_lane_9, own_checks |
-| lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | 10.6 ps and 8.9 ps [5.9, 5.1] | own_checks |
-| top's latest flip-flop after its mean, SS and FF | 12 ps | | 10.7 ps [15.4] and 11.7 ps [11.6] | own_checks |
-| lane clock pins apart (SS); llr capture registers off their mean (FF) | 10 ps each | | 9.8 ps [4.0]; 7.7 ps [6.7] | own_checks |
-| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.8 ps [13.6] | 42.8 ps [32.1]; lane to top 34.7 ps [31.3] | signoff_lane_9, own_checks |
-| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 18.1 ps of the top's mean [11.5] | own_checks |
-| hold-buffer area | < 8% lane, < 10% top | 3.87% | 6.28% [7.22%] | own_checks |
-| SLVT share of cells | <= 35% | 5.0% | 14.2% | own_checks |
+| die area | 9,060 um2 lane, 164,800 um2 top | 9,053.1 um2 (95.256 x 95.040 um) | 164,791 um2 (497.02 x 331.56 um) | signoff_lane_10, signoff_top_8 |
+| setup at SS, functional mode | >= 0 | +41.4 ps | every register path met (worst listed +5.2 ps [+35.6], `dec4_ready` into lane 4); the 8 `llr_ready` outputs -51.2 ps [-50.4] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_10, signoff_top_8 |
+| setup at SS, shift mode | >= 0 | +1,593.9 ps | +4,262.9 ps [+4,292.1] | signoff_lane_10, signoff_top_8 |
+| hold at SS, TT and FF, both modes | >= 0 | +14.8 ps | met at every endpoint but the 648 llr inputs, which read -196.7 ps at SS [-196.3] and -174.6 ps at FF [-173.1] against the ideal `clk_dem` edge (open, `tool:`) | signoff_lane_10, signoff_top_8 |
+| flat timing across the levels, SS and FF, both modes | >= 0 | | setup +11.5 ps [+30.9], hold +15.0 ps [+12.4]; llr inputs' hold +26.6 ps at FF [+26.1] | own_checks |
+| llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_10, signoff_top_8 |
+| clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 140.9 ps mean inside the lane | 345.7 ps at top flops [345.0]; 336.8 ps at lane flops [339.0] | signoff_lane_10, own_checks |
+| lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | 10.0 ps and 9.8 ps [10.6, 8.9] | own_checks |
+| top's latest flip-flop after its mean, SS and FF | 12 ps | | 10.8 ps [10.7] and 11.9 ps [11.7] | own_checks |
+| lane clock pins apart (SS); llr capture registers off their mean (FF) | 10 ps each | | 1.7 ps [9.8]; 7.0 ps [7.7] | own_checks |
+| clk_core skew at SS | 80 ps per level, 100 ps lane to top | 13.8 ps | 44.4 ps [42.8]; lane to top 28.9 ps [34.7] | signoff_lane_10, own_checks |
+| scheduled offsets | <= 150 ps, SRAM and issue-loop endpoints only | none | none; page-buffer SRAM clock pins within 14.4 ps of the top's mean [18.1] | own_checks |
+| hold-buffer area | < 8% lane, < 10% top | 3.87% | 7.00% [6.28%] | own_checks |
+| SLVT share of cells | <= 35% | 5.0% | 13.8% [14.2%] | own_checks |
 | lane utilization | 58% +- 2 points | 58.4% | | own_checks |
 | plain channels | <= 12 um | | 8.02 um | own_checks |
-| static IR drop | 1% lane, 2% top | 0.24% | 1.24% [1.02%] | signoff_lane_9, signoff_top_7 |
-| global-route overflow before detailed routing | none | none | 9 tracks (open) | signoff_top_7's build, top_route_overflow |
-| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_9, signoff_top_7 |
+| static IR drop | 1% lane, 2% top | 0.24% | 1.23% [1.24%] | signoff_lane_10, signoff_top_8 |
+| global-route overflow before detailed routing | none | none | none: 0 tracks at the first global route and at the second, which detailed routing follows (4 after the repair's incremental route) [9] | signoff_top_8's build, top_route_overflow |
+| DRC and router violations | 0 | 0 (the deck on 36 of 100 windows) | 0 (the deck on 340 of the 1,700 windows that the command draws) | signoff_lane_10, signoff_top_8 |
 | scan chains shift in order | every chain | 8 chains, 7,387 flip-flops | 74 chains, 67,712 flip-flops | own_checks |
 | no control output unknown after each reset | every output | pass | pass | own_checks |
-| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_9, signoff_top_7 |
-| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_9, signoff_top_7 |
+| mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_10, signoff_top_8 |
+| lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_10, signoff_top_8 |
 | bench runs together | 40 s | 4.7 s | 44.7 s (open, signoff_top_5) | signoff_lane_8, signoff_top_5 |
-| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 33,227 own logic | signoff_lane_9, signoff_top_7 |
+| cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 33,227 own logic | signoff_lane_10, signoff_top_8 |
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2` on commit `898f2eb` and stays buildable from
+its tag. It took the buffer out at the lane's clock pins and trimmed the
+top's late leaf groups, which met top insertion (345.0 ps against 350). It
+is not signed off at the top: its release run ended SIGNOFF FAIL on the same
+`tool:` rows, and global routing ended 9 tracks over. Its runs are
+`signoff_lane_9`, `signoff_top_7` and `release_1_2`.
 
 ## Release 1.1
 
@@ -135,6 +144,17 @@ up to 411.1 ps. Its runs are `signoff_lane_6`, `signoff_top_4` and
   mean at SS, 11.7 ps at FF (limit 12), and the own clock-tree check
   passes. Trees of the lane's own were tried and came later than the
   builder's (`runs/lane_clock_tree.rst`, `runs/top_clock_tail.rst`).
+- Release 1.3 global routing: the top's global routes end without
+  overflow (9 tracks in releases 1.1 and 1.2). Nets whose pins lie 50 um or
+  more apart are held to M6 and M7 through global routing and the repair on
+  it, since the bands beside the spine are full on M2, M4 and M6 while M6
+  over the lanes and SRAMs has room, and a second full global route after
+  the repair clears what the repair's incremental route leaves (4 tracks).
+  Flat setup fell from +30.9 to +11.5 ps at SS and still passes. The routed
+  repair stage balances the lane trunks by tap threshold (lane pins 1.7 ps
+  apart, from 9.8) and gives early SRAM clock pins a slower buffer (within
+  14.4 ps of the top's mean, from 18.1) (`runs/top_route_overflow.rst`,
+  section 7; `runs/top_clock_balance.rst`).
 - The own checks report both levels' mean clock arrivals at SS and FF, the
   top's latest flip-flop against its mean, the lane pins' spread, the llr
   capture registers' spread at FF, the clock ports' position and the trunks'
@@ -153,32 +173,27 @@ its figure. In short:
   `clk_dem` registers, and the top has none, since every `clk_dem` register
   lies inside a hardened lane. It therefore counts from the ideal edge, while
   the lanes capture and launch about 320 ps later, and the 648 llr inputs
-  miss hold (197.3 ps at SS) and the eight `llr_ready` outputs miss setup
-  (50.4 ps in release 1.2, 20.3 ps in 1.1, since the lanes' `clk_dem` pins
-  now come about 30 ps later). The project's flat timing across both
-  levels, which sees the lanes' registers, stands in for them and passes
-  (those inputs' hold +26.1 ps at FF, every path's setup +30.9 ps at SS).
+  miss hold (196.7 ps at SS) and the eight `llr_ready` outputs miss setup
+  (51.2 ps in release 1.3, 50.4 ps in 1.2, 20.3 ps in 1.1, since the lanes'
+  `clk_dem` pins came about 30 ps later from 1.2 on). The project's flat
+  timing across both levels, which sees the lanes' registers, stands in for
+  them and passes (those inputs' hold +26.6 ps at FF, every path's setup
+  +11.5 ps at SS).
   The rows were checked again in `signoff_top_6`, where each of the lane's
   timing views is seen to be written with its own corner alone (the FF
   view's `llr_ready` clock-to-output is 159.4 ps against 276.7 ps in the SS
-  view), and in `signoff_top_7` with the release 1.2 clock arrivals: the
-  same seven items fail (`runs/signoff_top_6.rst`, `runs/signoff_top_7.rst`).
-- Thin clock margins in release 1.2: the top's latest flip-flop at FF
-  (11.7 ps against 12), the lane pins' spread (9.8 ps against 10) and pair
-  6's SRAM clock pins (18.1 ps against 20) pass by 2 ps or less. The
-  builder's tree moves by up to 15 ps between builds, and a build with the
-  long nets of the next item failed the first two.
-- Top congestion: global routing ends 9 tracks over (3 in release 1.0), all
-  on M2 and M4 on M5 strap columns of the bands beside the spine, where the
-  rails' via stacks block M4 tracks, the top's flip-flops obstruct M2, and
-  buffered buses of the bank pairs and the descriptor table run the band's
-  length; the trunks' wires cross that band too. Detailed routing closes
-  them with no violation. Routing reserves, strap offsets, widths and
-  pitches, via stacks on the tracks, M3 straps, more rounds, the spine
-  moved south, a narrower halo, regions for the pairs' logic and lower
-  placement density were tried without reaching zero; long nets held to M6
-  and M7 reached zero on the release 1.1 flow but failed flat setup by
-  1.8 ps (`runs/top_route_overflow.rst`, `runs/top_route_reserve.rst`).
+  view), in `signoff_top_7` with the release 1.2 clock arrivals, and in
+  `signoff_top_8` with the release 1.3 build and signoff 1.6d: the same
+  seven items fail (`runs/signoff_top_6.rst`, `runs/signoff_top_7.rst`,
+  `runs/signoff_top_8.rst`).
+- Thin margins in release 1.3: the top's latest flip-flop at FF passes by
+  0.1 ps (11.9 ps against 12; its group hangs on SLVT buffers from the root
+  down, so no threshold move is left on the routed database), and the worst
+  register path of the top's sign-off, `dec4_ready` into lane 4, by 5.2 ps
+  (through a 32 ps hold buffer of the route stage's repair). The builder's
+  tree moves by up to 15 ps between builds. The incremental global route
+  after the repair on global routes still ends 4 tracks over before the
+  second full route clears it.
 - Known weaknesses: with all eight lanes starting a retransmission on the
   same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
   lanes (not in the bench); the top bench's runs take 44.5 s together
