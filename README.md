@@ -19,8 +19,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Release 1.3
 
-Release 1.3 is tagged `v1.3`, on the commit that adds the release runs'
-records and layout pictures to commit `0ae2f0d`. `make signoff` built
+Release 1.3 is tagged `v1.3`, on commit `901791d`, which adds the release
+runs' records and layout picture to commit `0ae2f0d`. `make signoff` built
 both levels from RTL in the project's checkout at that commit, with an empty
 build folder and nothing uncommitted, and the release runs followed at
 commit `173adea`, which adds only the recorded figures. It ends the top's
@@ -160,8 +160,8 @@ up to 411.1 ps. Its runs are `signoff_lane_6`, `signoff_top_4` and
   capture registers' spread at FF, the clock ports' position and the trunks'
   layers, each seen to fail on a bad input (`runs/own_checks.rst`).
 - CI builds in a new, empty folder on every run; in a fresh clone of
-  commit `898f2eb` (release 1.2) with an empty HOME it ended 3 passed,
-  0 failed in 14.9 minutes.
+  commit `901791d` (release 1.3) with an empty HOME it ended 3 passed,
+  0 failed in 10.8 minutes.
 
 ## Open items
 
