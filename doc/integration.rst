@@ -457,7 +457,8 @@ checks passed and the slack check open on the rows listed in
   been simulated. The known limits of the next-page lookup and of a re-grant
   of a page being fetched are stated in Tyree-HARQ specification, sections
   3.3 and 5.3.
-* The top's bench runs took 44.7 s together (run signoff_top_5), against
-  40 s.
+* The top's bench runs took 26.8 s together in run signoff_top_8, against
+  40 s. The figure is wall time and moves with the machine's load: it read
+  44.7 s in run signoff_top_5, with other jobs running.
 * The SRAM views are typical only and carry no power, so every timing,
   power and IR figure that rests on an SRAM is an estimate.

@@ -67,7 +67,7 @@ brackets where they changed.
 | no control output unknown after each reset | every output | pass | pass | own_checks |
 | mutants caught | 85% | 96.7% (control 90.0%) | 86.7% (control 85.0%) | signoff_lane_10, signoff_top_8 |
 | lines and branches covered | 90% | 98.5%, 98.4% | 98.6%, 97.3% | signoff_lane_10, signoff_top_8 |
-| bench runs together | 40 s | 4.7 s | 44.7 s (open, signoff_top_5) | signoff_lane_8, signoff_top_5 |
+| bench runs together (wall time) | 40 s | 3.0 s | 26.8 s (29.2 s in the release run; 44.7 s in signoff_top_5 of release 1.1, with other jobs on the machine) | signoff_lane_10, signoff_top_8, release_1_3 |
 | cells | about 25,000 lane, 16,000 top (corrected to about 30,000) | 25,247 | 33,227 own logic | signoff_lane_10, signoff_top_8 |
 
 ## Release 1.2
@@ -196,9 +196,10 @@ its figure. In short:
   second full route clears it.
 - Known weaknesses: with all eight lanes starting a retransmission on the
   same `clk_dem` edge, `llr_ready` still drops for 1 to 3 cycles on five
-  lanes (not in the bench); the top bench's runs take 44.5 s together
-  against 40 s (shorter runs brought them from 43.8 s to 43.4 s, and the
-  look-up hold step below added about 1 s); four of the top's 30 mutants
+  lanes (not in the bench); the top bench's runs are timed by wall clock,
+  which moves with the machine's load: 26.8 s together in signoff_top_8
+  and 29.2 s in release_1_3 against 40 s, but 44.7 s in signoff_top_5
+  while other jobs ran; four of the top's 30 mutants
   survive with no effect on any documented port or register, one of them
   equivalent (`doc/specification.rst`, section 13.3); three control mutants
   of the lanes' RTL survive the top's draw without an argument for that
