@@ -2465,6 +2465,37 @@ module harq_top_tb;
     wait_lane_idle(0, 4000, "retransmission after the look-up");
   endtask
 
+  // Every lane ends a retransmission two words into its third line and
+  // starts the next at once, all in step behind a held decoder. The read of
+  // the third line is then dropped while it is still in flight, and the next
+  // retransmission's first two line reads follow it, meeting the other
+  // lanes' reads on the same pairs. A line slot freed before the dropped
+  // read has returned would take that read's data as the second line.
+  task automatic dropped_read_case(int first_length);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].idle_percent = 0;
+      transmit(lane, 12, 0, 256);
+      transmit(lane, 13, 0, 256);
+    end
+    wait_idle(6000, "blocks ahead of the dropped reads");
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].dec_ready_percent = 0;
+      transmit(lane, 12, 1, first_length);
+      transmit(lane, 13, 1, 24);
+    end
+    cycles(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].dec_ready_percent = 100;
+    end
+    wait_idle(4000, "retransmissions after the dropped reads");
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant(lane, 12, GRANT_RELEASE, 1, deadline_in(0));
+      grant(lane, 13, GRANT_RELEASE, 1, deadline_in(0));
+    end
+    wait_grants();
+    cycles(20);
+  endtask
+
   task automatic run_hint_reuse();
     int value;
     setup(0);
@@ -2475,6 +2506,7 @@ module harq_top_tb;
     wait_grants();
     cycles(40);
     hint_reuse_case(1, 0);
+    dropped_read_case(18);
 
     // the page is no longer held once opened
     reg_write(REG_LOW_WATER, FRAMES);
