@@ -1301,7 +1301,10 @@ codebook         refused codebook write, bank switch
 one_page         one-page transmissions then retransmissions
 prefetch_order   staged pages written out of arrival order around busy pairs
 hint_reuse       a looked-up page kept on chip while spills are wanted, until
-                 its open, and its lines combined with its own data
+                 its open, and its lines combined with its own data. Then every
+                 lane in step ends a retransmission two words into a line and
+                 starts the next, so that a line read is dropped in flight
+                 ahead of the next one's reads
 fetch_regrant    a page granted again while fetched, on chip by the new
                  deadline at the bound's shortest lead
 reserve_recheck  the page that a reserve spill makes room for opened, released
@@ -1330,30 +1333,74 @@ surviving mutant gets a better test. From RTL freeze, line and branch
 coverage must reach 90% at both levels, with a written reason for every
 exclusion.
 
-Four of the top's 30 drawn mutants survive. None changes a port or register
-in a way that a specification states, for the reasons in the table below.
+In the draw of the top's release 1.3 sign-off (run signoff_top_8), 4 of the 30
+mutants over all modules and 3 of the 20 control mutants survived. The control
+mutant that releases a dropped line slot of lane 2 on slot 0's arrival flag,
+rather than its own, is now caught by run hint_reuse, where a line read is
+dropped in flight and the next retransmission's second line then combines with
+that read's data. The six others change no specified register, and no port of
+the top in a way that the interface states, for the reasons in the table
+below. Each reason rests on a probe outside the benches, either a proof that
+compares the module with its mutant on the same inputs from a start of zeros
+or a check of a property that the reason needs. Run mutants_top describes the
+probes and their results.
 
-=================  ===========================================================
-module             mutant and the reason it survives
-=================  ===========================================================
-``top_axi``        ``w_strobe_q`` keeps its value through a ``clk_axi`` reset.
-                   WSTRB then differs only while WVALID is low, until the next
-                   burst's first beat loads the strobe. AXI gives WSTRB no
-                   meaning without WVALID, and the interface states no value
-                   for it then.
-``top_bank_pair``  ``valid_q`` of pair 1 is stuck at 1, so the idle pair reads
-                   row 0 of one SRAM in every idle cycle. The read bus register
-                   takes a pair's output only in the cycle after a scheduled
-                   read, before the next read changes it, so only the SRAM's
-                   pins differ.
-``lane_regs``      Bit 27 of lane 6's WORDS_DISCARDED is stuck at 0. The bit
-                   first sets after 2^27 discarded words, 137 ms at one word a
-                   ``clk_dem`` cycle, and the counter cannot be written.
-``top_spill``      Bit 1 of ``victim_index``'s reset value is inverted. The
-                   index is read only while ``victim_valid`` is set, which
-                   reset clears and which is set in the same cycle that loads
-                   the index, so the mutant is equivalent at every register.
-=================  ===========================================================
+==================  ==========================================================
+module              mutant and the reason it survives
+==================  ==========================================================
+``top_axi``         ``w_strobe_q`` is not reset, so it is unknown from
+                    power-up until the first burst and keeps its value through
+                    a ``clk_axi`` reset. WSTRB then differs only while WVALID
+                    is low, until the next burst's first beat loads the
+                    strobe. AXI gives WSTRB no meaning without WVALID, and the
+                    interface states no value for it then. A proof shows every
+                    other output of ``top_axi`` equal, and WSTRB equal
+                    whenever WVALID is high.
+``top_bank_pair``   ``valid_q`` of pair 1 is stuck at 1, so the pair's SRAMs
+                    are enabled in every cycle. The arbiter raises a write
+                    only with a valid command, so an idle cycle reads row 0 of
+                    the even SRAM, and the read bus register takes a pair's
+                    output only in the cycle after a scheduled read. A proof
+                    with one SRAM row kept shows the read data equal in that
+                    cycle for every row. The mutant also carries out a write
+                    command that meets the first edge of a ``clk_core`` reset,
+                    which the RTL drops. That line lies in a frame that the
+                    reset frees, and it reaches a port only as a spilled line
+                    at or past a later page's stored word count, whose content
+                    the interface does not state.
+``lane_regs``       Bit 27 of lane 6's WORDS_DISCARDED is stuck at 0. The bit
+                    first sets after 2^27 discarded words, 137 ms at one word
+                    a ``clk_dem`` cycle, and the counter cannot be written. A
+                    proof shows the count never above the ``clk_core`` cycles
+                    since reset.
+``top_spill``       Bit 1 of ``victim_index``'s reset value is inverted. The
+                    index is read only while ``victim_valid`` is set, which
+                    reset clears and which is set in the same cycle that loads
+                    the index, so the mutant is equivalent at every register.
+                    A proof shows every output of ``top_spill`` equal.
+``lane_page_ctrl``  In lane 3 the line slot at the head is released only while
+                    the other slot is in use. A slot is then held after the
+                    last line that its stream reads, because the next line's
+                    read is issued as soon as a slot frees, eight words ahead
+                    of its use. Words after that line use no stored line, and
+                    the slot is marked dropped at the page's end at the
+                    latest, so no word combines with another line. The mutant
+                    only issues the second read of the next stream a cycle or
+                    two later, which can make a word wait at the head, and
+                    count in STALL_CYCLES, only where other accesses also hold
+                    that read up, a wait that no document bounds. A simulation
+                    probe saw no line used twice or before its data came, in
+                    the twelve runs and in 40 seeds of the lane bench's random
+                    run, and no output port of the top changed in any cycle of
+                    the twelve runs.
+``lane_packer``     In lane 1 the first quantizer of a group that starts at
+                    pair 9 of a line does not write it. No such group exists,
+                    as for the lane's own mutant on pair 9 (section 13.2). A
+                    proof of ``lane_quant_array`` under the lane's pair
+                    credit, a word written only with 12 or fewer pairs queued,
+                    shows that no group starts at pair 9, and it finds one
+                    once 16 pairs may be queued.
+==================  ==========================================================
 
 13.4 Checks of the project's own
 --------------------------------
