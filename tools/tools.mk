@@ -41,7 +41,7 @@ prove = cd $(1) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
 tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
   $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1 | grep -v '^generated-by'
 
-# $(call equivalence_job,JOB_DIR,TOP,FILE_LIST,NETLIST,STAGES,CLOCKS,LIBS,SCAN_OUTPUTS)
+# $(call equivalence_job,JOB_DIR,TOP,FILE_LIST,NETLIST,STAGES,CLOCKS,LIBS,SCAN_OUTPUTS[,BOXES])
 # The checker refuses paths through links and inputs in its own folder, so the
 # job runs in the real folder with its inputs one folder below.
 # The RTL ties the scan outputs low and the stitched netlist drives them from
@@ -49,10 +49,12 @@ tool_versions = { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
 # netlist without them); scan_en is held at 0. The reference holds an x where
 # the lane's head queue is read past its 12 entries (an index that the queue's
 # wrap never reaches, listed in reference.found), so an x of the reference may
-# take any value (golden_x: dont_care); the pass line names both.
+# take any value (golden_x: dont_care); the pass line names both. Modules
+# named in BOXES, such as a hardened level or an SRAM, are compared at their
+# pins.
 define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH_TOOL) ref --top $(2) $(foreach l,$(7),--lib $(l)) $(foreach p,$(8),--remove-port $(p)) -f $(3) -o $(1)/in/reference.v --findings $(1)/in/reference.found > $(1)/reference.log 2>&1 \
+	$(SYNTH_TOOL) ref --top $(2) $(foreach l,$(7),--lib $(l)) $(foreach p,$(8),--remove-port $(p)) $(foreach b,$(9),--blackbox $(b)) -f $(3) -o $(1)/in/reference.v --findings $(1)/in/reference.found > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
 	python3 scripts/drop_output_port.py $(4) $(1)/in/netlist.v $(2) $(8)
 	cp -r $(5) $(1)/in/stages
