@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include protocol/model.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 .PHONY: all
 all: place abstract

@@ -1,0 +1,128 @@
+# =============================================================================
+# eco.mk : functional ECO of the routed top
+# =============================================================================
+# Included after the flow's makefiles, whose folders, stamps and macros it uses.
+
+ECO       := $(BUILD)/harq_top_eco
+ECO_SRC   := $(ECO)/src
+ECO_PATCH := eco/harq_top.patch
+
+# The routed top of the frozen release, unchanged: final.def names it, and
+# final.odb, written beside it, is the database that the ECO edits.
+ECO_START := $(TOP)/final.def
+
+ECO_COPIED := $(sort $(shell find rtl tb model -type f)) designs/harq_top.json
+
+# -----------------------------------------------------------------------------
+# Patched copy of the sources
+# -----------------------------------------------------------------------------
+# The patch must apply exactly: no fuzz, and no hunk rejected or already in.
+$(ECO)/src.stamp: $(ECO_PATCH) $(ECO_COPIED) FORCE
+	$(stamp)
+
+$(ECO)/rtl.sums: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/designs
+	cp -r rtl tb model $(ECO_SRC)/
+	cp designs/harq_top.json $(ECO_SRC)/designs/
+	cd $(ECO_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  < $(abspath $(ECO_PATCH)) > $(abspath $(ECO))/patch.log 2>&1 || { cat $(ECO)/patch.log; exit 1; }
+	@cat $(ECO)/patch.log
+	@{ echo $(ECO_SRC)/rtl/common/harq_pkg.sv; \
+	   for folder in common lane top; do \
+	     ls $(ECO_SRC)/rtl/$$folder/*.sv | LC_ALL=C sort | grep -v '/harq_pkg\.sv$$'; \
+	   done; } > $(ECO)/sources.f
+	@sha256sum $(ECO)/sources.f $$(cat $(ECO)/sources.f) > $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched top
+# -----------------------------------------------------------------------------
+# The same script and settings as the frozen top's, so that the registers and
+# the logic that the patch leaves alone come out as before.
+$(ECO)/synth.stamp: $(ECO)/rtl.sums tools/synth.tcl constraints/harq_top.sdc constraints/harq_top.func.sdc \
+                    $(LANE_VIEWS) FORCE
+	$(stamp)
+
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	$(call synthesize,harq_top,$(ECO)/sources.f,constraints/harq_top.func.sdc,$(ECO),$(LANE)/harq_lane_ss.lib $(MACRO_LIBS),$(LANE)/harq_lane.lef $(MACRO_LEFS),harq_lane)
+
+# -----------------------------------------------------------------------------
+# Changed cones
+# -----------------------------------------------------------------------------
+# The netlist of the routed top comes with its DEF, from the finishing stage.
+$(TOP)/final.v $(TOP)/final.odb: $(TOP)/final.def ;
+
+ECO_LEFS := $(filter-out %asap7_tech_1x_201209.lef,$(CELL_LEFS)) $(MACRO_LEFS) $(LANE)/harq_lane.lef
+
+$(ECO)/cones.stamp: $(TOP)/synth.v $(ECO)/synth.v $(TOP)/final.v scripts/eco_cones.py $(LANE)/harq_lane.lef FORCE
+	$(stamp)
+
+$(ECO)/cones.tcl: $(ECO)/cones.stamp
+	python3 scripts/eco_cones.py --base $(TOP)/synth.v --new $(ECO)/synth.v --layout $(TOP)/final.v \
+	  --liberty $(SS_LIBS) --lef $(ECO_LEFS) --out $@ --report $(ECO)/cones.rpt > $(ECO)/cones.log 2>&1 \
+	  || { tail -20 $(ECO)/cones.log; exit 1; }
+	@sed -n '/^changed endpoints/p; /^gates copied/,/^new registers/p' $(ECO)/cones.rpt
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# The patch and the repair on global routes, then the repair on extracted
+# wires, then the finishing stage as at the frozen top.
+ECO_LAYOUT_INPUTS := $(FLOW_SCRIPTS) flow/harq_top.cfg.tcl constraints/harq_top.sdc constraints/harq_top.func.sdc \
+                     tools/layout_hooks.tcl
+ECO_LAYOUT := $(REPAIR_CORNERS) FLOW_RESULTS=$(ECO)
+
+$(ECO)/1_function.stamp: $(ECO_START) $(ECO)/cones.tcl flow/eco_function.tcl $(ECO_LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(ECO)/1_function.odb: $(ECO)/1_function.stamp
+	$(call layout,harq_top,flow/eco_function.tcl,$(ECO)/1_function.log,$(ECO_LAYOUT) FLOW_START=$(TOP)/final.odb FLOW_PATCH=$(ECO)/cones.tcl)
+
+$(ECO)/2_repair.stamp: $(ECO)/1_function.odb flow/eco_function_repair.tcl $(ECO_LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(ECO)/2_repair.odb: $(ECO)/2_repair.stamp
+	$(call layout,harq_top,flow/eco_function_repair.tcl,$(ECO)/2_repair.log,$(ECO_LAYOUT))
+	@cat $(ECO)/eco.rpt
+
+$(ECO)/final.stamp: $(ECO)/2_repair.odb flow/finish.tcl $(ECO_LAYOUT_INPUTS) FORCE
+	$(stamp)
+$(ECO)/final.def: $(ECO)/final.stamp
+	$(call layout,harq_top,flow/finish.tcl,$(ECO)/final.log,$(ECO_LAYOUT) FLOW_SOURCE=2_repair)
+$(ECO)/final.v $(ECO)/final.odb: $(ECO)/final.def ;
+
+$(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(MACRO_LEFS) $(LANE)/harq_lane.lef,$(LANE)/final.gds)
+
+# The cells that the patch swept from the start and the registers that it
+# added, as the sign-off configuration's exceptions to the frozen placement
+# and clock tree.
+$(ECO)/frozen.toml: $(ECO)/1_function.odb $(ECO)/final.def
+	@{ echo "# Cells of the frozen top swept as dead logic, and new registers"; \
+	   echo "frozen.except = ["; \
+	   cat $(ECO)/eco_removed.tsv $(ECO)/eco_registers.tsv | awk -F '\t' '{ printf "  \"%s\",\n", $$1 }'; \
+	   echo "]"; } > $@
+
+# -----------------------------------------------------------------------------
+# Equivalence of the patched layout with the patched RTL
+# -----------------------------------------------------------------------------
+# As the lane's proof, with the lanes as boxes and every clock of the top.
+ECO_EQUIV := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/harq_top_eco/equivalence
+
+$(ECO)/equivalence.pass: $(ECO)/final.def $(ECO)/synth.v tools/tools.mk scripts/drop_output_port.py
+	$(call equivalence_job,$(ECO_EQUIV),harq_top,$(ECO)/sources.f,$(ECO)/2_repair.v,$(ECO)/stages,clk_core clk_dem clk_axi clk_fab,$(SS_LIBS) $(MACRO_LIBS),scan_out,harq_lane)
+	$(call prove,$(ECO_EQUIV))
+	@tail -1 $(ECO_EQUIV)/equivalence.log
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+.PHONY: eco eco-equivalence signoff-eco
+eco: $(ECO)/final.def $(ECO)/final.gds $(ECO)/frozen.toml
+eco-equivalence: $(ECO)/equivalence.pass
+
+# Whole sign-off of the patched top, after the lane's own run, whose report
+# the levels check reads.
+SIGNOFF_ECO := $(BUILD)/so_top_eco_full
+
+signoff-eco: eco $(ECO)/equivalence.pass $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
+	signoff run signoff/harq_top_eco.toml --record --out $(SIGNOFF_ECO) > $(BUILD)/so_top_eco_full.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/so_top_eco_full.log; exit $$status
