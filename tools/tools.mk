@@ -28,6 +28,10 @@ layout = env FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(3) $(2) > /dev/null \
   || { tail -20 $(3); exit 1; }
 
+# The functional ECO's own commands, sourced by its patch stage alone, so
+# that the frozen stages' inputs stay as they are.
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
