@@ -53,13 +53,15 @@ $(TOP)/final.v $(TOP)/final.odb: $(TOP)/final.def ;
 
 ECO_LEFS := $(filter-out %asap7_tech_1x_201209.lef,$(CELL_LEFS)) $(MACRO_LEFS) $(LANE)/harq_lane.lef
 
+# Besides the cone patch, the new netlist with the routed top's scan, for a
+# layout tool that patches the design by itself.
 $(ECO)/cones.stamp: $(TOP)/synth.v $(ECO)/synth.v $(TOP)/final.v scripts/eco_cones.py $(LANE)/harq_lane.lef FORCE
 	$(stamp)
 
-$(ECO)/cones.tcl: $(ECO)/cones.stamp
+$(ECO)/cones.tcl $(ECO)/scan_synth.v &: $(ECO)/cones.stamp
 	python3 scripts/eco_cones.py --base $(TOP)/synth.v --new $(ECO)/synth.v --layout $(TOP)/final.v \
-	  --liberty $(SS_LIBS) --lef $(ECO_LEFS) --out $@ --report $(ECO)/cones.rpt > $(ECO)/cones.log 2>&1 \
-	  || { tail -20 $(ECO)/cones.log; exit 1; }
+	  --liberty $(SS_LIBS) --lef $(ECO_LEFS) --out $(ECO)/cones.tcl --scan-netlist $(ECO)/scan_synth.v \
+	  --report $(ECO)/cones.rpt > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; exit 1; }
 	@sed -n '/^changed endpoints/p; /^gates copied/,/^new registers/p' $(ECO)/cones.rpt
 
 # -----------------------------------------------------------------------------
@@ -71,10 +73,12 @@ ECO_LAYOUT_INPUTS := $(FLOW_SCRIPTS) flow/harq_top.cfg.tcl constraints/harq_top.
                      tools/layout_hooks.tcl
 ECO_LAYOUT := $(REPAIR_CORNERS) FLOW_RESULTS=$(ECO)
 
-$(ECO)/1_function.stamp: $(ECO_START) $(ECO)/cones.tcl flow/eco_function.tcl $(ECO_LAYOUT_INPUTS) FORCE
+$(ECO)/1_function.stamp: $(ECO_START) $(ECO)/cones.tcl $(ECO)/scan_synth.v flow/eco_function.tcl flow/eco_patch.tcl \
+                        $(ECO_HOOKS) $(ECO_LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(ECO)/1_function.odb: $(ECO)/1_function.stamp
-	$(call layout,harq_top,flow/eco_function.tcl,$(ECO)/1_function.log,$(ECO_LAYOUT) FLOW_START=$(TOP)/final.odb FLOW_PATCH=$(ECO)/cones.tcl)
+	$(call layout,harq_top,flow/eco_function.tcl,$(ECO)/1_function.log,$(ECO_LAYOUT) FLOW_START=$(TOP)/final.odb \
+	  FLOW_PATCH=$(ECO)/cones.tcl FLOW_NETLIST=$(ECO)/scan_synth.v $(if $(ECO_HOOKS),FLOW_ECO_HOOKS=$(ECO_HOOKS)))
 
 $(ECO)/2_repair.stamp: $(ECO)/1_function.odb flow/eco_function_repair.tcl $(ECO_LAYOUT_INPUTS) FORCE
 	$(stamp)

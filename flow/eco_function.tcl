@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_stage $::env(FLOW_START)
 clock_tree_constraints
-source $::env(FLOW_PATCH)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -17,12 +16,15 @@ set units [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Every cell of the start but the fillers, with its place, for the figures of
 # the last stage.
+set start {}
 set channel [open $results/start_cells.tsv w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} continue
   lassign [$inst getLocation] x y
-  puts $channel [join [list [$inst getName] [$master getName] $x $y [$inst getOrient]] \t]
+  set cell [list [$master getName] $x $y [$inst getOrient]]
+  dict set start [$inst getName] $cell
+  puts $channel [join [concat [list [$inst getName]] $cell] \t]
 }
 close $channel
 
@@ -30,162 +32,62 @@ remove_fillers
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
-# New cells and nets
+# Patch
 # -----------------------------------------------------------------------------
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name in the routed top"
-  }
-  return $net
+# Where the layout tool takes a routed design onto a new netlist by itself,
+# it gets synthesis's netlist with the routed top's scan, and keeps every
+# cell that still serves. Otherwise the cone patch is applied as written.
+if {[info exists ::env(FLOW_ECO_HOOKS)]} {
+  source $::env(FLOW_ECO_HOOKS)
 }
+if {[info commands ::hook_functional_patch] ne ""} {
+  set start_nets {}
+  foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+  }
+  flow_hook functional_patch $::env(FLOW_NETLIST)
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no cell $name in the routed top"
-  }
-  return $inst
-}
-
-set new_insts {}
-set eco_new_nets {}
-foreach name $eco_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    error "net $name of the patch is in the routed top already"
-  }
-  odb::dbNet_create $block $name
-  dict set eco_new_nets $name 1
-}
-foreach cell [concat $eco_cells $eco_ties $eco_registers] {
-  lassign $cell name master
-  if {[$block findInst $name] ne "NULL"} {
-    error "cell $name of the patch is in the routed top already"
-  }
-  lappend new_insts [odb::dbInst_create $block [$db findMaster $master] $name]
-}
-foreach tie $eco_ties {
-  lassign $tie name master pin net
-  [[find_inst $name] findITerm $pin] connect [find_net $net]
-}
-
-# Nets that gain or lose a pin are routed again.
-set touched {}
-foreach connection $eco_pins {
-  lassign $connection name pin net
-  set iterm [[find_inst $name] findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "cell $name has no pin $pin"
-  }
-  $iterm connect [find_net $net]
-  dict set touched $net 1
-}
-
-# -----------------------------------------------------------------------------
-# Changed endpoints
-# -----------------------------------------------------------------------------
-set swept {}
-set rewired 0
-foreach rewire $eco_rewires {
-  lassign $rewire name pin net
-  set net [find_net $net]
-  if {$name eq ""} {
-    set term [$block findBTerm $pin]
-  } else {
-    set term [[find_inst $name] findITerm $pin]
-  }
-  if {$term eq "NULL"} {
-    error "no pin $name $pin in the routed top"
-  }
-  set old [$term getNet]
-  if {$old eq $net} continue
-  $term disconnect
-  $term connect $net
-  incr rewired
-  dict set touched [$net getName] 1
-  if {$old ne "NULL"} {
-    dict set touched [$old getName] 1
-    lappend swept [$old getName]
-  }
-}
-puts "ECO cells added [llength $new_insts], pins rewired $rewired"
-
-# -----------------------------------------------------------------------------
-# Dead logic
-# -----------------------------------------------------------------------------
-# A gate whose outputs no longer reach a pin or port goes, and so, in turn,
-# do the gates that fed only it. Registers, clock gates, blocks and the
-# registers that the patch leaves unused stay, so the scan chains keep their
-# links.
-proc net_is_dead {net} {
-  if {[$net getSigType] in {POWER GROUND}} {
-    return 0
-  }
-  if {[llength [$net getBTerms]]} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 0
+  set new_insts {}
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} {
+      dict set present $name 1
+    } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend new_insts $inst
     }
   }
-  return 1
-}
+  set removed {}
+  dict for {name cell} $start {
+    if {![dict exists $present $name]} {
+      lappend removed [list $name [lindex $cell 0]]
+    }
+  }
 
-proc removable {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    return 0
+  # The tool's new nets, and every net that lost its wires to the edit, are
+  # routed again.
+  set eco_new_nets {}
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $start_nets [$net getName]]} {
+      dict set eco_new_nets [$net getName] 1
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] 1
+    }
   }
-  if {[$master findMTerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
-    return 0
+  set register_ways {}
+  foreach inst $new_insts {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set register_ways [$inst getName] [clock_source [$clock getNet]]
+    }
   }
-  return 1
+  puts "ECO cells added [llength $new_insts], cells removed [llength $removed]"
+} else {
+  source $flow_dir/eco_patch.tcl
 }
-
-set removed {}
-while {[llength $swept]} {
-  set net [$block findNet [lindex $swept end]]
-  set swept [lrange $swept 0 end-1]
-  if {$net eq "NULL" || ![net_is_dead $net]} continue
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {![removable $inst]} continue
-    set outputs_dead 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![net_is_dead [$iterm getNet]]} {
-        set outputs_dead 0
-      }
-    }
-    if {!$outputs_dead} continue
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      set pin_net [$iterm getNet]
-      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
-      if {[$iterm isInputSignal]} {
-        lappend inputs $pin_net
-      } elseif {[$iterm isOutputSignal]} {
-        lappend outputs $pin_net
-      }
-    }
-    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-    odb::dbInst_destroy $inst
-    foreach pin_net $inputs {
-      dict set touched [$pin_net getName] 1
-      lappend swept [$pin_net getName]
-    }
-    foreach pin_net $outputs {
-      dict unset touched [$pin_net getName]
-      odb::dbNet_destroy $pin_net
-    }
-  } elseif {![llength [$net getITerms]]} {
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
-  }
-}
-puts "ECO cells removed as dead: [llength $removed]"
 
 set channel [open $results/eco_removed.tsv w]
 foreach cell $removed {
@@ -193,10 +95,13 @@ foreach cell $removed {
 }
 close $channel
 set channel [open $results/eco_registers.tsv w]
-foreach register $eco_registers {
-  puts $channel [join [lrange $register 0 1] \t]
+foreach inst $new_insts {
+  if {[dict exists $register_ways [$inst getName]]} {
+    puts $channel [join [list [$inst getName] [[$inst getMaster] getName]] \t]
+  }
 }
 close $channel
+
 
 # -----------------------------------------------------------------------------
 # Placement of the new cells
@@ -246,8 +151,9 @@ foreach inst [$block getInsts] {
     dict set placed $inst 1
   }
 }
+set unplaced [lmap inst $new_insts { if {[$inst isPlaced]} continue; set inst }]
 for {set round 0} {$round < 8} {incr round} {
-  foreach inst $new_insts {
+  foreach inst $unplaced {
     set centre [pin_centre $inst $placed [expr {$round < 6 ? 16 : 1000000}]]
     if {$round >= 6 && [$inst isPlaced]} continue
     if {$centre eq ""} continue
@@ -270,7 +176,7 @@ foreach inst $new_insts {
 # -----------------------------------------------------------------------------
 # A new register hangs on the nearest leaf net of the tree that carries its
 # clock, through the same clock gates.
-if {[llength $eco_registers]} {
+if {[dict size $register_ways]} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
@@ -280,9 +186,8 @@ if {[llength $eco_registers]} {
     lassign [$inst getLocation] x y
     dict lappend leaves [clock_source $leaf] [list $leaf $x $y]
   }
-  foreach register $eco_registers {
-    lassign $register name master way
-    set inst [find_inst $name]
+  dict for {name way} $register_ways {
+    set inst [$block findInst $name]
     if {![dict exists $leaves $way]} {
       error "no register of the routed top has the clock of $name: $way"
     }
@@ -297,7 +202,12 @@ if {[llength $eco_registers]} {
         set best $leaf
       }
     }
-    [$inst findITerm CLK] connect $best
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      dict set touched [[$clock getNet] getName] 1
+      $clock disconnect
+    }
+    $clock connect $best
     dict set touched [$best getName] 1
     puts "ECO register $name on leaf [$best getName]"
   }
@@ -524,6 +434,8 @@ write_db $results/1_function.odb
 set channel [open $results/1_function.rpt w]
 puts $channel "cells added       [llength $new_insts]"
 puts $channel "cells removed     [llength $removed]"
-puts $channel "pins rewired      $rewired"
+if {[info exists rewired]} {
+  puts $channel "pins rewired      $rewired"
+}
 puts $channel "nets routed again $rerouted"
 close $channel

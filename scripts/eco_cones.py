@@ -220,7 +220,10 @@ class Netlist:
             if not statement:
                 continue
             head = statement[0]
-            if head in ("module", "endmodule"):
+            if head == "module":
+                self.top = statement[1]
+                continue
+            if head == "endmodule":
                 continue
             if head in ("input", "output", "inout", "wire"):
                 self.declare(statement)
@@ -594,16 +597,18 @@ class Database:
                 return None
             return self.port_net(base_net)
         name, pin = driver
-        found = self.netlist.instances.get(name)
-        if found is None:
-            return None
-        master, connections = found
         base_master = base.instances[name][0]
-        if self.cells[base_master].boundary != self.cells[master].boundary:
+        found = self.netlist.instances.get(name)
+        if found is not None:
+            master, connections = found
+            if self.cells[base_master].boundary == self.cells[master].boundary and (
+                    self.cells[master].boundary or self.function_of(master, pin) == self.function_of(base_master, pin)):
+                return connections.get(pin)
+        # Repair that rebuilt a gate keeps the name of its output net.
+        driver = self.netlist.drivers.get(base_net)
+        if driver is None or self.cells[self.netlist.instances[driver[0]][0]].boundary != self.cells[base_master].boundary:
             return None
-        if not self.cells[master].boundary and self.function_of(master, pin) != self.function_of(base_master, pin):
-            return None
-        return connections.get(pin)
+        return base_net
 
     def source(self, net):
         """The net in front of any buffers and inverter pairs that repair put in."""
@@ -1155,6 +1160,91 @@ def clock_way(netlist, name, cells):
 
 
 # -----------------------------------------------------------------------------
+# New netlist with the routed top's scan
+# -----------------------------------------------------------------------------
+# The layout tool takes a routed design onto a new netlist by itself, and
+# keeps what still serves. Synthesis has no scan, so each register that the
+# routed top holds as a scan flip-flop takes that cell and its scan input
+# here, and the top's own scan outputs come from the same registers, so
+# that only the functional change is left to the tool.
+def verilog_name(net, netlist):
+    if net in CONSTANTS or net not in netlist.escaped:
+        return net
+    return "\\" + net + " "
+
+
+def scan_source(database, new, net):
+    source = database.source(net)
+    driver = database.netlist.drivers.get(source)
+    if driver is None:
+        if source not in database.netlist.ports:
+            raise SystemExit(f"scan net {source} of the routed top has no driver")
+        return source
+    if driver[0] not in new.instances:
+        raise SystemExit(f"scan net {source} comes from {driver[0]}, which the new netlist lacks")
+    return new.instances[driver[0]][1][driver[1]]
+
+
+def write_scan_netlist(path, new, database, cells):
+    layout = database.netlist
+    instances = dict(new.instances)
+    for name, (master, connections) in layout.instances.items():
+        if "SI" not in connections or "SE" not in connections or name not in new.instances:
+            continue
+        new_master, new_connections = new.instances[name]
+        merged = dict(new_connections)
+        merged["SE"] = "scan_en"
+        merged["SI"] = scan_source(database, new, connections["SI"])
+        instances[name] = (master, merged)
+    for port in sorted(port for port, way in layout.ports.items() if way == "output" and port.startswith("scan_out")):
+        driver = new.drivers.get(port)
+        if driver is None or layout.drivers.get(port) is None:
+            continue
+        master, connections = instances[driver[0]]
+        if cells[master].boundary:
+            continue
+        if not master.startswith("BUF"):
+            raise SystemExit(f"scan output {port} comes from {master} in the new netlist")
+        instances[driver[0]] = (master, dict(connections, A=scan_source(database, new, port)))
+
+    lines = []
+    ports = []
+    for port in new.ports:
+        bus = port.split("[")[0]
+        if bus not in ports:
+            ports.append(bus)
+    lines.append("module " + new.top + "(" + ", ".join(ports) + ");")
+    for bus in ports:
+        if bus in new.ranges:
+            msb, lsb = new.ranges[bus]
+            lines.append(f"  {new.ports[f'{bus}[{msb}]']} [{msb}:{lsb}] {bus};")
+        else:
+            lines.append(f"  {new.ports[bus]} {bus};")
+    nets = set()
+    for master, connections in instances.values():
+        nets |= set(connections.values())
+    for net in sorted(nets):
+        if net not in new.ports and net not in CONSTANTS:
+            lines.append(f"  wire {verilog_name(net, new)};")
+    for name, (master, connections) in instances.items():
+        scalars = []
+        buses = defaultdict(dict)
+        for pin, net in connections.items():
+            if pin in cells[master].directions and "[" not in pin:
+                scalars.append(f".{pin}({verilog_name(net, new)})")
+            else:
+                bus, index = pin[:-1].split("[")
+                buses[bus][int(index)] = net
+        for bus, bits in buses.items():
+            nets = ", ".join(verilog_name(bits[index], new) for index in sorted(bits, reverse=True))
+            scalars.append(f".{bus}({{ {nets} }})")
+        lines.append(f"  {master} {verilog_name(name, new)} (" + ", ".join(scalars) + ");")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def main():
@@ -1166,6 +1256,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="Tcl patch for the layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scan-netlist", help="the new netlist with the routed top's scan flip-flops and chains")
     arguments = parser.parse_args()
 
     cells = {}
@@ -1177,6 +1268,9 @@ def main():
     new = Netlist(arguments.new, cells)
     layout = Netlist(arguments.layout, cells)
     database = Database(layout, cells)
+
+    if arguments.scan_netlist:
+        write_scan_netlist(arguments.scan_netlist, new, database, cells)
 
     report = open(arguments.report, "w")
     base_points = endpoints(base, cells)
