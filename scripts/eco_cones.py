@@ -1174,15 +1174,23 @@ def verilog_name(net, netlist):
 
 
 def scan_source(database, new, net):
-    source = database.source(net)
-    driver = database.netlist.drivers.get(source)
-    if driver is None:
-        if source not in database.netlist.ports:
-            raise SystemExit(f"scan net {source} of the routed top has no driver")
-        return source
-    if driver[0] not in new.instances:
-        raise SystemExit(f"scan net {source} comes from {driver[0]}, which the new netlist lacks")
-    return new.instances[driver[0]][1][driver[1]]
+    """The new netlist's net for a scan link of the routed top. A register
+    that the new netlist drops leaves its chain, which then runs from the
+    register before it."""
+    for depth in range(16):
+        source = database.source(net)
+        driver = database.netlist.drivers.get(source)
+        if driver is None:
+            if source not in database.netlist.ports:
+                raise SystemExit(f"scan net {source} of the routed top has no driver")
+            return source
+        if driver[0] in new.instances:
+            return new.instances[driver[0]][1][driver[1]]
+        connections = database.netlist.instances[driver[0]][1]
+        if "SI" not in connections:
+            raise SystemExit(f"scan net {source} comes from {driver[0]}, which the new netlist lacks")
+        net = connections["SI"]
+    raise SystemExit(f"scan link {net} passes too many dropped registers")
 
 
 def write_scan_netlist(path, new, database, cells):
