@@ -36,8 +36,9 @@ $(ECO)/rtl.sums: $(ECO)/src.stamp
 # -----------------------------------------------------------------------------
 # Synthesis of the patched top
 # -----------------------------------------------------------------------------
-# The same script and settings as the frozen top's, so that the registers and
-# the logic that the patch leaves alone come out as before.
+# The same script and settings as the frozen top's, so that every register
+# keeps its name. The logic around a change comes out mapped anew, which is
+# why the cones are compared by function.
 $(ECO)/synth.stamp: $(ECO)/rtl.sums tools/synth.tcl constraints/harq_top.sdc constraints/harq_top.func.sdc \
                     $(LANE_VIEWS) FORCE
 	$(stamp)
@@ -62,7 +63,7 @@ $(ECO)/cones.tcl $(ECO)/scan_synth.v &: $(ECO)/cones.stamp
 	python3 scripts/eco_cones.py --base $(TOP)/synth.v --new $(ECO)/synth.v --layout $(TOP)/final.v \
 	  --liberty $(SS_LIBS) --lef $(ECO_LEFS) --out $(ECO)/cones.tcl --scan-netlist $(ECO)/scan_synth.v \
 	  --report $(ECO)/cones.rpt > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; exit 1; }
-	@sed -n '/^changed endpoints/p; /^gates copied/,/^new registers/p' $(ECO)/cones.rpt
+	@sed -n '/^changed endpoints/p' $(ECO)/cones.rpt
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -108,6 +109,8 @@ $(ECO)/frozen.toml: $(ECO)/1_function.odb $(ECO)/final.def
 # Equivalence of the patched layout with the patched RTL
 # -----------------------------------------------------------------------------
 # As the lane's proof, with the lanes as boxes and every clock of the top.
+# The netlist is the repair stage's without fillers, decaps and taps, since
+# the finishing stage adds no logic.
 ECO_EQUIV := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/harq_top_eco/equivalence
 
 $(ECO)/equivalence.pass: $(ECO)/final.def $(ECO)/synth.v tools/tools.mk scripts/drop_output_port.py
