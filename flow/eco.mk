@@ -102,7 +102,7 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds flow/merge_gds.py
 $(ECO)/frozen.toml: $(ECO)/1_function.odb $(ECO)/final.def
 	@{ echo "# Cells of the frozen top swept as dead logic, and new registers"; \
 	   echo "frozen.except = ["; \
-	   cat $(ECO)/eco_removed.tsv $(ECO)/eco_registers.tsv | awk -F '\t' '{ printf "  \"%s\",\n", $$1 }'; \
+	   cat $(ECO)/eco_removed.tsv $(ECO)/eco_registers.tsv | awk -F '\t' '{ printf "  \047%s\047,\n", $$1 }'; \
 	   echo "]"; } > $@
 
 # -----------------------------------------------------------------------------
@@ -133,3 +133,12 @@ SIGNOFF_ECO := $(BUILD)/so_top_eco_full
 signoff-eco: eco $(ECO)/equivalence.pass $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
 	signoff run signoff/harq_top_eco.toml --record --out $(SIGNOFF_ECO) > $(BUILD)/so_top_eco_full.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/so_top_eco_full.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Own checks of the ECO'd top
+# -----------------------------------------------------------------------------
+# The same checks with the top's folder on the ECO and the four-state reset
+# simulation on the patched RTL. The lane is the frozen one.
+.PHONY: checks-eco
+checks-eco: eco
+	$(MAKE) --no-print-directory checks TOP=$(ECO) CHECKS=$(BUILD)/own_checks_eco CHECK_TOP_RTL_DIR=$(ECO_SRC)/rtl

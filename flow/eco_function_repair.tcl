@@ -123,12 +123,53 @@ if {[info commands ::hook_repair_routed] ne ""} {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+
 foreach inst $held {
   $inst setDoNotTouch 0
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# -----------------------------------------------------------------------------
+# Threshold swaps on the paths still short
+# -----------------------------------------------------------------------------
+# The start cells are held from the repair, and a path that runs through
+# them can stay a few ps short. Its gates take the fastest threshold of the
+# same footprint, which changes no place and no wire. Flip-flops and hold
+# buffers keep theirs.
+set swap_target [expr {$setup_target + 15.0}]
+set swapped {}
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $swap_target -group_path_count 200 \
+                  -endpoint_path_count 1 {*}[corner_option SS]] {
+    set launched 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -of_objects $pin]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ASYNC|ICG)} $master]} {
+        set launched 1
+        continue
+      }
+      if {!$launched || [regexp {^HB} $master]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL"} continue
+      replace_cell $name ${stem}SL
+      dict set swapped $name 1
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+puts "ECO threshold swaps on short paths: [dict size $swapped]"
 filler_placement $fill_cells
 global_connect
 check_placement

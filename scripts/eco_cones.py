@@ -1215,6 +1215,18 @@ def write_scan_netlist(path, new, database, cells):
             raise SystemExit(f"scan output {port} comes from {master} in the new netlist")
         instances[driver[0]] = (master, dict(connections, A=scan_source(database, new, port)))
 
+    # Synthesis numbers its gates afresh, so a gate of the new netlist can
+    # carry the name of another gate of the routed top, and the layout tool
+    # pairs cells by name. Such gates take a new name, and only registers,
+    # macros and blocks keep theirs.
+    renamed = {}
+    for name, (master, connections) in instances.items():
+        cell = cells[master]
+        if name in layout.instances and not (cell.sequential or cell.block or cell.boundary):
+            renamed[name] = "eco" + name.lstrip("\\")
+    for old_name, new_name in renamed.items():
+        instances[new_name] = instances.pop(old_name)
+
     lines = []
     ports = []
     for port in new.ports:
