@@ -268,12 +268,15 @@ reset_xcheck = rm -rf $(CHECKS)/xcheck_$(1); mkdir -p $(CHECKS)/xcheck_$(1); \
 CHECK_LANE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/harq_lane.json'))['files']))")
 CHECK_TOP_RTL  = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/harq_top.json'))['files']))")
 
+# The top's RTL folder, which the ECO's checks point at its patched copy
+CHECK_TOP_RTL_DIR ?= rtl
+
 check-reset-xcheck check-reset-xcheck-bad: THREADS := $(CHECK_THREADS)
 
 check-reset-xcheck:
 	$(need_simulator)
 	@$(call reset_xcheck,harq_lane,rtl,$(CHECK_LANE_RTL),tb/xcheck/lane_xcheck_tb.sv,lane_xcheck_tb)
-	@$(call reset_xcheck,harq_top,rtl,$(CHECK_TOP_RTL),tb/xcheck/top_xcheck_tb.sv,top_xcheck_tb)
+	@$(call reset_xcheck,harq_top,$(CHECK_TOP_RTL_DIR),$(CHECK_TOP_RTL),tb/xcheck/top_xcheck_tb.sv,top_xcheck_tb)
 
 # The lane's RTL, copied, with one reset term removed.
 check-reset-xcheck-bad:
