@@ -110,7 +110,8 @@
       "+test=codebook +then=release_peak",
       "+test=hint_reuse",
       "+test=fetch_regrant",
-      "+test=reserve_recheck"
+      "+test=reserve_recheck",
+      "+test=aligned_retx"
     ]
   },
   "spec": "doc/specification.rst",

@@ -165,3 +165,14 @@ name       = ["ahb_*"]
 modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 45.0]
+
+# -----------------------------------------------------------------------------
+# Goals of the ECO
+# -----------------------------------------------------------------------------
+[[goal]]
+figure = "bench_aligned_llr_low_cycles"   # FIGURE aligned_llr_low_cycles of the aligned_retx run
+max    = 0                                # llr_ready never falls while a lane's demapper offers a word
+
+[[goal]]
+figure = "cells_moved"                    # start cells of the release 1.3 routed top
+max    = 0
