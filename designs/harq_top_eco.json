@@ -109,8 +109,7 @@
       "+test=grant_burst",
       "+test=codebook +then=release_peak",
       "+test=hint_reuse",
-      "+test=fetch_regrant",
-      "+test=reserve_recheck",
+      "+test=fetch_regrant +then=reserve_recheck",
       "+test=aligned_retx"
     ]
   },

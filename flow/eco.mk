@@ -98,9 +98,12 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds flow/merge_gds.py
 
 # The cells that the patch swept from the start and the registers that it
 # added, as the sign-off configuration's exceptions to the frozen placement
-# and clock tree.
+# and clock tree. The configuration includes a committed copy, so that CI
+# can read it without the layout, and the stage fails when the two differ.
+ECO_FROZEN := signoff/harq_top_eco.frozen.toml
+
 $(ECO)/frozen.toml: $(ECO)/1_function.odb $(ECO)/final.def
-	@{ echo "# Cells of the frozen top swept as dead logic, and new registers"; \
+	@{ echo "# Written by make eco (flow/eco.mk): cells of the frozen top swept as dead logic, and new registers"; \
 	   echo "frozen.except = ["; \
 	   cat $(ECO)/eco_removed.tsv $(ECO)/eco_registers.tsv | awk -F '\t' '{ printf "  \047%s\047,\n", $$1 }'; \
 	   echo "]"; } > $@
@@ -124,6 +127,8 @@ $(ECO)/equivalence.pass: $(ECO)/final.def $(ECO)/synth.v tools/tools.mk scripts/
 # -----------------------------------------------------------------------------
 .PHONY: eco eco-equivalence signoff-eco
 eco: $(ECO)/final.def $(ECO)/final.gds $(ECO)/frozen.toml
+	@cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) \
+	  || { echo "$(ECO_FROZEN) differs from the ECO's $(ECO)/frozen.toml: copy it over after checking the list"; exit 1; }
 eco-equivalence: $(ECO)/equivalence.pass
 
 # Whole sign-off of the patched top, after the lane's own run, whose report

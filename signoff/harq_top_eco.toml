@@ -1,8 +1,9 @@
 # =============================================================================
 # harq_top_eco.toml : sign-off configuration of the top after its ECO
 # =============================================================================
-# The second file lists the cells that the ECO swept, as it wrote them.
-include  = ["signoff/harq_top.limits.toml", "build/harq_top_eco/frozen.toml"]
+# The second file lists the cells that the ECO swept and the registers that
+# it added, as make eco writes them.
+include  = ["signoff/harq_top.limits.toml", "signoff/harq_top_eco.frozen.toml"]
 design   = "designs/harq_top_eco.json"
 patience = 3
 
