@@ -26,8 +26,8 @@ $(BUILD)/%/check_floorplan.4_global_place.pass: $(BUILD)/%/4_global_place.odb sc
 # The routed top adds the layers of its clock trunks. The lane's final
 # database holds its clock tree and hold repair, so its placed targets are
 # read at placement only.
-$(BUILD)/harq_top/check_floorplan.final.pass: $(BUILD)/harq_top/final.odb scripts/check_floorplan.tcl flow/harq_top.cfg.tcl
-	$(call check_floorplan,harq_top,final,FLOW_ROUTED=1)
+$(TOP)/check_floorplan.final.pass: $(TOP)/final.odb scripts/check_floorplan.tcl flow/harq_top.cfg.tcl
+	$(call check_floorplan,harq_top,final,FLOW_ROUTED=1 FLOW_DEF=$(TOP)/final.def)
 
 # The check must fail on a layout that breaks the floorplan.
 .PHONY: check-floorplan-bad
@@ -53,7 +53,7 @@ check-floorplan-bad:
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-bad
 check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_floorplan.5_place.pass) check-floorplan-bad
-check-floorplan-final: $(BUILD)/harq_top/check_floorplan.final.pass
+check-floorplan-final: $(TOP)/check_floorplan.final.pass
 check-floorplan-final-bad: check-floorplan-bad
 
 # -----------------------------------------------------------------------------

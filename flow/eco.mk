@@ -102,7 +102,7 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds flow/merge_gds.py
 # can read it without the layout, and the stage fails when the two differ.
 ECO_FROZEN := signoff/harq_top_eco.frozen.toml
 
-$(ECO)/frozen.toml: $(ECO)/1_function.odb $(ECO)/final.def
+$(ECO)/frozen.toml: $(ECO)/1_function.odb $(ECO)/final.def flow/eco.mk
 	@{ echo "# Written by make eco (flow/eco.mk): cells of the frozen top swept as dead logic, and new registers"; \
 	   echo "frozen.except = ["; \
 	   cat $(ECO)/eco_removed.tsv $(ECO)/eco_registers.tsv | awk -F '\t' '{ printf "  \047%s\047,\n", $$1 }'; \
@@ -126,7 +126,11 @@ $(ECO)/equivalence.pass: $(ECO)/final.def $(ECO)/synth.v tools/tools.mk scripts/
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: eco eco-equivalence signoff-eco
-eco: $(ECO)/final.def $(ECO)/final.gds $(ECO)/frozen.toml
+# The scan chains stay as routed, so the ECO keeps the frozen top's order.
+$(ECO)/scan_order.txt: $(BUILD)/harq_top/scan_order.txt
+	cp $< $@
+
+eco: $(ECO)/final.def $(ECO)/final.gds $(ECO)/frozen.toml $(ECO)/scan_order.txt
 	@cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) \
 	  || { echo "$(ECO_FROZEN) differs from the ECO's $(ECO)/frozen.toml: copy it over after checking the list"; exit 1; }
 eco-equivalence: $(ECO)/equivalence.pass

@@ -108,7 +108,8 @@ check-hold-buffers:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for level in harq_lane harq_top; do \
-	  $(call level_check,HOLD_BUFFERS,scripts/check_hold_buffers.tcl,$$level,$(BUILD)/$$level/$(CHECK_STAGE).def,$(CHECKS)/hold_buffers.$$level.log); \
+	  folder=$(LANE); [ $$level = harq_top ] && folder=$(TOP); \
+	  $(call level_check,HOLD_BUFFERS,scripts/check_hold_buffers.tcl,$$level,$$folder/$(CHECK_STAGE).def,$(CHECKS)/hold_buffers.$$level.log); \
 	  $(call verdict,HOLD_BUFFERS,$(CHECKS)/hold_buffers.$$level.log) || status=1; \
 	done; exit $$status
 
@@ -121,7 +122,8 @@ check-slvt:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for level in harq_lane harq_top; do \
-	  $(call level_check,SLVT,scripts/check_slvt.tcl,$$level,$(BUILD)/$$level/$(CHECK_STAGE).def,$(CHECKS)/slvt.$$level.log); \
+	  folder=$(LANE); [ $$level = harq_top ] && folder=$(TOP); \
+	  $(call level_check,SLVT,scripts/check_slvt.tcl,$$level,$$folder/$(CHECK_STAGE).def,$(CHECKS)/slvt.$$level.log); \
 	  $(call verdict,SLVT,$(CHECKS)/slvt.$$level.log) || status=1; \
 	done; exit $$status
 
