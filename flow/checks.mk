@@ -4,6 +4,9 @@
 
 CHECK_LEVELS := harq_lane harq_top
 
+# The top whose final database the own checks read
+CHECK_TOP ?= $(TOP)
+
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets on placed designs
 # -----------------------------------------------------------------------------
@@ -26,8 +29,8 @@ $(BUILD)/%/check_floorplan.4_global_place.pass: $(BUILD)/%/4_global_place.odb sc
 # The routed top adds the layers of its clock trunks. The lane's final
 # database holds its clock tree and hold repair, so its placed targets are
 # read at placement only.
-$(TOP)/check_floorplan.final.pass: $(TOP)/final.odb scripts/check_floorplan.tcl flow/harq_top.cfg.tcl
-	$(call check_floorplan,harq_top,final,FLOW_ROUTED=1 FLOW_DEF=$(TOP)/final.def)
+$(CHECK_TOP)/check_floorplan.final.pass: $(CHECK_TOP)/final.odb scripts/check_floorplan.tcl flow/harq_top.cfg.tcl
+	$(call check_floorplan,harq_top,final,FLOW_ROUTED=1 FLOW_DEF=$(CHECK_TOP)/final.def)
 
 # The check must fail on a layout that breaks the floorplan.
 .PHONY: check-floorplan-bad
@@ -53,7 +56,7 @@ check-floorplan-bad:
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-final-bad
 check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_floorplan.5_place.pass) check-floorplan-bad
-check-floorplan-final: $(TOP)/check_floorplan.final.pass
+check-floorplan-final: $(CHECK_TOP)/check_floorplan.final.pass
 check-floorplan-final-bad: check-floorplan-bad
 
 # -----------------------------------------------------------------------------

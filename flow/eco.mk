@@ -150,4 +150,4 @@ signoff-eco: eco $(ECO)/equivalence.pass $(LANE)/harq_lane_tt.lib $(LANE)/harq_l
 # simulation on the patched RTL. The lane is the frozen one.
 .PHONY: checks-eco
 checks-eco: eco
-	$(MAKE) --no-print-directory checks TOP=$(ECO) CHECKS=$(BUILD)/own_checks_eco CHECK_TOP_RTL_DIR=$(ECO_SRC)/rtl
+	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=$(BUILD)/own_checks_eco CHECK_TOP_RTL_DIR=$(ECO_SRC)/rtl

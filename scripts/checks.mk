@@ -4,6 +4,7 @@
 # Included after the flow's makefiles, whose folders and layout macro it uses.
 
 CHECKS      := $(BUILD)/own_checks
+CHECK_TOP   ?= $(TOP)
 CHECK_STAGE ?= final
 CHECK_LEVEL_LEF := $(LANE)/harq_lane.lef
 CHECK_TOOL  := openroad -no_splash -no_init -exit
@@ -37,13 +38,13 @@ need_simulator = $(if $(value simulate),,$(error tools/tools.mk defines no simul
 # The final databases by default. CHECK_STAGE=5_place runs the checks on the
 # placed databases with estimated parasitics and ideal clocks.
 CHECK_LANE_DEF     := $(LANE)/$(CHECK_STAGE).def
-CHECK_TOP_DEF      := $(TOP)/$(CHECK_STAGE).def
+CHECK_TOP_DEF      := $(CHECK_TOP)/$(CHECK_STAGE).def
 CHECK_LANE_NETLIST := $(LANE)/$(CHECK_STAGE).v
-CHECK_TOP_NETLIST  := $(TOP)/$(CHECK_STAGE).v
+CHECK_TOP_NETLIST  := $(CHECK_TOP)/$(CHECK_STAGE).v
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_SPEF := $(LANE)/final.spef
-CHECK_TOP_SPEF  := $(TOP)/final.spef
+CHECK_TOP_SPEF  := $(CHECK_TOP)/final.spef
 CHECK_CLOCKS    := propagated
 CHECK_ESTIMATES :=
 else
@@ -62,7 +63,7 @@ $(CHECKS)/harq_lane/%.spef: scripts/check_flat_estimate.tcl FORCE
 
 $(CHECKS)/harq_top/%.spef: scripts/check_flat_estimate.tcl FORCE
 	@mkdir -p $(@D)
-	@$(call layout,harq_top,scripts/check_flat_estimate.tcl,$(@D)/estimate.log,CHECK_DATABASE=$(TOP)/$*.odb CHECK_SPEF=$@ \
+	@$(call layout,harq_top,scripts/check_flat_estimate.tcl,$(@D)/estimate.log,CHECK_DATABASE=$(CHECK_TOP)/$*.odb CHECK_SPEF=$@ \
 	  CHECK_LANE_LEF=$(LANE)/harq_lane.lef CHECK_LANE_LIB=$(LANE)/harq_lane_ss.lib)
 
 $(CHECKS)/%.spef: THREADS := $(CHECK_THREADS)
@@ -108,7 +109,7 @@ check-hold-buffers:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for level in harq_lane harq_top; do \
-	  folder=$(LANE); [ $$level = harq_top ] && folder=$(TOP); \
+	  folder=$(LANE); [ $$level = harq_top ] && folder=$(CHECK_TOP); \
 	  $(call level_check,HOLD_BUFFERS,scripts/check_hold_buffers.tcl,$$level,$$folder/$(CHECK_STAGE).def,$(CHECKS)/hold_buffers.$$level.log); \
 	  $(call verdict,HOLD_BUFFERS,$(CHECKS)/hold_buffers.$$level.log) || status=1; \
 	done; exit $$status
@@ -122,7 +123,7 @@ check-slvt:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for level in harq_lane harq_top; do \
-	  folder=$(LANE); [ $$level = harq_top ] && folder=$(TOP); \
+	  folder=$(LANE); [ $$level = harq_top ] && folder=$(CHECK_TOP); \
 	  $(call level_check,SLVT,scripts/check_slvt.tcl,$$level,$$folder/$(CHECK_STAGE).def,$(CHECKS)/slvt.$$level.log); \
 	  $(call verdict,SLVT,$(CHECKS)/slvt.$$level.log) || status=1; \
 	done; exit $$status
@@ -238,7 +239,7 @@ check-scan-lane:
 
 check-scan-top:
 	$(need_simulator)
-	@$(call scan_shift,harq_top,--top harq_top --netlist $(CHECK_TOP_NETLIST) --chains $(TOP)/scan_order.txt \
+	@$(call scan_shift,harq_top,--top harq_top --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP)/scan_order.txt \
 	  --lane-netlist $(CHECK_LANE_NETLIST) --lane-chains $(LANE)/scan_order.txt,$(wildcard sim/macros/*.sv))
 
 # Two links swapped, and one chain cut, in a small stitched netlist whose
