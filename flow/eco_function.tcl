@@ -175,7 +175,11 @@ foreach inst $new_insts {
 # Clocks of new registers
 # -----------------------------------------------------------------------------
 # A new register hangs on the nearest leaf net of the tree that carries its
-# clock, through the same clock gates.
+# clock, through the same clock gates. The registers of one cone lie close
+# together, so a leaf that would pass 30 sinks gets siblings instead: copies
+# of its buffer on the same parent net, each placed among up to 16 of the new
+# registers, which then arrive with the leaf's own sinks.
+set leaf_sink_limit 30
 if {[dict size $register_ways]} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -186,6 +190,13 @@ if {[dict size $register_ways]} {
     lassign [$inst getLocation] x y
     dict lappend leaves [clock_source $leaf] [list $leaf $x $y]
   }
+
+  proc compare_x {a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }
+
+  # nearest leaf of each new register
+  set groups {}
   dict for {name way} $register_ways {
     set inst [$block findInst $name]
     if {![dict exists $leaves $way]} {
@@ -202,15 +213,64 @@ if {[dict size $register_ways]} {
         set best $leaf
       }
     }
-    set clock [$inst findITerm CLK]
-    if {[$clock getNet] ne "NULL"} {
-      dict set touched [[$clock getNet] getName] 1
-      $clock disconnect
-    }
-    $clock connect $best
-    dict set touched [$best getName] 1
-    puts "ECO register $name on leaf [$best getName]"
+    dict lappend groups $best $inst
   }
+
+  # a sibling takes at most 16 registers
+  set chunks {}
+  dict for {leaf registers} $groups {
+    set sinks [expr {[llength [$leaf getITerms]] - 1}]
+    if {$sinks + [llength $registers] <= $leaf_sink_limit} {
+      lappend chunks [list $leaf 0 $registers]
+      continue
+    }
+    set sorted [lsort -command [list compare_x] $registers]
+    set count [expr {([llength $sorted] + 15) / 16}]
+    set size [expr {([llength $sorted] + $count - 1) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend chunks [list $leaf [expr {$index + 1}] [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]]
+    }
+  }
+
+  set channel [open $results/eco_registers.tsv a]
+  foreach chunk $chunks {
+    lassign $chunk leaf copy registers
+    set target $leaf
+    if {$copy} {
+      set driver [[$leaf getFirstOutput] getInst]
+      set parent [[$driver findITerm A] getNet]
+      set name "eco_clone${copy}_[$driver getName]"
+      set clone [odb::dbInst_create $block [$driver getMaster] $name]
+      set target [odb::dbNet_create $block "${name}_net"]
+      $target setSigType CLOCK
+      [$clone findITerm A] connect $parent
+      [$clone findITerm Y] connect $target
+      set sum_x 0
+      set sum_y 0
+      foreach register $registers {
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+      $clone setPlacementStatus PLACED
+      lappend new_insts $clone
+      dict set touched [$parent getName] 1
+      puts $channel [join [list $name [[$driver getMaster] getName]] \t]
+      puts "ECO clock buffer $name beside [$driver getName] for [llength $registers] registers"
+    }
+    foreach register $registers {
+      set clock [$register findITerm CLK]
+      if {[$clock getNet] ne "NULL"} {
+        dict set touched [[$clock getNet] getName] 1
+        $clock disconnect
+      }
+      $clock connect $target
+      puts "ECO register [$register getName] on leaf [$target getName]"
+    }
+    dict set touched [$target getName] 1
+  }
+  close $channel
 }
 
 # -----------------------------------------------------------------------------

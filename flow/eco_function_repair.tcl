@@ -137,8 +137,9 @@ foreach inst $held {
 # -----------------------------------------------------------------------------
 # The start cells are held from the repair, and a path that runs through
 # them can stay a few ps short. Its gates take the fastest threshold of the
-# same footprint, which changes no place and no wire. Flip-flops and hold
-# buffers keep theirs.
+# same footprint, which changes no place and no wire. The launching
+# flip-flop may change too, while capturing flip-flops and hold buffers keep
+# theirs.
 set swap_target [expr {$setup_target + 15.0}]
 set swapped {}
 for {set round 0} {$round < 8} {incr round} {
@@ -154,11 +155,11 @@ for {set round 0} {$round < 8} {incr round} {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} continue
       set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ASYNC|ICG)} $master]} {
+      if {[regexp {^(SDF|DFF)} $master] && !$launched} {
         set launched 1
+      } elseif {!$launched || [regexp {^(HB|ICG|ASYNC|SDF|DFF)} $master]} {
         continue
       }
-      if {!$launched || [regexp {^HB} $master]} continue
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
       set faster [[ord::get_db] findMaster ${stem}SL]
       if {$faster eq "NULL"} continue

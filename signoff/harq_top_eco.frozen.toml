@@ -771,4 +771,11 @@ frozen.except = [
   'u_desc_table.report_wait\[0\]$_SDFFE_PP0P_',
   'u_desc_table.report_wait\[1\]$_SDFFE_PP0P_',
   'u_desc_table.report_wait\[2\]$_SDFFE_PP0P_',
+  'eco_clone1_clkbuf_leaf_158_clk_core',
+  'eco_clone2_clkbuf_leaf_158_clk_core',
+  'eco_clone3_clkbuf_leaf_158_clk_core',
+  'eco_clone1_clkbuf_leaf_160_clk_core',
+  'eco_clone1_clkbuf_leaf_159_clk_core',
+  'eco_clone1_clkbuf_leaf_157_clk_core',
+  'eco_clone1_clkbuf_leaf_131_clk_core',
 ]
