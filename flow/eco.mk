@@ -151,3 +151,72 @@ signoff-eco: eco $(ECO)/equivalence.pass $(LANE)/harq_lane_tt.lib $(LANE)/harq_l
 .PHONY: checks-eco
 checks-eco: eco
 	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO) CHECKS=$(BUILD)/own_checks_eco CHECK_TOP_RTL_DIR=$(ECO_SRC)/rtl
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the ECO'd top
+# -----------------------------------------------------------------------------
+# The same scripts as the frozen top's views, with the ECO's folder as the
+# results. Each corner and mode in a session of its own.
+ECO_HANDOFF := $(HANDOFF)/harq_top_eco
+ECO_VIEW_INPUTS := $(ECO)/final.def flow/abstract.tcl flow/handoff.tcl $(FLOW_SCRIPTS) flow/harq_top.cfg.tcl \
+                   constraints/harq_top.sdc constraints/harq_top.func.sdc constraints/harq_top.shift.sdc
+
+$(ECO)/views.stamp: $(ECO_VIEW_INPUTS) FORCE
+	$(stamp)
+
+$(ECO)/harq_top.lef $(ECO)/harq_top_ss.lib &: $(ECO)/views.stamp
+	$(call layout,harq_top,flow/abstract.tcl,$(ECO)/abstract_ss.log,FLOW_CORNER=SS FLOW_RESULTS=$(ECO))
+$(ECO)/harq_top_tt.lib: $(ECO)/views.stamp
+	$(call layout,harq_top,flow/abstract.tcl,$(ECO)/abstract_tt.log,FLOW_CORNER=TT FLOW_RESULTS=$(ECO))
+$(ECO)/harq_top_ff.lib: $(ECO)/views.stamp
+	$(call layout,harq_top,flow/abstract.tcl,$(ECO)/abstract_ff.log,FLOW_CORNER=FF FLOW_RESULTS=$(ECO))
+
+$(ECO_HANDOFF)/harq_top.v $(ECO_HANDOFF)/harq_top_physical.v &: $(ECO)/views.stamp
+	@mkdir -p $(ECO_HANDOFF)
+	$(call layout,harq_top,flow/handoff.tcl,$(ECO_HANDOFF)/netlist.log,FLOW_VIEW=netlist FLOW_RESULTS=$(ECO) FLOW_HANDOFF=$(ECO_HANDOFF))
+
+$(ECO_HANDOFF)/harq_top_%.spef: $(ECO)/views.stamp
+	@mkdir -p $(ECO_HANDOFF)
+	$(call layout,harq_top,flow/handoff.tcl,$(ECO_HANDOFF)/spef_$*.log,FLOW_VIEW=spef FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_RESULTS=$(ECO) FLOW_HANDOFF=$(ECO_HANDOFF))
+
+$(ECO_HANDOFF)/harq_top_%.sdc: $(ECO)/views.stamp $(ECO_HANDOFF)/harq_top_ss.spef
+	$(call layout,harq_top,flow/handoff.tcl,$(ECO_HANDOFF)/sdc_$*.log,FLOW_VIEW=sdc FLOW_MODE=$* FLOW_CORNERS="SS TT FF" FLOW_RESULTS=$(ECO) FLOW_HANDOFF=$(ECO_HANDOFF))
+
+$(ECO_HANDOFF)/harq_top.odb: $(ECO)/final.def
+	@mkdir -p $(@D)
+	cp $(ECO)/final.odb $@
+$(ECO_HANDOFF)/harq_top.def: $(ECO)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF)/harq_top.gds: $(ECO)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF)/harq_top.lef: $(ECO)/harq_top.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_HANDOFF)/harq_top_%.lib: $(ECO)/harq_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/manifest.txt: $(addprefix $(ECO_HANDOFF)/harq_top,.odb .gds .def .lef _ss.lib _tt.lib _ff.lib \
+                               .v _physical.v _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+	@{ printf '%-22s %-24s %s\n' View File Source; \
+	   printf '%-22s %-24s %s\n' database harq_top.odb "$(ECO)/final.odb, the ECO of $(TOP)/final.odb"; \
+	   printf '%-22s %-24s %s\n' layout harq_top.gds "$(ECO)/final.gds, the DEF merged with the cells' layouts"; \
+	   printf '%-22s %-24s %s\n' "placed and routed" harq_top.def "$(ECO)/final.def"; \
+	   printf '%-22s %-24s %s\n' abstract harq_top.lef "$(ECO)/harq_top.lef, flow/abstract.tcl"; \
+	   for corner in ss tt ff; do \
+	     printf '%-22s %-24s %s\n' "timing $$corner" harq_top_$$corner.lib "$(ECO)/harq_top_$$corner.lib, flow/abstract.tcl"; \
+	   done; \
+	   printf '%-22s %-24s %s\n' netlist harq_top.v "final.odb without fillers, decaps and taps, flow/handoff.tcl"; \
+	   printf '%-22s %-24s %s\n' "physical netlist" harq_top_physical.v "final.odb, flow/handoff.tcl"; \
+	   for corner in ss tt ff; do \
+	     printf '%-22s %-24s %s\n' "parasitics $$corner" harq_top_$$corner.spef "final.odb extracted, flow/handoff.tcl"; \
+	   done; \
+	   for mode in func shift; do \
+	     printf '%-22s %-24s %s\n' "constraints $$mode" harq_top_$$mode.sdc "constraints/harq_top.$$mode.sdc after the tree, flow/handoff.tcl"; \
+	   done; } > $@
+	@cat $@
+
+.PHONY: handoff-eco
+handoff-eco: $(ECO_HANDOFF)/manifest.txt
