@@ -220,3 +220,11 @@ $(ECO_HANDOFF)/manifest.txt: $(addprefix $(ECO_HANDOFF)/harq_top,.odb .gds .def 
 
 .PHONY: handoff-eco
 handoff-eco: $(ECO_HANDOFF)/manifest.txt
+
+# -----------------------------------------------------------------------------
+# Layout picture of the ECO'd top
+# -----------------------------------------------------------------------------
+doc/figures/harq_top_eco.png: $(ECO)/final.gds flow/picture.py
+	$(call picture,$<,900)
+
+pictures: doc/figures/harq_top_eco.png
