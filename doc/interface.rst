@@ -365,8 +365,8 @@ of the same page replaces its stored deadline.
 ==============================================================================
 
 The descriptor's bit layout follows the RTL of ``top_desc_table``. The 512
-descriptors lie in two ``fakeram_256x64`` macros. Index bit 0 selects the
-macro (0 even, 1 odd) and index bits 8:1 the row. The fields of a 64-bit
+descriptors lie in two ``fakeram_256x64`` macros. Index bit 0 XOR bit 7
+selects the macro (0 even, 1 odd) and index bits 8:1 the row. The fields of a 64-bit
 descriptor are listed below.
 
 =======  ===================  ================================================

@@ -215,6 +215,21 @@ page boundaries are hidden as follows:
   reaches the head, its OPEN is sent, and its words are admitted as soon as
   the answer confirms the lookup.
 
+When every lane starts a retransmission on the same ``clk_dem`` edge, the
+eight OPENs of page 0 transfer at one edge k and enter stage A on eight
+consecutive cycles, ahead of any mover report (section 5.2). The last is
+answered at edge k + 13, or k + 14 where one stage B wait remains, and
+within k + 13 at every aligned start of the top bench's run
+``aligned_retx``, in which spills and prefetches run through every page
+start. The lane's first line read transfers two cycles after the answer and
+its data returns four cycles later, so the first word is admitted at edge
+k + 20, or later where the first line read waits for its pair (every lane
+reads line 0 of its page from pair 0). In that run the latest first
+admission came at k + 21, after two cycles of waiting for pair 0, and
+``llr_ready`` fell in the development traces whenever the first word was
+admitted at k + 22 or later (Run records, aligned_retx). The margin is
+therefore no more than one cycle, and none at worst.
+
 A combining page reads its stored lines two ahead of use. A line lasts eight
 cycles at full rate, so the look-ahead covers 16 cycles against a read
 latency of five cycles uncontended and a bound of seven (section 7).
@@ -419,8 +434,7 @@ Every change of a descriptor passes through one read-modify-write pipeline
 of five stages, one ``clk_core`` cycle each, as listed below. Index bit 0
 XOR bit 7 (lane bit 1) selects one of the two macros, and bits 8:1 give its
 row. The pages of one grant and the steps of the sweep then alternate between
-the macros, and lane requests taken in turn use them in pairs of lanes, so a
-read in stage B seldom waits for the write-back of the operation two ahead.
+the macros.
 
 ======  ===========  ===============================================================
 stage   name         work
@@ -443,19 +457,30 @@ which is why stage D needs no compare. Every operation therefore sees the
 result of the one before it on the same page, and no update is lost. The
 pipeline takes one operation a cycle.
 
-When several operations are ready, stage A takes them in this order: spill
-reports, prefetch reports, lane requests, the release of an older block's
-pages (rule 5), grants, prefetch starts (from the sweep and the retry queue,
-section 5.4), and sweep steps. A lane's own requests wait until its releases
+When several operations are ready, stage A takes them in this order: lane
+requests on their first try, spill reports, prefetch reports, retried lane
+requests, the release of an older block's pages (rule 5), grants, prefetch
+starts (from the sweep and the retry queue, section 5.4), and sweep steps. A
+report that has waited seven cycles goes ahead of every lane request. A lane
+request counts as retried from its first retry until the lane's next answer,
+so the retries of a late OPEN, every seven cycles, never hold back the
+report that it waits for. A lane's own requests wait until its releases
 have been selected, so other lanes' answers do not queue behind a burst of
 releases when several lanes begin new blocks at once.
 
 The top queues two ``pg_`` requests per lane and keeps each lane's requests
 in order. The lane request for stage A is picked round robin a cycle ahead,
 from registered state, together with the request that would follow it if it
-is taken, so lane requests can enter on consecutive cycles. Uncontended, a
-request that transfers at edge k enters stage A in the cycle after edge
-k + 1, and the lane samples its response at edge k + 6. A request that must
+is taken, so lane requests can enter on consecutive cycles. An operation in
+stage B meets the write-back of the operation three places ahead of it, and
+that operation is in stage C when the pick is made. The pick therefore passes
+over a lane whose request would read the macro that the operation in stage C
+writes, as long as another lane is eligible. A lane passed over at four
+grants is taken in plain round-robin turn again, so no lane waits without
+bound. Eight OPENs of page 0 from one edge mostly alternate between the
+macros. Where the pipeline was idle, the first picks see no write-back and
+follow plain round robin, and one stage B wait can remain. Uncontended, a request that transfers at edge k enters stage A in
+the cycle after edge k + 1, and the lane samples its response at edge k + 6. A request that must
 wait is taken back together with any younger request of its lane already in
 the pipeline, and both are tried again after a pause of seven cycles, so
 that retries cannot crowd out the sweep that frees frames. CLOSE and LOST
@@ -1429,3 +1454,68 @@ floorplan check in CI               utilization, keep-out, pin sides, macro
 ==================================  ==============================================
 
 A check that cannot run fails.
+
+==============================================================================
+14 Functional ECO of release 1.4
+==============================================================================
+
+14.1 Change
+-----------
+
+Release 1.4 changes the lane pick and the stage A order of the descriptor
+pipeline (section 5.2) as a late change to the signed-off top. The RTL and
+the layout scripts of release 1.3 stay as they are, and make still rebuilds
+the release 1.3 databases exactly. The RTL change and the top bench's run
+``aligned_retx`` form one patch, which make applies to a copy of the
+sources. Release 1.3's RTL picks lanes by round robin alone and takes the
+mover reports ahead of every lane request. The lane and its eight copies do
+not change.
+
+The patch adds 59 registers to ``top_desc_table``: the macro compare of
+each lane's two queue entries, made a cycle ahead (16), the lanes passed
+over at the last pick (8), the pass-over counts (24), the retried flag of
+each lane (8) and the age of a waiting report (3).
+
+14.2 ECO stage
+--------------
+
+The ECO is a scripted stage on the routed database of release 1.3. The
+patched sources are synthesized with the frozen top's script and settings,
+and that netlist is what equivalence proves the ECO'd layout against. The
+stage runs as follows:
+
+* The endpoints whose function differs between the frozen and the patched
+  synthesis are found by random simulation and proof (168 of 23,687 change,
+  and 118 are new).
+* The routed database takes on the patched netlist through the layout
+  tool's netlist update. The netlist given to it keeps the routed top's scan
+  flip-flops and chains, and gates whose synthesis name meets a routed gate
+  of another function take a new name, so that only registers and blocks
+  pair by name.
+* Every start cell is locked, and only the new cells are spread and
+  legalized beside the logic that they serve. New registers hang on the
+  nearest leaf net of their clock's tree, or, where that leaf would pass 30
+  sinks, on a copy of its buffer on the same parent net placed among up to
+  16 of them. Changed nets are routed incrementally.
+* Setup, slew and hold are repaired on global routes and again on extracted
+  wires, with start cells held. Gates on paths still within 15 ps of setup
+  take the fastest threshold of the same footprint, which moves no cell and
+  no wire. Capturing flip-flops and hold buffers keep theirs.
+* Fill, DEF, netlist, parasitics and GDS are written as for the base levels.
+
+The ECO's own sign-off configuration includes the same locked limits. Its
+frozen table starts from the routed top of release 1.3 and keeps ports,
+pins, pin order, outline, placement and clock tree. Start cells swept as dead
+logic, the new registers and the copied leaf buffers of the tree are its
+listed exceptions, and netlist, logic and layers are not kept because the
+function changes. Its goals are no cycle of ``llr_ready`` low in the
+aligned run and no start cell moved.
+
+14.3 Limits of the ECO
+----------------------
+
+The 59 new registers are plain flip-flops outside the scan chains, since
+restitching the routed chains would move start cells and wires. Scan shift
+through every chain is unchanged, and those registers are not observed in
+the shift mode. The floorplan check's scan target, which counts the top's
+flip-flops outside the chains, fails on them.

@@ -1,0 +1,199 @@
+=====================================================================
+aligned_retx: eight retransmissions that start on one clk_dem edge
+=====================================================================
+
+1 Run
+=====
+
+Run ``+test=aligned_retx`` of the top testbench sends identical 768-word
+blocks (three pages) on every lane at the ingress peak. After the first
+transmissions of blocks 0 to 2, each round sends the new block k + 3 and,
+directly behind it, the retransmission of block k, so the eight
+retransmissions offer their first word on one ``clk_dem`` edge with no idle
+word while the previous block is still being admitted, and their pages 1
+and 2 start on one edge too. A round is queued when every lane has at most
+one word left, so a lane that lost cycles is waited for and the next round
+starts aligned again. Four rounds give four aligned starts. SPILL_LOW_WATER
+is 64, each lane grants the pages of its next retransmission during the
+current one, and DDR answers reads in 150 ns and writes in 75 ns, inside
+the bound of the specification's section 6.2, so spill and prefetch bursts
+run through every page start (31% of written pages spilled and 18%
+fetched back on the release 1.3 RTL, shortest grant lead 1,210 cycles).
+
+The run fails if ``llr_ready`` falls on any lane while the lane's demapper
+offers a word, if LATE_PAGES is not zero, or if the scoreboard finds a
+decoder word that differs from the reference model. It prints
+``FIGURE aligned_llr_low_cycles`` (clk_dem cycles low, summed over lanes).
+Built with the define ``LANE_PROBES``, the bench also reads the lanes' page
+ports and head queues and prints, for each aligned start, the order and
+latency of the OPEN answers (from the edge at which an OPEN transfers to the
+edge at which the lane samples its answer), the waits of the first line
+reads and the head-queue fill, and ``FIGURE aligned_open_answer_cycles``.
+The sign-off command's build leaves the probes out, because its bench may
+not reach inside the design. All figures below come from the simulator with
+the probes, seed 1.
+
+2 Result on the release 1.3 RTL: fail
+=====================================
+
+.. code-block:: text
+
+   aligned start 1 at clk_dem edge 4611: pages 0 to 2 spread over edges 0 5 5, spill/prefetch bursts 2/3 3/2 2/2
+     page 0 OPENs answered, lane:cycles in order: 4:6 5:7 6:8 7:12 0:13 1:15 2:17 3:18
+   ERROR lane 1: llr_ready low for 2 cycles around the aligned starts
+   ERROR lane 2: llr_ready low for 5 cycles around the aligned starts
+   ERROR lane 3: llr_ready low for 7 cycles around the aligned starts
+   ERROR lane 7: llr_ready low for 1 cycles around the aligned starts
+   FIGURE aligned_llr_low_cycles 15
+   FIGURE aligned_open_answer_cycles 18
+   BENCH FAIL
+
+The cycles low by lane and start are listed below. Every lane's head queue
+was full (12 entries) before its first word was admitted.
+
+=======  ========  ========  ========  ========  =====
+lane     start 0   start 1   start 2   start 3   total
+=======  ========  ========  ========  ========  =====
+0        0         0         0         0         0
+1        1         1         0         0         2
+2        0         4         0         1         5
+3        0         5         0         2         7
+4 to 6   0         0         0         0         0
+7        0         0         1         0         1
+=======  ========  ========  ========  ========  =====
+
+The answers of page 0 came in round-robin order from the lane after the
+last one served, 6 cycles for the first and 15 to 18 for the last. Pages 1
+and 2, whose lines the lanes read ahead on the frame of their LOOKUP, lost
+nothing but at start 0, where page 2 of lane 2 waited 15 cycles.
+
+3 Cause
+=======
+
+A trace of the page port, the descriptor pipeline's stage A and the line
+reads of each lane shows three parts.
+
+* The pipeline takes one operation a cycle, so the eighth OPEN of an edge
+  enters stage A seven cycles after the first and is answered at k + 13 at
+  best (k is the edge at which the OPENs transfer).
+* Stage B waits a cycle whenever its macro is written back, and that write
+  belongs to the operation three places ahead. Page 0 of lanes 0 and 1 lies
+  in one macro and page 0 of lanes 2 and 3 in the other (index bit 0 XOR
+  lane bit 1), so OPENs taken in lane order meet the write-back of the same
+  macro three places ahead twice in a burst. The specification's reason for
+  that macro selection counted the write-back two places ahead.
+* Spill and prefetch reports went ahead of every lane request, and with
+  bursts in flight one to three of them entered among the eight OPENs, each
+  costing a cycle and sometimes a stage B wait.
+
+The lane sends its OPEN one or two cycles after the page's first word
+enters the head queue. Its first line read transfers two cycles after the
+answer, the line returns four cycles later, and the first word is admitted
+in the next cycle. The traces show ``llr_ready`` falling whenever that first
+admission came at k + 22 or later (the 16-word crossing FIFO is full by then,
+seen through its synchronized read pointer), and staying high up to k + 21.
+Uncontended, the first word is admitted at k + 13, so the lane's 28 words
+cover eight cycles of contention, and the eighth answer alone takes seven.
+
+4 Fix and the alternatives
+==========================
+
+The fix is in ``top_desc_table`` alone (Tyree-HARQ specification, section
+5.2):
+
+* The lane pick, made a cycle ahead, passes over a lane whose request would
+  read the macro that the operation now in stage C writes back, as long as
+  another lane is eligible. A lane passed over at four grants is taken in
+  plain turn again, so no lane waits without bound.
+* A lane request on its first try goes ahead of the spill and prefetch
+  reports. A retried request stays behind them, since the retries of a late
+  OPEN would otherwise keep out the prefetch report that it waits for (the
+  hang of run ``beyond`` in an earlier version, ``bench_weaknesses_top``,
+  section 1.3), and a report that has waited seven cycles goes first.
+
+The alternatives were judged as follows.
+
+* The pipeline's issue rate: a second issue path through both macros
+  doubles the modify stage, with its frame allocator and page rules, and the
+  issue loop's timing. It is far larger than the fix.
+* When the lane sends its OPEN: the OPEN already leaves with the page's first
+  word in the head queue. Taking it from the crossing FIFO's write side
+  would save one or two cycles, and the lane, its eight copies and the top's
+  timing with the new views would all change.
+* The lane's buffering: four more head-queue entries (320 flip-flops) would
+  cover four cycles and take the lane from 58.4% utilization past its limit
+  of 60%.
+* The pair mapping of the page buffer: every lane reads line 0 of its page
+  from pair 0, so first line reads can meet. Skewing the pair by the frame
+  (pair = line + frame, modulo 8) changes the arbiter and the prefetch
+  scheduler. It was tried, and on its own left 4 cycles low. With the fix,
+  the first line reads of page 0 still wait up to two cycles for pair 0 at
+  some starts, which the skew would remove, but the fix passes without it.
+
+The variants below were run on ``aligned_retx``. The outcome moves by a
+cycle with small changes of order, so a variant that passes has a margin of
+about one cycle, and the chosen fix is the smallest that passed without
+moving descriptors between the macros. Selecting the macro by lane bit 0 also
+passes, but it moves half the descriptors, and a trial of that change in the
+ECO stage touched 442 register inputs.
+
+==================================================  ===========  ===============
+variant                                             cycles low   longest answer
+==================================================  ===========  ===============
+release 1.3                                         15           18
+pick mask only                                      4            15
+pick mask, first lane tries ahead of reports        1            15
+the fix (with the pass-over bound and report age)   0            15
+the fix with the macro selected by lane bit 0       0            15
+macro selected by lane bit 0 alone                  0            17
+frame-skewed pairs alone                            4            18
+frame-skewed pairs with the pick mask               0            15
+==================================================  ===========  ===============
+
+With the fix, the eight page-0 OPENs of every aligned start are answered
+within 13 cycles, and the longest answer of the run, 15 cycles, belongs to
+a page-1 or page-2 OPEN whose lines were read ahead. The reference model
+needs no change, because it has no timing, and the page protocol models need
+none, because they let stage A choose among ready operations in any order.
+
+5 Result with the fix: pass
+===========================
+
+.. code-block:: text
+
+   aligned start 0 at clk_dem edge 3074: pages 0 to 2 spread over edges 0 0 0, spill/prefetch bursts 2/4 1/4 1/2
+     page 0 OPENs answered, lane:cycles in order: 0:6 2:7 4:8 6:9 1:10 3:11 5:12 7:13
+   aligned start 1 at clk_dem edge 4610: pages 0 to 2 spread over edges 0 0 0, spill/prefetch bursts 2/3 1/3 1/2
+     page 0 OPENs answered, lane:cycles in order: 6:6 0:7 2:8 4:9 7:10 1:11 3:12 5:13
+   FIGURE aligned_llr_low_cycles 0
+   FIGURE aligned_open_answer_cycles 15
+   BENCH PASS
+
+Every other run of the top bench passes on the patched RTL in the
+simulator, and the workload run reads ``llr_gsps`` 7.8703 on the slowest
+lane. Two development copies of ``release_peak`` without the one-word
+offsets (all eight lanes on one edge, with and without lanes 6 and 7 one
+block behind) pass too, with the longest answer 14 cycles.
+
+==========================================  ==============  ==============
+figure                                      release 1.3     fix
+==========================================  ==============  ==============
+cycles of ``llr_ready`` low                 15              0
+lanes with ``llr_ready`` low                4               none
+longest page-0 answer at an aligned start   18 cycles       13 cycles
+longest OPEN answer of the run              18 cycles       15 cycles
+verdict                                     BENCH FAIL      BENCH PASS
+==========================================  ==============  ==============
+
+6 Not covered
+=============
+
+The margin is thin. With the fix, the latest first admission of a page-0
+word in the run comes at k + 21 (lane 5 at start 3, answered at k + 13, its
+first line read waiting two cycles for pair 0), the last edge before
+``llr_ready`` falls. One more cycle of wait for pair 0, or a stage B wait
+among the eight OPENs, costs a cycle of ``llr_ready``. The probes also
+print ``line 0 reads waited 0`` for every lane, which does not match the
+waits that a trace of the lanes' read ports shows; the printed read waits are
+not used in this record. The figures come from seed 1; the
+run's timing does not depend on the seed, which sets only data.
