@@ -10,7 +10,10 @@ The architecture was checked against the requirements before design work by
 working concrete cases through it (R1 to R18), and its clock section was
 checked again against the budgets of release 1.0 (R19 to R23). A second pass over the same
 architecture added cases S1 to S6, and directed tests of the weaknesses left
-after RTL freeze added S7 to S9, each of which changed the RTL. Each finding below states the failing
+after RTL freeze added S7 to S9, each of which changed the RTL. The
+aligned-start case of release 1.4 added S10, and the review of its fix,
+given only the requirements, the specification and the change, added S11 to
+S15. Each finding below states the failing
 case, its severity, the fix now in the specification, the run or check that
 covers it, and the present outcome of that run. Section numbers refer to
 Tyree-HARQ specification. Bench runs are named as ``level/run``, the page
@@ -407,3 +410,70 @@ the slowest lane of the top.
      - ``top/grant_deadlines``
      - Failed on the frozen RTL. Passes with 54 cycles to spare at the
        shortest lead.
+   * - S10
+     - serious
+     - All eight lanes start a retransmission on the same ``clk_dem`` edge
+       at the ingress peak, behind earlier transmissions, with spills and
+       prefetches in flight. The eight OPENs of page 0 pass stage A one a
+       cycle, meet the write-back of their macro three places ahead, and
+       spill and prefetch reports go ahead of them, so the last answer
+       takes up to 18 cycles and ``llr_ready`` falls for 15 cycles on four
+       lanes.
+     - The lane pick passes over a lane whose request would read the macro
+       that stage C writes back, and lane requests on their first try go
+       ahead of the mover reports (5.2). The bound is stated in 3.2. The
+       change is a functional ECO of the routed top (14).
+     - ``top/aligned_retx``
+     - Failed on the release 1.3 RTL (15 cycles low, longest answer 18).
+       Passes on the patched RTL with none, every page-0 answer within 13
+       cycles. The margin is about one cycle (Run records, aligned_retx).
+   * - S11
+     - medium
+     - Review of the S10 fix: with the pipeline idle and the round-robin
+       pointer on an even lane, the first picks see no write-back and take
+       lanes 2j and 2j + 1, which share a macro, so the eighth OPEN meets a
+       stage B wait and is answered at k + 14.
+     - None in the RTL. Selecting the macro by lane bit 0 removes it but
+       moves half the descriptors between the macros, which made a trial
+       ECO touch 442 register inputs. The bound in 3.2 allows k + 14.
+     - ``top/aligned_retx``
+     - Every page-0 answer of the four aligned starts came within 13
+       cycles, each start from an even pointer.
+   * - S12
+     - medium
+     - Review of the S10 fix: a spill report that enters stage A among the
+       eight OPENs, after three operations on one macro, waits three cycles
+       in stage B, and the OPENs behind it are answered at up to k + 17.
+     - Lane requests on their first try go ahead of the mover reports, and
+       a report that has waited seven cycles goes first (5.2).
+     - ``top/aligned_retx``, ``top/beyond``
+     - Pass on the patched RTL; ``beyond``, whose retried OPENs hung an
+       earlier version that put every lane request ahead of the reports,
+       still passes.
+   * - S13
+     - medium
+     - Review of the S10 fix: three lanes that keep both queue entries full
+       on alternating macros can keep a fourth lane masked at every pick,
+       so it is never served (1,200 cycles in the reviewer's harness of the
+       module, at request rates far above a lane's page traffic).
+     - A lane passed over at four grants is exempt from the mask until it
+       is served (5.2).
+     - No bench run; a lane sends a few requests per page.
+     - Not run. The count bounds the pass-overs of each lane at four
+       grants by construction.
+   * - S14
+     - low
+     - Review of the S10 fix: the specification said that eight OPENs of
+       one edge alternate between the macros with no stage B wait, which
+       does not hold from an idle pipeline.
+     - The text of 5.2 states when a wait can remain.
+     - None
+     - Corrected.
+   * - S15
+     - low
+     - Review of the S10 fix: the words-waiting arithmetic of the bound in
+       3.2 did not follow from its own figures.
+     - 3.2 gives the first admission and the edge at which ``llr_ready``
+       falls as measured in ``top/aligned_retx`` and its traces.
+     - ``top/aligned_retx``
+     - Corrected.
