@@ -1343,12 +1343,19 @@ release_peak     every lane at the ingress peak in 512-word blocks, six lanes
                  opening new blocks (and their releases) while two open
                  retransmissions, release grants of decoded blocks beside
                  them: ``llr_ready`` never falls
+aligned_retx     every lane starts a retransmission of a three-page block on
+                 one ``clk_dem`` edge at the peak, directly behind a first
+                 transmission, with pages 1 and 2 aligned too and spills and
+                 prefetches in flight, four times: ``llr_ready`` never falls
+                 (``FIGURE aligned_llr_low_cycles``; release 1.4 patch)
 ===============  ==============================================================
 
 The workload runs model DDR inside the bound of section 6.2. The benches pass
 in Verilator, which the sign-off command uses, and in the simulator. They
 override no parameter, reach inside no instance, use no foreign calls and
-write no file.
+write no file. Built with the define ``LANE_PROBES``, which the sign-off
+command does not set, run ``aligned_retx`` also reads the lanes' page ports
+and head queues to print the OPEN answers of each aligned start.
 
 13.3 Coverage and mutants
 -------------------------
