@@ -14,11 +14,33 @@ protocols and registers are specified in Tyree-HARQ interface, and the
 design in Tyree-HARQ specification.
 
 Every figure below names the run that gave it. The notes describe release
-1.3. Both levels were built from a clean checkout of commit ``0ae2f0d`` by
-``make signoff``, which then ran the whole sign-off of the lane (run
-signoff_lane_10) and of the top (run signoff_top_8). The project's own
-checks (run own_checks) read the same routed databases. The lane of release
-1.3 is that of release 1.2, unchanged.
+1.4, whose top is release 1.3's routed top with one functional ECO
+(section 1.2). The lane is that of releases 1.2 and 1.3, unchanged. Figures
+of the top that the ECO did not change come from release 1.3's runs
+(signoff_lane_10, signoff_top_8, own_checks); those of the delivered top
+come from the ECO's whole sign-off (signoff_top_eco_1) and the own checks on
+its database (own_checks_eco).
+
+1.2 Changes in release 1.4
+--------------------------
+
+The ECO changes only the order in which the descriptor pipeline takes lane
+requests and mover reports (Tyree-HARQ specification, section 5.2). For the
+SoC:
+
+* Ports, pins, the outline, the floorplan, the power grid and the port
+  budgets are those of release 1.3. The LEF is unchanged, and the Liberty
+  views are written again from the ECO'd database.
+* When all eight lanes start a retransmission on the same ``clk_dem`` edge,
+  ``llr_ready`` stays high at the ingress peak, where release 1.3 dropped it
+  for up to 7 cycles on a lane. The margin is about one cycle.
+* The 59 registers that the ECO adds are outside the scan chains. The
+  chains, their ports and their order are unchanged, so the test program of
+  release 1.3 applies, and those registers are not observed in shift mode.
+* Flat setup at SS through the top's own paths is +5.0 ps (release 1.3:
+  +11.5 ps). The top's flip-flops arrive at up to 346.8 ps at SS (345.7 ps).
+* ``make handoff-eco`` writes the hand-off views of the ECO'd top to
+  ``build/handoff/harq_top_eco``.
 
 1.1 Outline
 -----------
