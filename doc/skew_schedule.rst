@@ -118,3 +118,10 @@ setup to the address and write paths into it.
 
 The descriptor and staging macros are not held to this allowance. Their
 clock pins see 341.8 to 352.3 ps at SS, 6.9 to 17.4 ps after the mean.
+
+The ECO of release 1.4 schedules no offset either. It hangs its 59 new
+registers on seven copies of leaf buffers of the ``clk_core`` tree, each on
+the same parent net as the leaf that it copies, so the tree's levels and
+the schedule are unchanged. In the ECO'd top the top's flip-flops come at up
+to 346.8 ps at SS, 10.8 ps after their mean, and the page-buffer SRAM clock
+pins within 13.7 ps of the mean (run own_checks_eco).
