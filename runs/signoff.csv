@@ -27,3 +27,18 @@ harq_top,setup_slack_ns,-0.051169
 harq_top,synth_cells,33413
 harq_top,timed_endpoints,45990
 harq_top,wire_length_um,1.31601e+06
+harq_top_eco,bench_aligned_llr_low_cycles,0
+harq_top_eco,bench_llr_gsps,7.8686
+harq_top_eco,cell_area_um2,8652.34
+harq_top_eco,core_area_um2,163006
+harq_top_eco,die_area_um2,164791
+harq_top_eco,excepted_endpoints,1028
+harq_top_eco,exceptions,13
+harq_top_eco,hold_slack_ns,-0.19682
+harq_top_eco,max_delays_ns,23.9714
+harq_top_eco,period_ns,0.941176
+harq_top_eco,power_mw,322.931
+harq_top_eco,setup_slack_ns,-0.051303
+harq_top_eco,synth_cells,35713
+harq_top_eco,timed_endpoints,46108
+harq_top_eco,wire_length_um,1.329e+06
