@@ -60,6 +60,12 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_top_8`_            harq_top    sign-off          -51.2     -394.0     -196.7   0         0         8,460.5
 `release_1_3`_              harq_lane   release (pass)    +41.4     0.0        +14.8    0         0         5,131.5
 `release_1_3`_              harq_top    release (fail)    -51.2     -394.0     -196.7   0         0         8,460.5
+`signoff_lane_11`_          harq_lane   sign-off (pass)   +41.4     0.0        +14.8    0         0         5,131.5
+`signoff_top_9`_            harq_top    sign-off          -51.2     -394.0     -196.7   0         0         8,460.5
+`top_eco_1`_                harq_top    ECO to GDS        +2.0      0.0        +15.9    not read  0         8,652.3
+`signoff_top_eco_1`_        harq_top    sign-off (ECO)    -51.3     -390.0     -196.8   0         0         8,652.3
+`release_1_4`_              harq_lane   release (pass)    +41.4     0.0        +14.8    0         0         5,131.5
+`release_1_4`_              harq_top    release (fail)    -51.2     -394.0     -196.7   0         0         8,460.5
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -103,6 +109,11 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_10: signoff_lane_10.rst
 .. _signoff_top_8: signoff_top_8.rst
 .. _release_1_3: release_1_3.rst
+.. _signoff_lane_11: release_1_4.rst
+.. _signoff_top_9: release_1_4.rst
+.. _top_eco_1: top_eco_1.rst
+.. _signoff_top_eco_1: release_1_4.rst
+.. _release_1_4: release_1_4.rst
 
 The lane quantizer count was chosen from trial syntheses, recorded in
 `lane_quantizers <lane_quantizers.rst>`_.
@@ -115,3 +126,8 @@ that they led to, are recorded in `bench_weaknesses_top
 The project's own checks of the targets that the sign-off command does not
 measure, on the build that signoff_lane_6 and signoff_top_4 read, are
 recorded in `own_checks <own_checks.rst>`_.
+
+The aligned retransmission case of release 1.4, its cause and the fix are
+recorded in `aligned_retx <aligned_retx.rst>`_, the surviving mutants of the
+top's draw in `mutants_top <mutants_top.rst>`_, and the releases before 1.4
+in `releases <releases.rst>`_.
