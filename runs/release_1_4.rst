@@ -23,7 +23,7 @@ signoff_top_9          harq_top         ``f5135ba``  SIGNOFF OPEN, 27 passed, sl
 signoff_top_eco_1      harq_top_eco     ``a64b515``  SIGNOFF OPEN, 28 passed, slack open
 release_1_4 (lane)     harq_lane        ``964e507``  SIGNOFF PASS, 27 passed
 release_1_4 (top)      harq_top         ``964e507``  SIGNOFF FAIL on slack alone, 28 passed, record 16 of 16
-release_1_4 (ECO)      harq_top_eco     not run     not made at this landing
+release_1_4 (ECO)      harq_top_eco     ``2dcbd5e``  SIGNOFF FAIL: slack (the tool: rows), and mutants and DRC could not run (disk full); run again
 =====================  ===============  ==========  ===================================
 
 The lock check reads N/A in these runs, because the clone stands outside the
@@ -122,3 +122,23 @@ target, which counts the 59 new registers outside the chains:
    SCAN PASS harq_top
    XCHECK PASS harq_top
    CHECKS FAIL: check-floorplan-final
+
+6 Release run of the ECO'd top
+==============================
+
+The first release run of ``harq_top_eco`` (``make release-eco`` at commit
+``2dcbd5e``) ended SIGNOFF FAIL. Slack failed on the seven ``tool:`` items
+alone, as the release bar requires, and the record check passed (17 of 17).
+Two checks could not run, because the machine's disk filled up during the
+run, and a check that cannot run fails:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 1882 s
+           error run: deck.drc left no readable report in $report: no element found: line 7597, column 14
+   ERROR mutants      0 of 1 items passed, 2162 s
+           error run: signoff itself failed (OSError(28, 'No space left on device'))
+   SIGNOFF FAIL harq_top_eco (not signed off): 27 passed; failed: mutants, drc, slack; not applicable: lock, antenna, rebuilt, faults
+
+The old trial build folders were removed and the run was started again at
+the same commit.

@@ -197,8 +197,8 @@ FAIL on the ``tool:`` rows of the llr ports, and the top's flip-flops came at
 up to 411.1 ps. Its runs are ``signoff_lane_6``, ``signoff_top_4`` and
 ``release_1``.
 
-Closed since RTL freeze
------------------------
+Closed from RTL freeze to release 1.3
+-------------------------------------
 
 - Both levels are built on the outline fixed at RTL freeze, and both die
   area goals are met. The lane fills 59.4% of its core with a hold repair
