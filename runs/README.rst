@@ -68,6 +68,8 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `release_1_4`_              harq_top    release (fail)    -51.2     -394.0     -196.7   0         0         8,460.5
 `release_1_4`_              harq_top    release (ECO,     -51.3     -390.0     -196.8   0         not read  8,652.3
                                         fail, disk full)
+`release_1_4`_              harq_top    release (ECO,     -51.3     -390.0     -196.8   0         0         8,652.3
+                                        fail)
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst

@@ -23,7 +23,7 @@ signoff_top_9          harq_top         ``f5135ba``  SIGNOFF OPEN, 27 passed, sl
 signoff_top_eco_1      harq_top_eco     ``a64b515``  SIGNOFF OPEN, 28 passed, slack open
 release_1_4 (lane)     harq_lane        ``964e507``  SIGNOFF PASS, 27 passed
 release_1_4 (top)      harq_top         ``964e507``  SIGNOFF FAIL on slack alone, 28 passed, record 16 of 16
-release_1_4 (ECO)      harq_top_eco     ``2dcbd5e``  SIGNOFF FAIL: slack (the tool: rows), and mutants and DRC could not run (disk full); run again
+release_1_4 (ECO)      harq_top_eco     ``2dcbd5e``  SIGNOFF FAIL on slack alone, 29 passed (a first run failed on a full disk)
 =====================  ===============  ==========  ===================================
 
 The lock check reads N/A in these runs, because the clone stands outside the
@@ -140,5 +140,12 @@ run, and a check that cannot run fails:
            error run: signoff itself failed (OSError(28, 'No space left on device'))
    SIGNOFF FAIL harq_top_eco (not signed off): 27 passed; failed: mutants, drc, slack; not applicable: lock, antenna, rebuilt, faults
 
-The old trial build folders were removed and the run was started again at
-the same commit.
+The old trial build folders were removed and the run was made again at the
+same commit. It ended SIGNOFF FAIL on slack alone, the seven ``tool:`` items
+of the llr ports, with every other check passed, as the release runs of the
+release 1.3 top:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 42 items passed, 284 s
+   SIGNOFF FAIL harq_top_eco (not signed off): 29 passed; failed: slack; not applicable: lock, antenna, rebuilt, faults

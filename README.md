@@ -34,10 +34,9 @@ the sources, resynthesizes the top and edits release 1.3's routed database
 PASS. The release 1.3 top and the ECO'd top end SIGNOFF OPEN, with only the
 `tool:` rows of the llr ports open, as in every release. The ECO'd top also
 misses one own check: its 59 new registers are outside the scan chains.
-The lane's release run gives SIGNOFF PASS and the release 1.3 top's SIGNOFF
-FAIL on the `tool:` rows alone. The ECO's first release run ended SIGNOFF
-FAIL with its DRC and mutant checks unable to run, because the disk filled
-up, and is being run again (`runs/release_1_4.rst`).
+The lane's release run gives SIGNOFF PASS, and the release runs of the
+release 1.3 top and of the ECO'd top SIGNOFF FAIL on the `tool:` rows alone
+(a first ECO release run failed on a full disk; `runs/release_1_4.rst`).
 
 The figures below are those of the ECO'd top, the delivered database, from
 its whole sign-off (`signoff_top_eco_1`) and the own checks on it
