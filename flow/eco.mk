@@ -224,7 +224,7 @@ handoff-eco: $(ECO_HANDOFF)/manifest.txt
 # -----------------------------------------------------------------------------
 # Layout picture of the ECO'd top
 # -----------------------------------------------------------------------------
-doc/figures/harq_top_eco.png: $(ECO)/final.gds flow/picture.py
-	$(call picture,$<,900)
+doc/figures/harq_top_eco.png: $(ECO)/final.gds $(ECO)/final.def $(MACRO_LEFS) $(LANE)/harq_lane.lef flow/picture.py
+	$(call picture,$<,$(ECO)/final.def,$(MACRO_LEFS) $(LANE)/harq_lane.lef,harq_top after the release 1.4 ECO)
 
 pictures: doc/figures/harq_top_eco.png

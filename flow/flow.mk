@@ -305,17 +305,25 @@ gds:   $(LANE)/final.gds $(TOP)/final.gds
 # -----------------------------------------------------------------------------
 # Layout pictures
 # -----------------------------------------------------------------------------
+# Floorplan and placement of a level: cells, macros, lanes, keep-out and
+# pins, without wires. PICTURE_RUN names the build in the picture, so it must
+# be given (for example PICTURE_RUN=release_1_4).
+PICTURE_WIDTH ?= 1200
+
 define picture
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN must name the build that $@ is drawn from))
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(1) -rd width=$(2) -rd out=$@ > $(BUILD)/$(notdir $@).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(notdir $@).log; exit 1; }
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(1) -rd def_file=$(2) -rd lef_files="$(3)" \
+	  -rd title="$(4), $(PICTURE_RUN) build" -rd width=$(PICTURE_WIDTH) -rd out=$@ \
+	  > $(BUILD)/$(notdir $@).log 2>&1 || { tail -20 $(BUILD)/$(notdir $@).log; exit 1; }
+	@tail -1 $(BUILD)/$(notdir $@).log
 endef
 
-doc/figures/harq_lane.png: $(LANE)/final.gds flow/picture.py
-	$(call picture,$<,600)
+doc/figures/harq_lane.png: $(LANE)/final.gds $(LANE)/final.def flow/picture.py
+	$(call picture,$<,$(LANE)/final.def,,harq_lane)
 
-doc/figures/harq_top.png: $(TOP)/final.gds flow/picture.py
-	$(call picture,$<,900)
+doc/figures/harq_top.png: $(TOP)/final.gds $(TOP)/final.def $(MACRO_LEFS) $(LANE)/harq_lane.lef flow/picture.py
+	$(call picture,$<,$(TOP)/final.def,$(MACRO_LEFS) $(LANE)/harq_lane.lef,harq_top of release 1.3)
 
 .PHONY: views pictures
 views:    abstract
