@@ -74,7 +74,7 @@ ECO_LAYOUT_INPUTS := $(FLOW_SCRIPTS) flow/harq_top.cfg.tcl constraints/harq_top.
                      tools/layout_hooks.tcl
 ECO_LAYOUT := $(REPAIR_CORNERS) FLOW_RESULTS=$(ECO)
 
-$(ECO)/1_function.stamp: $(ECO_START) $(ECO)/cones.tcl $(ECO)/scan_synth.v flow/eco_function.tcl flow/eco_patch.tcl \
+$(ECO)/1_function.stamp: $(ECO_START) $(ECO)/cones.tcl $(ECO)/scan_synth.v flow/eco_function.tcl flow/eco_patch.tcl flow/eco_scan.tcl \
                         $(ECO_HOOKS) $(ECO_LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(ECO)/1_function.odb: $(ECO)/1_function.stamp
@@ -126,9 +126,9 @@ $(ECO)/equivalence.pass: $(ECO)/final.def $(ECO)/synth.v tools/tools.mk scripts/
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: eco eco-equivalence signoff-eco
-# The scan chains stay as routed, so the ECO keeps the frozen top's order.
-$(ECO)/scan_order.txt: $(BUILD)/harq_top/scan_order.txt
-	cp $< $@
+# The patch stage stitches the new scan flip-flops into the routed chains and
+# writes the order that it traces from the database.
+$(ECO)/scan_order.txt $(ECO)/scan_chains.tsv: $(ECO)/1_function.odb ;
 
 eco: $(ECO)/final.def $(ECO)/final.gds $(ECO)/frozen.toml $(ECO)/scan_order.txt
 	@cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) \

@@ -466,6 +466,16 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+
+# -----------------------------------------------------------------------------
+# Scan flip-flops and chains
+# -----------------------------------------------------------------------------
+# The new registers become scan flip-flops only once the patch is placed and
+# repaired as without scan. The lane pick path through the patch closes
+# within a few ps, and an earlier swap changed the patch's placement and
+# repair enough to leave it 11.5 ps short.
+source $flow_dir/eco_scan.tcl
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/1_function_congestion_repair.rpt
 
@@ -498,4 +508,6 @@ if {[info exists rewired]} {
   puts $channel "pins rewired      $rewired"
 }
 puts $channel "nets routed again $rerouted"
+puts $channel "scan flip-flops   [llength $stitched]"
+puts $channel "scan wire added   [format %.1f $scan_wire] um"
 close $channel

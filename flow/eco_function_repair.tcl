@@ -108,6 +108,20 @@ foreach net [$block getNets] {
   lappend held_nets $net
 }
 
+# The pins of every net that the repair may change, to count the nets that
+# it leaves to the router.
+proc net_pin_list {net} {
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] {}
+}
+foreach net [dict keys $patch_nets] {
+  dict set net_pins [$net getName] [net_pin_list $net]
+}
+
 remove_fillers
 if {[info commands ::hook_repair_routed] ne ""} {
   flow_hook repair_routed $setup_target $hold_target
@@ -174,6 +188,21 @@ puts "ECO threshold swaps on short paths: [dict size $swapped]"
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# The router draws again every net that the repair made or whose pins it
+# changed.
+set repair_rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set name [$net getName]
+  if {![dict exists $net_pins $name]} {
+    incr repair_rerouted
+  } elseif {[dict exists $patch_nets $net] && [dict get $net_pins $name] ne [net_pin_list $net]} {
+    incr repair_rerouted
+  }
+}
+
 detailed_route -output_drc $results/2_repair_drc.rpt -verbose 1
 flow_hook post_route
 routed_parasitics $results/2_repair.spef
@@ -218,11 +247,29 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $start] - [dict size $present]}]
 
+set patch_figures {}
+set channel [open $results/1_function.rpt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(nets routed again|scan flip-flops|scan wire added)\s+([\d.]+)} $line -> label value]} {
+    dict set patch_figures $label $value
+  }
+}
+close $channel
+foreach label {"nets routed again" "scan flip-flops" "scan wire added"} {
+  if {![dict exists $patch_figures $label]} {
+    error "1_function.rpt has no line '$label'"
+  }
+}
+
 set channel [open $results/eco.rpt w]
 puts $channel [format "%-28s %s" "cells added" $added]
 puts $channel [format "%-28s %s" "cells removed" $removed]
 puts $channel [format "%-28s %s" "start cells resized" $resized]
 puts $channel [format "%-28s %s" "start cells moved" $moved]
+puts $channel [format "%-28s %s in the patch, %s in the repair" "nets routed again" \
+  [dict get $patch_figures "nets routed again"] $repair_rerouted]
+puts $channel [format "%-28s %s" "new scan flip-flops" [dict get $patch_figures "scan flip-flops"]]
+puts $channel [format "%-28s %s um" "scan wire added" [dict get $patch_figures "scan wire added"]]
 foreach name $corners {
   foreach {label key} {"worst setup" setup "total negative setup" tns "worst hold" hold} {
     puts $channel [format "%-28s %9.1f ps before repair, %9.1f ps after" "$label at $name" \
