@@ -34,9 +34,10 @@ SoC:
 * When all eight lanes start a retransmission on the same ``clk_dem`` edge,
   ``llr_ready`` stays high at the ingress peak, where release 1.3 dropped it
   for up to 7 cycles on a lane. The margin is about one cycle.
-* The 59 registers that the ECO adds are outside the scan chains. The
-  chains, their ports and their order are unchanged, so the test program of
-  release 1.3 applies, and those registers are not observed in shift mode.
+* The 59 registers that the ECO adds are scan flip-flops on the top's own
+  ``clk_core`` chains (section 6). The ports are unchanged, but four chains
+  are longer and their order changed, so the test program must be generated
+  again from the ECO's scan order.
 * Flat setup at SS through the top's own paths is +5.0 ps (release 1.3:
   +11.5 ps). The top's flip-flops arrive at up to 346.8 ps at SS (345.7 ps).
 * ``make handoff-eco`` writes the hand-off views of the ECO'd top to
@@ -289,11 +290,13 @@ must allow for it.
 6 Scan
 ==============================================================================
 
-The block has 74 scan chains with 67,712 flip-flops in all. Each chain holds
+The block has 74 scan chains with 67,771 flip-flops in all. Each chain holds
 the flip-flops of one clock, so no chain crosses clocks and no lockup latch
 is needed. The reset synchronizers and the first stages of the other
 synchronizers are on no chain, and at the top the second stages stay off
-too. The chains in the routed databases are listed below (run own_checks).
+too. The chains of the ECO'd top are listed below (run top_eco_2). The 59
+flip-flops that the ECO adds sit in chains 68 to 71, and the order of every
+chain is in the ECO's ``scan_order.txt``.
 
 ===================================  ===========  ========  ==========  ==============
 ``scan_in`` and ``scan_out`` bits    level        clock     chains      length
@@ -302,10 +305,12 @@ too. The chains in the routed databases are listed below (run own_checks).
 8i + 2 to 8i + 7                     harq_lane    clk_core  48          1,015 each
 64                                   harq_top     clk_fab   1           89
 65                                   harq_top     clk_axi   1           297
-66 to 73                             harq_top     clk_core  8           1,028 or 1,029
+66, 67, 72 and 73                    harq_top     clk_core  4           1,028 or 1,029
+68                                   harq_top     clk_core  1           1,030
+69 to 71                             harq_top     clk_core  3           1,048 each
 ===================================  ===========  ========  ==========  ==============
 
-Shift runs at 100 MHz on every clock, so the longest chain loads in 10.29
+Shift runs at 100 MHz on every clock, so the longest chain loads in 10.48
 us. ``scan_en`` is held static, at 1 in the ``shift`` mode and at 0 in the
 functional mode, and is never timed. It also drives the clock gates' test
 enable, and it reaches every scan flip-flop through a buffer tree that meets
@@ -313,7 +318,8 @@ the slew and fanout limits, so the tester must hold it stable for one shift
 period (10 ns) before the first shift edge and after the last. The scan
 ports are budgeted at 40% of their chain's clock period for input and for
 output delay. The project's scan simulation shifted every chain in order
-through the top's ports (run own_checks).
+through the top's ports, on release 1.3's top (run own_checks) and on the
+ECO'd top (run top_eco_2).
 
 ==============================================================================
 7 Port budgets

@@ -1214,7 +1214,10 @@ lockup latch is needed. A lane has 8 chains (6,400 flip-flops at most) and
 the top's own logic 10, so the top has 8 x 8 + 10 = 74 chains. The lane's
 chains reach top-level ports directly, lane i on chain bits ``8i`` to
 ``8i + 7`` and the top's own chains on bits 64 to 73. The number of chains of
-each domain follows the flip-flop count of the first synthesis.
+each domain follows the flip-flop count of the first synthesis. The chains of
+one clock are stitched to equal length, one flip-flop apart, and the longest
+sets the shift time. A later ECO may lengthen a chain to at most 2% over the
+shortest chain of its clock.
 
 ``scan_en`` also drives the clock gates' test enable. It is held constant in
 each mode and is untimed, so its nets get a buffer tree that meets the slew
@@ -1504,8 +1507,11 @@ stage runs as follows:
   nearest leaf net of their clock's tree, or, where that leaf would pass 30
   sinks, on a copy of its buffer on the same parent net placed among up to
   16 of them. Changed nets are routed incrementally.
-* Setup, slew and hold are repaired on global routes and again on extracted
-  wires, with start cells held. Gates on paths still within 15 ps of setup
+* Setup, slew and hold are repaired on global routes. The new registers
+  then become scan flip-flops of the same size and threshold (section 14.3),
+  and the changed nets are routed.
+* Setup, slew and hold are repaired again on extracted wires, with start
+  cells held. Gates on paths still within 15 ps of setup
   take the fastest threshold of the same footprint, which moves no cell and
   no wire. Capturing flip-flops and hold buffers keep theirs.
 * Fill, DEF, netlist, parasitics and GDS are written as for the base levels.
@@ -1518,11 +1524,25 @@ listed exceptions, and netlist, logic and layers are not kept because the
 function changes. Its goals are no cycle of ``llr_ready`` low in the
 aligned run and no start cell moved.
 
-14.3 Limits of the ECO
-----------------------
+14.3 Scan of the new registers
+------------------------------
 
-The 59 new registers are plain flip-flops outside the scan chains, since
-restitching the routed chains would move start cells and wires. Scan shift
-through every chain is unchanged, and those registers are not observed in
-the shift mode. The floorplan check's scan target, which counts the top's
-flip-flops outside the chains, fails on them.
+Every new register is stitched into a chain of its own clock, between two
+flip-flops that follow each other on that chain. The registers are taken
+one at a time, cheapest first: each step puts the register into the link
+that adds the least Manhattan scan wire, and the two links that it makes
+are open to the registers still waiting. A chain that has reached the limit
+of section 12 takes no more. The new flip-flop takes the scan input net of
+the next one, with any hold buffers on it, and its own output drives the
+next one's scan input, so only the nets of those links change and no start
+cell moves. Scan enable comes from the nearest net of its buffer tree.
+
+The swap waits until the patch is placed and repaired on global routes.
+Swapped before the placement, the wider cells and the new scan loads
+changed the patch's placement and repair, and the lane pick path (section
+5.2) ended 1.3 to 11.5 ps short at SS.
+
+The stage traces the chains from the database after the stitch and writes
+the scan order from that trace. The scan order of the ECO'd top therefore
+differs from release 1.3's in the chains that took new flip-flops, and the
+test program must be generated again from it.
