@@ -70,6 +70,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
                                         fail, disk full)
 `release_1_4`_              harq_top    release (ECO,     -51.3     -390.0     -196.8   0         0         8,652.3
                                         fail)
+`top_eco_2`_                harq_top    ECO to GDS        +2.1      0.0        +14.1    not read  0         8,660.0
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -116,6 +117,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_11: release_1_4.rst
 .. _signoff_top_9: release_1_4.rst
 .. _top_eco_1: top_eco_1.rst
+.. _top_eco_2: top_eco_2.rst
 .. _signoff_top_eco_1: release_1_4.rst
 .. _release_1_4: release_1_4.rst
 
