@@ -714,6 +714,8 @@ module harq_top_tb;
           stress_lane(lane);
         end else if (test_name == "page_races") begin
           race_lane(lane);
+        end else if (test_name == "random") begin
+          random_lane(lane);
         end else begin
           run_script(lane);
         end
@@ -2241,6 +2243,542 @@ module harq_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // random: traffic, grants, DDR latencies, registers and resets from +seed
+  // --------------------------------------------------------------------------
+  // Each lane mixes new blocks and retransmissions of the blocks it holds.
+  // A retransmission is granted at least RANDOM_LEAD_MIN cycles ahead of a
+  // deadline that its first word never precedes, and only once the block's
+  // previous transmission has been decoded, because an OPEN clears grant
+  // pending. The traffic therefore stays inside the DDR bound, and a late
+  // page is allowed only for grants that a clk_axi reset may have cut.
+  localparam int RANDOM_LEAD_MIN  = 1150;
+  localparam int RANDOM_LEAD_MAX  = 2600;
+  localparam int RANDOM_RESET_MIN = 400;
+  localparam int RANDOM_RESET_MAX = 4000;
+
+  typedef struct {
+    int process_id;
+    bit combine;
+    int length;
+    int idle_percent;
+    int previous;
+    int grant_ahead;
+    int lead;
+    int pages;
+    int release_pages;
+    bit release_after;
+  } random_entry_t;
+
+  random_entry_t random_plan [LANES][$];
+  draw_stream    random_draws [LANES];
+  longint        random_last_serial [LANES][$];
+  int            random_epoch [LANES][$];
+  longint        random_granted_at [LANES][$];
+  longint        random_opened_at [LANES][$];
+  int            random_deadline [LANES][$];
+  longint        random_reset_at [LANES];
+  bit            random_stop;
+  longint        random_cycle;
+  int            random_core_resets;
+  int            random_grant_resets [LANES][$];
+  bit            random_resets_done;
+  bit            random_ahb_pause;
+  bit            random_watch;
+  longint        random_axi_from;
+  longint        random_axi_to;
+  int            random_low_water;
+  bit            random_low_water_unsure;
+  logic [15:0]   random_bank1 [LANES][CODEWORDS];
+  int            random_aborts_base [LANES];
+
+  // cycles of clk_core that no reset restarts, unlike TIME
+  always @(posedge clk_core) begin
+    random_cycle <= random_cycle + 1;
+  end
+
+  always @(posedge clk_fab) begin
+    if (random_watch && !rst_fab_n && ahb_hreadyout === 1'b1) begin
+      fail("ahb_hreadyout high while rst_fab_n is asserted");
+    end
+  end
+
+  // Transmissions of a lane: a new block on an unused process, or a
+  // retransmission of a held block, the previous entry's block avoided.
+  function automatic void random_make_plan(int lane);
+    draw_stream    draws;
+    int            entries;
+    int            hold;
+    int            unused [$];
+    int            held [$];
+    int            retransmissions [16];
+    int            longest [16];
+    int            last_entry [16];
+    random_entry_t entry;
+
+    draws   = random_draws[lane];
+    entries = draws.range(5, 8);
+    hold    = draws.range(1, 3);
+    for (int process_id = 0; process_id < 16; process_id++) begin
+      unused.push_back(process_id);
+    end
+    random_plan[lane].delete();
+    for (int e = 0; e < entries; e++) begin
+      int  choices [$];
+      bit  retransmit;
+      entry = '{0, 0, 0, 0, -1, 0, 0, 0, 4, 0};
+      foreach (held[i]) begin
+        if (last_entry[held[i]] != e - 1 || held.size() == 1 && unused.size() == 0) begin
+          choices.push_back(held[i]);
+        end
+      end
+      retransmit = choices.size() > 0 && (held.size() >= hold || unused.size() == 0 || draws.range(0, 1) == 1);
+      entry.length       = draws.range(1, 4 * WORDS_PER_PAGE);
+      entry.idle_percent = draws.range(0, 20);
+      if (retransmit) begin
+        int process_id;
+        process_id            = choices[draws.range(0, choices.size() - 1)];
+        entry.process_id      = process_id;
+        entry.combine         = 1;
+        entry.previous        = last_entry[process_id];
+        entry.grant_ahead     = draws.range(0, 2);
+        entry.lead            = draws.range(RANDOM_LEAD_MIN, RANDOM_LEAD_MAX);
+        entry.pages           = draws.range((longest[process_id] + WORDS_PER_PAGE - 1) / WORDS_PER_PAGE, 7);
+        retransmissions[process_id]--;
+        if (retransmissions[process_id] == 0) begin
+          entry.release_after = 1;
+          entry.release_pages = draws.range(4, 7);
+          foreach (held[i]) begin
+            if (held[i] == process_id) begin
+              held.delete(i);
+              break;
+            end
+          end
+        end
+        if (entry.length > longest[process_id]) begin
+          longest[process_id] = entry.length;
+        end
+      end else begin
+        int pick;
+        pick             = draws.range(0, unused.size() - 1);
+        entry.process_id = unused[pick];
+        unused.delete(pick);
+        retransmissions[entry.process_id] = draws.range(1, 2);
+        longest[entry.process_id]         = entry.length;
+        held.push_back(entry.process_id);
+      end
+      last_entry[entry.process_id] = e;
+      random_plan[lane].push_back(entry);
+    end
+  endfunction
+
+  // Every word of an entry decoded, or cut by a reset since it was queued.
+  function automatic bit random_done(int lane, int e, bit cut_counts);
+    lane_board board;
+    longint    last;
+    board = boards[lane];
+    if (e >= random_last_serial[lane].size()) begin
+      return 0;
+    end
+    if (cut_counts && board.epoch > random_epoch[lane][e]) begin
+      return 1;
+    end
+    last = random_last_serial[lane][e];
+    return (board.to_send.size() == 0 || board.to_send[0].serial > last)
+           && (board.sent.size() == 0 || board.sent[0].serial > last);
+  endfunction
+
+  // The grant goes in at a drawn place behind the one on the bus.
+  task automatic random_grant(int lane, int process_id, int kind, int pages, int deadline);
+    grant_item_t item;
+    int          place;
+    item.data = grant_data(deadline, lane, process_id, kind, pages);
+    place     = random_draws[lane].range(1, grant_queue.size() > 0 ? grant_queue.size() : 1);
+    if (place >= grant_queue.size()) begin
+      grant_queue.push_back(item);
+    end else begin
+      grant_queue.insert(place, item);
+    end
+  endtask
+
+  function automatic bit random_grant_due(int lane, int j, int now_entry);
+    random_entry_t entry;
+    if (j >= random_plan[lane].size()) begin
+      return 0;
+    end
+    entry = random_plan[lane][j];
+    return entry.combine && random_granted_at[lane][j] < 0 && j - entry.grant_ahead <= now_entry
+           && entry.previous < now_entry && random_done(lane, entry.previous, 1);
+  endfunction
+
+  task automatic random_issue_grant(int lane, int j);
+    random_entry_t entry;
+    entry                      = random_plan[lane][j];
+    random_deadline[lane][j]   = deadline_in(entry.lead);
+    random_granted_at[lane][j] = random_cycle;
+    random_grant_resets[lane][j] = random_core_resets;
+    random_grant(lane, entry.process_id, GRANT_PREFETCH, entry.pages, random_deadline[lane][j]);
+  endtask
+
+  task automatic random_lane(int lane);
+    lane_board board;
+    int        entries;
+    board   = boards[lane];
+    entries = random_plan[lane].size();
+    random_last_serial[lane].delete();
+    random_epoch[lane].delete();
+    random_granted_at[lane].delete();
+    random_grant_resets[lane].delete();
+    random_opened_at[lane].delete();
+    random_deadline[lane].delete();
+    for (int e = 0; e < entries; e++) begin
+      random_granted_at[lane].push_back(-1);
+      random_grant_resets[lane].push_back(0);
+      random_opened_at[lane].push_back(-1);
+      random_deadline[lane].push_back(0);
+    end
+
+    fork
+      // transmissions, each held back until its grant's deadline
+      begin
+        for (int e = 0; e < entries; e++) begin
+          random_entry_t entry;
+          entry = random_plan[lane][e];
+          while (1) begin
+            for (int j = e; j <= e + 2; j++) begin
+              if (random_grant_due(lane, j, e)) begin
+                random_issue_grant(lane, j);
+              end
+            end
+            if (!entry.combine || random_granted_at[lane][e] >= 0) begin
+              break;
+            end
+            @(posedge clk_core);
+          end
+          while (entry.combine && random_grant_resets[lane][e] == random_core_resets
+                 && core_time + longint'(real'(board.to_send.size()) * core_per_word) < longint'(random_deadline[lane][e])) begin
+            @(posedge clk_core);
+          end
+          while (board.to_send.size() > 4) begin
+            @(posedge clk_core);
+          end
+          board.idle_percent = entry.idle_percent;
+          board.queue_transmission(entry.process_id, entry.combine, entry.length);
+          random_last_serial[lane].push_back(board.queued);
+          random_epoch[lane].push_back(board.epoch);
+          random_opened_at[lane][e] = random_cycle;
+        end
+
+        // a reset after the last entry leaves words to be dropped at the next one
+        while (board.to_send.size() > 0) begin
+          @(posedge clk_core);
+        end
+        while (!random_resets_done && !random_stop) begin
+          @(posedge clk_core);
+        end
+        if (random_reset_at[lane] >= random_opened_at[lane][entries - 1]) begin
+          board.queue_transmission(15, 0, random_draws[lane].range(1, 64));
+        end
+      end
+
+      // release after the last retransmission is decoded
+      begin
+        for (int e = 0; e < entries; e++) begin
+          if (random_plan[lane][e].release_after) begin
+            while (!random_done(lane, e, 0) && !random_stop) begin
+              @(posedge clk_core);
+            end
+            if (!random_stop) begin
+              random_grant(lane, random_plan[lane][e].process_id, GRANT_RELEASE,
+                           random_plan[lane][e].release_pages, deadline_in(0));
+            end
+          end
+        end
+      end
+    join
+    scripts_done++;
+  endtask
+
+  // Register accesses while the traffic runs. Writes go to SPILL_LOW_WATER
+  // and to codebook bank 1, which no page uses.
+  task automatic random_register_access(draw_stream draws);
+    logic [31:0] data;
+    int          status;
+    int          lane;
+    int          k;
+    int          value;
+    case (draws.range(0, 5))
+      0: begin
+        u_ahb.access(0, REG_ID, '0, data, status);
+        if (status == 0 && data !== ID_VALUE) begin
+          fail($sformatf("ID reads %h", data));
+        end
+      end
+      1: begin
+        longint earliest;
+        earliest = core_time;
+        u_ahb.access(0, REG_TIME, '0, data, status);
+        if (status == 0 && (longint'(data) < earliest - 8 || longint'(data) > core_time)) begin
+          fail($sformatf("TIME %0d, bench counted %0d to %0d cycles", data, earliest, core_time));
+        end
+      end
+      2: begin
+        lane = draws.range(0, LANES - 1);
+        k    = draws.range(0, CODEWORDS - 1);
+        u_ahb.access(0, lane_reg(lane, LANE_BANK0 + k), '0, data, status);
+        if (status == 0 && data !== {16'd0, boards[lane].books[0][k]}) begin
+          fail($sformatf("lane %0d bank 0 codeword %0d reads %h", lane, k, data));
+        end
+      end
+      3: begin
+        lane  = draws.range(0, LANES - 1);
+        k     = draws.range(0, CODEWORDS - 1);
+        value = draws.range(0, 65535);
+        u_ahb.access(1, lane_reg(lane, LANE_BANK1 + k), 32'(value), data, status);
+        u_ahb.access(0, lane_reg(lane, LANE_BANK1 + k), '0, data, status);
+        if (status == 0) begin
+          if (data !== {16'd0, 16'(value)} && data !== {16'd0, random_bank1[lane][k]}) begin
+            fail($sformatf("lane %0d bank 1 codeword %0d reads %h after writing %h", lane, k, data, value));
+          end
+          random_bank1[lane][k] = data[15:0];
+        end
+      end
+      4: begin
+        value = draws.range(48, FRAMES);
+        u_ahb.access(1, REG_LOW_WATER, 32'(value), data, status);
+        random_low_water_unsure |= status != 0 || random_low_water != value;
+        random_low_water         = value;
+      end
+      default: begin
+        u_ahb.access(0, REG_LOW_WATER, '0, data, status);
+        if (status == 0) begin
+          if (!random_low_water_unsure && data != random_low_water) begin
+            fail($sformatf("SPILL_LOW_WATER reads %0d, expected %0d", data, random_low_water));
+          end
+          random_low_water        = data;
+          random_low_water_unsure = 0;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic random_core_reset(draw_stream draws);
+    assert_core_reset();
+    random_core_resets++;
+    model_core_reset();
+    ddr_zero_strobe_ok = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      words_out_base[lane]     = boards[lane].words_out;
+      random_aborts_base[lane] = boards[lane].aborts;
+      for (int k = 0; k < CODEWORDS; k++) begin
+        random_bank1[lane][k] = '0;
+      end
+    end
+    cycles(draws.range(4, 40));
+    @(negedge clk_core);
+    rst_core_n             = 1'b1;
+    core_in_reset          = 0;
+    grant_ready_low_cycles = 0;
+    grant_watch            = 1;
+    // Codebooks of two drawn lanes only, to keep the run short. The other
+    // lanes quantize with the all-zero book that the reset leaves.
+    wait_init();
+    reg_expect(REG_CTRL, 32'h1, "CTRL after rst_core_n");
+    reg_expect(REG_DDR_BASE_LO, 32'd0, "DDR_BASE_LO after rst_core_n");
+    reg_expect(REG_LOW_WATER, 32'd48, "SPILL_LOW_WATER after rst_core_n");
+    reg_write(REG_DDR_BASE_LO, DDR_BASE[31:0]);
+    reg_write(REG_DDR_BASE_HI, {24'd0, DDR_BASE[39:32]});
+    random_low_water        = draws.range(48, FRAMES);
+    random_low_water_unsure = 0;
+    reg_write(REG_LOW_WATER, random_low_water);
+    for (int i = 0; i < 2; i++) begin
+      write_codebook(draws.range(0, LANES - 1), 0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      enable_lane(lane, 0);
+    end
+    if (grant_ready_low_cycles < 256) begin
+      fail($sformatf("grant_ready rose %0d cycles after rst_core_n, before the descriptor clear",
+                     grant_ready_low_cycles));
+    end
+  endtask
+
+  task automatic random_dem_reset(draw_stream draws);
+    assert_dem_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      boards[lane].reset_begin(2);
+      boards[lane].to_send.delete();
+    end
+    repeat (draws.range(2, 20)) @(posedge clk_dem);
+    @(negedge clk_dem);
+    rst_dem_n = 1'b1;
+  endtask
+
+  task automatic random_axi_reset(draw_stream draws);
+    assert_axi_reset();
+    random_axi_from = random_cycle;
+    repeat (draws.range(2, 20)) @(posedge clk_axi);
+    @(negedge clk_axi);
+    rst_axi_n     = 1'b1;
+    random_axi_to = random_cycle;
+  endtask
+
+  // Asserted while an access is under way where one comes in time, and an
+  // access follows in the first cycle after.
+  task automatic random_fab_reset(draw_stream draws);
+    logic [31:0] data;
+    int          status;
+    int          waited;
+    waited = 0;
+    while (!(ahb_hsel && ahb_htrans == 2'b10) && waited < 200) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    repeat (draws.range(0, 1)) @(posedge clk_fab);
+    #(fab_period - 0.2);
+    rst_fab_n = 1'b0;
+    repeat (draws.range(2, 10)) @(posedge clk_fab);
+    @(negedge clk_fab);
+    rst_fab_n               = 1'b1;
+    random_low_water_unsure = 1;
+    u_ahb.access(0, REG_ID, '0, data, status);
+    if (status != 0 || data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after rst_fab_n gave %h, status %0d", data, status));
+    end
+  endtask
+
+  task automatic run_random();
+    draw_stream  draws;
+    int          order [4];
+    longint      start;
+    longint      times [4];
+    int          late;
+    int          allowed;
+    int          value;
+
+    draws = new(seed, 100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      random_draws[lane]       = new(seed, lane);
+      boards[lane].gaps        = new(seed, 16 + lane);
+      random_reset_at[lane]    = -1;
+      random_aborts_base[lane] = 0;
+      for (int k = 0; k < CODEWORDS; k++) begin
+        random_bank1[lane][k] = '0;
+      end
+    end
+    ddr_draws         = new(seed, 200);
+    ddr_read_latency  = draws.range(40, 224);
+    ddr_read_spread   = draws.range(0, 224 - ddr_read_latency);
+    ddr_write_latency = draws.range(40, 72);
+    ddr_write_spread  = draws.range(0, 72 - ddr_write_latency);
+    random_axi_from   = -1;
+    random_axi_to     = -1;
+    random_stop       = 0;
+    random_resets_done = 0;
+    random_ahb_pause  = 0;
+    random_low_water  = draws.range(48, FRAMES);
+    random_low_water_unsure = 0;
+    random_watch      = 1;
+
+    setup(random_low_water);
+    for (int lane = 0; lane < LANES; lane++) begin
+      random_make_plan(lane);
+    end
+
+    // one reset of each domain, in a drawn order at drawn times
+    order = '{0, 1, 2, 3};
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int swap;
+      j        = draws.range(0, i);
+      swap     = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 4; i++) begin
+      times[i] = draws.range(RANDOM_RESET_MIN, RANDOM_RESET_MAX);
+    end
+    times.sort();
+    note($sformatf("random seed %0d: read latency %0d to %0d, write latency %0d to %0d clk_axi cycles",
+                   seed, ddr_read_latency, ddr_read_latency + ddr_read_spread, ddr_write_latency,
+                   ddr_write_latency + ddr_write_spread));
+    note($sformatf("resets (0 core, 1 dem, 2 axi, 3 fab) %0d at %0d, %0d at %0d, %0d at %0d, %0d at %0d",
+                   order[0], times[0], order[1], times[1], order[2], times[2], order[3], times[3]));
+
+    start = random_cycle;
+    start_scripts();
+    fork
+      begin
+        for (int i = 0; i < 4; i++) begin
+          while (random_cycle < start + times[i]) begin
+            @(posedge clk_core);
+          end
+          if (order[i] == 0) begin
+            random_ahb_pause = 1;
+            while (u_ahb.busy) begin
+              @(posedge clk_core);
+            end
+          end
+          note($sformatf("random reset %0d at cycle %0d", order[i], random_cycle - start));
+          case (order[i])
+            0:       random_core_reset(draws);
+            1:       random_dem_reset(draws);
+            2:       random_axi_reset(draws);
+            default: random_fab_reset(draws);
+          endcase
+          random_ahb_pause = 0;
+          if (order[i] < 2) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              random_reset_at[lane] = random_cycle;
+            end
+          end
+        end
+        random_resets_done = 1;
+      end
+      begin
+        while (scripts_done < LANES) begin
+          cycles(draws.range(60, 400));
+          while (random_ahb_pause || !rst_fab_n) begin
+            @(posedge clk_core);
+          end
+          if (scripts_done < LANES) begin
+            random_register_access(draws);
+          end
+        end
+      end
+    join
+    wait_scripts(60000);
+    wait_idle(20000, "random");
+    random_stop = 1;
+
+    // LATE_PAGES may count only pages whose grant a clk_axi reset could cut
+    allowed = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int e = 0; e < random_plan[lane].size(); e++) begin
+        if (random_plan[lane][e].combine && random_axi_from >= 0 && random_granted_at[lane][e] >= 0
+            && random_granted_at[lane][e] <= random_axi_to + RANDOM_LEAD_MIN
+            && random_opened_at[lane][e] >= random_axi_from) begin
+          allowed += random_plan[lane][e].pages > 4 ? 4 : random_plan[lane][e].pages;
+        end
+      end
+    end
+    report_counters();
+    counter(REG_LATE_PAGES, late);
+    note($sformatf("LATE_PAGES %0d, at most %0d allowed by the clk_axi reset", late, allowed));
+    if (late > allowed) begin
+      fail($sformatf("LATE_PAGES %0d inside the DDR bound, %0d allowed by the clk_axi reset", late, allowed));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      counter(lane_reg(lane, LANE_ABORTS), value);
+      if (value != boards[lane].aborts - random_aborts_base[lane]) begin
+        fail($sformatf("lane %0d ABORTS %0d, decoder saw %0d abort words", lane, value,
+                       boards[lane].aborts - random_aborts_base[lane]));
+      end
+    end
+    random_watch = 0;
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
   // grant_deadlines: the largest grant burst inside the DDR bound
   // --------------------------------------------------------------------------
   // Four grants of four pages each arrive on consecutive cycles for pages
@@ -2803,6 +3341,8 @@ module harq_top_tb;
     ddr_hold_b         = 0;
     ddr_hold_r         = 0;
     ddr_zero_strobe_ok = 0;
+    ddr_read_spread    = 0;
+    ddr_write_spread   = 0;
     ddr_b_error_pages.delete();
     ddr_aw_order.delete();
     for (int i = 0; i < DESCRIPTORS; i++) begin
@@ -2847,6 +3387,7 @@ module harq_top_tb;
       "codebook":       run_codebook();
       "one_page":       run_one_page();
       "prefetch_order": run_prefetch_order();
+      "random":         run_random();
       "hint_reuse":      run_hint_reuse();
       "fetch_regrant":   run_fetch_regrant();
       "reserve_recheck": run_reserve_recheck();

@@ -204,7 +204,7 @@ module top_tb_axi_memory
         if (write_beat == 32) begin
           burst_t item;
           item       = write_data.pop_front();
-          item.due   = cycle + ddr_write_latency;
+          item.due   = cycle + ddr_write_latency + (ddr_write_spread > 0 ? ddr_draws.range(0, ddr_write_spread) : 0);
           item.error = ddr_inject_b > 0;
           if (item.error) begin
             ddr_inject_b--;
@@ -243,7 +243,7 @@ module top_tb_axi_memory
         check_burst(arid, arlen, arsize, arburst, "read");
         item.index = page_of(araddr, "read");
         item.line  = longint'(araddr) >> 4;
-        item.due   = cycle + ddr_read_latency;
+        item.due   = cycle + ddr_read_latency + (ddr_read_spread > 0 ? ddr_draws.range(0, ddr_read_spread) : 0);
         item.error = ddr_inject_r > 0;
         item.clean = 1;
         if (item.error) begin

@@ -42,7 +42,8 @@ module top_tb_llr_driver
     // next word
     if (valid && !ready && board.to_send.size() > 0 && data == board.to_send[0].data) begin
       valid <= 1'b1;
-    end else if (board.to_send.size() > 0 && $urandom_range(99) >= board.idle_percent) begin
+    end else if (board.to_send.size() > 0
+                 && (board.gaps != null ? board.gaps.range(0, 99) : $urandom_range(99)) >= board.idle_percent) begin
       valid <= 1'b1;
       data  <= board.to_send[0].data;
     end else begin

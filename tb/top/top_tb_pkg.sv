@@ -12,11 +12,49 @@ package top_tb_pkg;
   typedef struct {
     logic [79:0] data;
     int          epoch;
+    longint      serial;
   } ingress_word_t;
 
   typedef struct {
     logic [63:0] data;
   } grant_item_t;
+
+  // --------------------------------------------------------------------------
+  // Seeded draws
+  // --------------------------------------------------------------------------
+  // Each agent of the random run draws from a stream of its own, so that its
+  // draws follow from +seed alone and not from the order in which the
+  // simulator runs its processes.
+  typedef longint unsigned draw_word_t;
+
+  class draw_stream;
+
+    draw_word_t state;
+
+    function new(int seed, int stream);
+      draw_word_t base;
+      draw_word_t offset;
+      base   = draw_word_t'(seed);
+      offset = draw_word_t'(stream + 1);
+      state  = 64'h9E37_79B9_7F4A_7C15 * base ^ 64'hD1B5_4A32_D192_ED03 * offset;
+    endfunction
+
+    function draw_word_t next();
+      draw_word_t z;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return z ^ (z >> 31);
+    endfunction
+
+    function int range(int low, int high);
+      draw_word_t span;
+      span = draw_word_t'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+  endclass
 
   // --------------------------------------------------------------------------
   // Bench-wide settings and counters
@@ -34,6 +72,11 @@ package top_tb_pkg;
   int          ddr_ready_gaps     = 0;
   int          ddr_inject_b       = 0;
   int          ddr_inject_r       = 0;
+
+  // latency drawn per burst up to this many cycles above the knob
+  int          ddr_read_spread    = 0;
+  int          ddr_write_spread   = 0;
+  draw_stream  ddr_draws;
 
   // held write responses, and read bursts held before their first beat
   bit          ddr_hold_b         = 0;
@@ -119,7 +162,9 @@ package top_tb_pkg;
     ingress_word_t   sent [$];
     int              epoch;
     longint          words_in;
+    longint          queued;
     int              idle_percent;
+    draw_stream      gaps;
     int              stall_cycles;
     bit              stall_watch;
 
@@ -164,6 +209,8 @@ package top_tb_pkg;
         item.data  = make_llr_word(w == length - 1, combine, process_id, w / WORDS_PER_PAGE,
                                    w % WORDS_PER_PAGE, llrs);
         item.epoch = epoch;
+        queued++;
+        item.serial = queued;
         to_send.push_back(item);
       end
     endfunction
@@ -183,6 +230,10 @@ package top_tb_pkg;
       recovery = kind;
       if (kind == 1) begin
         clear_books();
+
+        // the lane discards up to the next page 0 word 0, so no transmission is active
+        in_transmission = 0;
+        touched.delete();
       end
     endfunction
 
