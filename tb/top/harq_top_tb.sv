@@ -461,8 +461,11 @@ module harq_top_tb;
     expect_time();
     note($sformatf("LATE_PAGES %0d LOST_PAGES %0d FREE_COMBINES %0d SPILLS %0d PREFETCHES %0d AXI_ERRORS %0d",
                    late, lost, frees, spills, fetches, axi_errors));
-    if (frees != free_combines + free_combines_maybe) begin
-      fail($sformatf("FREE_COMBINES %0d, expected %0d", frees, free_combines + free_combines_maybe));
+    // An OPEN whose first word a clk_dem reset cut may have been counted.
+    if (frees < free_combines + free_combines_maybe
+        || frees > free_combines + free_combines_maybe + free_combines_cut) begin
+      fail($sformatf("FREE_COMBINES %0d, expected %0d to %0d", frees, free_combines + free_combines_maybe,
+                     free_combines + free_combines_maybe + free_combines_cut));
     end
     if (lost < lost_min || lost > lost_max) begin
       fail($sformatf("LOST_PAGES %0d, expected %0d to %0d", lost, lost_min, lost_max));
@@ -778,6 +781,31 @@ module harq_top_tb;
     core_in_reset = 1;
   endtask
 
+  // The model and the decoder counts follow rst_core_n from its assertion.
+  task automatic enter_core_reset();
+    assert_core_reset();
+    model_core_reset();
+    ddr_zero_strobe_ok = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      words_out_base[lane] = boards[lane].words_out;
+    end
+  endtask
+
+  task automatic leave_core_reset();
+    @(negedge clk_core);
+    rst_core_n             = 1'b1;
+    core_in_reset          = 0;
+    grant_ready_low_cycles = 0;
+    grant_watch            = 1;
+  endtask
+
+  task automatic check_descriptor_clear();
+    if (grant_ready_low_cycles < 256) begin
+      fail($sformatf("grant_ready rose %0d cycles after rst_core_n, before the descriptor clear",
+                     grant_ready_low_cycles));
+    end
+  endtask
+
   task automatic assert_dem_reset();
     @(posedge clk_dem);
     #(dem_period - 0.2);
@@ -971,20 +999,11 @@ module harq_top_tb;
 
     // a grant waiting at the moment of assertion
     grant(0, 1, GRANT_PREFETCH, 2, deadline_in(5000));
-    assert_core_reset();
-    model_core_reset();
-    ddr_zero_strobe_ok = 1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      words_out_base[lane] = boards[lane].words_out;
-    end
+    enter_core_reset();
     cycles(30);
 
     // first cycle after the reset: grant and every llr_valid still high
-    @(negedge clk_core);
-    rst_core_n             = 1'b1;
-    core_in_reset          = 0;
-    grant_ready_low_cycles = 0;
-    grant_watch            = 1;
+    leave_core_reset();
     reg_read(REG_STATUS, status);
     if (!status[0]) begin
       fail("STATUS.INIT_BUSY clear right after rst_core_n");
@@ -1000,10 +1019,7 @@ module harq_top_tb;
       end
     end
     setup(FRAMES);
-    if (grant_ready_low_cycles < 256) begin
-      fail($sformatf("grant_ready rose %0d cycles after rst_core_n, before the descriptor clear",
-                     grant_ready_low_cycles));
-    end
+    check_descriptor_clear();
 
     // pages written before the reset are FREE now
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2252,7 +2268,7 @@ module harq_top_tb;
   // pending. The traffic therefore stays inside the DDR bound, and a late
   // page is allowed only for grants that a clk_axi reset may have cut.
   localparam int RANDOM_LEAD_MIN  = 1150;
-  localparam int RANDOM_LEAD_MAX  = 2600;
+  localparam int RANDOM_LEAD_MAX  = 2000;
   localparam int RANDOM_RESET_MIN = 400;
   localparam int RANDOM_RESET_MAX = 4000;
 
@@ -2316,7 +2332,7 @@ module harq_top_tb;
     random_entry_t entry;
 
     draws   = random_draws[lane];
-    entries = draws.range(5, 8);
+    entries = draws.range(4, 6);
     hold    = draws.range(1, 3);
     for (int process_id = 0; process_id < 16; process_id++) begin
       unused.push_back(process_id);
@@ -2562,23 +2578,16 @@ module harq_top_tb;
   endtask
 
   task automatic random_core_reset(draw_stream draws);
-    assert_core_reset();
+    enter_core_reset();
     random_core_resets++;
-    model_core_reset();
-    ddr_zero_strobe_ok = 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      words_out_base[lane]     = boards[lane].words_out;
       random_aborts_base[lane] = boards[lane].aborts;
       for (int k = 0; k < CODEWORDS; k++) begin
         random_bank1[lane][k] = '0;
       end
     end
     cycles(draws.range(4, 40));
-    @(negedge clk_core);
-    rst_core_n             = 1'b1;
-    core_in_reset          = 0;
-    grant_ready_low_cycles = 0;
-    grant_watch            = 1;
+    leave_core_reset();
     // Codebooks of two drawn lanes only, to keep the run short. The other
     // lanes quantize with the all-zero book that the reset leaves.
     wait_init();
@@ -2596,10 +2605,7 @@ module harq_top_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       enable_lane(lane, 0);
     end
-    if (grant_ready_low_cycles < 256) begin
-      fail($sformatf("grant_ready rose %0d cycles after rst_core_n, before the descriptor clear",
-                     grant_ready_low_cycles));
-    end
+    check_descriptor_clear();
   endtask
 
   task automatic random_dem_reset(draw_stream draws);

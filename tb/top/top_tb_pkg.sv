@@ -143,6 +143,7 @@ package top_tb_pkg;
 
   int          free_combines;
   int          free_combines_maybe;
+  int          free_combines_cut;
   int          lost_min;
   int          lost_max;
 
@@ -259,6 +260,9 @@ package top_tb_pkg;
           index = page_index(lane, llr_process(sent[0].data), llr_page(sent[0].data));
           maybe_lost[index] = 1;
           lost_max++;
+          if (llr_combine(sent[0].data) && !store.holds_data(index)) begin
+            free_combines_cut++;
+          end
         end
         void'(sent.pop_front());
         dropped++;
@@ -474,6 +478,7 @@ package top_tb_pkg;
     store.clear();
     free_combines       = 0;
     free_combines_maybe = 0;
+    free_combines_cut   = 0;
     lost_min            = 0;
     lost_max            = 0;
     ddr_b_errors        = 0;
