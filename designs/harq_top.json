@@ -100,15 +100,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=beyond",
+      "+test=beyond +then=random +seed=1",
       "+test=reset_axi +then=reset_core",
       "+test=reset_dem +then=one_page",
       "+test=reset_fab +then=prefetch_order",
       "+test=axi_errors +then=grant_deadlines",
       "+test=page_races",
-      "+test=grant_burst",
+      "+test=grant_burst +then=random +seed=2",
       "+test=codebook +then=release_peak",
-      "+test=hint_reuse",
+      "+test=random +seed=15 +then=hint_reuse",
       "+test=fetch_regrant",
       "+test=reserve_recheck"
     ]

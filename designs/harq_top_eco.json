@@ -106,7 +106,7 @@
       "+test=reset_fab +then=prefetch_order",
       "+test=axi_errors +then=grant_deadlines",
       "+test=page_races",
-      "+test=grant_burst",
+      "+test=random +seed=28 +then=grant_burst",
       "+test=codebook +then=release_peak",
       "+test=hint_reuse",
       "+test=fetch_regrant +then=reserve_recheck",
