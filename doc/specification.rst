@@ -1348,7 +1348,45 @@ aligned_retx     every lane starts a retransmission of a three-page block on
                  transmission, with pages 1 and 2 aligned too and spills and
                  prefetches in flight, four times: ``llr_ready`` never falls
                  (``FIGURE aligned_llr_low_cycles``; release 1.4 patch)
+random           drawn traffic, grants, DDR latencies, register accesses and
+                 one reset of each domain, all from ``+seed`` (seeds 1, 2 and
+                 15, and seed 28 with the release 1.5 patch)
 ===============  ==============================================================
+
+Run ``random`` draws the values below. Each lane, the DDR model, the
+register accesses and the resets draw from streams of their own, so a seed
+gives the same run in both simulators and after a ``+then`` restart the
+draws are the same, although the clock phases at each reset differ.
+
+=================================  ===================  =========================
+value                              range                unit
+=================================  ===================  =========================
+transmissions per lane             4 to 6
+blocks held at once per lane       1 to 3
+retransmissions of a block         1 or 2
+block length                       1 to 1024            words
+idle per ingress cycle             0 to 20              percent
+grant lead of a retransmission     1150 to 2000         clk_core cycles
+pages per prefetch grant           block's pages to 7
+pages per release grant            4 to 7
+grant place behind the bus         drawn
+DDR read latency                   40 to 224            clk_axi cycles
+DDR write response latency         40 to 72             clk_axi cycles
+SPILL_LOW_WATER                    48 to 128            frames
+reset order                        drawn
+reset times                        400 to 4000          clk_core cycles
+rst_core_n held                    4 to 40              clk_core cycles
+rst_dem_n and rst_axi_n held       2 to 20              own clock cycles
+rst_fab_n held                     2 to 10              clk_fab cycles
+register access interval           60 to 400            clk_core cycles
+=================================  ===================  =========================
+
+The lead stays above the 1,088-cycle minimum of section 6.2, and the read
+latency within that section's bound, so a late page is allowed only for a
+grant that the ``clk_axi`` reset may have cut. FREE_COMBINES may exceed the
+model's count by the OPENs of first words that a ``clk_dem`` reset dropped
+before they reached the decoder, because the lane may have raised those
+OPENs before the reset.
 
 The workload runs model DDR inside the bound of section 6.2. The benches pass
 in Verilator, which the sign-off command uses, and in the simulator. They
