@@ -10,6 +10,7 @@ include flow/checks.mk
 include protocol/model.mk
 include scripts/checks.mk
 include flow/eco.mk
+include scripts/regress.mk
 
 .PHONY: all
 all: place abstract
