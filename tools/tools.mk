@@ -92,5 +92,5 @@ comma := ,
 simulate = $(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1
 # $(call simulate_netlist,FILE_LIST,TOP,LOG): a netlist with the kit's cell models
 simulate_netlist = $(SIM_TOOL) sim --threads $(THREADS) -nospecify -f $(1) --top $(2) > $(3) 2>&1
-# $(call simulate_run,FILE_LIST,TOP,LOG,PLUSARGS): one bench run on one thread
-simulate_run = $(SIM_TOOL) sim --threads 1 -f $(1) --top $(2) $(4) > $(3) 2>&1
+# $(call simulate_run,FILE_LIST,TOP,LOG,PLUSARGS): one bench run, built and run on one thread
+simulate_run = $(SIM_TOOL) sim --threads 1 --build-threads 1 -f $(1) --top $(2) $(4) > $(3) 2>&1
