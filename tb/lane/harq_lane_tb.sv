@@ -241,6 +241,7 @@ module harq_lane_tb;
     int words;
     bit last;
     int epoch;
+    int start;
   } page_request_t;
 
   expected_word_t expected_words [$];
@@ -256,6 +257,8 @@ module harq_lane_tb;
   int last_open_process = -1;
   int last_open_page    = -1;
   bit last_open_combine = 1'b0;
+  int last_open_start   = -1;
+  int matched_start     = -1;
   int pages_held        = 0;
   int lookups_seen      = 0;
   int lookahead_pages   = 0;
@@ -270,6 +273,7 @@ module harq_lane_tb;
   int track_page    = 0;
   int track_words   = 0;
   bit track_combine = 1'b0;
+  int track_start   = 0;
 
   // clk_dem reset handling
   bit dem_reset_pending = 1'b0;
@@ -302,6 +306,7 @@ module harq_lane_tb;
     request.words      = words;
     request.last       = last;
     request.epoch      = epoch;
+    request.start      = track_start;
     if (op == PG_OPEN) begin
       expected_opens.push_back(request);
     end else begin
@@ -327,6 +332,7 @@ module harq_lane_tb;
     if (llr_page(data) != track_page) begin
       track_page   = llr_page(data);
       track_closed = 1'b0;
+      track_start++;
       push_expected_request(PG_OPEN, track_process, track_page, llr_combine(data), 0, 1'b0);
     end
     track_words = llr_word(data) + 1;
@@ -628,11 +634,13 @@ module harq_lane_tb;
       void'(queue.pop_front());
       position--;
     end
+    matched_start = -1;
     if (position < 0 || queue.size() == 0) begin
       fail($sformatf("unexpected %s process %0d page %0d combine %0d words %0d last %0d", name, process_id,
                      page, combine, words, last));
       return;
     end
+    matched_start = queue[position].start;
     if (!same_request(queue[position], op, process_id, page, combine, words, last)) begin
       fail($sformatf("%s process %0d page %0d combine %0d words %0d last %0d, expected process %0d page %0d combine %0d words %0d last %0d",
                      name, process_id, page, combine, words, last, queue[position].process_id, queue[position].page,
@@ -643,7 +651,10 @@ module harq_lane_tb;
 
   // A CLOSE waits until the page being admitted has 32 words in, while a
   // page slot is free. Only clear cases are judged: the page last opened is
-  // answered, is still taking words, and at most two pages are held.
+  // answered, is the page whose words the LLR port is still taking, and at
+  // most two pages are held. A later transmission of the same page can be
+  // arriving while the lane still admits or closes the earlier one, so the
+  // page is told apart by its start at the port.
   function automatic void check_close_wait();
     int page;
     if (last_open_page < 0 || (last_open_page == 0 && last_open_combine)) return;
@@ -651,7 +662,7 @@ module harq_lane_tb;
     if (page == page_of(int'(pg_req_process), int'(pg_req_page))) return;
     if (page_state[page] != STATE_OPEN || page_closing[page] || cycle - open_answered_at[page] < 4) return;
     if (pages_held > 2 || !track_active || track_closed) return;
-    if (track_process != last_open_process || track_page != last_open_page) return;
+    if (track_start != last_open_start) return;
     if (track_words < 32) begin
       fail($sformatf("CLOSE of process %0d page %0d raised with %0d words of process %0d page %0d in, a slot free",
                      pg_req_process, pg_req_page, track_words, last_open_process, last_open_page));
@@ -703,6 +714,7 @@ module harq_lane_tb;
         pages_held++;
         match_request(expected_opens, raised_epoch, PG_OPEN, request.process_id, request.page, request.combine, 0,
                       1'b0);
+        last_open_start = matched_start;
         opened_epoch[page] = raised_epoch;
         if (request.bank != active_bank) begin
           fail($sformatf("OPEN with bank %0d, active bank is %0d", request.bank, active_bank));
