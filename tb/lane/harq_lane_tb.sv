@@ -261,6 +261,7 @@ module harq_lane_tb;
   int matched_start     = -1;
   int pages_held        = 0;
   int lookups_seen      = 0;
+  longint close_answers [$];
   int lookahead_pages   = 0;
   int lookahead_missed  = 0;
   int late_opens        = 0;
@@ -562,6 +563,7 @@ module harq_lane_tb;
     page_due.delete();
     page_outstanding = 0;
     pages_held       = 0;
+    close_answers.delete();
     fetch_ready_at   = -1;
     request_waiting  = 1'b0;
     read_queue.delete();
@@ -650,18 +652,23 @@ module harq_lane_tb;
   endfunction
 
   // A CLOSE waits until the page being admitted has 32 words in, while a
-  // page slot is free. Only clear cases are judged: the page last opened is
-  // answered, is the page whose words the LLR port is still taking, and at
-  // most two pages are held. A later transmission of the same page can be
-  // arriving while the lane still admits or closes the earlier one, so the
-  // page is told apart by its start at the port.
+  // page slot is free. A CLOSE answered in the last four cycles may not have
+  // freed its slot in the lane yet, so its page still counts as held. Only
+  // clear cases are judged: the page last opened is answered, is the page
+  // whose words the LLR port is still taking, and at most two pages are
+  // held. A later transmission of the same page can be arriving while the
+  // lane still admits or closes the earlier one, so the page is told apart
+  // by its start at the port.
   function automatic void check_close_wait();
     int page;
     if (last_open_page < 0 || (last_open_page == 0 && last_open_combine)) return;
     page = page_of(last_open_process, last_open_page);
     if (page == page_of(int'(pg_req_process), int'(pg_req_page))) return;
     if (page_state[page] != STATE_OPEN || page_closing[page] || cycle - open_answered_at[page] < 4) return;
-    if (pages_held > 2 || !track_active || track_closed) return;
+    while (close_answers.size() > 0 && cycle - close_answers[0] > 4) begin
+      void'(close_answers.pop_front());
+    end
+    if (pages_held + close_answers.size() > 2 || !track_active || track_closed) return;
     if (track_start != last_open_start) return;
     if (track_words < 32) begin
       fail($sformatf("CLOSE of process %0d page %0d raised with %0d words of process %0d page %0d in, a slot free",
@@ -893,6 +900,7 @@ module harq_lane_tb;
       PG_CLOSE: begin
         pg_rsp_status <= PG_DONE;
         pages_held--;
+        close_answers.push_back(cycle);
         if (page_state[page] == STATE_OPEN) begin
           page_state[page] = STATE_ONCHIP;
           if (request.combine) begin
