@@ -446,6 +446,7 @@ module harq_lane_tb;
   bit           page_bank    [PAGES];
   int           page_words   [PAGES];
   bit           page_closing [PAGES];
+  bit           page_release [PAGES];
   logic [31:0]  page_written [PAGES];
   longint       page_spill_at [PAGES];
   logic [127:0] page_saved   [PAGES][LINES_PER_PAGE];
@@ -553,6 +554,7 @@ module harq_lane_tb;
       page_bank[page]     = 1'b0;
       page_words[page]    = 0;
       page_closing[page]  = 1'b0;
+      page_release[page]  = 1'b0;
       page_written[page]  = '0;
       page_spill_at[page] = -1;
       page_transmission[page] = -1;
@@ -577,6 +579,16 @@ module harq_lane_tb;
     page_state[page]    = STATE_FREE;
     page_words[page]    = 0;
     page_spill_at[page] = -1;
+    page_release[page]  = 1'b0;
+  endfunction
+
+  // A release of an open page waits for its CLOSE or LOST.
+  function automatic void release_older_page(int page);
+    if (page_state[page] == STATE_OPEN) begin
+      page_release[page] = 1'b1;
+    end else begin
+      release_page(page);
+    end
   endfunction
 
   // Spill and later prefetch: the lines leave the frame, which is scrambled
@@ -875,6 +887,9 @@ module harq_lane_tb;
         end
       end
       PG_OPEN: begin
+        if (page_release[page]) begin
+          release_page(page);
+        end
         if (request.combine && page_state[page] == STATE_ONCHIP) begin
           pg_rsp_status <= PG_HIT;
         end else begin
@@ -893,6 +908,14 @@ module harq_lane_tb;
         page_written[page]     = '0;
         page_spill_at[page]    = -1;
         open_answered_at[page] = cycle;
+
+        // A new block releases the older block's pages 1 to 3 when its page
+        // 0 opens, not at its last CLOSE, which a clk_dem reset can cut short.
+        if (!request.combine && request.page == 0) begin
+          for (int above = 1; above < 4; above++) begin
+            release_older_page(page_of(request.process_id, above));
+          end
+        end
         pg_rsp_frame <= 7'(page_frame[page]);
         pg_rsp_bank  <= page_bank[page];
         pg_rsp_words <= 9'(page_words[page]);
@@ -901,17 +924,14 @@ module harq_lane_tb;
         pg_rsp_status <= PG_DONE;
         pages_held--;
         close_answers.push_back(cycle);
-        if (page_state[page] == STATE_OPEN) begin
+        if (page_state[page] == STATE_OPEN && page_release[page]) begin
+          release_page(page);
+        end else if (page_state[page] == STATE_OPEN) begin
           page_state[page] = STATE_ONCHIP;
           if (request.combine) begin
             page_words[page] = (request.words > page_words[page]) ? request.words : page_words[page];
           end else begin
             page_words[page] = request.words;
-          end
-          if (request.last && !request.combine) begin
-            for (int above = request.page + 1; above < 4; above++) begin
-              release_page(page_of(request.process_id, above));
-            end
           end
         end
       end
