@@ -486,9 +486,11 @@ module harq_lane_tb;
 
   // A closing last page that arrives while a clk_dem reset is pending may be
   // the end of the transmission or the abort's close of the same length, so
-  // its transmission is settled only when the reset is.
+  // its transmission is settled only when the reset is. Only a deferred
+  // transmission with a LOST must lose every page, since one that ended just
+  // before the reset closes its last page normally while it is pending.
   int deferred_transmissions [$];
-  bit lost_deferred = 1'b0;
+  int lost_deferred [$];
 
   function automatic void finish_transmission(int serial);
     for (int page = 0; page < PAGES; page++) begin
@@ -500,8 +502,13 @@ module harq_lane_tb;
 
   function automatic void settle_dem_reset();
     foreach (deferred_transmissions[i]) begin
+      bit lost;
+      lost = 1'b0;
+      foreach (lost_deferred[j]) begin
+        if (lost_deferred[j] == deferred_transmissions[i]) lost = 1'b1;
+      end
       for (int page = 0; page < PAGES; page++) begin
-        if (lost_deferred && page_transmission[page] == deferred_transmissions[i]) begin
+        if (lost && page_transmission[page] == deferred_transmissions[i]) begin
           fail($sformatf("process %0d page %0d of the cut transmission was not reported LOST", page / 4,
                          page % 4));
         end
@@ -509,7 +516,7 @@ module harq_lane_tb;
       finish_transmission(deferred_transmissions[i]);
     end
     deferred_transmissions.delete();
-    lost_deferred     = 1'b0;
+    lost_deferred.delete();
     dem_reset_pending = 1'b0;
   endfunction
 
@@ -819,7 +826,7 @@ module harq_lane_tb;
       end
       default: begin
         foreach (deferred_transmissions[i]) begin
-          if (deferred_transmissions[i] == page_transmission[page]) lost_deferred = 1'b1;
+          if (deferred_transmissions[i] == page_transmission[page]) lost_deferred.push_back(page_transmission[page]);
         end
         if (page_transmission[page] < 0) begin
           fail($sformatf("LOST of process %0d page %0d, which no unfinished transmission opened",
@@ -1387,7 +1394,7 @@ module harq_lane_tb;
     expected_closes.delete();
     pending_lost.delete();
     deferred_transmissions.delete();
-    lost_deferred = 1'b0;
+    lost_deferred.delete();
     clear_top();
     reference.clear();
     model.reset_core();
