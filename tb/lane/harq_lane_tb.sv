@@ -1786,8 +1786,12 @@ module harq_lane_tb;
     end
     expect_register(REG_ABORTS, aborts_seen, "ABORTS");
 
-    // reset while a transmission waits between two pages, so the abort word
-    // has no open page to go into
+    // reset while a new block waits between two pages, so the abort word has
+    // no open page to go into and the last CLOSE has last = 0. The block
+    // replaces a four-page one, whose pages 1 to 3 a longer retransmission
+    // must not combine with.
+    send_transmission(5, 1'b0, 1024);
+    wait_idle();
     send_part(5, 1'b0, 0, WORDS_PER_PAGE);
     wait_idle();
     pulse_dem_reset(3.0);
@@ -1796,6 +1800,8 @@ module harq_lane_tb;
       fail($sformatf("%0d abort words after a clk_dem reset between two pages", aborts_seen - 3));
     end
     expect_register(REG_ABORTS, aborts_seen, "ABORTS");
+    send_transmission(5, 1'b1, 1024);
+    wait_idle();
   endtask
 
   // rst_core_n alone while page 1 of a first transmission arrives. The
