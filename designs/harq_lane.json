@@ -62,7 +62,11 @@
       "+test=reset_core",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=33",
+      "+test=random +seed=68",
+      "+test=random +seed=466"
     ]
   },
   "spec": "doc/specification.rst",

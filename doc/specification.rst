@@ -1244,7 +1244,10 @@ counterexample becomes a bench test.
 ------------
 
 Each level has its own self-checking bench. The lane's bench models the top's
-page-buffer and page ports with their latency and stalls. Runs are selected
+page-buffer and page ports with their latency and stalls, and the page rules
+of section 5.3 that the lane can see. Pages 1 to 3 of a process are therefore
+released when page 0 of a new block is answered (rule 5), or at their own
+CLOSE or LOST where they are still open (rule 9). Runs are selected
 with ``+test=NAME`` and an optional ``+seed=N``. In the top bench
 ``+then=NAME`` adds a second test to the run, after a reset of every domain
 that returns the bench to its power-up state, so that its seventeen tests
@@ -1266,16 +1269,28 @@ one_page        one-page transmissions then retransmissions, the OPEN of a
 stalls          ``pg_`` and ``pb_`` delays, ``dec_`` back-pressure, bank
                 switch, a first line waiting for its frame behind a write stall
 reset_dem       ``rst_dem_n`` alone mid-page and between two pages, the abort
-                word, then an access in the first cycle after
+                word, then an access in the first cycle after. A new block
+                cut between its pages replaces a longer one, and its
+                retransmission meets zero priors past the stored page
 reset_core      ``rst_core_n`` alone mid-transmission, discarding to page 0
                 word 0, then an access in the first cycle after
 regs            ``cfg_`` registers, counters and codebooks
-random          seeds 1 and 2
+random          random lengths, stalls, spills, bank switches and resets of
+                either domain, seeds 1, 2, 3, 33, 68 and 466 (Run records,
+                random_regression)
 ==============  ===============================================================
 
 In every run the lane bench also fails a ``pb_wr_valid`` that names the frame
 of no open page, whether or not it is taken, and a CLOSE raised while the
-page being admitted has fewer than 32 words in and a page slot is free.
+page being admitted has fewer than 32 words in and a page slot is free. The
+CLOSE is judged only where the page last opened is the page still arriving
+at the LLR port and at most two pages are held, a page counting as held
+until four cycles after its CLOSE is answered.
+
+Outside CI, ``make regress`` runs the lane's random run with seeds 1 to 500
+and every other run of both benches that draws from the seed with seeds 1 to
+50, as listed in ``tb/regress.list``. It fails on any seed that fails,
+crashes, times out or ends without a verdict.
 
 Three mutants of the lane change no port or register in any sequence that
 keeps to the port protocol, so no run can catch them:
