@@ -135,3 +135,7 @@ The aligned retransmission case of release 1.4, its cause and the fix are
 recorded in `aligned_retx <aligned_retx.rst>`_, the surviving mutants of the
 top's draw in `mutants_top <mutants_top.rst>`_, and the releases before 1.4
 in `releases <releases.rst>`_.
+
+The seed regression (``make regress``) and the causes of the lane bench's
+random failures are recorded in `random_regression
+<random_regression.rst>`_.
