@@ -42,7 +42,9 @@ Both whole runs took the list as committed, 2,500 seeds in 41 runs. The
 first ran the unmodified benches and RTL of commit 4b7fa05 (regression at
 f992199) and took 25 minutes of wall time, with every simulation building on
 several threads on a machine with a load average of up to 94. The second ran the changed lane
-bench (d803435) and took 13 minutes, with builds on one thread.
+bench (d803435) and took 13 minutes, with builds on one thread. A third ran
+the bench with the reset_dem step of section 3.3 (90b628f) and passed all
+2,500 seeds in 10 minutes.
 
 The lane's random run was also made with seeds 1 to 2,000 in the simulator
 alone, on scratch copies of the bench that held some of the changes, to
@@ -229,10 +231,11 @@ before (bench_weaknesses_lane). ``FIGURE llr_gsps`` stays 7.8649.
 6 Not checked
 =============
 
-The whole regression was not repeated on the last commit, which adds the
-step of run reset_dem. That run alone passed with seeds 1 to 50 in the
-simulator. The lock check could not compare the project from this checkout.
-No cause was left open, so ``tb/pending`` gets no row. The held-CLOSE check
-still judges only clear cases, with at most two pages held and the page at
-the port told apart, so it cannot see a lane that sends a CLOSE too early
-while three pages are held.
+The sign-off command's coverage and mutants checks were not run with the
+changed bench, and its lock check could not compare the project from this
+checkout. The regression runs each top run alone, not in the pairs that the
+top's design files configure with ``+then``. No cause was left open, so
+``tb/pending`` gets no row. The held-CLOSE check still judges only clear
+cases, with at most two pages held and the page at the port told apart, so
+it cannot see a lane that sends a CLOSE too early while three pages are
+held.
