@@ -241,6 +241,7 @@ module harq_lane_tb;
     int words;
     bit last;
     int epoch;
+    int start;
   } page_request_t;
 
   expected_word_t expected_words [$];
@@ -256,8 +257,11 @@ module harq_lane_tb;
   int last_open_process = -1;
   int last_open_page    = -1;
   bit last_open_combine = 1'b0;
+  int last_open_start   = -1;
+  int matched_start     = -1;
   int pages_held        = 0;
   int lookups_seen      = 0;
+  longint close_answers [$];
   int lookahead_pages   = 0;
   int lookahead_missed  = 0;
   int late_opens        = 0;
@@ -270,6 +274,7 @@ module harq_lane_tb;
   int track_page    = 0;
   int track_words   = 0;
   bit track_combine = 1'b0;
+  int track_start   = 0;
 
   // clk_dem reset handling
   bit dem_reset_pending = 1'b0;
@@ -302,6 +307,7 @@ module harq_lane_tb;
     request.words      = words;
     request.last       = last;
     request.epoch      = epoch;
+    request.start      = track_start;
     if (op == PG_OPEN) begin
       expected_opens.push_back(request);
     end else begin
@@ -327,6 +333,7 @@ module harq_lane_tb;
     if (llr_page(data) != track_page) begin
       track_page   = llr_page(data);
       track_closed = 1'b0;
+      track_start++;
       push_expected_request(PG_OPEN, track_process, track_page, llr_combine(data), 0, 1'b0);
     end
     track_words = llr_word(data) + 1;
@@ -439,6 +446,7 @@ module harq_lane_tb;
   bit           page_bank    [PAGES];
   int           page_words   [PAGES];
   bit           page_closing [PAGES];
+  bit           page_release [PAGES];
   logic [31:0]  page_written [PAGES];
   longint       page_spill_at [PAGES];
   logic [127:0] page_saved   [PAGES][LINES_PER_PAGE];
@@ -478,9 +486,11 @@ module harq_lane_tb;
 
   // A closing last page that arrives while a clk_dem reset is pending may be
   // the end of the transmission or the abort's close of the same length, so
-  // its transmission is settled only when the reset is.
+  // its transmission is settled only when the reset is. Only a deferred
+  // transmission with a LOST must lose every page, since one that ended just
+  // before the reset closes its last page normally while it is pending.
   int deferred_transmissions [$];
-  bit lost_deferred = 1'b0;
+  int lost_deferred [$];
 
   function automatic void finish_transmission(int serial);
     for (int page = 0; page < PAGES; page++) begin
@@ -492,8 +502,13 @@ module harq_lane_tb;
 
   function automatic void settle_dem_reset();
     foreach (deferred_transmissions[i]) begin
+      bit lost;
+      lost = 1'b0;
+      foreach (lost_deferred[j]) begin
+        if (lost_deferred[j] == deferred_transmissions[i]) lost = 1'b1;
+      end
       for (int page = 0; page < PAGES; page++) begin
-        if (lost_deferred && page_transmission[page] == deferred_transmissions[i]) begin
+        if (lost && page_transmission[page] == deferred_transmissions[i]) begin
           fail($sformatf("process %0d page %0d of the cut transmission was not reported LOST", page / 4,
                          page % 4));
         end
@@ -501,7 +516,7 @@ module harq_lane_tb;
       finish_transmission(deferred_transmissions[i]);
     end
     deferred_transmissions.delete();
-    lost_deferred     = 1'b0;
+    lost_deferred.delete();
     dem_reset_pending = 1'b0;
   endfunction
 
@@ -546,6 +561,7 @@ module harq_lane_tb;
       page_bank[page]     = 1'b0;
       page_words[page]    = 0;
       page_closing[page]  = 1'b0;
+      page_release[page]  = 1'b0;
       page_written[page]  = '0;
       page_spill_at[page] = -1;
       page_transmission[page] = -1;
@@ -556,6 +572,7 @@ module harq_lane_tb;
     page_due.delete();
     page_outstanding = 0;
     pages_held       = 0;
+    close_answers.delete();
     fetch_ready_at   = -1;
     request_waiting  = 1'b0;
     read_queue.delete();
@@ -569,6 +586,16 @@ module harq_lane_tb;
     page_state[page]    = STATE_FREE;
     page_words[page]    = 0;
     page_spill_at[page] = -1;
+    page_release[page]  = 1'b0;
+  endfunction
+
+  // A release of an open page waits for its CLOSE or LOST.
+  function automatic void release_older_page(int page);
+    if (page_state[page] == STATE_OPEN) begin
+      page_release[page] = 1'b1;
+    end else begin
+      release_page(page);
+    end
   endfunction
 
   // Spill and later prefetch: the lines leave the frame, which is scrambled
@@ -628,11 +655,13 @@ module harq_lane_tb;
       void'(queue.pop_front());
       position--;
     end
+    matched_start = -1;
     if (position < 0 || queue.size() == 0) begin
       fail($sformatf("unexpected %s process %0d page %0d combine %0d words %0d last %0d", name, process_id,
                      page, combine, words, last));
       return;
     end
+    matched_start = queue[position].start;
     if (!same_request(queue[position], op, process_id, page, combine, words, last)) begin
       fail($sformatf("%s process %0d page %0d combine %0d words %0d last %0d, expected process %0d page %0d combine %0d words %0d last %0d",
                      name, process_id, page, combine, words, last, queue[position].process_id, queue[position].page,
@@ -642,16 +671,24 @@ module harq_lane_tb;
   endfunction
 
   // A CLOSE waits until the page being admitted has 32 words in, while a
-  // page slot is free. Only clear cases are judged: the page last opened is
-  // answered, is still taking words, and at most two pages are held.
+  // page slot is free. A CLOSE answered in the last four cycles may not have
+  // freed its slot in the lane yet, so its page still counts as held. Only
+  // clear cases are judged: the page last opened is answered, is the page
+  // whose words the LLR port is still taking, and at most two pages are
+  // held. A later transmission of the same page can be arriving while the
+  // lane still admits or closes the earlier one, so the page is told apart
+  // by its start at the port.
   function automatic void check_close_wait();
     int page;
     if (last_open_page < 0 || (last_open_page == 0 && last_open_combine)) return;
     page = page_of(last_open_process, last_open_page);
     if (page == page_of(int'(pg_req_process), int'(pg_req_page))) return;
     if (page_state[page] != STATE_OPEN || page_closing[page] || cycle - open_answered_at[page] < 4) return;
-    if (pages_held > 2 || !track_active || track_closed) return;
-    if (track_process != last_open_process || track_page != last_open_page) return;
+    while (close_answers.size() > 0 && cycle - close_answers[0] > 4) begin
+      void'(close_answers.pop_front());
+    end
+    if (pages_held + close_answers.size() > 2 || !track_active || track_closed) return;
+    if (track_start != last_open_start) return;
     if (track_words < 32) begin
       fail($sformatf("CLOSE of process %0d page %0d raised with %0d words of process %0d page %0d in, a slot free",
                      pg_req_process, pg_req_page, track_words, last_open_process, last_open_page));
@@ -703,6 +740,7 @@ module harq_lane_tb;
         pages_held++;
         match_request(expected_opens, raised_epoch, PG_OPEN, request.process_id, request.page, request.combine, 0,
                       1'b0);
+        last_open_start = matched_start;
         opened_epoch[page] = raised_epoch;
         if (request.bank != active_bank) begin
           fail($sformatf("OPEN with bank %0d, active bank is %0d", request.bank, active_bank));
@@ -788,7 +826,7 @@ module harq_lane_tb;
       end
       default: begin
         foreach (deferred_transmissions[i]) begin
-          if (deferred_transmissions[i] == page_transmission[page]) lost_deferred = 1'b1;
+          if (deferred_transmissions[i] == page_transmission[page]) lost_deferred.push_back(page_transmission[page]);
         end
         if (page_transmission[page] < 0) begin
           fail($sformatf("LOST of process %0d page %0d, which no unfinished transmission opened",
@@ -856,6 +894,9 @@ module harq_lane_tb;
         end
       end
       PG_OPEN: begin
+        if (page_release[page]) begin
+          release_page(page);
+        end
         if (request.combine && page_state[page] == STATE_ONCHIP) begin
           pg_rsp_status <= PG_HIT;
         end else begin
@@ -874,6 +915,14 @@ module harq_lane_tb;
         page_written[page]     = '0;
         page_spill_at[page]    = -1;
         open_answered_at[page] = cycle;
+
+        // A new block releases the older block's pages 1 to 3 when its page
+        // 0 opens, not at its last CLOSE, which a clk_dem reset can cut short.
+        if (!request.combine && request.page == 0) begin
+          for (int above = 1; above < 4; above++) begin
+            release_older_page(page_of(request.process_id, above));
+          end
+        end
         pg_rsp_frame <= 7'(page_frame[page]);
         pg_rsp_bank  <= page_bank[page];
         pg_rsp_words <= 9'(page_words[page]);
@@ -881,17 +930,15 @@ module harq_lane_tb;
       PG_CLOSE: begin
         pg_rsp_status <= PG_DONE;
         pages_held--;
-        if (page_state[page] == STATE_OPEN) begin
+        close_answers.push_back(cycle);
+        if (page_state[page] == STATE_OPEN && page_release[page]) begin
+          release_page(page);
+        end else if (page_state[page] == STATE_OPEN) begin
           page_state[page] = STATE_ONCHIP;
           if (request.combine) begin
             page_words[page] = (request.words > page_words[page]) ? request.words : page_words[page];
           end else begin
             page_words[page] = request.words;
-          end
-          if (request.last && !request.combine) begin
-            for (int above = request.page + 1; above < 4; above++) begin
-              release_page(page_of(request.process_id, above));
-            end
           end
         end
       end
@@ -1347,7 +1394,7 @@ module harq_lane_tb;
     expected_closes.delete();
     pending_lost.delete();
     deferred_transmissions.delete();
-    lost_deferred = 1'b0;
+    lost_deferred.delete();
     clear_top();
     reference.clear();
     model.reset_core();
@@ -1739,8 +1786,12 @@ module harq_lane_tb;
     end
     expect_register(REG_ABORTS, aborts_seen, "ABORTS");
 
-    // reset while a transmission waits between two pages, so the abort word
-    // has no open page to go into
+    // reset while a new block waits between two pages, so the abort word has
+    // no open page to go into and the last CLOSE has last = 0. The block
+    // replaces a four-page one, whose pages 1 to 3 a longer retransmission
+    // must not combine with.
+    send_transmission(5, 1'b0, 1024);
+    wait_idle();
     send_part(5, 1'b0, 0, WORDS_PER_PAGE);
     wait_idle();
     pulse_dem_reset(3.0);
@@ -1749,6 +1800,8 @@ module harq_lane_tb;
       fail($sformatf("%0d abort words after a clk_dem reset between two pages", aborts_seen - 3));
     end
     expect_register(REG_ABORTS, aborts_seen, "ABORTS");
+    send_transmission(5, 1'b1, 1024);
+    wait_idle();
   endtask
 
   // rst_core_n alone while page 1 of a first transmission arrives. The
