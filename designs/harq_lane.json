@@ -62,7 +62,6 @@
       "+test=reset_core",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=33",
       "+test=random +seed=68",

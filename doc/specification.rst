@@ -1279,7 +1279,7 @@ reset_core      ``rst_core_n`` alone mid-transmission, discarding to page 0
                 word 0, then an access in the first cycle after
 regs            ``cfg_`` registers, counters and codebooks
 random          random lengths, stalls, spills, bank switches and resets of
-                either domain, seeds 1, 2, 3, 33, 68 and 466 (Run records,
+                either domain, seeds 1, 3, 33, 68 and 466 (Run records,
                 random_regression)
 ==============  ===============================================================
 

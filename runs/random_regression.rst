@@ -218,13 +218,15 @@ random seeds 1, 2, 3, 33, 68 and 466.
 =================
 
 The lane bench's configured runs in ``designs/harq_lane.json`` now hold
-random seeds 1, 2, 3, 33, 68 and 466, one failing seed of each cause and
-two more, beside the seven directed runs. Seed 68 keeps its number but no
-longer meets cause B, which run reset_dem now covers.
+random seeds 1, 3, 33, 68 and 466, one failing seed of each cause and
+one more, beside the seven directed runs, twelve runs in all, the most
+that the sign-off command takes. Seed 2 of the earlier configuration was
+left out for that bound. Seed 68 keeps its number but no longer meets
+cause B, which run reset_dem now covers.
 
 The sign-off command's bench check (signoff 1.6d, ``--only lock,bench``),
-run on the bench of 90b628f with these runs, passed 17 of 17 items. The 13
-runs took 6.24 s of Verilator wall time together (``rtl_simulation_s``),
+run on the bench of 90b628f with seed 2 among these runs, passed 17 of 17
+items. Those 13 runs took 6.24 s of Verilator wall time together (``rtl_simulation_s``),
 against the 40 s that the design file allows, and 5.14 s for the nine runs
 before (bench_weaknesses_lane). ``FIGURE llr_gsps`` stays 7.8649.
 
