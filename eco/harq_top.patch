@@ -1,8 +1,7 @@
-diff --git a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
-index de56009..87847e1 100644
+diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
 --- a/rtl/top/top_desc_table.sv
 +++ b/rtl/top/top_desc_table.sv
-@@ -175,6 +175,7 @@ module top_desc_table
+@@ -175,6 +175,7 @@
    logic [LANES-1:0]                 lane_accept;
    logic [LANES-1:0]                 lane_finish;
    logic [LANES-1:0]                 lane_retry;
@@ -10,7 +9,7 @@ index de56009..87847e1 100644
    logic [LANES-1:0]                 lane_leave;
    logic [LANES-1:0]                 lane_restart;
    logic [LANES-1:0]                 lane_mark_late;
-@@ -204,6 +205,7 @@ module top_desc_table
+@@ -204,6 +205,7 @@
          lane_squash[lane]    <= 1'b0;
          lane_wait[lane]      <= '0;
          lane_ready_q[lane]   <= 1'b0;
@@ -18,7 +17,7 @@ index de56009..87847e1 100644
        end else begin
          if (lane_accept[lane]) begin
            lane_entry[lane][lane_head[lane] ^ lane_count[lane][0]] <= '{
-@@ -251,6 +253,12 @@ module top_desc_table
+@@ -251,6 +253,12 @@
          end
  
          lane_ready_q[lane] <= !init_busy && lane_count_next[lane] != 2'(LANE_DEPTH);
@@ -31,7 +30,7 @@ index de56009..87847e1 100644
        end
      end
    end
-@@ -381,6 +389,10 @@ module top_desc_table
+@@ -381,6 +389,10 @@
    assign start_clear        = start_valid && !busy_index(start_index, b_writer, b_op.index, c_writer, c_op.index);
    assign scan_clear         = scan_valid && !busy_index(scan_index, b_writer, b_op.index, c_writer, c_op.index);
  
@@ -42,7 +41,7 @@ index de56009..87847e1 100644
    // Lane candidate, picked a cycle ahead from registered state to keep the
    // round-robin search off the select path. A second pick assumes that the
    // present candidate is issued now, and the issue chooses between the two
-@@ -440,8 +452,78 @@ module top_desc_table
+@@ -440,8 +452,78 @@
      end
    end
  
@@ -123,7 +122,7 @@ index de56009..87847e1 100644
  
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
-@@ -474,8 +556,29 @@ module top_desc_table
+@@ -474,8 +556,29 @@
  
    // Lane requests go ahead of the self releases, which the lane's own later
    // requests wait for anyway, so that one lane's answer never queues behind
@@ -155,7 +154,7 @@ index de56009..87847e1 100644
    always_comb begin
      issue_op           = '0;
      issue              = 1'b0;
-@@ -489,7 +592,11 @@ module top_desc_table
+@@ -489,7 +592,11 @@
      scan_ready         = 1'b0;
      if (b_free && !init_busy) begin
        issue = 1'b1;
@@ -168,7 +167,7 @@ index de56009..87847e1 100644
          spill_report_ready = 1'b1;
          issue_op.code      = OP_SPILL_DONE;
          issue_op.index     = spill_report_index;
-@@ -499,10 +606,6 @@ module top_desc_table
+@@ -499,10 +606,6 @@
          issue_op.code      = OP_FETCH_DONE;
          issue_op.index     = fetch_report_index;
          issue_op.status    = fetch_report_status;
@@ -179,7 +178,7 @@ index de56009..87847e1 100644
        end else if (self_clear) begin
          self_grant     = 1'b1;
          issue_op.code  = OP_RELEASE;
-@@ -537,12 +640,10 @@ module top_desc_table
+@@ -537,12 +640,10 @@
    // ---------------------------------------------------------------------------
    // Stage B: descriptor read
    // ---------------------------------------------------------------------------
@@ -196,7 +195,7 @@ index de56009..87847e1 100644
    // and C are held in A.
    logic [1:0]       macro_enable;
    logic [1:0]       macro_write;
-@@ -550,10 +651,6 @@ module top_desc_table
+@@ -550,10 +651,6 @@
    logic [1:0][63:0] macro_wdata;
    logic [1:0][63:0] macro_rdata;
  
@@ -207,11 +206,10 @@ index de56009..87847e1 100644
    assign b_read_go = b_valid && !(e_write && macro_of(e_index) == macro_of(b_op.index));
  
    always_comb begin
-diff --git a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
-index 4195278..332171e 100644
+diff -ruN a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
 --- a/tb/top/harq_top_tb.sv
 +++ b/tb/top/harq_top_tb.sv
-@@ -2746,6 +2746,446 @@ module harq_top_tb;
+@@ -2746,6 +2746,456 @@
      release_all_and_check();
    endtask
  
@@ -240,6 +238,7 @@ index 4195278..332171e 100644
 +  localparam int ALIGNED_STEP   = 96;
 +  localparam int ALIGNED_WINDOW = 64;
 +
++  string  earlier_test;
 +  bit     aligned_watch;
 +  int     aligned_now;
 +  longint dem_edges;
@@ -294,8 +293,10 @@ index 4195278..332171e 100644
 +
 +`ifdef LANE_PROBES
 +  // An OPEN's answer time shows at no port of the top, so this build reads
-+  // the lanes' page ports, line reads and head queues by hierarchical
-+  // reference, read-only. Sign-off's build leaves it out, because its bench
++  // the lanes' page ports, head queues and the line arbiter's read port
++  // registers by hierarchical reference, read-only. The port register takes
++  // a line read at once and holds it until its bus and pair are granted, so
++  // a read's wait is counted there and not at the lane's handshake. Sign-off's build leaves it out, because its bench
 +  // must not reach inside the design, and a netlist has no head queue count.
 +  typedef struct packed {
 +    logic       req_valid;
@@ -305,8 +306,8 @@ index 4195278..332171e 100644
 +    logic [1:0] req_page;
 +    logic       req_combine;
 +    logic       rsp_valid;
-+    logic       rd_valid;
-+    logic       rd_ready;
++    logic       rd_held;
++    logic       rd_grant;
 +    logic [4:0] rd_line;
 +    logic [4:0] head_count;
 +  } lane_probe_t;
@@ -325,8 +326,9 @@ index 4195278..332171e 100644
 +  assign lane_probe[n] = {dut.u_lane``n``.pg_req_valid, dut.u_lane``n``.pg_req_ready, \
 +                          dut.u_lane``n``.pg_req_op, dut.u_lane``n``.pg_req_process, \
 +                          dut.u_lane``n``.pg_req_page, dut.u_lane``n``.pg_req_combine, \
-+                          dut.u_lane``n``.pg_rsp_valid, dut.u_lane``n``.pb_rd_valid, \
-+                          dut.u_lane``n``.pb_rd_ready, dut.u_lane``n``.pb_rd_addr[4:0], \
++                          dut.u_lane``n``.pg_rsp_valid, dut.u_datapath.u_line_arb.rd_held[n], \
++                          dut.u_datapath.u_line_arb.rd_grant[n], \
++                          dut.u_datapath.u_line_arb.rd_addr_q[n][4:0], \
 +                          dut.u_lane``n``.u_ingress.head_count};
 +  `LANE_PROBE(0)
 +  `LANE_PROBE(1)
@@ -400,8 +402,8 @@ index 4195278..332171e 100644
 +          if (int'(probe.head_count) > head_peak[aligned_now][lane]) begin
 +            head_peak[aligned_now][lane] = int'(probe.head_count);
 +          end
-+          if (probe.rd_valid && probe.rd_line == 0) begin
-+            if (probe.rd_ready) begin
++          if (probe.rd_held && probe.rd_line == 0) begin
++            if (probe.rd_grant) begin
 +              if (line_reads[aligned_now][lane] < READS_KEPT) begin
 +                read_waits[aligned_now][lane][line_reads[aligned_now][lane]] = read_waiting[lane];
 +              end
@@ -633,7 +635,13 @@ index 4195278..332171e 100644
 +                       boards[lane].stall_cycles));
 +      end
 +    end
-+    $display("FIGURE aligned_llr_low_cycles %0d", low_sum);
++    // Behind another test the figure takes that test's name, so that every
++    // start state has a figure of its own.
++    if (earlier_test == "") begin
++      $display("FIGURE aligned_llr_low_cycles %0d", low_sum);
++    end else begin
++      $display("FIGURE aligned_llr_low_cycles_after_%s %0d", earlier_test, low_sum);
++    end
 +`ifdef LANE_PROBES
 +    $display("FIGURE aligned_open_answer_cycles %0d", open_longest);
 +`else
@@ -658,7 +666,15 @@ index 4195278..332171e 100644
    initial begin
      real watchdog_ns;
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2821,6 +3261,7 @@ module harq_top_tb;
+@@ -2771,6 +3221,7 @@
+     run_test();
+ 
+     // a second test in the same run, from a reset of every domain
++    earlier_test = test_name;
+     if ($value$plusargs("then=%s", test_name)) begin
+       restart();
+       $display("harq_top_tb: then test %s", test_name);
+@@ -2821,6 +3272,7 @@
      axi_errors_base = 0;
      race_stress     = 0;
      grant_watch     = 0;
@@ -666,7 +682,7 @@ index 4195278..332171e 100644
      foreach (race_hits[i]) begin
        race_hits[i] = 0;
      end
-@@ -2852,6 +3293,7 @@ module harq_top_tb;
+@@ -2852,6 +3304,7 @@
        "reserve_recheck": run_reserve_recheck();
        "grant_deadlines": run_grant_deadlines();
        "release_peak":    run_release_peak();

@@ -25,13 +25,21 @@ offers a word, if LATE_PAGES is not zero, or if the scoreboard finds a
 decoder word that differs from the reference model. It prints
 ``FIGURE aligned_llr_low_cycles`` (clk_dem cycles low, summed over lanes).
 Built with the define ``LANE_PROBES``, the bench also reads the lanes' page
-ports and head queues and prints, for each aligned start, the order and
-latency of the OPEN answers (from the edge at which an OPEN transfers to the
-edge at which the lane samples its answer), the waits of the first line
-reads and the head-queue fill, and ``FIGURE aligned_open_answer_cycles``.
+ports, the head queues and the line arbiter's read port registers, and
+prints, for each aligned start, the order and latency of the OPEN answers
+(from the edge at which an OPEN transfers to the edge at which the lane
+samples its answer), the cycles that each line 0 read waited in its port
+register for a bus and a pair, the head-queue fill, and
+``FIGURE aligned_open_answer_cycles``.
 The sign-off command's build leaves the probes out, because its bench may
 not reach inside the design. All figures below come from the simulator with
 the probes, seed 1.
+
+The run also follows another test in the same simulation (``+test=X
++then=aligned_retx``), after a reset of every domain, and then prints
+``FIGURE aligned_llr_low_cycles_after_X`` in place of the plain figure. The
+ECO's bench list runs it behind ``workload``, ``codebook``, ``beyond``,
+``one_page`` and ``fetch_regrant``.
 
 2 Result on the release 1.3 RTL: fail
 =====================================
@@ -192,8 +200,87 @@ The margin is thin. With the fix, the latest first admission of a page-0
 word in the run comes at k + 21 (lane 5 at start 3, answered at k + 13, its
 first line read waiting two cycles for pair 0), the last edge before
 ``llr_ready`` falls. One more cycle of wait for pair 0, or a stage B wait
-among the eight OPENs, costs a cycle of ``llr_ready``. The probes also
-print ``line 0 reads waited 0`` for every lane, which does not match the
-waits that a trace of the lanes' read ports shows; the printed read waits are
-not used in this record. The figures come from seed 1; the
+among the eight OPENs, costs a cycle of ``llr_ready``. The probes of
+release 1.4 printed ``line 0 reads waited 0`` for every lane, because they
+counted the wait at the lane's read handshake, which the line arbiter's port
+register always takes at once. They now count the cycles that the read is
+held in the port register, and the printed waits of this section's runs were
+not used. The figures come from seed 1; the
 run's timing does not depend on the seed, which sets only data.
+
+7 Runs behind other tests on the release 1.4 patch: fail
+=========================================================
+
+The five runs behind other tests fail on the RTL of release 1.4, as listed
+below with the longest OPEN answer of each. The run on its own still passes.
+
+=====================================  ==========  ===============  ==========
+run                                    cycles low  longest answer   verdict
+=====================================  ==========  ===============  ==========
+aligned_retx alone                     0           15               BENCH PASS
+behind workload                        1           18               BENCH FAIL
+behind codebook                        1           15               BENCH FAIL
+behind beyond                          2           19               BENCH FAIL
+behind one_page                        2           19               BENCH FAIL
+behind fetch_regrant                   2           19               BENCH FAIL
+=====================================  ==========  ===============  ==========
+
+The second test starts after a reset of every domain, so the design starts
+from the same state as at power-up. What differs is the phase of the four
+clocks when the reset is released. A development copy of the bench that only
+delays the power-up reset, in steps of 0.3 ns over the 12.6 ns in which
+``clk_core`` and ``clk_dem`` return to the same phase, lost 1 cycle at 6 of
+42 delays and 2 cycles at 3. The round-robin pointer, the mover reports
+waiting at an aligned start and the page-buffer traffic around it all follow
+from that phase. Two causes were found in traces of the lanes' page ports,
+stage A and the line arbiter.
+
+7.1 Page 0: the last line 0 read waits for its read bus
+-------------------------------------------------------
+
+Behind ``workload`` and ``codebook``, lane 3 loses a cycle at start 2. Its
+OPEN was the eighth and was answered at k + 13, as at every start, but its
+line 0 read waited two cycles. Lanes 0 to 3 share the north read bus, and
+the bus's round-robin candidate was the line 1 read of lane 2, which lost
+pair 1 to the south bus in the first of those cycles.
+
+.. code-block:: text
+
+   12036  OPENs of all eight lanes transfer (k)
+   12045  lane 3's OPEN enters stage A, the eighth in eight cycles
+   12049  lane 3 answered (k + 13)
+   12052  lane 3's line 0 read held; north candidate lane 2 line 1 on pair 1, pair 1 granted south
+   12053  lane 3's line 0 read held; north bus grants lane 2 line 1
+   12054  lane 3's line 0 read granted
+   12058  first word admitted (k + 22)
+   12062  llr_ready low at word 28 of the page
+
+The eighth answer leaves one cycle for the read, so any wait of two cycles
+for the bus or the pair costs a cycle of ``llr_ready``.
+
+7.2 Page 1: a late OPEN behind the round robin and stage B waits
+----------------------------------------------------------------
+
+Behind ``beyond``, ``one_page`` and ``fetch_regrant``, lane 1 loses two
+cycles at the start of page 1. The lanes send their page 1 OPENs over six
+cycles, each behind its own LOOKUP, and the CLOSEs of page 0 follow. Lane 1's
+OPEN came in after the pointer had passed it, the pick mask passed it over
+once, the CLOSEs of lanes 6 and 7 went ahead of it in turn, and stage B
+waited three cycles twice, so it entered stage A 12 cycles after its
+transfer and was answered after 19. Its lines were read ahead, and its first
+word was admitted two cycles after the answer, 27 cycles after the word was
+offered.
+
+.. code-block:: text
+
+   10645  first words of page 1 offered on all lanes
+   10651  lane 1's OPEN transfers
+   10651  stage A takes lanes 0, 4, 6, 7, 2 and 3 in turn, lane 1 passed over at 10655
+   10657  stage B waits 3 cycles (lanes 6, 7 and 2 write the macro of lane 3's OPEN)
+   10660  stage A takes lane 5's OPEN and the CLOSEs of lanes 6 and 7
+   10663  stage A takes lane 1's OPEN
+   10664  stage B waits 3 cycles
+   10670  lane 1 answered (19 cycles)
+   10675  llr_ready low at word 28 of the page, for 2 cycles
+
+The runs stay in tb/pending with these figures until a fix passes them.

@@ -175,5 +175,10 @@ figure = "bench_aligned_llr_low_cycles"   # FIGURE aligned_llr_low_cycles of the
 max    = 0                                # llr_ready never falls while a lane's demapper offers a word
 
 [[goal]]
+figure = "bench_aligned_llr_low_cycles_running"   # the aligned_retx run behind five other tests
+value  = "bench_aligned_llr_low_cycles_after_workload + bench_aligned_llr_low_cycles_after_codebook + bench_aligned_llr_low_cycles_after_beyond + bench_aligned_llr_low_cycles_after_one_page + bench_aligned_llr_low_cycles_after_fetch_regrant"
+max    = 0
+
+[[goal]]
 figure = "cells_moved"                    # start cells of the release 1.3 routed top
 max    = 0
