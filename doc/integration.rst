@@ -32,8 +32,10 @@ SoC:
   budgets are those of release 1.3. The LEF is unchanged, and the Liberty
   views are written again from the ECO'd database.
 * When all eight lanes start a retransmission on the same ``clk_dem`` edge,
-  ``llr_ready`` stays high at the ingress peak, where release 1.3 dropped it
-  for up to 7 cycles on a lane. The margin is about one cycle.
+  ``llr_ready`` falls for at most 2 cycles on one lane at the ingress peak,
+  where release 1.3 dropped it for up to 7 cycles on a lane. It stays high
+  in the bench's run from power-up reset, and falls from other phases of
+  the clocks (section 11).
 * The 59 registers that the ECO adds are outside the scan chains. The
   chains, their ports and their order are unchanged, so the test program of
   release 1.3 applies, and those registers are not observed in shift mode.
@@ -474,11 +476,16 @@ checks passed and the slack check open on the rows listed in
   packer (run signoff_top_8, with the bench step that catches the mutant of the
   look-up hold).
 * With all eight lanes starting a retransmission on the same ``clk_dem``
-  edge, ``llr_ready`` falls for 1 to 3 cycles on five lanes. A grant burst
-  that arrives while earlier prefetches still hold scheduler entries has not
-  been simulated. The known limits of the next-page lookup and of a re-grant
-  of a page being fetched are stated in Tyree-HARQ specification, sections
-  3.3 and 5.3.
+  edge, ``llr_ready`` falls for up to 2 cycles on one lane, at 9 of 42
+  phases of the clocks tried and in each of the five bench runs that follow
+  another test (Tyree-HARQ specification, section 3.2). The demapper must
+  hold the offered word and 2 more words on each lane for every such start.
+  At the ingress peak the lane takes no more than a word a ``clk_dem``
+  cycle, so that backlog drains only in the demapper's idle cycles, before
+  the next aligned start. A grant burst that arrives while earlier
+  prefetches still hold scheduler entries has not been simulated. The known
+  limits of the next-page lookup and of a re-grant of a page being fetched
+  are stated in Tyree-HARQ specification, sections 3.3 and 5.3.
 * The top's bench runs took 26.8 s together in run signoff_top_8, against
   40 s. The figure is wall time and moves with the machine's load: it read
   44.7 s in run signoff_top_5, with other jobs running.

@@ -223,12 +223,25 @@ within k + 13 at every aligned start of the top bench's run
 ``aligned_retx``, in which spills and prefetches run through every page
 start. The lane's first line read transfers two cycles after the answer and
 its data returns four cycles later, so the first word is admitted at edge
-k + 20, or later where the first line read waits for its pair (every lane
-reads line 0 of its page from pair 0). In that run the latest first
-admission came at k + 21, after two cycles of waiting for pair 0, and
-``llr_ready`` fell in the development traces whenever the first word was
-admitted at k + 22 or later (Run records, aligned_retx). The margin is
-therefore no more than one cycle, and none at worst.
+k + 20, or later where the first line read waits in the line arbiter. It can
+wait for its read bus, which four lanes share and which takes their other
+line reads in turn, and for pair 0, from which every lane reads line 0 of
+its page. ``llr_ready`` falls when the first word is admitted at k + 22 or
+later, so the margin of the last lane is one cycle.
+
+That margin is not kept from every start state. The run behind other tests
+and with the power-up reset released at 42 points over the 12.6 ns in which
+``clk_core`` and ``clk_dem`` return to the same phase gave the bound below
+(Run records, aligned_retx, section 7). The demapper must hold a word
+through these cycles (Tyree-HARQ integration notes, section 11).
+
+================================================  ====================================
+figure                                            measured
+================================================  ====================================
+``llr_ready`` low at one aligned start            at most 2 cycles, on one lane
+starts that lost cycles, reset released late      9 of 42 delays
+runs behind another test that lost cycles         5 of 5, 3 of 5 in sign-off's build
+================================================  ====================================
 
 A combining page reads its stored lines two ahead of use. A line lasts eight
 cycles at full rate, so the look-ahead covers 16 cycles against a read
@@ -477,8 +490,11 @@ that operation is in stage C when the pick is made. The pick therefore passes
 over a lane whose request would read the macro that the operation in stage C
 writes, as long as another lane is eligible. A lane passed over at four
 grants is taken in plain round-robin turn again, so no lane waits without
-bound. Eight OPENs of page 0 from one edge mostly alternate between the
-macros. Where the pipeline was idle, the first picks see no write-back and
+bound. The compare is registered, and for a request that entered its queue
+at the last edge it was made on the old contents of the queue entry, so the
+first pick after a burst of new requests can pass over a lane that does not
+clash or take one that does. Eight OPENs of page 0 from one edge mostly
+alternate between the macros. Where the pipeline was idle, the first picks see no write-back and
 follow plain round robin, and one stage B wait can remain. Uncontended, a request that transfers at edge k enters stage A in
 the cycle after edge k + 1, and the lane samples its response at edge k + 6. A request that must
 wait is taken back together with any younger request of its lane already in
@@ -1516,7 +1532,9 @@ pins, pin order, outline, placement and clock tree. Start cells swept as dead
 logic, the new registers and the copied leaf buffers of the tree are its
 listed exceptions, and netlist, logic and layers are not kept because the
 function changes. Its goals are no cycle of ``llr_ready`` low in the
-aligned run and no start cell moved.
+aligned run, on its own and summed over its runs behind ``workload``,
+``codebook``, ``beyond``, ``one_page`` and ``fetch_regrant``, and no start
+cell moved. The second goal is not met (section 14.3).
 
 14.3 Limits of the ECO
 ----------------------
@@ -1526,3 +1544,12 @@ restitching the routed chains would move start cells and wires. Scan shift
 through every chain is unchanged, and those registers are not observed in
 the shift mode. The floorplan check's scan target, which counts the top's
 flip-flops outside the chains, fails on them.
+
+The ECO keeps ``llr_ready`` high at the aligned starts of the run from power-up
+reset only. From other phases of the clocks at reset, including the runs
+behind other tests, it falls for up to 2 cycles at an aligned start
+(section 3.2). A change that passed every start state tried in simulation
+(frame-skewed pairs, line 0 reads first on their bus, the descriptor macro
+selected by lane bit 0 and pairs of answered frames claimed against
+prefetch writes) missed setup at SS by 185.5 ps in the ECO stage and was
+not taken.

@@ -225,6 +225,13 @@ behind one_page                        2           19               BENCH FAIL
 behind fetch_regrant                   2           19               BENCH FAIL
 =====================================  ==========  ===============  ==========
 
+Sign-off's build of the bench (run so_bench of the ECO configuration, with
+``clk_dem`` at 1.017254 ns) gives other phases again. There the run behind
+``beyond`` passes with no cycle low, the run behind ``workload`` fails its
+own traffic check (``aligned start 2 page 1: 1 spills and 0 prefetch bursts
+in flight``) with no cycle low, and the other three lose the cycles listed
+above.
+
 The second test starts after a reset of every domain, so the design starts
 from the same state as at power-up. What differs is the phase of the four
 clocks when the reset is released. A development copy of the bench that only
@@ -284,3 +291,106 @@ offered.
    10675  llr_ready low at word 28 of the page, for 2 cycles
 
 The runs stay in tb/pending with these figures until a fix passes them.
+
+8 Fixes tried
+=============
+
+Each change below was added to the RTL of release 1.4 and run in the
+simulator with the probes, seed 1, from reset and behind the five tests
+(cycles low, with the longest OPEN answer where it differs from 15), and in
+the development copy of the bench at 42 reset delays of 0.3 ns. A star marks
+a run that also failed its own traffic check.
+
+=======================================  =======  ========  ========  ======  ========  =============  =================
+change on release 1.4                    reset    workload  codebook  beyond  one_page  fetch_regrant  delays with loss
+=======================================  =======  ========  ========  ======  ========  =============  =================
+none (release 1.4)                       0        1 (18)    1         2 (19)  2 (19)    2 (19)         9, up to 2
+A: frame-skewed pairs                    0        0         0         0 (16)  2 (22)    1              24, up to 3
+A with the pick mask alone               11 (23)  4         2 (22)    7 (22)  4 (22)    1 (21)         27, up to 11
+B: line 0 reads first                    0        5 (17)    1         4 (19)  6 (19)    3 (18)         23, up to 4
+C: macro selected by lane bit 0          0* (17)  1         0* (16)   0*      0 (14)    0              13, up to 2
+A, B and C                               0        3         0 (14)    0       0         0 (16)         4, up to 1
+D: A, B, C and the own-index compare     1        0 (13)    0 (14)    0 (13)  0 (14)    0              4 of 14 at 0.9 ns
+E: D and answered frames' pairs claimed  0        0 (13)    0         0       0 (14)    0 (14)         none of 42
+=======================================  =======  ========  ========  ======  ========  =============  =================
+
+The changes are the following.
+
+* A: line 0 of a frame lies in the pair of the frame's low bits and each
+  further line in the next pair (pair = line + frame, modulo 8), in the
+  line arbiter and in the prefetch scheduler's pair of each burst.
+* A with the pick mask alone takes the stage A order of release 1.3 back
+  (mover reports ahead of lane requests). Section 4 lists this pair of
+  changes with no cycle low from reset; that development copy was not kept,
+  and the copy here lost 11.
+* B: a held read of line 0 goes ahead of the other reads of its bus and
+  wins a pair against other buses, because its lane has no data of the page.
+* C: index bit 0 XOR lane bit 0 selects the descriptor macro, so lane
+  requests taken in turn alternate between the macros and stage B does not
+  wait among them.
+* The own-index compare: a request accepted at the edge is compared with the
+  op entering stage C by its own index, not by the old contents of its queue
+  slot.
+* E: for three cycles from each answer, the pair of line 0 of the answered
+  frame is claimed against prefetch writes, whose reservation is decided
+  three cycles ahead of the write and so before the lane's read reaches the
+  arbiter.
+
+Change E passed every run of the bench in both lists, the reference model
+matching, behind the five tests and at 42 and again at 73 reset delays
+(0.173 ns apart), with ``llr_gsps`` 7.8695 in the workload run. Taking any
+one part out lost cycles again at 14 delays of 0.9 ns or behind a test:
+without A, 4 delays and up to 7 cycles; with the macro of release 1.4, 1
+delay; without B, 1 cycle behind ``codebook`` and behind ``one_page``; with
+B on the bus alone, 1 cycle behind ``codebook``; without the own-index
+compare, 1 delay; with the claims a cycle later, 1 delay; with B on the bus
+alone and no claim for a request in the cycle that it is accepted, 3
+delays.
+
+8.1 ECO stage of change E
+-------------------------
+
+Change E moves every line between the pairs, so the pair commands, the pair
+data registers and the arbiter's claims change function at 1,887 endpoints
+(168 in release 1.4). It went through ``make eco`` three times, and setup at
+SS failed each time, as listed below from ``eco.rpt`` of each build. No
+start cell moved.
+
+=========================================  ===============  ===========  ===================  ========  ========
+version                                    cells added,     start cells  setup at SS before,  setup FF  hold FF
+                                           removed          resized      after repair (ps)    (ps)      (ps)
+=========================================  ===============  ===========  ===================  ========  ========
+pairs added in the arbiter                 6,926 / 2,290    170          -667.9 / -447.6      +112.2    +18.7
+pairs kept in the port registers           7,990 / 2,743    397          -189.0 / -185.5      +182.9    +17.5
+as above, line 0 first on the bus alone    8,781 / 3,123    434          -213.7 / -165.9      +184.3    +11.8
+=========================================  ===============  ===========  ===================  ========  ========
+
+In the second and third versions the prefetch scheduler also carries the
+pair of each write one-hot to the arbiter, and stage E of the descriptor
+pipeline gives the pair of each answered frame, so that no adder lies on
+the arbitration.
+
+.. code-block:: text
+
+   -185.5 ps  u_lane4/pb_rd_addr[6] -> pair adder -> u_datapath.u_line_arb.claims_q[7]
+   -168.8 ps  u_datapath.u_prefetch_sched.wp_valid_q -> reservation, bus candidates -> u_datapath.u_line_arb.claims_q[3]
+   -165.9 ps  u_datapath.u_prefetch_sched.wp_valid_q -> u_datapath.g_pair[2].u_bank_pair.data_q[5]   (third version)
+
+In the routed top of release 1.3 the same endpoints have +67.7 ps
+(``claims_q[7]``), +122.3 ps (``rd_ready_q[3]``) and +42.7 ps (``data_q[0]``
+of pair 0) at SS. The changed cones lie on paths that start far from the
+arbiter, and the gates of the patch go onto free sites, so the stage cannot
+recover the added logic. Change E is therefore not in the patch, and the
+runs behind other tests stay listed in tb/pending with the figures of
+section 7.
+
+9 Not covered
+=============
+
+The flat timing checks, the equivalence proof, coverage and mutants were
+not run on any layout of change E, since each missed setup in the ECO stage
+already. The bound in the specification rests on seed 1, on the five runs
+behind other tests and on reset delays of one development copy of the bench;
+a start state outside those was not tried. The simulator and sign-off's
+build disagree on two of the five runs, because their clocks differ in the
+last digit of the period.
