@@ -203,10 +203,12 @@ first line read waiting two cycles for pair 0), the last edge before
 among the eight OPENs, costs a cycle of ``llr_ready``. The probes of
 release 1.4 printed ``line 0 reads waited 0`` for every lane, because they
 counted the wait at the lane's read handshake, which the line arbiter's port
-register always takes at once. They now count the cycles that the read is
-held in the port register, and the printed waits of this section's runs were
-not used. The figures come from seed 1; the
-run's timing does not depend on the seed, which sets only data.
+register always takes at once. They now count the cycles that a read is held
+in the port register. Read so, the page 0 line reads of this run waited up
+to 2 cycles (lane 1 at starts 0 and 3) and lane 5's at start 3 none, so the
+wait of lane 5 for pair 0 named above is not confirmed. The figures come
+from seed 1, and the run's timing does not depend on the seed, which sets
+only data.
 
 7 Runs behind other tests on the release 1.4 patch: fail
 =========================================================
