@@ -25,13 +25,21 @@ offers a word, if LATE_PAGES is not zero, or if the scoreboard finds a
 decoder word that differs from the reference model. It prints
 ``FIGURE aligned_llr_low_cycles`` (clk_dem cycles low, summed over lanes).
 Built with the define ``LANE_PROBES``, the bench also reads the lanes' page
-ports and head queues and prints, for each aligned start, the order and
-latency of the OPEN answers (from the edge at which an OPEN transfers to the
-edge at which the lane samples its answer), the waits of the first line
-reads and the head-queue fill, and ``FIGURE aligned_open_answer_cycles``.
+ports, the head queues and the line arbiter's read port registers, and
+prints, for each aligned start, the order and latency of the OPEN answers
+(from the edge at which an OPEN transfers to the edge at which the lane
+samples its answer), the cycles that each line 0 read waited in its port
+register for a bus and a pair, the head-queue fill, and
+``FIGURE aligned_open_answer_cycles``.
 The sign-off command's build leaves the probes out, because its bench may
 not reach inside the design. All figures below come from the simulator with
 the probes, seed 1.
+
+The run also follows another test in the same simulation (``+test=X
++then=aligned_retx``), after a reset of every domain, and then prints
+``FIGURE aligned_llr_low_cycles_after_X`` in place of the plain figure. The
+ECO's bench list runs it behind ``workload``, ``codebook``, ``beyond``,
+``one_page`` and ``fetch_regrant``.
 
 2 Result on the release 1.3 RTL: fail
 =====================================
@@ -192,8 +200,199 @@ The margin is thin. With the fix, the latest first admission of a page-0
 word in the run comes at k + 21 (lane 5 at start 3, answered at k + 13, its
 first line read waiting two cycles for pair 0), the last edge before
 ``llr_ready`` falls. One more cycle of wait for pair 0, or a stage B wait
-among the eight OPENs, costs a cycle of ``llr_ready``. The probes also
-print ``line 0 reads waited 0`` for every lane, which does not match the
-waits that a trace of the lanes' read ports shows; the printed read waits are
-not used in this record. The figures come from seed 1; the
-run's timing does not depend on the seed, which sets only data.
+among the eight OPENs, costs a cycle of ``llr_ready``. The probes of
+release 1.4 printed ``line 0 reads waited 0`` for every lane, because they
+counted the wait at the lane's read handshake, which the line arbiter's port
+register always takes at once. They now count the cycles that a read is held
+in the port register. Read so, the page 0 line reads of this run waited up
+to 2 cycles (lane 1 at starts 0 and 3) and lane 5's at start 3 none, so the
+wait of lane 5 for pair 0 named above is not confirmed. The figures come
+from seed 1, and the run's timing does not depend on the seed, which sets
+only data.
+
+7 Runs behind other tests on the release 1.4 patch: fail
+=========================================================
+
+The five runs behind other tests fail on the RTL of release 1.4, as listed
+below with the longest OPEN answer of each. The run on its own still passes.
+
+=====================================  ==========  ===============  ==========
+run                                    cycles low  longest answer   verdict
+=====================================  ==========  ===============  ==========
+aligned_retx alone                     0           15               BENCH PASS
+behind workload                        1           18               BENCH FAIL
+behind codebook                        1           15               BENCH FAIL
+behind beyond                          2           19               BENCH FAIL
+behind one_page                        2           19               BENCH FAIL
+behind fetch_regrant                   2           19               BENCH FAIL
+=====================================  ==========  ===============  ==========
+
+Sign-off's build of the bench (run so_bench of the ECO configuration, with
+``clk_dem`` at 1.017254 ns) gives other phases again. There the run behind
+``beyond`` passes with no cycle low, the run behind ``workload`` fails its
+own traffic check (``aligned start 2 page 1: 1 spills and 0 prefetch bursts
+in flight``) with no cycle low, and the other three lose the cycles listed
+above.
+
+The second test starts after a reset of every domain, so the design starts
+from the same state as at power-up. What differs is the phase of the four
+clocks when the reset is released. A development copy of the bench that only
+delays the power-up reset, in steps of 0.3 ns over the 12.6 ns in which
+``clk_core`` and ``clk_dem`` return to the same phase, lost 1 cycle at 6 of
+42 delays and 2 cycles at 3. The round-robin pointer, the mover reports
+waiting at an aligned start and the page-buffer traffic around it all follow
+from that phase. Two causes were found in traces of the lanes' page ports,
+stage A and the line arbiter.
+
+7.1 Page 0: the last line 0 read waits for its read bus
+-------------------------------------------------------
+
+Behind ``workload`` and ``codebook``, lane 3 loses a cycle at start 2. Its
+OPEN was the eighth and was answered at k + 13, as at every start, but its
+line 0 read waited two cycles. Lanes 0 to 3 share the north read bus, and
+the bus's round-robin candidate was the line 1 read of lane 2, which lost
+pair 1 to the south bus in the first of those cycles.
+
+.. code-block:: text
+
+   12036  OPENs of all eight lanes transfer (k)
+   12045  lane 3's OPEN enters stage A, the eighth in eight cycles
+   12049  lane 3 answered (k + 13)
+   12052  lane 3's line 0 read held; north candidate lane 2 line 1 on pair 1, pair 1 granted south
+   12053  lane 3's line 0 read held; north bus grants lane 2 line 1
+   12054  lane 3's line 0 read granted
+   12058  first word admitted (k + 22)
+   12062  llr_ready low at word 28 of the page
+
+The eighth answer leaves one cycle for the read, so any wait of two cycles
+for the bus or the pair costs a cycle of ``llr_ready``.
+
+7.2 Page 1: a late OPEN behind the round robin and stage B waits
+----------------------------------------------------------------
+
+Behind ``beyond``, ``one_page`` and ``fetch_regrant``, lane 1 loses two
+cycles at the start of page 1. The lanes send their page 1 OPENs over six
+cycles, each behind its own LOOKUP, and the CLOSEs of page 0 follow. Lane 1's
+OPEN came in after the pointer had passed it, the pick mask passed it over
+once, the CLOSEs of lanes 6 and 7 went ahead of it in turn, and stage B
+waited three cycles twice, so it entered stage A 12 cycles after its
+transfer and was answered after 19. Its lines were read ahead, and its first
+word was admitted two cycles after the answer, 27 cycles after the word was
+offered.
+
+.. code-block:: text
+
+   10645  first words of page 1 offered on all lanes
+   10651  lane 1's OPEN transfers
+   10651  stage A takes lanes 0, 4, 6, 7, 2 and 3 in turn, lane 1 passed over at 10655
+   10657  stage B waits 3 cycles (lanes 6, 7 and 2 write the macro of lane 3's OPEN)
+   10660  stage A takes lane 5's OPEN and the CLOSEs of lanes 6 and 7
+   10663  stage A takes lane 1's OPEN
+   10664  stage B waits 3 cycles
+   10670  lane 1 answered (19 cycles)
+   10675  llr_ready low at word 28 of the page, for 2 cycles
+
+The runs stay in tb/pending with these figures until a fix passes them.
+
+8 Fixes tried
+=============
+
+Each change below was added to the RTL of release 1.4 and run in the
+simulator with the probes, seed 1, from reset and behind the five tests
+(cycles low, with the longest OPEN answer where it differs from 15), and in
+the development copy of the bench at 42 reset delays of 0.3 ns. A star marks
+a run that also failed its own traffic check.
+
+=======================================  =======  ========  ========  ======  ========  =============  =================
+change on release 1.4                    reset    workload  codebook  beyond  one_page  fetch_regrant  delays with loss
+=======================================  =======  ========  ========  ======  ========  =============  =================
+none (release 1.4)                       0        1 (18)    1         2 (19)  2 (19)    2 (19)         9, up to 2
+A: frame-skewed pairs                    0        0         0         0 (16)  2 (22)    1              24, up to 3
+A with the pick mask alone               11 (23)  4         2 (22)    7 (22)  4 (22)    1 (21)         27, up to 11
+B: line 0 reads first                    0        5 (17)    1         4 (19)  6 (19)    3 (18)         23, up to 4
+C: macro selected by lane bit 0          0* (17)  1         0* (16)   0*      0 (14)    0              13, up to 2
+A, B and C                               0        3         0 (14)    0       0         0 (16)         4, up to 1
+D: A, B, C and the own-index compare     1        0 (13)    0 (14)    0 (13)  0 (14)    0              4 of 14 at 0.9 ns
+E: D and answered frames' pairs claimed  0        0 (13)    0         0       0 (14)    0 (14)         none of 42
+=======================================  =======  ========  ========  ======  ========  =============  =================
+
+The changes are the following.
+
+* A: line 0 of a frame lies in the pair of the frame's low bits and each
+  further line in the next pair (pair = line + frame, modulo 8), in the
+  line arbiter and in the prefetch scheduler's pair of each burst.
+* A with the pick mask alone takes the stage A order of release 1.3 back
+  (mover reports ahead of lane requests). Section 4 lists this pair of
+  changes with no cycle low from reset; that development copy was not kept,
+  and the copy here lost 11.
+* B: a held read of line 0 goes ahead of the other reads of its bus and
+  wins a pair against other buses, because its lane has no data of the page.
+* C: index bit 0 XOR lane bit 0 selects the descriptor macro, so lane
+  requests taken in turn alternate between the macros and stage B does not
+  wait among them.
+* The own-index compare: a request accepted at the edge is compared with the
+  op entering stage C by its own index, not by the old contents of its queue
+  slot.
+* E: for three cycles from each answer, the pair of line 0 of the answered
+  frame is claimed against prefetch writes, whose reservation is decided
+  three cycles ahead of the write and so before the lane's read reaches the
+  arbiter.
+
+Change E passed every run of the bench in both lists, the reference model
+matching, behind the five tests and at 42 and again at 73 reset delays
+(0.173 ns apart), with ``llr_gsps`` 7.8695 in the workload run. Taking any
+one part out lost cycles again at 14 delays of 0.9 ns or behind a test:
+without A, 4 delays and up to 7 cycles; with the macro of release 1.4, 1
+delay; without B, 1 cycle behind ``codebook`` and behind ``one_page``; with
+B on the bus alone, 1 cycle behind ``codebook``; without the own-index
+compare, 1 delay; with the claims a cycle later, 1 delay; with B on the bus
+alone and no claim for a request in the cycle that it is accepted, 3
+delays.
+
+8.1 ECO stage of change E
+-------------------------
+
+Change E moves every line between the pairs, so the pair commands, the pair
+data registers and the arbiter's claims change function at 1,887 endpoints
+(168 in release 1.4). It went through ``make eco`` three times, and setup at
+SS failed each time, as listed below from ``eco.rpt`` of each build. No
+start cell moved.
+
+=========================================  ===============  ===========  ===================  ========  ========
+version                                    cells added,     start cells  setup at SS before,  setup FF  hold FF
+                                           removed          resized      after repair (ps)    (ps)      (ps)
+=========================================  ===============  ===========  ===================  ========  ========
+pairs added in the arbiter                 6,926 / 2,290    170          -667.9 / -447.6      +112.2    +18.7
+pairs kept in the port registers           7,990 / 2,743    397          -189.0 / -185.5      +182.9    +17.5
+as above, line 0 first on the bus alone    8,781 / 3,123    434          -213.7 / -165.9      +184.3    +11.8
+=========================================  ===============  ===========  ===================  ========  ========
+
+In the second and third versions the prefetch scheduler also carries the
+pair of each write one-hot to the arbiter, and stage E of the descriptor
+pipeline gives the pair of each answered frame, so that no adder lies on
+the arbitration.
+
+.. code-block:: text
+
+   -185.5 ps  u_lane4/pb_rd_addr[6] -> pair adder -> u_datapath.u_line_arb.claims_q[7]
+   -168.8 ps  u_datapath.u_prefetch_sched.wp_valid_q -> reservation, bus candidates -> u_datapath.u_line_arb.claims_q[3]
+   -165.9 ps  u_datapath.u_prefetch_sched.wp_valid_q -> u_datapath.g_pair[2].u_bank_pair.data_q[5]   (third version)
+
+In the routed top of release 1.3 the same endpoints have +67.7 ps
+(``claims_q[7]``), +122.3 ps (``rd_ready_q[3]``) and +42.7 ps (``data_q[0]``
+of pair 0) at SS. The changed cones lie on paths that start far from the
+arbiter, and the gates of the patch go onto free sites, so the stage cannot
+recover the added logic. Change E is therefore not in the patch, and the
+runs behind other tests stay listed in tb/pending with the figures of
+section 7.
+
+9 Not covered
+=============
+
+The flat timing checks, the equivalence proof, coverage and mutants were
+not run on any layout of change E, since each missed setup in the ECO stage
+already. The bound in the specification rests on seed 1, on the five runs
+behind other tests and on reset delays of one development copy of the bench;
+a start state outside those was not tried. The simulator and sign-off's
+build disagree on two of the five runs, because their clocks differ in the
+last digit of the period.
