@@ -13,7 +13,10 @@ architecture added cases S1 to S6, and directed tests of the weaknesses left
 after RTL freeze added S7 to S9, each of which changed the RTL. The
 aligned-start case of release 1.4 added S10, and the review of its fix,
 given only the requirements, the specification and the change, added S11 to
-S15. Each finding below states the failing
+S15. Release 1.5 added S16, found by the top bench's random run, S17 to S23
+from the review of its fix, given the same three inputs, and S24 and S25
+from the aligned starts traced at other clock phases. Each finding below
+states the failing
 case, its severity, the fix now in the specification, the run or check that
 covers it, and the present outcome of that run. Section numbers refer to
 Tyree-HARQ specification. Bench runs are named as ``level/run``, the page
@@ -477,3 +480,108 @@ the slowest lane of the top.
        falls as measured in ``top/aligned_retx`` and its traces.
      - ``top/aligned_retx``
      - Corrected.
+   * - S16
+     - serious
+     - A ``clk_core`` reset clears a staging queue's write pointer one cycle
+       after it raises its flush request. Both pass two-flop synchronizers
+       and can reach ``clk_axi`` on one edge, while the AXI side's flush
+       follows a register later, so for one cycle the queue looks full and
+       a burst starts from an unknown entry.
+     - The synchronized request flushes at once on both sides (8.5, in
+       the release 1.5 patch of ``top_staging``).
+     - ``top/random`` seed 28 (ECO bench), seeds 1 to 100 and the seed
+       regression
+     - Fails on release 1.3's RTL (listed as ``bench_top_random_28``),
+       passes with the patch.
+   * - S17
+     - risk
+     - Review of the S16 fix: the fix needs the request to be seen no later
+       than the cleared pointer. Against the crossing bound of 941 ps alone
+       the margin is zero, and a metastable request could be taken an edge
+       after the pointer.
+     - None. In the ECO'd layout the request crosses in at most 192 ps at
+       SS and the pointers leave a ``clk_core`` cycle later and cross in
+       57 ps or more at FF, so the pointer arrives about 800 ps after the
+       request, far beyond a synchronizer's metastable window. The other
+       direction clears its pointers a ``clk_axi`` cycle after its request.
+     - Path delays read from the ECO'd database at SS and FF
+       (runs/random_regression)
+     - Open as a weakness: the margin rests on the layout, not on the RTL.
+       Delaying the pointer clear by one more register would make it an
+       RTL property.
+   * - S18
+     - risk
+     - Review of the S16 fix: queue status outputs are not gated by the
+       flush inside ``top_staging``, so the fix holds only if every
+       consumer gates its loads and pops on the flush.
+     - None needed: ``top_axi`` gates ``aw_load``, ``ar_load``,
+       ``slot_return_pop``, result pushes and captures on ``flush_axi``,
+       and the scheduler and spill reader gate on ``flush_core``.
+     - RTL read for every consumer of the staging queues
+     - Closed by reading.
+   * - S19
+     - risk
+     - Review of the S16 fix: the second synchronizer stages now feed the
+       flush cone through an OR, which lengthens paths and may be flagged
+       as logic after a synchronizer.
+     - None.
+     - Sign-off crossings and slack checks of ``harq_top_eco``; own flat
+       timing
+     - See the release 1.5 sign-off record.
+   * - S20
+     - remark
+     - Review of the S16 fix: the second synchronizer stages are off the
+       scan chains, so in capture the flush outputs are unknown whenever
+       the flush register is 0.
+     - None.
+     - No ATPG is run by the project.
+     - Open; shift mode is not affected, and the scan-shift simulation
+       passes.
+   * - S21
+     - remark
+     - Review of the S16 fix: on the side that did not reset, the flush
+       starts one cycle earlier, so a spill result crossing in that cycle
+       is reported ABORT instead of OK or ERROR.
+     - Legal by rule 8 of 5.3: the page stays ONCHIP.
+     - ``top/reset_axi``, ``top/reset_core``, ``top/random``
+     - Pass on the patched RTL.
+   * - S22
+     - low
+     - Review of the S16 fix: "no new burst starts" after ``rst_core_n``
+       cannot hold literally, since the flush reaches ``clk_axi`` after one
+       ``clk_core`` edge and two or three ``clk_axi`` edges.
+     - Interface 13.2 states the window, in which only bursts of entries
+       staged before the reset, at their own addresses, can start.
+     - ``top/random`` checks every burst address against the DDR window
+     - Corrected.
+   * - S23
+     - low
+     - Review of the S16 fix: the flush outputs are ORs of two registers of
+       one domain and would glitch if used as an asynchronous clear.
+     - None needed: every use is a synchronous clear or enable (the
+       queues' pointer and synchronizer clears are synchronous).
+     - RTL read
+     - Closed by reading.
+   * - S24
+     - medium
+     - The aligned run passes from power-up reset only. Started from other
+       phases of the four clocks, including the restart behind another
+       run, ``llr_ready`` falls for up to 2 cycles on one lane: a line 0
+       read waits for its read bus behind line 1 reads, or a page-1 OPEN
+       waits behind the round robin, CLOSEs and stage B.
+     - None in the top that meets setup: the one change that removed every
+       lost cycle missed SS setup by 185.5 ps in the ECO stage. The bound
+       of 2 cycles is stated (3.2, 14.4) and the demapper buffering in the
+       integration notes.
+     - ``top/aligned_retx`` behind ``workload``, ``codebook``, ``beyond``,
+       ``one_page`` and ``fetch_regrant`` (ECO bench)
+     - Listed misses (runs/aligned_retx).
+   * - S25
+     - low
+     - The pick mask compares a lane request accepted at the same edge
+       with the old contents of its queue slot, so the first pick after a
+       burst of OPENs can pass over a lane that does not clash, or take one
+       that does.
+     - None; it costs at most a cycle of order and no wrong answer.
+     - Traces of ``top/aligned_retx``
+     - Listed (``aligned_pick_mask``).

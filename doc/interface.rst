@@ -649,7 +649,10 @@ reset alone    outcome at the ports
 rst_core_n     Every counter, register and codebook of the top and the lanes returns to its
                reset value, and every page is FREE. Words in the ingress FIFOs are dropped,
                and no decoder word is sent for a transmission in progress. On AXI no new
-               burst starts, write beats already owed are sent with WSTRB zero, and
+               burst starts once the reset has crossed to ``clk_axi`` (one ``clk_core``
+               edge and two or three ``clk_axi`` edges after it is seen; a burst of an
+               entry staged before the reset can start in that window, at its own
+               address), write beats already owed are sent with WSTRB zero, and
                outstanding responses and read data are taken and dropped, so nothing of
                them reaches a page.
 rst_dem_n      Every lane sends the abort word of section 4.2 if a transmission was active,
