@@ -1,4 +1,3 @@
-diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
 --- a/rtl/top/top_desc_table.sv
 +++ b/rtl/top/top_desc_table.sv
 @@ -175,6 +175,7 @@
@@ -41,7 +40,69 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
    // Lane candidate, picked a cycle ahead from registered state to keep the
    // round-robin search off the select path. A second pick assumes that the
    // present candidate is issued now, and the issue chooses between the two
-@@ -440,8 +452,78 @@
+@@ -391,9 +403,12 @@
+   op_t                        lane_candidate_op;
+   logic                       lane_clear;
+ 
+-  logic [LANES-1:0][LANE_DEPTH-1:0] lane_issued_after;
++  logic [LANES-1:0][LANE_DEPTH-1:0] lane_next_slot_if;
++  logic [LANES-1:0][LANE_DEPTH-1:0] lane_eligible_if;
+   logic [LANES-1:0]                 lane_next_slot_after;
+   logic [LANES-1:0]                 lane_eligible_after;
++  op_t  [LANES-1:0]                 lane_next_op;
++  op_t  [LANES-1:0]                 lane_next_op_after;
+   logic                             lane_any_after;
+   logic [2:0]                       lane_pick_after;
+ 
+@@ -417,12 +432,12 @@
+   // The oldest request of each lane not yet in the pipeline. A lane op's code
+   // is its pg_ op, so code bit 1 marks CLOSE and LOST, which both wait until
+   // the lane's line writes have reached their pairs.
++  // The state after the candidate's grant is worked out for both of its
++  // slots from registers alone, and the candidate only selects, to keep the
++  // grant's own lookups off the pick path.
+   always_comb begin
+     for (int lane = 0; lane < LANES; lane++) begin
+-      lane_issued_after[lane] = lane_issued[lane];
+-      if (3'(lane) == lane_candidate) begin
+-        lane_issued_after[lane][lane_candidate_slot] = 1'b1;
+-      end
++      logic [LANE_DEPTH-1:0] issued_if;
+ 
+       lane_next_slot[lane] = lane_head[lane] ^ lane_issued[lane][lane_head[lane]];
+       lane_eligible[lane]  = lane_count[lane] > 2'(lane_issued[lane][lane_head[lane]])
+@@ -431,17 +446,103 @@
+                              && !(lane_entry[lane][lane_next_slot[lane]].code[1] && lane_wr_pending[lane])
+                              && !self_lane[lane];
+ 
+-      lane_next_slot_after[lane] = lane_head[lane] ^ lane_issued_after[lane][lane_head[lane]];
+-      lane_eligible_after[lane]  = lane_count[lane] > 2'(lane_issued_after[lane][lane_head[lane]])
+-                                   && !lane_issued_after[lane][lane_next_slot_after[lane]]
+-                                   && !lane_squash[lane] && lane_wait[lane] == '0
+-                                   && !(lane_entry[lane][lane_next_slot_after[lane]].code[1] && lane_wr_pending[lane])
+-                                   && !self_lane[lane];
++      for (int slot = 0; slot < LANE_DEPTH; slot++) begin
++        issued_if       = lane_issued[lane];
++        issued_if[slot] = 1'b1;
++        lane_next_slot_if[lane][slot] = lane_head[lane] ^ issued_if[lane_head[lane]];
++        lane_eligible_if[lane][slot]  = lane_count[lane] > 2'(issued_if[lane_head[lane]])
++                                        && !issued_if[lane_next_slot_if[lane][slot]]
++                                        && !lane_squash[lane] && lane_wait[lane] == '0
++                                        && !(lane_entry[lane][lane_next_slot_if[lane][slot]].code[1]
++                                             && lane_wr_pending[lane])
++                                        && !self_lane[lane];
++      end
++
++      if (3'(lane) == lane_candidate) begin
++        lane_next_slot_after[lane] = lane_next_slot_if[lane][lane_candidate_slot];
++        lane_eligible_after[lane]  = lane_eligible_if[lane][lane_candidate_slot];
++      end else begin
++        lane_next_slot_after[lane] = lane_next_slot[lane];
++        lane_eligible_after[lane]  = lane_eligible[lane];
++      end
++
++      lane_next_op[lane]       = lane_entry[lane][lane_next_slot[lane]];
++      lane_next_op_after[lane] = lane_entry[lane][lane_next_slot_after[lane]];
      end
    end
  
@@ -122,7 +183,22 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
  
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
-@@ -474,8 +556,29 @@
+@@ -453,12 +554,12 @@
+       lane_candidate_valid <= lane_any_after;
+       lane_candidate       <= lane_pick_after;
+       lane_candidate_slot  <= lane_next_slot_after[lane_pick_after];
+-      lane_candidate_op    <= lane_entry[lane_pick_after][lane_next_slot_after[lane_pick_after]];
++      lane_candidate_op    <= lane_next_op_after[lane_pick_after];
+     end else begin
+       lane_candidate_valid <= lane_any;
+       lane_candidate       <= lane_pick;
+       lane_candidate_slot  <= lane_next_slot[lane_pick];
+-      lane_candidate_op    <= lane_entry[lane_pick][lane_next_slot[lane_pick]];
++      lane_candidate_op    <= lane_next_op[lane_pick];
+     end
+   end
+ 
+@@ -474,8 +575,29 @@
  
    // Lane requests go ahead of the self releases, which the lane's own later
    // requests wait for anyway, so that one lane's answer never queues behind
@@ -154,7 +230,7 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
    always_comb begin
      issue_op           = '0;
      issue              = 1'b0;
-@@ -489,7 +592,11 @@
+@@ -489,7 +611,11 @@
      scan_ready         = 1'b0;
      if (b_free && !init_busy) begin
        issue = 1'b1;
@@ -167,7 +243,7 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
          spill_report_ready = 1'b1;
          issue_op.code      = OP_SPILL_DONE;
          issue_op.index     = spill_report_index;
-@@ -499,10 +606,6 @@
+@@ -499,10 +625,6 @@
          issue_op.code      = OP_FETCH_DONE;
          issue_op.index     = fetch_report_index;
          issue_op.status    = fetch_report_status;
@@ -178,7 +254,7 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
        end else if (self_clear) begin
          self_grant     = 1'b1;
          issue_op.code  = OP_RELEASE;
-@@ -537,12 +640,10 @@
+@@ -537,12 +659,10 @@
    // ---------------------------------------------------------------------------
    // Stage B: descriptor read
    // ---------------------------------------------------------------------------
@@ -195,7 +271,7 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
    // and C are held in A.
    logic [1:0]       macro_enable;
    logic [1:0]       macro_write;
-@@ -550,10 +651,6 @@
+@@ -550,10 +670,6 @@
    logic [1:0][63:0] macro_wdata;
    logic [1:0][63:0] macro_rdata;
  
@@ -206,10 +282,25 @@ diff -ruN a/rtl/top/top_desc_table.sv b/rtl/top/top_desc_table.sv
    assign b_read_go = b_valid && !(e_write && macro_of(e_index) == macro_of(b_op.index));
  
    always_comb begin
-diff -ruN a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
+--- a/rtl/top/top_staging.sv
++++ b/rtl/top/top_staging.sv
+@@ -138,8 +138,11 @@
+     end
+   end
+ 
+-  assign flush_core = core_flush_q;
+-  assign flush_axi  = axi_flush_q;
++  // The synchronized request flushes at once, not a register later, because
++  // a pointer cleared by the other side's reset can pass its synchronizer
++  // at the same edge as the request.
++  assign flush_core = core_flush_q || axi_seen_by_core[1];
++  assign flush_axi  = axi_flush_q || core_seen_by_axi[1];
+   assign clear_axi  = axi_flush_q && drained_axi;
+ 
+   // --------------------------------------------------------------------------
 --- a/tb/top/harq_top_tb.sv
 +++ b/tb/top/harq_top_tb.sv
-@@ -2746,6 +2746,456 @@
+@@ -3290,6 +3290,456 @@
      release_all_and_check();
    endtask
  
@@ -666,7 +757,7 @@ diff -ruN a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
    initial begin
      real watchdog_ns;
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2771,6 +3221,7 @@
+@@ -3315,6 +3765,7 @@
      run_test();
  
      // a second test in the same run, from a reset of every domain
@@ -674,7 +765,7 @@ diff -ruN a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
      if ($value$plusargs("then=%s", test_name)) begin
        restart();
        $display("harq_top_tb: then test %s", test_name);
-@@ -2821,6 +3272,7 @@
+@@ -3367,6 +3818,7 @@
      axi_errors_base = 0;
      race_stress     = 0;
      grant_watch     = 0;
@@ -682,7 +773,7 @@ diff -ruN a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
      foreach (race_hits[i]) begin
        race_hits[i] = 0;
      end
-@@ -2852,6 +3304,7 @@
+@@ -3399,6 +3851,7 @@
        "reserve_recheck": run_reserve_recheck();
        "grant_deadlines": run_grant_deadlines();
        "release_peak":    run_release_peak();
@@ -690,19 +781,3 @@ diff -ruN a/tb/top/harq_top_tb.sv b/tb/top/harq_top_tb.sv
        default:          fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
---- a/rtl/top/top_staging.sv
-+++ b/rtl/top/top_staging.sv
-@@ -138,8 +138,11 @@
-     end
-   end
- 
--  assign flush_core = core_flush_q;
--  assign flush_axi  = axi_flush_q;
-+  // The synchronized request flushes at once, not a register later, because
-+  // a pointer cleared by the other side's reset can pass its synchronizer
-+  // at the same edge as the request.
-+  assign flush_core = core_flush_q || axi_seen_by_core[1];
-+  assign flush_axi  = axi_flush_q || core_seen_by_axi[1];
-   assign clear_axi  = axi_flush_q && drained_axi;
- 
-   // --------------------------------------------------------------------------
