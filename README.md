@@ -10,12 +10,47 @@ read-modify-write pipeline, the deadline-ordered prefetch scheduler, the spill
 and prefetch staging, the AXI4 master and the AHB-Lite registers: 22 SRAMs
 and about 237,000 logic cells in all.
 
-![harq_top layout, release 1.4 ECO](doc/figures/harq_top_eco.png)
+![harq_top floorplan and placement after the release 1.4 ECO, drawn from the release 1.4 build without wires](doc/figures/harq_top_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with the runs that cover them are in
 `doc/design_review.rst`, and the notes for the SoC integrator are in
 `doc/integration.rst`.
+
+## Release 1.5 (in progress, not tagged)
+
+Release 1.5 is a corrective ECO of release 1.4's delivered top, through the
+same ECO path. It is not complete and not signed off. What has landed:
+
+- `make regress` runs the lane bench's `random` run over 500 seeds and
+  every seeded run of both top benches over 50 (`runs/random_regression.rst`).
+  The lane's seed 33 failure and three more causes were faults of the lane
+  bench's checks and of its stand-in for the top, not of the RTL or the
+  model. The lane bench now configures seeds 1, 3, 33, 68 and 466.
+- The top bench has a `random` run (traffic, grants, DDR latencies,
+  register accesses, one reset of each domain, all from the seed). It found
+  an RTL fault: after `rst_core_n` the AXI port could start a burst from an
+  unknown staging entry (design review S16). The fix is in `eco/harq_top.patch`
+  (`top_staging`); release 1.3's top keeps the fault (listed in `tb/pending`).
+  Its review added S17 to S23.
+- The ECO's new registers are scan flip-flops stitched into the nearest
+  links of the routed chains (`runs/top_eco_2.rst`).
+- The aligned run after other runs loses up to 2 cycles of `llr_ready`;
+  the cause is the clock phase at reset, and no fix that meets setup was
+  found, so these runs are listed misses with a stated bound of 2 cycles
+  (`runs/aligned_retx.rst`, specification 14.4).
+- Layout pictures of each level show macros, lanes, keep-out and placement.
+
+Run at commit `dc52cf2` on release 1.3's databases with signoff 1.6d:
+`signoff_lane_12` SIGNOFF PASS (26 passed), the lane's release run SIGNOFF
+PASS (27 passed, record 16 of 16), and the release 1.3 top's whole sign-off
+SIGNOFF OPEN (27 passed, slack open on the llr `tool:` rows alone). The
+ECO'd top of the present patch was built by `make eco` (2,604 cells added,
+1,455 removed, 3 resized, 0 moved) and passes flat timing (+8.2 ps setup at
+SS, +12.6 ps hold at FF), but fails the own clock-tree check (latest top
+flip-flop 21.1 ps after the mean), and had no whole sign-off. The release
+runs of the tops, the ECO's sign-off and the hand-off views of release 1.5
+were not run. The figures below are still those of release 1.4.
 
 ## Release 1.4
 
