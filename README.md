@@ -41,8 +41,8 @@ same ECO path. It is not complete and not signed off. What has landed:
   (`runs/aligned_retx.rst`, specification 14.4).
 - Layout pictures of each level show macros, lanes, keep-out and placement.
 
-Run at commit `dc52cf2` on release 1.3's databases with signoff 1.6d:
-`signoff_lane_12` SIGNOFF PASS (26 passed), the lane's release run SIGNOFF
+Runs at commits `dfbe7c4` (lane) and `dc52cf2` (top), on release 1.3's databases with signoff 1.6d:
+the lane's whole sign-off SIGNOFF PASS (26 passed), the lane's release run SIGNOFF
 PASS (27 passed, record 16 of 16), and the release 1.3 top's whole sign-off
 SIGNOFF OPEN (27 passed, slack open on the llr `tool:` rows alone). The
 ECO'd top of the present patch was built by `make eco` (2,604 cells added,
