@@ -9,7 +9,6 @@ include flow/flow.mk
 include flow/checks.mk
 include protocol/model.mk
 include scripts/checks.mk
-include flow/eco.mk
 include scripts/regress.mk
 
 .PHONY: all

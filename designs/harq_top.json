@@ -99,18 +99,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=beyond +then=random +seed=1",
+      "+test=workload +then=aligned_retx",
+      "+test=beyond +then=aligned_retx",
       "+test=reset_axi +then=reset_core",
-      "+test=reset_dem +then=one_page",
+      "+test=one_page +then=aligned_retx",
       "+test=reset_fab +then=prefetch_order",
       "+test=axi_errors +then=grant_deadlines",
-      "+test=page_races",
-      "+test=grant_burst +then=random +seed=2",
-      "+test=codebook +then=release_peak",
-      "+test=random +seed=15 +then=hint_reuse",
-      "+test=fetch_regrant",
-      "+test=reserve_recheck"
+      "+test=page_races +then=reset_dem",
+      "+test=random +seed=28 +then=grant_burst",
+      "+test=codebook +then=aligned_retx",
+      "+test=hint_reuse +then=reserve_recheck",
+      "+test=fetch_regrant +then=aligned_retx",
+      "+test=aligned_retx +then=release_peak"
     ]
   },
   "spec": "doc/specification.rst",

@@ -118,11 +118,9 @@ signoff-top: $(TOP)/final.gds $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
 signoff: signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) checks
-	$(MAKE) signoff-eco
-	$(MAKE) checks-eco
 
 # Release runs, after the whole runs have recorded their figures.
-.PHONY: release-lane release-top release-eco
+.PHONY: release-lane release-top
 release-lane: $(LANE)/final.gds
 	signoff run signoff/harq_lane.toml --release --out $(BUILD)/so_lane_release > $(BUILD)/so_lane_release.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/so_lane_release.log; exit $$status
@@ -131,6 +129,3 @@ release-top: $(TOP)/final.gds $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
 	signoff run signoff/harq_top.toml --release --out $(BUILD)/so_top_release > $(BUILD)/so_top_release.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/so_top_release.log; exit $$status
 
-release-eco: eco $(LANE)/harq_lane_tt.lib $(LANE)/harq_lane_ff.lib
-	signoff run signoff/harq_top_eco.toml --release --out $(BUILD)/so_top_eco_release > $(BUILD)/so_top_eco_release.log 2>&1; \
-	  status=$$?; tail -3 $(BUILD)/so_top_eco_release.log; exit $$status

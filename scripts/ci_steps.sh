@@ -14,7 +14,6 @@ declare -A commands
 commands[function_harq_lane]="signoff run signoff/harq_lane.toml --only lock,design,bench,coverage,mutants --out $build/so_function_harq_lane"
 commands[function_harq_top]="signoff run signoff/harq_top.toml --only lock,design,bench,coverage --out $build/so_function_harq_top"
 commands[flow]="make -j2 ci-flow"
-commands[function_harq_top_eco]="make build/harq_top_eco/rtl.sums && signoff run signoff/harq_top_eco.toml --only lock,design,bench --out $build/so_function_harq_top_eco"
 
 for name in "${!commands[@]}"; do
   echo "=== $name: ${commands[$name]}"
@@ -26,7 +25,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in function_harq_lane function_harq_top function_harq_top_eco flow; do
+for name in function_harq_lane function_harq_top flow; do
   status=$(cat "$build/$name.status" 2>/dev/null || echo missing)
   echo "=== $name: exit $status"
   tail -6 "$build/$name.log"

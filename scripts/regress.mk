@@ -1,7 +1,6 @@
 # =============================================================================
 # regress.mk : seed regression of the lane and top benches
 # =============================================================================
-# Included last, after the ECO's rules, whose patched copy it simulates.
 
 REGRESS         := $(BUILD)/regress
 REGRESS_LIST    ?= tb/regress.list
@@ -26,7 +25,7 @@ regress_bench_files = python3 -c "import json, os, sys; \
 # Every seed runs whatever the others give, and only the summary decides the
 # exit status.
 .PHONY: regress regress-seeds
-regress: $(ECO)/rtl.sums
+regress:
 	$(need_simulator)
 	@rm -rf $(REGRESS) && mkdir -p $(REGRESS)
 	@$(foreach bench,$(regress_benches),$(call regress_bench_files,$(bench)) || echo "no file list for $(bench)";)

@@ -153,3 +153,10 @@ name       = ["ahb_*"]
 modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 45.0]
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+[[goal]]
+figure = "bench_aligned_llr_low_cycles"   # FIGURE aligned_llr_low_cycles of the aligned_retx run
+max    = 0                                # llr_ready never falls while a lane's demapper offers a word

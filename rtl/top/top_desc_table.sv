@@ -175,6 +175,7 @@ module top_desc_table
   logic [LANES-1:0]                 lane_accept;
   logic [LANES-1:0]                 lane_finish;
   logic [LANES-1:0]                 lane_retry;
+  logic [LANES-1:0]                 lane_retried;
   logic [LANES-1:0]                 lane_leave;
   logic [LANES-1:0]                 lane_restart;
   logic [LANES-1:0]                 lane_mark_late;
@@ -204,6 +205,7 @@ module top_desc_table
         lane_squash[lane]    <= 1'b0;
         lane_wait[lane]      <= '0;
         lane_ready_q[lane]   <= 1'b0;
+        lane_retried[lane]   <= 1'b0;
       end else begin
         if (lane_accept[lane]) begin
           lane_entry[lane][lane_head[lane] ^ lane_count[lane][0]] <= '{
@@ -251,6 +253,12 @@ module top_desc_table
         end
 
         lane_ready_q[lane] <= !init_busy && lane_count_next[lane] != 2'(LANE_DEPTH);
+
+        if (lane_retry[lane]) begin
+          lane_retried[lane] <= 1'b1;
+        end else if (lane_finish[lane]) begin
+          lane_retried[lane] <= 1'b0;
+        end
       end
     end
   end
@@ -381,6 +389,10 @@ module top_desc_table
   assign start_clear        = start_valid && !busy_index(start_index, b_writer, b_op.index, c_writer, c_op.index);
   assign scan_clear         = scan_valid && !busy_index(scan_index, b_writer, b_op.index, c_writer, c_op.index);
 
+  function automatic logic macro_of(input logic [DESC_INDEX_BITS-1:0] index);
+    return index[0] ^ index[7];
+  endfunction
+
   // Lane candidate, picked a cycle ahead from registered state to keep the
   // round-robin search off the select path. A second pick assumes that the
   // present candidate is issued now, and the issue chooses between the two
@@ -391,9 +403,12 @@ module top_desc_table
   op_t                        lane_candidate_op;
   logic                       lane_clear;
 
-  logic [LANES-1:0][LANE_DEPTH-1:0] lane_issued_after;
+  logic [LANES-1:0][LANE_DEPTH-1:0] lane_next_slot_if;
+  logic [LANES-1:0][LANE_DEPTH-1:0] lane_eligible_if;
   logic [LANES-1:0]                 lane_next_slot_after;
   logic [LANES-1:0]                 lane_eligible_after;
+  op_t  [LANES-1:0]                 lane_next_op;
+  op_t  [LANES-1:0]                 lane_next_op_after;
   logic                             lane_any_after;
   logic [2:0]                       lane_pick_after;
 
@@ -417,12 +432,12 @@ module top_desc_table
   // The oldest request of each lane not yet in the pipeline. A lane op's code
   // is its pg_ op, so code bit 1 marks CLOSE and LOST, which both wait until
   // the lane's line writes have reached their pairs.
+  // The state after the candidate's grant is worked out for both of its
+  // slots from registers alone, and the candidate only selects, to keep the
+  // grant's own lookups off the pick path.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_issued_after[lane] = lane_issued[lane];
-      if (3'(lane) == lane_candidate) begin
-        lane_issued_after[lane][lane_candidate_slot] = 1'b1;
-      end
+      logic [LANE_DEPTH-1:0] issued_if;
 
       lane_next_slot[lane] = lane_head[lane] ^ lane_issued[lane][lane_head[lane]];
       lane_eligible[lane]  = lane_count[lane] > 2'(lane_issued[lane][lane_head[lane]])
@@ -431,17 +446,103 @@ module top_desc_table
                              && !(lane_entry[lane][lane_next_slot[lane]].code[1] && lane_wr_pending[lane])
                              && !self_lane[lane];
 
-      lane_next_slot_after[lane] = lane_head[lane] ^ lane_issued_after[lane][lane_head[lane]];
-      lane_eligible_after[lane]  = lane_count[lane] > 2'(lane_issued_after[lane][lane_head[lane]])
-                                   && !lane_issued_after[lane][lane_next_slot_after[lane]]
-                                   && !lane_squash[lane] && lane_wait[lane] == '0
-                                   && !(lane_entry[lane][lane_next_slot_after[lane]].code[1] && lane_wr_pending[lane])
-                                   && !self_lane[lane];
+      for (int slot = 0; slot < LANE_DEPTH; slot++) begin
+        issued_if       = lane_issued[lane];
+        issued_if[slot] = 1'b1;
+        lane_next_slot_if[lane][slot] = lane_head[lane] ^ issued_if[lane_head[lane]];
+        lane_eligible_if[lane][slot]  = lane_count[lane] > 2'(issued_if[lane_head[lane]])
+                                        && !issued_if[lane_next_slot_if[lane][slot]]
+                                        && !lane_squash[lane] && lane_wait[lane] == '0
+                                        && !(lane_entry[lane][lane_next_slot_if[lane][slot]].code[1]
+                                             && lane_wr_pending[lane])
+                                        && !self_lane[lane];
+      end
+
+      if (3'(lane) == lane_candidate) begin
+        lane_next_slot_after[lane] = lane_next_slot_if[lane][lane_candidate_slot];
+        lane_eligible_after[lane]  = lane_eligible_if[lane][lane_candidate_slot];
+      end else begin
+        lane_next_slot_after[lane] = lane_next_slot[lane];
+        lane_eligible_after[lane]  = lane_eligible[lane];
+      end
+
+      lane_next_op[lane]       = lane_entry[lane][lane_next_slot[lane]];
+      lane_next_op_after[lane] = lane_entry[lane][lane_next_slot_after[lane]];
     end
   end
 
-  assign {lane_any, lane_pick}             = round_robin(lane_eligible, lane_pointer);
-  assign {lane_any_after, lane_pick_after} = round_robin(lane_eligible_after, lane_candidate + 3'd1);
+  // A pick is issued in the next cycle and reads its macro in the cycle
+  // after, while the op now in stage C writes back. Lanes whose request reads
+  // that macro are passed over while another lane is eligible, so that eight
+  // OPENs of one edge do not stop the pipeline on the write-back port. A lane
+  // passed over at four grants is picked in turn again, so none waits without
+  // bound.
+  logic [LANES-1:0]      lane_clash;
+  logic [LANES-1:0]      lane_clash_after;
+  logic [LANES-1:0]      lane_passed_q;
+  logic [LANES-1:0]      lane_exempt;
+  logic [LANES-1:0][2:0] lane_pass_count;
+  logic                  lane_any_clear;
+  logic [2:0]            lane_pick_clear;
+  logic                  lane_any_clear_after;
+  logic [2:0]            lane_pick_clear_after;
+  logic [2:0]            lane_pick_any;
+  logic [2:0]            lane_pick_any_after;
+
+  // The macro compare is made a cycle ahead, against the op that moves from
+  // stage B into stage C at the edge, to keep it off the pick path.
+  logic [LANES-1:0][LANE_DEPTH-1:0] lane_clash_q;
+
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < LANE_DEPTH; slot++) begin
+        if (!rst_n) begin
+          lane_clash_q[lane][slot] <= 1'b0;
+        end else begin
+          lane_clash_q[lane][slot] <= b_writer && b_read_go
+                                      && macro_of(lane_entry[lane][slot].index) == macro_of(b_op.index);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_exempt[lane]      = lane_pass_count[lane][2];
+      lane_clash[lane]       = lane_clash_q[lane][lane_next_slot[lane]] && !lane_exempt[lane];
+      lane_clash_after[lane] = lane_clash_q[lane][lane_next_slot_after[lane]] && !lane_exempt[lane];
+    end
+  end
+
+  assign {lane_any, lane_pick_any}                     = round_robin(lane_eligible, lane_pointer);
+  assign {lane_any_clear, lane_pick_clear}             = round_robin(lane_eligible & ~lane_clash, lane_pointer);
+  assign {lane_any_after, lane_pick_any_after}         = round_robin(lane_eligible_after, lane_candidate + 3'd1);
+  assign {lane_any_clear_after, lane_pick_clear_after} = round_robin(lane_eligible_after & ~lane_clash_after,
+                                                                     lane_candidate + 3'd1);
+
+  assign lane_pick       = lane_any_clear ? lane_pick_clear : lane_pick_any;
+  assign lane_pick_after = lane_any_clear_after ? lane_pick_clear_after : lane_pick_any_after;
+
+  // pass-over counts
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      lane_passed_q   <= '0;
+      lane_pass_count <= '0;
+    end else begin
+      if (lane_grant != '0) begin
+        lane_passed_q <= lane_eligible_after & lane_clash_after & {LANES{lane_any_clear_after}};
+      end else begin
+        lane_passed_q <= lane_eligible & lane_clash & {LANES{lane_any_clear}};
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_grant[lane]) begin
+          lane_pass_count[lane] <= '0;
+        end else if (lane_grant != '0 && lane_passed_q[lane] && !lane_exempt[lane]) begin
+          lane_pass_count[lane] <= lane_pass_count[lane] + 3'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -453,12 +554,12 @@ module top_desc_table
       lane_candidate_valid <= lane_any_after;
       lane_candidate       <= lane_pick_after;
       lane_candidate_slot  <= lane_next_slot_after[lane_pick_after];
-      lane_candidate_op    <= lane_entry[lane_pick_after][lane_next_slot_after[lane_pick_after]];
+      lane_candidate_op    <= lane_next_op_after[lane_pick_after];
     end else begin
       lane_candidate_valid <= lane_any;
       lane_candidate       <= lane_pick;
       lane_candidate_slot  <= lane_next_slot[lane_pick];
-      lane_candidate_op    <= lane_entry[lane_pick][lane_next_slot[lane_pick]];
+      lane_candidate_op    <= lane_next_op[lane_pick];
     end
   end
 
@@ -474,8 +575,29 @@ module top_desc_table
 
   // Lane requests go ahead of the self releases, which the lane's own later
   // requests wait for anyway, so that one lane's answer never queues behind
-  // the releases of other lanes' new blocks.
-  // priority: mover reports, lanes, self release, grants, scan starts, scan
+  // the releases of other lanes' new blocks. A lane request on its first try
+  // also goes ahead of the mover reports, so that eight OPENs of one edge
+  // are answered back to back. A retried request stays behind the reports,
+  // since the report it waits for would otherwise never enter.
+  // priority: first lane tries, mover reports, lanes, self release, grants,
+  // scan starts, scan. A report that has waited seven cycles goes first.
+  logic       lane_go;
+  logic       report_waiting;
+  logic [2:0] report_wait;
+
+  assign report_waiting = spill_report_clear || fetch_report_clear;
+  assign lane_go        = lane_clear && !(report_waiting && (lane_retried[lane_candidate] || report_wait == 3'd7));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      report_wait <= '0;
+    end else if (!report_waiting || spill_report_ready || fetch_report_ready) begin
+      report_wait <= '0;
+    end else if (report_wait != 3'd7) begin
+      report_wait <= report_wait + 3'd1;
+    end
+  end
+
   always_comb begin
     issue_op           = '0;
     issue              = 1'b0;
@@ -489,7 +611,11 @@ module top_desc_table
     scan_ready         = 1'b0;
     if (b_free && !init_busy) begin
       issue = 1'b1;
-      if (spill_report_clear) begin
+      if (lane_go) begin
+        lane_grant[lane_candidate]      = 1'b1;
+        lane_grant_slot[lane_candidate] = lane_candidate_slot;
+        issue_op                        = lane_candidate_op;
+      end else if (spill_report_clear) begin
         spill_report_ready = 1'b1;
         issue_op.code      = OP_SPILL_DONE;
         issue_op.index     = spill_report_index;
@@ -499,10 +625,6 @@ module top_desc_table
         issue_op.code      = OP_FETCH_DONE;
         issue_op.index     = fetch_report_index;
         issue_op.status    = fetch_report_status;
-      end else if (lane_clear) begin
-        lane_grant[lane_candidate]      = 1'b1;
-        lane_grant_slot[lane_candidate] = lane_candidate_slot;
-        issue_op                        = lane_candidate_op;
       end else if (self_clear) begin
         self_grant     = 1'b1;
         issue_op.code  = OP_RELEASE;
@@ -537,22 +659,16 @@ module top_desc_table
   // ---------------------------------------------------------------------------
   // Stage B: descriptor read
   // ---------------------------------------------------------------------------
-  // Index bit 0 XOR lane bit 1 selects the macro. The pages of one grant and
-  // the steps of a scan alternate between the macros, and lane requests taken
-  // in turn use them in pairs of lanes, so that a read in stage B seldom meets
-  // the write-back of the request issued two cycles before it. The write-back
-  // of stage E has the port, and a read of the same macro waits one cycle,
-  // which also keeps it behind the write to its own index. Matches against stages B
+  // Index bit 0 XOR lane bit 1 selects the macro, so the pages of one grant
+  // and the steps of a scan alternate between the macros. The write-back of
+  // stage E has the port, and a read of the same macro waits one cycle, which
+  // also keeps it behind the write to its own index. Matches against stages B
   // and C are held in A.
   logic [1:0]       macro_enable;
   logic [1:0]       macro_write;
   logic [1:0][7:0]  macro_addr;
   logic [1:0][63:0] macro_wdata;
   logic [1:0][63:0] macro_rdata;
-
-  function automatic logic macro_of(input logic [DESC_INDEX_BITS-1:0] index);
-    return index[0] ^ index[7];
-  endfunction
 
   assign b_read_go = b_valid && !(e_write && macro_of(e_index) == macro_of(b_op.index));
 
