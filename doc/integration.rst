@@ -268,7 +268,7 @@ rst_core_n     The top leaves reset at edge 2 and the lanes at edge 3. The
                descriptor macros are cleared from edge 3 to edge 258
                (STATUS.INIT_BUSY reads 1). ``grant_ready`` and the lanes' page
                ports rise at edge 259. Every lane's CTRL.ENABLE is 0.
-rst_dem_n      ``llr<i>_ready`` rises about five ``clk_dem`` edges after the
+rst_dem_n      ``llr<i>_ready`` rises at the fifth ``clk_dem`` edge after the
                release, if the lane's CTRL.ENABLE is 1.
 rst_axi_n      ``axi_bready`` rises at edge 3. Bursts start once the staging's
                reset handshake has completed on both sides.

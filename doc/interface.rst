@@ -149,7 +149,9 @@ scan_out               out    74     per chain   chain outputs
 =====================  =====  =====  ==========  ===============================================
 
 Lane i's chains are ``scan_in`` and ``scan_out`` bits ``8i`` to ``8i + 7``,
-and the top's own chains are bits 64 to 73. The top has no interrupt output.
+and the top's own chains are bits 64 to 73. Every ``scan_out`` bit is tied
+low in the RTL, and the chains are stitched in the layout. The top has no
+interrupt output.
 
 ==============================================================================
 4 LLR and decoder ports
@@ -179,10 +181,11 @@ arrives when no transmission is active.
 Each admitted LLR word gives exactly one decoder word, in order, with the
 ``last``, ``process`` and ``page`` of the LLR word and ``abort`` = 0. A
 ``clk_dem`` reset while a transmission is active adds one word with ``last``
-= 1, ``abort`` = 1, zero sums, and the process and page of the last page
-that the transmission was writing. The lane sends it once its output queue
-and quantizers have room, and a ``clk_dem`` reset shorter than that wait is
-held until then. A transmission is active from its first admitted word to
+= 1, ``abort`` = 1, zero sums, and the process and page of the page open at
+the reset, which is the next page once its OPEN has been sent. The abort word
+waits for room in the output queue and quantizers. Words taken after the
+reset are admitted only after it, and ``llr_ready`` is not held.
+A transmission is active from its first admitted word to
 its word with ``last`` = 1. LLR words that were still in the ingress FIFO or
 the head queue when the reset asserted are dropped without a decoder word.
 ``dec_valid`` stays high, with its data unchanged, until ``dec_ready`` is
@@ -304,14 +307,15 @@ never reopens a page before its CLOSE is answered.
 at that edge. A read loads ``cfg_rdata`` at that edge, and ``cfg_rdata``
 holds its value until the next read. The port has no ready and never waits.
 The lane's registers are listed below. Counters are 32 bits, reset by
-``rst_core_n``, and wrap.
+``rst_core_n``, and wrap. Bits not listed read 0, and writes to them are
+ignored.
 
 ===========  =================  ======  ========  =============================================
 cfg_addr     name               access  reset     content
 ===========  =================  ======  ========  =============================================
 0x00         CTRL               RW      0         bit 0 ENABLE (``llr_ready`` low while 0),
                                                   bit 4 ACTIVE_BANK
-0x01         STATUS             RO      0         bit 0 DEM_RESET (the ingress FIFO's clk_core
+0x01         STATUS             RO      0x2       bit 0 DEM_RESET (the ingress FIFO's clk_core
                                                   side in reset, from either reset until two
                                                   clk_core edges after both are released),
                                                   bit 1 DISCARDING
@@ -467,7 +471,8 @@ to the block before ``ahb_hreadyout`` has risen.
 -----------------
 
 The registers are listed below. Counters are 32 bits, reset by
-``rst_core_n``, and wrap.
+``rst_core_n``, and wrap. Bits not listed read 0, and writes to them are
+ignored.
 
 =====================  =================  ======  ==========  ===============================================
 offset                 name               access  reset       content
@@ -653,8 +658,8 @@ rst_core_n     Every counter, register and codebook of the top and the lanes ret
                edge and two or three ``clk_axi`` edges after it is seen; a burst of an
                entry staged before the reset can start in that window, at its own
                address), write beats already owed are sent with WSTRB zero, and
-               outstanding responses and read data are taken and dropped, so nothing of
-               them reaches a page.
+               outstanding responses and read data are taken, dropped and counted
+               nowhere, so nothing of them reaches a page.
 rst_dem_n      Every lane sends the abort word of section 4.2 if a transmission was active,
                closes the page it was writing, and sends LOST for every page of that
                transmission and for a page opened ahead for the next one. Pages of other
@@ -666,6 +671,9 @@ rst_axi_n      Spills in flight are reported as aborted (rule 8) and prefetches 
                Fetched pages return to INDDR, and the sweep starts their prefetches again
                if grant pending is set, or the next OPEN of the page does. Lines already
                staged are dropped. No new burst starts until the handshake has finished.
+               A spill or prefetch counts as in flight until its completion has been
+               taken on the ``clk_core`` side, and a successful prefetch until its
+               lines are all in the page buffer.
 rst_fab_n      Only the AHB slave resets. A register access already handed to
                ``clk_core`` completes there, and its answer is dropped.
 =============  ==============================================================================
@@ -688,8 +696,8 @@ rst_core_n     The top leaves reset at edge 2 and the lanes at edge 3. The descr
                states until the ``clk_core`` side answers. An access that was in progress
                when ``rst_core_n`` asserted is answered once, and its write may take effect
                again after the reset.
-rst_dem_n      ``llr_ready`` rises about five ``clk_dem`` edges after the release, once the
-               ingress FIFO's reset handshake, the ENABLE synchronizer and the ready
+rst_dem_n      ``llr_ready`` rises at the fifth ``clk_dem`` edge after the release, once
+               the ingress FIFO's reset handshake, the ENABLE synchronizer and the ready
                register have passed, if CTRL.ENABLE is 1. The first word taken is discarded
                unless it has page 0 and word 0.
 rst_axi_n      Bursts start only after the staging's reset handshake has completed on both

@@ -282,11 +282,14 @@ word with page 0 and word 0 arrives, so a transmission is never taken up in
 its middle.
 
 When a ``clk_dem`` reset cuts a transmission, the lane sends the abort word
-of section 9 once its output queue and quantizer credit have room, so a
-short reset is held until then. The abort word is written into the page that
+of section 9. The abort word waits for room in the output queue and
+quantizers. Words taken after the reset are admitted only after it, and
+``llr_ready`` is not held. The abort word is written into the page that
 was open as one more word with zero sums, that page is closed with ``last``
-= 1, and LOST is then sent for every page of the cut transmission. A page of
-the next transmission that was opened ahead, and is cut by the reset before
+= 1, and LOST is then sent for every page of the cut transmission. If the
+reset follows the last word of a full page and the next page is not open, the
+abort word carries that page's process and number and is written nowhere. A
+page of the next transmission that was opened ahead, and is cut by the reset before
 the words in front of it were admitted, is also reported LOST, once, among the cut
 transmission's pages if it belongs to the same process and on its own
 otherwise.
