@@ -162,6 +162,16 @@ foreach other {clk_axi clk_fab} {
   set_false_path -hold -from [get_clocks $other] -to [get_clocks clk_core]
 }
 
+# The staging flush after a reset of one side is correct only if that side's
+# request reaches the other side's synchronizer ahead of the write pointers
+# that its flush clears a cycle later. Half the launch clock's period, with
+# clock latency ignored, keeps the pointers at least half a period, less the
+# skew between the two launch registers, behind the request.
+foreach {register launch capture} {core_request_q clk_core clk_axi axi_request_q clk_axi clk_core} {
+  set_max_delay [expr {0.5 * [dict get $periods $launch]}] -ignore_clock_latency \
+    -from [get_cells u_datapath.u_staging.${register}*] -to [get_clocks $capture]
+}
+
 # The lanes' core reset also flushes the clk_dem side of each ingress FIFO,
 # which the lane's view shows as a check against clk_dem at that pin. The
 # crossing is bounded like the others.

@@ -177,6 +177,24 @@ check-flat-timing-bad: $(CHECK_ESTIMATES)
 	  > /dev/null 2>&1; $(call shows_failure,FLAT_TIMING,$(CHECKS)/flat_bad_period.log,$$?)
 	@( $(call flat_timing,func,SS,constraints/harq_top.func.sdc,$(CHECKS)/missing/harq_lane.spef,$(CHECKS)/flat_bad_spef.log) ) \
 	  > /dev/null 2>&1; $(call shows_failure,FLAT_TIMING,$(CHECKS)/flat_bad_spef.log,$$?)
+	@$(foreach case,$(STAGING_ORDER_CASES),$(call staging_order_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))));)
+
+# The staging flush's order bound: the top with one request register's
+# output wire stretched must fail on that register's path, in each direction.
+# The wire's resistance and capacitance grow a hundredfold, which puts the
+# request's arrival between half its clock's period and the crossing bound of
+# a clk_core period, where only the order bound fails.
+# case: register:launch clock:capture clock
+STAGING_ORDER_CASES   := core_request_q:clk_core:clk_axi axi_request_q:clk_axi:clk_core
+STAGING_ORDER_STRETCH ?= 100
+
+# $(call staging_order_case,REGISTER,LAUNCH,CAPTURE)
+staging_order_case = python3 scripts/stretch_spef_net.py $(CHECK_TOP_SPEF) $(CHECKS)/flat_bad_$(1).spef 'u_staging\.$(1)' $(STAGING_ORDER_STRETCH) || exit 1; \
+  ( $(call flat_timing,func,SS,constraints/harq_top.func.sdc,$(CHECK_LANE_SPEF),$(CHECKS)/flat_bad_$(1).log,CHECK_TOP_SPEF=$(CHECKS)/flat_bad_$(1).spef) ) \
+  > /dev/null 2>&1; $(call shows_failure,FLAT_TIMING,$(CHECKS)/flat_bad_$(1).log,$$?); \
+  grep -A3 -m1 'Startpoint: u_datapath.u_staging.$(1)' $(CHECKS)/flat_bad_$(1).rpt | grep -q '$(2)' \
+    && grep -m1 -A8 'Startpoint: u_datapath.u_staging.$(1)' $(CHECKS)/flat_bad_$(1).rpt | grep -q '$(3)' \
+    || { echo "FLAT_TIMING did not fail on the $(1) path"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Clock tree: insertion, skew, entry and the skew schedule
