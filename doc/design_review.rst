@@ -499,16 +499,15 @@ the slowest lane of the top.
        than the cleared pointer. Against the crossing bound of 941 ps alone
        the margin is zero, and a metastable request could be taken an edge
        after the pointer.
-     - None. In the ECO'd layout the request crosses in at most 192 ps at
-       SS and the pointers leave a ``clk_core`` cycle later and cross in
-       57 ps or more at FF, so the pointer arrives about 800 ps after the
-       request, far beyond a synchronizer's metastable window. The other
-       direction clears its pointers a ``clk_axi`` cycle after its request.
-     - Path delays read from the ECO'd database at SS and FF
-       (runs/random_regression)
-     - Open as a weakness: the margin rests on the layout, not on the RTL.
-       Delaying the pointer clear by one more register would make it an
-       RTL property.
+     - Each request register is bounded to half its own clock's period
+       into the other side, ignoring clock latency (8.5), so the pointers
+       arrive at least half a period, less the launch skew, after the
+       request. Static timing holds it in the layout, in sign-off and in the
+       hand-off constraints.
+     - Sign-off slack; own flat timing, and ``check-flat-timing-bad``, in
+       which each request wire stretched between the two bounds fails on
+       its path alone
+     - Closed by the constraint.
    * - S18
      - risk
      - Review of the S16 fix: queue status outputs are not gated by the

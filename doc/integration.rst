@@ -452,7 +452,10 @@ same extraction. The written constraints carry no layout exception, hold
 the mean arrival of its clock over the three corners, as the sign-off
 command reads them. The SoC should still take its budgets from section 7,
 since a register of the written file stands for the mean only in this
-layout. The lane abstract is handed over because the top's own sign-off
+layout. The top's constraints bound each staging reset request register to
+half its own clock's period into the other clock's synchronizer
+(specification 8.5). The SoC's timing must keep these two bounds, since the
+staging flush after a reset of one side relies on them. The lane abstract is handed over because the top's own sign-off
 times the lanes through it. The SoC needs it only to repeat the flat timing
 across the levels.
 

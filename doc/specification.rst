@@ -1005,6 +1005,16 @@ staging reset handshake               clk_core and clk_axi    four-phase request
 register handshake                    clk_fab and clk_core    four-phase request and acknowledge
 ====================================  ======================  ================================
 
+The staging reset flush depends on order. A side's flush clears its write
+pointers a cycle after its request rises, so the request must reach the
+other side's synchronizer first, or that side can take a cleared pointer
+while its flush is still low and start from an unknown entry. Each request
+register (``core_request_q`` and ``axi_request_q``) is therefore bounded to
+half its own clock's period into the other side, ignoring clock latency
+(470.6 ps from ``clk_core``, 625.0 ps from ``clk_axi``). The pointers then
+arrive at least half a period, less the skew between the two launch
+registers, after the request, far beyond a synchronizer's resolution window.
+
 ==============================================================================
 9 Resets
 ==============================================================================
