@@ -140,14 +140,15 @@ proc build_lane_trunks {} {
       }
     }
 
-    # The level's own registers hang on a feed buffer beside the split, on
-    # the root's net, and the feed's wire runs back to the builder's root
-    # near the port. That wire delays the top's tree by the same at SS and
-    # FF, which keeps the lanes 0 to 20 ps ahead at both corners. A chain of
-    # SLVT buffers on the root scaled 1.6 times from FF to SS against the
-    # lanes' 1.46, and left the top behind the lanes at FF.
+    # The level's own registers hang on a feed buffer on the root's net,
+    # lane_trunk_feed_lift north of the split, and the feed's wire runs back
+    # to the builder's root near the port. That wire delays the top's tree by
+    # the same at SS and FF, which keeps the lanes 0 to 20 ps ahead at both
+    # corners. A chain of SLVT buffers on the root scaled 1.6 times from FF
+    # to SS against the lanes' 1.46, and left the top behind the lanes at FF.
     if {[llength $others]} {
-      set registers [trunk_buffer ${clock}_register_feed $lane_trunk_buffer $split_point $root]
+      set feed_point [list $split_x [expr {$split_y + $::lane_trunk_feed_lift}]]
+      set registers [trunk_buffer ${clock}_register_feed $lane_trunk_buffer $feed_point $root]
       foreach iterm $others {
         $iterm connect $registers
       }
