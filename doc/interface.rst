@@ -627,7 +627,8 @@ reset          ports held low while asserted
 rst_core_n     ``grant_ready``, every lane's ``dec_valid`` and ``llr_ready``, and at the lane
                ``pg_req_valid``, ``pb_wr_valid``, ``pb_rd_valid``, ``pg_req_ready``,
                ``pb_wr_ready``, ``pb_rd_ready`` and ``pb_rsp_valid``. AHB accesses
-               wait in their data phase, and the AXI port keeps draining.
+               not yet answered wait in their data phase, and the AXI port keeps
+               draining.
 rst_dem_n      ``llr_ready`` of every lane
 rst_axi_n      ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``,
                ``axi_rready``
@@ -686,8 +687,11 @@ rst_core_n     The top leaves reset at edge 2 and the lanes at edge 3. The descr
                presented at once transfers at edge 260. Every lane's CTRL.ENABLE is 0, so
                ``llr_ready`` stays low until software sets it. An AHB access waits in wait
                states until the ``clk_core`` side answers. An access that was in progress
-               when ``rst_core_n`` asserted is answered once, and its write may take effect
-               again after the reset.
+               when ``rst_core_n`` asserted is answered once. If the ``clk_core`` side had
+               already answered it, it completes with that answer, which can happen while
+               ``rst_core_n`` is still asserted. Otherwise it is performed again after the
+               reset, so a read returns the value after the reset and a write may take
+               effect again.
 rst_dem_n      ``llr_ready`` rises about five ``clk_dem`` edges after the release, once the
                ingress FIFO's reset handshake, the ENABLE synchronizer and the ready
                register have passed, if CTRL.ENABLE is 1. The first word taken is discarded

@@ -93,7 +93,7 @@ reason = "the raw fabric reset only clears its reset synchronizer"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.bus_write", "u_ahb.bus_wdata", "u_ahb.bus_addr", "u_regs.bus_error", "u_regs.bus_rdata"]
-reason = "register access fields, held stable while the request or acknowledge that announces them passes its synchronizer"
+reason = "register access fields, held stable while the request or acknowledge that announces them passes its synchronizer, also through a reset of either clock domain, which never clears a field that the other side may still sample"
 
 [[crossing]]
 scheme = "qualified"

@@ -76,6 +76,21 @@ module top_ahb
   end
 
   // ---------------------------------------------------------------------------
+  // Access fields
+  // ---------------------------------------------------------------------------
+  // No reset here. The clk_fab reset drops a high request at once, while the
+  // clk_core side can still sample these fields for two of its cycles.
+  always_ff @(posedge clk_fab) begin
+    if (phase == IDLE && start && aligned) begin
+      bus_addr  <= ahb_haddr[15:2];
+      bus_write <= ahb_hwrite;
+    end
+    if (phase == DATA) begin
+      bus_wdata <= ahb_hwdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Transfer sequence
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk_fab) begin
@@ -85,9 +100,6 @@ module top_ahb
       ahb_hresp   <= 1'b0;
       ahb_hrdata  <= '0;
       bus_request <= 1'b0;
-      bus_addr    <= '0;
-      bus_write   <= 1'b0;
-      bus_wdata   <= '0;
     end else begin
       unique case (phase)
         IDLE: begin
@@ -95,9 +107,7 @@ module top_ahb
           if (start) begin
             ready_q <= 1'b0;
             if (aligned) begin
-              bus_addr  <= ahb_haddr[15:2];
-              bus_write <= ahb_hwrite;
-              phase     <= DATA;
+              phase <= DATA;
             end else begin
               ahb_hresp <= 1'b1;
               phase     <= ERROR_CYCLE;
@@ -107,7 +117,6 @@ module top_ahb
 
         // first cycle of the data phase
         DATA: begin
-          bus_wdata <= ahb_hwdata;
           if (guard == '0 && !acknowledge_sync) begin
             bus_request <= 1'b1;
             phase       <= REQUEST;

@@ -130,9 +130,12 @@ module top_regs
   logic        codebook;
   logic        bank_in_use;
 
+  // The request synchronizer keeps running through a core reset, so that an
+  // answer already given can finish its handshake. The clk_fab side clears the
+  // request on its own reset.
   sync_2ff u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (bus_request),
     .q     (request_sync)
   );
@@ -206,23 +209,20 @@ module top_regs
   // data from the bus side are stable whenever the request is high here.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      phase           <= IDLE;
-      lane_wait       <= '0;
-      addr            <= '0;
-      write           <= 1'b0;
-      wdata           <= '0;
-      bus_acknowledge <= 1'b0;
-      bus_rdata       <= '0;
-      bus_error       <= 1'b0;
-      cfg_valid       <= '0;
-      cfg_write       <= 1'b0;
-      cfg_addr        <= '0;
-      cfg_wdata       <= '0;
+      phase     <= IDLE;
+      lane_wait <= '0;
+      addr      <= '0;
+      write     <= 1'b0;
+      wdata     <= '0;
+      cfg_valid <= '0;
+      cfg_write <= 1'b0;
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
     end else begin
       cfg_valid <= '0;
       unique case (phase)
         IDLE: begin
-          if (request_sync) begin
+          if (request_sync && !bus_acknowledge) begin
             phase <= ACCESS;
             addr  <= bus_addr;
             write <= bus_write;
@@ -266,11 +266,7 @@ module top_regs
         end
 
         ANSWER: begin
-          bus_acknowledge <= 1'b1;
-          if (bus_acknowledge && !request_sync) begin
-            bus_acknowledge <= 1'b0;
-            phase           <= IDLE;
-          end
+          phase <= IDLE;
         end
 
         default: begin
@@ -278,6 +274,16 @@ module top_regs
         end
       endcase
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Answer handshake
+  // ---------------------------------------------------------------------------
+  // A raised acknowledge may already be passing the clk_fab synchronizer, so
+  // the core reset leaves it and the answer's data and error alone. The
+  // acknowledge falls only once the request has fallen.
+  always_ff @(posedge clk_core) begin
+    bus_acknowledge <= request_sync && (bus_acknowledge || (rst_n && phase == ANSWER));
   end
 
 endmodule
