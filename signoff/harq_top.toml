@@ -68,9 +68,10 @@ reason = "request and acknowledge of the register and staging handshakes, each t
 scheme   = "synchroniser"
 from     = ["u_datapath.u_staging.*.write_gray", "u_datapath.u_staging.*.release_gray"]
 gated_by = ["u_rst_core.stage", "u_rst_axi.stage", "u_datapath.u_staging.core_flush_q", "u_datapath.u_staging.axi_flush_q",
+            "u_datapath.u_staging.u_axi_to_core.held", "u_datapath.u_staging.u_core_to_axi.held",
             "u_datapath.u_axi.aw_pages_q", "u_datapath.u_axi.w_pages_q", "u_datapath.u_axi.w_valid_q",
             "u_datapath.u_axi.writes_out_q", "u_datapath.u_axi.reads_out_q", "u_datapath.u_axi.r_active_q"]
-reason   = "Gray pointers of the staging queues, each through a two-stage synchronizer that its own domain's reset and queue flush clear; on the clk_axi side the flush clears the queues only once the AXI master has drained, which its write, read and page counters decide"
+reason   = "Gray pointers of the staging queues, each through a two-stage synchronizer that its own domain's reset and queue flush clear; the flush also takes the other side's reset request from the second stage of its own synchronizer, a signal of the same domain, so that a pointer cleared by the other side's reset is never taken before it; on the clk_axi side the flush clears the queues only once the AXI master has drained, which its write, read and page counters decide"
 
 [[crossing]]
 scheme = "reset"
