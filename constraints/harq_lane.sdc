@@ -139,7 +139,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_dem] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dem]
 
-# The raw demapper reset only clears the lane's reset synchronizer, so it gets
-# the same bound from the port and no hold relation.
+# The raw demapper reset only clears the reset synchronizer of the ingress
+# FIFO's clk_dem side, whose output reaches clk_core through a two-stage
+# synchronizer. The port gets the same bound and no hold relation.
 set_max_delay $dem_period -ignore_clock_latency -from [get_ports rst_dem_n]
 set_false_path -hold -from [get_ports rst_dem_n]

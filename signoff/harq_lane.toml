@@ -54,8 +54,14 @@ reason = "a core reset also resets the FIFO's clk_dem side through that side's o
 [[crossing]]
 scheme = "reset"
 from   = ["rst_dem_n"]
-to     = ["u_ingress.u_read_reset_sync.stage", "u_ingress.u_write_reset_sync.stage"]
-reason = "the raw demapper reset is synchronized into each side of the ingress FIFO"
+to     = ["u_ingress.u_write_reset_sync.stage"]
+reason = "the raw demapper reset clears only the reset synchronizer of the ingress FIFO's clk_dem side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_write_reset_sync.stage"]
+to     = ["u_ingress.u_dem_reset_sync.meta"]
+reason = "the clk_core side takes the demapper reset from the clk_dem side's reset synchronizer through a two-stage synchronizer, so the page control sees it at a clk_core edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -45,10 +45,20 @@ module lane_ingress_fifo
   // --------------------------------------------------------------------------
   // Reset handshake
   // --------------------------------------------------------------------------
-  // Either reset clears both sides asynchronously and each side leaves its
-  // flush on its own clock, so neither side can see a stale pointer.
+  // Either reset clears the clk_dem side at once. The clk_core side goes on
+  // running through a demapper reset, so it takes that side's reset through
+  // a two-stage synchronizer and flushes at a clk_core edge. That reset lasts
+  // at least a clk_dem cycle, so a short pulse on rst_dem_n is never missed.
+  // A core reset reaches the read side one edge late, through the
+  // synchronizer's own reset.
+  //
+  // The write pointer returns to zero at the first clk_dem edge of the reset,
+  // so its synchronized copy can be wrong for a cycle. A word loaded on it
+  // reaches the head no earlier than the flush reaches the page control and
+  // is never admitted.
   logic both_reset_n;
   logic write_rst_n;
+  logic dem_running;
   logic read_rst_n;
 
   assign both_reset_n = rst_dem_n & rst_core_n;
@@ -59,13 +69,15 @@ module lane_ingress_fifo
     .rst_sync_n (write_rst_n)
   );
 
-  reset_sync #(.STAGES(2)) u_read_reset_sync (
-    .clk        (clk_core),
-    .rst_n      (both_reset_n),
-    .rst_sync_n (read_rst_n)
+  sync_2ff #(.WIDTH(1)) u_dem_reset_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (write_rst_n),
+    .q     (dem_running)
   );
 
-  assign dem_flush = ~read_rst_n;
+  assign read_rst_n = dem_running;
+  assign dem_flush  = ~dem_running;
 
   // --------------------------------------------------------------------------
   // Write side (clk_dem)
