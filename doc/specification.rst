@@ -285,9 +285,9 @@ When a ``clk_dem`` reset cuts a transmission, the lane sends the abort word
 of section 9 once its output queue and quantizer credit have room, so a
 short reset is held until then. The abort word is written into the page that
 was open as one more word with zero sums, that page is closed with ``last``
-= 1, and LOST is then sent for every page of the cut transmission. A page of
-the next transmission that was opened ahead, and is cut by the reset before
-the words in front of it were admitted, is also reported LOST, once, among the cut
+= 1, and LOST is then sent for every page of the cut transmission. A page
+opened before any word of its own transmission was admitted, ahead of the
+words in front of it or at the head, is only reported LOST, once, among the cut
 transmission's pages if it belongs to the same process and on its own
 otherwise.
 

@@ -107,6 +107,7 @@ module lane_page_ctrl
   logic [3:0] lost_pages;
   logic [3:0] lost_process;
   logic       abort_pending;
+  logic       open_dropped;
 
   // page starts seen as words enter the head queue, oldest first
   logic                 queue_discarding;
@@ -227,6 +228,8 @@ module lane_page_ctrl
   logic admit_first;
   logic admit;
   logic abort_now;
+  logic fresh_cut;
+  logic cut_now;
   logic discard_now;
   logic discard_end;
   logic consume;
@@ -257,7 +260,7 @@ module lane_page_ctrl
 
   assign open_now = head_valid && !discarding && !dem_cut && !front_open
                  && !page_valid[page_tail] && !open_conflict && (lost_pages == 4'd0) && !early_lost
-                 && request_free;
+                 && !open_dropped && request_free;
 
   assign prior_needed = front_combine && front_hit && ({1'b0, head_word} < front_stored);
   assign read_bypass  = line_arrived && (slot_fill == slot_head) && !slot_arrived[slot_head];
@@ -274,6 +277,13 @@ module lane_page_ctrl
   assign admit_first = open_now && !head_combine && credit;
   assign admit       = admit_open || admit_first;
   assign abort_now   = dem_cut && tx_active && credit;
+
+  // A transmission is active from its first admitted word. A front page
+  // opened before that is given back at a clk_dem reset without an abort
+  // word or a close: its slot is freed, an open answer still owed to it is
+  // dropped, and the page is reported lost.
+  assign fresh_cut   = dem_flush && front_open && !tx_active;
+  assign cut_now     = abort_now || fresh_cut;
   assign discard_now = head_valid && !dem_flush && discarding && !head_start;
   assign discard_end = head_valid && !dem_flush && discarding && head_start;
 
@@ -391,21 +401,20 @@ module lane_page_ctrl
 
       abort_pending <= (abort_pending || dem_flush) && tx_active && !abort_now;
 
-      if (abort_now) begin
+      if (cut_now) begin
         tx_active    <= 1'b0;
         lost_pages   <= tx_pages | early_lost_bit;
         lost_process <= tx_process;
       end else begin
         if (open_now) begin
-          tx_active  <= !(admit_first && head_last);
           tx_process <= head_process;
           tx_pages   <= (new_tx ? 4'd0 : tx_pages) | (4'd1 << head_page);
         end else if (adopt) begin
-          tx_active  <= 1'b1;
           tx_process <= early_process;
           tx_pages   <= 4'd1 << early_page;
-        end else if (tx_end) begin
-          tx_active <= 1'b0;
+        end
+        if (admit) begin
+          tx_active <= !head_last;
         end
         if (lost_send) begin
           lost_pages <= lost_pages & (lost_pages - 4'd1);
@@ -536,7 +545,7 @@ module lane_page_ctrl
       early_answered <= 1'b0;
     end else begin
       early_valid <= early_open || (early_valid && !adopt && !dem_flush);
-      early_lost  <= (early_lost || (early_valid && dem_flush)) && !(abort_now && early_merge) && !early_lost_send;
+      early_lost  <= (early_lost || (early_valid && dem_flush)) && !(cut_now && early_merge) && !early_lost_send;
 
       if (early_open) begin
         early_owed     <= 1'b1;
@@ -574,13 +583,18 @@ module lane_page_ctrl
   // --------------------------------------------------------------------------
   // Front page
   // --------------------------------------------------------------------------
+  logic answer_mapped;
+  logic answer_cut;
   logic answer_open;
   logic answer_lookup;
   logic answer_close;
   logic front_answer;
   logic hint_match;
 
-  assign answer_open   = answer_open_any && (!order_early[order_read] || early_to_slot);
+  assign answer_mapped = answer_open_any && (!order_early[order_read] || early_to_slot);
+  assign answer_cut    = answer_mapped && ((open_dropped && (answer_slot == page_tail))
+                                        || (fresh_cut && (answer_slot == front_slot)));
+  assign answer_open   = answer_mapped && !answer_cut;
   assign answer_lookup = response_valid && (order_op[order_read] == PG_LOOKUP);
   assign answer_close  = response_valid && (order_op[order_read] == PG_CLOSE);
   assign front_answer  = answer_open && front_open && (front_slot == answer_slot);
@@ -601,7 +615,7 @@ module lane_page_ctrl
       front_hit      <= 1'b0;
       front_stored   <= '0;
       front_words    <= '0;
-    end else if (abort_now) begin
+    end else if (cut_now) begin
       front_open <= 1'b0;
     end else if (open_now) begin
       front_open     <= !(admit_first && head_page_end);
@@ -695,6 +709,7 @@ module lane_page_ctrl
       page_head      <= '0;
       close_slot     <= '0;
       answer_slot    <= '0;
+      open_dropped   <= 1'b0;
     end else begin
       if (open_now || adopt) begin
         page_valid[page_tail]     <= 1'b1;
@@ -710,7 +725,13 @@ module lane_page_ctrl
       if (answer_open) begin
         page_has_frame[answer_slot] <= 1'b1;
       end
-      answer_slot <= answer_slot + 2'(answer_open) + 2'(adopt && adopt_answered);
+      if (fresh_cut) begin
+        page_valid[front_slot]     <= 1'b0;
+        page_has_frame[front_slot] <= 1'b0;
+        page_tail                  <= front_slot;
+      end
+      answer_slot  <= answer_slot + 2'(answer_open) + 2'(adopt && adopt_answered) - 2'(fresh_cut && front_answered);
+      open_dropped <= (open_dropped || (fresh_cut && !front_answered)) && !answer_cut;
       if (page_written) begin
         page_done[page_written_slot] <= 1'b1;
       end
@@ -870,7 +891,7 @@ module lane_page_ctrl
   logic tx_stop;
   logic lookup_arm;
 
-  assign tx_stop    = abort_now || tx_end;
+  assign tx_stop    = cut_now || tx_end;
   assign lookup_arm = (open_now && head_combine && (head_page != 2'd3) && !(admit_first && head_last))
                    || (adopt && (early_page != 2'd3));
 
@@ -950,17 +971,17 @@ module lane_page_ctrl
   assign follow_cut   = dem_flush && stream_follow;
 
   assign promote    = front_answer && front_combine && hint_match && stream_active && stream_next;
-  assign drop_all   = abort_now || (admit_open && head_last && !early_valid);
+  assign drop_all   = cut_now || (admit_open && head_last && !early_valid);
   assign drop_front = front_end && !adopt;
   assign drop_next  = front_answer && front_combine && !promote;
 
-  assign stream_event   = front_end || abort_now || front_answer || hint_start || hint_cancel
+  assign stream_event   = front_end || cut_now || front_answer || hint_start || hint_cancel
                        || follow_start || follow_cut;
   assign read_port_free = !pb_rd_valid || pb_rd_ready;
 
   // The first line of a page without a usable look-ahead is requested in the
   // cycle of its open response, to shorten the wait at a transmission start.
-  assign first_issue = front_answer && front_combine && answer_hit && !promote && !abort_now
+  assign first_issue = front_answer && front_combine && answer_hit && !promote && !cut_now
                     && (answer_lines != 6'd0) && !slot_used[slot_tail] && read_port_free;
   assign read_issue  = first_issue
                     || (stream_active && (stream_line < stream_limit) && !slot_used[slot_tail]
@@ -974,7 +995,7 @@ module lane_page_ctrl
       stream_frame  <= '0;
       stream_line   <= '0;
       stream_limit  <= '0;
-    end else if (abort_now) begin
+    end else if (cut_now) begin
       stream_active <= 1'b0;
       stream_next   <= 1'b0;
       stream_follow <= 1'b0;
