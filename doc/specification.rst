@@ -289,8 +289,8 @@ was open as one more word with zero sums, that page is closed with ``last``
 = 1, and LOST is then sent for every page of the cut transmission. If the
 reset follows the last word of a full page and the next page is not open, the
 abort word carries that page's process and number and is written nowhere. A
-page of the next transmission that was opened ahead, and is cut by the reset before
-the words in front of it were admitted, is also reported LOST, once, among the cut
+page opened before any word of its own transmission was admitted, ahead of the
+words in front of it or at the head, is only reported LOST, once, among the cut
 transmission's pages if it belongs to the same process and on its own
 otherwise.
 
