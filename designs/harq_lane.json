@@ -60,7 +60,7 @@
       "+test=stalls",
       "+test=reset_dem",
       "+test=reset_core",
-      "+test=regs",
+      "+test=regs +then=reset_dem_idle",
       "+test=random +seed=1",
       "+test=random +seed=3",
       "+test=random +seed=33",

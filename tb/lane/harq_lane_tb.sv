@@ -131,27 +131,48 @@ module harq_lane_tb;
   // ==========================================================================
 
   string test_name = "workload";
+  string then_name = "";
   int    seed      = 0;
   bit    trace     = 1'b0;
 
   // top side behaviour, in percent and clk_core cycles
-  int pg_ready_percent    = 100;
-  int pg_latency          = 5;
-  bit pg_one_at_a_time    = 1'b1;
-  int pg_extra_percent    = 0;
-  int pg_extra_max        = 0;
-  int pb_wr_ready_percent = 100;
-  int pb_rd_ready_percent = 100;
-  int pb_extra_percent    = 0;
-  int pb_extra_max        = 0;
-  int dec_ready_percent   = 100;
-  int llr_valid_percent   = 100;
-  int spill_percent       = 0;
-  bit lookahead_required  = 1'b0;
-  int late_min            = 40;
-  int late_max            = 200;
-  int reuse_percent       = 50;
-  int init_cycles         = 256;
+  int pg_ready_percent;
+  int pg_latency;
+  bit pg_one_at_a_time;
+  int pg_extra_percent;
+  int pg_extra_max;
+  int pb_wr_ready_percent;
+  int pb_rd_ready_percent;
+  int pb_extra_percent;
+  int pb_extra_max;
+  int dec_ready_percent;
+  int llr_valid_percent;
+  int spill_percent;
+  bit lookahead_required;
+  int late_min;
+  int late_max;
+  int reuse_percent;
+  int init_cycles;
+
+  function automatic void default_settings();
+    pg_ready_percent    = 100;
+    pg_latency          = 5;
+    pg_one_at_a_time    = 1'b1;
+    pg_extra_percent    = 0;
+    pg_extra_max        = 0;
+    pb_wr_ready_percent = 100;
+    pb_rd_ready_percent = 100;
+    pb_extra_percent    = 0;
+    pb_extra_max        = 0;
+    dec_ready_percent   = 100;
+    llr_valid_percent   = 100;
+    spill_percent       = 0;
+    lookahead_required  = 1'b0;
+    late_min            = 40;
+    late_max            = 200;
+    reuse_percent       = 50;
+    init_cycles         = 256;
+  endfunction
 
   // Own generator, so that both simulators draw the same sequence.
   logic [31:0] rng_state = 32'h2545_f491;
@@ -464,6 +485,9 @@ module harq_lane_tb;
   int            raised_epoch = 0;
   longint        raised_cycle = 0;
   longint        open_answered_at [PAGES];
+  longint        open_taken_at [PAGES];
+  bit            log_requests = 1'b0;
+  page_request_t requests_log [$];
   bit            request_waiting = 1'b0;
   int            transmission_serial = 0;
   int            init_remaining = 0;
@@ -734,6 +758,7 @@ module harq_lane_tb;
       end
       PG_OPEN: begin
         opens_seen++;
+        open_taken_at[page] = cycle;
         last_open_process = request.process_id;
         last_open_page    = request.page;
         last_open_combine = request.combine;
@@ -845,6 +870,9 @@ module harq_lane_tb;
       end
     endcase
 
+    if (log_requests) begin
+      requests_log.push_back(request);
+    end
     page_queue.push_back(request);
     page_due.push_back(cycle + pg_latency + (chance(pg_extra_percent) ? below(pg_extra_max + 1) : 0));
   endfunction
@@ -1071,7 +1099,12 @@ module harq_lane_tb;
         fail($sformatf("abort word of process %0d, transmission in progress is process %0d", word[69:66],
                        model.process_id));
       end
-      void'(model.abort(unused));
+
+      // Every admitted word is decoded ahead of the abort word, so the model
+      // has taken them all and knows whether a transmission was active.
+      if (!model.abort(unused)) begin
+        fail($sformatf("abort word with no transmission active: %s", word_text(word)));
+      end
       foreach (pending_lost[i]) begin
         reference.lose_page(page_index(LANE_ID, pending_lost[i] / 4, pending_lost[i] % 4));
       end
@@ -1464,6 +1497,53 @@ module harq_lane_tb;
     wait_cycles(4);
   endtask
 
+  // Both domains are reset together and the bench returns to its power-up
+  // state, so that a second test can follow in the same run.
+  task automatic restart();
+    @(posedge clk_core);
+    drive_delay();
+    rst_core_n   = 1'b0;
+    rst_dem_n    = 1'b0;
+    pg_req_ready = 1'b0;
+    pg_rsp_valid = 1'b0;
+    pb_wr_ready  = 1'b0;
+    pb_rd_ready  = 1'b0;
+    pb_rsp_valid = 1'b0;
+    forget_core_state();
+    default_settings();
+    ingress.delete();
+    words_accepted         = 0;
+    words_discarded        = 0;
+    words_decoded          = 0;
+    aborts_seen            = 0;
+    opens_seen             = 0;
+    lookups_seen           = 0;
+    last_open_process      = -1;
+    last_open_page         = -1;
+    last_open_start        = -1;
+    lookahead_pages        = 0;
+    lookahead_missed       = 0;
+    read_ahead_pages       = 0;
+    read_ahead_missed      = 0;
+    late_opens             = 0;
+    spills_done            = 0;
+    window_words           = 0;
+    measuring              = 1'b0;
+    ready_drops            = 0;
+    watch_ready            = 1'b0;
+    core_flush             = 1'b0;
+    words_after_core_reset = 0;
+    log_requests           = 1'b0;
+    requests_log.delete();
+    repeat (8) @(posedge clk_core);
+    rst_dem_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #(period_ns * 0.1);
+    rst_core_n     = 1'b1;
+    init_remaining = init_cycles;
+    wait_cycles(4);
+  endtask
+
   // ==========================================================================
   // End of run checks
   // ==========================================================================
@@ -1532,7 +1612,7 @@ module harq_lane_tb;
     expect_register(REG_ABORTS, aborts_seen, "ABORTS");
   endtask
 
-  task automatic end_run();
+  task automatic check_run();
     wait_idle();
     expected_words.delete();
     if (dem_reset_pending) begin
@@ -1551,6 +1631,10 @@ module harq_lane_tb;
     $display("retransmission pages opened without a lookup: %0d of %0d", lookahead_missed, lookahead_pages);
     $display("looked-up pages opened before their first line was read: %0d of %0d", read_ahead_missed,
              read_ahead_pages);
+  endtask
+
+  task automatic end_run();
+    check_run();
     if (errors == 0) begin
       finished = 1'b1;
       $display("BENCH PASS");
@@ -1804,6 +1888,141 @@ module harq_lane_tb;
     wait_idle();
   endtask
 
+  // rst_dem_n while no transmission is active, with the first page of the
+  // next retransmission already opened. Only that page's LOST may follow,
+  // with no abort word and no CLOSE. In the first eight steps a short first
+  // transmission is in front, and the decoder holds it until the page has
+  // been opened ahead of it. In the last four the page is opened at the head.
+  // Line reads are held off, so the retransmission's first word cannot be
+  // admitted, and the reset comes before or after the OPEN is answered.
+  task automatic run_reset_dem_idle();
+    int delays [12] = '{0, 3, 6, 9, 20, 28, 38, 50, 0, 8, 30, 45};
+    int before_answer;
+    int after_answer;
+    start_lane(0, 1);
+    for (int process_id = 0; process_id < 8; process_id++) begin
+      send_transmission(process_id, 1'b0, between(300, 1024));
+    end
+    wait_idle();
+    before_answer = 0;
+    after_answer  = 0;
+
+    foreach (delays[step]) begin
+      bit     in_front;
+      int     next_process;
+      int     front_process;
+      int     front_words;
+      int     page;
+      int     decoded;
+      int     opened;
+      int     lost;
+      bit     answered;
+      string  after;
+      longint started;
+      in_front      = step < 8;
+      next_process  = step % 8;
+      front_process = 8 + step % 8;
+      front_words   = between(6, 14);
+      page          = page_of(next_process, 0);
+      decoded       = words_decoded;
+      started       = cycle;
+
+      // the retransmission's page 0 opened, its first word held
+      pg_latency          = 24;
+      pb_rd_ready_percent = 0;
+      if (in_front) begin
+        dec_ready_percent = 0;
+        send_transmission(front_process, 1'b0, front_words);
+      end
+      send_transmission(next_process, 1'b1, 400);
+      while (open_taken_at[page] <= started) begin
+        @(posedge clk_core);
+        if (cycle - started > 2000) begin
+          fail($sformatf("OPEN of process %0d page 0 not seen within 2000 cycles", next_process));
+          finish_fail();
+        end
+      end
+      if (in_front) begin
+        if (words_decoded != decoded) begin
+          fail($sformatf("process %0d page 0 opened after %0d words of process %0d were decoded, not ahead",
+                         next_process, words_decoded - decoded, front_process));
+        end
+        dec_ready_percent = 100;
+        started = cycle;
+        while (words_decoded < decoded + front_words) begin
+          @(posedge clk_core);
+          if (cycle - started > 2000) begin
+            fail($sformatf("last word of process %0d not decoded within 2000 cycles", front_process));
+            finish_fail();
+          end
+        end
+        if (model.in_progress) begin
+          fail($sformatf("process %0d still in progress after its last word", front_process));
+        end
+      end
+      wait_cycles(delays[step]);
+      if (words_decoded != decoded + (in_front ? front_words : 0)) begin
+        fail($sformatf("a word of process %0d was decoded before the reset", next_process));
+      end
+      answered = open_answered_at[page] >= open_taken_at[page];
+      before_answer += !answered;
+      after_answer  += answered;
+      after = "the OPEN";
+      if (in_front) begin
+        after = $sformatf("the last word of %0d-word process %0d", front_words, front_process);
+      end
+      $display("reset %0d: %0d cycles after %s, OPEN of process %0d page 0 answered %0d", step, delays[step],
+               after, next_process, answered);
+
+      // two clk_dem cycles, then the demapper starts the retransmission again
+      requests_log.delete();
+      log_requests = 1'b1;
+      pulse_dem_reset(2 * DEM_PERIOD_NS, 1'b1, next_process, 1'b1, 400);
+      pb_rd_ready_percent = 100;
+      pg_latency          = 5;
+      wait_idle();
+      log_requests = 1'b0;
+
+      opened = 0;
+      lost   = 0;
+      foreach (requests_log[i]) begin
+        page_request_t request;
+        request = requests_log[i];
+        if (page_of(request.process_id, request.page) == page && request.op == PG_OPEN) begin
+          opened++;
+        end else if (request.op == PG_LOST) begin
+          lost++;
+          if (page_of(request.process_id, request.page) != page || opened > 0) begin
+            fail($sformatf("LOST of process %0d page %0d after reset %0d, expected one of process %0d page 0 before its next OPEN",
+                           request.process_id, request.page, step, next_process));
+          end
+        end else if (page_of(request.process_id, request.page) == page && request.op == PG_CLOSE && opened == 0) begin
+          fail($sformatf("CLOSE of process %0d page 0 with %0d words after reset %0d, which cut no transmission",
+                         next_process, request.words, step));
+        end
+      end
+      if (lost != 1) begin
+        fail($sformatf("%0d LOST requests after reset %0d, expected the one of process %0d page 0", lost, step,
+                       next_process));
+      end
+      if (opened == 0) begin
+        fail($sformatf("process %0d was not opened again after reset %0d", next_process, step));
+      end
+    end
+
+    if (before_answer == 0 || after_answer == 0) begin
+      fail($sformatf("%0d resets before the OPEN's answer and %0d after it, both are needed", before_answer,
+                     after_answer));
+    end
+    // Words flushed by the resets never left the head queue, so WORDS_IN
+    // counts only the admitted and discarded ones.
+    expect_register(REG_ABORTS, 32'h0, "ABORTS");
+    expect_register(REG_WORDS_IN, words_decoded - aborts_seen + words_discarded, "WORDS_IN");
+    expect_register(REG_WORDS_OUT, words_decoded, "WORDS_OUT");
+    expect_register(REG_PAGES_OPENED, opens_seen, "PAGES_OPENED");
+    expect_register(REG_WORDS_DISCARDED, words_discarded, "WORDS_DISCARDED");
+  endtask
+
   // rst_core_n alone while page 1 of a first transmission arrives. The
   // demapper goes on, and the tail must be discarded and counted.
   task automatic run_reset_core();
@@ -1997,11 +2216,30 @@ module harq_lane_tb;
     wait_idle();
   endtask
 
+  task automatic run_test();
+    case (test_name)
+      "workload":       run_workload();
+      "lengths":        run_lengths();
+      "one_page":       run_one_page();
+      "stalls":         run_stalls();
+      "reset_dem":      run_reset_dem();
+      "reset_dem_idle": run_reset_dem_idle();
+      "reset_core":     run_reset_core();
+      "regs":           run_regs();
+      "random":         run_random();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_fail();
+      end
+    endcase
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
+    default_settings();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
@@ -2012,20 +2250,16 @@ module harq_lane_tb;
     $display("run %s seed %0d, clk_core %0.6f ns, clk_dem %0.6f ns", test_name, seed, period_ns, DEM_PERIOD_NS);
 
     power_up();
-    case (test_name)
-      "workload":   run_workload();
-      "lengths":    run_lengths();
-      "one_page":   run_one_page();
-      "stalls":     run_stalls();
-      "reset_dem":  run_reset_dem();
-      "reset_core": run_reset_core();
-      "regs":       run_regs();
-      "random":     run_random();
-      default: begin
-        fail($sformatf("unknown run %s", test_name));
-        finish_fail();
-      end
-    endcase
+    run_test();
+
+    // a second test in the same run, from a reset of both domains
+    if ($value$plusargs("then=%s", then_name)) begin
+      check_run();
+      restart();
+      test_name = then_name;
+      $display("then run %s", test_name);
+      run_test();
+    end
     end_run();
   end
 
