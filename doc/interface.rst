@@ -316,9 +316,10 @@ cfg_addr     name               access  reset     content
 0x00         CTRL               RW      0         bit 0 ENABLE (``llr_ready`` low while 0),
                                                   bit 4 ACTIVE_BANK
 0x01         STATUS             RO      0x2       bit 0 DEM_RESET (the ingress FIFO's clk_core
-                                                  side in reset, from either reset until two
-                                                  clk_core edges after both are released),
-                                                  bit 1 DISCARDING
+                                                  side in reset, from the first clk_core edge
+                                                  of rst_core_n or the second after rst_dem_n,
+                                                  until two clk_dem and then two clk_core edges
+                                                  after both are released), bit 1 DISCARDING
 0x02         WORDS_IN           RO      0         words taken from the head queue, admitted
                                                   or discarded (abort words not included)
 0x03         WORDS_OUT          RO      0         decoder words sent on ``dec_``
