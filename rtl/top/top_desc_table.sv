@@ -475,12 +475,15 @@ module top_desc_table
   // after, while the op now in stage C writes back. Lanes whose request reads
   // that macro are passed over while another lane is eligible, so that eight
   // OPENs of one edge do not stop the pipeline on the write-back port. A lane
-  // passed over at four grants is picked in turn again, so none waits without
-  // bound.
+  // that was passed over goes ahead of the lanes that were not, so requests
+  // that arrive later never take its turn, and one passed over at four grants
+  // no longer clashes, so none waits without bound.
   logic [LANES-1:0]      lane_clash;
   logic [LANES-1:0]      lane_clash_after;
   logic [LANES-1:0]      lane_passed_q;
   logic [LANES-1:0]      lane_exempt;
+  logic [LANES-1:0]      lane_owed;
+  logic [LANES-1:0]      lane_owed_after;
   logic [LANES-1:0][2:0] lane_pass_count;
   logic                  lane_any_clear;
   logic [2:0]            lane_pick_clear;
@@ -490,17 +493,24 @@ module top_desc_table
   logic [2:0]            lane_pick_any_after;
 
   // The macro compare is made a cycle ahead, against the op that moves from
-  // stage B into stage C at the edge, to keep it off the pick path.
+  // stage B into stage C at the edge, to keep it off the pick path. A request
+  // accepted at that edge is compared as it arrives, since its queue entry
+  // still holds the old request.
   logic [LANES-1:0][LANE_DEPTH-1:0] lane_clash_q;
 
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < LANE_DEPTH; slot++) begin
+        logic entry_macro;
+        if (lane_accept[lane] && 1'(slot) == (lane_head[lane] ^ lane_count[lane][0])) begin
+          entry_macro = macro_of({3'(lane), pg_req_process[lane], pg_req_page[lane]});
+        end else begin
+          entry_macro = macro_of(lane_entry[lane][slot].index);
+        end
         if (!rst_n) begin
           lane_clash_q[lane][slot] <= 1'b0;
         end else begin
-          lane_clash_q[lane][slot] <= b_writer && b_read_go
-                                      && macro_of(lane_entry[lane][slot].index) == macro_of(b_op.index);
+          lane_clash_q[lane][slot] <= b_writer && b_read_go && entry_macro == macro_of(b_op.index);
         end
       end
     end
@@ -514,11 +524,31 @@ module top_desc_table
     end
   end
 
+  // Lanes passed over and not yet granted. After the candidate's grant the
+  // lanes passed at its own pick are counted too, and the candidate is not.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_owed[lane]       = lane_pass_count[lane] != '0;
+      lane_owed_after[lane] = (lane_owed[lane] || lane_passed_q[lane]) && 3'(lane) != lane_candidate;
+    end
+  end
+
+  // owed lanes first
+  logic [LANES-1:0] lane_owed_clear;
+  logic [LANES-1:0] lane_owed_clear_after;
+  logic [LANES-1:0] lane_preferred;
+  logic [LANES-1:0] lane_preferred_after;
+
+  assign lane_owed_clear       = lane_eligible & ~lane_clash & lane_owed;
+  assign lane_owed_clear_after = lane_eligible_after & ~lane_clash_after & lane_owed_after;
+  assign lane_preferred        = (lane_owed_clear != '0) ? lane_owed_clear : lane_eligible & ~lane_clash;
+  assign lane_preferred_after  = (lane_owed_clear_after != '0) ? lane_owed_clear_after
+                                                               : lane_eligible_after & ~lane_clash_after;
+
   assign {lane_any, lane_pick_any}                     = round_robin(lane_eligible, lane_pointer);
-  assign {lane_any_clear, lane_pick_clear}             = round_robin(lane_eligible & ~lane_clash, lane_pointer);
+  assign {lane_any_clear, lane_pick_clear}             = round_robin(lane_preferred, lane_pointer);
   assign {lane_any_after, lane_pick_any_after}         = round_robin(lane_eligible_after, lane_candidate + 3'd1);
-  assign {lane_any_clear_after, lane_pick_clear_after} = round_robin(lane_eligible_after & ~lane_clash_after,
-                                                                     lane_candidate + 3'd1);
+  assign {lane_any_clear_after, lane_pick_clear_after} = round_robin(lane_preferred_after, lane_candidate + 3'd1);
 
   assign lane_pick       = lane_any_clear ? lane_pick_clear : lane_pick_any;
   assign lane_pick_after = lane_any_clear_after ? lane_pick_clear_after : lane_pick_any_after;
@@ -544,6 +574,20 @@ module top_desc_table
     end
   end
 
+  // A candidate held in stage A, mostly by an op on its own index in stage B
+  // or C, steps aside for the next eligible lane.
+  logic [LANES-1:0] lane_aside_clear;
+  logic [LANES-1:0] lane_aside_preferred;
+  logic             lane_any_aside;
+  logic [2:0]       lane_pick_aside;
+  logic             lane_blocked;
+
+  assign lane_aside_clear     = lane_eligible & ~lane_clash & ~(LANES'(1) << lane_candidate);
+  assign lane_aside_preferred = (lane_aside_clear != '0) ? lane_aside_clear
+                                                         : lane_eligible & ~(LANES'(1) << lane_candidate);
+  assign {lane_any_aside, lane_pick_aside} = round_robin(lane_aside_preferred, lane_candidate + 3'd1);
+  assign lane_blocked = lane_candidate_valid && !lane_clear;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       lane_candidate_valid <= 1'b0;
@@ -555,6 +599,11 @@ module top_desc_table
       lane_candidate       <= lane_pick_after;
       lane_candidate_slot  <= lane_next_slot_after[lane_pick_after];
       lane_candidate_op    <= lane_next_op_after[lane_pick_after];
+    end else if (lane_blocked && lane_any_aside) begin
+      lane_candidate_valid <= 1'b1;
+      lane_candidate       <= lane_pick_aside;
+      lane_candidate_slot  <= lane_next_slot[lane_pick_aside];
+      lane_candidate_op    <= lane_next_op[lane_pick_aside];
     end else begin
       lane_candidate_valid <= lane_any;
       lane_candidate       <= lane_pick;
@@ -586,7 +635,6 @@ module top_desc_table
   logic [2:0] report_wait;
 
   assign report_waiting = spill_report_clear || fetch_report_clear;
-  assign lane_go        = lane_clear && !(report_waiting && (lane_retried[lane_candidate] || report_wait == 3'd7));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -597,6 +645,35 @@ module top_desc_table
       report_wait <= report_wait + 3'd1;
     end
   end
+
+  // Retried lane requests step back for a self release, grant, scan start
+  // or sweep step that has waited seven cycles. Seven or eight lanes that
+  // retry take every slot otherwise, and the sweep that would free their
+  // frames never steps.
+  logic [2:0] self_age;
+  logic [2:0] grant_age;
+  logic [2:0] start_age;
+  logic [2:0] scan_age;
+  logic       other_due;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      self_age  <= '0;
+      grant_age <= '0;
+      start_age <= '0;
+      scan_age  <= '0;
+    end else begin
+      self_age  <= (!self_valid || self_grant) ? 3'd0 : self_age + 3'(self_age != 3'd7);
+      grant_age <= (!grant_op_valid || grant_op_ready) ? 3'd0 : grant_age + 3'(grant_age != 3'd7);
+      start_age <= (!start_valid || start_ready) ? 3'd0 : start_age + 3'(start_age != 3'd7);
+      scan_age  <= (!scan_valid || scan_ready) ? 3'd0 : scan_age + 3'(scan_age != 3'd7);
+    end
+  end
+
+  assign other_due = self_age == 3'd7 || grant_age == 3'd7 || start_age == 3'd7 || scan_age == 3'd7;
+  assign lane_go   = lane_clear
+                     && !(report_waiting && (lane_retried[lane_candidate] || report_wait == 3'd7))
+                     && !(other_due && lane_retried[lane_candidate]);
 
   always_comb begin
     issue_op           = '0;
