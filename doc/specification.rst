@@ -229,18 +229,24 @@ line reads in turn, and for pair 0, from which every lane reads line 0 of
 its page. ``llr_ready`` falls when the first word is admitted at k + 22 or
 later, so the margin of the last lane is one cycle.
 
-That margin is not kept from every start state. The run behind other tests
-and with the power-up reset released at 42 points over the 12.6 ns in which
-``clk_core`` and ``clk_dem`` return to the same phase gave the bound below
-(Run records, aligned_retx, section 7). The demapper must hold a word
-through these cycles (Tyree-HARQ integration notes, section 11).
+That margin is not kept from every start state. The run was repeated behind
+other tests and with the power-up reset released at 42 points over the
+12.6 ns in which ``clk_core`` and ``clk_dem`` return to the same phase, and
+the starts were also driven with 512-word first transmissions ahead of
+1,024-word retransmissions, DDR reads of 50 to 250 ns and SPILL_LOW_WATER 80
+(eight starts a run, 26 runs without a late page). Every lost cycle that was
+traced came from the last lane's line 0 read waiting for its read bus and
+pair behind the other lanes' line 1 reads and prefetch writes, at one of the
+two worst starts also after a stage B wait of a sweep step ahead of the burst. The figures are listed below. The demapper must
+hold a word through these cycles (Tyree-HARQ integration notes, section 11).
 
 ================================================  ====================================
 figure                                            measured
 ================================================  ====================================
-``llr_ready`` low at one aligned start            at most 2 cycles, on one lane
-starts that lost cycles, reset released late      9 of 42 delays
-runs behind another test that lost cycles         5 of 5, 3 of 5 in sign-off's build
+``llr_ready`` low at one aligned start            at most 4 cycles, on one lane
+starts above 2 cycles, 512-word blocks ahead      2 of 208
+runs that lost cycles, reset released late        12 of 42 delays, 1 cycle each
+runs behind another test that lost cycles         none of 5, also in sign-off's build
 ================================================  ====================================
 
 A combining page reads its stored lines two ahead of use. A line lasts eight
@@ -474,7 +480,10 @@ When several operations are ready, stage A takes them in this order: lane
 requests on their first try, spill reports, prefetch reports, retried lane
 requests, the release of an older block's pages (rule 5), grants, prefetch
 starts (from the sweep and the retry queue, section 5.4), and sweep steps. A
-report that has waited seven cycles goes ahead of every lane request. A lane
+report that has waited seven cycles goes ahead of every lane request, and a
+release, grant, prefetch start or sweep step that has waited seven cycles goes
+ahead of retried lane requests, because seven or eight lanes that retry would
+otherwise take every slot and the sweep would free no frame for them. A lane
 request counts as retried from its first retry until the lane's next answer,
 so the retries of a late OPEN, every seven cycles, never hold back the
 report that it waits for. A lane's own requests wait until its releases
@@ -488,18 +497,18 @@ is taken, so lane requests can enter on consecutive cycles. An operation in
 stage B meets the write-back of the operation three places ahead of it, and
 that operation is in stage C when the pick is made. The pick therefore passes
 over a lane whose request would read the macro that the operation in stage C
-writes, as long as another lane is eligible. A lane passed over at four
-grants is taken in plain round-robin turn again, so no lane waits without
-bound. The compare is registered, and for a request that entered its queue
-at the last edge it was made on the old contents of the queue entry, so the
-first pick after a burst of new requests can pass over a lane that does not
-clash or take one that does. Eight OPENs of page 0 from one edge mostly
-alternate between the macros. Where the pipeline was idle, the first picks see no write-back and
+writes, as long as another lane is eligible. A lane that was passed over is
+picked ahead of the lanes that were not, so requests that arrive later do not
+take its turn, and a lane passed over at four grants is no longer passed over,
+so no lane waits without bound. The compare is registered, and a request that
+enters its queue at the same edge is compared by its own index. A picked
+request that stage A holds, mostly because an operation on its index is in
+stage B or C, steps aside for the next eligible lane. Eight OPENs of page 0
+from one edge mostly alternate between the macros. Where the pipeline was idle, the first picks see no write-back and
 follow plain round robin, and one stage B wait can remain. Uncontended, a request that transfers at edge k enters stage A in
 the cycle after edge k + 1, and the lane samples its response at edge k + 6. A request that must
 wait is taken back together with any younger request of its lane already in
-the pipeline, and both are tried again after a pause of seven cycles, so
-that retries cannot crowd out the sweep that frees frames. CLOSE and LOST
+the pipeline, and both are tried again after a pause of seven cycles. CLOSE and LOST
 requests are not selected while the lane has a line write that has not
 reached its pair command register.
 
@@ -1623,8 +1632,8 @@ test program must be generated again from it.
 
 The ECO keeps ``llr_ready`` high at the aligned starts of the run from power-up
 reset only. From other phases of the clocks at reset, including the runs
-behind other tests, it falls for up to 2 cycles at an aligned start
-(section 3.2). A change that passed every start state tried in simulation
+behind other tests, it falls at some aligned starts, and section 3.2 gives
+the figures of the present design. A change that passed every start state tried in simulation
 (frame-skewed pairs, line 0 reads first on their bus, the descriptor macro
 selected by lane bit 0 and pairs of answered frames claimed against
 prefetch writes) missed setup at SS by 185.5 ps in the ECO stage and was
