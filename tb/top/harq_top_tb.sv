@@ -3740,6 +3740,358 @@ module harq_top_tb;
     release_all_and_check();
   endtask
 
+  // --------------------------------------------------------------------------
+  // retry_sweep: the sweep frees frames while every lane retries its OPEN
+  // --------------------------------------------------------------------------
+  // With spills off, 120 of the 128 frames are filled with closed pages that
+  // no grant holds, 15 a lane. Each lane then starts a 700-word first
+  // transmission at the peak. Page 0 takes one of the last eight frames, and
+  // page 1's OPEN waits for a frame and is retried with the CLOSE behind it.
+  // Once the eight lanes have retried for 3,000 cycles, spills are enabled,
+  // and only the sweep can free a frame. The bound is two passes of the
+  // sweep over the 512 descriptors at one step in eight cycles, since a
+  // retry pauses seven, plus 16 spills on the write channel (680 cycles)
+  // and the 444 words left on each lane at the peak (480 cycles).
+  localparam int SWEEP_FILL_PAGES = 15;
+  localparam int SWEEP_LENGTH     = 700;
+  localparam int SWEEP_WAIT       = 3000;
+  localparam int SWEEP_BOUND      = 2 * DESCRIPTORS * 8 + 680 + 480;
+
+  // Up to four pages on each process of a lane until PAGES are written.
+  task automatic fill_closed_pages(int pages);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int process_id = 0; 4 * process_id < pages; process_id++) begin
+        int length;
+        length = pages - 4 * process_id >= 4 ? 4 * WORDS_PER_PAGE : (pages - 4 * process_id) * WORDS_PER_PAGE;
+        transmit(lane, process_id, 0, length);
+      end
+    end
+  endtask
+
+  // Polls FREE_FRAMES until the lanes are idle or LIMIT cycles have passed,
+  // and gives the cycles taken.
+  task automatic drain_with_frames(int limit_cycles, output int peak_frames, output int taken);
+    longint start;
+    start       = core_time;
+    peak_frames = 0;
+    while (!lanes_idle() && core_time < start + limit_cycles) begin
+      int frames;
+      free_frames(frames);
+      if (frames > peak_frames) begin
+        peak_frames = frames;
+      end
+    end
+    taken = int'(core_time - start);
+  endtask
+
+  task automatic run_retry_sweep();
+    int errors_before;
+    int frames;
+    int spills;
+    int peak_frames;
+    int taken;
+
+    setup(48);
+    set_spill_enable(0);
+    errors_before = errors;
+
+    // closed pages in 120 frames
+    fill_closed_pages(SWEEP_FILL_PAGES);
+    wait_idle(20000, "retry_sweep fill");
+    expect_free_frames(FRAMES - LANES * SWEEP_FILL_PAGES, "retry_sweep fill");
+
+    // eight lanes wait for page 1's frame
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit(lane, SWEEP_FILL_PAGES / 4 + 1, 0, SWEEP_LENGTH);
+    end
+    cycles(SWEEP_WAIT);
+    expect_free_frames(0, "retry_sweep before spills");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (boards[lane].to_send.size() == 0) begin
+        fail($sformatf("lane %0d: every word admitted with no frame free", lane));
+      end
+    end
+    counter(REG_SPILLS, spills);
+    if (spills != 0) begin
+      fail($sformatf("SPILLS %0d with CTRL.SPILL_EN 0", spills));
+    end
+
+    // spills on
+    set_spill_enable(1);
+    drain_with_frames(SWEEP_BOUND, peak_frames, taken);
+    for (int poll = 0; poll < 100 && peak_frames == 0 && lanes_idle(); poll++) begin
+      free_frames(frames);
+      peak_frames = frames;
+    end
+    counter(REG_SPILLS, spills);
+    $display("FIGURE retry_sweep_spills %0d", spills);
+    $display("FIGURE retry_sweep_drain_cycles %0d", taken);
+    note($sformatf("spills on: %0d spills, FREE_FRAMES up to %0d, lanes idle after %0d cycles (bound %0d)",
+                   spills, peak_frames, taken, SWEEP_BOUND));
+    if (spills < 2 * LANES) begin
+      fail($sformatf("%0d spills in %0d cycles, the lanes need %0d frames", spills, taken, 2 * LANES));
+    end
+    if (peak_frames == 0) begin
+      fail($sformatf("FREE_FRAMES stays 0 for %0d cycles with spills on", taken));
+    end
+    wait_idle(0, "retry_sweep");
+    if (errors != errors_before) begin
+      return;
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // retry_flood: twelve new blocks a lane against 128 frames
+  // --------------------------------------------------------------------------
+  // Every register keeps its reset value apart from the codebooks and the
+  // lane enables. Each lane sends twelve 1,024-word first transmissions back
+  // to back at the peak, 384 pages for 128 frames, so the lanes retry OPENs
+  // for frames and slow to the rate at which spills free them. The DDR read
+  // data follows its address within 75 ns, and the write response follows
+  // the last beat within 13 ns. At least 384 - 128 pages must spill, at 40 ns
+  // each on the write channel (11,000 cycles), against 13,300 cycles of
+  // words at the peak. The bound adds the spill time of every page (16,320
+  // cycles) and one sweep pass at one step in eight cycles (4,096) to the
+  // peak.
+  localparam int FLOOD_BLOCKS = 12;
+  localparam int FLOOD_BOUND  = 13300 + 16320 + 4096;
+
+  task automatic run_retry_flood();
+    int errors_before;
+    int spills;
+    int peak_frames;
+    int taken;
+
+    wait_init();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    expect_reset_values();
+    ddr_base = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_codebook(lane, 0);
+      enable_lane(lane, 0);
+    end
+    ddr_draws         = new(seed, 210);
+    ddr_read_latency  = 0;
+    ddr_read_spread   = 60;
+    ddr_write_latency = 0;
+    ddr_write_spread  = 10;
+    errors_before     = errors;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int block = 0; block < FLOOD_BLOCKS; block++) begin
+        transmit(lane, block, 0, 4 * WORDS_PER_PAGE);
+      end
+    end
+    drain_with_frames(FLOOD_BOUND, peak_frames, taken);
+    counter(REG_SPILLS, spills);
+    $display("FIGURE retry_flood_spills %0d", spills);
+    $display("FIGURE retry_flood_cycles %0d", taken);
+    note($sformatf("%0d spills, lanes idle after %0d cycles (bound %0d)", spills, taken, FLOOD_BOUND));
+    wait_idle(0, "retry_flood");
+    if (errors != errors_before) begin
+      return;
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // aligned_late: aligned starts with spills and slow DDR behind them
+  // --------------------------------------------------------------------------
+  // After three four-page first transmissions on every lane, start s sends a
+  // 512-word first transmission of process 3 + s and directly behind it a
+  // 1,024-word retransmission of process s, queued on all eight lanes in one
+  // clk_dem cycle. SPILL_LOW_WATER is 80, so spills run, the DDR read latency
+  // is drawn from 50 to 250 ns and the write response latency up to 75 ns.
+  // The retransmitted process is granted 2,000 cycles ahead of its first
+  // word, so no page is late, and released once it is decoded, which keeps
+  // the traffic inside the DDR bound. In every start, llr_ready may be low
+  // while page 0 of the retransmission is offered for at most 2 cycles, and
+  // on one lane.
+  localparam int LATE_STARTS    = 8;
+  localparam int LATE_HOLD      = 3;
+  localparam int LATE_FIRST     = 512;
+  localparam int LATE_RETX      = 1024;
+  localparam int LATE_LEAD      = 2000;
+  localparam int LATE_LOW_BOUND = 2;
+
+  bit     late_watch;
+  longint late_edges;
+  longint late_offered  [LATE_STARTS][LANES];
+  int     late_start    [LANES];
+  bit     late_in_page0 [LANES];
+  int     late_low      [LATE_STARTS][LANES];
+
+  // Cycles in which page 0 of a retransmission is offered and refused
+  always @(posedge clk_dem) begin
+    if (late_watch) begin
+      late_edges++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit page0;
+        page0 = llr_valid[lane] && llr_combine(llr_data[lane]) && llr_page(llr_data[lane]) == 0;
+        if (page0 && !late_in_page0[lane]) begin
+          late_start[lane]++;
+          if (late_start[lane] < LATE_STARTS) begin
+            late_offered[late_start[lane]][lane] = late_edges;
+          end
+        end
+        late_in_page0[lane] = page0;
+        if (page0 && !llr_ready[lane] && late_start[lane] >= 0 && late_start[lane] < LATE_STARTS) begin
+          late_low[late_start[lane]][lane]++;
+        end
+      end
+    end
+  end
+
+  // Each start is queued once every lane has at most one word left.
+  task automatic late_feed();
+    for (int start = 0; start < LATE_STARTS; start++) begin
+      int waited;
+      bit drained;
+      waited = 0;
+      do begin
+        @(negedge clk_dem);
+        waited++;
+        drained = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          drained &= boards[lane].to_send.size() <= 1;
+        end
+      end while (!drained && waited < 20000);
+      if (!drained) begin
+        fail($sformatf("start %0d: the lanes never drained", start));
+        return;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        transmit(lane, LATE_HOLD + start, 0, LATE_FIRST);
+        transmit(lane, start, 1, LATE_RETX);
+      end
+    end
+  endtask
+
+  // Retransmission s starts at word 3 x 1,024 + 1,536 s + 512 of its lane.
+  task automatic late_grants();
+    int base [LANES];
+    int granted [LANES];
+    int released [LANES];
+    int waited;
+    bit done;
+    for (int lane = 0; lane < LANES; lane++) begin
+      base[lane]     = boards[lane].transmissions;
+      granted[lane]  = 0;
+      released[lane] = 0;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      done = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint start;
+        start = longint'(LATE_HOLD) * LATE_RETX + longint'(granted[lane]) * (LATE_FIRST + LATE_RETX) + LATE_FIRST;
+        if (granted[lane] < LATE_STARTS
+            && real'(start - boards[lane].words_in) * core_per_word <= real'(LATE_LEAD)) begin
+          grant(lane, granted[lane], GRANT_PREFETCH, 4,
+                deadline_in(longint'(real'(start - boards[lane].words_in) * core_per_word)));
+          granted[lane]++;
+        end
+        if (released[lane] < LATE_STARTS
+            && boards[lane].transmissions >= base[lane] + LATE_HOLD + 2 * released[lane] + 2) begin
+          grant(lane, released[lane], GRANT_RELEASE, 4, deadline_in(0));
+          released[lane]++;
+        end
+        done &= granted[lane] == LATE_STARTS && released[lane] == LATE_STARTS;
+      end
+    end while (!done && waited < 60000);
+    if (!done) begin
+      fail("grants of the aligned starts not all sent");
+    end
+  endtask
+
+  task automatic run_aligned_late();
+    int errors_before;
+    int worst;
+    int value;
+    int spills;
+    int fetches;
+
+    setup(80);
+    ddr_draws         = new(seed, 220);
+    ddr_read_latency  = 40;
+    ddr_read_spread   = 160;
+    ddr_write_latency = 0;
+    ddr_write_spread  = 60;
+    errors_before     = errors;
+    late_edges = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      late_start[lane]    = -1;
+      late_in_page0[lane] = 0;
+      for (int start = 0; start < LATE_STARTS; start++) begin
+        late_low[start][lane]     = 0;
+        late_offered[start][lane] = 0;
+      end
+    end
+    late_watch = 1;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int block = 0; block < LATE_HOLD; block++) begin
+        transmit(lane, block, 0, LATE_RETX);
+      end
+    end
+    fork
+      late_feed();
+      late_grants();
+    join
+    wait_idle(10000, "aligned_late");
+    late_watch = 0;
+
+    // each start
+    worst = 0;
+    for (int start = 0; start < LATE_STARTS; start++) begin
+      string lows;
+      int    lanes_low;
+      lows      = "";
+      lanes_low = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lows = {lows, $sformatf(" %0d", late_low[start][lane])};
+        lanes_low += late_low[start][lane] > 0;
+        if (late_low[start][lane] > worst) begin
+          worst = late_low[start][lane];
+        end
+        if (late_low[start][lane] > LATE_LOW_BOUND) begin
+          fail($sformatf("start %0d lane %0d: llr_ready low %0d cycles on page 0, at most %0d", start, lane,
+                         late_low[start][lane], LATE_LOW_BOUND));
+        end
+      end
+      note($sformatf("start %0d at clk_dem edge %0d: llr_ready low on page 0, lanes 0 to 7:%s", start,
+                     late_offered[start][0], lows));
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (late_offered[start][lane] != late_offered[start][0]) begin
+          fail($sformatf("start %0d: lane %0d offers page 0 at edge %0d, lane 0 at %0d", start, lane,
+                         late_offered[start][lane], late_offered[start][0]));
+        end
+      end
+      if (lanes_low > 1) begin
+        fail($sformatf("start %0d: llr_ready low on %0d lanes, at most one", start, lanes_low));
+      end
+    end
+    $display("FIGURE aligned_late_llr_low_cycles %0d", worst);
+
+    counter(REG_SPILLS, spills);
+    counter(REG_PREFETCHES, fetches);
+    counter(REG_LATE_PAGES, value);
+    note($sformatf("LATE_PAGES %0d SPILLS %0d PREFETCHES %0d", value, spills, fetches));
+    if (value != 0) begin
+      fail($sformatf("LATE_PAGES %0d with every grant %0d cycles ahead", value, LATE_LEAD));
+    end
+    if (errors != errors_before) begin
+      return;
+    end
+    report_counters();
+    release_all_and_check();
+  endtask
+
   initial begin
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3852,6 +4204,9 @@ module harq_top_tb;
       "grant_deadlines": run_grant_deadlines();
       "release_peak":    run_release_peak();
       "aligned_retx":    run_aligned_retx();
+      "retry_sweep":     run_retry_sweep();
+      "retry_flood":     run_retry_flood();
+      "aligned_late":    run_aligned_late();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
