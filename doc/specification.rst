@@ -237,8 +237,11 @@ the starts were also driven with 512-word first transmissions ahead of
 (eight starts a run, 26 runs without a late page). Every lost cycle that was
 traced came from the last lane's line 0 read waiting for its read bus and
 pair behind the other lanes' line 1 reads and prefetch writes, at one of the
-two worst starts also after a stage B wait of a sweep step ahead of the burst. The figures are listed below. The demapper must
-hold a word through these cycles (Tyree-HARQ integration notes, section 11).
+two worst starts also after a stage B wait of a sweep step ahead of the
+burst. The figures are listed below. The aim is at most 2 cycles, on one
+lane, and it is missed at those two starts, since the lane pick does not
+decide the order of line reads on a bus. The demapper must hold a word
+through these cycles (Tyree-HARQ integration notes, section 11).
 
 ================================================  ====================================
 figure                                            measured
