@@ -865,11 +865,11 @@ south row's pins are reached through 403 um of wire and the north row's
 through 373 um (398 and 368 um for ``clk_dem``). The tree
 builder grows the top's own tree from the port before the trunk is built.
 Its root, near the port, is then driven by a feed buffer on the trunk
-root's net, set 90 um north of the split and moved clear of the lanes into
-the channel west of lane 1, through about 50 um of wire. The feed's place
+root's net, set 70 um north of the split and moved clear of the lanes into
+the channel west of lane 1, through about 64 um of wire. The feed's place
 sets the top's tree against the lanes'. Beside the split (130 um of wire)
 it suited the release 1.3 tree, whose builder made seven levels, but the
-release 1.5 netlist gets eight, and the top's mean then came 28 ps after
+release 1.5 netlist gets nine, and the top's mean then came 28 ps after
 the lanes'.
 
 Flat timing counts the port budgets from the mean arrival of all

@@ -52,9 +52,41 @@ flat hold, FF          +15.0 ps    +8.1 ps     +15.0 ps
 clock-tree check       FAIL        FAIL        PASS
 =====================  ==========  ==========  ==========
 
-The lift of 90 um is kept. The delay per micron of the feed's wire is not
-linear in these trials, because the first step also moved the feed 26 um
-west and added a branch to the root's net. The release build's figures are
-in the release 1.5 record. The lift depends on the builder's depth, so a
-netlist for which the builder makes seven levels again would need it
-lowered.
+The delay per micron of the feed's wire is not linear in these trials,
+because the first step also moved the feed 26 um west and added a branch to
+the root's net.
+
+3 The mended lane and top
+=========================
+
+The release netlists (the descriptor pipeline's aging and lane pick, and the
+lane's synchronized demapper reset) changed both trees. The builder made
+nine levels for the top's 8,345 sinks, and the new lane's first clock
+branch stands 55 um from its pin where release 1.3's stood 48 um, so each
+lane's pin drives 62 um of its own wire instead of 51 and the lane pins
+came 6 to 9 ps later (189.8 to 200.6 ps at SS). With the lift at 90 um the
+top then ran 3.9 ps ahead of the lanes. Three trials on the same netlists,
+each rebuilt from the floorplan, are listed below.
+
+=====================  ==========  ==========  ==================  ==================
+figure                 lift 90     lift 70     lift 70, tail 3.5   lift 60, tail 3.5
+=====================  ==========  ==========  ==================  ==================
+lane pins, SS          189.8-196.5 196.0-200.6 198.7-210.8         not read
+lanes' mean, SS        335.3 ps    339.9 ps    346.9 ps            335.0 ps
+top's mean, SS         331.4 ps    339.8 ps    340.1 ps            342.4 ps
+top's latest, SS       340.5 ps    349.0 ps    350.8 ps            351.4 ps
+lanes ahead, SS        -3.9 ps     -0.1 ps     -6.8 ps             7.4 ps
+lanes ahead, FF        -3.5 ps     1.1 ps      -4.0 ps             6.0 ps
+top's latest, FF       12.8 ps     11.3 ps     not read            12.7 ps
+                       after mean  after mean                      after mean
+items failed           3           1           4                   2
+=====================  ==========  ==========  ==================  ==================
+
+The lanes' mean moves by up to 12 ps between trials whose only change is at
+the top, through the routes of the trunk's last legs and the taps'
+thresholds, so the window between the lanes' mean and the top's insertion
+limit, under 1 ps wide in these builds, cannot be hit by the feed alone. A
+tighter tail aim (3.5 ps for 5) did not shorten the top's spread. The lift of
+70 um is kept, with the lanes 0.1 ps behind the top at SS, which the
+clock-tree check fails and ``tb/pending`` lists. Flat timing of that trial
+passed at +19.8 ps setup at SS and +15.5 ps hold at FF.
