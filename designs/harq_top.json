@@ -103,8 +103,8 @@
       "+test=beyond +then=aligned_retx",
       "+test=reset_axi +then=reset_core",
       "+test=one_page +then=aligned_retx",
-      "+test=reset_fab +then=prefetch_order",
-      "+test=axi_errors +then=grant_deadlines",
+      "+test=reset_fab +then=prefetch_order,reg_reset_read",
+      "+test=axi_errors +then=grant_deadlines,reset_dem_idle",
       "+test=page_races +then=reset_dem",
       "+test=random +seed=28 +then=grant_burst",
       "+test=codebook +then=aligned_retx",

@@ -3740,6 +3740,315 @@ module harq_top_tb;
     release_all_and_check();
   endtask
 
+  // --------------------------------------------------------------------------
+  // reset_dem_idle: rst_dem_n between a transmission and a retransmission
+  // --------------------------------------------------------------------------
+  // Every lane sends a short first transmission of process q followed at once
+  // by a retransmission of process p, lane L one clk_dem cycle behind lane
+  // L - 1, and rst_dem_n cuts the lanes at points around p's first word. A
+  // lane on which q's last word was decoded and no word of p was is idle at
+  // the reset, so it owes no abort word and only reports p's page 0 LOST if
+  // its OPEN went ahead. The decoder words alone tell the lanes apart.
+  localparam int IDLE_ROUNDS      = 7;
+  localparam int IDLE_STORED      = 64;
+  localparam int IDLE_RETRANSMIT  = 64;
+  localparam int IDLE_AFTER       = 16;
+  localparam int IDLE_AFTER_ID    = 14;
+  localparam int IDLE_CUTS_WANTED = 6;
+
+  bit  idle_watch;
+  int  idle_p;
+  int  idle_q;
+  int  idle_q_words  [LANES];
+  bit  idle_q_done   [LANES];
+  int  idle_p_words  [LANES];
+  int  idle_aborts   [LANES];
+  int  idle_abort_id [LANES];
+
+  // decoder words of q and p while a round is armed
+  always @(posedge clk_core) begin
+    if (idle_watch) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dec_valid[lane] === 1'b1 && dec_ready[lane] && rst_core_n) begin
+          int process_id;
+          process_id = int'(dec_data[lane][69:66]);
+          if (dec_data[lane][70]) begin
+            idle_aborts[lane]++;
+            idle_abort_id[lane] = process_id;
+          end else if (process_id == idle_q) begin
+            idle_q_words[lane]++;
+            idle_q_done[lane] |= dec_data[lane][71];
+          end else if (process_id == idle_p) begin
+            idle_p_words[lane]++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic run_reset_dem_idle();
+    int     active_rounds [LANES];
+    int     lost_base;
+    int     lost_now;
+    int     value;
+    int     cuts;
+    longint p_first [LANES];
+    real    offset;
+
+    // every lane on the all-zero codebook that the reset leaves
+    wait_init();
+    reg_write(REG_DDR_BASE_LO, DDR_BASE[31:0]);
+    reg_write(REG_DDR_BASE_HI, {24'd0, DDR_BASE[39:32]});
+    for (int lane = 0; lane < LANES; lane++) begin
+      enable_lane(lane, 0);
+      active_rounds[lane] = 0;
+    end
+    cuts = 0;
+    for (int round = 0; round < IDLE_ROUNDS; round++) begin
+      int q_length;
+      int lost_sum;
+      int idle_lanes;
+      int active_lanes;
+      idle_p   = 2 * round;
+      idle_q   = 2 * round + 1;
+      q_length = 3 + 6 * round;
+      offset   = 4.0 + 2.3 * real'(round);
+
+      // p stored in pages 0 and 1 of every lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        transmit(lane, idle_p, 0, IDLE_STORED);
+      end
+      wait_idle(5000, $sformatf("reset_dem_idle round %0d, first transmission of p", round));
+      for (int lane = 0; lane < LANES; lane++) begin
+        idle_q_words[lane] = 0;
+        idle_q_done[lane]  = 0;
+        idle_p_words[lane] = 0;
+        idle_aborts[lane]  = 0;
+      end
+      counter(REG_LOST_PAGES, lost_base);
+      idle_watch = 1;
+
+      // q then p, each lane one clk_dem cycle behind the one before
+      for (int lane = 0; lane < LANES; lane++) begin
+        @(posedge clk_dem);
+        p_first[lane] = boards[lane].words_in + boards[lane].to_send.size() + q_length;
+        transmit(lane, idle_q, 0, q_length);
+        transmit(lane, idle_p, 1, IDLE_RETRANSMIT);
+      end
+
+      // rst_dem_n two clk_dem cycles long, OFFSET after lane 0 took p's first word
+      while (boards[0].words_in <= p_first[0]) begin
+        @(posedge clk_dem);
+      end
+      #(offset);
+      rst_dem_n = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        boards[lane].reset_begin(2);
+        boards[lane].to_send.delete();
+        transmit(lane, IDLE_AFTER_ID, 0, IDLE_AFTER);
+      end
+      #(2 * dem_period);
+      rst_dem_n = 1'b1;
+      wait_idle(5000, $sformatf("reset_dem_idle round %0d, after rst_dem_n", round));
+      cycles(100);
+      idle_watch = 0;
+
+      // p, the transmission after the reset and q, if a word of it was
+      // admitted, each hold a page, less those reported LOST
+      lost_sum     = 0;
+      idle_lanes   = 0;
+      active_lanes = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int    stored;
+        int    lost;
+        bit    active;
+        bit    p_active;
+        string where;
+        counter(REG_BANK_PAGES + 16'(4 * lane), stored);
+        lost      = (idle_q_words[lane] > 0 ? 3 : 2) - (stored & 'h7F);
+        lost_sum += lost;
+        p_active  = idle_q_done[lane] && idle_p_words[lane] > 0;
+        active    = p_active || (idle_q_words[lane] > 0 && !idle_q_done[lane]);
+        where     = $sformatf("reset_dem_idle round %0d lane %0d (%0d words of q, last word %s, %0d of p)",
+                              round, lane, idle_q_words[lane], idle_q_done[lane] ? "decoded" : "not decoded",
+                              idle_p_words[lane]);
+        if (active) begin
+          active_lanes++;
+          active_rounds[lane]++;
+          if (idle_aborts[lane] != 1) begin
+            fail($sformatf("%s: %0d abort words, expected 1", where, idle_aborts[lane]));
+          end else if (idle_abort_id[lane] != (p_active ? idle_p : idle_q)) begin
+            fail($sformatf("%s: abort word of process %0d", where, idle_abort_id[lane]));
+          end
+        end else begin
+          // no transmission active: no abort word, p's page 0 LOST at most
+          idle_lanes++;
+          if (idle_aborts[lane] != 0) begin
+            fail($sformatf("%s: abort word of process %0d with no transmission active", where,
+                           idle_abort_id[lane]));
+          end
+          if (lost > 1) begin
+            fail($sformatf("%s: %0d pages lost, expected p's page 0 at most", where, lost));
+          end
+          if (idle_q_done[lane] && lost == 1) begin
+            cuts++;
+          end
+        end
+      end
+      counter(REG_LOST_PAGES, lost_now);
+      if (lost_now - lost_base != lost_sum) begin
+        fail($sformatf("reset_dem_idle round %0d: LOST_PAGES rose by %0d, %0d pages left the lanes", round,
+                       lost_now - lost_base, lost_sum));
+      end
+      note($sformatf("reset_dem_idle round %0d: rst_dem_n %.1f ns after lane 0 took p's first word, %0d lanes idle, %0d active, %0d pages lost",
+                     round, offset, idle_lanes, active_lanes, lost_sum));
+
+      // every page of the round released
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant(lane, idle_p, GRANT_RELEASE, 4, deadline_in(0));
+        grant(lane, idle_q, GRANT_RELEASE, 4, deadline_in(0));
+      end
+      wait_grants();
+      cycles(100);
+    end
+
+    // ABORTS counts the resets that found a transmission active
+    for (int lane = 0; lane < LANES; lane++) begin
+      counter(lane_reg(lane, LANE_ABORTS), value);
+      if (value != active_rounds[lane]) begin
+        fail($sformatf("reset_dem_idle lane %0d: ABORTS %0d, %0d resets found a transmission active", lane, value,
+                       active_rounds[lane]));
+      end
+    end
+
+    // The case needs idle lanes whose page 0 of p was opened ahead.
+    note($sformatf("reset_dem_idle: %0d idle lanes reported p's page 0 LOST", cuts));
+    if (cuts < IDLE_CUTS_WANTED) begin
+      fail($sformatf("reset_dem_idle: only %0d resets between q's last word and p's first, expected %0d",
+                     cuts, IDLE_CUTS_WANTED));
+    end
+    release_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reg_reset_read: register reads cut by rst_core_n in their data phase
+  // --------------------------------------------------------------------------
+  // rst_core_n asserts 0 to 21 ns into the data phase of a read, in steps of
+  // 1 ns, and is held 3 to 20 clk_core cycles. The read must be answered once,
+  // after the reset, with a value current in some cycle of the access. Each
+  // read follows the last reset at once, so most STATUS reads fall in the
+  // descriptor clear.
+  localparam int CUT_STEPS = 22;
+
+  typedef enum int {CUT_ID, CUT_LOW_WATER, CUT_UNMAPPED, CUT_STATUS} cut_target_t;
+
+  bit cut_watch;
+  bit cut_data_phase;
+  int cut_early;
+
+  // An AHB transfer completes where hreadyout is sampled high in its data phase.
+  always @(posedge clk_fab) begin
+    if (cut_watch) begin
+      if (cut_data_phase && ahb_hreadyout && !rst_core_n) begin
+        cut_early++;
+      end
+      if (ahb_hreadyout) begin
+        cut_data_phase = ahb_hsel && ahb_htrans[1];
+      end
+    end
+  end
+
+  task automatic cut_read(cut_target_t target, int step);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] written;
+    int          status;
+    int          hold;
+    int          early;
+    real         offset;
+    string       what;
+
+    written = 32'd48;
+    case (target)
+      CUT_ID:        address = REG_ID;
+      CUT_LOW_WATER: begin
+        address = REG_LOW_WATER;
+        written = 32'($urandom_range(119, 60));
+        reg_write(REG_LOW_WATER, written);
+      end
+      CUT_UNMAPPED:  address = 16'h0038;
+      default:       address = REG_STATUS;
+    endcase
+    hold   = $urandom_range(20, 3);
+    offset = real'(step) + 0.05;
+    what   = $sformatf("read of %h cut %.2f ns into its data phase for %0d cycles", address, offset, hold);
+    early  = cut_early;
+    fork
+      u_ahb.access(0, address, '0, data, status);
+      begin
+        @(posedge clk_fab iff (ahb_hsel && ahb_htrans[1] && ahb_hreadyout));
+        #(offset);
+        rst_core_n    = 1'b0;
+        core_in_reset = 1;
+        model_core_reset();
+        cycles(hold);
+        leave_core_reset();
+      end
+    join
+
+    if (cut_early != early) begin
+      fail($sformatf("%s: completed while rst_core_n was asserted", what));
+    end
+    case (target)
+      CUT_ID: begin
+        if (status != 0 || data !== ID_VALUE) begin
+          fail($sformatf("%s: %h, status %0d, expected %h OKAY", what, data, status, ID_VALUE));
+        end
+      end
+      CUT_LOW_WATER: begin
+        if (status != 0 || (data !== written && data !== 32'd48)) begin
+          fail($sformatf("%s: %h, status %0d, expected %h or %h OKAY", what, data, status, written, 32'd48));
+        end
+      end
+      CUT_UNMAPPED: begin
+        if (status != 1) begin
+          fail($sformatf("%s: %h, status %0d, expected ERROR", what, data, status));
+        end
+      end
+      default: begin
+        // INIT_BUSY is set from the reset to the end of the descriptor clear
+        if (status != 0 || (!data[0] && data !== {16'd0, 8'(FRAMES), 8'd0})) begin
+          fail($sformatf("%s: %h, status %0d, expected INIT_BUSY 1 or %h", what, data, status,
+                         {16'd0, 8'(FRAMES), 8'd0}));
+        end
+      end
+    endcase
+
+    // a second answer would be taken for this read
+    reg_expect(REG_CTRL, 32'h1, $sformatf("CTRL after the %s", what));
+  endtask
+
+  task automatic run_reg_reset_read();
+    wait_init();
+    cut_early      = 0;
+    cut_data_phase = 0;
+    cut_watch      = 1;
+    for (int step = 0; step < CUT_STEPS; step++) begin
+      cut_read(CUT_ID, step);
+      cut_read(CUT_LOW_WATER, step);
+      cut_read(CUT_UNMAPPED, step);
+      cut_read(CUT_STATUS, step);
+    end
+    cut_watch = 0;
+    wait_init();
+    check_descriptor_clear();
+    reg_expect(REG_LOW_WATER, 32'd48, "SPILL_LOW_WATER after the last reset");
+    note($sformatf("reg_reset_read: %0d reads cut by rst_core_n", 4 * CUT_STEPS));
+  endtask
+
+  // +then takes one test name or several separated by commas
+  string then_tests;
+
   initial begin
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3764,12 +4073,22 @@ module harq_top_tb;
 
     run_test();
 
-    // a second test in the same run, from a reset of every domain
-    earlier_test = test_name;
-    if ($value$plusargs("then=%s", test_name)) begin
-      restart();
-      $display("harq_top_tb: then test %s", test_name);
-      run_test();
+    // more tests in the same run, each from a reset of every domain
+    if ($value$plusargs("then=%s", then_tests)) begin
+      then_tests = {then_tests, ","};
+      while (then_tests.len() > 1) begin
+        int comma;
+        comma = 0;
+        while (then_tests[comma] != ",") begin
+          comma++;
+        end
+        earlier_test = test_name;
+        test_name    = then_tests.substr(0, comma - 1);
+        then_tests   = then_tests.substr(comma + 1, then_tests.len() - 1);
+        restart();
+        $display("harq_top_tb: then test %s", test_name);
+        run_test();
+      end
     end
     finish_run();
   end
@@ -3852,6 +4171,8 @@ module harq_top_tb;
       "grant_deadlines": run_grant_deadlines();
       "release_peak":    run_release_peak();
       "aligned_retx":    run_aligned_retx();
+      "reset_dem_idle":  run_reset_dem_idle();
+      "reg_reset_read":  run_reg_reset_read();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
