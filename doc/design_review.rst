@@ -15,7 +15,9 @@ aligned-start case of release 1.4 added S10, and the review of its fix,
 given only the requirements, the specification and the change, added S11 to
 S15. Release 1.5 added S16, found by the top bench's random run, S17 to S23
 from the review of its fix, given the same three inputs, and S24 and S25
-from the aligned starts traced at other clock phases. Each finding below
+from the aligned starts traced at other clock phases. A verification of the
+RTL against the requirements and the specification then added S26 to S30,
+which were mended before the release 1.5 layout. Each finding below
 states the failing
 case, its severity, the fix now in the specification, the run or check that
 covers it, and the present outcome of that run. Section numbers refer to
@@ -489,10 +491,8 @@ the slowest lane of the top.
        a burst starts from an unknown entry.
      - The synchronized request flushes at once on both sides (8.5, in
        the release 1.5 patch of ``top_staging``).
-     - ``top/random`` seed 28 (ECO bench), seeds 1 to 100 and the seed
-       regression
-     - Fails on release 1.3's RTL (listed as ``bench_top_random_28``),
-       passes with the patch.
+     - ``top/random`` seed 28, seeds 1 to 100 and the seed regression
+     - Failed on release 1.3's RTL, passes.
    * - S17
      - risk
      - Review of the S16 fix: the fix needs the request to be seen no later
@@ -524,9 +524,10 @@ the slowest lane of the top.
        flush cone through an OR, which lengthens paths and may be flagged
        as logic after a synchronizer.
      - None.
-     - Sign-off crossings and slack checks of ``harq_top_eco``; own flat
-       timing
-     - See the release 1.5 sign-off record.
+     - Sign-off crossings and slack checks; own flat timing
+     - The crossing check read the flush's synchronized request as logic
+       between the pointer synchronizers' stages; it is a signal of their
+       own domain and is listed with their clears. Passes.
    * - S20
      - remark
      - Review of the S16 fix: the second synchronizer stages are off the
@@ -573,14 +574,69 @@ the slowest lane of the top.
        of 2 cycles is stated (3.2, 14.4) and the demapper buffering in the
        integration notes.
      - ``top/aligned_retx`` behind ``workload``, ``codebook``, ``beyond``,
-       ``one_page`` and ``fetch_regrant`` (ECO bench)
-     - Listed misses (runs/aligned_retx).
+       ``one_page`` and ``fetch_regrant``
+     - Pass since the lane pick of S28.
    * - S25
      - low
      - The pick mask compares a lane request accepted at the same edge
        with the old contents of its queue slot, so the first pick after a
        burst of OPENs can pass over a lane that does not clash, or take one
        that does.
-     - None; it costs at most a cycle of order and no wrong answer.
+     - A request that enters its queue at the same edge is compared by its
+       own index (5.2).
      - Traces of ``top/aligned_retx``
-     - Listed (``aligned_pick_mask``).
+     - Corrected.
+   * - S26
+     - serious
+     - Seven or eight lanes whose OPENs wait for a frame retry every seven
+       cycles and take every stage A slot, so the sweep never steps and no
+       spill starts: with 120 of 128 frames closed and SPILL_EN set late,
+       FREE_FRAMES stays 0 and every ``llr_ready`` low.
+     - A release, grant, prefetch start or sweep step that has waited seven
+       cycles goes ahead of retried lane requests (5.2).
+     - ``top/retry_sweep``, ``top/retry_flood``
+     - Failed on the unmended RTL (no spill in 9,352 cycles; spills stop
+       after 47 to 78), pass.
+   * - S27
+     - medium
+     - A ``clk_dem`` reset between a transmission's last word and the next
+       retransmission's first admitted word sends an abort word, a CLOSE
+       and a LOST for a transmission of which no word was admitted.
+     - A transmission is active from its first admitted word; a page
+       opened before that is only reported LOST (3.3).
+     - ``lane/reset_dem_idle`` (behind ``regs``), ``top/reset_dem_idle``
+     - Failed at every reset on the unmended RTL, pass.
+   * - S28
+     - medium
+     - At aligned starts behind 512-word first transmissions, with spills
+       running and DDR reads of 50 to 250 ns, a page-0 OPEN passed over at
+       the descriptor macro loses its turn to later CLOSEs, and
+       ``llr_ready`` falls up to 6 cycles, on two lanes at some starts.
+     - A lane that was passed over is picked ahead of the others, a held
+       candidate steps aside, and new requests are compared by their own
+       index (5.2).
+     - ``top/aligned_late`` and the seed regression
+     - Fewer and shorter losses; 2 of 208 starts still exceed 2 cycles (3
+       and 4 cycles, one lane), from the line 0 read's wait for its read
+       bus, and stay listed (3.2).
+   * - S29
+     - medium
+     - A register read cut by ``rst_core_n`` while its acknowledge passes
+       the ``clk_fab`` synchronizer completes OKAY with data 0, or OKAY
+       where ERROR is due.
+     - The core reset no longer clears the acknowledge, read data or error
+       of an access in flight, and a fabric reset no longer clears the
+       access fields that the core side may still sample (interface 13.3).
+     - ``top/reg_reset_read``
+     - Failed on the unmended RTL, passes.
+   * - S30
+     - serious
+     - The assertion of ``rst_dem_n`` reaches live ``clk_core`` flip-flops
+       of the lane's page control through the ingress FIFO's read reset
+       without a synchronizer, so they can take it at different edges.
+     - The ``clk_dem`` side's synchronized reset passes a two-stage
+       synchronizer on ``clk_core``, which resets the FIFO's read side and
+       drives the flush (8.5, 9).
+     - Sign-off crossings of the lane without the former waiver
+     - Failed on the unmended RTL, passes with two entries that describe
+       the synchronized reset.

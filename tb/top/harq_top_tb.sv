@@ -3941,48 +3941,6 @@ module harq_top_tb;
         if (page0 && !llr_ready[lane] && late_start[lane] >= 0 && late_start[lane] < LATE_STARTS) begin
           late_low[late_start[lane]][lane]++;
         end
-
-  // reset_dem_idle: rst_dem_n between a transmission and a retransmission
-  // --------------------------------------------------------------------------
-  // Every lane sends a short first transmission of process q followed at once
-  // by a retransmission of process p, lane L one clk_dem cycle behind lane
-  // L - 1, and rst_dem_n cuts the lanes at points around p's first word. A
-  // lane on which q's last word was decoded and no word of p was is idle at
-  // the reset, so it owes no abort word and only reports p's page 0 LOST if
-  // its OPEN went ahead. The decoder words alone tell the lanes apart.
-  localparam int IDLE_ROUNDS      = 7;
-  localparam int IDLE_STORED      = 64;
-  localparam int IDLE_RETRANSMIT  = 64;
-  localparam int IDLE_AFTER       = 16;
-  localparam int IDLE_AFTER_ID    = 14;
-  localparam int IDLE_CUTS_WANTED = 6;
-
-  bit  idle_watch;
-  int  idle_p;
-  int  idle_q;
-  int  idle_q_words  [LANES];
-  bit  idle_q_done   [LANES];
-  int  idle_p_words  [LANES];
-  int  idle_aborts   [LANES];
-  int  idle_abort_id [LANES];
-
-  // decoder words of q and p while a round is armed
-  always @(posedge clk_core) begin
-    if (idle_watch) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (dec_valid[lane] === 1'b1 && dec_ready[lane] && rst_core_n) begin
-          int process_id;
-          process_id = int'(dec_data[lane][69:66]);
-          if (dec_data[lane][70]) begin
-            idle_aborts[lane]++;
-            idle_abort_id[lane] = process_id;
-          end else if (process_id == idle_q) begin
-            idle_q_words[lane]++;
-            idle_q_done[lane] |= dec_data[lane][71];
-          end else if (process_id == idle_p) begin
-            idle_p_words[lane]++;
-          end
-        end
       end
     end
   end
@@ -4133,6 +4091,52 @@ module harq_top_tb;
     report_counters();
     release_all_and_check();
   endtask
+
+  // --------------------------------------------------------------------------
+  // reset_dem_idle: rst_dem_n between a transmission and a retransmission
+  // --------------------------------------------------------------------------
+  // Every lane sends a short first transmission of process q followed at once
+  // by a retransmission of process p, lane L one clk_dem cycle behind lane
+  // L - 1, and rst_dem_n cuts the lanes at points around p's first word. A
+  // lane on which q's last word was decoded and no word of p was is idle at
+  // the reset, so it owes no abort word and only reports p's page 0 LOST if
+  // its OPEN went ahead. The decoder words alone tell the lanes apart.
+  localparam int IDLE_ROUNDS      = 7;
+  localparam int IDLE_STORED      = 64;
+  localparam int IDLE_RETRANSMIT  = 64;
+  localparam int IDLE_AFTER       = 16;
+  localparam int IDLE_AFTER_ID    = 14;
+  localparam int IDLE_CUTS_WANTED = 6;
+
+  bit  idle_watch;
+  int  idle_p;
+  int  idle_q;
+  int  idle_q_words  [LANES];
+  bit  idle_q_done   [LANES];
+  int  idle_p_words  [LANES];
+  int  idle_aborts   [LANES];
+  int  idle_abort_id [LANES];
+
+  // decoder words of q and p while a round is armed
+  always @(posedge clk_core) begin
+    if (idle_watch) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dec_valid[lane] === 1'b1 && dec_ready[lane] && rst_core_n) begin
+          int process_id;
+          process_id = int'(dec_data[lane][69:66]);
+          if (dec_data[lane][70]) begin
+            idle_aborts[lane]++;
+            idle_abort_id[lane] = process_id;
+          end else if (process_id == idle_q) begin
+            idle_q_words[lane]++;
+            idle_q_done[lane] |= dec_data[lane][71];
+          end else if (process_id == idle_p) begin
+            idle_p_words[lane]++;
+          end
+        end
+      end
+    end
+  end
 
   task automatic run_reset_dem_idle();
     int     active_rounds [LANES];
@@ -4519,11 +4523,11 @@ module harq_top_tb;
       "grant_deadlines": run_grant_deadlines();
       "release_peak":    run_release_peak();
       "aligned_retx":    run_aligned_retx();
+      "reset_dem_idle":  run_reset_dem_idle();
+      "reg_reset_read":  run_reg_reset_read();
       "retry_sweep":     run_retry_sweep();
       "retry_flood":     run_retry_flood();
       "aligned_late":    run_aligned_late();
-      "reset_dem_idle":  run_reset_dem_idle();
-      "reg_reset_read":  run_reg_reset_read();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
