@@ -791,6 +791,9 @@ module harq_top_tb;
     end
   endtask
 
+  int grant_ready_low_cycles;
+  bit grant_watch;
+
   task automatic leave_core_reset();
     @(negedge clk_core);
     rst_core_n             = 1'b1;
@@ -817,9 +820,6 @@ module harq_top_tb;
     #(axi_period - 0.2);
     rst_axi_n = 1'b0;
   endtask
-
-  int grant_ready_low_cycles;
-  bit grant_watch;
 
   always @(posedge clk_core) begin
     if (grant_watch) begin
@@ -4287,21 +4287,31 @@ module harq_top_tb;
   // --------------------------------------------------------------------------
   // rst_core_n asserts 0 to 21 ns into the data phase of a read, in steps of
   // 1 ns, and is held 3 to 20 clk_core cycles. The read must be answered once,
-  // after the reset, with a value current in some cycle of the access. Each
+  // with a value current in some cycle of the access, and only an answer given
+  // before the reset may complete while the reset is asserted. Each
   // read follows the last reset at once, so most STATUS reads fall in the
   // descriptor clear.
   localparam int CUT_STEPS = 22;
 
   typedef enum int {CUT_ID, CUT_LOW_WATER, CUT_UNMAPPED, CUT_STATUS} cut_target_t;
 
-  bit cut_watch;
-  bit cut_data_phase;
-  int cut_early;
+  bit  cut_watch;
+  bit  cut_data_phase;
+  int  cut_early;
+  real cut_reset_ns;
+
+  // An answer that the clk_core side gave before the reset passes the
+  // acknowledge's two synchronizer stages and the ready register of the data
+  // phase, so it may complete up to four clk_fab edges after the reset
+  // asserts, and an ERROR, whose response takes two cycles, up to five
+  // (interface 13.3). Any later completion in reset is wrong.
+  localparam int CUT_ANSWERED_EDGES = 5;
 
   // An AHB transfer completes where hreadyout is sampled high in its data phase.
   always @(posedge clk_fab) begin
     if (cut_watch) begin
-      if (cut_data_phase && ahb_hreadyout && !rst_core_n) begin
+      if (cut_data_phase && ahb_hreadyout && !rst_core_n
+          && $realtime - cut_reset_ns > CUT_ANSWERED_EDGES * fab_period) begin
         cut_early++;
       end
       if (ahb_hreadyout) begin
@@ -4341,6 +4351,7 @@ module harq_top_tb;
         @(posedge clk_fab iff (ahb_hsel && ahb_htrans[1] && ahb_hreadyout));
         #(offset);
         rst_core_n    = 1'b0;
+        cut_reset_ns  = $realtime;
         core_in_reset = 1;
         model_core_reset();
         cycles(hold);
@@ -4349,7 +4360,7 @@ module harq_top_tb;
     join
 
     if (cut_early != early) begin
-      fail($sformatf("%s: completed while rst_core_n was asserted", what));
+      fail($sformatf("%s: completed while rst_core_n was asserted, later than an answer given before it", what));
     end
     case (target)
       CUT_ID: begin
