@@ -108,7 +108,7 @@
       "+test=page_races +then=reset_dem",
       "+test=random +seed=28 +then=grant_burst",
       "+test=codebook +then=aligned_retx",
-      "+test=hint_reuse +then=reserve_recheck",
+      "+test=hint_reuse +then=reserve_recheck,retry_sweep",
       "+test=fetch_regrant +then=aligned_retx",
       "+test=aligned_retx +then=release_peak"
     ]

@@ -1297,10 +1297,11 @@ page-buffer and page ports with their latency and stalls, and the page rules
 of section 5.3 that the lane can see. Pages 1 to 3 of a process are therefore
 released when page 0 of a new block is answered (rule 5), or at their own
 CLOSE or LOST where they are still open (rule 9). Runs are selected
-with ``+test=NAME`` and an optional ``+seed=N``. In the top bench
-``+then=NAME`` adds a second test to the run, after a reset of every domain
-that returns the bench to its power-up state, so that its seventeen tests
-fit the twelve runs that the sign-off command takes. Each run has a watchdog and
+with ``+test=NAME`` and an optional ``+seed=N``. ``+then=NAME`` adds a
+second test to the run (in the top bench a comma-separated list of tests),
+each after a reset of every domain that returns the bench to its power-up
+state, so that the tests fit the twelve runs that the sign-off command
+takes. Each run has a watchdog and
 ends with the line ``BENCH PASS`` or ``BENCH FAIL``, and the runs of one level
 take under 40 s together. The workload runs print ``FIGURE llr_gsps``, the
 combined LLRs per ns on the slowest lane's decoder port, which must reach
@@ -1324,6 +1325,10 @@ reset_dem       ``rst_dem_n`` alone mid-page and between two pages, the abort
 reset_core      ``rst_core_n`` alone mid-transmission, discarding to page 0
                 word 0, then an access in the first cycle after
 regs            ``cfg_`` registers, counters and codebooks
+reset_dem_idle  ``rst_dem_n`` at twelve points with no transmission active,
+                behind a transmission or with a retransmission's page 0 opened
+                at the head, its OPEN answered or not: no abort word, no
+                CLOSE of that page, one LOST, ABORTS unchanged
 random          random lengths, stalls, spills, bank switches and resets of
                 either domain, seeds 1, 3, 33, 68 and 466 (Run records,
                 random_regression)
@@ -1413,8 +1418,24 @@ aligned_retx     every lane starts a retransmission of a three-page block on
                  prefetches in flight, four times: ``llr_ready`` never falls
                  (``FIGURE aligned_llr_low_cycles``; release 1.4 patch)
 random           drawn traffic, grants, DDR latencies, register accesses and
-                 one reset of each domain, all from ``+seed`` (seeds 1, 2 and
-                 15, and seed 28 with the release 1.5 patch)
+                 one reset of each domain, all from ``+seed`` (seed 28)
+reset_dem_idle   ``rst_dem_n`` on all lanes between a transmission and the next
+                 retransmission's first word: no abort word on an idle lane,
+                 ABORTS counts only active transmissions, p's page 0 LOST
+reg_reset_read   reads of ID, SPILL_LOW_WATER, an unmapped offset and STATUS
+                 cut by ``rst_core_n`` 0 to 21 ns into the data phase: one
+                 answer with a value current in the access, or ERROR; only an
+                 answer given before the reset completes inside it
+retry_sweep      120 frames closed with spills off, eight lanes retrying their
+                 page-1 OPENs for 3,000 cycles, then spills on: the sweep
+                 frees frames and every word is decoded within 9,352 cycles
+retry_flood      twelve 1,024-word first transmissions per lane at register
+                 reset values, beyond the DDR bound: spills go on and every
+                 word is decoded within 33,716 cycles (regression only)
+aligned_late     eight aligned starts of a 512-word first transmission and a
+                 1,024-word retransmission with spills running and DDR reads
+                 of 50 to 250 ns: ``llr_ready`` low at most 2 cycles on one
+                 lane at each start (regression only)
 ===============  ==============================================================
 
 Run ``random`` draws the values below. Each lane, the DDR model, the
