@@ -307,7 +307,7 @@ gds:   $(LANE)/final.gds $(TOP)/final.gds
 # -----------------------------------------------------------------------------
 # Floorplan and placement of a level: cells, macros, lanes, keep-out and
 # pins, without wires. PICTURE_RUN names the build in the picture, so it must
-# be given (for example PICTURE_RUN=release_1_4).
+# be given (for example PICTURE_RUN=release_1_5).
 PICTURE_WIDTH ?= 1200
 
 define picture
@@ -323,7 +323,7 @@ doc/figures/harq_lane.png: $(LANE)/final.gds $(LANE)/final.def flow/picture.py
 	$(call picture,$<,$(LANE)/final.def,,harq_lane)
 
 doc/figures/harq_top.png: $(TOP)/final.gds $(TOP)/final.def $(MACRO_LEFS) $(LANE)/harq_lane.lef flow/picture.py
-	$(call picture,$<,$(TOP)/final.def,$(MACRO_LEFS) $(LANE)/harq_lane.lef,harq_top of release 1.3)
+	$(call picture,$<,$(TOP)/final.def,$(MACRO_LEFS) $(LANE)/harq_lane.lef,harq_top)
 
 .PHONY: views pictures
 views:    abstract
