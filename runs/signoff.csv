@@ -1,18 +1,18 @@
 name,figure,value
 harq_lane,bench_llr_gsps,7.8649
-harq_lane,cell_area_um2,5131.55
+harq_lane,cell_area_um2,5149.41
 harq_lane,core_area_um2,8848.78
 harq_lane,die_area_um2,9053.13
-harq_lane,excepted_endpoints,3992
+harq_lane,excepted_endpoints,3988
 harq_lane,exceptions,8
-harq_lane,hold_slack_ns,0.014762
+harq_lane,hold_slack_ns,0.01513
 harq_lane,max_delays_ns,11.9584
 harq_lane,period_ns,0.941176
-harq_lane,power_mw,15.9118
-harq_lane,setup_slack_ns,0.041416
-harq_lane,synth_cells,25284
-harq_lane,timed_endpoints,30300
-harq_lane,wire_length_um,152748
+harq_lane,power_mw,15.9911
+harq_lane,setup_slack_ns,0.043789
+harq_lane,synth_cells,25377
+harq_lane,timed_endpoints,30304
+harq_lane,wire_length_um,152107
 harq_top,bench_llr_gsps,7.8686
 harq_top,cell_area_um2,8460.54
 harq_top,core_area_um2,163006
