@@ -485,9 +485,10 @@ checks passed and the slack check open on the rows listed in
   packer (run signoff_top_8, with the bench step that catches the mutant of the
   look-up hold).
 * With all eight lanes starting a retransmission on the same ``clk_dem``
-  edge, ``llr_ready`` falls for up to 4 cycles on one lane (Tyree-HARQ
-  specification, section 3.2). The demapper must hold the offered word and
-  4 more words on each lane for every such start.
+  edge, ``llr_ready`` fell for up to 6 cycles on one lane, and at one start
+  of 208 on two lanes, in simulation (Tyree-HARQ specification, section
+  3.2). The demapper must hold the offered word and 6 more words on each
+  lane for every such start.
   At the ingress peak the lane takes no more than a word a ``clk_dem``
   cycle, so that backlog drains only in the demapper's idle cycles, before
   the next aligned start. A grant burst that arrives while earlier

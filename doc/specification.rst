@@ -221,7 +221,9 @@ consecutive cycles, ahead of any mover report (section 5.2). The last is
 answered at edge k + 13, or k + 14 where one stage B wait remains, and
 within k + 13 at every aligned start of the top bench's run
 ``aligned_retx``, in which spills and prefetches run through every page
-start. The lane's first line read transfers two cycles after the answer and
+start. Sweep steps taken just before the burst can add stage B waits, and
+in run ``aligned_late`` the last answer came at k + 15 or k + 16 at 12 of
+208 starts. The lane's first line read transfers two cycles after the answer and
 its data returns four cycles later, so the first word is admitted at edge
 k + 20, or later where the first line read waits in the line arbiter. It can
 wait for its read bus, which four lanes share and which takes their other
@@ -231,23 +233,30 @@ later, so the margin of the last lane is one cycle.
 
 That margin is not kept from every start state. The run was repeated behind
 other tests and with the power-up reset released at 42 points over the
-12.6 ns in which ``clk_core`` and ``clk_dem`` return to the same phase, and
-the starts were also driven with 512-word first transmissions ahead of
-1,024-word retransmissions, DDR reads of 50 to 250 ns and SPILL_LOW_WATER 80
-(eight starts a run, 26 runs without a late page). Every lost cycle that was
-traced came from the last lane's line 0 read waiting for its read bus and
-pair behind the other lanes' line 1 reads and prefetch writes, at one of the
-two worst starts also after a stage B wait of a sweep step ahead of the
-burst. The figures are listed below. The aim is at most 2 cycles, on one
-lane, and it is missed at those two starts, since the lane pick does not
-decide the order of line reads on a bus. The demapper must hold a word
-through these cycles (Tyree-HARQ integration notes, section 11).
+12.6 ns in which ``clk_core`` and ``clk_dem`` return to the same phase. Run
+``aligned_late`` drives the starts with 512-word first transmissions ahead of
+1,024-word retransmissions, DDR reads of 50 to 250 ns and SPILL_LOW_WATER 80,
+eight starts a run. Every lost cycle that was traced came from the last
+lane's line 0 read waiting for its read bus and for pair 0 behind the other
+lanes' line 1 reads and prefetch writes, after a late answer where a sweep
+step's stage B wait came ahead of the burst. The aim is at most 2 cycles, on
+one lane, and it is missed at three starts of seeds 1 to 26 of
+``aligned_late``, since the lane pick does not decide the order of line
+reads on a bus. Line 0 reads taken first on their bus and pair kept every
+start of those seeds within 2 cycles, but lost 2 or 3 cycles in four runs of
+``aligned_retx`` and failed ``page_races``, so the line arbiter is
+unchanged. The figures, from the simulator, are listed below. The demapper
+must hold a word through these cycles (Tyree-HARQ integration notes, section
+11).
 
 ================================================  ====================================
 figure                                            measured
 ================================================  ====================================
-``llr_ready`` low at one aligned start            at most 4 cycles, on one lane
-starts above 2 cycles, 512-word blocks ahead      2 of 208
+``llr_ready`` low at one aligned start            at most 6 cycles, on one lane
+starts above 2 cycles, ``aligned_late`` seeds     2 of 208
+1 to 26
+starts low on two lanes, same seeds               1 of 208 (1 and 2 cycles)
+starts with any cycle low, same seeds             49 of 208
 runs that lost cycles, reset released late        12 of 42 delays, 1 cycle each
 runs behind another test that lost cycles         none of 5, also in sign-off's build
 ================================================  ====================================
