@@ -396,3 +396,30 @@ behind other tests and on reset delays of one development copy of the bench;
 a start state outside those was not tried. The simulator and sign-off's
 build disagree on two of the five runs, because their clocks differ in the
 last digit of the period.
+
+10 Release 1.5 layout
+=====================
+
+Release 1.5 takes the lane pick restructure and the staging fix into the
+RTL and lays both levels out again. Its descriptor pipeline also picks a
+lane that was passed over ahead of the others, compares a new request by
+its own index, and lets a held candidate step aside (specification 5.2,
+design review S28). Sections 7 and 8 above describe release 1.4's patch and
+the ECO trials; their figures are not those of the present RTL.
+
+In the simulator, every ``aligned_retx`` run of the top's sign-off bench,
+the five behind other tests included, reads 0 cycles low on the present
+RTL, where the four behind ``workload``, ``one_page``, ``codebook`` and
+``fetch_regrant`` failed on the RTL of commit ``0f0b49a`` (the release 1.5
+patch alone). Run ``aligned_late`` (the same starts behind 512-word first
+transmissions, with spills running and slower DDR reads) still fails seeds
+3, 4 and 18 of 1 to 26, with 6 cycles low at worst, from the last lane's
+line 0 read waiting for its read bus and pair 0.
+
+Change B of section 8 (line 0 reads first on their bus and pair) was tried
+again on the present RTL. It kept every start of ``aligned_late`` seeds 1 to
+26 within 2 cycles, but four runs of ``aligned_retx`` behind other tests
+lost 2 or 3 cycles and ``page_races`` failed its abort-word check, and a
+trial layout of it from the floorplan read flat setup of -0.2 ps at SS
+(flow's own final report +13.6 ps). It was not kept, and the failing seeds
+are listed in ``tb/pending``.
