@@ -615,10 +615,11 @@ the slowest lane of the top.
      - A lane that was passed over is picked ahead of the others, a held
        candidate steps aside, and new requests are compared by their own
        index (5.2).
-     - ``top/aligned_late`` and the seed regression
-     - Fewer and shorter losses; 2 of 208 starts still exceed 2 cycles (3
-       and 4 cycles, one lane), from the line 0 read's wait for its read
-       bus, and stay listed (3.2).
+     - ``top/aligned_late`` in the seed regression; ``top/aligned_retx``
+       behind five other tests
+     - The runs behind other tests failed before and pass. ``aligned_late``
+       still fails seeds 3, 4 and 18 of 1 to 26 (6 cycles at worst), from
+       the line 0 read's wait for its read bus, and stays listed (3.2).
    * - S29
      - medium
      - A register read cut by ``rst_core_n`` while its acknowledge passes
