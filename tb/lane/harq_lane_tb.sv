@@ -1156,6 +1156,11 @@ module harq_lane_tb;
   bit page_busy     = 1'b0;
   int epoch_at_last_edge = 0;
 
+  // The lane's clk_core side takes rst_dem_n only at its second clk_core
+  // edge, so a request loaded up to that edge still answers to the words
+  // from before the reset. The epoch is therefore seen two edges late here.
+  int epoch_staged [2] = '{0, 0};
+
   always @(posedge clk_core) begin
     cycle++;
     if (!rst_core_n) begin
@@ -1248,7 +1253,9 @@ module harq_lane_tb;
       pb_wr_ready <= !(pb_wr_valid && pb_wr_ready) && chance(pb_wr_ready_percent);
       pb_rd_ready <= !(pb_rd_valid && pb_rd_ready) && chance(pb_rd_ready_percent);
     end
-    epoch_at_last_edge = epoch;
+    epoch_at_last_edge = epoch_staged[1];
+    epoch_staged[1]    = epoch_staged[0];
+    epoch_staged[0]    = epoch;
     dec_ready <= chance(dec_ready_percent);
   end
 
