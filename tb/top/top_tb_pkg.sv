@@ -227,6 +227,15 @@ package top_tb_pkg;
 
     // Reset of the lane's clk_core side or of its clk_dem side.
     function void reset_begin(int kind);
+
+      // A clk_dem reset before the first decoder word after a clk_core reset
+      // cuts nothing that the lane discarded, so those words go first.
+      if (kind == 2 && recovery == 1) begin
+        while (sent.size() > 0 && (sent[0].epoch < epoch || llr_page(sent[0].data) != 0
+                                   || llr_word(sent[0].data) != 0)) begin
+          void'(sent.pop_front());
+        end
+      end
       epoch++;
       recovery = kind;
       if (kind == 1) begin
@@ -250,12 +259,13 @@ package top_tb_pkg;
       touched.delete();
     endfunction
 
-    // Pages of dropped words may have been opened before the reset cut them.
-    function void drop_stale(bit mark_pages);
+    // Pages of dropped words may have been opened before the reset cut them,
+    // and reported LOST after it.
+    function void drop_stale();
       int dropped;
       dropped = 0;
       while (sent.size() > 0 && sent[0].epoch < epoch) begin
-        if (mark_pages && llr_word(sent[0].data) == 0) begin
+        if (llr_word(sent[0].data) == 0) begin
           int index;
           index = page_index(lane, llr_process(sent[0].data), llr_page(sent[0].data));
           maybe_lost[index] = 1;
@@ -331,7 +341,7 @@ package top_tb_pkg;
           lost_min += 1;
         end
         lose_touched(1);
-        drop_stale(1);
+        drop_stale();
         in_transmission = 0;
         recovery        = 0;
         return;
@@ -343,7 +353,7 @@ package top_tb_pkg;
           fail($sformatf("lane %0d: decoder word %h after a clk_dem reset cut a transmission, no abort",
                          lane, got));
         end
-        drop_stale(0);
+        drop_stale();
         touched.delete();
         recovery = 0;
       end
