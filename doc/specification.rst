@@ -913,22 +913,30 @@ extracted wires with gate thresholds alone, which keep the footprint and
 need no new routing.
 
 The budgets at SS, routed and net of scheduled offsets, are listed below
-with the figures of the release 1.2 and release 1.3 builds.
+with the figures of the release 1.3 and release 1.5 builds.
 
 =====================================  ======  =============  =============  ======
-item                                   budget  release 1.2    release 1.3    limit
+item                                   budget  release 1.3    release 1.5    limit
 =====================================  ======  =============  =============  ======
-port to lane clock pins                187 ps  181 to 190 ps  187 to 188 ps
-lane pin to the lane's flops (mean)    150 ps  137.4 ps       137.4 ps
-lanes' mean                            328 ps  323.6 ps       325.0 ps
-top's mean (lanes 0 to 20 ps ahead)    335 ps  334.3 ps       335.0 ps
-top's latest flip-flop                 347 ps  345.0 ps       345.7 ps       350 ps
-top's latest flip-flop after its mean          10.7 ps        10.8 ps        12 ps
-lane clock pins apart                          9.8 ps         1.7 ps         10 ps
-lane flops to top flops                        34.7 ps        28.9 ps        100 ps
-skew within the top                            42.8 ps        44.4 ps        80 ps
-skew within a lane                             18.1 ps        18.1 ps        80 ps
+port to lane clock pins                187 ps  187 to 188 ps  196 to 201 ps
+lane pin to the lane's flops (mean)    150 ps  137.4 ps       141.9 ps
+lanes' mean                            328 ps  325.0 ps       339.9 ps
+top's mean (lanes 0 to 20 ps ahead)    335 ps  335.0 ps       339.8 ps
+top's latest flip-flop                 347 ps  345.7 ps       349.0 ps       350 ps
+top's latest flip-flop after its mean          10.8 ps        9.2 ps         12 ps
+lane clock pins apart                          1.7 ps         4.6 ps         10 ps
+lane flops to top flops                        28.9 ps        38.6 ps        100 ps
+skew within the top                            44.4 ps        36.8 ps        80 ps
+skew within a lane                             18.1 ps        24.7 ps        80 ps
 =====================================  ======  =============  =============  ======
+
+In release 1.5 the lane's pin drives 62 um of its own clock wire to the
+tree's first branch (51 um in release 1.3), so the lane pins come 9 to 14
+ps after their budget, and the lanes' mean 12 ps after it. The feed is set
+so that the top's latest flip-flop stays inside 350 ps, which leaves the
+top's mean 0.1 ps ahead of the lanes' at SS, outside the window of 0 to 20
+ps (listed in ``tb/pending``); at FF the lanes are 1.1 ps ahead. Flat timing
+across both levels meets setup and hold.
 
 In release 1.3 the lane's tree takes 137.4 ps after its pin on average, 12.6
 ps inside its budget, and the pins come at 187 to 188 ps, as budgeted. The
