@@ -14,36 +14,31 @@ protocols and registers are specified in Tyree-HARQ interface, and the
 design in Tyree-HARQ specification.
 
 Every figure below names the run that gave it. The notes describe release
-1.4, whose top is release 1.3's routed top with one functional ECO
-(section 1.2). The lane is that of releases 1.2 and 1.3, unchanged. Figures
-of the top that the ECO did not change come from release 1.3's runs
-(signoff_lane_10, signoff_top_8, own_checks); those of the delivered top
-come from the ECO's whole sign-off (signoff_top_eco_1) and the own checks on
-its database (own_checks_eco).
+1.5, whose lane and top were laid out again from RTL (section 1.2). Its
+runs are signoff_lane_12, signoff_top_10 and own_checks_1_5. Figures that
+name runs of earlier releases were not measured again on release 1.5, and
+the outline, floorplan, pins and power grid are those of release 1.3.
 
-1.2 Changes in release 1.4
+1.2 Changes in release 1.5
 --------------------------
 
-The ECO changes only the order in which the descriptor pipeline takes lane
-requests and mover reports (Tyree-HARQ specification, section 5.2). For the
-SoC:
+For the SoC:
 
 * Ports, pins, the outline, the floorplan, the power grid and the port
-  budgets are those of release 1.3. The LEF is unchanged, and the Liberty
-  views are written again from the ECO'd database.
+  budgets are those of release 1.3. Every view (database, GDS, LEF,
+  Liberty, netlists, SPEF, SDC) is new, and the scan chains were stitched
+  again, so the test program must be generated again from the new scan
+  order.
+* The top's constraints bound the two staging reset request registers to
+  half their clock's period into the other domain (section 10).
+* A ``clk_dem`` reset between transmissions sends no abort word and no
+  CLOSE (Tyree-HARQ interface, section 4.2), a register access cut by
+  ``rst_core_n`` is answered once with a register's value or ERROR
+  (interface, section 13.3), and lane STATUS resets to 0x2.
 * When all eight lanes start a retransmission on the same ``clk_dem`` edge,
-  ``llr_ready`` falls for at most 2 cycles on one lane at the ingress peak,
-  where release 1.3 dropped it for up to 7 cycles on a lane. It stays high
-  in the bench's run from power-up reset, and falls from other phases of
-  the clocks (section 11).
-* The 59 registers that the ECO adds are scan flip-flops on the top's own
-  ``clk_core`` chains (section 6). The ports are unchanged, but four chains
-  are longer and their order changed, so the test program must be generated
-  again from the ECO's scan order.
-* Flat setup at SS through the top's own paths is +5.0 ps (release 1.3:
-  +11.5 ps). The top's flip-flops arrive at up to 346.8 ps at SS (345.7 ps).
-* ``make handoff-eco`` writes the hand-off views of the ECO'd top to
-  ``build/handoff/harq_top_eco``.
+  ``llr_ready`` can fall for several cycles (section 11).
+* Flat setup at SS is +19.8 ps and hold at FF +15.5 ps over both levels
+  (own_checks_1_5). The top's flip-flops arrive at up to 349.0 ps at SS.
 
 1.1 Outline
 -----------
@@ -459,31 +454,35 @@ staging flush after a reset of one side relies on them. The lane abstract is han
 times the lanes through it. The SoC needs it only to repeat the flat timing
 across the levels.
 
-``make signoff`` does not build these views. For release 1.3 ``make
-handoff`` built them in the same clean checkout from the databases of the
-runs above, and they were not checked against those runs.
+``make signoff`` does not build these views. For release 1.5 ``make
+handoff`` built them at commit ``c994b40`` from a build whose top DEF is
+byte for byte that of the sign-off runs, and they were not checked against
+those runs beyond that. The hand-off SDC of each mode carries the two
+staging order bounds.
 
 ==============================================================================
 11 Open items
 ==============================================================================
 
 The block is not signed off. The lane passed its whole sign-off
-(signoff_lane_10), and the top's (signoff_top_8) ended SIGNOFF OPEN, with 28
-checks passed and the slack check open on the rows listed in
+(signoff_lane_12), and the top's (signoff_top_10) ended SIGNOFF OPEN, with
+27 checks passed and the slack check open on the row listed in
 ``tb/pending``. The items below are open.
 
-* The sign-off command counts the ``llr`` port budgets from the ideal
-  ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss hold by up
-  to 196.7 ps (174.6 ps at FF) and the eight ``llr<i>_ready`` outputs miss
-  setup by up to 51.2 ps. Flat timing, which counts from the lanes'
-  registers, meets them by at least 26.6 ps at both corners (section 4.2),
-  and meets setup and hold over both levels in both modes.
+* The sign-off command counts the ``llr`` inputs' hold budgets from the
+  ideal ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss
+  hold by up to 191.4 ps (167.1 ps at FF). Flat timing, which counts from
+  the lanes' registers, meets them by 77.5 ps at SS and 23.6 ps at FF
+  (section 4.2), and meets setup and hold over both levels in both modes.
+  The ``llr<i>_ready`` outputs meet their budgets in sign-off.
+* The project's clock-tree check finds the lanes' mean ``clk_core``
+  arrival 0.1 ps after the top's at SS, where the top's clock plan asks
+  the lanes 0 to 20 ps ahead (Tyree-HARQ specification, section 8.2).
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
-* Four of the top's 30 mutants survive with no change at the ports, and
-  three of its 20 control mutants survive, in the lanes' page control and
-  packer (run signoff_top_8, with the bench step that catches the mutant of the
-  look-up hold).
+* Four of the top's 30 mutants and three of its 20 control mutants survive
+  (run signoff_top_10), among them one in the new lane pick's pass count.
+  They have no better test or argument yet.
 * With all eight lanes starting a retransmission on the same ``clk_dem``
   edge, ``llr_ready`` fell for up to 6 cycles on one lane, and at one start
   of 208 on two lanes, in simulation (Tyree-HARQ specification, section
@@ -495,8 +494,7 @@ checks passed and the slack check open on the rows listed in
   prefetches still hold scheduler entries has not been simulated. The known
   limits of the next-page lookup and of a re-grant of a page being fetched
   are stated in Tyree-HARQ specification, sections 3.3 and 5.3.
-* The top's bench runs took 26.8 s together in run signoff_top_8, against
-  40 s. The figure is wall time and moves with the machine's load: it read
-  44.7 s in run signoff_top_5, with other jobs running.
+* The top's bench runs took 35.8 s together in CI on commit ``911873d``,
+  against 40 s. The figure is wall time and moves with the machine's load.
 * The SRAM views are typical only and carry no power, so every timing,
   power and IR figure that rests on an SRAM is an estimate.

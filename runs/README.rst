@@ -71,6 +71,10 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `release_1_4`_              harq_top    release (ECO,     -51.3     -390.0     -196.8   0         0         8,652.3
                                         fail)
 `top_eco_2`_                harq_top    ECO to GDS        +2.1      0.0        +14.1    not read  0         8,660.0
+`top_clock_feed`_           harq_top    GDS (trials)      +19.8     0.0        +15.5    not read  0         8,077.8
+`signoff_lane_12`_          harq_lane   sign-off (pass)   +43.8     0.0        +15.1    0         0         5,149.4
+`release_1_5`_              harq_lane   release (pass)    +43.8     0.0        +15.1    0         0         5,149.4
+`signoff_top_10`_           harq_top    sign-off          +29.0     0.0        -191.4   0         0         8,077.8
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -118,6 +122,10 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_top_9: release_1_4.rst
 .. _top_eco_1: top_eco_1.rst
 .. _top_eco_2: top_eco_2.rst
+.. _top_clock_feed: top_clock_feed.rst
+.. _signoff_lane_12: release_1_5.rst
+.. _release_1_5: release_1_5.rst
+.. _signoff_top_10: release_1_5.rst
 .. _signoff_top_eco_1: release_1_4.rst
 .. _release_1_4: release_1_4.rst
 
@@ -141,3 +149,9 @@ in `releases <releases.rst>`_.
 The seed regression (``make regress``) and the causes of the lane bench's
 random failures are recorded in `random_regression
 <random_regression.rst>`_.
+
+Release 1.5, the new layout of both levels from the mended RTL, its
+sign-off runs and the seed regression on it are recorded in `release_1_5
+<release_1_5.rst>`_, and the clock feed trials on its netlists in
+`top_clock_feed <top_clock_feed.rst>`_. The top_clock_feed row gives the
+flat timing of the kept trial, whose database is the release build's.

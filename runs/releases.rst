@@ -5,7 +5,24 @@ Releases
 Each release is tagged and stays buildable from its tag. Its figures come
 from the whole sign-off runs and the project's own checks named with them,
 and the records of those runs are in this folder. The newest release is
-described in the README.
+described in the README and in ``release_1_5.rst``.
+
+Release 1.4
+-----------
+
+Release 1.4 (tag ``v1.4``) was release 1.3 with one functional ECO of the
+routed top: when all eight lanes start a retransmission on the same
+``clk_dem`` edge, the descriptor pipeline answered their OPENs back to back,
+so ``llr_ready`` no longer fell in run ``aligned_retx`` (15 cycles low on
+four lanes before). The change was a patch in ``eco/`` that ``make eco``
+applied to a copy of the sources, resynthesized and placed on release 1.3's
+routed top: 2,786 cells added, 712 removed, 25 given a faster threshold, no
+start cell moved, proved equal to the patched RTL (``top_eco_1``). The
+lane's whole sign-off passed (``signoff_lane_11``), and the release 1.3 top
+and the ECO'd top ended SIGNOFF OPEN on the ``tool:`` rows of the llr ports
+alone (``signoff_top_9``, ``signoff_top_eco_1``). The ECO'd top's 59 new
+registers stayed outside the scan chains. Its runs are in
+``release_1_4.rst``.
 
 Release 1.3
 -----------
