@@ -267,3 +267,35 @@ The lane bench's random run failed its check of a held CLOSE with seed 33 on
 the unmutated lane (``CLOSE of process 6 page 1 raised with 24 words of
 process 5 page 0 in, a slot free``) and with seed 35 on mutant 91. Only
 seeds 1 and 2 are in the lane bench's runs. This was not followed up here.
+
+6 Release 1.5 draw
+==================
+
+The top's whole sign-off of release 1.5 (run signoff_top_10) passed the
+mutants check with 26 of 30 mutants caught (86.7%) and 17 of 20 control
+mutants (85.0%). Six survivors are the mutations of section 3, renumbered
+where the draw changed: mutant 9 is section 3.1's mutant 8, and control
+mutant 91 now lies at line 1069 of ``lane_page_ctrl``. The proofs of
+sections 3.1 to 3.4 and 3.6 were made on RTL that release 1.5 did not
+change. The simulation probe of section 3.5 ran on release 1.3's lane page
+control, which release 1.5 changed, and was not made again.
+
+The seventh survivor is new, in the lane pick of the descriptor pipeline:
+
+.. code-block:: text
+
+   105 (control): rtl/top/top_desc_table.sv:570: '!lane_exempt[lane]' stuck at 0, in the logic of u_desc_table.lane_pass_count
+
+With the mutation a lane's pass-over count never rises, so no lane is
+owed a turn or exempt from the clash rule, and the bound of four pass-overs
+(specification 5.2) is gone. A lane is passed over only while its request
+would read the descriptor macro that the operation in stage C writes, and
+only while another lane is eligible, so the bound matters only where one
+lane clashes at four grants in a row. No run of the top bench makes that.
+The mutant was made by hand in a copy of the RTL and run in the simulator
+with ``aligned_late`` seeds 1 to 8 and ``aligned_retx`` seeds 1 to 4. Every
+``aligned_retx`` seed passed as on the unmutated RTL, and the worst cycles
+of ``llr_ready`` low per ``aligned_late`` seed were 2, 2, 6, 2, 2, 1, 1, 2
+against 2, 1, 6, 2, 2, 1, 2, 2 unmutated (seed 4 failed its two-lane check
+unmutated and passed mutated). The mutant therefore has no better test yet,
+and is listed in ``tb/pending``.

@@ -115,11 +115,11 @@ its figure. In short:
   lose up to 6 cycles of `llr_ready` on one lane, or cycles on two lanes,
   against the aim of 2 cycles on one lane, from the line arbiter's order of
   line 0 reads (`runs/aligned_retx.rst`, section 10).
-- Surviving mutants: the top's draw in signoff_top_10 leaves mutants 9,
-  10, 15 and 17 and control mutants 91, 98 and 105 alive (105 in the new
-  lane pick's pass count), and the lane's draw mutant 3 and control mutant
-  109. The draws changed with the RTL, and these survivors have no better
-  test or argument yet (`tb/pending`).
+- Surviving mutants: the top's draw in signoff_top_10 leaves the six
+  argued survivors of release 1.3 (`runs/mutants_top.rst`) and control
+  mutant 105, which removes the lane pick's bound of four pass-overs and
+  has no better test yet; the lane's draw leaves mutant 3 and control
+  mutant 109 (specification 13.3).
 - The top's sign-off bench took 42.3 s in signoff_top_10 on a loaded
   machine and 35.8 s in CI, against the 40 s that the sign-off command asks
   for.
