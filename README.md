@@ -33,7 +33,9 @@ fails on the RTL before its mend):
   only the LOST of a page opened ahead (lane and top runs
   `reset_dem_idle`).
 - The lane pick takes a lane that was passed over ahead of later requests,
-  and the aligned runs behind other tests now keep `llr_ready` high.
+  and the aligned runs behind other tests now keep `llr_ready` high. The
+  fault's own case (run `aligned_late`) still misses its aim at three seeds
+  of 26 (open items).
 - A register access cut by `rst_core_n` is answered once, with a register's
   value or ERROR (run `reg_reset_read`).
 - The demapper reset reaches the lane's `clk_core` logic only through a
