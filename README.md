@@ -132,10 +132,7 @@ its figure. In short:
   survivors of the mutant draws (specification 13.3); the Murphi models
   leave out word counts, banks, look-ups, deadlines and the clk_core reset;
   the DRC deck reads the windows of the top that the sign-off command
-  draws, not the whole die; one comment of the lane's page control still
-  says that a short `clk_dem` reset is held, which specification 3.3 and
-  interface 4.2 now state correctly (the comment was found after the
-  layout was built and is left until the next layout).
+  draws, not the whole die.
 
 ## Build and test
 
