@@ -618,7 +618,7 @@ the slowest lane of the top.
      - ``top/aligned_late`` in the seed regression; ``top/aligned_retx``
        behind five other tests
      - The runs behind other tests failed before and pass. ``aligned_late``
-       still fails seeds 3, 4 and 18 of 1 to 26 (6 cycles at worst), from
+       still fails seeds 3, 4, 18 and 37 of 1 to 50 (6 cycles at worst), from
        the line 0 read's wait for its read bus, and stays listed (3.2).
    * - S29
      - medium

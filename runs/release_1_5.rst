@@ -184,6 +184,24 @@ harq_top          reset_dem       6      0       after ``0075a60``
 harq_top          reset_dem_idle  6      0       after ``0075a60``
 ================  ==============  =====  ======  ==================================
 
+The whole list of ``tb/regress.list`` (2,020 seeds in 32 runs) then ran on
+commit ``979a63d`` in 9 minutes on ten jobs and failed 8 seeds:
+
+==============  ==============  =====  ======  ==================================
+bench           run             seeds  failed  first error
+==============  ==============  =====  ======  ==================================
+harq_lane       random          500    3       seeds 303, 445, 481: a page held in
+                                               the reference model but freed in
+                                               the bench's top at the end of run
+harq_top        workload        50     1       seed 46: lane 6's ``llr_ready`` low
+                                               2 cycles in steady state
+harq_top        aligned_late    50     4       seeds 3, 4, 18 and 37
+==============  ==============  =====  ======  ==================================
+
+Every other run passed all its seeds. The first two causes are new in
+release 1.5 and were not traced before this record; they are listed in
+``tb/pending``.
+
 After the lane bench's commit, random seeds 1 to 200 of the lane passed, and
 after the scoreboard's, seeds 1 to 100 of the top's run random passed, in
 runs made while the commits were written. Both bench faults came from the
@@ -195,7 +213,7 @@ followed; the RTL was traced and keeps to specification 3.3 and interface
 ==================
 
 - The release run of the top (section 1).
-- ``make regress`` over its whole list; the parts listed in section 5 ran.
+- The traces of the two new regression failures (section 5).
 - The hand-off views were built at commit ``c994b40`` in a second build folder whose top DEF is byte for byte that of the sign-off runs; they were not checked against the runs beyond that. An interrupted ``make handoff`` in the release clone, started while the top's mutants ran, re-ran the top's final stage and removed its DEF; the final stage was restored from the second build (same checksum) after the sign-off.
 - Open items are listed in ``tb/pending``: the llr inputs' hold budgets
   (``tool:``), the lanes' mean 0.1 ps behind the top's at SS in the own

@@ -34,8 +34,8 @@ fails on the RTL before its mend):
   `reset_dem_idle`).
 - The lane pick takes a lane that was passed over ahead of later requests,
   and the aligned runs behind other tests now keep `llr_ready` high. The
-  fault's own case (run `aligned_late`) still misses its aim at three seeds
-  of 26 (open items).
+  fault's own case (run `aligned_late`) still misses its aim at four seeds
+  of 50 (open items).
 - A register access cut by `rst_core_n` is answered once, with a register's
   value or ERROR (run `reg_reset_read`).
 - The demapper reset reaches the lane's `clk_core` logic only through a
@@ -75,7 +75,7 @@ own checks) are in brackets where they changed.
 | flat timing across the levels, SS and FF, both modes | >= 0 | | setup +19.8 ps [+5.0], hold +15.5 ps [+15.0]; llr inputs' hold +77.5 ps at SS, +23.6 ps at FF | own_checks_1_5 |
 | llr_gsps of the workload run | >= 7.86 | 7.8649 | 7.8686 on the slowest lane | signoff_lane_12, signoff_top_10 |
 | cycles of `llr_ready` low, aligned starts of run `aligned_retx`, from reset and behind five other tests | 0 | | 0 in every run [0 from reset, 1 or 2 behind other tests] | signoff_top_10 |
-| cycles of `llr_ready` low, aligned starts of run `aligned_late` | at most 2, on one lane | | up to 6 on one lane, and 2 lanes at one start, at seeds 3, 4 and 18 of 1 to 26 (open) | seed regression |
+| cycles of `llr_ready` low, aligned starts of run `aligned_late` | at most 2, on one lane | | up to 6 on one lane, and 2 lanes at one start, at seeds 3, 4, 18 and 37 of 50 (open) | seed regression |
 | clk_core insertion at SS | 350 ps top flops, 595 ps lane flops | 141.9 ps mean inside the lane | 349.0 ps at top flops [346.8]; 354.5 ps at lane flops | own_checks_1_5 |
 | lanes' mean ahead of the top's, SS and FF | 0 to 20 ps | | -0.1 ps (open) and 1.1 ps [10.8, 10.3] | own_checks_1_5 |
 | top's latest flip-flop after its mean, SS and FF | 12 ps | | 9.2 ps and 11.3 ps [10.8, 11.4] | own_checks_1_5 |
@@ -113,10 +113,16 @@ its figure. In short:
   the lanes 0 to 20 ps ahead, while the top's latest flip-flop is at 349.0
   ps against 350 ps (`runs/top_clock_feed.rst`).
 - Aligned starts behind 512-word first transmissions with spills running
-  (run `aligned_late`, seed regression only): seeds 3, 4 and 18 of 1 to 26
+  (run `aligned_late`, seed regression only): seeds 3, 4, 18 and 37 of 50
   lose up to 6 cycles of `llr_ready` on one lane, or cycles on two lanes,
   against the aim of 2 cycles on one lane, from the line arbiter's order of
   line 0 reads (`runs/aligned_retx.rst`, section 10).
+- Seed regression on the final RTL (`make regress`, 2,020 seeds): besides
+  `aligned_late` (seeds 3, 4, 18 and 37), the lane's run `random` fails 3
+  of 500 seeds at its end-of-run page check and the top's run `workload`
+  fails seed 46 (lane 6's `llr_ready` low 2 cycles in steady state); both
+  are new in release 1.5 and not yet traced (`runs/release_1_5.rst`,
+  section 5). The sign-off benches' seeds pass.
 - Surviving mutants: the top's draw in signoff_top_10 leaves the six
   argued survivors of release 1.3 (`runs/mutants_top.rst`) and control
   mutant 105, which removes the lane pick's bound of four pass-overs and
