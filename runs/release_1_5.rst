@@ -198,9 +198,17 @@ harq_top        workload        50     1       seed 46: lane 6's ``llr_ready`` l
 harq_top        aligned_late    50     4       seeds 3, 4, 18 and 37
 ==============  ==============  =====  ======  ==================================
 
-Every other run passed all its seeds. The first two causes are new in
-release 1.5 and were not traced before this record; they are listed in
-``tb/pending``.
+Every other run passed all its seeds. Both new causes were then traced.
+The lane's three seeds were a fault of the bench: a LOST that no abort
+word or later word handed to the reference model stayed queued at the end
+of the run, so the model kept the page that the bench's top had freed. The
+bench now hands such a LOST over before its end-of-run checks, and random
+seeds 1 to 500 passed after that change. The top's seed 46 is a fault of
+the lane RTL: the page control lifts its CLOSE hold as soon as a short
+last page ends, so a CLOSE transfers two cycles ahead of the next
+transmission's OPEN, waits for the lane's line writes, and the OPEN is
+answered at k + 14 (specification 3.3 asks the CLOSE to wait). It is listed
+in ``tb/pending`` and needs a new layout.
 
 After the lane bench's commit, random seeds 1 to 200 of the lane passed, and
 after the scoreboard's, seeds 1 to 100 of the top's run random passed, in
@@ -213,7 +221,7 @@ followed; the RTL was traced and keeps to specification 3.3 and interface
 ==================
 
 - The release run of the top (section 1).
-- The traces of the two new regression failures (section 5).
+- The mend of the lane's CLOSE hold after a short last page (section 5).
 - The hand-off views were built at commit ``c994b40`` in a second build folder whose top DEF is byte for byte that of the sign-off runs; they were not checked against the runs beyond that. An interrupted ``make handoff`` in the release clone, started while the top's mutants ran, re-ran the top's final stage and removed its DEF; the final stage was restored from the second build (same checksum) after the sign-off.
 - Open items are listed in ``tb/pending``: the llr inputs' hold budgets
   (``tool:``), the lanes' mean 0.1 ps behind the top's at SS in the own

@@ -1622,6 +1622,13 @@ module harq_lane_tb;
   task automatic check_run();
     wait_idle();
     expected_words.delete();
+
+    // A LOST that no abort word or later word handed to the reference model
+    // is handed over here, since every admitted word has been decoded.
+    foreach (pending_lost[i]) begin
+      reference.lose_page(page_index(LANE_ID, pending_lost[i] / 4, pending_lost[i] % 4));
+    end
+    pending_lost.delete();
     if (dem_reset_pending) begin
       settle_dem_reset();
     end

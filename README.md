@@ -118,11 +118,14 @@ its figure. In short:
   against the aim of 2 cycles on one lane, from the line arbiter's order of
   line 0 reads (`runs/aligned_retx.rst`, section 10).
 - Seed regression on the final RTL (`make regress`, 2,020 seeds): besides
-  `aligned_late` (seeds 3, 4, 18 and 37), the lane's run `random` fails 3
-  of 500 seeds at its end-of-run page check and the top's run `workload`
-  fails seed 46 (lane 6's `llr_ready` low 2 cycles in steady state); both
-  are new in release 1.5 and not yet traced (`runs/release_1_5.rst`,
-  section 5). The sign-off benches' seeds pass.
+  `aligned_late` (seeds 3, 4, 18 and 37), the top's run `workload` fails
+  seed 46 (lane 6's `llr_ready` low 2 cycles in steady state). The trace
+  shows a fault of the lane RTL: its CLOSE hold lifts when a short last
+  page ends, so the CLOSE goes just ahead of the next transmission's OPEN,
+  against specification 3.3. It needs a new layout and is not mended in
+  this release (`tb/pending`). The lane's random run failed 3 of 500
+  seeds on a bench fault, mended after the sign-off runs
+  (`runs/release_1_5.rst`, section 5). The sign-off benches' seeds pass.
 - Surviving mutants: the top's draw in signoff_top_10 leaves the six
   argued survivors of release 1.3 (`runs/mutants_top.rst`) and control
   mutant 105, which removes the lane pick's bound of four pass-overs and
