@@ -17,7 +17,8 @@ S15. Release 1.5 added S16, found by the top bench's random run, S17 to S23
 from the review of its fix, given the same three inputs, and S24 and S25
 from the aligned starts traced at other clock phases. A verification of the
 RTL against the requirements and the specification then added S26 to S30,
-which were mended before the release 1.5 layout. Each finding below
+which were mended before the release 1.5 layout, and the seed regression of
+that RTL added S31. Each finding below
 states the failing
 case, its severity, the fix now in the specification, the run or check that
 covers it, and the present outcome of that run. Section numbers refer to
@@ -641,3 +642,14 @@ the slowest lane of the top.
      - Sign-off crossings of the lane without the former waiver
      - Failed on the unmended RTL, passes with two entries that describe
        the synchronized reset.
+   * - S31
+     - medium
+     - A first transmission whose last page is short (under 32 words) ends,
+       and the lane's CLOSE hold lifts at once, so the CLOSE of its page 0
+       transfers two cycles ahead of the next transmission's OPEN. Where
+       the CLOSE waits for the lane's line writes, the OPEN is answered at
+       k + 14 and ``llr_ready`` falls for 2 cycles in steady state.
+     - None yet; the hold must bridge the gap after a short last page
+       (3.3).
+     - ``top/workload`` seed 46 in the seed regression
+     - Open (``tb/pending``); needs a new layout.
