@@ -132,7 +132,8 @@ its figure. In short:
   has no better test yet; the lane's draw leaves mutant 3 and control
   mutant 109 (specification 13.3).
 - The top's sign-off bench took 42.3 s in signoff_top_10 on a loaded
-  machine and 35.8 s in CI, against the 40 s that the sign-off command asks
+  machine, 35.8 s in CI and 46 s in a bench check of the final commit
+  (18 of 18 runs passed), against the 40 s that the sign-off command asks
   for.
 - Known weaknesses: the lane's demapper-reset synchronizer lets a write
   pointer cleared by the reset pass its synchronizer one cycle before the
