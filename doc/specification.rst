@@ -283,7 +283,10 @@ ready, an OPEN goes first, then a CLOSE, then LOST, then a LOOKUP. The top
 answers a lane's requests in order, so a CLOSE or LOOKUP sent just ahead of
 the OPEN of the next transmission would delay that OPEN. Both therefore wait
 until the page being admitted has 32 words in, which a short last page never
-reaches. A CLOSE waits for this only while a page slot is still free.
+reaches. After a short last page (under 32 words) has ended, a CLOSE waits
+on for up to 7 cycles, until the next page is opened, so that it does not
+go just ahead of the OPEN of a transmission that follows at once. A CLOSE
+waits for either only while a page slot is still free.
 
 The lookup of the next page is a hint. It never allocates, fetches, stalls or
 counts. Lines read on its frame are used only if the later OPEN of the page

@@ -683,12 +683,31 @@ module lane_page_ctrl
   // in order, so a close or look-up sent just before the open of the next
   // transmission delays that open. Both therefore wait until the front page
   // has 32 words in, which a short last page never reaches. A close waits
-  // only while the front page is answered and a slot is still free.
-  logic front_settled;
-  logic close_hold;
+  // only while the front page is answered and a slot is still free, and for
+  // up to 7 cycles after a short last page, until the next page is opened.
+  logic       front_settled;
+  logic       short_end;
+  logic [2:0] bridge_count;
+  logic       close_hold;
 
   assign front_settled = front_words[8:5] != 4'd0;
-  assign close_hold    = front_open && front_answered && !front_settled && !page_valid[page_tail];
+  assign short_end     = (front_end && !adopt && (head_word < 8'd31))
+                      || (admit_first && head_page_end && (head_word < 8'd31));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bridge_count <= '0;
+    end else if (short_end) begin
+      bridge_count <= 3'd7;
+    end else if (open_now || adopt || dem_cut) begin
+      bridge_count <= '0;
+    end else if (bridge_count != 3'd0) begin
+      bridge_count <= bridge_count - 3'd1;
+    end
+  end
+
+  assign close_hold = ((front_open && front_answered && !front_settled) || (bridge_count != 3'd0))
+                   && !page_valid[page_tail];
 
   assign close_send      = request_free && !open_now && !early_open && close_ready && !close_hold;
   assign lost_send       = request_free && !open_now && !close_ready && (lost_pages != 4'd0) && all_closed;
