@@ -60,7 +60,7 @@
       "+test=stalls",
       "+test=reset_dem",
       "+test=reset_core",
-      "+test=regs +then=reset_dem_idle",
+      "+test=regs +then=reset_dem_idle,close_hold",
       "+test=random +seed=1",
       "+test=random +seed=3",
       "+test=random +seed=33",

@@ -297,6 +297,14 @@ module harq_lane_tb;
   bit track_combine = 1'b0;
   int track_start   = 0;
 
+  // last pages and their followers at the LLR port, by page start
+  longint dem_cycle         = 0;
+  longint last_accept_dem   = -1;
+  bit     last_accept_last  = 1'b0;
+  int     last_words [int];
+  int     follower_page [int];
+  int     tail_words        = 0;
+
   // clk_dem reset handling
   bit dem_reset_pending = 1'b0;
   bit abort_seen        = 1'b0;
@@ -346,6 +354,9 @@ module harq_lane_tb;
       end
     end
     if (!track_active) begin
+      if (last_accept_last && last_accept_dem == dem_cycle - 1) begin
+        follower_page[track_start] = page_of(llr_process(data), llr_page(data));
+      end
       track_active  = 1'b1;
       track_process = llr_process(data);
       track_combine = llr_combine(data);
@@ -358,6 +369,12 @@ module harq_lane_tb;
       push_expected_request(PG_OPEN, track_process, track_page, llr_combine(data), 0, 1'b0);
     end
     track_words = llr_word(data) + 1;
+    last_accept_dem   = dem_cycle;
+    last_accept_last  = llr_last(data);
+    if (llr_last(data)) begin
+      last_words[track_start] = track_words;
+      tail_words              = track_words;
+    end
 
     // The lane may close a full page before the next word arrives, so its
     // CLOSE is expected from its last word on.
@@ -397,6 +414,7 @@ module harq_lane_tb;
   endfunction
 
   always @(posedge clk_dem) begin
+    dem_cycle++;
     if (llr_valid && llr_ready) begin
       if (!rst_dem_n || !rst_core_n) begin
         fail("llr_ transfer while a reset is asserted");
@@ -486,6 +504,7 @@ module harq_lane_tb;
   longint        raised_cycle = 0;
   longint        open_answered_at [PAGES];
   longint        open_taken_at [PAGES];
+  longint        page_written_at [PAGES];
   bit            log_requests = 1'b0;
   page_request_t requests_log [$];
   bit            request_waiting = 1'b0;
@@ -719,6 +738,97 @@ module harq_lane_tb;
     end
   endfunction
 
+  // No CLOSE may be raised between a short last page (under 32 words) and
+  // the OPEN of a transmission that follows it at once, because the 32-word
+  // hold runs on for up to seven cycles after such a page ends. The span
+  // starts at the page's OPEN where a one-word first transmission ends with
+  // it, and otherwise four cycles after the OPEN is answered, as for the
+  // 32-word rule. It is judged only where the next transmission's first word
+  // came at the clk_dem edge after the page's last, the decoder never held
+  // the lane, a slot was free and the next page waited for no CLOSE of its
+  // own.
+  int             short_start      = -1;
+  int             short_page       = -1;
+  longint         short_from       = -1;
+  bit             short_stalled    = 1'b0;
+  longint         close_ahead_at   = -1;
+  int             close_ahead_page = -1;
+  bit [PAGES-1:0] held_at_close;
+  int             short_judged     = 0;
+  int             closes_ahead     = 0;
+  int             closes_lifted    = 0;
+
+  // A transmission sent alone bounds the hold from above. Its last decoder
+  // word comes after its last word was admitted, so a CLOSE may follow the
+  // later of that word and its page's last line write by at most seven
+  // cycles after a short last page, plus four for the request register.
+  localparam int CLOSE_SLACK = 4;
+
+  bit     judge_close_delay  = 1'b0;
+  longint tail_decoded_at    = -1;
+  int     longest_close_wait = 0;
+
+  function automatic void check_short_close();
+    int page;
+    page = page_of(int'(pg_req_process), int'(pg_req_page));
+    while (close_answers.size() > 0 && cycle - close_answers[0] > 4) begin
+      void'(close_answers.pop_front());
+    end
+
+    // bound on the wait
+    if (judge_close_delay && tail_decoded_at >= 0) begin
+      int waited;
+      int allowed;
+      waited  = int'(cycle - ((page_written_at[page] > tail_decoded_at) ? page_written_at[page] : tail_decoded_at));
+      allowed = CLOSE_SLACK + ((tail_words < 32) ? 7 : 0);
+      if (waited > longest_close_wait) longest_close_wait = waited;
+      if (waited > allowed) begin
+        fail($sformatf("CLOSE of process %0d page %0d raised %0d cycles after its last line write and the last decoder word of a last page of %0d words, more than %0d",
+                       pg_req_process, pg_req_page, waited, tail_words, allowed));
+      end
+    end
+
+    // candidate ahead of the next OPEN
+    if (short_start < 0 || short_from < 0 || cycle < short_from || short_stalled || close_ahead_page >= 0) return;
+    if (dem_reset_pending || raised_epoch != epoch) return;
+    if (pages_held + close_answers.size() > 3) return;
+    close_ahead_at   = cycle;
+    close_ahead_page = page;
+    for (int held = 0; held < PAGES; held++) begin
+      held_at_close[held] = (page_state[held] == STATE_OPEN);
+    end
+  endfunction
+
+  // Called at each OPEN once it is matched to its page start. The page may
+  // still be arriving at the LLR port, so whether it is a short last page is
+  // settled at the next OPEN.
+  function automatic void follow_short_page(int page, bit combine);
+    bit judged;
+    judged = short_start >= 0 && matched_start == short_start + 1 && last_words.exists(short_start) &&
+             follower_page.exists(short_start) && short_from >= 0 && short_from <= raised_cycle &&
+             !short_stalled && !dem_reset_pending && raised_epoch == epoch;
+    if (judged && last_words[short_start] >= 32) begin
+      closes_lifted += (close_ahead_page >= 0);
+    end
+    if (judged && last_words[short_start] < 32) begin
+      short_judged++;
+      if (close_ahead_page >= 0 && !held_at_close[follower_page[short_start]]) begin
+        closes_ahead++;
+        fail($sformatf("CLOSE of process %0d page %0d raised %0d cycles ahead of the OPEN of process %0d page %0d, which followed a last page of %0d words at once",
+                       close_ahead_page / 4, close_ahead_page % 4, raised_cycle - close_ahead_at, page / 4,
+                       page % 4, last_words[short_start]));
+      end
+    end
+    short_start      = (raised_epoch == epoch) ? matched_start : -1;
+    short_page       = page;
+    short_from       = -1;
+    short_stalled    = 1'b0;
+    close_ahead_page = -1;
+    if (!combine && last_words.exists(matched_start) && last_words[matched_start] == 1) begin
+      short_from = raised_cycle;
+    end
+  endfunction
+
   // ==========================================================================
   // Page port requests
   // ==========================================================================
@@ -766,6 +876,7 @@ module harq_lane_tb;
         match_request(expected_opens, raised_epoch, PG_OPEN, request.process_id, request.page, request.combine, 0,
                       1'b0);
         last_open_start = matched_start;
+        follow_short_page(page, request.combine);
         opened_epoch[page] = raised_epoch;
         if (request.bank != active_bank) begin
           fail($sformatf("OPEN with bank %0d, active bank is %0d", request.bank, active_bank));
@@ -943,6 +1054,9 @@ module harq_lane_tb;
         page_written[page]     = '0;
         page_spill_at[page]    = -1;
         open_answered_at[page] = cycle;
+        if (page == short_page && short_start >= 0 && short_from < 0) begin
+          short_from = cycle + 4;
+        end
 
         // A new block releases the older block's pages 1 to 3 when its page
         // 0 opens, not at its last CLOSE, which a clk_dem reset can cut short.
@@ -1006,6 +1120,7 @@ module harq_lane_tb;
       fail($sformatf("line write to frame %0d line %0d, which belongs to no open page", frame, line));
     end else begin
       page_written[owner][line] = 1'b1;
+      page_written_at[owner]    = cycle;
     end
     buffer[pb_wr_addr] = pb_wr_data;
   endfunction
@@ -1190,6 +1305,7 @@ module harq_lane_tb;
         raised_cycle = cycle;
         if (pg_req_op == PG_CLOSE) begin
           check_close_wait();
+          check_short_close();
         end
       end
       request_waiting = pg_req_valid && !pg_req_ready;
@@ -1197,6 +1313,12 @@ module harq_lane_tb;
       // transfers at this edge
       if (dec_valid && dec_ready) begin
         check_decoder_word(dec_data);
+        if (dec_data[71] && !dec_data[70] && ingress.size() == 0 && words_owed() == 0) begin
+          tail_decoded_at = cycle;
+        end
+      end
+      if (short_start >= 0 && dec_valid && !dec_ready) begin
+        short_stalled = 1'b1;
       end
       if (pb_wr_valid && pb_wr_ready) begin
         take_line_write();
@@ -1440,6 +1562,7 @@ module harq_lane_tb;
     model.reset_core();
     model.restart_ingress();
     track_active      = 1'b0;
+    short_start       = -1;
     dem_reset_pending = 1'b0;
     abort_seen        = 1'b0;
     enabled           = 1'b0;
@@ -1541,6 +1664,11 @@ module harq_lane_tb;
     core_flush             = 1'b0;
     words_after_core_reset = 0;
     log_requests           = 1'b0;
+    short_judged           = 0;
+    closes_ahead           = 0;
+    closes_lifted          = 0;
+    longest_close_wait     = 0;
+    judge_close_delay      = 1'b0;
     requests_log.delete();
     repeat (8) @(posedge clk_core);
     rst_dem_n = 1'b1;
@@ -2177,6 +2305,92 @@ module harq_lane_tb;
     end
   endtask
 
+  // The next word goes out at a clk_dem edge that lies in the given 24th of
+  // the clk_core period, so that a sweep puts the end of a page at every
+  // point of the pattern in which the ingress FIFO's words reach clk_core.
+  task automatic align_dem_phase(int step);
+    real phase;
+    do begin
+      @(posedge clk_dem);
+      phase = ($realtime - period_ns / 2.0) / period_ns;
+      phase = phase - $floor(phase);
+    end while (int'($floor(phase * 24.0)) != step);
+    #(DEM_PERIOD_NS / 4.0);
+  endtask
+
+  // Short last pages at the ingress peak, each followed at once by a first
+  // transmission or a retransmission of another process, while the CLOSE of
+  // the 40-word page ahead waits, then the same pages with nothing behind
+  // them. A last page of exactly 32 words lifts the hold at its last word.
+  task automatic run_close_hold();
+    int lengths [] = '{20, 31, 0, 1, 32};
+    pg_one_at_a_time = 1'b0;
+    start_lane(0, 1);
+    lengths[2] = between(14, 30);
+
+    // stored pages for the retransmissions
+    for (int stored = 12; stored < 16; stored++) begin
+      send_transmission(stored, 1'b0, 40);
+    end
+    send_transmission(1, 1'b0, 32);
+    wait_idle();
+
+    // followed at once, over 24 clk_dem phases
+    for (int step = 0; step < 24; step++) begin
+      foreach (lengths[n]) begin
+        for (int follower = 0; follower < 2; follower++) begin
+          align_dem_phase(step);
+          send_transmission(0, 1'b0, 40);
+          if (lengths[n] == 1) begin
+            send_transmission(1, 1'b0, 20);
+            send_transmission(2, 1'b0, 1);
+          end else begin
+            send_transmission(1, 1'b0, lengths[n]);
+          end
+          if (follower == 1) begin
+            send_transmission(12 + (step + n) % 4, 1'b1, 40);
+          end else begin
+            send_transmission(3, 1'b0, 40);
+          end
+          wait_idle();
+        end
+      end
+
+      // a short retransmission
+      align_dem_phase(step);
+      send_transmission(0, 1'b0, 40);
+      send_transmission(1, 1'b1, lengths[step % 3]);
+      send_transmission(3, 1'b0, 40);
+      wait_idle();
+    end
+
+    // nothing behind
+    judge_close_delay = 1'b1;
+    foreach (lengths[n]) begin
+      tail_decoded_at = -1;
+      send_transmission(0, 1'b0, 256 + lengths[n]);
+      wait_idle();
+      tail_decoded_at = -1;
+      send_transmission(0, 1'b0, 40);
+      send_transmission(1, 1'b0, lengths[n]);
+      wait_idle();
+    end
+    judge_close_delay = 1'b0;
+
+    $display("short last pages followed at once: %0d judged, %0d CLOSEs ahead of the next OPEN", short_judged,
+             closes_ahead);
+    $display("32-word last pages followed at once: %0d CLOSEs ahead of the next OPEN", closes_lifted);
+    $display("longest CLOSE wait after the last line write and the last decoder word: %0d cycles",
+             longest_close_wait);
+    if (short_judged < 24 * 11) begin
+      fail($sformatf("%0d short last pages judged, expected %0d", short_judged, 24 * 11));
+    end
+    if (closes_lifted == 0) begin
+      fail("no CLOSE went ahead of the next OPEN after a 32-word last page");
+    end
+    check_counters();
+  endtask
+
   // Random traffic, stalls, spills, bank switches and resets.
   task automatic run_random();
     pg_one_at_a_time    = chance(50);
@@ -2241,6 +2455,7 @@ module harq_lane_tb;
       "reset_core":     run_reset_core();
       "regs":           run_regs();
       "random":         run_random();
+      "close_hold":     run_close_hold();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_fail();
@@ -2266,13 +2481,24 @@ module harq_lane_tb;
     power_up();
     run_test();
 
-    // a second test in the same run, from a reset of both domains
+    // further tests in the same run, each from a reset of both domains
     if ($value$plusargs("then=%s", then_name)) begin
-      check_run();
-      restart();
-      test_name = then_name;
-      $display("then run %s", test_name);
-      run_test();
+      string names [$];
+      int    from;
+      from = 0;
+      for (int index = 0; index <= then_name.len(); index++) begin
+        if (index == then_name.len() || then_name[index] == ",") begin
+          names.push_back(then_name.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+      foreach (names[n]) begin
+        check_run();
+        restart();
+        test_name = names[n];
+        $display("then run %s", test_name);
+        run_test();
+      end
     end
     end_run();
   end
