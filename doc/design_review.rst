@@ -18,9 +18,8 @@ from the review of its fix, given the same three inputs, and S24 and S25
 from the aligned starts traced at other clock phases. A verification of the
 RTL against the requirements and the specification then added S26 to S30,
 which were mended before the release 1.5 layout, and the seed regression of
-that RTL added S31. Each finding below
-states the failing
-case, its severity, the fix now in the specification, the run or check that
+that RTL added S31, mended for release 1.6. Each finding below states the
+failing case, its severity, the fix now in the specification, the run or check that
 covers it, and the present outcome of that run. Section numbers refer to
 Tyree-HARQ specification. Bench runs are named as ``level/run``, the page
 protocol models are described in Page protocol models, and the other runs
@@ -649,7 +648,9 @@ the slowest lane of the top.
        transfers two cycles ahead of the next transmission's OPEN. Where
        the CLOSE waits for the lane's line writes, the OPEN is answered at
        k + 14 and ``llr_ready`` falls for 2 cycles in steady state.
-     - None yet; the hold must bridge the gap after a short last page
-       (3.3).
-     - ``top/workload`` seed 46 in the seed regression
-     - Open (``tb/pending``); needs a new layout.
+     - After a short last page, a CLOSE waits on for up to 7 cycles,
+       until the next page is opened (3.3).
+     - ``lane/close_hold`` and the lane bench's CLOSE check in every run;
+       ``top/workload`` seed 46 in the seed regression
+     - Pass; both failed before the fix (``close_hold`` at 50 of 50
+       seeds).

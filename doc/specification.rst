@@ -1349,6 +1349,10 @@ reset_dem_idle  ``rst_dem_n`` at twelve points with no transmission active,
                 behind a transmission or with a retransmission's page 0 opened
                 at the head, its OPEN answered or not: no abort word, no
                 CLOSE of that page, one LOST, ABORTS unchanged
+close_hold      short last pages (1 to 31 words) and a 32-word last page,
+                each followed at once by a first transmission or a
+                retransmission over 24 ``clk_dem`` phases, and then sent
+                with nothing behind them
 random          random lengths, stalls, spills, bank switches and resets of
                 either domain, seeds 1, 3, 33, 68 and 466 (Run records,
                 random_regression)
@@ -1359,7 +1363,12 @@ of no open page, whether or not it is taken, and a CLOSE raised while the
 page being admitted has fewer than 32 words in and a page slot is free. The
 CLOSE is judged only where the page last opened is the page still arriving
 at the LLR port and at most two pages are held, a page counting as held
-until four cycles after its CLOSE is answered.
+until four cycles after its CLOSE is answered. It also fails a CLOSE raised
+between a last page of under 32 words and the OPEN of a transmission whose
+first word follows that page's last word at once, while a page slot is
+free. With nothing behind a transmission, its CLOSE must come within 4
+cycles of the later of its page's last line write and its last decoder
+word, or within 11 cycles where the last page is short.
 
 Outside CI, ``make regress`` runs the lane's random run with seeds 1 to 500
 and every other run of both benches that draws from the seed with seeds 1 to
