@@ -246,6 +246,7 @@ module harq_top
   logic [FRAME_BITS-1:0]                 pg_rsp_frame;
   logic                                  pg_rsp_bank;
   logic [WORD_COUNT_BITS-1:0]            pg_rsp_words;
+  logic [LANES-1:0]                      lane_opened;
 
   logic [LANES-1:0]                      pb_wr_valid;
   logic [LANES-1:0]                      pb_wr_ready;
@@ -770,6 +771,7 @@ module harq_top
     .pg_rsp_frame         (pg_rsp_frame),
     .pg_rsp_bank          (pg_rsp_bank),
     .pg_rsp_words         (pg_rsp_words),
+    .lane_opened          (lane_opened),
     .lane_wr_pending      (lane_wr_pending),
     .grant_op_valid       (grant_op_valid),
     .grant_op_ready       (grant_op_ready),
@@ -994,6 +996,7 @@ module harq_top
     .pb_rsp_data_north  (pb_rsp_data_north),
     .pb_rsp_data_south  (pb_rsp_data_south),
     .lane_wr_pending    (lane_wr_pending),
+    .lane_opened        (lane_opened),
     .spill_cmd_valid    (spill_cmd_valid),
     .spill_cmd_ready    (spill_cmd_ready),
     .spill_cmd_index    (spill_cmd_index),

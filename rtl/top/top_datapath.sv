@@ -20,6 +20,7 @@ module top_datapath (
   output logic [127:0]        pb_rsp_data_north,
   output logic [127:0]        pb_rsp_data_south,
   output logic [7:0]          lane_wr_pending,
+  input  logic [7:0]          lane_opened,
 
   // spill commands
   input  logic                spill_cmd_valid,
@@ -117,6 +118,7 @@ module top_datapath (
     .pb_rd_ready      (pb_rd_ready),
     .pb_rd_addr       (pb_rd_addr),
     .lane_wr_pending  (lane_wr_pending),
+    .lane_opened      (lane_opened),
     .lane_claims      (lane_claims),
     .spill_read_valid (spill_read_valid),
     .spill_read_addr  (spill_read_addr),

@@ -27,6 +27,8 @@ module top_desc_table
   output logic [FRAME_BITS-1:0]             pg_rsp_frame,
   output logic                              pg_rsp_bank,
   output logic [WORD_COUNT_BITS-1:0]        pg_rsp_words,
+  // OPEN answered HIT, for the line arbiter
+  output logic [LANES-1:0]                  lane_opened,
   input  logic [LANES-1:0]                  lane_wr_pending,
 
   // grant page operations
@@ -730,6 +732,10 @@ module top_desc_table
       lane_pointer <= '0;
     end else if (lane_grant != '0) begin
       lane_pointer <= lane_candidate + 3'd1;
+    end else if (lane_clear) begin
+      // a clear candidate that an older report or a stalled stage B kept out
+      // keeps its turn
+      lane_pointer <= lane_candidate;
     end
   end
 
@@ -1177,6 +1183,7 @@ module top_desc_table
       pg_rsp_frame         <= '0;
       pg_rsp_bank          <= 1'b0;
       pg_rsp_words         <= '0;
+      lane_opened          <= '0;
       scan_result_valid    <= 1'b0;
       scan_result_index    <= '0;
       scan_result_waiting  <= 1'b0;
@@ -1205,6 +1212,7 @@ module top_desc_table
       pg_rsp_frame  <= rsp_frame;
       pg_rsp_bank   <= rsp_bank;
       pg_rsp_words  <= rsp_words;
+      lane_opened   <= lane_finish & {LANES{d_op.code == OP_OPEN && status == PG_HIT}};
 
       scan_result_valid    <= d_valid && d_op.code == OP_SCAN;
       scan_result_index    <= d_op.index;

@@ -15,6 +15,7 @@ module top_line_arb (
   output logic [7:0]          pb_rd_ready,
   input  logic [7:0][11:0]    pb_rd_addr,
   output logic [7:0]          lane_wr_pending,
+  input  logic [7:0]          lane_opened,
   output logic [7:0]          lane_claims,
 
   // spill reads
@@ -180,11 +181,36 @@ module top_line_arb (
     end
   end
 
+  // A lane whose OPEN was answered HIT has no data of the page until its
+  // next read returns, so that read is marked when it enters the port
+  // register and its read bus takes it next (see the pointer below).
+  logic [7:0] open_due_q;
+  logic [7:0] open_held_q;
+
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_core_sync_n) begin
+        open_due_q[lane]  <= 1'b0;
+        open_held_q[lane] <= 1'b0;
+      end else begin
+        open_due_q[lane] <= lane_opened[lane] || open_due_q[lane] && !rd_accept[lane];
+        if (rd_accept[lane]) begin
+          open_held_q[lane] <= open_due_q[lane];
+        end else if (rd_grant[lane]) begin
+          open_held_q[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [BUSES-1:0][1:0] turn_lane;
+
   always_comb begin
     for (int bus = 0; bus < BUSES; bus++) begin
       candidate_valid[bus] = 1'b0;
       candidate_lane[bus]  = pointer_q[bus];
       candidate_addr[bus]  = '0;
+      turn_lane[bus]       = pointer_q[bus];
       for (int step = 3; step >= 0; step--) begin
         logic [1:0]  position;
         logic [2:0]  lane;
@@ -194,6 +220,9 @@ module top_line_arb (
         lane     = {bus >= 2, position};
         request  = (bus % 2 == 0) ? wr_held[lane] && !write_after_read[lane] : rd_held[lane];
         addr     = (bus % 2 == 0) ? wr_addr_q[lane] : rd_addr_q[lane];
+        if (request) begin
+          turn_lane[bus] = position;
+        end
         if (request && !reserved[addr[2:0]]) begin
           candidate_valid[bus] = 1'b1;
           candidate_lane[bus]  = position;
@@ -208,7 +237,10 @@ module top_line_arb (
   // Pair conflicts, rotating bus priority
   // --------------------------------------------------------------------------
   // A spill read that has waited too long goes first on RN, so that DDR
-  // writes keep moving under full lane load.
+  // writes keep moving under full lane load. A bus that lost a pair at the
+  // last edge ranks above the others, so two buses that want one pair take
+  // it in turn rather than by the rotation, which favours one bus for two
+  // cycles running.
   logic [1:0]       rotate_q;
   logic [2:0]       spill_wait_q;
   logic             spill_urgent;
@@ -216,6 +248,7 @@ module top_line_arb (
   logic             spill_first;
   logic [BUSES-1:0] live;
   logic [BUSES-1:0] grant;
+  logic [BUSES-1:0] lost_q;
   logic [7:0]       aimed;
   logic             spill_north;
 
@@ -232,7 +265,8 @@ module top_line_arb (
       grant[bus] = live[bus];
       for (int other = 0; other < BUSES; other++) begin
         if (other != bus && live[other] && candidate_pair[other] == candidate_pair[bus]
-            && (2'(other) - rotate_q) < (2'(bus) - rotate_q)) begin
+            && (lost_q[other] && !lost_q[bus]
+                || lost_q[other] == lost_q[bus] && (2'(other) - rotate_q) < (2'(bus) - rotate_q))) begin
           grant[bus] = 1'b0;
         end
       end
@@ -253,21 +287,54 @@ module top_line_arb (
                              && !(candidate_valid[BUS_RN] && candidate_valid[BUS_RS]));
   assign spill_north      = spill_first || !candidate_valid[BUS_RN];
 
+  // first reads of a page away from the pointer
+  logic [BUSES-1:0]      open_move;
+  logic [BUSES-1:0][1:0] open_position;
+
+  always_comb begin
+    for (int bus = 0; bus < BUSES; bus++) begin
+      logic [3:0] opening;
+      logic       pointer_done;
+      for (int position = 0; position < 4; position++) begin
+        logic [2:0] lane;
+        lane = {bus >= 2, 2'(position)};
+        opening[position] = (open_held_q[lane] || rd_accept[lane] && open_due_q[lane])
+                            && 2'(position) != pointer_q[bus];
+      end
+      pointer_done       = !open_held_q[{bus >= 2, pointer_q[bus]}]
+                           || grant[bus] && candidate_lane[bus] == pointer_q[bus];
+      open_move[bus]     = opening != '0 && pointer_done;
+      open_position[bus] = '0;
+      for (int position = 3; position >= 0; position--) begin
+        if (opening[position]) begin
+          open_position[bus] = 2'(position);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
       rotate_q     <= '0;
+      lost_q       <= '0;
       spill_wait_q <= '0;
       pointer_q    <= '0;
     end else begin
       rotate_q <= rotate_q + 2'd1;
+      lost_q   <= live & ~grant;
       if (!spill_read_valid || spill_read_grant) begin
         spill_wait_q <= '0;
       end else if (!spill_urgent) begin
         spill_wait_q <= spill_wait_q + 3'd1;
       end
+      // A read bus turns to a held first read of a page once the first read
+      // under its pointer, if any, is granted. A lane passed over because its
+      // pair is reserved keeps its turn.
       for (int bus = 0; bus < BUSES; bus++) begin
-        if (grant[bus]) begin
-          pointer_q[bus] <= candidate_lane[bus] + 2'd1;
+        if (bus % 2 == 1 && open_move[bus]) begin
+          pointer_q[bus] <= open_position[bus];
+        end else if (grant[bus]) begin
+          pointer_q[bus] <= (turn_lane[bus] != candidate_lane[bus]) ? turn_lane[bus] : candidate_lane[bus] + 2'd1;
         end
       end
     end
@@ -336,7 +403,7 @@ module top_line_arb (
   logic [7:0] ws_aims;
   logic       wn_above_ws;
 
-  assign wn_above_ws = (2'd0 - rotate_q) < (2'd2 - rotate_q);
+  assign wn_above_ws = lost_q[0] && !lost_q[2] || lost_q[0] == lost_q[2] && (2'd0 - rotate_q) < (2'd2 - rotate_q);
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
