@@ -90,3 +90,47 @@ tighter tail aim (3.5 ps for 5) did not shorten the top's spread. The lift of
 70 um is kept, with the lanes 0.1 ps behind the top at SS, which the
 clock-tree check fails and ``tb/pending`` lists. Flat timing of that trial
 passed at +19.8 ps setup at SS and +15.5 ps hold at FF.
+
+4 Release 1.6 netlists
+======================
+
+Release 1.6 changes the lane's page control (a short register and a compare)
+and the top's line arbiter and lane pick (28 flip-flops). With the feed at
+70 um, the first build of the release 1.6 lane with release 1.5's top RTL
+put the top's mean 13 ps before the lanes'. The top's tree moves by up to
+16 ps between netlists that differ this little, so the feed was set from
+two builds of the final netlists that differ only in the feed, each built
+from RTL with the same placement. The feed's wire moves the top's tree by
+0.36 ps per um at SS and 0.33 ps per um at FF, close to the lanes' own
+scaling between corners, where a threshold step on the feed buffer moves
+SS 2.8 times as far as FF (+5.0 and +1.8 ps for LVT, measured on the lift
+75 database).
+
+=====================  ==============  ==============  ==============
+figure                 lift 40         lift 75         lift 60
+=====================  ==============  ==============  ==============
+top's mean, SS         345.2 ps        333.1 ps        337.9 ps
+lanes' mean, SS        352.1 ps        335.0 ps        335.0 ps
+lanes ahead, SS        -6.9 ps         -1.8 ps         3.0 ps
+lanes ahead, FF        -7.4 ps         -3.5 ps         1.5 ps
+top's latest, SS       357.3 ps        343.1 ps        352.3 ps
+lane pins apart, SS    12.3 ps         8.6 ps          13.2 ps
+flat setup, SS         +1.4 ps         +1.8 ps         +5.5 ps
+items failed           6               2               4
+=====================  ==============  ==============  ==============
+
+From the lift 75 build, the window asks the top 3.5 to 6.9 ps later at FF
+and SS, which is a lift of 59 to 61 um, and 60 um is kept. At 60 um the
+window is met at both corners, as computed. Its other misses do not come
+from the feed. The trunk's north-west branch of both clocks took a detour
+of 15 and 11 um on M6 and M7 beside the other clock's leg to the same two
+lane pins, so lanes 0 and 1 see their clocks 11 ps after the other lanes,
+which also widens the spread of the llr capture registers at FF to 12.2 ps.
+The routed threshold balance slows one tap at a time and cannot narrow a
+spread that one late pair sets. The lift 40 build shows the same kind of
+detour on the split net (248 um for 196 um), and the lift 75 build on the
+south-west branch, where the spread still stayed within 10 ps. The top's
+latest flip-flop came 14.4 ps after its mean, a leaf group that the tail
+step's threshold moves did not reach, so the top's latest flip-flop is at
+352.3 ps. These items are listed in ``tb/pending``. Flat timing across both
+levels passes.
