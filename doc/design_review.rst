@@ -613,13 +613,16 @@ the slowest lane of the top.
        the descriptor macro loses its turn to later CLOSEs, and
        ``llr_ready`` falls up to 6 cycles, on two lanes at some starts.
      - A lane that was passed over is picked ahead of the others, a held
-       candidate steps aside, and new requests are compared by their own
-       index (5.2).
+       candidate steps aside, new requests are compared by their own index,
+       and a clear candidate kept out of stage A keeps its turn (5.2). The
+       first read after an OPEN answered HIT goes next on its read bus, a
+       lane passed over for a reserved pair keeps its turn, and a bus that
+       lost a pair takes it first at the next conflict (3.2, 4.3).
      - ``top/aligned_late`` in the seed regression; ``top/aligned_retx``
        behind five other tests
      - The runs behind other tests failed before and pass. ``aligned_late``
-       still fails seeds 3, 4, 18 and 37 of 1 to 50 (6 cycles at worst), from
-       the line 0 read's wait for its read bus, and stays listed (3.2).
+       seeds 3, 4, 18 and 37 failed (6 cycles at worst) and all 50 seeds
+       pass.
    * - S29
      - medium
      - A register read cut by ``rst_core_n`` while its acknowledge passes

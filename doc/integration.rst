@@ -484,10 +484,9 @@ The block is not signed off. The lane passed its whole sign-off
   (run signoff_top_10), among them one in the new lane pick's pass count.
   They have no better test or argument yet.
 * With all eight lanes starting a retransmission on the same ``clk_dem``
-  edge, ``llr_ready`` fell for up to 6 cycles on one lane, and at one start
-  of 208 on two lanes, in simulation (Tyree-HARQ specification, section
-  3.2). The demapper must hold the offered word and 6 more words on each
-  lane for every such start.
+  edge, ``llr_ready`` falls for up to 2 cycles on one lane in simulation
+  (Tyree-HARQ specification, section 3.2). The demapper must hold the
+  offered word and 2 more words on each lane for every such start.
   At the ingress peak the lane takes no more than a word a ``clk_dem``
   cycle, so that backlog drains only in the demapper's idle cycles, before
   the next aligned start. A grant burst that arrives while earlier

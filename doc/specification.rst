@@ -221,44 +221,35 @@ consecutive cycles, ahead of any mover report (section 5.2). The last is
 answered at edge k + 13, or k + 14 where one stage B wait remains, and
 within k + 13 at every aligned start of the top bench's run
 ``aligned_retx``, in which spills and prefetches run through every page
-start. Sweep steps taken just before the burst can add stage B waits, and
-in run ``aligned_late`` the last answer came at k + 15 or k + 16 at 12 of
-208 starts. The lane's first line read transfers two cycles after the answer and
-its data returns four cycles later, so the first word is admitted at edge
-k + 20, or later where the first line read waits in the line arbiter. It can
-wait for its read bus, which four lanes share and which takes their other
-line reads in turn, and for pair 0, from which every lane reads line 0 of
-its page. ``llr_ready`` falls when the first word is admitted at k + 22 or
-later, so the margin of the last lane is one cycle.
+start. Sweep steps taken just before the burst can add stage B waits. The
+lane's first line read transfers two cycles after the answer and its data
+returns four cycles later, so the first word is admitted at edge
+k + 20. ``llr_ready`` falls when the first word is admitted at k + 22 or
+later, so the margin of the last lane is one cycle. The first line read of
+a page therefore must not queue behind other lanes' reads. The descriptor
+pipeline marks each OPEN answered HIT to the line arbiter, and the lane's
+next read goes next on its read bus, ahead of the other lanes' reads of
+pages that already have data. A lane passed over because its pair
+is reserved for a prefetch write keeps its turn on the bus, and a bus that
+lost a pair to the other read bus at the last edge takes the pair first at
+the next (section 4.3).
 
-That margin is not kept from every start state. The run was repeated behind
-other tests and with the power-up reset released at 42 points over the
-12.6 ns in which ``clk_core`` and ``clk_dem`` return to the same phase. Run
-``aligned_late`` drives the starts with 512-word first transmissions ahead of
-1,024-word retransmissions, DDR reads of 50 to 250 ns and SPILL_LOW_WATER 80,
-eight starts a run. Every lost cycle that was traced came from the last
-lane's line 0 read waiting for its read bus and for pair 0 behind the other
-lanes' line 1 reads and prefetch writes, after a late answer where a sweep
-step's stage B wait came ahead of the burst. The aim is at most 2 cycles, on
-one lane, and it is missed at three starts of seeds 1 to 26 of
-``aligned_late``, since the lane pick does not decide the order of line
-reads on a bus. Line 0 reads taken first on their bus and pair kept every
-start of those seeds within 2 cycles, but lost 2 or 3 cycles in four runs of
-``aligned_retx`` and failed ``page_races``, so the line arbiter is
-unchanged. The figures, from the simulator, are listed below. The demapper
-must hold a word through these cycles (Tyree-HARQ integration notes, section
-11).
+The margin was measured from other start states too. The run was repeated
+behind other tests, and run ``aligned_late`` drives the starts with
+512-word first transmissions ahead of 1,024-word retransmissions, DDR reads
+of 50 to 250 ns and SPILL_LOW_WATER 80, eight starts a run. There a sweep
+step's stage B wait ahead of the burst still puts the last answer at k + 15
+or k + 16 at some starts, and the first line read then has no cycle to
+spare. The figures, from the simulator, are listed below. The demapper must
+hold a word through these cycles (Tyree-HARQ integration notes, section 11).
 
 ================================================  ====================================
 figure                                            measured
 ================================================  ====================================
-``llr_ready`` low at one aligned start            at most 6 cycles, on one lane
-starts above 2 cycles, ``aligned_late`` seeds     2 of 208
-1 to 26
-starts low on two lanes, same seeds               1 of 208 (1 and 2 cycles)
-starts with any cycle low, same seeds             49 of 208
-runs that lost cycles, reset released late        12 of 42 delays, 1 cycle each
-runs behind another test that lost cycles         none of 5, also in sign-off's build
+``llr_ready`` low at one aligned start            at most 2 cycles, on one lane
+``aligned_late`` seeds 1 to 50                    every start within 2 cycles on one
+                                                  lane; 15 seeds with no cycle low
+``aligned_retx`` behind other tests               0 cycles in the sign-off bench
 ================================================  ====================================
 
 A combining page reads its stored lines two ahead of use. A line lasts eight
@@ -395,6 +386,15 @@ the north and south lanes, WP carries prefetch writes, and RN and RS carry
 reads to the north and south lanes and spill reads toward the staging. Each
 bus moves one line a cycle.
 
+A read bus takes the reads of its four lanes in turn. A lane whose pair is
+reserved for a prefetch write is passed over but keeps its turn. The first
+read that a lane sends after its OPEN is answered HIT goes next, once a
+first read already under the bus's turn has been granted, because that
+lane has no data of its page until the read returns. Where two buses want
+one pair, the bus that lost the pair at the last edge takes it, and
+otherwise a rotating order decides. The write data source of the pairs
+follows the same order.
+
 4.4 Staging
 -----------
 
@@ -520,6 +520,8 @@ picked ahead of the lanes that were not, so requests that arrive later do not
 take its turn, and a lane passed over at four grants is no longer passed over,
 so no lane waits without bound. The compare is registered, and a request that
 enters its queue at the same edge is compared by its own index. A picked
+request that is clear of the compare but kept out of stage A by a report or
+a stalled stage B keeps its turn, so a later CLOSE does not take it. A picked
 request that stage A holds, mostly because an operation on its index is in
 stage B or C, steps aside for the next eligible lane. Eight OPENs of page 0
 from one edge mostly alternate between the macros. Where the pipeline was idle, the first picks see no write-back and
