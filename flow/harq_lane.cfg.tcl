@@ -106,9 +106,17 @@ set hold_margin  15.0
 # copies of one abstract) and a lane whose clk_dem pin comes late loses
 # their hold first.
 set llr_hold_margin 25.0
+
+# The top times llr_ready from its own clk_dem port, and the trunk reaches
+# the lane pin 190 to 215 ps after it at SS, so the layout holds the output
+# to the top's budget less that.
+set llr_ready_trunk 215.0
+
 proc layout_exceptions {} {
   set extra [expr {$::hold_margin - $::llr_hold_margin}]
   set_input_delay {*}[at_mean_arrival clk_dem] -min $extra [get_ports {llr_valid llr_data[*]}]
+  set period [get_property [get_clocks clk_dem] period]
+  set_output_delay -clock clk_dem -max [expr {0.40 * $period + $::llr_ready_trunk}] [get_ports llr_ready]
 }
 
 # -----------------------------------------------------------------------------
