@@ -3303,9 +3303,11 @@ module harq_top_tb;
   // starts aligned again. Lane L grants the next retransmission's pages at
   // word 96 L - 256 of the current one, so prefetch bursts run through its
   // three page starts, and the block after the last retransmission is
-  // granted too. SPILL_LOW_WATER is raised to 64 to keep spills going. The
-  // run fails if a page start has no spill or no prefetch burst open, or if
-  // the traffic leaves the DDR bound.
+  // granted too. SPILL_LOW_WATER is raised to 64 to keep spills going, and
+  // DDR reads take 200 ns so that each burst stays open across a page start,
+  // whatever phase the earlier test leaves. The run fails if a page start
+  // has no spill or no prefetch burst open, or if the traffic leaves the DDR
+  // bound.
   localparam int ALIGNED_LENGTH = 768;
   localparam int ALIGNED_PAGES  = ALIGNED_LENGTH / WORDS_PER_PAGE;
   localparam int ALIGNED_HOLD   = 3;
@@ -3615,7 +3617,7 @@ module harq_top_tb;
     longint polled_until;
 
     setup(ALIGNED_WATER);
-    ddr_read_latency  = 120;
+    ddr_read_latency  = 200;
     ddr_write_latency = 60;
     aligned_now  = -1;
     window_round = -1;
