@@ -333,7 +333,7 @@ set lane_trunk_tap_inset   12.0
 set lane_trunk_root_inset  2.0
 set lane_trunk_rule        {-width {M6:M7 *2} -spacing {M6:M7 *2}}
 set lane_trunk_split_lift  15.0
-set lane_trunk_feed_lift   60.0
+set lane_trunk_feed_lift   38.0
 
 # On the routed wires, the lane pins of each trunk are brought closer by a
 # slower threshold on the tap buffer of an early pair (trunk_balance.tcl), in
