@@ -879,12 +879,12 @@ south row's pins are reached through 403 um of wire and the north row's
 through 373 um (398 and 368 um for ``clk_dem``). The tree
 builder grows the top's own tree from the port before the trunk is built.
 Its root, near the port, is then driven by a feed buffer on the trunk
-root's net, set 70 um north of the split and moved clear of the lanes into
-the channel west of lane 1, through about 64 um of wire. The feed's place
+root's net, set 38 um north of the split and moved clear of the lanes into
+the channel west of lane 1, through about 92 um of wire. The feed's place
 sets the top's tree against the lanes'. Beside the split (130 um of wire)
-it suited the release 1.3 tree, whose builder made seven levels, but the
-release 1.5 netlist gets nine, and the top's mean then came 28 ps after
-the lanes'.
+it suited the release 1.3 tree, whose builder made seven levels, but later
+netlists get nine, and the top's tree moves by up to 16 ps between builds
+whose netlists differ only slightly (run record top_clock_feed).
 
 Flat timing counts the port budgets from the mean arrival of all
 ``clk_core`` registers, 86% of which are in the lanes, while the top's
@@ -905,7 +905,13 @@ tree's first branch itself, because the top's branch buffer drives the pin
 from 12 um away and a buffer at the pin only adds a stage. The tree was
 built on the placed lane and measured before the lane was committed. The
 25 ps of hold margin on its llr inputs is kept by the layout's own
-constraints, 10 ps above the lane's margin elsewhere.
+constraints, 10 ps above the lane's margin elsewhere. The top times ``llr_ready``
+from its own ``clk_dem`` port, which no register of the top uses, so the
+trunk's 190 to 215 ps to the lane pin count against that output's budget.
+The lane's layout therefore gives ``llr_ready`` an output delay of 0.40 of
+the period plus 215 ps, counted from the lane's own pin. Its own budget alone
+let the path grow to 450 ps behind two rebuffer inverters, and the top then
+missed the output budget by 104 ps.
 
 The builder balances the top's tree in its own delay model, and some leaf
 groups behind slow clock gates and long leaf nets still came 10 to 15 ps
@@ -918,30 +924,30 @@ extracted wires with gate thresholds alone, which keep the footprint and
 need no new routing.
 
 The budgets at SS, routed and net of scheduled offsets, are listed below
-with the figures of the release 1.3 and release 1.5 builds.
+with the figures of the release 1.3 and release 1.6 builds.
 
 =====================================  ======  =============  =============  ======
-item                                   budget  release 1.3    release 1.5    limit
+item                                   budget  release 1.3    release 1.6    limit
 =====================================  ======  =============  =============  ======
-port to lane clock pins                187 ps  187 to 188 ps  196 to 201 ps
-lane pin to the lane's flops (mean)    150 ps  137.4 ps       141.9 ps
-lanes' mean                            328 ps  325.0 ps       339.9 ps
-top's mean (lanes 0 to 20 ps ahead)    335 ps  335.0 ps       339.8 ps
-top's latest flip-flop                 347 ps  345.7 ps       349.0 ps       350 ps
-top's latest flip-flop after its mean          10.8 ps        9.2 ps         12 ps
-lane clock pins apart                          1.7 ps         4.6 ps         10 ps
-lane flops to top flops                        28.9 ps        38.6 ps        100 ps
-skew within the top                            44.4 ps        36.8 ps        80 ps
-skew within a lane                             18.1 ps        24.7 ps        80 ps
+port to lane clock pins                187 ps  187 to 188 ps  189 to 192 ps
+lane pin to the lane's flops (mean)    150 ps  137.4 ps       142.6 ps
+lanes' mean                            328 ps  325.0 ps       333.6 ps
+top's mean (lanes 0 to 20 ps ahead)    335 ps  335.0 ps       330.3 ps
+top's latest flip-flop                 347 ps  345.7 ps       344.0 ps       350 ps
+top's latest flip-flop after its mean          10.8 ps        13.7 ps        12 ps
+lane clock pins apart                          1.7 ps         3.0 ps         10 ps
+lane flops to top flops                        28.9 ps        26.2 ps        100 ps
+skew within the top                            44.4 ps        27.7 ps        80 ps
+skew within a lane                             18.1 ps        14.9 ps        80 ps
 =====================================  ======  =============  =============  ======
 
-In release 1.5 the lane's pin drives 62 um of its own clock wire to the
-tree's first branch (51 um in release 1.3), so the lane pins come 9 to 14
-ps after their budget, and the lanes' mean 12 ps after it. The feed is set
-so that the top's latest flip-flop stays inside 350 ps, which leaves the
-top's mean 0.1 ps ahead of the lanes' at SS, outside the window of 0 to 20
-ps (listed in ``tb/pending``); at FF the lanes are 1.1 ps ahead. Flat timing
-across both levels meets setup and hold.
+In release 1.6 the lane's pin drives about 62 um of its own clock wire to
+the tree's first branch (51 um in release 1.3), and the lanes' mean comes 6
+ps after its budget. The top's mean comes 3.4 ps before the lanes' at SS
+and 1.2 ps at FF, outside the window of 0 to 20 ps, and its latest
+flip-flop 13.7 ps after its mean, a leaf group that the tail step's moves
+did not reach. These items are listed in ``tb/pending``. Flat timing across
+both levels meets setup and hold.
 
 In release 1.3 the lane's tree takes 137.4 ps after its pin on average, 12.6
 ps inside its budget, and the pins come at 187 to 188 ps, as budgeted. The

@@ -423,3 +423,69 @@ lost 2 or 3 cycles and ``page_races`` failed its abort-word check, and a
 trial layout of it from the floorplan read flat setup of -0.2 ps at SS
 (flow's own final report +13.6 ps). It was not kept, and the failing seeds
 are listed in ``tb/pending``.
+
+11 Release 1.6: the first line read's order
+============================================
+
+Traces of the four failing ``aligned_late`` seeds of section 10, made in
+the simulator with probes outside the repository, showed where the last
+lane's cycles went (k is the edge at which the eight OPENs transfer).
+
+=========  =================  ==========================================================
+seed       start, lane        what held it
+=========  =================  ==========================================================
+3          0, lane 7, 6       a sweep step's stage B wait put the burst's first OPEN at
+                              k + 4, and lane 7 was answered at k + 16. Its line 0 read
+                              then waited 4 cycles: behind lane 6's line 1 read, which
+                              lost pair 1 to the north bus and left the south bus idle,
+                              then a prefetch write reserved pair 0 and the bus's turn
+                              moved past lane 7 to lanes 4 and 5
+4          6, lanes 3 and 4   lane 3 answered at k + 14, its line 0 read 2 cycles behind
+                              lane 1's line 0 and lane 2's line 1; lane 4's line 0 read
+                              waited 4 cycles behind lanes 6 and 7 and lost pair 0 twice
+                              to the rotating bus order
+18         0, lane 5, 4       prefetch starts on one macro before the burst, the last
+                              OPEN answered at k + 15, its line 0 read 3 cycles behind a
+                              line 1 read that lost its pair and a pair 0 reservation
+37         6, lane 3, 3       a sweep step on lane 4's page held lane 4's candidate and
+                              lane 3 was answered at k + 15; its line 0 read waited 2
+                              cycles behind lane 2's line 1 read
+=========  =================  ==========================================================
+
+The descriptor pipeline now flags each OPEN answered HIT to the line
+arbiter, and the lane's next read goes next on its read bus once a first
+read already under the bus's turn is granted. A lane passed over for a
+reserved pair keeps its turn, a bus that lost a pair at the last edge takes
+it first at the next conflict (the write data source follows the same
+order), and a lane candidate of the descriptor pipeline that was clear but
+kept out of stage A keeps its turn (specification 3.2, 4.3 and 5.2). The
+change adds 28 flip-flops. The new terms feed the bus pointers' and the
+lost flags' registers and the priority side of the pair compare, which
+registers feed, and the candidate search and pair compare are unchanged.
+Synthesis put the line arbiter's worst slack, ideal clocks and no wires, at
++160.1 ps, against +186.2 ps before.
+
+===========================================  ==================  ==================
+run (simulator)                              before              after
+===========================================  ==================  ==================
+``aligned_late`` seeds 1 to 50               4 failed            50 passed, worst
+                                                                 start 2 cycles on
+                                                                 one lane (seed 14)
+``aligned_retx``, ``page_races``,            150 passed          150 passed
+``workload`` 1 to 20 and nine other runs
+1 to 10
+===========================================  ==================  ==================
+
+Holding a sweep step in stage A while its macro is written back removed the
+late answers but moved spill and prefetch timing, so that the run's own
+traffic check failed in one to four bench runs, and it was not kept. The
+answers at k + 15 and k + 16 therefore remain, and the last lane's margin
+in ``aligned_late`` is one or two cycles.
+
+The sign-off bench's build in Verilator then failed the traffic check of
+``aligned_retx`` behind ``workload`` (``aligned start 1 page 1: 0 spills and
+2 prefetch bursts in flight``) with no cycle of ``llr_ready`` low. The
+check asks every page start to have a spill and a prefetch burst open in
+its first 64 ``clk_dem`` edges, and the workload test's random lengths,
+which differ between the two simulators, leave that traffic one burst from
+the limit at several starts.

@@ -79,7 +79,7 @@ lanes ahead, SS        -3.9 ps     -0.1 ps     -6.8 ps             7.4 ps
 lanes ahead, FF        -3.5 ps     1.1 ps      -4.0 ps             6.0 ps
 top's latest, FF       12.8 ps     11.3 ps     not read            12.7 ps
                        after mean  after mean                      after mean
-items failed           3           1           4                   2
+clock-tree items      3           1           4                   2
 =====================  ==========  ==========  ==================  ==================
 
 The lanes' mean moves by up to 12 ps between trials whose only change is at
@@ -116,12 +116,12 @@ lanes ahead, FF        -7.4 ps         -3.5 ps         1.5 ps
 top's latest, SS       357.3 ps        343.1 ps        352.3 ps
 lane pins apart, SS    12.3 ps         8.6 ps          13.2 ps
 flat setup, SS         +1.4 ps         +1.8 ps         +5.5 ps
-items failed           6               2               4
+clock-tree items      6               2               4
 =====================  ==============  ==============  ==============
 
 From the lift 75 build, the window asks the top 3.5 to 6.9 ps later at FF
-and SS, which is a lift of 59 to 61 um, and 60 um is kept. At 60 um the
-window is met at both corners, as computed. Its other misses do not come
+and SS, which is a lift of 59 to 61 um. At 60 um the window is met at both
+corners, as computed. Its other misses do not come
 from the feed. The trunk's north-west branch of both clocks took a detour
 of 15 and 11 um on M6 and M7 beside the other clock's leg to the same two
 lane pins, so lanes 0 and 1 see their clocks 11 ps after the other lanes,
@@ -134,3 +134,36 @@ latest flip-flop came 14.4 ps after its mean, a leaf group that the tail
 step's threshold moves did not reach, so the top's latest flip-flop is at
 352.3 ps. These items are listed in ``tb/pending``. Flat timing across both
 levels passes.
+
+The lane was then laid out again to hold its ``llr_ready`` output to the
+top's budget, and its new views moved the top's tree once more. With the
+same top netlist at 60 um, the top's mean came 5.5 ps before the lanes' at
+SS (2.3 ps at FF), the trunk kept the lane pins within 3.0 ps, and flat
+setup read -4.4 ps on the ``dec_ready`` paths. The sensitivity above asked
+for a lift near 40 um, and builds at 38 and 42 um were made side by side on
+eight threads each.
+
+=====================  ==============  ==============  ==============
+figure                 lift 60         lift 42         lift 38
+=====================  ==============  ==============  ==============
+top's mean, SS         325.3 ps        330.3 ps        330.3 ps
+lanes' mean, SS        330.8 ps        332.5 ps        333.6 ps
+lanes ahead, SS        -5.5 ps         -2.2 ps         -3.4 ps
+lanes ahead, FF        -2.3 ps         0.3 ps          -1.2 ps
+top's latest, SS       339.6 ps        349.0 ps        344.0 ps
+latest after mean, SS  14.2 ps         18.7 ps         13.7 ps
+lane pins apart, SS    3.0 ps          6.5 ps          3.0 ps
+flat setup, SS         -4.4 ps         +9.7 ps         +7.2 ps
+clock-tree items      3               5               3
+=====================  ==============  ==============  ==============
+
+The top's mean did not follow the lift this time: both builds put it at
+330.3 ps, and the lanes' mean moved by 1 ps between them through the
+routes of the trunk's last legs. The lift of 38 um is kept, because it
+meets flat timing with the fewest misses. It leaves the lanes 3.4 ps
+behind the top at SS and 1.2 ps at FF, and the top's latest flip-flop 13.7
+ps after its mean, against the clock plan's 0 to 20 ps and 12 ps. These
+three items of the own clock-tree check are listed in ``tb/pending``. The
+top's tree moved by up to 16 ps between builds whose inputs differ only
+slightly, more than the window is wide, so a feed set by hand cannot hold
+it.
