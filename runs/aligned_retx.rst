@@ -489,3 +489,14 @@ check asks every page start to have a spill and a prefetch burst open in
 its first 64 ``clk_dem`` edges, and the workload test's random lengths,
 which differ between the two simulators, leave that traffic one burst from
 the limit at several starts.
+
+The run's DDR reads now take 200 ns (inside the 280 ns of the DDR bound),
+so that each prefetch burst stays open across a page start. In a Verilator
+build of the bench, every page start of the six lines that run
+``aligned_retx`` then had at least two prefetch bursts and one spill open,
+and ``llr_ready`` stayed high at every start; ``aligned_retx`` seeds 1 to 30
+pass in the simulator. A write latency of 90 ns or a SPILL_LOW_WATER of 72,
+tried in the same build, left ``llr_ready`` low one cycle on one lane in
+two of the six lines, so a little more DDR traffic at an aligned start
+still costs the last lane its margin. The spill counts at pages 1 and 2
+stay at one, because the spill reader takes one command at a time.
