@@ -23,7 +23,7 @@ failing case, its severity, the fix now in the specification, the run or check t
 covers it, and the present outcome of that run. Section numbers refer to
 Tyree-HARQ specification. Bench runs are named as ``level/run``, the page
 protocol models are described in Page protocol models, and the other runs
-are those of the run records. The bench outcomes are those of all nine lane
+are those of the run records. The bench outcomes are those of all ten lane
 runs and all twelve top runs of the present RTL in Verilator, every one of
 which ends in BENCH PASS, with ``llr_gsps`` 7.8649 on the lane and 7.8686 on
 the slowest lane of the top.

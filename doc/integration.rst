@@ -14,10 +14,29 @@ protocols and registers are specified in Tyree-HARQ interface, and the
 design in Tyree-HARQ specification.
 
 Every figure below names the run that gave it. The notes describe release
-1.5, whose lane and top were laid out again from RTL (section 1.2). Its
-runs are signoff_lane_12, signoff_top_10 and own_checks_1_5. Figures that
-name runs of earlier releases were not measured again on release 1.5, and
+1.6, whose lane and top were laid out again from RTL (section 1.3). Its
+runs are signoff_lane_13, signoff_top_11 and own_checks_1_6. Figures that
+name runs of earlier releases were not measured again on release 1.6, and
 the outline, floorplan, pins and power grid are those of release 1.3.
+
+1.3 Changes in release 1.6
+--------------------------
+
+For the SoC:
+
+* Ports, pins, the outline, the floorplan, the power grid, the port budgets
+  and the SDC are those of release 1.5. Every view is new, and the scan
+  chains were stitched again, so the test program must be generated again
+  from the new scan order.
+* A lane no longer sends a CLOSE just ahead of the next transmission's OPEN
+  after a short last page, and at aligned retransmission starts
+  ``llr_ready`` falls for at most 2 cycles on one lane in simulation
+  (section 11).
+* The ``llr<i>_ready`` outputs meet their budgets in sign-off again: the
+  lane's layout holds that output to the top's budget (Tyree-HARQ
+  specification, section 8.2).
+* Flat setup at SS is +7.2 ps and hold at FF +15.6 ps over both levels
+  (own_checks_1_6). The top's flip-flops arrive at up to 344.0 ps at SS.
 
 1.2 Changes in release 1.5
 --------------------------
@@ -471,13 +490,16 @@ The block is not signed off. The lane passed its whole sign-off
 
 * The sign-off command counts the ``llr`` inputs' hold budgets from the
   ideal ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss
-  hold by up to 191.4 ps (167.1 ps at FF). Flat timing, which counts from
-  the lanes' registers, meets them by 77.5 ps at SS and 23.6 ps at FF
-  (section 4.2), and meets setup and hold over both levels in both modes.
-  The ``llr<i>_ready`` outputs meet their budgets in sign-off.
+  hold by up to 211.1 ps (182.4 ps at FF) in signoff_top_11. Flat timing,
+  which counts from the lanes' registers, meets them by 82.1 ps at SS and
+  25.2 ps at FF (own_checks_1_6), and meets setup and hold over both levels
+  in both modes. The ``llr<i>_ready`` outputs meet their budgets in
+  sign-off.
 * The project's clock-tree check finds the lanes' mean ``clk_core``
-  arrival 0.1 ps after the top's at SS, where the top's clock plan asks
-  the lanes 0 to 20 ps ahead (Tyree-HARQ specification, section 8.2).
+  arrival 3.4 ps after the top's at SS and 1.2 ps at FF, where the top's
+  clock plan asks the lanes 0 to 20 ps ahead, and the top's latest
+  flip-flop 13.7 ps after its mean at SS, where the plan allows 12 ps
+  (Tyree-HARQ specification, section 8.2).
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
 * Four of the top's 30 mutants and three of its 20 control mutants survive
