@@ -60,5 +60,10 @@ if missing:
         print(f"GDS cell without layout: {name}")
     sys.exit(1)
 
-layout.write(out_file)
+# The file carries no dates, so that the same layout always gives the same
+# bytes: the top's sign-off accepts a lane only on the GDS that the lane's
+# own sign-off judged, and a rebuild must not change it.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"GDS written: {out_file} ({top.name}, {layout.cells()} cells)")
