@@ -291,7 +291,8 @@ owed a turn or exempt from the clash rule, and the bound of four pass-overs
 (specification 5.2) is gone. A lane is passed over only while its request
 would read the descriptor macro that the operation in stage C writes, and
 only while another lane is eligible, so the bound matters only where one
-lane clashes at four grants in a row. No run of the top bench makes that.
+lane clashes at four grants in a row. The pass counts were not traced
+on the release 1.5 RTL (see section 7 for release 1.6).
 The mutant was made by hand in a copy of the RTL and run in the simulator
 with ``aligned_late`` seeds 1 to 8 and ``aligned_retx`` seeds 1 to 4. Every
 ``aligned_retx`` seed passed as on the unmutated RTL, and the worst cycles
@@ -299,3 +300,48 @@ of ``llr_ready`` low per ``aligned_late`` seed were 2, 2, 6, 2, 2, 1, 1, 2
 against 2, 1, 6, 2, 2, 1, 2, 2 unmutated (seed 4 failed its two-lane check
 unmutated and passed mutated). The mutant therefore has no better test yet,
 and is listed in ``tb/pending``.
+
+7 Release 1.6 draw
+==================
+
+The top's whole sign-off of release 1.6 (run signoff_top_12) draws the
+same seven survivors, with control mutant 105 at line 572 of
+``top_desc_table``. It was probed again on the release 1.6 RTL (commit
+``9a993ec``), in the simulator, with the mutation made by hand in a copy
+of the RTL and compared run by run with the unmutated RTL.
+
+=============================================  ==========  ==========
+runs                                           mutant      unmutated
+=============================================  ==========  ==========
+``aligned_late`` seeds 1 to 50                 50 pass     50 pass
+``aligned_retx`` seeds 1 to 50                 50 pass     50 pass
+``random``, ``hint_reuse``, ``one_page``,      40 pass     40 pass
+``workload``, seeds 1 to 10 each
+the 12 runs of the sign-off bench              11 pass     12 pass
+``workload`` seeds 2 to 7, then                4 pass      4 pass
+``aligned_retx``
+=============================================  ==========  ==========
+
+The one sign-off run that fails on the mutant (``workload`` then
+``aligned_retx``) fails the bench's check that spills are in flight at an
+aligned start (``ERROR aligned start 3 page 1: 0 spills and 5 prefetch
+bursts in flight``), which confirms the traffic rather than a property of
+the design. The same check fails on the unmutated RTL after ``workload``
+seeds 5 and 6. In the sign-off command's own run the mutant survives
+every run of the sign-off bench. The probe's build for that command's
+simulator was not finished, so the difference between the two was not
+traced.
+
+A monitor bound into the descriptor table, outside the repository, shows
+that pass counts of four do occur on the unmutated RTL (``aligned_late``
+seed 1 and the first run of the sign-off bench). With the mutation the
+count never rises, so a lane that was passed over keeps its precedence
+only at the very next pick. The shortest input found that changes the
+order of ``pg_`` answers is seven OPENs over two ``clk_core`` edges, and it
+delays one answer by a cycle. A lane can clash at no more than three
+grants in a row, since the lane taken in its place reads the other macro
+and is in stage C three picks later. The top bench checks ``llr_ready``,
+the decoder's words and the registers, none of which measures the order
+of page answers, and the worst ``llr_ready`` low cycles of every
+``aligned_late`` seed stay within 2 on the mutant. The mutant therefore
+still has no better test, and it is listed in ``tb/pending``.
