@@ -15,7 +15,7 @@ design in Tyree-HARQ specification.
 
 Every figure below names the run that gave it. The notes describe release
 1.6, whose lane and top were laid out again from RTL (section 1.3). Its
-runs are signoff_lane_13, signoff_top_11 and own_checks_1_6. Figures that
+runs are signoff_lane_14, signoff_top_12 and own_checks_1_6. Figures that
 name runs of earlier releases were not measured again on release 1.6, and
 the outline, floorplan, pins and power grid are those of release 1.3.
 
@@ -473,10 +473,11 @@ staging flush after a reset of one side relies on them. The lane abstract is han
 times the lanes through it. The SoC needs it only to repeat the flat timing
 across the levels.
 
-``make signoff`` does not build these views. For release 1.5 ``make
-handoff`` built them at commit ``c994b40`` from a build whose top DEF is
-byte for byte that of the sign-off runs, and they were not checked against
-those runs beyond that. The hand-off SDC of each mode carries the two
+``make signoff`` does not build these views. For release 1.6 ``make
+handoff`` built them at commit ``9a993ec`` in a copy of the sign-off build
+folder. Their GDS and DEF files of both levels are byte for byte those that
+signoff_lane_14 and signoff_top_12 judged, and they were not checked
+against those runs beyond that. The hand-off SDC of each mode carries the two
 staging order bounds.
 
 ==============================================================================
@@ -484,13 +485,13 @@ staging order bounds.
 ==============================================================================
 
 The block is not signed off. The lane passed its whole sign-off
-(signoff_lane_12), and the top's (signoff_top_10) ended SIGNOFF OPEN, with
+(signoff_lane_14), and the top's (signoff_top_12) ended SIGNOFF OPEN, with
 27 checks passed and the slack check open on the row listed in
 ``tb/pending``. The items below are open.
 
 * The sign-off command counts the ``llr`` inputs' hold budgets from the
   ideal ``clk_dem`` edge (section 9). At SS the 648 ``llr`` inputs miss
-  hold by up to 211.1 ps (182.4 ps at FF) in signoff_top_11. Flat timing,
+  hold by up to 211.1 ps (182.4 ps at FF) in signoff_top_12. Flat timing,
   which counts from the lanes' registers, meets them by 82.1 ps at SS and
   25.2 ps at FF (own_checks_1_6), and meets setup and hold over both levels
   in both modes. The ``llr<i>_ready`` outputs meet their budgets in
@@ -503,8 +504,9 @@ The block is not signed off. The lane passed its whole sign-off
 * The DRC deck ran on 340 of the top's 1,700 windows, which the sign-off
   command draws. The other windows were not checked.
 * Four of the top's 30 mutants and three of its 20 control mutants survive
-  (run signoff_top_10), among them one in the new lane pick's pass count.
-  They have no better test or argument yet.
+  (run signoff_top_12). Six are argued in the run record of the top's
+  mutants, and control mutant 105, which removes the lane pick's bound of
+  four pass-overs, has no better test yet.
 * With all eight lanes starting a retransmission on the same ``clk_dem``
   edge, ``llr_ready`` falls for up to 2 cycles on one lane in simulation
   (Tyree-HARQ specification, section 3.2). The demapper must hold the
@@ -515,7 +517,8 @@ The block is not signed off. The lane passed its whole sign-off
   prefetches still hold scheduler entries has not been simulated. The known
   limits of the next-page lookup and of a re-grant of a page being fetched
   are stated in Tyree-HARQ specification, sections 3.3 and 5.3.
-* The top's bench runs took 35.8 s together in CI on commit ``911873d``,
-  against 40 s. The figure is wall time and moves with the machine's load.
+* The top's bench runs took 47 s together in signoff_top_12, against the
+  40 s that the sign-off command asks for. The figure is wall time and moves
+  with the machine's load.
 * The SRAM views are typical only and carry no power, so every timing,
   power and IR figure that rests on an SRAM is an estimate.

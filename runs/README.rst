@@ -75,6 +75,11 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 `signoff_lane_12`_          harq_lane   sign-off (pass)   +43.8     0.0        +15.1    0         0         5,149.4
 `release_1_5`_              harq_lane   release (pass)    +43.8     0.0        +15.1    0         0         5,149.4
 `signoff_top_10`_           harq_top    sign-off          +29.0     0.0        -191.4   0         0         8,077.8
+`signoff_lane_13`_          harq_lane   sign-off (pass)   +39.1     0.0        +15.3    0         0         5,165.1
+`signoff_top_11`_           harq_top    sign-off (fail,   +18.1     0.0        -211.1   0         0         8,352.5
+                                        levels)
+`signoff_lane_14`_          harq_lane   sign-off (pass)   +39.1     0.0        +15.3    0         0         5,165.1
+`signoff_top_12`_           harq_top    sign-off          +18.1     0.0        -211.1   0         0         8,352.5
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -126,6 +131,10 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_lane_12: release_1_5.rst
 .. _release_1_5: release_1_5.rst
 .. _signoff_top_10: release_1_5.rst
+.. _signoff_lane_13: release_1_6.rst
+.. _signoff_top_11: release_1_6.rst
+.. _signoff_lane_14: release_1_6.rst
+.. _signoff_top_12: release_1_6.rst
 .. _signoff_top_eco_1: release_1_4.rst
 .. _release_1_4: release_1_4.rst
 
@@ -155,3 +164,8 @@ sign-off runs and the seed regression on it are recorded in `release_1_5
 <release_1_5.rst>`_, and the clock feed trials on its netlists in
 `top_clock_feed <top_clock_feed.rst>`_. The top_clock_feed row gives the
 flat timing of the kept trial, whose database is the release build's.
+
+Release 1.6, the new layout of both levels with the last faults of release
+1.5 mended, its sign-off runs and the seed regression on it are recorded in
+`release_1_6 <release_1_6.rst>`_, and the feed trials on its netlists in
+section 4 of `top_clock_feed <top_clock_feed.rst>`_.
