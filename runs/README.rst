@@ -80,6 +80,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
                                         levels)
 `signoff_lane_14`_          harq_lane   sign-off (pass)   +39.1     0.0        +15.3    0         0         5,165.1
 `signoff_top_12`_           harq_top    sign-off          +18.1     0.0        -211.1   0         0         8,352.5
+`release_1_6`_              harq_lane   release (pass)    +39.1     0.0        +15.3    0         0         5,165.1
 ==========================  ==========  ================  ========  =========  =======  ========  ========  ===============
 
 .. _lane_place_1: lane_place_1.rst
@@ -135,6 +136,7 @@ Run                         Level       Stage reached     WNS (ps)  TNS (ps)   H
 .. _signoff_top_11: release_1_6.rst
 .. _signoff_lane_14: release_1_6.rst
 .. _signoff_top_12: release_1_6.rst
+.. _release_1_6: release_1_6.rst
 .. _signoff_top_eco_1: release_1_4.rst
 .. _release_1_4: release_1_4.rst
 

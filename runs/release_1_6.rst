@@ -41,6 +41,8 @@ signoff_top_11         harq_top         ``422085f``  SIGNOFF FAIL, 26 passed, sl
 signoff_lane_14        harq_lane        ``9a993ec``  SIGNOFF PASS, 26 passed, 17.6 minutes
 signoff_top_12         harq_top         ``9a993ec``  SIGNOFF OPEN, 27 passed, slack open,
                                                      130 minutes
+release_1_6 (lane)     harq_lane        ``9a993ec``  SIGNOFF PASS, 27 passed, record 16 of 16,
+                                                     11.6 minutes
 own_checks_1_6         both levels      ``af6440c``  all pass but check-clock-tree (3 items)
                                         and lift 38
 CI (``.ci/run``)       both levels      ``9a993ec``  3 passed, 0 failed, in 70 minutes beside the
@@ -48,11 +50,10 @@ CI (``.ci/run``)       both levels      ``9a993ec``  3 passed, 0 failed, in 70 m
 =====================  ===============  ===========  ===========================================
 
 The own checks read the DEFs and databases, which the GDS change left as
-they were. The release runs were not made for these databases. The release run of
-the first release 1.6 lane (commit ``fdcfbcd``) passed (27 passed, record
-16 of 16) before the lane was laid out again for its ``llr_ready`` bound.
-The top's release run would fail on its open ``tool:`` row, since a
-release run fails on every open item.
+they were. The lane's release run followed the top's whole run, on the same GDS, and
+compared the lane's figures with those recorded by signoff_lane_14. The
+top's release run was not made: it would fail on the open ``tool:`` row,
+since a release run fails on every open item.
 
 2 Changes
 =========
@@ -124,6 +125,14 @@ Lane, whole run on the GDS without dates:
    PASS  mutants      2 of 2 items passed, 1046 s
    SIGNOFF PASS harq_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
+Lane, release run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 133 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS harq_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
 Top, whole run. The hold row of ``tb/pending`` stands:
 
 .. code-block:: text
@@ -171,8 +180,7 @@ them ``aligned_late`` seeds 1 to 50 and the top's ``workload`` seeds 1 to
 6 Not run and open
 ==================
 
-- The top's release run, and the lane's release run on this lane's GDS
-  (section 1).
+- The top's release run (section 1).
 - The hand-off views were built with ``make handoff`` at commit
   ``9a993ec`` in a copy of the sign-off build folder. Make ran the top's
   final stage again there, which gave a byte-identical DEF, and a second

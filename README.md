@@ -52,7 +52,9 @@ runs at commit `92bd6ad`.
 hold budgets open. Its levels check accepts the lane's run on the same
 GDS.
 The project's own checks pass but for three items of the clock-tree check
-(own_checks_1_6). The release runs were not made for these databases.
+(own_checks_1_6). The lane's release run gives SIGNOFF PASS (27 passed,
+record 16 of 16). The top's release run was not made, since it fails on
+any open item.
 Both levels were laid out by make at commits `af6440c` (lane) and `422085f`
 (top). Commit `9a993ec` makes the GDS merge leave out dates, and both GDS
 files were merged again from the same DEFs. The RTL, constraints and layout
@@ -109,8 +111,7 @@ its figure. In short:
   clock plan asks the lanes 0 to 20 ps ahead, and the top's latest
   flip-flop is 13.7 ps after the top's mean at SS (344.0 ps), against 12 ps
   (`runs/top_clock_feed.rst`, section 4). Flat timing passes.
-- The release runs of both levels were not made for these databases
-  (`runs/release_1_6.rst`, section 6).
+- The top's release run was not made (`runs/release_1_6.rst`, section 6).
 - Surviving mutants: the top's draw in signoff_top_12 leaves the six
   argued survivors of release 1.3 (`runs/mutants_top.rst`) and control
   mutant 105, which removes the lane pick's pass count. A probe on the
